@@ -1,0 +1,85 @@
+include = "signoff/hmm.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/hmm_top.v"
+def = "build/flow/results/6_final.def"
+gds = "build/flow/results/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/hmm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hmm_shift.sdc"]
+
+# PORTS WITHOUT A BUDGET IN THE LOCKED LIMITS
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "pclk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "presetn"
+driver = "sg13g2_buf_4"
+
+# Functional ports keep their budgets in shift, because the scan flops' data arcs stay timed there
+[[timing.port]]
+name = "top_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "bottom_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 3.7]
+output_ns = [0.0, 3.7]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 22.0]
+output_ns = [0.0, 22.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# MEMORIES
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and chains stitched after the floorplan; the RTL ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous assertion, release through a two-flop reset synchronizer in each domain"
