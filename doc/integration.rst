@@ -1,0 +1,154 @@
+=========================
+hmm integration notes
+=========================
+
+The block ``hmm`` (top module ``hmm_top``) is a flat hard macro in IHP SG13G2
+with 16 SRAM macros inside. It runs on a 120.24 MHz core clock and a 20 MHz
+APB clock. The final revision (``hmm_final``) uses the same outline, pins,
+macro placement and power grid as the base revision, so it drops into the
+same place on the chip.
+
+Hand-off views
+==============
+
+Every view is built by the Makefile from a clean checkout of the base or the
+final revision.
+
+============= =============================================================
+view          content
+============= =============================================================
+GDS           full layout, standard cells and SRAM macros merged
+LEF           abstract with pins, Metal1 to Metal5 obstructions and the
+              TopMetal1 supply straps
+Liberty       one model per corner, slow (1.08 V, 125 C) and fast
+              (1.32 V, -40 C)
+netlist       routed Verilog netlist
+SPEF          parasitics per corner
+SDC           one file per mode, ``func`` and ``shift``
+============= =============================================================
+
+The SDC of each mode holds the clocks, the port budgets below and the
+crossing and reset exceptions with their reasons.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - pins
+     - edge
+     - order
+   * - ``top_*``
+     - north
+     - chip column 0 to 7 from west to east
+   * - ``bottom_*``
+     - south
+     - chip column 0 to 7 from west to east
+   * - ``m_axis_*``
+     - east
+     - at mid-height
+   * - ``apb_*``, clocks, resets, ``scan_*``, ``test_mode``
+     - west
+     - above the keep-out
+
+The pins of link c are grouped over bank c and its channel, with every bus
+slice of that chip in bit order. The bottom pins of link 0 start east of the
+keep-out. The LEF is the reference for exact positions and layers, and the
+pin order list is handed over with the views. Both revisions have the same
+pin positions, checked by script against the base placement.
+
+Power
+=====
+
+The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 straps, which
+run vertically over the whole height. The block uses no TopMetal2. The chip
+connects its own TopMetal2 straps across them through TopVia2.
+
+- Where the chip's TopMetal2 lines are wider than 5 um and run side by side
+  for more than 50 um, they must be at least 5 um apart (rule TM2.bR). This
+  applies to straps and rings as well.
+- The block holds its static IR drop within 3% per rail, measured from its
+  TopMetal1 pins. The chip's own drop adds to this, so the chip's budget
+  must leave the block its 3%.
+
+Keep-out
+========
+
+The southwest corner of the block holds a keep-out of 250 x 250 um for the
+die's process and temperature monitor. It contains no cells, no signal
+wires and no grid of the block on any layer from Metal1 to TopMetal1. The
+monitor's own wires may enter it from the west and south edges.
+
+Clocks and resets
+=================
+
+========== ========= ========== =================================
+clock      func      shift      relation
+========== ========= ========== =================================
+``clk``    8.316 ns  40 ns      asynchronous to ``pclk``
+``pclk``   50 ns     40 ns      asynchronous to ``clk``
+========== ========= ========== =================================
+
+The port budgets count from the mean clock arrival at the block's registers,
+so the chip must balance ``clk`` at the block's pin with the registers of
+the link receivers and the link formatter.
+
+``rst_n`` and ``presetn`` are active low and may be asserted at any time, in
+any order, alone or together. Their minimum lengths are given in the
+specification, section Resets. Both clocks must run while a reset is low
+and for the whole minimum length, because the release and the crossings
+are synchronized. ``clk`` must also run whenever APB reads a core register,
+or the read waits.
+
+After ``rst_n`` is released the links stay not ready for up to 600 ``clk``
+cycles while the banks are cleared and the configuration is loaded. A core
+reset drops ``m_axis_tvalid`` at once and the trigger in progress is lost
+without a trailer, so the link formatter must discard a trigger that has no
+trailer when the block is reset.
+
+Scan
+====
+
+The scan ports are ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and
+``scan_out[7:0]``. In ``shift`` both clocks run at 25 MHz with ``scan_en``
+and ``test_mode`` high. ``test_mode`` bypasses the reset synchronizers, so
+the tester drives the resets directly. The SRAM ports are disabled while
+``scan_en`` is high.
+
+========= ========================================= ==================
+chain     content                                   length
+========= ========================================= ==================
+0         ``pclk`` domain                           pending
+1 to 7    ``clk`` domain, by location west to east  pending
+========= ========================================= ==================
+
+The chain lengths are filled in from the stitched netlist.
+
+Neighbours
+==========
+
+The budgets below are what the block assumes outside its pins. Inputs are
+taken as driven by ``sg13g2_buf_4`` and outputs as loaded by 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 16 32
+
+   * - neighbour
+     - ports
+     - budget
+     - expectation
+   * - link receivers, abutting the north and south edges
+     - ``top_*``, ``bottom_*``
+     - 3.3 ns in, 3.3 ns on ``*_ready``
+     - launch from a register and a short wire, ready taken into a register
+   * - link formatter, east
+     - ``m_axis_*``
+     - 3.7 ns in and out
+     - AXI4-Stream receiver, ``m_axis_tready`` from a register
+   * - APB master, west
+     - ``apb_*``
+     - 22 ns in and out
+     - APB3 at 20 MHz, waits on ``apb_pready``
