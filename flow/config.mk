@@ -1,0 +1,54 @@
+HMM_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
+SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM      = RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# DESIGN
+export DESIGN_NAME          = hmm_top
+export DESIGN_NICKNAME      = hmm
+export PLATFORM             = ihp-sg13g2
+export SYNTH_NETLIST_FILES ?= $(HMM_ROOT)/build/synth/hmm_top.v
+export SDC_FILE            ?= $(HMM_ROOT)/constraints/hmm_func.sdc
+
+# LIBRARIES AND CORNERS
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export CORNERS              = slow fast
+
+# FLOORPLAN
+# The outline is solved in floorplan.tcl from these widths and the target
+# utilization of the standard cells (all in um and percent).
+export HMM_CHANNEL_WIDTH   ?= 150
+export HMM_POWER_GAP       ?= 10
+export HMM_WEST_WIDTH      ?= 260
+export HMM_EAST_WIDTH      ?= 150
+export HMM_UTILIZATION     ?= 48
+export HMM_KEEPOUT          = 250
+export HMM_CORE_MARGIN      = 4
+export HMM_PIN_HALO         = 4
+export HMM_PORT_BUFFER      = sg13g2_buf_2
+export HMM_REPAIR_ALLOWANCE = 5
+export PRE_FLOORPLAN_TCL    = $(HMM_ROOT)/flow/scripts/floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(HMM_ROOT)/flow/scripts/scan_replace.tcl
+export IO_CONSTRAINTS       = $(HMM_ROOT)/flow/scripts/pins.tcl
+export MAKE_TRACKS          = $(HMM_ROOT)/flow/scripts/tracks.tcl
+export MACRO_PLACEMENT_TCL  = $(HMM_ROOT)/flow/scripts/capture.tcl
+export PDN_TCL              = $(HMM_ROOT)/flow/scripts/pdn.tcl
+
+# ROUTING LAYERS
+# Signals stay on Metal1 to Metal5, and TopMetal2 belongs to the chip.
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
+export FASTROUTE_TCL        = $(HMM_ROOT)/flow/scripts/fastroute.tcl
+
+# PLACEMENT
+export PLACE_DENSITY        = 0.58
+export GPL_TIMING_DRIVEN    = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export BUFFER_PORTS_ARGS    = -buffer_cell $(HMM_PORT_BUFFER)
+export POST_GLOBAL_PLACE_TCL = $(HMM_ROOT)/flow/scripts/scan_stitch.tcl
+export HMM_SCAN_BAND        = 40
+export HMM_SCAN_FANOUT      = 8
+export HMM_SCAN_BUFFER      = sg13g2_buf_4
