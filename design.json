@@ -55,12 +55,15 @@
     "plusargs": [
       "+test=workload",
       "+test=boundaries",
+      "+test=boundaries +seed=3",
       "+test=backpressure",
+      "+test=backpressure +seed=9",
       "+test=beyond",
       "+test=triggers",
       "+test=resets",
       "+test=config_resets",
-      "+test=apb"
+      "+test=apb",
+      "+test=workload +seed=9"
     ],
     "timescale": "1ns/1ps"
   },

@@ -331,7 +331,9 @@ A core register read raises a snapshot request to ``clk``, the core captures
 the addressed register and acknowledges, and the value is returned. Two
 registers read one after the other do not come from the same ``clk`` cycle.
 If the core enters reset while a snapshot is pending, the read ends with
-``pslverr``.
+``pslverr``. The APB side learns of the end of the configuration load through a
+two-flop synchronizer in ``pclk``, so a core register read can still end with
+``pslverr`` for up to 3 ``pclk`` cycles after the links are made ready.
 
 A write to CTRL (or a threshold) crosses to the core with the configuration
 handshake. A second write while the first is still unacknowledged waits with

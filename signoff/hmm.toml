@@ -83,3 +83,7 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous assertion, release through a two-flop reset synchronizer in each domain"
+
+# POWER
+[power]
+workload = "test=workload"

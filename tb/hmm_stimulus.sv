@@ -1,0 +1,479 @@
+package hmm_stimulus_pkg;
+  import hmm_model_pkg::*;
+
+  // RANDOM NUMBERS
+  // Own xorshift generator, so that every simulator draws the same stimulus from one seed.
+  class hmm_random;
+    bit [63:0] state;
+
+    function new(int seed);
+      state = 64'h9E37_79B9_7F4A_7C15 ^ {32'h0, seed};
+      if (state == 0) state = 1;
+      void'(next());
+      void'(next());
+    endfunction
+
+    function bit [31:0] next();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state[63:32];
+    endfunction
+
+    function int range(int low, int high);
+      bit [31:0] span;
+      span = high - low + 1;
+      return low + int'(next() % span);
+    endfunction
+
+    function bit chance(int percent);
+      return range(0, 99) < percent;
+    endfunction
+
+    function bit [63:0] word();
+      bit [63:0] value;
+      value[63:32] = next();
+      value[31:0] = next();
+      return value;
+    endfunction
+  endclass
+
+  // SHAPES
+  // Pixel offsets (row, column) of cluster shapes seen on a pixel module.
+  typedef struct {
+    int rows[$];
+    int columns[$];
+  } shape_t;
+
+  function automatic shape_t make_shape(int kind, int length);
+    shape_t shape;
+    case (kind)
+      0: begin shape.rows = '{0}; shape.columns = '{0}; end
+      1: begin shape.rows = '{0, 0}; shape.columns = '{0, 1}; end
+      2: begin shape.rows = '{0, 1}; shape.columns = '{0, 0}; end
+      3: begin shape.rows = '{0, 1}; shape.columns = '{0, 1}; end
+      4: begin shape.rows = '{0, 1}; shape.columns = '{1, 0}; end
+      5: begin shape.rows = '{0, 0, 1, 1}; shape.columns = '{0, 1, 0, 1}; end
+      6: begin shape.rows = '{0, 1, 1}; shape.columns = '{0, 0, 1}; end
+      7: for (int index = 0; index < length; index++) begin
+        shape.rows.push_back(0);
+        shape.columns.push_back(index);
+      end
+      8: for (int index = 0; index < length; index++) begin
+        shape.rows.push_back(index);
+        shape.columns.push_back(0);
+      end
+      default: for (int index = 0; index < length; index++) begin
+        shape.rows.push_back(index / 2);
+        shape.columns.push_back(index);
+      end
+    endcase
+    return shape;
+  endfunction
+
+  // HIT MAP BUILDERS
+  class hmm_maps;
+    hmm_random random;
+    int table_depth;
+
+    function new(hmm_random generator, int depth);
+      random = generator;
+      table_depth = depth;
+    endfunction
+
+    function int tot();
+      return random.range(1, 15);
+    endfunction
+
+    // Places a shape whose pixels and neighbours are free, keeping every bank row within run_limit
+    // runs and every bank within word_limit words.
+    function bit place(hmm_hitmap map, int row, int column, shape_t shape, int run_limit, int word_limit);
+      foreach (shape.rows[index]) begin
+        int pixel_row;
+        int pixel_column;
+        pixel_row = row + shape.rows[index];
+        pixel_column = column + shape.columns[index];
+        if (pixel_row < 0 || pixel_row >= ROWS || pixel_column < 0 || pixel_column >= BANKS * BANK_COLUMNS) return 0;
+        for (int near_row = pixel_row - 1; near_row <= pixel_row + 1; near_row++)
+          for (int near_column = pixel_column - 1; near_column <= pixel_column + 1; near_column++)
+            if (near_row >= 0 && near_row < ROWS && near_column >= 0 && near_column < BANKS * BANK_COLUMNS)
+              if (map.pixel(near_row, near_column) != 0) return 0;
+      end
+      foreach (shape.rows[index]) map.set_pixel(row + shape.rows[index], column + shape.columns[index], tot());
+      foreach (shape.rows[index]) begin
+        int bank;
+        bank = (column + shape.columns[index]) / BANK_COLUMNS;
+        if (map.row_runs(bank, row + shape.rows[index]) > run_limit || map.bank_words(bank) > word_limit) begin
+          foreach (shape.rows[undo]) map.set_pixel(row + shape.rows[undo], column + shape.columns[undo], 0);
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    function shape_t random_shape();
+      int kind;
+      kind = random.range(0, 12);
+      if (kind > 9) kind = random.range(0, 3);
+      return make_shape(kind, random.range(3, 6));
+    endfunction
+
+    // Clusters on the seven chip-column boundaries, one shape astride each.
+    function void boundary_clusters(hmm_hitmap map, int run_limit, int word_limit);
+      for (int boundary = 1; boundary < BANKS; boundary++) begin
+        for (int attempt = 0; attempt < 20; attempt++) begin
+          shape_t shape;
+          int kind;
+          int width;
+          int row;
+          int column;
+          kind = random.range(1, 9);
+          if (kind == 2 || kind == 8) kind = 3;
+          shape = make_shape(kind, random.range(3, 6));
+          width = 0;
+          foreach (shape.columns[index]) if (shape.columns[index] + 1 > width) width = shape.columns[index] + 1;
+          row = random.range(0, 30);
+          column = BANK_COLUMNS * boundary - 1 - random.range(0, width - 2);
+          if (place(map, row, column, shape, run_limit, word_limit)) break;
+        end
+      end
+    endfunction
+
+    function void random_clusters(hmm_hitmap map, int count, int boundary_percent, int run_limit, int word_limit);
+      int placed;
+      placed = 0;
+      for (int attempt = 0; attempt < 6 * count && placed < count; attempt++) begin
+        int row;
+        int column;
+        shape_t shape;
+        if (random.chance(boundary_percent)) begin
+          column = BANK_COLUMNS * random.range(1, BANKS - 1);
+          column -= random.range(1, 3);
+        end else begin
+          column = random.range(0, BANKS * BANK_COLUMNS - 1);
+        end
+        row = random.range(0, ROWS - 1);
+        shape = random_shape();
+        if (place(map, row, column, shape, run_limit, word_limit)) placed++;
+      end
+    endfunction
+
+    // Realistic trigger of the sustained workload.
+    function void workload(hmm_hitmap map, int count);
+      boundary_clusters(map, table_depth, 60);
+      random_clusters(map, count, 10, table_depth, 60);
+    endfunction
+
+    // Bank rows exactly at the table bound: runs at the east end of one row and at the west end of
+    // the next, so that twice TABLE_DEPTH clusters are open at segment 0. Banks are staggered by two
+    // rows to keep the closings within the window.
+    function void table_bound(hmm_hitmap map);
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int pair = 0; pair < 3; pair++) begin
+          int row;
+          row = 10 * pair + 2 * (bank % 4);
+          for (int run = 0; run < table_depth; run++) begin
+            map.set_pixel(row, BANK_COLUMNS * bank + 100 + 3 * run, tot());
+            map.set_pixel(row + 1, BANK_COLUMNS * bank + 4 + 4 * run, tot());
+          end
+          map.set_pixel(row + 2, BANK_COLUMNS * bank + 4, tot());
+        end
+    endfunction
+
+    // Twenty-four clusters close in every third row, the most that the closing window allows.
+    function void bunched_within(hmm_hitmap map);
+      for (int row = 2; row < ROWS; row += 3)
+        for (int bank = 0; bank < BANKS; bank++)
+          for (int run = 0; run < 3; run++)
+            map.set_pixel(row, BANK_COLUMNS * bank + 10 + 40 * run + (row % 4), tot());
+    endfunction
+
+    // Two lines beside each side of every boundary touch it once, early and two rows apart from
+    // the other side, and run on to rows 20 to 31, so that the merger holds the most waiting groups.
+    function void waiting_groups(hmm_hitmap map);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        int base;
+        int last_row[4];
+        base = BANK_COLUMNS * bank;
+        for (int line = 0; line < 4; line++) last_row[line] = 20 + (4 * bank + line) % 12;
+        for (int row = 0; row < ROWS; row++) begin
+          if (bank < BANKS - 1) begin
+            if (row <= last_row[0]) map.set_pixel(row, base + ((row < 6) ? 127 - row : 121), tot());
+            if (row >= 4 && row <= last_row[1]) map.set_pixel(row, base + ((row < 6) ? 131 - row : 125), tot());
+          end
+          if (bank > 0) begin
+            if (row >= 2 && row <= last_row[2]) map.set_pixel(row, base + ((row < 6) ? row - 2 : 4), tot());
+            if (row >= 6 && row <= last_row[3]) map.set_pixel(row, base + ((row < 8) ? row - 6 : 2), tot());
+          end
+        end
+      end
+    endfunction
+
+    // 263 single pixels, 8 closing in each of rows 1 to 30 and 23 in row 31.
+    function void full_output(hmm_hitmap map);
+      for (int row = 0; row < ROWS; row++)
+        for (int bank = 0; bank < BANKS; bank++) begin
+          map.set_pixel(row, BANK_COLUMNS * bank + 8 + 7 * (row % 2) + 20 * (row % 5), tot());
+          if (row == ROWS - 1 && bank < 7) map.set_pixel(row, BANK_COLUMNS * bank + 110, tot());
+        end
+    endfunction
+
+    // Blocks of four runs, two words each, up to the given number of words in one bank.
+    function void heavy_bank(hmm_hitmap map, int bank, int words);
+      int placed;
+      placed = 0;
+      for (int row = 0; row < ROWS; row++) begin
+        if (row % 5 == 4) continue;
+        for (int run = 0; run < 4; run++) begin
+          int width;
+          if (placed >= words) return;
+          width = (words - placed >= 2) ? 30 : 11;
+          for (int column = 0; column < width; column++) map.set_pixel(row, BANK_COLUMNS * bank + 32 * run + column, tot());
+          placed += (width == 30) ? 2 : 1;
+        end
+      end
+    endfunction
+
+    // Diagonal pairs across every segment boundary of every bank, in both directions.
+    function void segment_diagonals(hmm_hitmap map);
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int boundary = 1; boundary < SEGMENTS; boundary++) begin
+          int column;
+          int row;
+          column = BANK_COLUMNS * bank + 16 * boundary;
+          row = 4 * (boundary - 1);
+          map.set_pixel(row, column - 1, tot());
+          map.set_pixel(row + 1, column, tot());
+          map.set_pixel(row + 2, column, tot());
+          map.set_pixel(row + 3, column - 1, tot());
+        end
+    endfunction
+
+    // Contacts across each chip boundary in both directions, including a column-0 partial that
+    // closes before the column-127 read of its closing row.
+    function void boundary_contacts(hmm_hitmap map);
+      for (int boundary = 1; boundary < BANKS; boundary++) begin
+        int column;
+        column = BANK_COLUMNS * boundary;
+        map.set_pixel(1, column, tot());
+        map.set_pixel(2, column - 1, tot());
+        map.set_pixel(5, column - 1, tot());
+        map.set_pixel(6, column, tot());
+        for (int offset = -2; offset <= 1; offset++) map.set_pixel(9, column + offset, tot());
+        map.set_pixel(12, column - 1, tot());
+        map.set_pixel(12, column, tot());
+        map.set_pixel(13, column, tot());
+        map.set_pixel(15, column - 1, tot());
+        map.set_pixel(16, column - 1, tot());
+        map.set_pixel(16, column, tot());
+        map.set_pixel(19, column - 1, tot());
+        map.set_pixel(19, column + 1, tot());
+        map.set_pixel(22, column - 1, tot());
+        map.set_pixel(24, column, tot());
+        map.set_pixel(27, column + 1, tot());
+        map.set_pixel(28, column, tot());
+        map.set_pixel(29, column - 1, tot());
+      end
+    endfunction
+
+    // Partials of one scanner that join only through the neighbouring bank.
+    function void neighbour_joins(hmm_hitmap map);
+      for (int boundary = 1; boundary < BANKS; boundary++) begin
+        int column;
+        column = BANK_COLUMNS * boundary;
+        if (boundary % 2) begin
+          for (int row = 3; row <= 11; row++) map.set_pixel(row, column - 1, tot());
+          map.set_pixel(3, column, tot());
+          map.set_pixel(7, column, tot());
+          map.set_pixel(8, column + 1, tot());
+          map.set_pixel(12, column, tot());
+        end else begin
+          for (int row = 18; row <= 26; row++) map.set_pixel(row, column, tot());
+          map.set_pixel(17, column - 1, tot());
+          map.set_pixel(21, column - 2, tot());
+          map.set_pixel(22, column - 1, tot());
+          map.set_pixel(26, column - 1, tot());
+        end
+      end
+    endfunction
+
+    // Runs under the gap of a hull, runs across segment and chip-row boundaries, module edges.
+    function void gaps_and_edges(hmm_hitmap map);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        int base;
+        base = BANK_COLUMNS * bank;
+        for (int column = 20; column <= 30; column++) map.set_pixel(2, base + column, tot());
+        map.set_pixel(3, base + 20, tot());
+        map.set_pixel(3, base + 30, tot());
+        map.set_pixel(4, base + 25, tot());
+        map.set_pixel(4, base + 33, tot());
+        for (int column = 44; column <= 52; column++) map.set_pixel(7, base + column, tot());
+        map.set_pixel(15, base + 60 + bank, tot());
+        map.set_pixel(16, base + 61 + bank, tot());
+        map.set_pixel(15, base + 90, tot());
+        map.set_pixel(16, base + 90, tot());
+        map.set_pixel(17, base + 90, tot());
+        for (int column = 60; column <= 100; column++) map.set_pixel(25, base + column, tot());
+      end
+      map.set_pixel(10, 0, tot());
+      map.set_pixel(11, BANKS * BANK_COLUMNS - 1, tot());
+      map.set_pixel(31, 0, tot());
+      map.set_pixel(31, BANKS * BANK_COLUMNS - 1, tot());
+    endfunction
+
+    // Four partials of one scanner, each from bank column 0 east and then down to row 31, joined
+    // only through a column-127 line of the western neighbour. All close at the end of the scan.
+    function void partials_at_scan_end(hmm_hitmap map, int boundary);
+      int base;
+      base = BANK_COLUMNS * boundary;
+      for (int row = 20; row < ROWS; row++) map.set_pixel(row, base - 1, tot());
+      for (int partial = 0; partial < 4; partial++) begin
+        int east;
+        east = 90 - 20 * partial;
+        for (int column = 0; column <= east; column++) map.set_pixel(20 + 2 * partial, base + column, tot());
+        for (int row = 21 + 2 * partial; row < ROWS; row++) map.set_pixel(row, base + east, tot());
+      end
+    endfunction
+
+    // Clusters closing in distinct rows for the latency measurement.
+    function void isolated(hmm_hitmap map, int variant);
+      if (variant == 3) begin
+        partials_at_scan_end(map, 3);
+        for (int index = 0; index < 4; index++) map.set_pixel(1 + 4 * index, 64 + 200 * index, tot());
+        return;
+      end
+      for (int index = 0; index < 8; index++) begin
+        int row;
+        int column;
+        row = 1 + 4 * index;
+        if (row > 31) row = 31;
+        column = BANK_COLUMNS * ((index + variant) % BANKS) + 16 * ((index + 3 * variant) % 8) + 5 + variant;
+        case ((index + variant) % 4)
+          0: map.set_pixel(row, column, tot());
+          1: begin
+            map.set_pixel(row, column, tot());
+            map.set_pixel(row, column + 1, tot());
+          end
+          2: begin
+            map.set_pixel(row - 1, BANK_COLUMNS * ((index % 7) + 1) - 1, tot());
+            map.set_pixel(row, BANK_COLUMNS * ((index % 7) + 1), tot());
+          end
+          default: map.set_pixel(row, column + 10, tot());
+        endcase
+      end
+      map.set_pixel(30, 500 + variant, tot());
+      map.set_pixel(31, 520 + variant, tot());
+    endfunction
+
+    // BEYOND THE CONDITIONS
+    // 192 words in one bank, four runs of two segments in 24 rows.
+    function void bank_overload(hmm_hitmap map, int bank);
+      for (int row = 0; row < 30; row++) begin
+        if (row % 5 == 4) continue;
+        for (int run = 0; run < 4; run++)
+          for (int column = 0; column < 30; column++)
+            map.set_pixel(row, BANK_COLUMNS * bank + 32 * run + column, tot());
+      end
+    endfunction
+
+    // Twice TABLE_DEPTH single pixels at the east end of one row fill the table, which is still full
+    // when as many runs arrive at the west end of the next row (one segment of eight runs for a depth
+    // of 4). Every run of the second row overflows.
+    function void table_overflow(hmm_hitmap map, int bank, int row);
+      for (int run = 0; run < 2 * table_depth; run++) begin
+        map.set_pixel(row, BANK_COLUMNS * (bank + 1) - 4 * table_depth + 2 * run, tot());
+        map.set_pixel(row + 1, BANK_COLUMNS * bank + 2 * run, tot());
+      end
+    endfunction
+
+    // 320 single pixels, beyond the 263 clusters of one trigger.
+    function void many_clusters(hmm_hitmap map);
+      for (int row = 0; row < 30; row++)
+        for (int bank = 0; bank < BANKS; bank++) begin
+          map.set_pixel(row, BANK_COLUMNS * bank + 5 + 30 * (row % 3), tot());
+          if (row % 3 == 0) map.set_pixel(row, BANK_COLUMNS * bank + 110, tot());
+        end
+    endfunction
+
+    // Thirty-two clusters close in each of five rows, beyond 8k + 16.
+    function void bunched_beyond(hmm_hitmap map);
+      for (int row = 22; row <= 30; row += 2)
+        for (int bank = 0; bank < BANKS; bank++)
+          for (int run = 0; run < 4; run++)
+            map.set_pixel(row, BANK_COLUMNS * bank + 10 + 30 * run + (row % 4), tot());
+    endfunction
+  endclass
+
+  // LINK RECORDS OF A TRIGGER
+  // Options vary the order and add all-zero records and replaced segments.
+  class hmm_records;
+    hmm_random random;
+    int shuffle_percent;
+    int zero_percent;
+    int replace_percent;
+    int gap_percent;
+    int gap_max;
+
+    function new(hmm_random generator);
+      random = generator;
+      plain();
+    endfunction
+
+    function void plain();
+      shuffle_percent = 0;
+      zero_percent = 0;
+      replace_percent = 0;
+      gap_percent = 0;
+      gap_max = 0;
+    endfunction
+
+    function link_record_t make(bit [4:0] tag, int row, int segment, bit [63:0] tot);
+      link_record_t record;
+      record.tag = tag;
+      record.last = 0;
+      record.row = row[3:0];
+      record.segment = segment[2:0];
+      record.tot = tot;
+      record.measure = 0;
+      record.gap = (gap_max > 0 && random.chance(gap_percent)) ? random.range(1, gap_max) : 0;
+      return record;
+    endfunction
+
+    function void build(hmm_hitmap map, int link, bit [4:0] tag, ref link_record_t records[$]);
+      link_record_t list[$];
+      for (int row = 0; row < 16; row++)
+        for (int segment = 0; segment < SEGMENTS; segment++) begin
+          bit [63:0] tot;
+          tot = map.link_tot(link, row, segment);
+          if (tot != 0) begin
+            if (random.chance(replace_percent)) list.push_back(make(tag, row, segment, random.word() | 64'h1));
+            list.push_back(make(tag, row, segment, tot));
+            if (random.chance(zero_percent)) list.push_back(make(tag, row, segment, 64'h0));
+          end else if (random.chance(zero_percent / 4)) begin
+            list.push_back(make(tag, row, segment, 64'h0));
+          end
+        end
+
+      // Swaps keep a replaced segment ahead of its replacement.
+      for (int index = 1; index < list.size(); index++)
+        if (random.chance(shuffle_percent) &&
+            !(list[index].row == list[index - 1].row && list[index].segment == list[index - 1].segment)) begin
+          link_record_t swap;
+          swap = list[index];
+          list[index] = list[index - 1];
+          list[index - 1] = swap;
+        end
+
+      if (list.size() == 0) begin
+        int row;
+        int segment;
+        row = random.range(0, 15);
+        segment = random.range(0, 7);
+        list.push_back(make(tag, row, segment, 64'h0));
+      end
+      list[list.size() - 1].last = 1;
+      foreach (list[index]) records.push_back(list[index]);
+    endfunction
+  endclass
+
+endpackage
