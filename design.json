@@ -7,8 +7,12 @@
     "rtl/hmm_clock_gate.sv",
     "rtl/hmm_edge_merger.sv",
     "rtl/hmm_input_stage.sv",
+    "rtl/hmm_merge_groups.sv",
+    "rtl/hmm_merge_input.sv",
+    "rtl/hmm_merge_queue.sv",
     "rtl/hmm_reset_sync.sv",
     "rtl/hmm_row_scanner.sv",
+    "rtl/hmm_scan_accumulator.sv",
     "rtl/hmm_scan_decode.sv",
     "rtl/hmm_scan_table.sv",
     "rtl/hmm_sram_bank.sv",

@@ -38,31 +38,47 @@ module hmm_edge_merger
 
   localparam int ENTRIES = 2 * DEPTH;
   localparam int INDEX_WIDTH = $clog2(ENTRIES);
-  localparam int SLOTS = COLUMNS * ENTRIES;
-  // A group with no open member is finished at the row end that leaves it so. At a row
-  // end every open entry belongs to a row that keeps the bound, so at most DEPTH entries
-  // per bank carry a group, plus one held for each side of a boundary from the last row.
-  localparam int GROUPS = COLUMNS * DEPTH + 2 * COLUMNS;
+  localparam int BOUNDARIES = COLUMNS - 1;
+  // Boundary entries a scanner can hold: every entry open at a row end has a run in that row.
+  localparam int RECORDS = DEPTH;
+  // Groups open at a row end, one per open entry, plus room for the new groups of one row
+  // end while the finished ones are still being sent.
+  localparam int GROUPS = COLUMNS * DEPTH + COLUMNS;
   localparam int GROUP_WIDTH = $clog2(GROUPS);
-  localparam int ITEM_WIDTH = 48 + 5 * ENTRIES;
-  localparam int INPUT_DEPTH = 2;
-  localparam int QUEUE_WIDTH = $clog2(QUEUE_DEPTH);
+  localparam int PARTIAL_WIDTH = 51 + INDEX_WIDTH;
+  localparam int ROW_END_WIDTH = 16 + 2 * INDEX_WIDTH + ENTRIES * (INDEX_WIDTH + 1);
+  localparam int ITEM_WIDTH = (PARTIAL_WIDTH > ROW_END_WIDTH) ? PARTIAL_WIDTH : ROW_END_WIDTH;
+  localparam int BODY_WIDTH = 44;
+  localparam int QUEUE_WIDTH = 1 + TAG_WIDTH + BODY_WIDTH;
+  localparam int COUNT_WIDTH = $clog2(QUEUE_DEPTH) + 1;
+  localparam int HOLD_AFTER = 4;                     // cycles a scanner may wait before hold
+  localparam int HOLD_ROOM = 2;                      // free queue places that raise hold
+  localparam int DEST_BASE = 16 + 2 * INDEX_WIDTH;
 
   localparam logic [1:0] KIND_PARTIAL = 2'd0;
   localparam logic [1:0] KIND_ROW_END = 2'd1;
   localparam logic [1:0] KIND_END = 2'd2;
 
   typedef struct packed {
-    logic [4:0] north;
-    logic [4:0] south;
-    logic [9:0] west;
-    logic [9:0] east;
-    logic [6:0] count;
+    logic [4:0]  north;
+    logic [4:0]  south;
+    logic [9:0]  west;
+    logic [9:0]  east;
+    logic [6:0]  count;
     logic [11:0] charge;
   } group_t;
 
   localparam group_t EMPTY_GROUP = '{north: 5'd31, south: 5'd0, west: 10'd1023, east: 10'd0,
                                      count: 7'd0, charge: 12'd0};
+
+  typedef enum logic [2:0] {
+    OP_NONE,
+    OP_ACCUMULATE,
+    OP_LOAD,
+    OP_EMIT,
+    OP_PASS,
+    OP_TRAILER
+  } operation_t;
 
   function automatic group_t combine(group_t a, group_t b);
     group_t result;
@@ -79,705 +95,151 @@ module hmm_edge_merger
     return result;
   endfunction
 
-  function automatic logic [63:0] cluster_record(group_t g, logic [TAG_WIDTH-1:0] tag);
-    logic [63:0] result;
-    logic [9:0]  width;
-    logic [4:0]  height;
+  // Record bits [48:5] of the output word
+  function automatic logic [BODY_WIDTH-1:0] record_body(group_t g);
+    logic [BODY_WIDTH-1:0] body;
+    logic [9:0]            width;
     width = g.east - g.west;
-    height = g.south - g.north;
+    body = '0;
+    body[9:0] = g.west;
+    body[14:10] = g.north;
+    body[19:15] = (width > 10'd31) ? 5'd31 : width[4:0];
+    body[24:20] = g.south - g.north;
+    body[31:25] = g.count;
+    body[43:32] = g.charge;
+    return body;
+  endfunction
+
+  // Record bits of a partial inside one bank
+  function automatic logic [BODY_WIDTH-1:0] partial_body(logic [42:0] cluster, int column);
+    logic [BODY_WIDTH-1:0] body;
+    logic [6:0]            width;
+    width = cluster[25:19] - cluster[32:26];
+    body = '0;
+    body[9:0] = 10'(column * 128) + 10'(cluster[32:26]);
+    body[14:10] = cluster[42:38];
+    body[19:15] = (width > 7'd31) ? 5'd31 : width[4:0];
+    body[24:20] = cluster[37:33] - cluster[42:38];
+    body[31:25] = cluster[18:12];
+    body[43:32] = cluster[11:0];
+    return body;
+  endfunction
+
+  // Lowest set bit, through a prefix OR of logarithmic depth
+  function automatic logic [GROUPS-1:0] first_one(logic [GROUPS-1:0] vector);
+    logic [GROUPS-1:0] below;
+    below = vector;
+    for (int shift = 1; shift < GROUPS; shift = 2 * shift) begin
+      below = below | (below << shift);
+    end
+    return vector & ~(below << 1);
+  endfunction
+
+  function automatic logic [GROUPS-1:0] decode(logic [GROUP_WIDTH-1:0] index);
+    logic [GROUPS-1:0] result;
     result = '0;
-    result[4:0] = tag;
-    result[14:5] = g.west;
-    result[19:15] = g.north;
-    result[24:20] = (width > 10'd31) ? 5'd31 : width[4:0];
-    result[29:25] = height;
-    result[36:30] = g.count;
-    result[48:37] = g.charge;
+    for (int g = 0; g < GROUPS; g++) begin
+      result[g] = (index == GROUP_WIDTH'(g));
+    end
     return result;
   endfunction
 
   // INPUT BUFFERS
-  // Two items per scanner, with a registered ready that is high while one more fits.
-  logic [COLUMNS-1:0][INPUT_DEPTH-1:0][ITEM_WIDTH-1:0] input_item;
-  logic [COLUMNS-1:0][1:0]                             input_count;
-  logic [COLUMNS-1:0]                                  head_valid;
-  logic [COLUMNS-1:0][ITEM_WIDTH-1:0]                  head;
-  logic [COLUMNS-1:0]                                  pop;
-  logic [COLUMNS-1:0]                                  push;
+  logic [COLUMNS-1:0]                 head_valid;
+  logic [COLUMNS-1:0][ITEM_WIDTH-1:0] head;
+  logic [COLUMNS-1:0]                 pop;
+  logic [COLUMNS-1:0]                 input_full;
 
-  always_comb begin
-    for (int c = 0; c < COLUMNS; c++) begin
-      push[c] = report_valid[c] && report_ready[c];
-      head_valid[c] = (input_count[c] != 2'd0);
-      head[c] = input_item[c][0];
-    end
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_input
+    hmm_merge_input #(
+      .DEPTH       (DEPTH),
+      .REPORT_WIDTH(REPORT_WIDTH),
+      .ITEM_WIDTH  (ITEM_WIDTH)
+    ) u_input (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .report_valid(report_valid[c]),
+      .report_ready(report_ready[c]),
+      .report_data (report_data[REPORT_WIDTH*c +: REPORT_WIDTH]),
+      .head_valid  (head_valid[c]),
+      .head        (head[c]),
+      .pop         (pop[c]),
+      .full        (input_full[c])
+    );
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      input_count <= '0;
-      report_ready <= '0;
-    end else begin
-      for (int c = 0; c < COLUMNS; c++) begin
-        input_count[c] <= input_count[c] + 2'(push[c]) - 2'(pop[c]);
-        report_ready[c] <= (input_count[c] + 2'(push[c]) - 2'(pop[c])) < 2'(INPUT_DEPTH);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < COLUMNS; c++) begin
-      if (pop[c]) begin
-        input_item[c][0] <= input_item[c][1];
-      end
-      if (push[c]) begin
-        if (input_count[c] == 2'd0 || (input_count[c] == 2'd1 && pop[c])) begin
-          input_item[c][0] <= report_data[REPORT_WIDTH*c +: ITEM_WIDTH];
-        end else begin
-          input_item[c][1] <= report_data[REPORT_WIDTH*c +: ITEM_WIDTH];
-        end
-      end
-    end
-  end
-
-  // Fields of the heads
-  logic [COLUMNS-1:0][1:0]             head_kind;
-  logic [COLUMNS-1:0][INDEX_WIDTH-1:0] head_entry;
-  logic [COLUMNS-1:0]                  head_linked;
-  group_t [COLUMNS-1:0]                head_group;
-  logic [COLUMNS-1:0]                  head_west_valid;
-  logic [COLUMNS-1:0][INDEX_WIDTH-1:0] head_west_entry;
-  logic [COLUMNS-1:0]                  head_east_valid;
-  logic [COLUMNS-1:0][INDEX_WIDTH-1:0] head_east_entry;
-  logic [COLUMNS-1:0][6:0]             head_overflow;
-  logic [COLUMNS-1:0]                  head_linked_merge;
-  logic [COLUMNS-1:0][ENTRIES-1:0]                  head_dest_valid;
-  logic [COLUMNS-1:0][ENTRIES-1:0][INDEX_WIDTH-1:0] head_dest_entry;
+  // HEAD FIELDS
+  logic [COLUMNS-1:0][1:0]                         head_kind;
+  logic [COLUMNS-1:0][ROW_WIDTH-1:0]               head_row;
+  logic [COLUMNS-1:0][INDEX_WIDTH-1:0]             head_entry;
+  logic [COLUMNS-1:0]                              head_linked;
+  logic [COLUMNS-1:0][42:0]                        head_cluster;
+  logic [COLUMNS-1:0]                              west_on;
+  logic [COLUMNS-1:0][INDEX_WIDTH-1:0]             west_entry;
+  logic [COLUMNS-1:0]                              east_on;
+  logic [COLUMNS-1:0][INDEX_WIDTH-1:0]             east_entry;
+  logic [COLUMNS-1:0][6:0]                         row_overflow;
+  logic [COLUMNS-1:0][ENTRIES-1:0]                 dest_valid;
+  logic [COLUMNS-1:0][ENTRIES-1:0][INDEX_WIDTH-1:0] dest_entry;
+  group_t [COLUMNS-1:0]                            head_group;
 
   always_comb begin
     for (int c = 0; c < COLUMNS; c++) begin
       head_kind[c] = head[c][1:0];
-      head_entry[c] = head[c][2 +: INDEX_WIDTH];
-      head_linked[c] = head[c][11];
-      head_group[c].north = head[c][54:50];
-      head_group[c].south = head[c][49:45];
-      head_group[c].west = 10'(c * 128) + 10'(head[c][44:38]);
-      head_group[c].east = 10'(c * 128) + 10'(head[c][37:31]);
-      head_group[c].count = head[c][30:24];
-      head_group[c].charge = head[c][23:12];
-      head_west_valid[c] = head[c][24];
-      head_west_entry[c] = head[c][25 +: INDEX_WIDTH];
-      head_east_valid[c] = head[c][29];
-      head_east_entry[c] = head[c][30 +: INDEX_WIDTH];
-      head_overflow[c] = head[c][40:34];
-      head_linked_merge[c] = head[c][41];
+      head_row[c] = head[c][6:2];
+      head_entry[c] = head[c][7 +: INDEX_WIDTH];
+      head_linked[c] = head[c][7 + INDEX_WIDTH];
+      head_cluster[c] = head[c][8 + INDEX_WIDTH +: 43];
+      head_group[c].north = head_cluster[c][42:38];
+      head_group[c].south = head_cluster[c][37:33];
+      head_group[c].west = 10'(c * 128) + 10'(head_cluster[c][32:26]);
+      head_group[c].east = 10'(c * 128) + 10'(head_cluster[c][25:19]);
+      head_group[c].count = head_cluster[c][18:12];
+      head_group[c].charge = head_cluster[c][11:0];
+      // The module edges join nothing.
+      west_on[c] = (c > 0) && head[c][7];
+      west_entry[c] = head[c][8 +: INDEX_WIDTH];
+      east_on[c] = (c < COLUMNS - 1) && head[c][8 + INDEX_WIDTH];
+      east_entry[c] = head[c][9 + INDEX_WIDTH +: INDEX_WIDTH];
+      row_overflow[c] = head[c][9 + 2 * INDEX_WIDTH +: 7];
       for (int e = 0; e < ENTRIES; e++) begin
-        head_dest_valid[c][e] = head[c][48 + 5 * e + 4];
-        head_dest_entry[c][e] = head[c][48 + 5 * e +: INDEX_WIDTH];
+        dest_valid[c][e] = head[c][DEST_BASE + (INDEX_WIDTH + 1) * e];
+        dest_entry[c][e] = head[c][DEST_BASE + 1 + (INDEX_WIDTH + 1) * e +: INDEX_WIDTH];
       end
     end
   end
 
-  // GROUP STATE
-  logic [COLUMNS-1:0][ENTRIES-1:0]                  slot_valid;
-  logic [COLUMNS-1:0][ENTRIES-1:0][GROUP_WIDTH-1:0] slot_group;
-  logic [COLUMNS-1:0]                               east_prev_valid;
-  logic [COLUMNS-1:0][GROUP_WIDTH-1:0]              east_prev_group;
-  logic [COLUMNS-1:0]                               west_prev_valid;
-  logic [COLUMNS-1:0][GROUP_WIDTH-1:0]              west_prev_group;
-  logic [GROUPS-1:0]                                group_valid;
-  logic [GROUPS-1:0]                                group_touched;
-  group_t                                           group_acc [GROUPS];
-
-  // ENGINE
-  // Items are taken in scan order: the partials of a row, then the row end of all eight
-  // scanners together, then the next row. Records therefore leave in closing-row order.
-  typedef enum logic [3:0] {
-    RUN,
-    MAP_SERIAL,
-    MAP_APPLY,
-    BOUNDARY,
-    CHECK,
-    FINISH_ALL,
-    TRAILER,
-    UNION_READ,
-    UNION_WRITE
-  } state_t;
-
-  state_t                   state;
-  state_t                   union_return;
-  logic [2:0]               map_column;
-  logic [INDEX_WIDTH-1:0]   map_entry;
-  logic [2:0]               boundary;
-  logic [GROUP_WIDTH-1:0]   union_keep;
-  logic [GROUP_WIDTH-1:0]   union_drop;
-  group_t                   union_buffer;
-  logic [9:0]               record_count;
-  logic [7:0]               overflow_count;
-
-  // Trigger descriptors
-  trigger_t [1:0]           trigger_store;
-  logic [1:0]               trigger_count;
-  trigger_t                 current;
-
-  assign current = trigger_store[0];
-
-  // Output queue
-  logic [QUEUE_DEPTH-1:0][64:0] queue;
-  logic [QUEUE_WIDTH:0]         queue_count;
-  logic                         queue_push;
-  logic [64:0]                  queue_in;
-  logic                         queue_pop;
-
-  // Group read port and comparisons
-  logic [GROUP_WIDTH-1:0]   read_index;
-  group_t                   read_group;
-  logic [GROUP_WIDTH-1:0]   compare_group;
-  logic                     group_open;
-  logic [GROUPS-1:0]        free_group;
-  logic [GROUP_WIDTH-1:0]   first_free;
-  logic                     any_free;
-  logic [GROUP_WIDTH-1:0]   first_touched;
-  logic                     any_touched;
-  logic [GROUP_WIDTH-1:0]   first_group;
-
-  assign read_group = group_acc[read_index];
-
-  // The searches over all groups are registered and checked again before use, because
-  // an unregistered search lies in front of the group read port.
-  logic [GROUP_WIDTH-1:0]   free_index;
-  logic                     free_ready;
-  logic [GROUP_WIDTH-1:0]   touched_index;
-  logic                     touched_ready;
-  logic [GROUP_WIDTH-1:0]   group_index;
-  logic                     group_ready;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      free_index <= '0;
-      touched_index <= '0;
-      group_index <= '0;
-    end else begin
-      free_index <= first_free;
-      touched_index <= first_touched;
-      group_index <= first_group;
-    end
-  end
-
-  assign free_ready = any_free && !group_valid[free_index];
-  assign touched_ready = group_touched[touched_index] && group_valid[touched_index];
-  assign group_ready = group_valid[group_index];
+  logic all_row_end;
+  logic all_end;
+  logic [COLUMNS-1:0] linked_head;
 
   always_comb begin
-    group_open = 1'b0;
-    for (int c = 0; c < COLUMNS; c++) begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (slot_valid[c][e] && slot_group[c][e] == compare_group) begin
-          group_open = 1'b1;
-        end
-      end
-    end
-    free_group = ~group_valid;
-    first_free = '0;
-    any_free = 1'b0;
-    first_touched = '0;
-    any_touched = 1'b0;
-    first_group = '0;
-    for (int g = GROUPS - 1; g >= 0; g--) begin
-      if (free_group[g]) begin
-        first_free = GROUP_WIDTH'(g);
-        any_free = 1'b1;
-      end
-      if (group_touched[g] && group_valid[g]) begin
-        first_touched = GROUP_WIDTH'(g);
-        any_touched = 1'b1;
-      end
-      if (group_valid[g]) begin
-        first_group = GROUP_WIDTH'(g);
-      end
-    end
-  end
-
-  // Head selection
-  logic [COLUMNS-1:0] partial_head;
-  logic [2:0]         partial_column;
-  logic               any_partial;
-  logic               all_row_end;
-  logic               all_end;
-
-  always_comb begin
-    any_partial = 1'b0;
-    partial_column = '0;
     all_row_end = 1'b1;
     all_end = 1'b1;
-    for (int c = COLUMNS - 1; c >= 0; c--) begin
-      partial_head[c] = head_valid[c] && head_kind[c] == KIND_PARTIAL;
-      if (partial_head[c]) begin
-        any_partial = 1'b1;
-        partial_column = 3'(c);
-      end
+    for (int c = 0; c < COLUMNS; c++) begin
       if (!(head_valid[c] && head_kind[c] == KIND_ROW_END)) begin
         all_row_end = 1'b0;
       end
       if (!(head_valid[c] && head_kind[c] == KIND_END)) begin
         all_end = 1'b0;
       end
+      linked_head[c] = head_valid[c] && head_kind[c] == KIND_PARTIAL && head_linked[c];
     end
   end
 
-  // Map of one scanner: the first source with a group wins.
-  logic [ENTRIES-1:0]                  map_new_valid;
-  logic [ENTRIES-1:0][GROUP_WIDTH-1:0] map_new_group;
-  logic                                map_winner_valid;
-  logic [GROUP_WIDTH-1:0]              map_winner_group;
-  logic [COLUMNS-1:0]                  column_has_slot;
-  logic [2:0]                          next_map_column;
-  logic                                more_map_columns;
+  // TRIGGER DESCRIPTORS
+  trigger_t [1:0] trigger_store;
+  logic [1:0]     trigger_count;
+  trigger_t       current;
+  logic           trigger_pop;
 
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      map_new_valid[i] = 1'b0;
-      map_new_group[i] = '0;
-      for (int e = ENTRIES - 1; e >= 0; e--) begin
-        if (slot_valid[map_column][e] && head_dest_valid[map_column][e]
-            && head_dest_entry[map_column][e] == INDEX_WIDTH'(i)) begin
-          map_new_valid[i] = 1'b1;
-          map_new_group[i] = slot_group[map_column][e];
-        end
-      end
-    end
-    map_winner_valid = 1'b0;
-    map_winner_group = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (INDEX_WIDTH'(e) < map_entry && slot_valid[map_column][e] && head_dest_valid[map_column][e]
-          && head_dest_entry[map_column][e] == head_dest_entry[map_column][map_entry]) begin
-        map_winner_valid = 1'b1;
-        map_winner_group = slot_group[map_column][e];
-      end
-    end
-    for (int c = 0; c < COLUMNS; c++) begin
-      column_has_slot[c] = (|slot_valid[c]) || head_linked_merge[c];
-    end
-    more_map_columns = 1'b0;
-    next_map_column = '0;
-    for (int c = COLUMNS - 1; c >= 0; c--) begin
-      if (3'(c) > map_column && column_has_slot[c]) begin
-        more_map_columns = 1'b1;
-        next_map_column = 3'(c);
-      end
-    end
-  end
-
-  // Boundary b joins bank b column 127 and bank b+1 column 0.
-  logic                   east_now;
-  logic                   west_now;
-  logic [INDEX_WIDTH-1:0] east_slot;
-  logic [INDEX_WIDTH-1:0] west_slot;
-  logic [3:0]             candidate_valid;
-  logic [3:0][GROUP_WIDTH-1:0] candidate_group;
-  logic                   conflict;
-  logic [GROUP_WIDTH-1:0] conflict_keep;
-  logic [GROUP_WIDTH-1:0] conflict_drop;
-  logic                   have_group;
-  logic [GROUP_WIDTH-1:0] chosen_group;
-  logic [COLUMNS-2:0]     boundary_busy;
-  logic [2:0]             next_boundary;
-  logic                   more_boundaries;
-  logic [2:0]             first_boundary;
-  logic                   any_boundary;
-
-  always_comb begin
-    east_now = head_east_valid[boundary];
-    east_slot = head_east_entry[boundary];
-    west_now = head_west_valid[3'(boundary + 3'd1)];
-    west_slot = head_west_entry[3'(boundary + 3'd1)];
-    candidate_valid[0] = east_now && slot_valid[boundary][east_slot];
-    candidate_group[0] = slot_group[boundary][east_slot];
-    candidate_valid[1] = west_now && slot_valid[3'(boundary + 3'd1)][west_slot];
-    candidate_group[1] = slot_group[3'(boundary + 3'd1)][west_slot];
-    candidate_valid[2] = east_now && west_prev_valid[3'(boundary + 3'd1)];
-    candidate_group[2] = west_prev_group[3'(boundary + 3'd1)];
-    candidate_valid[3] = west_now && east_prev_valid[boundary];
-    candidate_group[3] = east_prev_group[boundary];
-    have_group = 1'b0;
-    chosen_group = '0;
-    for (int j = 3; j >= 0; j--) begin
-      if (candidate_valid[j]) begin
-        have_group = 1'b1;
-        chosen_group = candidate_group[j];
-      end
-    end
-    conflict = 1'b0;
-    conflict_keep = chosen_group;
-    conflict_drop = chosen_group;
-    for (int j = 0; j < 4; j++) begin
-      if (candidate_valid[j] && candidate_group[j] != chosen_group) begin
-        conflict = 1'b1;
-        conflict_drop = candidate_group[j];
-      end
-    end
-    for (int b = 0; b < COLUMNS - 1; b++) begin
-      boundary_busy[b] = head_east_valid[b] || head_west_valid[b+1];
-    end
-    more_boundaries = 1'b0;
-    next_boundary = '0;
-    any_boundary = 1'b0;
-    first_boundary = '0;
-    for (int b = COLUMNS - 2; b >= 0; b--) begin
-      if (3'(b) > boundary && boundary_busy[b]) begin
-        more_boundaries = 1'b1;
-        next_boundary = 3'(b);
-      end
-      if (boundary_busy[b]) begin
-        any_boundary = 1'b1;
-        first_boundary = 3'(b);
-      end
-    end
-  end
-
-  // Read port address
-  always_comb begin
-    read_index = touched_index;
-    compare_group = touched_index;
-    case (state)
-      RUN: begin
-        read_index = slot_group[partial_column][head_entry[partial_column]];
-      end
-      UNION_READ: begin
-        read_index = union_drop;
-        compare_group = union_drop;
-      end
-      UNION_WRITE: begin
-        read_index = union_keep;
-        compare_group = union_drop;
-      end
-      FINISH_ALL: begin
-        read_index = group_index;
-      end
-      default: begin
-      end
-    endcase
-  end
-
-  // Engine sequence
-  logic [TAG_WIDTH-1:0] tag;
-  logic [6:0]           row_overflow_sum;
-
-  assign tag = current.tag;
-
-  always_comb begin
-    row_overflow_sum = '0;
-    for (int c = 0; c < COLUMNS; c++) begin
-      row_overflow_sum = row_overflow_sum + head_overflow[c];
-    end
-  end
-
-  logic queue_room;
-  logic input_full;
-  logic quiet_row_end;
-
-  // A row end with no group, no owner and no waiting group takes one cycle.
-  assign quiet_row_end = !(|column_has_slot) && !any_boundary && !any_touched;
-  assign queue_room = (queue_count < (QUEUE_WIDTH + 1)'(QUEUE_DEPTH));
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state <= RUN;
-      union_return <= RUN;
-      map_column <= '0;
-      map_entry <= '0;
-      boundary <= '0;
-      union_keep <= '0;
-      union_drop <= '0;
-      slot_valid <= '0;
-      slot_group <= '0;
-      east_prev_valid <= '0;
-      east_prev_group <= '0;
-      west_prev_valid <= '0;
-      west_prev_group <= '0;
-      group_valid <= '0;
-      group_touched <= '0;
-      record_count <= '0;
-      overflow_count <= '0;
-    end else begin
-      case (state)
-        RUN: begin
-          if (any_partial) begin
-            if (head_linked[partial_column] && slot_valid[partial_column][head_entry[partial_column]]) begin
-              group_touched[read_index] <= 1'b1;
-            end else if (queue_room) begin
-              record_count <= (record_count == 10'd1023) ? record_count : record_count + 10'd1;
-              if (head_linked[partial_column]) begin
-                overflow_count <= (overflow_count == 8'd255) ? overflow_count : overflow_count + 8'd1;
-              end
-            end
-          end else if (all_row_end && trigger_count != 2'd0) begin
-            overflow_count <= ((9'(overflow_count) + 9'(row_overflow_sum)) > 9'd255) ? 8'd255
-                              : overflow_count + 8'(row_overflow_sum);
-            map_column <= '0;
-            map_entry <= '0;
-            if (quiet_row_end) begin
-              east_prev_valid <= '0;
-              west_prev_valid <= '0;
-            end else begin
-              state <= head_linked_merge[0] ? MAP_SERIAL : MAP_APPLY;
-            end
-          end else if (all_end && trigger_count != 2'd0) begin
-            state <= FINISH_ALL;
-          end
-        end
-
-        // Several entries with groups merged inside one scanner: unite their groups first.
-        MAP_SERIAL: begin
-          if (slot_valid[map_column][map_entry] && head_dest_valid[map_column][map_entry]
-              && map_winner_valid && map_winner_group != slot_group[map_column][map_entry]) begin
-            union_keep <= map_winner_group;
-            union_drop <= slot_group[map_column][map_entry];
-            union_return <= MAP_SERIAL;
-            state <= UNION_READ;
-          end else if (map_entry == INDEX_WIDTH'(ENTRIES - 1)) begin
-            state <= MAP_APPLY;
-          end else begin
-            map_entry <= map_entry + 1'b1;
-          end
-        end
-
-        MAP_APPLY: begin
-          slot_valid[map_column] <= map_new_valid;
-          slot_group[map_column] <= map_new_group;
-          map_entry <= '0;
-          if (more_map_columns) begin
-            map_column <= next_map_column;
-            state <= head_linked_merge[next_map_column] ? MAP_SERIAL : MAP_APPLY;
-          end else begin
-            boundary <= first_boundary;
-            state <= any_boundary ? BOUNDARY : CHECK;
-          end
-        end
-
-        BOUNDARY: begin
-          if (conflict) begin
-            union_keep <= conflict_keep;
-            union_drop <= conflict_drop;
-            union_return <= BOUNDARY;
-            state <= UNION_READ;
-          end else if (have_group || free_ready) begin
-            if (!have_group) begin
-              group_valid[free_index] <= 1'b1;
-              group_touched[free_index] <= 1'b0;
-            end
-            if (east_now) begin
-              slot_valid[boundary][east_slot] <= 1'b1;
-              slot_group[boundary][east_slot] <= have_group ? chosen_group : free_index;
-            end
-            if (west_now) begin
-              slot_valid[3'(boundary + 3'd1)][west_slot] <= 1'b1;
-              slot_group[3'(boundary + 3'd1)][west_slot] <= have_group ? chosen_group : free_index;
-            end
-            if (more_boundaries) begin
-              boundary <= next_boundary;
-            end else begin
-              state <= CHECK;
-            end
-          end else if (!any_free) begin
-            // No group left: the owners stay without one and leave as split records.
-            if (more_boundaries) begin
-              boundary <= next_boundary;
-            end else begin
-              state <= CHECK;
-            end
-          end
-        end
-
-        CHECK: begin
-          if (touched_ready) begin
-            if (group_open) begin
-              group_touched[touched_index] <= 1'b0;
-            end else if (queue_room) begin
-              group_touched[touched_index] <= 1'b0;
-              group_valid[touched_index] <= 1'b0;
-              record_count <= (record_count == 10'd1023) ? record_count : record_count + 10'd1;
-            end
-          end else if (!any_touched) begin
-            // Row end done: keep this row's owners for the diagonal joins of the next row.
-            for (int c = 0; c < COLUMNS; c++) begin
-              east_prev_valid[c] <= head_east_valid[c] && slot_valid[c][head_east_entry[c]] && (c < COLUMNS - 1);
-              east_prev_group[c] <= slot_group[c][head_east_entry[c]];
-              west_prev_valid[c] <= head_west_valid[c] && slot_valid[c][head_west_entry[c]] && (c > 0);
-              west_prev_group[c] <= slot_group[c][head_west_entry[c]];
-            end
-            state <= RUN;
-          end
-        end
-
-        FINISH_ALL: begin
-          if (|group_valid) begin
-            if (group_ready && queue_room) begin
-              group_valid[group_index] <= 1'b0;
-              group_touched[group_index] <= 1'b0;
-              record_count <= (record_count == 10'd1023) ? record_count : record_count + 10'd1;
-            end
-          end else begin
-            state <= TRAILER;
-          end
-        end
-
-        TRAILER: begin
-          if (queue_room) begin
-            record_count <= '0;
-            overflow_count <= '0;
-            slot_valid <= '0;
-            east_prev_valid <= '0;
-            west_prev_valid <= '0;
-            state <= RUN;
-          end
-        end
-
-        UNION_READ: begin
-          state <= UNION_WRITE;
-        end
-
-        UNION_WRITE: begin
-          group_valid[union_drop] <= 1'b0;
-          group_touched[union_drop] <= 1'b0;
-          if (group_touched[union_drop]) begin
-            group_touched[union_keep] <= 1'b1;
-          end
-          for (int c = 0; c < COLUMNS; c++) begin
-            for (int e = 0; e < ENTRIES; e++) begin
-              if (slot_group[c][e] == union_drop) begin
-                slot_group[c][e] <= union_keep;
-              end
-            end
-            if (east_prev_group[c] == union_drop) begin
-              east_prev_group[c] <= union_keep;
-            end
-            if (west_prev_group[c] == union_drop) begin
-              west_prev_group[c] <= union_keep;
-            end
-          end
-          state <= union_return;
-        end
-
-        default: begin
-          state <= RUN;
-        end
-      endcase
-    end
-  end
-
-  // Pops of the input buffers
-  always_comb begin
-    pop = '0;
-    if (state == RUN && any_partial) begin
-      if ((head_linked[partial_column] && slot_valid[partial_column][head_entry[partial_column]]) || queue_room) begin
-        pop[partial_column] = 1'b1;
-      end
-    end
-    if (state == CHECK && !touched_ready && !any_touched) begin
-      pop = '1;
-    end
-    if (state == RUN && !any_partial && all_row_end && trigger_count != 2'd0 && quiet_row_end) begin
-      pop = '1;
-    end
-    if (state == TRAILER && queue_room) begin
-      pop = '1;
-    end
-  end
-
-  // Group writes
-  group_t group_write;
-  logic   group_write_enable;
-  logic [GROUP_WIDTH-1:0] group_write_index;
-
-  always_comb begin
-    group_write_enable = 1'b0;
-    group_write_index = read_index;
-    group_write = combine(read_group, head_group[partial_column]);
-    if (state == RUN && any_partial && head_linked[partial_column]
-        && slot_valid[partial_column][head_entry[partial_column]]) begin
-      group_write_enable = 1'b1;
-    end
-    if (state == BOUNDARY && !conflict && !have_group && free_ready) begin
-      group_write_enable = 1'b1;
-      group_write_index = free_index;
-      group_write = EMPTY_GROUP;
-    end
-    if (state == UNION_WRITE) begin
-      group_write_enable = 1'b1;
-      group_write = combine(read_group, union_buffer);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (state == UNION_READ) begin
-      union_buffer <= read_group;
-    end
-  end
-
-  logic [GROUPS-1:0] group_clk;
-
-  for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    group_t acc_q;
-
-    hmm_clock_gate u_group_gate (
-      .clk        (clk),
-      .enable     (group_write_enable && group_write_index == GROUP_WIDTH'(g)),
-      .test_enable(scan_en),
-      .gated_clk  (group_clk[g])
-    );
-
-    always_ff @(posedge group_clk[g]) begin
-      acc_q <= group_write;
-    end
-
-    assign group_acc[g] = acc_q;
-  end
-
-  // Records into the queue
-  logic [63:0] trailer_word;
-
-  always_comb begin
-    trailer_word = '0;
-    trailer_word[4:0] = current.tag;
-    trailer_word[14:5] = record_count;
-    trailer_word[19:15] = (overflow_count > 8'd31) ? 5'd31 : overflow_count[4:0];
-    trailer_word[20] = current.mismatch;
-    trailer_word[21] = current.discarded;
-    trailer_word[22] = (overflow_count != 8'd0);
-
-    queue_push = 1'b0;
-    queue_in = {1'b0, cluster_record(read_group, tag)};
-    if (state == RUN && any_partial && queue_room
-        && !(head_linked[partial_column] && slot_valid[partial_column][head_entry[partial_column]])) begin
-      queue_push = 1'b1;
-      queue_in = {1'b0, cluster_record(head_group[partial_column], tag)};
-    end
-    if (state == CHECK && touched_ready && !group_open && queue_room) begin
-      queue_push = 1'b1;
-    end
-    if (state == FINISH_ALL && group_ready && queue_room) begin
-      queue_push = 1'b1;
-    end
-    if (state == TRAILER && queue_room) begin
-      queue_push = 1'b1;
-      queue_in = {1'b1, trailer_word};
-    end
-  end
-
-  // Trigger descriptors and trailer statistics
-  logic [1:0][7:0] trailer_overflow;
-  logic [1:0]      trailer_overflow_count;
-  logic            trigger_pop;
-
-  assign trigger_pop = (state == TRAILER) && queue_room;
+  assign current = trigger_store[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trigger_store <= '0;
       trigger_count <= '0;
-      trailer_overflow <= '0;
-      trailer_overflow_count <= '0;
     end else begin
       if (trigger_pop) begin
         trigger_store[0] <= trigger_store[1];
@@ -790,26 +252,866 @@ module hmm_edge_merger
         trigger_store[trigger_count[0]] <= trigger;
         trigger_count <= trigger_count + 2'd1;
       end
+    end
+  end
 
-      if (trigger_pop) begin
-        trailer_overflow[trailer_overflow_count[0]] <= overflow_count;
-        trailer_overflow_count <= trailer_overflow_count + 2'd1;
-        if (stat_trailer) begin
-          trailer_overflow[0] <= trailer_overflow[1];
-          trailer_overflow[trailer_overflow_count[0] - 1'b1] <= overflow_count;
-          trailer_overflow_count <= trailer_overflow_count;
+  // GROUP DATAPATH
+  // The operation register holds a one-hot group select, so that every group's write
+  // enable comes straight from a flop.
+  operation_t        op;
+  logic [GROUPS-1:0] op_select;
+  group_t            op_operand;
+  group_t            read_raw;
+  group_t            read_value;
+  group_t            result;
+  group_t            emit_group;
+  logic [GROUPS-1:0] alive;
+  logic [GROUPS-1:0] fresh;
+  logic [GROUPS-1:0] candidate;
+  logic [GROUPS-1:0] finishing;
+
+  // The sum is written one cycle later from registers, which keeps the write bus of all
+  // groups off the adder path. A read of that group in between takes the pending sum.
+  logic              write_pending;
+  logic [GROUPS-1:0] write_select;
+  group_t            write_data;
+  group_t            stored;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+      write_select <= '0;
+    end else begin
+      write_pending <= op == OP_ACCUMULATE;
+      write_select <= op_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (op == OP_ACCUMULATE) begin
+      write_data <= result;
+    end
+  end
+
+  hmm_merge_groups #(
+    .GROUPS(GROUPS),
+    .WIDTH ($bits(group_t))
+  ) u_groups (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .select    (op_select),
+    .write_select(write_select),
+    .write     (write_pending),
+    .write_data(write_data),
+    .read_data (stored)
+  );
+
+  assign read_raw = (write_pending && (write_select & op_select) != '0) ? write_data : stored;
+
+  // A group taken as a spare has no content yet and reads as empty.
+  assign read_value = |(fresh & op_select) ? EMPTY_GROUP : read_raw;
+  assign result = combine(read_value, op_operand);
+  assign emit_group = (op == OP_PASS) ? op_operand : read_value;
+
+  // OUTPUT QUEUE PORTS
+  logic [COUNT_WIDTH-1:0] queue_count;
+  logic [COUNT_WIDTH-1:0] queue_room;
+  logic                   group_request;
+  logic                   group_push;
+  logic                   op_stall;
+  logic [QUEUE_WIDTH-1:0] group_entry;
+  logic [9:0]             record_count;
+  logic [7:0]             overflow_count;
+  logic [BODY_WIDTH-1:0]  trailer_body;
+
+  assign queue_room = COUNT_WIDTH'(QUEUE_DEPTH) - queue_count;
+
+  always_comb begin
+    trailer_body = '0;
+    trailer_body[9:0] = record_count;
+    trailer_body[14:10] = (overflow_count > 8'd31) ? 5'd31 : overflow_count[4:0];
+    trailer_body[15] = current.mismatch;
+    trailer_body[16] = current.discarded;
+    trailer_body[17] = (overflow_count != 8'd0);
+    trailer_body[25:18] = overflow_count;
+    group_request = op == OP_EMIT || op == OP_PASS || op == OP_TRAILER;
+    group_push = group_request && queue_room != '0;
+    op_stall = group_request && queue_room == '0;
+    if (op == OP_TRAILER) begin
+      group_entry = {1'b1, current.tag, trailer_body};
+    end else begin
+      group_entry = {1'b0, current.tag, record_body(emit_group)};
+    end
+  end
+
+  // PARTIAL SELECTION
+  // Per cycle one linked partial goes to the group engine and up to two interior records go
+  // to the queue. An interior partial may leave once every group that finishes in an
+  // earlier row is queued (the released row).
+  logic [5:0]         released;
+  logic               engine_free;
+  logic [COLUMNS-1:0] interior_ok;
+  logic [1:0]         capacity;
+  logic [COLUMNS-1:0] pick_first;
+  logic [COLUMNS-1:0] pick_second;
+  logic               first_linked;
+  logic               first_interior;
+  logic               second_interior;
+  logic [COLUMNS-1:0] first_candidates;
+  logic [COLUMNS-1:0] waiting;
+  logic [COLUMNS-1:0] linked_pick;
+  group_t             first_group;
+  logic [COLUMNS-1:0][BODY_WIDTH-1:0] head_body;
+  logic [BODY_WIDTH-1:0] first_body;
+  logic [BODY_WIDTH-1:0] second_body;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= '0;
+    end else begin
+      waiting <= input_full & report_valid & ~pop;
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      interior_ok[c] = head_valid[c] && head_kind[c] == KIND_PARTIAL && !head_linked[c]
+                       && {1'b0, head_row[c]} <= released;
+    end
+    if (group_request) begin
+      capacity = (queue_room >= COUNT_WIDTH'(2)) ? 2'd1 : 2'd0;
+    end else if (queue_room >= COUNT_WIDTH'(2)) begin
+      capacity = 2'd2;
+    end else begin
+      capacity = (queue_room != '0) ? 2'd1 : 2'd0;
+    end
+    // A linked partial goes to the group engine whenever it is free. Interior records take
+    // the lowest and the highest eligible scanner, those that wait behind a full buffer
+    // first.
+    linked_pick = linked_head & ~(linked_head - COLUMNS'(1));
+    first_linked = engine_free && linked_head != '0;
+    first_candidates = interior_ok;
+    if ((interior_ok & waiting) != '0) begin
+      first_candidates = interior_ok & waiting;
+    end
+    pick_first = '0;
+    pick_second = '0;
+    if (capacity != 2'd0) begin
+      pick_first = first_candidates & ~(first_candidates - COLUMNS'(1));
+    end
+    if (capacity == 2'd2) begin
+      for (int c = 0; c < COLUMNS; c++) begin
+        if (first_candidates[c]) begin
+          pick_second = '0;
+          pick_second[c] = 1'b1;
         end
-      end else if (stat_trailer) begin
-        trailer_overflow[0] <= trailer_overflow[1];
-        trailer_overflow_count <= trailer_overflow_count - 2'd1;
+      end
+      pick_second = pick_second & ~pick_first;
+    end
+    first_interior = |pick_first;
+    second_interior = |pick_second;
+    first_group = '0;
+    first_body = '0;
+    second_body = '0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      head_body[c] = partial_body(head_cluster[c], c);
+      first_group = first_group | (head_group[c] & {$bits(group_t){linked_pick[c]}});
+      first_body = first_body | (head_body[c] & {BODY_WIDTH{pick_first[c]}});
+      second_body = second_body | (head_body[c] & {BODY_WIDTH{pick_second[c]}});
+    end
+  end
+
+  // BOUNDARY RECORDS
+  // Per scanner, the entries that carry a group: the entry number as of the start of the
+  // current row and the group. At most one record names an entry.
+  logic [COLUMNS-1:0][RECORDS-1:0]                  record_valid;
+  logic [COLUMNS-1:0][RECORDS-1:0][INDEX_WIDTH-1:0] record_entry;
+  logic [COLUMNS-1:0][RECORDS-1:0][GROUP_WIDTH-1:0] record_group;
+  logic [COLUMNS-1:0]                               east_prev_valid;
+  logic [COLUMNS-1:0][GROUP_WIDTH-1:0]              east_prev_group;
+  logic [COLUMNS-1:0]                               west_prev_valid;
+  logic [COLUMNS-1:0][GROUP_WIDTH-1:0]              west_prev_group;
+
+  // LINKED PARTIAL
+  logic [COLUMNS-1:0][RECORDS-1:0] linked_match;
+  logic                            linked_found;
+  logic [GROUP_WIDTH-1:0]          linked_group;
+  logic                            linked_last;
+  logic                            linked_referenced;
+
+  always_comb begin
+    linked_found = 1'b0;
+    linked_group = '0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      for (int k = 0; k < RECORDS; k++) begin
+        linked_match[c][k] = linked_pick[c] && record_valid[c][k] && record_entry[c][k] == head_entry[c];
+        linked_found = linked_found || linked_match[c][k];
+        linked_group = linked_group | (record_group[c][k] & {GROUP_WIDTH{linked_match[c][k]}});
+      end
+    end
+    // No other entry holds the group, so it is complete unless a previous owner joins it.
+    linked_last = 1'b1;
+    for (int c = 0; c < COLUMNS; c++) begin
+      for (int k = 0; k < RECORDS; k++) begin
+        if (record_valid[c][k] && !linked_match[c][k] && record_group[c][k] == linked_group) begin
+          linked_last = 1'b0;
+        end
+      end
+    end
+    linked_referenced = 1'b0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      if ((east_prev_valid[c] && east_prev_group[c] == linked_group)
+          || (west_prev_valid[c] && west_prev_group[c] == linked_group)) begin
+        linked_referenced = 1'b1;
       end
     end
   end
 
-  // OUTPUT QUEUE AND REGISTER
+  // ROW END: RECORD MAP
+  // Every record follows the destination map of its scanner. Records whose entries merged
+  // keep the lowest one; if their groups differ, the groups are united first.
+  logic [COLUMNS-1:0][RECORDS-1:0]                  map_valid;
+  logic [COLUMNS-1:0][RECORDS-1:0][INDEX_WIDTH-1:0] map_entry;
+  logic [COLUMNS-1:0][RECORDS-1:0]                  duplicate;
+  logic [COLUMNS-1:0]                               clash;
+  logic [COLUMNS-1:0][GROUP_WIDTH-1:0]              clash_keep;
+  logic [COLUMNS-1:0][GROUP_WIDTH-1:0]              clash_drop;
+  logic [BOUNDARIES-1:0]                            active;
+  logic [9:0]                                       overflow_sum;
+
+  always_comb begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      clash[c] = 1'b0;
+      clash_keep[c] = '0;
+      clash_drop[c] = '0;
+      for (int k = 0; k < RECORDS; k++) begin
+        map_valid[c][k] = record_valid[c][k] && dest_valid[c][record_entry[c][k]];
+        map_entry[c][k] = dest_entry[c][record_entry[c][k]];
+      end
+      for (int k = 0; k < RECORDS; k++) begin
+        duplicate[c][k] = 1'b0;
+        for (int j = 0; j < k; j++) begin
+          if (map_valid[c][j] && map_valid[c][k] && map_entry[c][j] == map_entry[c][k]) begin
+            duplicate[c][k] = 1'b1;
+            if (record_group[c][j] != record_group[c][k]) begin
+              clash[c] = 1'b1;
+              clash_keep[c] = record_group[c][j];
+              clash_drop[c] = record_group[c][k];
+            end
+          end
+        end
+      end
+    end
+    for (int b = 0; b < BOUNDARIES; b++) begin
+      active[b] = east_on[b] || west_on[b+1];
+    end
+    overflow_sum = '0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      overflow_sum = overflow_sum + 10'(row_overflow[c]);
+    end
+  end
+
+  // ROW END: BOUNDARIES
+  // The owners of columns 0 and 127 are latched when the row ends are taken, and the active
+  // boundaries are then settled one per cycle, west to east. An entry that owns both columns
+  // of its bank therefore has its record before the east boundary looks for it.
+  logic [COLUMNS-1:0]                  west_latched;
+  logic [COLUMNS-1:0][INDEX_WIDTH-1:0] west_latched_entry;
+  logic [COLUMNS-1:0]                  east_latched;
+  logic [COLUMNS-1:0][INDEX_WIDTH-1:0] east_latched_entry;
+  logic [BOUNDARIES-1:0]               pending;
+  logic [BOUNDARIES-1:0]               current_boundary;
+  logic [BOUNDARIES-1:0]               next_boundary;
+  logic [BOUNDARIES-1:0]               later_boundaries;
+  logic [COLUMNS-1:0]                  east_bank;
+  logic [COLUMNS-1:0]                  west_bank;
+  logic                                east_now;
+  logic                                west_now;
+  logic [INDEX_WIDTH-1:0]              east_now_entry;
+  logic [INDEX_WIDTH-1:0]              west_now_entry;
+  logic                                east_found;
+  logic                                west_found;
+  logic [GROUP_WIDTH-1:0]              east_group;
+  logic [GROUP_WIDTH-1:0]              west_group;
+  logic [RECORDS-1:0]                  east_free;
+  logic [RECORDS-1:0]                  west_free;
+  logic                                east_owner;
+  logic                                west_owner;
+  logic                                prev_west_valid;
+  logic [GROUP_WIDTH-1:0]              prev_west_group;
+  logic                                prev_east_valid;
+  logic [GROUP_WIDTH-1:0]              prev_east_group;
+  logic [3:0]                          join_valid;
+  logic [3:0][GROUP_WIDTH-1:0]         join_group;
+  logic                                have_group;
+  logic [GROUP_WIDTH-1:0]              chosen;
+  logic                                conflict;
+  logic [GROUP_WIDTH-1:0]              conflict_group;
+  logic                                spare_valid;
+  logic [GROUP_WIDTH-1:0]              spare_group;
+  logic [GROUP_WIDTH-1:0]              resolved;
+  logic                                need_spare;
+  logic                                last_boundary;
+
+  always_comb begin
+    later_boundaries = pending & ~current_boundary;
+    last_boundary = later_boundaries == '0;
+    next_boundary = later_boundaries & ~(later_boundaries - BOUNDARIES'(1));
+    east_bank = {1'b0, current_boundary};
+    west_bank = {current_boundary, 1'b0};
+
+    east_now = |(east_latched & east_bank);
+    west_now = |(west_latched & west_bank);
+    east_now_entry = '0;
+    west_now_entry = '0;
+    prev_west_valid = |(west_prev_valid & west_bank);
+    prev_east_valid = |(east_prev_valid & east_bank);
+    prev_west_group = '0;
+    prev_east_group = '0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      east_now_entry = east_now_entry | (east_latched_entry[c] & {INDEX_WIDTH{east_bank[c]}});
+      west_now_entry = west_now_entry | (west_latched_entry[c] & {INDEX_WIDTH{west_bank[c]}});
+      prev_west_group = prev_west_group | (west_prev_group[c] & {GROUP_WIDTH{west_bank[c]}});
+      prev_east_group = prev_east_group | (east_prev_group[c] & {GROUP_WIDTH{east_bank[c]}});
+    end
+
+    east_found = 1'b0;
+    west_found = 1'b0;
+    east_group = '0;
+    west_group = '0;
+    east_free = '0;
+    west_free = '0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      for (int k = 0; k < RECORDS; k++) begin
+        if (east_bank[c] && record_valid[c][k] && record_entry[c][k] == east_now_entry) begin
+          east_found = 1'b1;
+          east_group = east_group | record_group[c][k];
+        end
+        if (west_bank[c] && record_valid[c][k] && record_entry[c][k] == west_now_entry) begin
+          west_found = 1'b1;
+          west_group = west_group | record_group[c][k];
+        end
+        east_free[k] = east_free[k] || (east_bank[c] && !record_valid[c][k]);
+        west_free[k] = west_free[k] || (west_bank[c] && !record_valid[c][k]);
+      end
+    end
+    east_free = east_free & ~(east_free - RECORDS'(1));
+    west_free = west_free & ~(west_free - RECORDS'(1));
+    // Without a free record the owner is left out, and its partial leaves as overflow.
+    east_owner = east_now && (east_found || east_free != '0);
+    west_owner = west_now && (west_found || west_free != '0);
+
+    // Groups that meet here: the owners on both sides and, across one row, the previous
+    // owner of the other side.
+    join_valid[0] = east_owner && east_found;
+    join_group[0] = east_group;
+    join_valid[1] = west_owner && west_found;
+    join_group[1] = west_group;
+    join_valid[2] = east_owner && prev_west_valid;
+    join_group[2] = prev_west_group;
+    join_valid[3] = west_owner && prev_east_valid;
+    join_group[3] = prev_east_group;
+    have_group = |join_valid;
+    chosen = '0;
+    for (int j = 3; j >= 0; j--) begin
+      if (join_valid[j]) begin
+        chosen = join_group[j];
+      end
+    end
+    conflict = 1'b0;
+    conflict_group = '0;
+    for (int j = 0; j < 4; j++) begin
+      if (join_valid[j] && join_group[j] != chosen) begin
+        conflict = 1'b1;
+        conflict_group = join_group[j];
+      end
+    end
+    need_spare = (east_owner || west_owner) && !have_group;
+    resolved = have_group ? chosen : spare_group;
+  end
+
+  // ENGINE
+  typedef enum logic [1:0] {
+    MODE_IDLE,
+    MODE_BOUNDARY,
+    MODE_SETTLE,
+    MODE_FINAL
+  } mode_t;
+
+  mode_t                   mode;
+  logic                    union_phase;
+  logic [GROUP_WIDTH-1:0]  union_keep;
+  logic [GROUP_WIDTH-1:0]  union_drop;
+  logic                    release_pending;
+  logic [5:0]              pending_row;
+  logic [5:0]              step_row;
+  logic                    any_finishing;
+  logic                    engine_ready;
+  logic                    map_step;
+  logic                    map_apply;
+  logic                    boundary_step;
+  logic                    boundary_apply;
+  logic                    decide;
+  logic [5:0]              decide_row;
+  logic [GROUPS-1:0]       finish_now;
+  logic [GROUPS-1:0]       emit_pool;
+  logic [GROUPS-1:0]       emit_pick;
+  logic [GROUPS-1:0]       candidate_pick;
+  logic [GROUPS-1:0]       finishing_pick;
+  logic                    end_mark;
+  logic                    trailer_load;
+  logic                    trailer_done;
+  logic                    linked_take;
+  logic                    refill;
+  logic [GROUP_WIDTH-1:0]  free_index;
+  logic                    free_found;
+  logic [GROUPS-1:0]       alive_base;
+
+  assign any_finishing = |finishing;
+  assign engine_ready = !op_stall && !any_finishing && !union_phase;
+  assign engine_free = engine_ready && mode == MODE_IDLE;
+  assign map_step = engine_free && all_row_end;
+  assign map_apply = map_step && !(|clash);
+  assign boundary_step = engine_ready && mode == MODE_BOUNDARY;
+  assign boundary_apply = boundary_step && !conflict && !(need_spare && !spare_valid);
+  assign decide = (map_apply && !(|active)) || (engine_ready && mode == MODE_SETTLE);
+  assign decide_row = map_apply ? 6'(head_row[0]) + 6'd1 : step_row;
+  assign finish_now = candidate;
+  assign candidate_pick = first_one(candidate);
+  assign finishing_pick = first_one(finishing);
+  assign emit_pool = decide ? finish_now : finishing;
+  assign emit_pick = decide ? candidate_pick : finishing_pick;
+  assign end_mark = engine_free && all_end && trigger_count != 2'd0 && op != OP_ACCUMULATE;
+  // The counters take a push a cycle late, so the trailer waits for the last record.
+  assign trailer_load = engine_ready && mode == MODE_FINAL && op != OP_TRAILER && op != OP_EMIT && op != OP_PASS;
+  assign trailer_done = op == OP_TRAILER && group_push;
+  assign linked_take = first_linked;
+  assign trigger_pop = trailer_done;
+  assign alive_base = (op == OP_EMIT && !op_stall) ? (alive & ~op_select) : alive;
+
+  always_comb begin
+    pop = pick_first | pick_second | (linked_pick & {COLUMNS{first_linked}});
+    if (map_apply || trailer_done) begin
+      pop = '1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_count <= '0;
+      op <= OP_NONE;
+      op_select <= '0;
+      mode <= MODE_IDLE;
+      union_phase <= 1'b0;
+      union_keep <= '0;
+      union_drop <= '0;
+      release_pending <= 1'b0;
+      pending_row <= '0;
+      step_row <= '0;
+      released <= 6'd1;
+      alive <= '0;
+      fresh <= '0;
+      candidate <= '0;
+      finishing <= '0;
+      record_valid <= '0;
+      record_entry <= '0;
+      record_group <= '0;
+      east_prev_valid <= '0;
+      east_prev_group <= '0;
+      west_prev_valid <= '0;
+      west_prev_group <= '0;
+      west_latched <= '0;
+      west_latched_entry <= '0;
+      east_latched <= '0;
+      east_latched_entry <= '0;
+      pending <= '0;
+      current_boundary <= '0;
+      spare_valid <= 1'b0;
+      spare_group <= '0;
+    end else begin
+      // Results of the operation in flight
+      if (op == OP_ACCUMULATE) begin
+        fresh <= fresh & ~op_select;
+      end
+      alive <= alive_base;
+      if (!op_stall) begin
+        op <= OP_NONE;
+        op_select <= '0;
+      end
+
+      // The released row moves on once the groups of the decision have all been issued.
+      if (release_pending && !any_finishing) begin
+        released <= pending_row;
+        release_pending <= 1'b0;
+      end
+
+      // Finished groups leave first, so that the next row's records can follow them.
+      if (!op_stall && (any_finishing || decide)) begin
+        if (emit_pool != '0) begin
+          op <= OP_EMIT;
+          op_select <= emit_pick;
+        end
+        if (decide) begin
+          finishing <= candidate & ~candidate_pick;
+        end else begin
+          finishing <= finishing & ~finishing_pick;
+        end
+        if (decide) begin
+          candidate <= '0;
+          release_pending <= 1'b1;
+          pending_row <= decide_row;
+        end
+      end
+
+      if (!op_stall && !any_finishing && union_phase) begin
+        // Second half of a union: the dropped group is added into the kept one.
+        op <= OP_ACCUMULATE;
+        op_select <= decode(union_keep);
+        union_phase <= 1'b0;
+        alive[union_drop] <= 1'b0;
+        fresh[union_drop] <= 1'b0;
+        candidate[union_drop] <= 1'b0;
+        candidate[union_keep] <= candidate[union_keep] && candidate[union_drop];
+        for (int c = 0; c < COLUMNS; c++) begin
+          for (int k = 0; k < RECORDS; k++) begin
+            if (record_group[c][k] == union_drop) begin
+              record_group[c][k] <= union_keep;
+            end
+          end
+          if (east_prev_group[c] == union_drop) begin
+            east_prev_group[c] <= union_keep;
+          end
+          if (west_prev_group[c] == union_drop) begin
+            west_prev_group[c] <= union_keep;
+          end
+        end
+      end
+
+      if ((map_step && |clash) || (boundary_step && conflict)) begin
+        op <= OP_LOAD;
+        union_phase <= 1'b1;
+        if (map_step) begin
+          for (int c = COLUMNS - 1; c >= 0; c--) begin
+            if (clash[c]) begin
+              op_select <= decode(clash_drop[c]);
+              union_keep <= clash_keep[c];
+              union_drop <= clash_drop[c];
+            end
+          end
+        end else begin
+          op_select <= decode(conflict_group);
+          union_keep <= chosen;
+          union_drop <= conflict_group;
+        end
+      end
+
+      if (map_apply) begin
+        for (int c = 0; c < COLUMNS; c++) begin
+          for (int k = 0; k < RECORDS; k++) begin
+            record_valid[c][k] <= map_valid[c][k] && !duplicate[c][k];
+            record_entry[c][k] <= map_entry[c][k];
+          end
+        end
+        west_latched <= west_on;
+        west_latched_entry <= west_entry;
+        east_latched <= east_on;
+        east_latched_entry <= east_entry;
+        pending <= active;
+        current_boundary <= active & ~(active - BOUNDARIES'(1));
+        step_row <= 6'(head_row[0]) + 6'd1;
+        for (int b = 0; b < BOUNDARIES; b++) begin
+          if (!active[b]) begin
+            east_prev_valid[b] <= 1'b0;
+            west_prev_valid[b+1] <= 1'b0;
+          end
+        end
+        if (|active) begin
+          mode <= MODE_BOUNDARY;
+        end
+      end
+
+      if (boundary_apply) begin
+        for (int c = 0; c < COLUMNS; c++) begin
+          for (int k = 0; k < RECORDS; k++) begin
+            if (east_bank[c] && east_owner && !east_found && east_free[k]) begin
+              record_valid[c][k] <= 1'b1;
+              record_entry[c][k] <= east_now_entry;
+              record_group[c][k] <= resolved;
+            end
+            if (west_bank[c] && west_owner && !west_found && west_free[k]) begin
+              record_valid[c][k] <= 1'b1;
+              record_entry[c][k] <= west_now_entry;
+              record_group[c][k] <= resolved;
+            end
+          end
+          if (east_bank[c]) begin
+            east_prev_valid[c] <= east_owner;
+            east_prev_group[c] <= resolved;
+          end
+          if (west_bank[c]) begin
+            west_prev_valid[c] <= west_owner;
+            west_prev_group[c] <= resolved;
+          end
+        end
+        pending <= pending & ~current_boundary;
+        current_boundary <= next_boundary;
+        candidate[resolved] <= 1'b0;
+        if (last_boundary) begin
+          mode <= MODE_SETTLE;
+        end
+      end
+
+      if (engine_ready && mode == MODE_SETTLE) begin
+        mode <= MODE_IDLE;
+      end
+
+      if (end_mark) begin
+        // End of the scan: every group left finishes, and the spare is given back.
+        finishing <= alive_base & ~fresh;
+        alive <= alive_base & ~fresh;
+        mode <= MODE_FINAL;
+      end
+
+      if (trailer_load) begin
+        op <= OP_TRAILER;
+      end
+
+      if (linked_take) begin
+        if (linked_found) begin
+          op <= OP_ACCUMULATE;
+          op_select <= decode(linked_group);
+          for (int c = 0; c < COLUMNS; c++) begin
+            for (int k = 0; k < RECORDS; k++) begin
+              if (linked_match[c][k]) begin
+                record_valid[c][k] <= 1'b0;
+              end
+            end
+          end
+          // A group that no previous owner can reach finishes at once. After the last row
+          // end nothing can reach it.
+          if (linked_last && linked_referenced && released != 6'd32) begin
+            candidate[linked_group] <= 1'b1;
+          end
+          if (linked_last && !(linked_referenced && released != 6'd32)) begin
+            finishing[linked_group] <= 1'b1;
+          end
+        end else begin
+          op <= OP_PASS;
+        end
+      end
+
+      // Spare group, taken alive and empty so that it never counts as free
+      if (boundary_apply && need_spare) begin
+        spare_valid <= 1'b0;
+      end
+      if (refill) begin
+        spare_valid <= 1'b1;
+        spare_group <= free_index;
+        alive[free_index] <= 1'b1;
+        fresh[free_index] <= 1'b1;
+      end
+      if (end_mark) begin
+        spare_valid <= 1'b0;
+      end
+
+      // Next trigger
+      if (trailer_done) begin
+        mode <= MODE_IDLE;
+        released <= 6'd1;
+        release_pending <= 1'b0;
+        candidate <= '0;
+        record_valid <= '0;
+        east_prev_valid <= '0;
+        west_prev_valid <= '0;
+      end
+    end
+  end
+
+  // Operand of the next operation
+  always_ff @(posedge clk) begin
+    if (!op_stall) begin
+      if (union_phase && !any_finishing) begin
+        op_operand <= read_value;
+      end else if (linked_take) begin
+        op_operand <= first_group;
+      end else begin
+        op_operand <= EMPTY_GROUP;
+      end
+    end
+  end
+
+  // FREE GROUPS
+  logic [GROUPS-1:0] free_vector;
+  logic [GROUPS-1:0] free_first;
+
+  assign refill = !spare_valid && free_found && mode != MODE_FINAL && !all_end;
+
+  // The spare register stays full for a cycle after each refill, so the registered
+  // index never names a group that was just taken.
+  always_comb begin
+    free_vector = ~alive;
+    free_first = first_one(free_vector);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_index <= '0;
+      free_found <= 1'b0;
+    end else begin
+      free_found <= |free_first;
+      free_index <= '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        if (free_first[g]) begin
+          free_index <= GROUP_WIDTH'(g);
+        end
+      end
+    end
+  end
+
+  // COUNTERS
+  logic [1:0] pushes;
+  logic       first_push;
+  logic       second_push;
+
+  assign first_push = first_interior;
+  assign second_push = second_interior;
+  assign pushes = 2'(group_push && op != OP_TRAILER) + 2'(first_push) + 2'(second_push);
+
+  logic [9:0] row_overflow_sum;
+  logic [1:0] pushes_late;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_count <= '0;
+      overflow_count <= '0;
+      row_overflow_sum <= '0;
+      pushes_late <= '0;
+    end else begin
+      logic [10:0] count_next;
+      logic [10:0] overflow_next;
+      count_next = (trailer_done ? 11'd0 : 11'(record_count)) + 11'(pushes_late);
+      pushes_late <= pushes;
+      record_count <= (count_next > 11'd1023) ? 10'd1023 : count_next[9:0];
+      overflow_next = (trailer_done ? 11'd0 : 11'(overflow_count))
+                      + 11'(row_overflow_sum)
+                      + 11'(op == OP_PASS && group_push);
+      row_overflow_sum <= map_apply ? overflow_sum : 10'd0;
+      overflow_count <= (overflow_next > 11'd255) ? 8'd255 : overflow_next[7:0];
+    end
+  end
+
+  // OUTPUT QUEUE
+  logic [QUEUE_WIDTH-1:0] port_first;
+  logic [QUEUE_WIDTH-1:0] port_second;
+  logic                   push_first;
+  logic                   push_second;
+  logic                   queue_valid;
+  logic [QUEUE_WIDTH-1:0] queue_head;
+  logic                   queue_pop;
+  logic [QUEUE_WIDTH-1:0] interior_first;
+  logic [QUEUE_WIDTH-1:0] interior_second;
+
+  always_comb begin
+    interior_first = {1'b0, current.tag, first_body};
+    interior_second = {1'b0, current.tag, second_body};
+    if (group_push) begin
+      port_first = group_entry;
+      port_second = interior_first;
+      push_first = 1'b1;
+      push_second = first_push;
+    end else begin
+      port_first = interior_first;
+      port_second = interior_second;
+      push_first = first_push;
+      push_second = second_push;
+    end
+  end
+
+  // An empty queue is passed by, straight into the output register.
+  logic                   out_load;
+  logic                   bypass;
+  logic                   queue_push_first;
+  logic                   queue_push_second;
+  logic [QUEUE_WIDTH-1:0] queue_data_first;
+  logic [QUEUE_WIDTH-1:0] out_next;
+
+  assign out_load = !m_axis_tvalid || m_axis_tready;
+  assign bypass = out_load && !queue_valid && push_first;
+  assign queue_pop = out_load && queue_valid;
+  assign queue_push_first = bypass ? push_second : push_first;
+  assign queue_push_second = !bypass && push_second;
+  assign queue_data_first = bypass ? port_second : port_first;
+  assign out_next = queue_valid ? queue_head : port_first;
+
+  hmm_merge_queue #(
+    .DEPTH(QUEUE_DEPTH),
+    .WIDTH(QUEUE_WIDTH)
+  ) u_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push_first (queue_push_first),
+    .data_first (queue_data_first),
+    .push_second(queue_push_second),
+    .data_second(port_second),
+    .count      (queue_count),
+    .head_valid (queue_valid),
+    .head       (queue_head),
+    .pop        (queue_pop)
+  );
+
+  // BACK-PRESSURE
+  // A scanner keeps its reports while the input buffer is full, so a burst holds the scan
+  // only when a scanner has waited for HOLD_AFTER cycles in a row. A stalled output fills
+  // the queue first and holds the scan before any scanner has to wait.
+  logic [COLUMNS-1:0][1:0] blocked;
+  logic [COLUMNS-1:0]      blocked_long;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blocked <= '0;
+    end else begin
+      for (int c = 0; c < COLUMNS; c++) begin
+        if (!(report_valid[c] && !report_ready[c])) begin
+          blocked[c] <= '0;
+        end else if (!blocked_long[c]) begin
+          blocked[c] <= blocked[c] + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      blocked_long[c] = report_valid[c] && !report_ready[c] && blocked[c] >= 2'(HOLD_AFTER - 1);
+    end
+  end
+
+  // OUTPUT REGISTER
+  logic       out_clk;
+  logic [7:0] out_overflow;
+
+  hmm_clock_gate u_out_gate (
+    .clk        (clk),
+    .enable     (queue_pop || bypass),
+    .test_enable(scan_en),
+    .gated_clk  (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    m_axis_tlast <= out_next[QUEUE_WIDTH-1];
+    m_axis_tdata[4:0] <= out_next[BODY_WIDTH +: TAG_WIDTH];
+    if (out_next[QUEUE_WIDTH-1]) begin
+      m_axis_tdata[48:5] <= {26'd0, out_next[17:0]};
+    end else begin
+      m_axis_tdata[48:5] <= out_next[BODY_WIDTH-1:0];
+    end
+    out_overflow <= out_next[25:18];
+  end
+
+  assign m_axis_tdata[63:49] = '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
       hold <= 1'b0;
       stat_trailer <= 1'b0;
@@ -817,40 +1119,28 @@ module hmm_edge_merger
       stat_discarded <= 1'b0;
       stat_overflow <= '0;
     end else begin
-      queue_count <= queue_count + (QUEUE_WIDTH + 1)'(queue_push) - (QUEUE_WIDTH + 1)'(queue_pop);
-      if (queue_pop) begin
+      if (queue_pop || bypass) begin
         m_axis_tvalid <= 1'b1;
       end else if (m_axis_tready) begin
         m_axis_tvalid <= 1'b0;
       end
-      hold <= (queue_count >= (QUEUE_WIDTH + 1)'(QUEUE_DEPTH - 4)) || (input_full && |(report_valid & ~report_ready));
+      hold <= |blocked_long || queue_room <= COUNT_WIDTH'(HOLD_ROOM);
       stat_trailer <= m_axis_tvalid && m_axis_tready && m_axis_tlast;
       stat_mismatch <= m_axis_tdata[20];
       stat_discarded <= m_axis_tdata[21];
-      stat_overflow <= trailer_overflow[0];
+      stat_overflow <= out_overflow;
     end
   end
 
-  assign queue_pop = (queue_count != '0) && (!m_axis_tvalid || m_axis_tready);
-
-  always_comb begin
-    input_full = 1'b0;
-    for (int c = 0; c < COLUMNS; c++) begin
-      input_full = input_full || (input_count[c] == 2'(INPUT_DEPTH));
-    end
-  end
-
+  // CHECKS
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      for (int q = 0; q < QUEUE_DEPTH - 1; q++) begin
-        queue[q] <= queue[q+1];
+    if (rst_n) begin
+      for (int c = 1; c < COLUMNS; c++) begin
+        assert (!all_row_end || head_row[c] == head_row[0]);
       end
-    end
-    if (queue_push) begin
-      queue[queue_count - (QUEUE_WIDTH + 1)'(queue_pop)] <= queue_in;
-    end
-    if (queue_pop) begin
-      {m_axis_tlast, m_axis_tdata} <= queue[0];
+      assert (!(op == OP_ACCUMULATE && !(|(alive & op_select))));
+      assert (!(trigger_valid && trigger_count == 2'd2 && !trigger_pop));
+      assert (!(op == OP_EMIT && !(|(alive & op_select))));
     end
   end
 

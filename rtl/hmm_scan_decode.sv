@@ -1,116 +1,104 @@
-// Segment decode of the row scanner: nonzero mask, runs and their pixel count and charge.
+// Segment decode of the row scanner: runs of nonzero pixels with their columns, pixel count and charge.
 module hmm_scan_decode
   import hmm_pkg::*;
 #(
   parameter int RUNS = TABLE_DEPTH
 ) (
-  input  logic                               clk,
-  input  logic                               rst_n,
-  input  logic                               scan_en,
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
 
-  input  logic                               load,
-  input  logic [WORD_WIDTH-1:0]              word,
-  input  logic [ROW_WIDTH-1:0]               row,
-  input  logic [SEGMENT_WIDTH-1:0]           segment,
+  input  logic                         load,
+  input  logic [WORD_WIDTH-1:0]        word,
+  input  logic [ROW_WIDTH-1:0]         row,
+  input  logic [SEGMENT_WIDTH-1:0]     segment,
 
-  output logic [ROW_WIDTH-1:0]               dec_row,
-  output logic [SEGMENT_WIDTH-1:0]           dec_segment,
-  output logic [RUNS-1:0]                    dec_run_valid,
-  output logic [RUNS-1:0][3:0]               dec_run_first,
-  output logic [RUNS-1:0][3:0]               dec_run_last,
-  output logic [RUNS-1:0][4:0]               dec_run_count,
-  output logic [RUNS-1:0][7:0]               dec_run_charge,
-  output logic                               dec_continued,   // run 0 goes on from the previous segment
-  output logic                               dec_tail,        // last run reaches pixel 15
-  output logic [3:0]                         dec_extra,       // runs beyond RUNS, folded into the last
-  output logic                               nonzero
+  output logic [ROW_WIDTH-1:0]         dec_row,
+  output logic [SEGMENT_WIDTH-1:0]     dec_segment,
+  output logic [RUNS-1:0]              dec_run_valid,
+  output logic [RUNS-1:0][3:0]         dec_run_first,
+  output logic [RUNS-1:0][3:0]         dec_run_last,
+  output logic [RUNS-1:0][4:0]         dec_run_count,
+  output logic [RUNS-1:0][7:0]         dec_run_charge,
+  output logic                         dec_continued,   // run 0 goes on from the previous segment
+  output logic                         dec_tail,        // the last run reaches pixel 15
+  output logic [3:0]                   dec_extra        // runs beyond RUNS, folded into the last
 );
 
-  localparam int RUN_INDEX_WIDTH = (RUNS > 1) ? $clog2(RUNS) : 1;
+  logic [PIXELS-1:0]             pixel_on;
+  logic [PIXELS-1:0]             run_start;
+  logic [PIXELS-1:0]             run_end;
+  logic [RUNS-1:0][PIXELS-1:0]   run_pixels;
+  logic [RUNS-1:0]               run_valid;
+  logic [RUNS-1:0][3:0]          run_first;
+  logic [RUNS-1:0][3:0]          run_last;
+  logic [RUNS-1:0][4:0]          run_count;
+  logic [RUNS-1:0][7:0]          run_charge;
+  logic [3:0]                    start_total;
+  logic [3:0]                    extra;
+  logic                          previous_tail;
+  logic                          decode_clk;
 
-  logic [PIXELS-1:0]                   pixel_on;
-  logic [PIXELS-1:0]                   run_start;
-  logic [PIXELS-1:0][4:0]              starts_so_far;
-  logic [PIXELS-1:0][RUN_INDEX_WIDTH-1:0] run_index;
-  logic [RUNS-1:0][PIXELS-1:0]         run_pixels;
-  logic                                previous_tail;
-
-  logic [RUNS-1:0]                     run_valid;
-  logic [RUNS-1:0][3:0]                run_first;
-  logic [RUNS-1:0][3:0]                run_last;
-  logic [RUNS-1:0][4:0]                run_count;
-  logic [RUNS-1:0][7:0]                run_charge;
-  logic [3:0]                          extra;
-  logic                                decode_clk;
-
-  // PIXEL MASK AND RUN STARTS
+  // PIXEL MASK
   always_comb begin
     for (int p = 0; p < PIXELS; p++) begin
       pixel_on[p] = |word[TOT_WIDTH*p +: TOT_WIDTH];
     end
     for (int p = 0; p < PIXELS; p++) begin
-      if (p == 0) begin
-        run_start[p] = pixel_on[p];
-      end else begin
-        run_start[p] = pixel_on[p] && !pixel_on[p-1];
-      end
+      run_start[p] = pixel_on[p] && ((p == 0) || !pixel_on[(p > 0) ? p - 1 : 0]);
+      run_end[p] = pixel_on[p] && ((p == PIXELS - 1) || !pixel_on[(p < PIXELS - 1) ? p + 1 : p]);
     end
   end
 
-  assign nonzero = |pixel_on;
+  // RUN BOUNDS
+  // Run k starts at the k-th start bit and cannot begin before pixel 2k. The last run
+  // slot reaches to the last end bit, so runs beyond it share its slot.
+  logic [3:0] starts_seen;
+  logic [3:0] ends_seen;
 
-  // RUN INDEX PER PIXEL
-  // Runs past the last slot share it, so their pixels are never dropped.
   always_comb begin
-    for (int p = 0; p < PIXELS; p++) begin
-      starts_so_far[p] = 5'd0;
-      for (int q = 0; q <= p; q++) begin
-        starts_so_far[p] = starts_so_far[p] + 5'(run_start[q]);
-      end
-      if (starts_so_far[p] == 5'd0) begin
-        run_index[p] = '0;
-      end else if (starts_so_far[p] > 5'(RUNS)) begin
-        run_index[p] = RUN_INDEX_WIDTH'(RUNS - 1);
-      end else begin
-        run_index[p] = RUN_INDEX_WIDTH'(starts_so_far[p] - 5'd1);
-      end
-    end
+    start_total = 4'd0;
     for (int k = 0; k < RUNS; k++) begin
-      for (int p = 0; p < PIXELS; p++) begin
-        run_pixels[k][p] = pixel_on[p] && (run_index[p] == RUN_INDEX_WIDTH'(k));
-      end
-    end
-    if (starts_so_far[PIXELS-1] > 5'(RUNS)) begin
-      extra = 4'(starts_so_far[PIXELS-1] - 5'(RUNS));
-    end else begin
-      extra = 4'd0;
-    end
-  end
-
-  // RUN SPANS AND SUMS
-  always_comb begin
-    for (int k = 0; k < RUNS; k++) begin
-      run_valid[k] = |run_pixels[k];
+      run_valid[k] = 1'b0;
       run_first[k] = 4'd0;
       run_last[k] = 4'd0;
-      run_count[k] = 5'd0;
-      run_charge[k] = 8'd0;
-      for (int p = PIXELS - 1; p >= 0; p--) begin
-        if (run_pixels[k][p]) begin
+    end
+    starts_seen = 4'd0;
+    ends_seen = 4'd0;
+    for (int p = 0; p < PIXELS; p++) begin
+      for (int k = 0; k < RUNS; k++) begin
+        if (run_start[p] && starts_seen == 4'(k)) begin
+          run_valid[k] = 1'b1;
           run_first[k] = 4'(p);
         end
-      end
-      for (int p = 0; p < PIXELS; p++) begin
-        if (run_pixels[k][p]) begin
+        if (run_end[p] && (ends_seen == 4'(k) || (k == RUNS - 1 && ends_seen >= 4'(k)))) begin
           run_last[k] = 4'(p);
         end
       end
+      starts_seen = starts_seen + 4'(run_start[p]);
+      ends_seen = ends_seen + 4'(run_end[p]);
+    end
+    start_total = starts_seen;
+    extra = (start_total > 4'(RUNS)) ? start_total - 4'(RUNS) : 4'd0;
+  end
+
+  // RUN SUMS
+  always_comb begin
+    for (int k = 0; k < RUNS; k++) begin
+      run_count[k] = 5'(run_last[k]) - 5'(run_first[k]) + 5'(run_valid[k]);
+      run_charge[k] = 8'd0;
       for (int p = 0; p < PIXELS; p++) begin
-        run_count[k] = run_count[k] + 5'(run_pixels[k][p]);
+        run_pixels[k][p] = (p >= 2 * k) && run_valid[k] && (4'(p) >= run_first[k]) && (4'(p) <= run_last[k]);
         if (run_pixels[k][p]) begin
           run_charge[k] = run_charge[k] + 8'(word[TOT_WIDTH*p +: TOT_WIDTH]);
         end
       end
+    end
+
+    // The shared last slot may span gaps, so count its pixels instead.
+    run_count[RUNS-1] = 5'd0;
+    for (int p = 2 * (RUNS - 1); p < PIXELS; p++) begin
+      run_count[RUNS-1] = run_count[RUNS-1] + 5'(run_pixels[RUNS-1][p] && pixel_on[p]);
     end
   end
 

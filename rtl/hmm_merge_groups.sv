@@ -1,0 +1,42 @@
+// Group accumulators of the edge merger: registers with one shared read port and one write bus.
+module hmm_merge_groups #(
+  parameter int GROUPS = 40,
+  parameter int WIDTH = 49
+) (
+  input  logic              clk,
+  input  logic              scan_en,
+  input  logic [GROUPS-1:0] select,       // one-hot read select, from a register
+  input  logic [GROUPS-1:0] write_select, // one-hot, from a register
+  input  logic              write,
+  input  logic [WIDTH-1:0]  write_data,
+  output logic [WIDTH-1:0]  read_data
+);
+
+  logic [GROUPS-1:0][WIDTH-1:0] store;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic             group_clk;
+    logic [WIDTH-1:0] acc_q;
+
+    hmm_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (write_select[g] && write),
+      .test_enable(scan_en),
+      .gated_clk  (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      acc_q <= write_data;
+    end
+
+    assign store[g] = acc_q;
+  end
+
+  always_comb begin
+    read_data = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      read_data = read_data | (store[g] & {WIDTH{select[g]}});
+    end
+  end
+
+endmodule
