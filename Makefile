@@ -4,6 +4,8 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk
+include flow/back.mk
+include tools/back.mk
 
 SIGNOFF ?= signoff
 CONFIG = signoff/hmm.toml
@@ -23,6 +25,14 @@ early: place
 
 # OWN CHECKS, EACH WITH ITS FAULT CASE
 checks: xcheck xcheck-fails check-floorplan check-floorplan-fails
+
+# SIGN-OFF
+# The whole flow to the ECO layout and its hand-off views, the sign-off run, then the own checks.
+signoff: eco handoff
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/hmm || status=1; \
+	$(MAKE) --no-print-directory checks check-layout check-layout-fails scan-shift scan-shift-fails || status=1; \
+	exit $$status
 
 # CI
 ci:

@@ -52,3 +52,38 @@ export POST_GLOBAL_PLACE_TCL = $(HMM_ROOT)/flow/scripts/scan_stitch.tcl
 export HMM_SCAN_BAND        = 40
 export HMM_SCAN_FANOUT      = 8
 export HMM_SCAN_BUFFER      = sg13g2_buf_4
+
+# CLOCK TREE
+# cts.tcl builds the trunk and hands only the tap and gate nets to the tree builder.
+# cts_repair.tcl balances the taps, reads the SDC again with the tree and repairs.
+export PRE_CTS_TCL             = $(HMM_ROOT)/flow/scripts/cts.tcl
+export POST_CTS_TCL            = $(HMM_ROOT)/flow/scripts/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING  = 1
+export CTS_CLUSTER_SIZE        = 8
+export CTS_CLUSTER_DIAMETER    = 60
+export HMM_TRUNK_BUFFER        = sg13g2_buf_16
+export HMM_TAP_BUFFER          = sg13g2_buf_8
+export HMM_TRUNK_SPACING       = 400
+export HMM_CLOCK_GATE          = sg13g2_slgcp_1
+export HMM_SDC_FILE            = $(SDC_FILE)
+export HMM_BALANCE_CORNER      = slow
+export HMM_BALANCE_TOLERANCE   = 0.04
+export HMM_BALANCE_ROUNDS      = 12
+export HMM_BALANCE_CELLS       = sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd1_1 0.30 sg13g2_buf_2 0.12
+export HMM_MACRO_CLOCK_ADVANCE = slow 1.0 fast 0.5
+export HOLD_SLACK_MARGIN       = 0.1
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL    = $(FASTROUTE_TCL)
+export FILL_CELLS              = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# ECO
+export HMM_ECO_ROUNDS          = 3
+export HMM_ECO_SETUP_MARGIN    = 0.05
+export HMM_ECO_HOLD_MARGIN     = 0
+export HMM_ECO_HOLD_CELL       = sg13g2_dlygate4sd1_1
+
+# HAND-OFF
+# Wire spread of the corners, about 11% from nominal as the sign-off timing uses.
+export HMM_SPEF_SCALE          = slow 1.11 fast 0.89
+export HMM_MODE_SDC            = func $(HMM_ROOT)/constraints/hmm_func.sdc shift $(HMM_ROOT)/constraints/hmm_shift.sdc

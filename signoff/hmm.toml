@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/synth/hmm_top.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+def = "build/flow/results/ihp-sg13g2/hmm/eco/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/hmm/eco/6_final.gds"
 
 # MODES
 [[mode]]

@@ -1,5 +1,4 @@
-global balance_block
-set balance_block [ord::get_db_block]
+set block [ord::get_db_block]
 set scene $::env(HMM_BALANCE_CORNER)
 set tolerance $::env(HMM_BALANCE_TOLERANCE)
 set advance $::env(HMM_MACRO_CLOCK_ADVANCE)
@@ -57,7 +56,7 @@ proc group_mean {pins scene} {
 # timed by the mean arrival at its own registers or memories. Delay goes in
 # ahead of the group's root pin.
 set groups [dict create]
-foreach inst [$balance_block getInsts] {
+foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match clk_tap_*_gates $name]} {
     continue
@@ -77,55 +76,78 @@ foreach inst [$balance_block getInsts] {
 }
 
 # DELAY PADDING
-# Early groups get delay cells ahead of their root buffer until every register
-# group arrives with the latest one and every memory group the planned advance
-# before it. Cell delays start from rough values and are then measured.
+# Early register groups get delay cells ahead of their root pin until they
+# arrive with the latest group at the balance corner. A memory group is padded
+# only while it leads the latest register group by more than the planned
+# advance at every corner, so that the advance holds at each corner as a
+# least value. Cell delays start from rough values and are then measured.
+set scenes [lsort -unique [concat $scene [dict keys $advance]]]
 set estimates [dict create]
 foreach {cell delay} $::env(HMM_BALANCE_CELLS) {
-  dict set estimates $cell $delay
+  foreach corner $scenes {
+    dict set estimates $cell $corner $delay
+  }
 }
 set padding 0
 for {set round 1} {$round <= $::env(HMM_BALANCE_ROUNDS)} {incr round} {
   estimate_parasitics -placement
   set means [dict create]
-  dict for {name group} $groups {
-    set mean [group_mean [lindex $group 1] $scene]
-    if {$mean ne ""} {
-      dict set means $name $mean
+  set latest [dict create]
+  foreach corner $scenes {
+    dict set latest $corner 0.0
+    dict for {name group} $groups {
+      set mean [group_mean [lindex $group 1] $corner]
+      if {$mean eq ""} {
+        continue
+      }
+      dict set means $name $corner $mean
+      if {![string match clk_bank_* $name]} {
+        dict set latest $corner [expr {max([dict get $latest $corner], $mean)}]
+      }
     }
   }
-  set latest 0.0
   set earliest inf
-  dict for {name mean} $means {
+  dict for {name corners} $means {
     if {![string match clk_bank_* $name]} {
-      set latest [expr {max($latest, $mean)}]
-      set earliest [expr {min($earliest, $mean)}]
+      set earliest [expr {min($earliest, [dict get $corners $scene])}]
     }
   }
-  puts [format "Balance round %d: register groups from %.3f to %.3f ns at %s" $round $earliest $latest $scene]
+  puts [format "Balance round %d: register groups from %.3f to %.3f ns at %s" \
+    $round $earliest [dict get $latest $scene] $scene]
 
   set inserted {}
-  dict for {name mean} $means {
-    set goal [expr {[string match clk_bank_* $name] ? $latest - $advance : $latest}]
-    set deficit [expr {$goal - $mean}]
+  dict for {name corners} $means {
+    set deficits [dict create]
+    if {[string match clk_bank_* $name]} {
+      dict for {corner lead} $advance {
+        dict set deficits $corner [expr {[dict get $latest $corner] - $lead - [dict get $corners $corner]}]
+      }
+    } else {
+      dict set deficits $scene [expr {[dict get $latest $scene] - [dict get $corners $scene]}]
+    }
     set choice ""
     foreach cell [dict keys $estimates] {
-      set delay [dict get $estimates $cell]
-      if {$delay <= $deficit + $tolerance && ($choice eq "" || $delay > [dict get $estimates $choice])} {
+      set fits 1
+      dict for {corner deficit} $deficits {
+        if {$deficit <= $tolerance || [dict get $estimates $cell $corner] > $deficit + $tolerance} {
+          set fits 0
+        }
+      }
+      if {$fits && ($choice eq "" || [dict get $estimates $cell $scene] > [dict get $estimates $choice $scene])} {
         set choice $cell
       }
     }
-    if {$deficit <= $tolerance || $choice eq ""} {
+    if {$choice eq ""} {
       continue
     }
     set input [lindex [dict get $groups $name] 0]
     set root [$input getInst]
     set net [$input getNet]
-    set cell [odb::dbInst_create $balance_block [[ord::get_db] findMaster $choice] clk_pad_${padding}]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $choice] clk_pad_${padding}]
     $cell setLocation {*}[$root getLocation]
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $net
-    set padded [odb::dbNet_create $balance_block clk_pad_${padding}_net]
+    set padded [odb::dbNet_create $block clk_pad_${padding}_net]
     $padded setSigType CLOCK
     [$cell findITerm X] connect $padded
     $input disconnect
@@ -139,14 +161,16 @@ for {set round 1} {$round <= $::env(HMM_BALANCE_ROUNDS)} {incr round} {
 
   # Measured delays of this round's cells replace the estimates.
   estimate_parasitics -placement
-  set measured [dict create]
-  foreach cell $inserted {
-    set in [late_arrival [sta::db_to_sta_pin [$cell findITerm A]] $scene]
-    set out [late_arrival [sta::db_to_sta_pin [$cell findITerm X]] $scene]
-    dict lappend measured [[$cell getMaster] getName] [expr {$out - $in}]
-  }
-  dict for {cell delays} $measured {
-    dict set estimates $cell [expr {[tcl::mathfunc::max {*}$delays]}]
+  foreach corner $scenes {
+    set measured [dict create]
+    foreach cell $inserted {
+      set in [late_arrival [sta::db_to_sta_pin [$cell findITerm A]] $corner]
+      set out [late_arrival [sta::db_to_sta_pin [$cell findITerm X]] $corner]
+      dict lappend measured [[$cell getMaster] getName] [expr {$out - $in}]
+    }
+    dict for {cell delays} $measured {
+      dict set estimates $cell $corner [tcl::mathfunc::max {*}$delays]
+    }
   }
 }
 global_connect

@@ -246,9 +246,10 @@ foreach tap [concat $taps $gate_taps] {
 
 # MEMORY CLOCKS
 # A_CLK and B_CLK of both memories of a bank hang on one buffer beside the
-# bank's pin edge, fed one trunk level above the channel buffer. The memories
-# then see the clock ahead of their interface registers by the channel buffer,
-# the tap and the leaf levels, which pays for their input hold.
+# bank's pin edge, fed one trunk level above the column buffers and so ahead
+# of every register. The balance after the tree pads this buffer until the
+# memories lead their interface registers by the planned advance, which pays
+# for the memories' input hold.
 set bank_pins [dict create]
 foreach iterm $macro_pins {
   regexp {(\d+)} [[$iterm getInst] getName] -> bank
@@ -290,6 +291,8 @@ if {[llength $loads] == 1 && [string match sg13g2_buf* [[[[lindex $loads 0] getI
 }
 lappend clock_nets [$apb_net getName]
 
+# The flow calls the tree builder with CTS_ARGS right after this file, so the
+# net list travels in that variable.
 set arguments [list -clk_nets $clock_nets -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -repair_clock_nets]
 if {[info exists ::env(CTS_CLUSTER_DIAMETER)]} {
   lappend arguments -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)

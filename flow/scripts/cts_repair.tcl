@@ -6,6 +6,60 @@ source $::env(HMM_SDC_FILE)
 # the next one's scan input get hold repair as well.
 unset_case_analysis [get_ports scan_en]
 
+# FANOUT OF THE TREE
+# The tree builder keeps its leaves within the cluster size but may give the
+# root of a small tap more children than the library's fanout limit. Such a
+# net gets one more level, its loads split by position under new buffers.
+set block [ord::get_db_block]
+set limit $::env(CTS_CLUSTER_SIZE)
+set tap_master [[ord::get_db] findMaster $::env(HMM_TAP_BUFFER)]
+set split 0
+foreach net [$block getNets] {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= $limit} {
+    continue
+  }
+  if {![string match clk* [$driver getName]] && [[$driver getMaster] getName] ne $::env(HMM_CLOCK_GATE)} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * [llength $loads] / $groups}] \
+      [expr {($group + 1) * [llength $loads] / $groups - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 0]
+      incr sum_y [lindex $member 1]
+    }
+    set buffer [odb::dbInst_create $block $tap_master clk_split_$split]
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clk_split_${split}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm X] connect $output
+    foreach member $members {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    incr split
+  }
+}
+global_connect
+puts "Tree fanout: $split buffers added under nets above $limit loads."
+
 # BALANCE
 source [file join [file dirname [info script]] clock_balance.tcl]
 detailed_placement
@@ -13,13 +67,15 @@ detailed_placement
 # TRUNK KEPT AS BUILT
 # The memory clock advance rests on these cells, so repair must not resize
 # or remove them.
-set_dont_touch [get_cells {clk_feed_* clk_trunk_* clk_column_* clk_tap_* clk_bank_* clk_pad_*}]
+set_dont_touch [get_cells {clk_feed_* clk_trunk_* clk_column_* clk_tap_* clk_bank_* clk_pad_* clk_split_*}]
+
+# CLOCK FIGURES
+# The report runs ahead of repair, so that it shows the hold left at the
+# memory inputs by the tree alone.
+estimate_parasitics -placement
+source [file join [file dirname [info script]] report_clock.tcl]
 
 # REPAIR
-estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
-
-estimate_parasitics -placement
-source [file join [file dirname [info script]] report_clock.tcl]

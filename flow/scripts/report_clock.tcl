@@ -1,5 +1,4 @@
-global clock_report_block
-set clock_report_block [ord::get_db_block]
+set block [ord::get_db_block]
 
 # Late rising arrival of the clock at a pin, from the timer's own report.
 proc clock_arrival {pin scene} {
@@ -21,9 +20,9 @@ proc statistics {values} {
   return [list [lindex $sorted 0] [expr {$sum / [llength $sorted]}] [lindex $sorted end]]
 }
 
-# Registers and buffers that feed a memory input, through logic of a few levels.
-proc input_cone {iterm depth registers_name buffers_name} {
-  upvar $registers_name registers $buffers_name buffers
+# Registers that feed a memory input, through logic of a few levels.
+proc input_cone {iterm depth registers_name} {
+  upvar $registers_name registers
   set net [$iterm getNet]
   if {$net eq "NULL" || $depth > 4} {
     return
@@ -33,16 +32,12 @@ proc input_cone {iterm depth registers_name buffers_name} {
       continue
     }
     set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
     if {[$inst findITerm CLK] ne "NULL"} {
       dict set registers [$inst getName] [$inst findITerm CLK]
     } elseif {![[$inst getMaster] isBlock]} {
-      if {[regexp {_(buf|dlygate)} $master]} {
-        dict set buffers [$inst getName] 1
-      }
       foreach input [$inst getITerms] {
         if {[$input isInputSignal]} {
-          input_cone $input [expr {$depth + 1}] registers buffers
+          input_cone $input [expr {$depth + 1}] registers
         }
       }
     }
@@ -68,8 +63,8 @@ proc output_loads {net registers_name} {
 # INTERFACE REGISTERS BY BANK
 set bank_registers [dict create]
 set bank_clock_pins [dict create]
-set memory_buffers [dict create]
-foreach inst [$clock_report_block getInsts] {
+set memory_inputs {}
+foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
@@ -86,7 +81,8 @@ foreach inst [$clock_report_block getInsts] {
     if {$pin in {A_CLK B_CLK}} {
       dict lappend bank_clock_pins $bank $iterm
     } elseif {[$iterm isInputSignal]} {
-      input_cone $iterm 0 registers memory_buffers
+      input_cone $iterm 0 registers
+      lappend memory_inputs $iterm
     } elseif {[$iterm isOutputSignal]} {
       output_loads [$iterm getNet] registers
     }
@@ -146,4 +142,24 @@ foreach scene $::env(CORNERS) {
   puts [format "  %-6s  all advance %.3f to %.3f, mean %.3f" $scene $low $high $mean]
 }
 
-puts "Buffers and delay cells on the memory inputs: [dict size $memory_buffers]"
+# HOLD AT THE MEMORY INPUTS
+# Run ahead of hold repair, this counts the inputs that the advance leaves
+# short of the margin, each of which would get delay cells.
+set margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0.0}]
+foreach scene $::env(CORNERS) {
+  set short 0
+  set worst inf
+  foreach iterm $memory_inputs {
+    with_output_to_variable text {
+      report_checks -path_delay min -to [sta::db_to_sta_pin $iterm] -scenes $scene -format slack_only -digits 4
+    }
+    if {[regexp {(-?[0-9]+\.[0-9]+)} $text -> slack]} {
+      set worst [expr {min($worst, $slack)}]
+      if {$slack < $margin} {
+        incr short
+      }
+    }
+  }
+  puts [format "Memory inputs below the hold margin of %.2f ns at %s: %d of %d, worst slack %.3f ns" \
+    $margin $scene $short [llength $memory_inputs] $worst]
+}

@@ -1,0 +1,99 @@
+# LAYOUT FROM PLACEMENT TO HAND-OFF
+FLOW_LOGS       = $(FLOW_WORK)/logs/ihp-sg13g2/hmm/base
+FLOW_REPORTS    = $(FLOW_WORK)/reports/ihp-sg13g2/hmm/base
+ECO_RESULTS     = $(FLOW_WORK)/results/ihp-sg13g2/hmm/eco
+HANDOFF_RESULTS ?= $(ECO_RESULTS)
+HANDOFF_DIR     = $(CURDIR)/build/handoff
+SCAN_DIR        = $(CURDIR)/build/scan
+SCAN_NETLIST    = $(HANDOFF_RESULTS)/6_final.v
+CLOCK_SCRIPTS   = flow/scripts/cts.tcl flow/scripts/cts_repair.tcl flow/scripts/clock_balance.tcl \
+  flow/scripts/report_clock.tcl
+ECO_MAKE        = $(FLOW_MAKE) FLOW_VARIANT=eco
+
+.PHONY: cts route final eco handoff scan-chains check-layout check-layout-fails layout-report
+
+# CLOCK TREE
+# Sizing and legalization of the placement run here too, ahead of the tree.
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(CLOCK_SCRIPTS)
+	rm -f $(FLOW_RESULTS)/3_4_* $(FLOW_RESULTS)/3_5_* $(FLOW_RESULTS)/3_place.* $(FLOW_RESULTS)/[456]_*
+	$(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+	$(call flow_def,3_place 4_cts)
+	grep -E '^(Clock balance|Clock insertion|Memory clock advance|Memory inputs below|  (corner|slow|fast) )' $(FLOW_LOGS)/4_1_cts.log \
+	  > $(FLOW_REPORTS)/4_clock.rpt
+	cat $(FLOW_REPORTS)/4_clock.rpt
+
+# ROUTING
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/scripts/fastroute.tcl
+	rm -f $(FLOW_RESULTS)/[56]_*
+	$(FLOW_MAKE) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call flow_def,5_1_grt 5_route)
+
+# FINAL REPORT AND GDS
+final: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_MAKE) do-finish do-gds
+
+# ECO
+# The routed design of the base variant is repaired in place and finished as
+# its own variant, so the base stays as the flow built it.
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds flow/scripts/eco.tcl flow/scripts/fastroute.tcl
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
+	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_MAKE) do-6_report do-gds
+
+# HAND-OFF VIEWS
+# Each timing view and each mode's constraints come from a session of its own.
+handoff: $(HANDOFF_DIR)/hmm_top_pins.txt
+
+$(HANDOFF_DIR)/hmm_top_pins.txt: $(HANDOFF_RESULTS)/6_final.gds flow/scripts/handoff.tcl \
+  constraints/hmm_func.sdc constraints/hmm_shift.sdc
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/work
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/hmm_top.gds
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF_DIR)/hmm_top.v
+	for view in slow fast func shift abstract; do \
+	  $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$$view \
+	    HMM_HANDOFF_VIEW=$$view HMM_HANDOFF_DIR=$(HANDOFF_DIR) HMM_HANDOFF_DB=$(HANDOFF_RESULTS)/6_final.odb \
+	    || exit 1; \
+	done
+	rm -rf $(HANDOFF_DIR)/work
+	ls -l $(HANDOFF_DIR)
+
+# SCAN CHAINS OF THE FINAL LAYOUT
+scan-chains: $(SCAN_DIR)/chains.txt
+
+$(SCAN_DIR)/chains.txt: $(HANDOFF_RESULTS)/6_final.gds scripts/scan_chains.tcl
+	mkdir -p $(SCAN_DIR)
+	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/scan_chains.tcl RUN_LOG_NAME_STEM=7_scan_chains \
+	  HMM_CHAIN_DB=$(HANDOFF_RESULTS)/6_final.odb HMM_CHAIN_FILE=$@
+
+# A copy of the netlist with two links of chain 0 swapped, for the fault case.
+$(SCAN_DIR)/swapped.v: $(SCAN_DIR)/chains.txt tests/cases/scan_swap.tcl
+	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/tests/cases/scan_swap.tcl RUN_LOG_NAME_STEM=7_scan_swap \
+	  HMM_CHAIN_DB=$(HANDOFF_RESULTS)/6_final.odb HMM_CHAIN_FILE=$< HMM_SWAPPED_NETLIST=$@
+
+# KEEP-OUT AND LAYERS OF THE FINAL LAYOUT
+check-layout: $(HANDOFF_RESULTS)/6_final.gds
+	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/check_layout.tcl RUN_LOG_NAME_STEM=7_check_layout \
+	  HMM_LAYOUT_DB=$(HANDOFF_RESULTS)/6_final.odb
+
+# The check must reject a layout with a strap on TopMetal2, a cell and a wire
+# in the keep-out and a wire above the top signal layer.
+check-layout-fails: $(HANDOFF_RESULTS)/6_final.gds
+	! $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/check_layout.tcl RUN_LOG_NAME_STEM=7_check_layout_bad \
+	  HMM_LAYOUT_DB=$(HANDOFF_RESULTS)/6_final.odb HMM_CHECK_EDITS=$(CURDIR)/tests/cases/layout_faults.tcl
+
+# CLOCK AND TIMING OF THE DELIVERED LAYOUT
+layout-report: $(HANDOFF_RESULTS)/6_final.gds
+	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_final.tcl RUN_LOG_NAME_STEM=7_report
