@@ -1,6 +1,17 @@
 # Hit-map merger build. Tool-specific rules are in tools/.
 SHELL := /bin/bash
 
+# STAMPS
+# A stage depends on the digest of its source files, so it is redone when their content changes, not their dates.
+stamp = build/stamps/$(1).sha
+
+build/stamps/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha1sum $(STAMP_FILES_$*) | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
 include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk

@@ -16,7 +16,9 @@ ECO_MAKE        = $(FLOW_MAKE) FLOW_VARIANT=eco
 # Sizing and legalization of the placement run here too, ahead of the tree.
 cts: $(FLOW_RESULTS)/4_cts.odb
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(CLOCK_SCRIPTS)
+STAMP_FILES_cts = $(CLOCK_SCRIPTS)
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(call stamp,cts)
 	rm -f $(FLOW_RESULTS)/3_4_* $(FLOW_RESULTS)/3_5_* $(FLOW_RESULTS)/3_place.* $(FLOW_RESULTS)/[456]_*
 	$(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
 	$(call flow_def,3_place 4_cts)
@@ -27,7 +29,9 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(CLOCK_SCRIPTS)
 # ROUTING
 route: $(FLOW_RESULTS)/5_route.odb
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/scripts/fastroute.tcl
+STAMP_FILES_route = flow/scripts/fastroute.tcl
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(call stamp,route)
 	rm -f $(FLOW_RESULTS)/[56]_*
 	$(FLOW_MAKE) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call flow_def,5_1_grt 5_route)
@@ -43,7 +47,9 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 # its own variant, so the base stays as the flow built it.
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds flow/scripts/eco.tcl flow/scripts/fastroute.tcl
+STAMP_FILES_eco = flow/scripts/eco.tcl flow/scripts/fastroute.tcl
+
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds $(call stamp,eco)
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb

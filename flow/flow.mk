@@ -1,7 +1,7 @@
 # LAYOUT
 FLOW_WORK     = $(CURDIR)/build/flow
 FLOW_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/hmm/base
-FLOW_NETLIST ?= $(CURDIR)/build/synth/hmm_top.v
+FLOW_NETLIST ?= $(CURDIR)/$(SYNTH_NETLIST)
 FLOW_SDC     ?= $(CURDIR)/constraints/hmm_func.sdc
 FLOW_CORES   ?= 8
 FLOW_SCRIPTS  = $(addprefix flow/scripts/,floorplan.tcl scan_replace.tcl pins.tcl tracks.tcl fastroute.tcl \
@@ -22,7 +22,9 @@ flow_def = for stage in $(1); do \
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SCRIPTS)
+STAMP_FILES_floorplan = $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_SCRIPTS)
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(SYNTH_NETLIST) $(call stamp,floorplan)
 	rm -rf $(FLOW_WORK)
 	mkdir -p $(FLOW_RESULTS)
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
@@ -32,7 +34,9 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SCRIPTS)
 
 place: $(FLOW_RESULTS)/3_3_place_gp.odb
 
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl
+STAMP_FILES_place = flow/scripts/scan_stitch.tcl
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(call stamp,place)
 	rm -f $(FLOW_RESULTS)/3_*
 	$(FLOW_MAKE) $@
 	$(call flow_def,3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp)
