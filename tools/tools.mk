@@ -38,7 +38,9 @@ SYNTH_ENV = SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(TOOL_THREADS) RTL_FILES="$(RT
 .PHONY: synth synth-units
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
+STAMP_FILES_synth = $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
+
+$(SYNTH_NETLIST): $(call stamp,synth)
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTH_ENV) SYNTH_DIR=$(SYNTH_DIR) $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
@@ -69,7 +71,9 @@ equiv: $(EQUIV_REFERENCE) $(EQUIV_NETLIST)
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -3 run.log; exit $$status
 
-$(EQUIV_REFERENCE): $(RTL_FILES)
+STAMP_FILES_rtl = $(RTL_FILES)
+
+$(EQUIV_REFERENCE): $(call stamp,rtl)
 	mkdir -p $(dir $@)
 	$(SYNTH) ref --top hmm_top --lib $(STDCELL_SLOW_LIB) --lib $(SRAM_SLOW_LIB) --remove-port scan_out --all-boxes \
 	  --findings $(EQUIV_DIR)/in/ref.findings -o $@ $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
