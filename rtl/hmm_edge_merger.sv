@@ -111,12 +111,12 @@ module hmm_edge_merger
   endfunction
 
   // Record bits of a partial inside one bank
-  function automatic logic [BODY_WIDTH-1:0] partial_body(logic [42:0] cluster, int column);
+  function automatic logic [BODY_WIDTH-1:0] partial_body(logic [42:0] cluster, logic [2:0] column);
     logic [BODY_WIDTH-1:0] body;
     logic [6:0]            width;
     width = cluster[25:19] - cluster[32:26];
     body = '0;
-    body[9:0] = 10'(column * 128) + 10'(cluster[32:26]);
+    body[9:0] = {column, cluster[32:26]};
     body[14:10] = cluster[42:38];
     body[19:15] = (width > 7'd31) ? 5'd31 : width[4:0];
     body[24:20] = cluster[37:33] - cluster[42:38];
@@ -182,7 +182,6 @@ module hmm_edge_merger
   logic [COLUMNS-1:0][6:0]                         row_overflow;
   logic [COLUMNS-1:0][ENTRIES-1:0]                 dest_valid;
   logic [COLUMNS-1:0][ENTRIES-1:0][INDEX_WIDTH-1:0] dest_entry;
-  group_t [COLUMNS-1:0]                            head_group;
 
   always_comb begin
     for (int c = 0; c < COLUMNS; c++) begin
@@ -191,12 +190,6 @@ module hmm_edge_merger
       head_entry[c] = head[c][7 +: INDEX_WIDTH];
       head_linked[c] = head[c][7 + INDEX_WIDTH];
       head_cluster[c] = head[c][8 + INDEX_WIDTH +: 43];
-      head_group[c].north = head_cluster[c][42:38];
-      head_group[c].south = head_cluster[c][37:33];
-      head_group[c].west = 10'(c * 128) + 10'(head_cluster[c][32:26]);
-      head_group[c].east = 10'(c * 128) + 10'(head_cluster[c][25:19]);
-      head_group[c].count = head_cluster[c][18:12];
-      head_group[c].charge = head_cluster[c][11:0];
       // The module edges join nothing.
       west_on[c] = (c > 0) && head[c][7];
       west_entry[c] = head[c][8 +: INDEX_WIDTH];
@@ -361,7 +354,12 @@ module hmm_edge_merger
   logic [COLUMNS-1:0] waiting;
   logic [COLUMNS-1:0] linked_pick;
   group_t             first_group;
-  logic [COLUMNS-1:0][BODY_WIDTH-1:0] head_body;
+  logic [42:0]        linked_cluster;
+  logic [42:0]        first_cluster;
+  logic [42:0]        second_cluster;
+  logic [2:0]         linked_column;
+  logic [2:0]         first_column;
+  logic [2:0]         second_column;
   logic [BODY_WIDTH-1:0] first_body;
   logic [BODY_WIDTH-1:0] second_body;
 
@@ -410,15 +408,29 @@ module hmm_edge_merger
     end
     first_interior = |pick_first;
     second_interior = |pick_second;
-    first_group = '0;
-    first_body = '0;
-    second_body = '0;
+    // The picks are one-hot. Each cluster is selected first and converted after the selection.
+    linked_cluster = '0;
+    first_cluster = '0;
+    second_cluster = '0;
+    linked_column = '0;
+    first_column = '0;
+    second_column = '0;
     for (int c = 0; c < COLUMNS; c++) begin
-      head_body[c] = partial_body(head_cluster[c], c);
-      first_group = first_group | (head_group[c] & {$bits(group_t){linked_pick[c]}});
-      first_body = first_body | (head_body[c] & {BODY_WIDTH{pick_first[c]}});
-      second_body = second_body | (head_body[c] & {BODY_WIDTH{pick_second[c]}});
+      linked_cluster = linked_cluster | (head_cluster[c] & {43{linked_pick[c]}});
+      first_cluster = first_cluster | (head_cluster[c] & {43{pick_first[c]}});
+      second_cluster = second_cluster | (head_cluster[c] & {43{pick_second[c]}});
+      linked_column = linked_column | (3'(c) & {3{linked_pick[c]}});
+      first_column = first_column | (3'(c) & {3{pick_first[c]}});
+      second_column = second_column | (3'(c) & {3{pick_second[c]}});
     end
+    first_group.north = linked_cluster[42:38];
+    first_group.south = linked_cluster[37:33];
+    first_group.west = {linked_column, linked_cluster[32:26]};
+    first_group.east = {linked_column, linked_cluster[25:19]};
+    first_group.count = linked_cluster[18:12];
+    first_group.charge = linked_cluster[11:0];
+    first_body = partial_body(first_cluster, first_column);
+    second_body = partial_body(second_cluster, second_column);
   end
 
   // BOUNDARY RECORDS
@@ -1097,8 +1109,16 @@ module hmm_edge_merger
     .gated_clk  (out_clk)
   );
 
+  // The last bit is reset, so that it is known while tvalid is low.
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axis_tlast <= 1'b0;
+    end else begin
+      m_axis_tlast <= out_next[QUEUE_WIDTH-1];
+    end
+  end
+
   always_ff @(posedge out_clk) begin
-    m_axis_tlast <= out_next[QUEUE_WIDTH-1];
     m_axis_tdata[4:0] <= out_next[BODY_WIDTH +: TAG_WIDTH];
     if (out_next[QUEUE_WIDTH-1]) begin
       m_axis_tdata[48:5] <= {26'd0, out_next[17:0]};
