@@ -14,6 +14,7 @@
     "rtl/hmm_row_scanner.sv",
     "rtl/hmm_scan_accumulator.sv",
     "rtl/hmm_scan_decode.sv",
+    "rtl/hmm_scan_queue.sv",
     "rtl/hmm_scan_table.sv",
     "rtl/hmm_sram_bank.sv",
     "rtl/hmm_sync.sv",

@@ -87,3 +87,14 @@ reason = "asynchronous assertion, release through a two-flop reset synchronizer 
 # POWER
 [power]
 workload = "test=workload"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[49]", "m_axis_tdata[50]", "m_axis_tdata[51]", "m_axis_tdata[52]", "m_axis_tdata[53]", "m_axis_tdata[54]", "m_axis_tdata[55]", "m_axis_tdata[56]", "m_axis_tdata[57]", "m_axis_tdata[58]", "m_axis_tdata[59]", "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]"]
+reason = "the seed column offset, seed row offset and seed ToT are zero in the base revision"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[*]"]
+reason = "only CTRL bit 0 is writable in the base revision; the threshold registers of the final revision are reserved"

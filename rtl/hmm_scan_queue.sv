@@ -1,0 +1,183 @@
+// Run queue of the row scanner: records of completed runs, handed to the table one run at a time.
+module hmm_scan_queue
+  import hmm_pkg::*;
+#(
+  parameter int SLOTS = TABLE_DEPTH,
+  parameter int RECORDS = 2
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+
+  // Records from the decode
+  input  logic                         push,
+  input  logic [SLOTS-1:0]             push_valid,
+  input  logic [SLOTS-1:0][6:0]        push_first,
+  input  logic [SLOTS-1:0][6:0]        push_last,
+  input  logic [SLOTS-1:0][10:0]       push_charge,
+  input  logic [ROW_WIDTH-1:0]         push_row,
+  input  logic [SEGMENT_WIDTH-1:0]     push_segment,
+  input  logic [3:0]                   push_after,
+  input  logic                         push_row_end,
+  input  logic                         push_tail,
+  input  logic [7:0]                   push_count,
+  input  logic [6:0]                   push_extra,
+  output logic                         room_run,
+  output logic                         room_end,
+  output logic                         empty,
+
+  // Head item to the table
+  output logic                         item_valid,
+  output logic                         item_row_end,
+  output logic [6:0]                   item_first,
+  output logic [6:0]                   item_last,
+  output logic [10:0]                  item_charge,
+  output logic [7:0]                   item_count,
+  output logic [6:0]                   item_extra,
+  output logic [3:0]                   item_position,
+  output logic [ROW_WIDTH-1:0]         item_row,
+  input  logic                         take
+);
+
+  localparam int POINTER_WIDTH = (RECORDS > 1) ? $clog2(RECORDS) : 1;
+
+  // RECORD STORAGE
+  logic [RECORDS-1:0][SLOTS-1:0]          slot_valid;
+  logic [RECORDS-1:0]                     row_end_flag;
+  logic [RECORDS-1:0][SLOTS-1:0][6:0]     first;
+  logic [RECORDS-1:0][SLOTS-1:0][6:0]     last;
+  logic [RECORDS-1:0][SLOTS-1:0][10:0]    charge;
+  logic [RECORDS-1:0][ROW_WIDTH-1:0]      row;
+  logic [RECORDS-1:0][SEGMENT_WIDTH-1:0]  segment;
+  logic [RECORDS-1:0][3:0]                after;
+  logic [RECORDS-1:0]                     tail_flag;
+  logic [RECORDS-1:0][7:0]                tail_count;
+  logic [RECORDS-1:0][6:0]                extra;
+  logic [POINTER_WIDTH-1:0]               head;
+  logic [POINTER_WIDTH-1:0]               tail;
+  logic [POINTER_WIDTH:0]                 count;
+
+  // One record is kept for the row end, so a row's runs never take the last one.
+  assign room_run = (count < (POINTER_WIDTH + 1)'(RECORDS - 1));
+  assign room_end = (count != (POINTER_WIDTH + 1)'(RECORDS));
+  assign empty = (count == '0);
+
+  for (genvar i = 0; i < RECORDS; i++) begin : g_record
+    logic record_clk;
+
+    hmm_clock_gate u_record_gate (
+      .clk        (clk),
+      .enable     (push && tail == POINTER_WIDTH'(i)),
+      .test_enable(scan_en),
+      .gated_clk  (record_clk)
+    );
+
+    logic [SLOTS-1:0][6:0]     first_q;
+    logic [SLOTS-1:0][6:0]     last_q;
+    logic [SLOTS-1:0][10:0]    charge_q;
+    logic [ROW_WIDTH-1:0]      row_q;
+    logic [SEGMENT_WIDTH-1:0]  segment_q;
+    logic [3:0]                after_q;
+    logic                      row_end_q;
+    logic                      tail_q;
+    logic [7:0]                tail_count_q;
+    logic [6:0]                extra_q;
+
+    always_ff @(posedge record_clk) begin
+      first_q <= push_first;
+      last_q <= push_last;
+      charge_q <= push_charge;
+      row_q <= push_row;
+      segment_q <= push_segment;
+      after_q <= push_after;
+      row_end_q <= push_row_end;
+      tail_q <= push_tail;
+      tail_count_q <= push_count;
+      extra_q <= push_extra;
+    end
+
+    assign first[i] = first_q;
+    assign last[i] = last_q;
+    assign charge[i] = charge_q;
+    assign row[i] = row_q;
+    assign segment[i] = segment_q;
+    assign after[i] = after_q;
+    assign row_end_flag[i] = row_end_q;
+    assign tail_flag[i] = tail_q;
+    assign tail_count[i] = tail_count_q;
+    assign extra[i] = extra_q;
+  end
+
+  // HEAD ITEM
+  // Runs leave in column order, then the row end. The last run carries the position after it,
+  // and at a row end it may be the tail, whose pixels need not be contiguous.
+  logic [SLOTS-1:0] head_valid;
+  logic [SLOTS-1:0] pick;
+  logic [SLOTS-1:0] rest;
+  logic             has_run;
+
+  always_comb begin
+    head_valid = slot_valid[head];
+    has_run = |head_valid;
+    pick = head_valid & (~head_valid + SLOTS'(1));
+    rest = head_valid & ~pick;
+    item_valid = !empty;
+    item_row_end = !has_run;
+    item_row = row[head];
+    item_first = '0;
+    item_last = '0;
+    item_charge = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      if (pick[k]) begin
+        item_first = first[head][k];
+        item_last = last[head][k];
+        item_charge = charge[head][k];
+      end
+    end
+    // The tail is met with the position of its first run, as if it had not waited.
+    item_position = (rest == '0) ? after[head] : 4'(segment[head]);
+    if (rest == '0 && tail_flag[head]) begin
+      item_position = 4'(item_first[6:4]);
+    end
+    item_count = 8'(item_last) - 8'(item_first) + 8'd1;
+    if (rest == '0 && tail_flag[head]) begin
+      item_count = tail_count[head];
+    end
+    item_extra = extra[head];
+  end
+
+  // POINTERS
+  logic pop;
+
+  assign pop = take && (!has_run || (rest == '0 && !row_end_flag[head]));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+    end else begin
+      if (take) begin
+        slot_valid[head] <= rest;
+      end
+      if (push) begin
+        slot_valid[tail] <= push_valid;
+        tail <= (tail == POINTER_WIDTH'(RECORDS - 1)) ? '0 : tail + 1'b1;
+      end
+      if (pop) begin
+        head <= (head == POINTER_WIDTH'(RECORDS - 1)) ? '0 : head + 1'b1;
+      end
+      count <= count + (POINTER_WIDTH + 1)'(push) - (POINTER_WIDTH + 1)'(pop);
+    end
+  end
+
+  // A record is never written over, and the table takes only what is there.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && !room_end));
+      assert (!(take && empty));
+    end
+  end
+
+endmodule
