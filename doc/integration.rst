@@ -72,6 +72,12 @@ connects its own TopMetal2 straps across them through TopVia2.
 - The block holds its static IR drop within 3% per rail, measured from its
   TopMetal1 pins. The chip's own drop adds to this, so the chip's budget
   must leave the block its 3%.
+- The drop was computed with feed points where TopMetal2 straps of the
+  chip, running east to west with each net every 200 um (VDD at
+  y = 50 + 200k um, VSS at y = 150 + 200k um from the block's southwest
+  corner), cross the block's TopMetal1 straps of the same net. A chip grid
+  with sparser feeds must be checked again. The figures are given in
+  *hmm: hit-map merger and re-clusterer*, section Power grid.
 
 Keep-out
 ========
@@ -106,7 +112,9 @@ After ``rst_n`` is released the links stay not ready for up to 600 ``clk``
 cycles while the banks are cleared and the configuration is loaded. A core
 reset drops ``m_axis_tvalid`` at once and the trigger in progress is lost
 without a trailer, so the link formatter must discard a trigger that has no
-trailer when the block is reset.
+trailer when the block is reset. Records already taken into an input stage
+are dropped with the reset, so a link can lose one or two triggers more
+than the one in progress.
 
 Scan
 ====
@@ -117,14 +125,15 @@ and ``test_mode`` high. ``test_mode`` bypasses the reset synchronizers, so
 the tester drives the resets directly. The SRAM ports are disabled while
 ``scan_en`` is high.
 
-========= ========================================= ==================
+========= ========================================= ==========================
 chain     content                                   length
-========= ========================================= ==================
-0         ``pclk`` domain                           pending
-1 to 7    ``clk`` domain, by location west to east  pending
-========= ========================================= ==================
+========= ========================================= ==========================
+0 to 6    ``clk`` flops, by location west to east   to be filled from run 03
+7         exactly the ``pclk`` flops                to be filled from run 03
+========= ========================================= ==========================
 
-The chain lengths are filled in from the stitched netlist.
+The ``shift`` SDC times ``scan_in[7]`` and ``scan_out[7]`` against
+``pclk``.
 
 Neighbours
 ==========

@@ -148,8 +148,15 @@ newer       (t - F) mod 32 in     the link is done for F and F's trailer gets th
   record after that on any link (the lowest link number when several arrive
   in one cycle).
 
-A reset in mid-traffic or a lost ``last`` therefore costs at most one
-trigger and never shifts the links against each other.
+A lost ``last`` therefore costs at most one trigger and never shifts the
+links against each other.
+
+A core reset clears the input stages. Records that a stage had already
+taken into its two skid entries are dropped, and the sender will not offer
+them again. When those entries held the ``last`` of one or two later
+triggers, the link loses those triggers as well, so a reset in mid-traffic
+can cost a link more than one trigger. The links are still never shifted
+against each other, because every record is assigned by its tag.
 
 Cluster output
 ==============
@@ -183,9 +190,14 @@ bits     field
 ======== ===============================================================
 
 The seed bits are zero in the base revision. The seed and its tie rule are
-given in the specification, section Seed pixel. An overflow run (see the
-specification, section Table bound) is part of the record that took it, in
-its box, count and charge.
+given in the specification, section Seed pixel.
+
+Overflow runs are defined in the specification, section Beyond the bound. A
+folded run or a run without a free table entry is part of the record of the
+cluster that took it, in its box, count and charge. A boundary partial
+without a free group register leaves as a record of its own, so one cluster
+can then leave as two records. In every case the pixel count and charge
+summed over the trigger's records equal those of the hit map.
 
 Trailer
 -------
@@ -195,7 +207,7 @@ bits     field
 ======== ===============================================================
 [4:0]    trigger tag F
 [14:5]   cluster records sent for F, saturating at 1023
-[19:15]  overflow runs in F, saturating at 31
+[19:15]  overflow runs in F, saturating at 31 (see below)
 [20]     tag mismatch: a link was done for F by a newer tag
 [21]     discarded: a record with an older tag was dropped while F was filled
 [22]     overflow: at least one overflow run in F
@@ -205,7 +217,16 @@ bits     field
 ======== ===============================================================
 
 Every trigger sends exactly one trailer, after all of its records and with
-``m_axis_tlast`` high. A dropped cluster of the final revision is not
+``m_axis_tlast`` high. The overflow count [19:15] adds up, over the eight
+scanners and the merger:
+
+- the runs of a bank row that were folded into its tail run, except the
+  first of them
+- the runs that found no free table entry
+- the boundary partials that found no free group register
+
+It is zero for every trigger whose bank rows each hold at most
+``TABLE_DEPTH`` runs. ERRORS[23:16] counts the same events. A dropped cluster of the final revision is not
 counted in [14:5].
 
 Output timing
@@ -229,9 +250,11 @@ The closing read of a record is defined from its south row L:
   row min(L + 1, 31), segment 7.
 
 When the output is free (``m_axis_tready`` high and no earlier word
-waiting), ``m_axis_tvalid`` for a record rises at most 8 cycles after its
-closing read. The testbench measures this only on triggers that start at
+waiting), ``m_axis_tvalid`` for a record should rise at most 8 cycles after
+its closing read. The testbench measures this only on triggers that start at
 S = E + 8, and reports the worst case as ``FIGURE record_latency_cycles``.
+Records closed at the end of the scan take up to 16 cycles. These cases are
+listed in the specification, section Latency.
 
 APB registers
 =============

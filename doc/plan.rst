@@ -104,20 +104,37 @@ cluster.
 Table bound
 -----------
 
-The scanner's open-cluster table has 2 x ``TABLE_DEPTH`` entries. We read
-the requirement's table limit as at most ``TABLE_DEPTH`` runs in every bank
-row. Within that bound the table never overflows, for this reason. At any
-scan position in row R the open entries are the clusters that had a run in
-row R - 1 and have not closed, plus the clusters started by runs of row R.
-Clusters are disjoint, so each of the two sets has at most one cluster per
-run of its row, which is at most ``TABLE_DEPTH``. A run that joins several
-entries merges them into the lowest one and frees the others, which never
-adds an entry.
+The scanner's open-cluster table has 2 x ``TABLE_DEPTH`` entries, eight at
+``TABLE_DEPTH`` = 4. We read the requirement's table limit as at most
+``TABLE_DEPTH`` runs in every bank row. Within that bound the table never
+overflows, for this reason. At any scan position in row R the open entries
+are the clusters that had a run in row R - 1 and have not closed, plus the
+clusters started by runs of row R. Clusters are disjoint, so each of the two
+sets has at most one cluster per run of its row, which is at most
+``TABLE_DEPTH``. A run that joins several entries never adds an entry.
 
-Beyond the bound a run that finds no free entry does not stall the scan. It
-is added into an open entry (the choice is given in the Sizing section), its
-pixels and charge are kept, and it is counted as an overflow run in the
-trailer and in the ERRORS register. This is listed under Deviations.
+Beyond the bound
+----------------
+
+Beyond the bound the scan does not stall. Extra runs are folded, their
+pixels and charge are kept, and each is counted as an overflow run in the
+trailer and in ERRORS:
+
+- Runs past the fourth in a bank row, and runs that find the scanner's run
+  queue short, are folded into one tail run for that row. The tail run is
+  handled just before the row end and joins clusters by its hull like any
+  other run. Every folded run after the tail's first counts as an overflow
+  run.
+- A run that finds no free table entry joins the lowest open cluster and
+  counts as an overflow run.
+- In the merger, a boundary owner that finds no free group register is left
+  out of the group. Its partial leaves as a record of its own and counts as
+  an overflow run.
+
+A cluster that took an overflow run can therefore have a larger box than
+the span rule gives, or leave as two records, but the pixel count and
+charge summed over the trigger's records are always those of the hit map.
+This is listed under Deviations.
 
 Joining across chip columns
 ---------------------------
@@ -152,10 +169,13 @@ unit                      count function
 ``hmm_input_stage``       16    pin register, mapping, two-entry skid buffer so
                                 that ``*_ready`` comes from a register
 ``hmm_bank_writer``       8     port A arbiter, clears after reset
-``hmm_row_scanner``       8     port B reads, run decode, open-cluster table,
-                                clears, closed partials and edge reports
+``hmm_row_scanner``       8     port B reads, clears, and the scanner parts
+                                ``hmm_scan_decode``, ``hmm_scan_queue``,
+                                ``hmm_scan_table`` and ``hmm_scan_accumulator``
 ``hmm_edge_merger``       1     boundary joins, group sums, output queue,
-                                trailer, ``m_axis_*``, back-pressure to the scan
+                                trailer, ``m_axis_*``, hold to the scanners,
+                                with ``hmm_merge_input``, ``hmm_merge_groups``
+                                and ``hmm_merge_queue``
 ``hmm_trigger_sequencer`` 1     tag classification, ``last`` per link, half
                                 state, scan start
 ``hmm_apb_regs``          1     APB3 slave in the ``pclk`` domain and the
@@ -167,15 +187,11 @@ wrappers                        ``hmm_sram_bank``, ``hmm_clock_gate``,
 Row scanner
 -----------
 
-The eight scanners run in lockstep, one segment per cycle from row 0
-segment 0 to row 31 segment 7. A scan takes 256 cycles and the sequencer
-adds at most 8 cycles between scans. Any stall holds all eight scanners.
-
-The only stall is back-pressure from the merger. It is registered and
-applied one cycle later behind a two-segment skid buffer after decode, so no
-stall is decided inside the table loop and none is broadcast from it. The
-stage table below counts from the edge t at which port B samples the address
-of the last segment of a row.
+Each scanner reads one segment per cycle from row 0 segment 0 to row 31
+segment 7. A scan takes 256 cycles and the sequencer adds at most 8 cycles
+between scans. The table takes one run per cycle, not a whole segment, and
+a run queue between decode and the table absorbs segments with several
+runs.
 
 ===== ========================================================================
 edge  scanner stage
@@ -183,49 +199,62 @@ edge  scanner stage
 t     address into port B
 t+1   ``B_DOUT`` captured in 64 registers at the macro pins, with no logic
       ahead of them
-t+2   decode: nonzero mask, runs (continuing from the previous segment), pixel
-      count, charge and seed per run, clear request
-t+3   table control, a one-cycle loop: span compares, valid bits, merge and
-      allocation map
-t+4   accumulators apply the registered map to box, count, charge and seed, and
-      a closed entry is read out
+t+2   decode: the word's completed runs with pixel count and charge, and the
+      clear request
+t+3   run queue (6 records), one run per cycle to the table in column order
+t+4   table: the run against every entry's widened previous-row hull, target
+      entry, merge markers and closes
+t+5   accumulator update, closed partial into the merger's input buffer
 ===== ========================================================================
 
-Everything that does not depend on the table is done at t+2. The
-accumulators are a second one-cycle recurrence (select, add, saturate)
-outside the control loop. The final revision's seed logic lands on both
-recurrences, so the base revision keeps at least 15% of the period spare on
-each at placement.
+Here t is the edge at which port B samples the closing read. The table shows
+the path without queueing.
+
+- **Decode.** A run that continues into the next segment is carried (start
+  column and partial sums) and leaves decode once, in the segment where it
+  ends. The end of a row is passed on as an item after the row's last run.
+- **Table.** The target of a run is the lowest entry that it joins, or a newly
+  allocated entry. Every other entry that it joins is marked as merged into
+  the target. A merged entry stays comparable until the row ends and points
+  its joins to the root, so no hull union is needed inside the loop. The
+  table takes runs in column order with the scan position, so entries close
+  in order.
+- **Accumulator.** Box, pixel count and charge are updated by one shared
+  read-modify-write per cycle. Merges are folded in cycles without a run.
+
+The scanner's reads stop only on the merger's hold, which is registered and
+applied behind a skid buffer. A scanner that has fallen behind the others
+may keep reading during a hold until it has caught up. From the closing read
+to the merger input a partial takes 5 cycles in most cases, 6 to 8 after
+dense segments, and up to 10 for large blobs.
 
 Edge merger
 -----------
 
-Once per row every scanner reports the entries that own bank columns 0 and
-127, the merges made in its table, and each closed entry with its partial
-record. Boundary contacts are joined at the end of each row, after the
-reports of both neighbours for that row are in. Groups carry their own
-numbers, independent of table entries, so an entry that closes and is reused
-within a row can never be mistaken for its earlier cluster. A closed partial
-that owned an edge column in the previous row is held until the current
-row's reports of the neighbour have been joined.
+Each scanner's stream enters a two-item input buffer with a registered
+ready. A record that lies inside one bank (an interior record) skips the
+group logic. Up to two interior records per cycle go into the output queue
+of ``OUTPUT_DEPTH`` records (16), ordered by a released-row barrier. With
+the queue empty a record goes straight to the output register.
 
-A group closes in the row in which its last member closes. Its record then
-enters an output queue of ``OUTPUT_DEPTH`` records (16), which ``m_axis``
-drains at one record per cycle.
+Boundary partials go through the group logic:
 
-===== ========================================================================
-edge  merger stage
-===== ========================================================================
-t+5   merger input register
-t+6   join and accumulate
-t+7   select into the output queue
-t+8   output register, ``m_axis_tvalid`` high
-===== ========================================================================
+- The eight row ends of a row are taken in one step. Boundary entries are
+  remapped to groups, and the active boundaries are settled one per cycle
+  from latched owners, plus one settle cycle.
+- Group numbers are independent of table entry numbers. The store has 40
+  group registers (8 x 4 open groups and room for the new groups of one row
+  end), one shared read path and a registered write. It adds no fourth rate
+  condition.
+- A group finishes when its last member closes, unless a previous-row owner
+  could still join it, and then at the next row end. After row end 31 all
+  groups finish at once.
+- A union of two groups takes 2 cycles. Several partials of one group that
+  close together pass the shared accumulate path one per cycle, and the
+  record leaves 3 cycles after the last partial has arrived.
 
-A record therefore leaves 8 cycles after its closing read when the output is
-free, which is the requirement's limit with the SRAM read and the registered
-ports included. The closing read of each record and the bound as the
-testbench measures it are given in *hmm interface*, section Output timing.
+The merger raises the hold to the scanners when a scanner has been blocked
+for 4 cycles in a row, or when the output queue has 2 or fewer free places.
 
 Rate and margins
 ================
@@ -266,29 +295,51 @@ trigger meets all of these conditions:
 
 The third condition is the output's capacity. The output carries one record
 per cycle, and 264 cycles hold at most 263 records and the trailer. Beyond
-any condition the scan stalls without losing a record, apart from the
-overflow rule above. The testbench reports the measured rate as
-``FIGURE cycles_per_trigger``.
+the first or third condition the links or the scan are held without losing a
+record. Beyond the second the runs are folded as in Beyond the bound. The
+testbench reports the measured rate as ``FIGURE cycles_per_trigger``, which
+is 263 cycles on the workload run.
+
+Latency
+-------
+
+The requirement allows 8 cycles from the closing read to ``m_axis_tvalid``
+when the output is free. The closing read is defined in *hmm interface*,
+section Output timing. The testbench reports the worst case as ``FIGURE
+record_latency_cycles``, and the workload run gives 16 cycles.
+
+=========================================================== ====== =======
+record                                                      cycles target
+=========================================================== ====== =======
+interior record                                             7      met
+boundary group that finishes at a row end                   8      met
+single-pixel record closed by the end-of-scan flush         9      not met
+group of four partials closed by the end-of-scan flush      16     not met
+=========================================================== ====== =======
+
+The last two cases come from the end of row 31, where every open entry
+closes in the same cycles and the partials of one group pass the shared
+accumulate path one at a time. They are listed under Deviations.
 
 SRAM read
 ---------
 
 The ``B_DOUT`` clock-to-output of the macro is 6.6 to 6.8 ns at the slow
 corner, so the read goes straight into a capture register placed beside the
-pins. The budget at slow, with the macro clock advance of the Clocking
+pins. The budget at slow, with the memory clock advance of the Clocking
 section:
 
 =============================================== ==========
 item                                            ns
 =============================================== ==========
 clock period                                    8.316
-macro clock advance                             +0.80
+memory clock advance                            +1.00
 setup uncertainty                               -0.25
 clock-to-output at ``B_DOUT``                   -6.80
 OCV, 5% of the clock-to-output                  -0.34
 wire from pin to capture register (estimate)    -0.05
 register setup (estimate)                       -0.20
-slack                                           +1.48
+slack                                           +1.68
 =============================================== ==========
 
 Without the advance the slack is 0.68 ns, which still leaves no room for
@@ -297,7 +348,8 @@ logic ahead of the register.
 Deviations
 ==========
 
-We list these where the block differs from the requirement's wording.
+We list these where the block differs from the requirement's wording. The
+last four are open.
 
 - **Output capacity.** The requirement's two conditions allow far more
   clusters than one output can send. Each bank can hold 120 isolated single
@@ -312,10 +364,16 @@ We list these where the block differs from the requirement's wording.
   by segment 5 but must wait behind bank 0's record, the queue fills, the
   scan is held, and segment 7 is never read.
 - **Overflow beyond the table bound.** The requirement says that the scan
-  stalls beyond the table. The scan does not stall. A run that finds no
-  free entry is added into an open entry and counted. A stall there would
-  be decided at the end of the one-cycle loop and broadcast to eight
-  scanners across about 1.9 mm. This point stays open.
+  stalls beyond the table. The scan does not stall, and overflow runs are
+  folded and counted as in Beyond the bound. A stall of one scanner would
+  need a shared stall into the sequencer and the merger.
+- **Latency.** Records closed by the end-of-scan flush exceed the 8 cycles,
+  up to 16 cycles for a group of four partials (see Latency).
+- **Reset in mid-traffic.** A core reset drops the records already held in
+  an input stage's two skid entries. If those held the ``last`` of one or
+  two later triggers, that link loses more than one trigger.
+- **Size.** The block is well above the planned 30,500 cells and the
+  sign-off ceiling of 1.5 x 61,000 = 91,500 cells (see Sizing).
 
 Resets, clocks and modes
 ========================
@@ -337,15 +395,17 @@ reset       minimum low time                                     at func
 =========== ==================================================== ===========
 
 Each length lets the synchronizers of both domains see the reset, so that a
-crossing in flight is ended on both sides before either side resumes. The ``pclk`` figures bind at the functional clocks.
+crossing in flight is ended on both sides before either side resumes. The
+``pclk`` figures bind at the functional clocks.
 
 A core reset alone drops the links' ready, drops ``m_axis_tvalid`` and
 clears all core state, so the trigger being filled and the one being sent
-are lost. After release each writer clears its bank (512 cycles), the core
-requests the whole configuration from the APB side and waits for it, and
-only then are the links made ready. Each link then discards its records up
-to and including its first ``last``. The APB side keeps running, and a read
-of a core status register in this time ends with ``pslverr``.
+are lost, together with any records held in the input stages. After release
+each writer clears its bank (512 cycles), the core requests the whole
+configuration from the APB side and waits for it, and only then are the
+links made ready. Each link then discards its records up to and including
+its first ``last``. The APB side keeps running, and a read of a core status
+register in this time ends with ``pslverr``.
 
 An APB reset alone returns the APB registers to their reset values and sends
 them once to the core, so the core always runs on values that APB reads
@@ -397,12 +457,12 @@ bank 4, channel 2, bank 5, gap, bank 6, channel 3, bank 7, east region.
   sit in the east region. The sequencer is placed centrally and reaches the
   units through registers.
 
-A channel holds two scanners and two writers, about 5,200 cells. At the
-estimated 28.7 um2 per cell and 55% local density over the strip height
-this needs 198 um, so we take 200 um. The local density is set above 48%
-because the west region, whose width is fixed by the keep-out, is sparse.
-The vertical link buses of four links (about 320 wires) use well under half
-of one vertical layer's 416 tracks in that width.
+The channels are 150 um wide. The first estimate of about 5,200 cells per
+channel at 55% local density asked for 200 um, but the width was set by
+global routing instead. On an 87,000-cell trial netlist, routing left 5,921
+gcell edges over capacity at 90 um, 1,919 at 120 um and 243 at 150 um (run
+record *Run 02: trial placement of the first netlist*). The width is checked
+again on the reworked netlist.
 
 Outline
 -------
@@ -418,27 +478,39 @@ freeze the outline follows from 48%:
    H      = A_core / W
    H_band = (H - 2 x 685.49) / 2
 
-With the estimate of about 34,900 cells and 1.0 mm2 of placed cells:
+The floorplan script solves these from the synthesized netlist. Flops are
+counted at the area of their scan versions, and the east region is sized
+from the merger's synthesized area.
 
-=================================== ===============================
-quantity                            estimate
-=================================== ===============================
-A_cells                             1.00 mm2
-16 macros                           2.41 mm2
-keep-out                            0.0625 mm2
-A_core                              4.556 mm2
-W_west (keep-out 250 um, 10 um)     260 um
-W_channel, W_gap                    200 um, 10 um
-W_east (merger, 55% local density)  270 um
-W                                   3118 um
-H                                   1461 um
-H_band                              45 um
-=================================== ===============================
+.. list-table:: Outline (to be filled from run 03)
+   :header-rows: 1
+   :widths: 50 50
 
-The bands then hold the input stages at about 63% and the west region is
-near 14%. The final revision adds about 8% of logic and lands near 52% in
-the same outline. These figures are estimates. The outline is fixed from
-the trial synthesis count in the Sizing section.
+   * - quantity
+     - value
+   * - W_west (keep-out 250 um and 10 um)
+     - 260 um
+   * - W_channel, W_gap
+     - 150 um, 10 um
+   * - 16 macros
+     - 2.41 mm2
+   * - keep-out
+     - 0.0625 mm2
+   * - A_cells
+     - to be filled from run 03
+   * - W_east
+     - to be filled from run 03
+   * - core width W
+     - to be filled from run 03
+   * - core height H
+     - to be filled from run 03
+   * - die area
+     - to be filled from run 03
+   * - utilization at global placement
+     - to be filled from run 03
+
+The final revision adds about 8% of logic and lands near 52% in the same
+outline.
 
 Keep-out and pins
 -----------------
@@ -463,39 +535,101 @@ signals cross them on Metal5 only.
 Clocking
 ========
 
-The clock enters at the west edge and runs along a trunk at mid-height, with
-one branch for each channel and each band. The east region takes its own
-branch at the end of the trunk.
+Clock tree
+----------
 
-The macros' ``A_CLK`` and ``B_CLK`` are taken off the tree ahead of the leaf
-level, so that they arrive about 0.8 ns (slow) and 0.35 ns (fast) before
-their interface registers. The reason is the macros' input hold, which is
-1.02 ns on ``A_DIN`` and 0.89 ns on ``A_ADDR`` at slow against about 0.29 ns
-of early clock-to-output from a register. Without the advance each of about
-86 input nets per bank, some 700 in all, would need two delay cells. The
-advance also adds 0.8 ns to the ``B_DOUT`` read. It costs the input paths of
-the macros 0.8 ns, but their setup is negative on address and data and at
-most 0.85 ns on the enables, and every one of them starts at a register.
+``clk`` has its own trunk from the west pin, built by script ahead of the
+tree builder:
+
+- Repeaters carry the trunk from the pin to a binary tree over the four
+  channels.
+- Each channel, the west region and the east region get a column buffer.
+  Its register taps serve the bands, the registers over each memory and the
+  mid-height logic, and one more tap serves the clock gates.
+- One buffer per bank drives ``A_CLK`` and ``B_CLK`` of both macros. It
+  hangs one trunk level above the column buffers, which gives the memory
+  clock advance below.
+- Balancing pads the early tap groups with delay cells.
 
 Clock gates (``hmm_clock_gate`` on ``sg13g2_slgcp_1``, test enable from
 ``scan_en``) sit at each unit's pipeline enables and at the table entries.
 
+Memory clock advance
+--------------------
+
+The memory clocks arrive ahead of the mean clock of the bank's interface
+registers by at least 1.0 ns at slow and 0.5 ns at fast. This pays for the
+macros' input hold, which would otherwise need two delay cells on each of
+about 86 input nets per bank. The slow figure is derived from ``A_DIN``,
+the worst input:
+
+=============================================== ==========
+item                                            ns
+=============================================== ==========
+``A_DIN`` hold                                  1.03
+hold uncertainty                                +0.05
+hold margin of the flow                         +0.10
+OCV, 5% of about 1.5 ns of unshared clock path  +0.08
+register clock-to-output                        -0.32
+advance needed                                  0.94
+=============================================== ==========
+
+We target 1.0 ns, because 0.8 ns leaves the hold short. The advance
+also adds to the ``B_DOUT`` read (see SRAM read), and it costs the macro
+input paths the same time, which they can spend because their setup is
+negative on address and data, at most 0.85 ns on the enables, and every
+one of them starts at a register.
+
+The trial after routing gave 0.99 ns at slow and 0.36 ns at fast, so both
+targets are still short.
+
 Power grid
 ==========
 
-The grid uses Metal5 horizontal straps and TopMetal1 vertical straps. The
-TopMetal1 straps run over the strips and drop through Metal5 to the macros'
-Metal4 supply pins. The block's supply pins are its TopMetal1 straps, and
-TopMetal2 is left to the chip. The keep-out has no grid. Static IR drop is
-held within 3% per rail.
+The grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
+straps. The block's supply pins are its TopMetal1 straps, and TopMetal2 is
+left to the chip. The keep-out has no grid.
+
+========== ================================== ========= ===================
+layer      pattern                            width     pitch per net
+========== ================================== ========= ===================
+Metal1     rails along the rows               0.44 um   one row pair
+Metal5     straps midway between a VSS and a  1.0 um    136.08 um (36 rows)
+           VDD rail
+TopMetal1  VSS and VDD pairs, 2.2 um apart    2.2 um    about 66.7 um
+========== ================================== ========= ===================
+
+- The TopMetal1 pitch is one ninth of a bank pair (two strips, a channel and
+  a power gap). This puts two pairs in each channel, three across each strip
+  and one in each power gap, and one more pair is added at the west core
+  edge.
+- Over the memories TopMetal1 drops to every Metal4 supply bar that it
+  crosses.
+- The Metal5 straps sit midway between the rails because a strap over a rail
+  of either net would block that rail's via stack to TopMetal1. They are cut
+  1 um from the memories and at the keep-out, and they tie the TopMetal1
+  pairs into a mesh.
+
+The chip's grid is not known yet. We assume TopMetal2 straps running east to
+west, each net every 200 um, with VDD at y = 50 + 200k um and VSS at
+y = 150 + 200k um in the block's coordinates. A feed point is where such a
+strap crosses one of our TopMetal1 straps of the same net.
+
+The static drop is linear in the current, so the grid is sized by the ratio
+of the limit to the drop at a known load. The flow's power estimate for the
+large trial netlist is 303 mW, and at that load the static drop is
+8.2 mV on VDD (0.68%) and 7.1 mV on VSS (0.59%), against 36 mV (3% of
+1.2 V). The grid therefore holds the limit up to about 4.4 times that
+current. These figures rest on the estimate for an earlier and larger
+netlist, and they are measured again on the reworked netlist.
 
 Scan
 ====
 
-Full scan uses 8 chains stitched by location. Chain 0 holds the ``pclk``
-domain alone, and chains 1 to 7 take the ``clk`` domain in bands from west
-to east. No chain ends on the first stage of a synchronizer. Chain lengths
-are listed in *hmm integration notes*, section Scan.
+Full scan uses 8 chains stitched by location. Chain 7 holds exactly the
+``pclk`` flops, and chains 0 to 6 take the ``clk`` flops from west to east.
+No chain ends on the first stage of a synchronizer. Chain lengths are listed
+in *hmm integration notes*, section Scan.
 
 Seed pixel (final revision)
 ===========================
@@ -522,29 +656,32 @@ The limits of the seed fields are these:
 Sizing
 ======
 
-The first estimate at 6 table entries was: scanners 8 x 2,300, input
-stages 16 x 320, writers 8 x 300, merger 7,500 (of which 2,900 for group
-accumulators and 1,100 for the output queue), sequencer, APB and crossings
-1,500, about 34,900 in all. It is above the planned 30,500.
-``TABLE_DEPTH`` is chosen within 4 to 8 to come nearest 30,500 cells, with
-4 as the default. If the count is still off at the chosen depth, the planned
-size is corrected, and nothing is padded or cut.
+``TABLE_DEPTH`` is 4, the lowest accepted depth, so the table has 8 entries.
+The group store has 40 registers and the output queue 16 records.
 
-The table below is completed from the trial synthesis and the merger RTL.
-Until then every size in this document is an estimate.
+The first synthesis (run 01) gave 213,607 cells, against 30,500 planned.
+The scanners and the merger were then reworked to the structure described
+above, which brings the estimate to about 11,200 cells per scanner, 22,300
+for the merger and 10,000 for the rest, about 122,000 in all. This is still
+above the sign-off ceiling of 1.5 x 61,000 = 91,500 cells, and stays open.
 
-============================================== ==================
-item                                           value
-============================================== ==================
-``TABLE_DEPTH`` (entries 2 x ``TABLE_DEPTH``)  pending
-cells per scanner                              pending
-cells per input stage                          pending
-cells per writer                               pending
-cells in the merger                            pending
-group accumulators in the merger               pending
-cells in sequencer, APB and crossings          pending
-total cells, placed cell area                  pending
-outline W x H from the formula                 pending
-entry that takes an overflow run               pending
-latency, five partials closing in one group    pending
-============================================== ==================
+.. list-table:: Cell counts (to be filled from run 03)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - unit
+     - cells
+   * - row scanner, each of 8
+     - to be filled from run 03
+   * - input stage, each of 16
+     - to be filled from run 03
+   * - bank writer, each of 8
+     - to be filled from run 03
+   * - edge merger
+     - to be filled from run 03
+   * - sequencer, APB and crossings
+     - to be filled from run 03
+   * - total cells
+     - to be filled from run 03
+   * - placed cell area
+     - to be filled from run 03
