@@ -88,6 +88,23 @@ reason = "asynchronous assertion, release through a two-flop reset synchronizer 
 [power]
 workload = "test=workload"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cfg_ack", "u_apb.cfg_loaded", "u_apb.cfg_pull", "u_apb.cfg_req", "u_apb.snap_ack", "u_apb.snap_req"]
+reason = "four-phase request and acknowledge levels of the configuration and snapshot handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cfg_hold"]
+to = ["u_apb.links_enable"]
+reason = "the configuration holding register is stable while the synchronized request loads it into clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.snapshot"]
+to = ["u_apb.apb_prdata"]
+reason = "the status snapshot is stable while the synchronized acknowledge loads it into pclk"
+
 # STRUCTURE
 [[allow]]
 what = "constant_output"
