@@ -132,35 +132,46 @@ module hmm_row_scanner
 
   // SKID BUFFER
   // Words wait here while the decode is busy with an earlier word or the run queue is full.
+  // The oldest word always sits in entry 0, so the decode sees a register or the read data.
   logic                                  skid_push;
   logic                                  skid_pop;
   logic [1:0]                            skid_count;
-  logic [1:0]                            skid_read;
   logic [1:0]                            skid_write;
   logic [SKID_DEPTH-1:0][WORD_WIDTH-1:0] skid_word;
+  logic                                  skid_any;         // skid_count is not zero
   logic                                  word_valid;
   logic                                  decode_valid;
   logic [WORD_WIDTH-1:0]                 word;
 
-  assign word_valid = (skid_count != 2'd0) || flight2_valid;
+  assign word_valid = skid_any || flight2_valid;
   assign decode_valid = word_valid && !hold_q;
-  assign word = (skid_count != 2'd0) ? skid_word[skid_read] : rd_data;
-  assign skid_push = flight2_valid && ((skid_count != 2'd0) || !consume);
-  assign skid_pop = consume && (skid_count != 2'd0);
+  assign word = skid_any ? skid_word[0] : rd_data;
+  assign skid_push = flight2_valid && (skid_any || !consume);
+  assign skid_pop = consume && skid_any;
+  assign skid_write = skid_count - 2'(skid_pop);
 
   for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_skid
     logic                  skid_clk;
+    logic                  shift;
     logic [WORD_WIDTH-1:0] word_q;
+
+    assign shift = skid_pop && (2'(i + 1) < skid_count);
 
     hmm_clock_gate u_skid_gate (
       .clk        (clk),
-      .enable     (skid_push && (skid_write == 2'(i))),
+      .enable     (shift || (skid_push && skid_write == 2'(i))),
       .test_enable(scan_en),
       .gated_clk  (skid_clk)
     );
 
-    always_ff @(posedge skid_clk) begin
-      word_q <= rd_data;
+    if (i < SKID_DEPTH - 1) begin : g_next
+      always_ff @(posedge skid_clk) begin
+        word_q <= shift ? skid_word[i+1] : rd_data;
+      end
+    end else begin : g_last
+      always_ff @(posedge skid_clk) begin
+        word_q <= rd_data;
+      end
     end
 
     assign skid_word[i] = word_q;
@@ -169,16 +180,10 @@ module hmm_row_scanner
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_count <= '0;
-      skid_read <= '0;
-      skid_write <= '0;
+      skid_any <= 1'b0;
     end else begin
       skid_count <= skid_count + 2'(skid_push) - 2'(skid_pop);
-      if (skid_push) begin
-        skid_write <= (skid_write == 2'(SKID_DEPTH - 1)) ? 2'd0 : skid_write + 2'd1;
-      end
-      if (skid_pop) begin
-        skid_read <= (skid_read == 2'(SKID_DEPTH - 1)) ? 2'd0 : skid_read + 2'd1;
-      end
+      skid_any <= (skid_count + 2'(skid_push) - 2'(skid_pop)) != 2'd0;
     end
   end
 
@@ -284,7 +289,7 @@ module hmm_row_scanner
   logic [10:0]            op_charge;
   logic                   fold_valid;
   logic [INDEX_WIDTH-1:0] fold_source;
-  logic [INDEX_WIDTH-1:0] fold_root;
+  logic [ENTRIES-1:0]     fold_root;
   logic                   partial_valid;
   logic [INDEX_WIDTH-1:0] partial_entry;
   logic [ROW_WIDTH-1:0]   partial_row;

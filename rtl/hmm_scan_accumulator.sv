@@ -23,7 +23,7 @@ module hmm_scan_accumulator
   // Merge fold
   input  logic                         fold_valid,
   input  logic [INDEX_WIDTH-1:0]       fold_source,
-  input  logic [INDEX_WIDTH-1:0]       fold_root,
+  input  logic [ENTRIES-1:0]           fold_root,      // one-hot
 
   // Report read
   input  logic [INDEX_WIDTH-1:0]       read_entry,
@@ -42,7 +42,7 @@ module hmm_scan_accumulator
   sums_t [ENTRIES-1:0] sums;
 
   // SHARED UPDATE
-  logic [INDEX_WIDTH-1:0] write_entry;
+  logic [ENTRIES-1:0]     write_entry;
   sums_t                  base;
   sums_t                  operand;
   sums_t                  result;
@@ -50,8 +50,13 @@ module hmm_scan_accumulator
   logic [12:0]            charge_sum;
 
   always_comb begin
-    write_entry = op_run ? op_target : fold_root;
-    base = sums[write_entry];
+    base = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      write_entry[e] = op_run ? (op_target == INDEX_WIDTH'(e)) : fold_root[e];
+      if (write_entry[e]) begin
+        base = base | sums[e];
+      end
+    end
     if (op_run) begin
       operand.north = op_north;
       operand.west = op_west;
@@ -81,7 +86,7 @@ module hmm_scan_accumulator
 
     hmm_clock_gate u_sums_gate (
       .clk        (clk),
-      .enable     ((op_run || fold_valid) && write_entry == INDEX_WIDTH'(e)),
+      .enable     ((op_run || fold_valid) && write_entry[e]),
       .test_enable(scan_en),
       .gated_clk  (sums_clk)
     );

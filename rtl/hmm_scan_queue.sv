@@ -108,65 +108,124 @@ module hmm_scan_queue
     assign extra[i] = extra_q;
   end
 
+  // HEAD RECORD
+  // The head record is copied into a register of its own, so the table sees it straight from
+  // flops. A record pushed into an empty queue, or behind a head that leaves now, is written
+  // there directly.
+  logic [POINTER_WIDTH-1:0] following;
+  logic                     pop;
+  logic                     load_stored;
+  logic                     load_pushed;
+  logic                     head_clk;
+  logic [SLOTS-1:0]         head_valid;
+  logic [SLOTS-1:0][6:0]    head_first;
+  logic [SLOTS-1:0][6:0]    head_last;
+  logic [SLOTS-1:0][10:0]   head_charge;
+  logic [ROW_WIDTH-1:0]     head_row;
+  logic [SEGMENT_WIDTH-1:0] head_segment;
+  logic [3:0]               head_after;
+  logic                     head_row_end;
+  logic                     head_tail;
+  logic [7:0]               head_tail_count;
+  logic [6:0]               head_extra;
+
+  assign following = (head == POINTER_WIDTH'(RECORDS - 1)) ? '0 : head + 1'b1;
+  assign load_stored = pop && (count > (POINTER_WIDTH + 1)'(1));
+  assign load_pushed = push && (empty || (pop && count == (POINTER_WIDTH + 1)'(1)));
+
+  hmm_clock_gate u_head_gate (
+    .clk        (clk),
+    .enable     (load_stored || load_pushed),
+    .test_enable(scan_en),
+    .gated_clk  (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (load_pushed) begin
+      head_first <= push_first;
+      head_last <= push_last;
+      head_charge <= push_charge;
+      head_row <= push_row;
+      head_segment <= push_segment;
+      head_after <= push_after;
+      head_row_end <= push_row_end;
+      head_tail <= push_tail;
+      head_tail_count <= push_count;
+      head_extra <= push_extra;
+    end else begin
+      head_first <= first[following];
+      head_last <= last[following];
+      head_charge <= charge[following];
+      head_row <= row[following];
+      head_segment <= segment[following];
+      head_after <= after[following];
+      head_row_end <= row_end_flag[following];
+      head_tail <= tail_flag[following];
+      head_tail_count <= tail_count[following];
+      head_extra <= extra[following];
+    end
+  end
+
   // HEAD ITEM
   // Runs leave in column order, then the row end. The last run carries the position after it,
   // and at a row end it may be the tail, whose pixels need not be contiguous.
-  logic [SLOTS-1:0] head_valid;
   logic [SLOTS-1:0] pick;
   logic [SLOTS-1:0] rest;
   logic             has_run;
 
   always_comb begin
-    head_valid = slot_valid[head];
     has_run = |head_valid;
     pick = head_valid & (~head_valid + SLOTS'(1));
     rest = head_valid & ~pick;
     item_valid = !empty;
     item_row_end = !has_run;
-    item_row = row[head];
+    item_row = head_row;
     item_first = '0;
     item_last = '0;
     item_charge = '0;
     for (int k = 0; k < SLOTS; k++) begin
       if (pick[k]) begin
-        item_first = first[head][k];
-        item_last = last[head][k];
-        item_charge = charge[head][k];
+        item_first = head_first[k];
+        item_last = head_last[k];
+        item_charge = head_charge[k];
       end
     end
     // The tail is met with the position of its first run, as if it had not waited.
-    item_position = (rest == '0) ? after[head] : 4'(segment[head]);
-    if (rest == '0 && tail_flag[head]) begin
+    item_position = (rest == '0) ? head_after : 4'(head_segment);
+    if (rest == '0 && head_tail) begin
       item_position = 4'(item_first[6:4]);
     end
     item_count = 8'(item_last) - 8'(item_first) + 8'd1;
-    if (rest == '0 && tail_flag[head]) begin
-      item_count = tail_count[head];
+    if (rest == '0 && head_tail) begin
+      item_count = head_tail_count;
     end
-    item_extra = extra[head];
+    item_extra = head_extra;
   end
 
   // POINTERS
-  logic pop;
-
-  assign pop = take && (!has_run || (rest == '0 && !row_end_flag[head]));
+  assign pop = take && (!has_run || (rest == '0 && !head_row_end));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
+      head_valid <= '0;
       head <= '0;
       tail <= '0;
       count <= '0;
     end else begin
-      if (take) begin
-        slot_valid[head] <= rest;
-      end
       if (push) begin
         slot_valid[tail] <= push_valid;
         tail <= (tail == POINTER_WIDTH'(RECORDS - 1)) ? '0 : tail + 1'b1;
       end
+      if (load_pushed) begin
+        head_valid <= push_valid;
+      end else if (load_stored) begin
+        head_valid <= slot_valid[following];
+      end else if (take) begin
+        head_valid <= rest;
+      end
       if (pop) begin
-        head <= (head == POINTER_WIDTH'(RECORDS - 1)) ? '0 : head + 1'b1;
+        head <= following;
       end
       count <= count + (POINTER_WIDTH + 1)'(push) - (POINTER_WIDTH + 1)'(pop);
     end

@@ -37,7 +37,7 @@ module hmm_scan_table
   // Merge fold in a cycle without a run
   output logic                         fold_valid,
   output logic [INDEX_WIDTH-1:0]       fold_source,
-  output logic [INDEX_WIDTH-1:0]       fold_root,
+  output logic [ENTRIES-1:0]           fold_root,      // one-hot
 
   // Reports
   output logic                         partial_valid,
@@ -178,25 +178,51 @@ module hmm_scan_table
   end
 
   // CURRENT-ROW HULL OF THE TARGET
-  // Runs arrive west to east, so the east end is always the run's own.
-  logic [6:0]         run_low;
-  logic [6:0]         run_high;
-  logic [6:0]         new_low;
-  logic [ENTRIES-1:0] group;
-  logic               new_touch_west;
-  logic               new_touch_east;
+  // Runs arrive west to east, so the east end is always the run's own. The order of the
+  // current-row lows is formed from registers ahead of the joins, so that the late group
+  // mask only has to pick its lowest member.
+  logic [6:0]                      run_low;
+  logic [6:0]                      run_high;
+  logic [6:0]                      new_low;
+  logic [ENTRIES-1:0]              group;
+  logic [ENTRIES-1:0]              low_member;
+  logic [ENTRIES-1:0]              below_run;
+  logic [ENTRIES-1:0][ENTRIES-1:0] lower;
+  logic [ENTRIES-1:0]              lowest;
+  logic                            new_touch_west;
+  logic                            new_touch_east;
 
   always_comb begin
     run_low = (item_first == 7'd0) ? 7'd0 : item_first - 7'd1;
     run_high = (item_last == 7'd127) ? 7'd127 : item_last + 7'd1;
+    for (int g = 0; g < ENTRIES; g++) begin
+      below_run[g] = joined[g] && (cur_low[g] < run_low);
+      for (int h = 0; h < ENTRIES; h++) begin
+        lower[g][h] = (cur_low[g] < cur_low[h]) || ((cur_low[g] == cur_low[h]) && (g < h));
+      end
+    end
+
     group = (touched | target) & valid;
-    new_low = run_low;
+    low_member = group & below_run;
+    new_low = '0;
+    for (int g = 0; g < ENTRIES; g++) begin
+      lowest[g] = low_member[g];
+      for (int h = 0; h < ENTRIES; h++) begin
+        if (h != g && low_member[h] && !lower[g][h]) begin
+          lowest[g] = 1'b0;
+        end
+      end
+      if (lowest[g]) begin
+        new_low = new_low | cur_low[g];
+      end
+    end
+    if (low_member == '0) begin
+      new_low = run_low;
+    end
+
     new_touch_west = (item_first == 7'd0);
     new_touch_east = (item_last == 7'd127);
     for (int g = 0; g < ENTRIES; g++) begin
-      if (group[g] && joined[g] && cur_low[g] < new_low) begin
-        new_low = cur_low[g];
-      end
       if (group[g]) begin
         new_touch_west = new_touch_west || touch_west[g];
         new_touch_east = new_touch_east || touch_east[g];
@@ -247,7 +273,14 @@ module hmm_scan_table
         fold_source = fold_source | INDEX_WIDTH'(e);
       end
     end
-    fold_root = root[fold_source];
+    for (int g = 0; g < ENTRIES; g++) begin
+      fold_root[g] = 1'b0;
+      for (int f = 0; f < ENTRIES; f++) begin
+        if (fold_pick[f] && root[f] == INDEX_WIDTH'(g)) begin
+          fold_root[g] = 1'b1;
+        end
+      end
+    end
   end
 
   // REPORT SELECT
