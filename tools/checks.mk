@@ -8,7 +8,7 @@ KIT_SIM_MODELS = $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # Four-state run of the RTL: no control output may be unknown after reset.
 xcheck:
-	$(SIM) sim -nospecify tests/xcheck_tb.sv $(RTL_FILES) $(KIT_SIM_MODELS) --top xcheck_tb
+	$(SIM) sim -nospecify +define+FUNCTIONAL tests/xcheck_tb.sv $(RTL_FILES) $(KIT_SIM_MODELS) --top xcheck_tb
 
 # The same run must fail on a top whose ready register has no reset.
 xcheck-fails:
