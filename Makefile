@@ -26,9 +26,9 @@ SIGNOFF_OUT = build/signoff
 
 all: place
 
-# FUNCTION: lock, design, bench and mutants on the RTL
+# FUNCTION: lock, design, bench, coverage and mutants on the RTL
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
 
 # CONSTRAINTS AND TAPS ON THE PLACED DESIGN
 early: place

@@ -103,3 +103,12 @@ check-layout-fails: $(HANDOFF_RESULTS)/6_final.gds
 # CLOCK AND TIMING OF THE DELIVERED LAYOUT
 layout-report: $(HANDOFF_RESULTS)/6_final.gds
 	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_final.tcl RUN_LOG_NAME_STEM=7_report
+
+# PICTURE OF THE DELIVERED LAYOUT
+.PHONY: layout-image
+
+# Rendered by OpenROAD, then reduced to a small palette picture with ImageMagick (Debian's imagemagick).
+layout-image: $(HANDOFF_RESULTS)/6_final.gds flow/scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(HANDOFF_RESULTS)/6_final.def FLOW_IMAGE=$(FLOW_WORK)/layout.png \
+	  openroad -exit -no_splash flow/scripts/layout_image.tcl > $(FLOW_WORK)/layout_image.log
+	convert $(FLOW_WORK)/layout.png -resize 480x -colors 32 PNG8:doc/layout.png

@@ -1,4 +1,4 @@
-include = "signoff/hmm.limits.toml"
+include = ["signoff/hmm.limits.toml", "signoff/hmm_power.toml"]
 design = "design.json"
 patience = 3
 
@@ -115,3 +115,8 @@ reason = "the seed column offset, seed row offset and seed ToT are zero in the b
 what = "unread_input"
 names = ["apb_pwdata[*]"]
 reason = "only CTRL bit 0 is writable in the base revision; the threshold registers of the final revision are reserved"
+
+# DECKS
+# The kit's extra rules run on one core and take over an hour on a die of this size; a release leaves them out too.
+[decks]
+extra_rules = false

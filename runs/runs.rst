@@ -1,0 +1,55 @@
+Runs
+====
+
+Each row is one run of the flow at 8.316 ns. Slack is the flow's own figure at the slow corner with
+5% OCV; the sign-off figures of a run are in its record. Overflow counts tracks over the global router's
+adjusted capacity on Metal2 to Metal5. Area is the standard-cell area (fill excluded) after the last stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - router violations
+     - cell area (mm2)
+   * - 01
+     - first RTL, 213,607 cells
+     - synthesis
+     - -3.73 (ideal clocks)
+     - -11,569
+     - 
+     - 
+     - 
+     - 3.00
+   * - 02
+     - first RTL with scan, 225,529 cells
+     - global placement
+     - -3.40 (ideal clocks)
+     - -1,800
+     - 
+     - 11,570 (trial global route)
+     - 
+     - 3.85 (estimate)
+   * - 03
+     - first rework, 186,685 cells
+     - ECO, GDS
+     - -0.159
+     - 
+     - +0.083
+     - 25,631
+     - 0
+     - 3.57
+   * - 04
+     - serial-run scanner, 130,899 cells
+     - ECO, GDS
+     - +0.153
+     - 0
+     - +0.082
+     - 26,570
+     - 0
+     - 3.24
