@@ -39,7 +39,7 @@ checks: xcheck xcheck-fails check-floorplan check-floorplan-fails
 
 # SIGN-OFF
 # The whole flow to the ECO layout and its hand-off views, the sign-off run, then the own checks.
-signoff: eco handoff
+signoff: eco handoff power-sources layout-image
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/hmm || status=1; \
 	$(MAKE) --no-print-directory checks check-layout check-layout-fails scan-shift scan-shift-fails || status=1; \
