@@ -78,9 +78,9 @@ export PRE_GLOBAL_ROUTE_TCL    = $(FASTROUTE_TCL)
 export FILL_CELLS              = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # ECO
-export HMM_ECO_ROUNDS          = 3
-export HMM_ECO_SETUP_MARGIN    = 0.05
-export HMM_ECO_HOLD_MARGIN     = 0
+export HMM_ECO_ROUNDS          = 4
+export HMM_ECO_SETUP_MARGIN    = 0.1
+export HMM_ECO_HOLD_MARGIN     = 0.03
 export HMM_ECO_HOLD_CELL       = sg13g2_dlygate4sd1_1
 
 # HAND-OFF

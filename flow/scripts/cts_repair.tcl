@@ -1,6 +1,13 @@
 # CONSTRAINTS WITH THE TREE
+# The shift constraints are timed beside the functional ones in scenes of
+# their own, so that repair also sees the scan ports.
 set ::clock_tree_built 1
-source $::env(HMM_SDC_FILE)
+read_sdc -mode func $::env(HMM_SDC_FILE)
+read_sdc -mode shift [dict get $::env(HMM_MODE_SDC) shift]
+foreach corner $::env(CORNERS) {
+  define_scene shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIB_FILES)
+}
+set_mode func
 
 # The flow leaves scan enable free, so that the shift paths from each flop to
 # the next one's scan input get hold repair as well.
@@ -68,6 +75,18 @@ detailed_placement
 # The memory clock advance rests on these cells, so repair must not resize
 # or remove them.
 set_dont_touch [get_cells {clk_feed_* clk_trunk_* clk_column_* clk_tap_* clk_bank_* clk_pad_* clk_split_*}]
+
+# PORT BUFFERS KEPT
+# Repair would otherwise take out a port buffer that it finds too slow.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getNet] eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set cells [lmap iterm [[$bterm getNet] getITerms] {$iterm getInst}]
+  if {[llength $cells] == 1 && [regexp {^sg13g2_(buf|inv)_} [[[lindex $cells 0] getMaster] getName]]} {
+    [lindex $cells 0] setDoNotTouch 1
+  }
+}
 
 # CLOCK FIGURES
 # The report runs ahead of repair, so that it shows the hold left at the

@@ -3,12 +3,102 @@ source [file join [file dirname [info script]] parasitics.tcl]
 load_design 6_0_routed.odb 6_0_routed.sdc
 set block [ord::get_db_block]
 
+# MODES
+# The functional constraints replace those of the routed design, and the
+# shift constraints are timed beside them in scenes of their own, so that
+# every repair below also sees the scan ports and the shift hold paths.
 set ::clock_tree_built 1
-source $::env(HMM_SDC_FILE)
+read_sdc -mode func $::env(HMM_SDC_FILE)
+read_sdc -mode shift [dict get $::env(HMM_MODE_SDC) shift]
+set_mode func
 
 # Scan enable stays free as in the flow before, so the shift paths keep
 # their hold repair.
 unset_case_analysis [get_ports scan_en]
+
+# Each shift scene reads the extraction of its corner under a name of its own.
+proc mode_parasitics {stem} {
+  corner_parasitics $::env(RESULTS_DIR) $stem
+  write_spef $::env(RESULTS_DIR)/${stem}_nominal.spef
+  foreach {corner factor} $::env(HMM_SPEF_SCALE) {
+    set file $::env(RESULTS_DIR)/${stem}_shift_$corner.spef
+    scale_spef $::env(RESULTS_DIR)/${stem}_nominal.spef $file $factor
+    read_spef -name shift_$corner $file
+    file delete $file
+    if {![info exists ::shift_scenes_defined]} {
+      set libraries $::env([string toupper $corner]_LIB_FILES)
+      define_scene shift_$corner -mode shift -liberty $libraries -spef shift_$corner
+    }
+  }
+  file delete $::env(RESULTS_DIR)/${stem}_nominal.spef
+  set ::shift_scenes_defined 1
+  set_mode func
+}
+
+# PORT BUFFERS
+# Every port but the clocks must reach the logic through one buffer. A port
+# that lost its buffer to an earlier repair, or never had one, gets it here,
+# and all port buffers are kept from the repairs below.
+proc port_buffer {bterm} {
+  set cells {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![string match sg13g2_antenna* [$master getName]]} {
+      lappend cells [$iterm getInst]
+    }
+  }
+  if {[llength $cells] == 0} {
+    return NONE
+  }
+  if {[llength $cells] == 1 && [regexp {^sg13g2_(buf|inv|dlygate|tie)} [[[lindex $cells 0] getMaster] getName]]} {
+    return [lindex $cells 0]
+  }
+  return ""
+}
+
+proc buffered_ports {block} {
+  lmap bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk pclk} || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    list $bterm [port_buffer $bterm]
+  }
+}
+
+proc buffer_ports {block} {
+  set master [[ord::get_db] findMaster $::env(HMM_PORT_BUFFER)]
+  set added 0
+  foreach item [buffered_ports $block] {
+    lassign $item bterm buffer
+    set name [$bterm getName]
+    if {$buffer eq ""} {
+      set outer [$bterm getNet]
+      set inner [odb::dbNet_create $block eco_port_net_$added]
+      set buffer [odb::dbInst_create $block $master eco_port_buffer_$added]
+      $bterm disconnect
+      $bterm connect $inner
+      if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $outer
+      } else {
+        [$buffer findITerm A] connect $outer
+        [$buffer findITerm X] connect $inner
+      }
+      set box [$bterm getBBox]
+      set core [$block getCoreArea]
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      puts "Port $name: buffer [$buffer getName] added."
+      incr added
+    }
+    if {$buffer ne "NONE"} {
+      $buffer setDoNotTouch 1
+    }
+  }
+  return $added
+}
 
 # The timer's own figures are in seconds.
 proc timing_summary {stage} {
@@ -38,25 +128,29 @@ proc net_signatures {block} {
 }
 
 # TIMING OF THE ROUTED DESIGN
-corner_parasitics $::env(RESULTS_DIR) 6_0_round_0
+mode_parasitics 6_0_round_0
 timing_summary "Routed design"
 source $::env(FASTROUTE_TCL)
+set bare_ports [llength [lsearch -all -index 1 -exact [buffered_ports $block] ""]]
+puts "Ports without a buffer: $bare_ports"
 
 # ROUNDS
 # A round repairs, routes and extracts again, and the next one starts only
 # where the extracted wires still miss.
 for {set round 1} {$round <= $::env(HMM_ECO_ROUNDS)} {incr round} {
   if {[sta::endpoint_violation_count max] == 0 && [sta::endpoint_violation_count min] == 0 \
-    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 \
+    && $bare_ports == 0} {
     break
   }
   set before [net_signatures $block]
 
   # EDITS
-  # The ECO mends what still fails on extracted wires and keeps no margin
-  # of its own, so that it stays small.
+  # The margins stay small, so that the ECO does too. The hold margin covers
+  # the typical corner, which the flow does not time.
   remove_fillers
   global_route -start_incremental
+  buffer_ports $block
   repair_design
   repair_timing -setup -setup_margin $::env(HMM_ECO_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(HMM_ECO_HOLD_MARGIN)
@@ -111,10 +205,15 @@ for {set round 1} {$round <= $::env(HMM_ECO_ROUNDS)} {incr round} {
   global_connect
   check_placement
 
-  corner_parasitics $::env(RESULTS_DIR) 6_0_round_$round
+  mode_parasitics 6_0_round_$round
   timing_summary "After round $round"
+  set bare_ports 0
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
+
+# SHIFT MODE
+report_checks -path_delay min_max -scenes [get_scenes shift_*] -format end -group_path_count 3
+
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_sdc -no_timestamp -mode func $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -17,6 +17,34 @@ proc net_driver {net} {
   return NULL
 }
 
+# The port buffer stands at the pin, moved inside the core, and placement
+# legalizes it with the rest. Repairs must keep it.
+proc buffer_port {bterm} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(HMM_PORT_BUFFER)]
+  set name [regsub -all {[][]} [$bterm getName] _]
+  set outer [$bterm getNet]
+  set inner [odb::dbNet_create $block ${name}port_net]
+  set buffer [odb::dbInst_create $block $master ${name}port_buffer]
+  $bterm disconnect
+  $bterm connect $inner
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $outer
+  } else {
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm X] connect $inner
+  }
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  return $buffer
+}
+
 proc serpentine_order {flops band_height} {
   set keyed {}
   foreach flop $flops {
@@ -96,12 +124,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
 
-  # Follow the input port through its port buffer, if there is one.
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  # Follow the input port through its port buffer. The port had no loads
+  # when the flow buffered the ports, so it usually gets its buffer here.
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in_$chain"]
+    $port connect $net
+  }
   set loads [$net getITerms]
   if {[llength $loads] == 1 && [string match sg13g2_buf* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+    set buffer [[lindex $loads 0] getInst]
+  } else {
+    set buffer [buffer_port $port]
   }
+  $buffer setDoNotTouch 1
+  set net [[$buffer findITerm X] getNet]
 
   set position 0
   foreach flop $flops {
@@ -126,9 +164,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set old_net [$port_input getNet]
     $port_input disconnect
     $port_input connect $net
+    $source setDoNotTouch 1
   } else {
     $port disconnect
     $port connect $net
+    buffer_port $port
   }
   if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
     set tie [net_driver $old_net]
