@@ -365,6 +365,127 @@ package hmm_stimulus_pkg;
       map.set_pixel(31, 520 + variant, tot());
     endfunction
 
+    // MERGES
+    // Combs in every bank: two to four prongs start in different rows and are joined by a bar, so
+    // that open clusters of one bank merge and their sums are combined. Outer prongs may lean
+    // outwards, so that a join depends on the previous row's hull, and may reach columns 0 and 127.
+    function void combs(hmm_hitmap map, int first_row);
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int band = first_row; band + 8 <= ROWS; band += 8) begin
+          int prongs;
+          int spacing;
+          int base;
+          int column [4];
+          int width [4];
+          int start [4];
+          int slope [4];
+          int low;
+          int high;
+          bit two_bars;
+          prongs = random.range(2, 4);
+          spacing = random.range(3, 10);
+          case (random.range(0, 3))
+            0: base = 0;
+            1: base = BANK_COLUMNS - 2 - spacing * (prongs - 1);
+            default: base = random.range(0, BANK_COLUMNS - 8 - spacing * (prongs - 1));
+          endcase
+          for (int prong = 0; prong < prongs; prong++) begin
+            column[prong] = base + spacing * prong;
+            width[prong] = (spacing > 4) ? random.range(1, 2) : 1;
+            start[prong] = band + random.range(0, 3);
+            slope[prong] = 0;
+          end
+          if (random.chance(60)) slope[0] = -1;
+          if (random.chance(60)) slope[prongs - 1] = 1;
+          low = BANK_COLUMNS;
+          high = 0;
+          for (int prong = 0; prong < prongs; prong++)
+            for (int row = start[prong]; row <= band + 5; row++) begin
+              int left;
+              left = column[prong] + slope[prong] * width[prong] * (row - start[prong]);
+              if (left < 0) left = 0;
+              if (left + width[prong] > BANK_COLUMNS) left = BANK_COLUMNS - width[prong];
+              for (int offset = 0; offset < width[prong]; offset++)
+                map.set_pixel(row, BANK_COLUMNS * bank + left + offset, tot());
+              if (row == band + 5 && left < low) low = left;
+              if (row == band + 5 && left + width[prong] - 1 > high) high = left + width[prong] - 1;
+            end
+
+          // One bar across all prongs, or pairs joined first and the pairs one row later.
+          two_bars = (prongs > 2) && random.chance(50);
+          if (two_bars) begin
+            int middle;
+            middle = column[1] + width[1];
+            for (int bank_column = low; bank_column < middle; bank_column++)
+              map.set_pixel(band + 6, BANK_COLUMNS * bank + bank_column, tot());
+            for (int bank_column = column[2]; bank_column <= high; bank_column++)
+              map.set_pixel(band + 6, BANK_COLUMNS * bank + bank_column, tot());
+            for (int bank_column = middle - 1; bank_column <= column[2]; bank_column++)
+              map.set_pixel(band + 7, BANK_COLUMNS * bank + bank_column, tot());
+          end else begin
+            int hole;
+            hole = random.range(low + 1, high - 1);
+            for (int bank_column = low; bank_column <= high; bank_column++)
+              if (bank_column != hole || random.chance(50)) map.set_pixel(band + 6, BANK_COLUMNS * bank + bank_column, tot());
+          end
+        end
+    endfunction
+
+    // Staircases that climb east across bank column 64, each step joined only through the
+    // previous row's high bound, four in a bank row.
+    function void staircases(hmm_hitmap map);
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int band = 0; band + 7 <= ROWS; band += 7) begin
+          int stairs;
+          stairs = random.range(2, 4);
+          for (int stair = 0; stair < stairs; stair++) begin
+            int left;
+            int width;
+            width = random.range(1, 3);
+            left = 20 + 26 * stair + random.range(0, 4) + 2 * bank - 6 * band / 7;
+            if (left < 0) left = 0;
+            for (int row = band + stair % 2; row < band + 6; row++) begin
+              for (int offset = 0; offset < width && left + offset < BANK_COLUMNS; offset++)
+                map.set_pixel(row, BANK_COLUMNS * bank + left + offset, tot());
+              left += width;
+            end
+          end
+        end
+    endfunction
+
+    // Random blobs of about half density, which give merges, runs under gaps of the row above and
+    // single pixels. A blob that would put a bank row beyond run_limit runs is taken out again.
+    function void blobs(hmm_hitmap map, int count, int run_limit);
+      for (int blob = 0; blob < count; blob++) begin
+        int row;
+        int column;
+        int height;
+        int width;
+        int bank;
+        bit [3:0] saved [8][24];
+        bit fits;
+        height = random.range(2, 8);
+        width = random.range(3, 24);
+        row = random.range(0, ROWS - height);
+        bank = random.range(0, BANKS - 1);
+        column = BANK_COLUMNS * bank + random.range(0, BANK_COLUMNS - 1);
+        if (random.chance(20)) column = BANK_COLUMNS * bank + BANK_COLUMNS - width / 2;
+        if (column + width > BANKS * BANK_COLUMNS) column = BANKS * BANK_COLUMNS - width;
+        for (int y = 0; y < height; y++)
+          for (int x = 0; x < width; x++) begin
+            saved[y][x] = 4'(map.pixel(row + y, column + x));
+            if (random.chance(50)) map.set_pixel(row + y, column + x, tot());
+          end
+        fits = 1;
+        for (int y = 0; y < height; y++)
+          for (int near = column / BANK_COLUMNS; near <= (column + width - 1) / BANK_COLUMNS; near++)
+            if (map.row_runs(near, row + y) > run_limit) fits = 0;
+        if (!fits)
+          for (int y = 0; y < height; y++)
+            for (int x = 0; x < width; x++) map.set_pixel(row + y, column + x, saved[y][x]);
+      end
+    endfunction
+
     // BEYOND THE CONDITIONS
     // 192 words in one bank, four runs of two segments in 24 rows.
     function void bank_overload(hmm_hitmap map, int bank);
@@ -384,6 +505,17 @@ package hmm_stimulus_pkg;
         map.set_pixel(row, BANK_COLUMNS * (bank + 1) - 4 * table_depth + 2 * run, tot());
         map.set_pixel(row + 1, BANK_COLUMNS * bank + 2 * run, tot());
       end
+    endfunction
+
+    // Bank rows of four runs in segments 0 to 6 and one more in segment 7, which becomes the row's
+    // tail run at the row end. In half of the banks the tail continues a cluster of the row above.
+    function void row_end_tails(hmm_hitmap map);
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int row = 1 + bank % 3; row < ROWS; row += 4) begin
+          for (int run = 0; run < table_depth; run++) map.set_pixel(row, BANK_COLUMNS * bank + 6 + 24 * run, tot());
+          map.set_pixel(row, BANK_COLUMNS * bank + 116 + row % 8, tot());
+          if (row % 2 == 1) map.set_pixel(row - 1, BANK_COLUMNS * bank + 117 + row % 8, tot());
+        end
     endfunction
 
     // 320 single pixels, beyond the 263 clusters of one trigger.

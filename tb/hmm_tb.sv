@@ -670,9 +670,10 @@ module hmm_tb;
     records.zero_percent = 10;
     records.replace_percent = 10;
 
-    for (int index = 0; index < 14; index++) begin
+    for (int index = 0; index < 20; index++) begin
       hmm_hitmap map;
       map = new_map();
+      if (index >= 17) tready_percent = 60;
       case (index)
         0: maps.segment_diagonals(map);
         1: maps.boundary_contacts(map);
@@ -685,6 +686,18 @@ module hmm_tb;
           maps.partials_at_scan_end(map, 5);
           maps.random_clusters(map, 60, 30, TABLE_DEPTH, MAX_BANK_WORDS);
         end
+        14: maps.combs(map, 0);
+        15: maps.staircases(map);
+        16: maps.combs(map, 4);
+        17: maps.blobs(map, 80, TABLE_DEPTH);
+        18: begin
+          maps.combs(map, 0);
+          maps.blobs(map, 40, TABLE_DEPTH);
+        end
+        19: begin
+          maps.staircases(map);
+          maps.blobs(map, 40, TABLE_DEPTH);
+        end
         default: begin
           maps.boundary_clusters(map, TABLE_DEPTH, MAX_BANK_WORDS);
           maps.random_clusters(map, random.range(60, 160), 40, TABLE_DEPTH, MAX_BANK_WORDS);
@@ -694,8 +707,8 @@ module hmm_tb;
       send_map(map, tag);
       tag++;
     end
-    wait_drained(14 * 800, "boundary cases");
-    if (scoreboard.trailers.size() != 14) fail($sformatf("%0d trailers, expected 14", scoreboard.trailers.size()));
+    wait_drained(20 * 800, "boundary cases");
+    if (scoreboard.trailers.size() != 20) fail($sformatf("%0d trailers, expected 20", scoreboard.trailers.size()));
     check_counters("boundaries");
   endtask
 
@@ -789,16 +802,22 @@ module hmm_tb;
     send_map(map, tag);
     tag++;
 
-    wait_drained(10000, "beyond the conditions");
-    if (scoreboard.trailers.size() != 5) begin
-      fail($sformatf("%0d trailers, expected 5", scoreboard.trailers.size()));
+    // A fifth run at the east end of a bank row is the tail run, which counts no overflow.
+    map = new_map();
+    maps.row_end_tails(map);
+    send_map(map, tag);
+    tag++;
+
+    wait_drained(12000, "beyond the conditions");
+    if (scoreboard.trailers.size() != 6) begin
+      fail($sformatf("%0d trailers, expected 6", scoreboard.trailers.size()));
     end else begin
       if (int'(trailer_of(1)[19:15]) != ((4 * TABLE_DEPTH > 31) ? 31 : 4 * TABLE_DEPTH))
         fail($sformatf("%0d overflow runs counted against two full tables, expected %0d", trailer_of(1)[19:15],
                        4 * TABLE_DEPTH));
       if (trailer_of(2)[14:5] != 320) fail($sformatf("%0d records of 320 clusters", trailer_of(2)[14:5]));
       if (trailer_of(3)[14:5] != 160) fail($sformatf("%0d records of 160 bunched clusters", trailer_of(3)[14:5]));
-      for (int index = 0; index < 5; index++)
+      for (int index = 0; index < 6; index++)
         if (index != 1 && trailer_of(index)[22:15] != 0) fail($sformatf("trailer %0d has overflow", index));
     end
     check_counters("beyond");
@@ -948,8 +967,23 @@ module hmm_tb;
     send_map(map, 5'(35));
     expect_mismatch.push_back(34);
 
+    // 36: every link loses its last and sends trigger 37 right behind, so that an input stage holds
+    // a record of each trigger at once.
+    map = new_map();
+    maps.workload(map, 20);
+    for (int link = 0; link < LINKS; link++) begin
+      chip_hits(map, link, 3);
+      build_list(map, link, 5'(36), list);
+      list[list.size() - 1].last = 0;
+      push_list(link, list);
+    end
+    expect_mismatch.push_back(36);
+    map = new_map();
+    for (int link = 0; link < LINKS; link++) chip_hits(map, link, 4);
+    send_map(map, 5'(37));
+
     wait_drained(30000, "trigger and tag cases");
-    if (scoreboard.trailers.size() != 35) fail($sformatf("%0d trailers, expected 35", scoreboard.trailers.size()));
+    if (scoreboard.trailers.size() != 37) fail($sformatf("%0d trailers, expected 37", scoreboard.trailers.size()));
     foreach (expect_mismatch[index])
       if (!trailer_of(expect_mismatch[index] - 1)[20])
         fail($sformatf("trigger %0d has no mismatch flag", expect_mismatch[index]));
@@ -1005,6 +1039,7 @@ module hmm_tb;
   endtask
 
   task automatic test_resets();
+    int first_links[$] = '{15, 8, 0, 7, 11};
     bit [4:0] tag;
     bit [31:0] value;
     bit error;
@@ -1125,6 +1160,43 @@ module hmm_tb;
     apb_store(ADDRESS_CTRL, 32'h1, 0, "CTRL release");
     wait_drained(3000, "after the release of the links");
     check_counters("end of the reset cases");
+
+    // FIRST TAG AFTER A CORE RESET
+    // One link offers its first record after the discard six cycles ahead of the others, so that
+    // the fill tag can only come from that link.
+    foreach (first_links[index]) begin
+      first_tag_case(first_links[index], -1, 5'(7 * index + 9));
+      check_counters($sformatf("first tag from link %0d", first_links[index]));
+    end
+
+    // Two links offer their first records in one cycle with different tags. The lower link number
+    // sets the fill tag, and the other link's newer tag ends that trigger with the mismatch flag.
+    first_tag_case(6, 13, 5'd26);
+    if (!trailer_of(0)[20]) fail("first tag from two links: no mismatch flag on the first trigger");
+    check_counters("first tag from two links");
+  endtask
+
+  task automatic first_tag_case(int first, int newer, bit [4:0] tag);
+    hmm_hitmap map;
+    link_record_t list[$];
+    wait_drained(4000, "before a first-tag case");
+    core_reset(CORE_RESET_CYCLES);
+    wait_links_ready(READY_LIMIT, "the core reset of a first-tag case");
+    send_flush(tag - 5'd1);
+    map = new_map();
+    maps.workload(map, 20);
+    for (int link = 0; link < LINKS; link++) begin
+      build_list(map, link, tag, list);
+      if (link != first && link != newer) list[0].gap = 6;
+      if (link != newer) push_list(link, list);
+    end
+    map = new_map();
+    maps.workload(map, 20);
+    send_map(map, tag + 5'd1);
+    wait_drained(4000, "first-tag case");
+    if (scoreboard.trailers.size() != 2 || trailer_of(0)[4:0] != tag)
+      fail($sformatf("first tag from link %0d: %0d trailers, the first with tag %0d, expected 2 from tag %0d", first,
+                     scoreboard.trailers.size(), trailer_of(0)[4:0], tag));
   endtask
 
   // RESETS IN EACH CYCLE OF A CONFIGURATION TRANSFER
