@@ -68,7 +68,8 @@
       "+test=resets",
       "+test=config_resets",
       "+test=apb",
-      "+test=workload +seed=9"
+      "+test=workload +seed=9",
+      "+test=tables"
     ],
     "timescale": "1ns/1ps"
   },

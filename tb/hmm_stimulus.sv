@@ -527,6 +527,88 @@ package hmm_stimulus_pkg;
         end
     endfunction
 
+    function void run_at(hmm_hitmap map, int bank, int row, int low, int high);
+      for (int column = low; column <= high; column++) map.set_pixel(row, BANK_COLUMNS * bank + column, tot());
+    endfunction
+
+    // Four clusters of one row end late while four new runs open clusters further west, so that all
+    // eight table entries are in use at columns 64 and above. The new clusters go on for a row and
+    // then merge in twos or threes.
+    function void full_tables(hmm_hitmap map, int first_row, int variant);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        int shift;
+        int kind;
+        shift = (bank + variant) % 4;
+        kind = (bank + variant) % 3;
+        for (int row = first_row; row + 3 < ROWS - 2; row += 10) begin
+          for (int run = 0; run < 4; run++) run_at(map, bank, row, 96 + 8 * run + shift, 97 + 8 * run + shift);
+          for (int run = 0; run < 4; run++) run_at(map, bank, row + 1, 64 + 8 * run, 65 + 8 * run + (run == 1));
+          case (kind)
+            0: begin
+              run_at(map, bank, row + 2, 64, 74);
+              run_at(map, bank, row + 2, 79, 90);
+              run_at(map, bank, row + 3, 70 + shift, 72 + shift);
+            end
+            1: begin
+              run_at(map, bank, row + 2, 63, 82);
+              run_at(map, bank, row + 2, 89, 89);
+              run_at(map, bank, row + 3, 80, 90);
+              run_at(map, bank, row + 3, 100 + shift, 100 + shift);
+            end
+            default: begin
+              for (int run = 0; run < 4; run++) run_at(map, bank, row + 2, 65 + 8 * run, 66 + 8 * run);
+              run_at(map, bank, row + 3, 66, 91);
+            end
+          endcase
+        end
+
+        // Merges in the last row, followed by more runs before the final close.
+        for (int run = 0; run < 4; run++) run_at(map, bank, ROWS - 2, 64 + 8 * run + shift, 65 + 8 * run + shift);
+        if (kind == 1) begin
+          run_at(map, bank, ROWS - 1, 63 + shift, 84 + shift);
+        end else begin
+          run_at(map, bank, ROWS - 1, 63 + shift, 73 + shift);
+          run_at(map, bank, ROWS - 1, 79 + shift, 90 + shift);
+        end
+        run_at(map, bank, ROWS - 1, 100, 101 + shift);
+        run_at(map, bank, ROWS - 1, 110 + shift, 112 + shift);
+      end
+    endfunction
+
+    // Two arms that both touch a chip-column boundary and merge further down, each met by its own
+    // cluster across the boundary. The variant picks the banks, spaced so that no two shapes share a
+    // boundary.
+    function void linked_arms(hmm_hitmap map, int first_row, int variant);
+      for (int bank = 1; bank < BANKS - 1; bank++) begin
+        int row;
+        bit east;
+        if ((bank + variant) % 4 == 0 || (bank + variant) % 4 == 3) continue;
+        east = ((bank + variant) % 4 == 2);
+        row = first_row + 2 * ((bank + variant) % 3);
+        linked_arm_pixels(map, bank, row, east, (bank + variant) % 2);
+        for (int near_row = row - 1; near_row <= row; near_row++)
+          map.set_pixel(near_row, east ? BANK_COLUMNS * (bank + 1) : BANK_COLUMNS * bank - 1, tot());
+        for (int near_row = row + 4; near_row <= row + 5; near_row++)
+          map.set_pixel(near_row, east ? BANK_COLUMNS * (bank + 1) : BANK_COLUMNS * bank - 1, tot());
+      end
+    endfunction
+
+    function void linked_arm_pixels(hmm_hitmap map, int bank, int row, bit east, bit inner_join);
+      int base;
+      int direction;
+      base = east ? BANK_COLUMNS * bank + BANK_COLUMNS - 1 : BANK_COLUMNS * bank;
+      direction = east ? -1 : 1;
+      map.set_pixel(row, base, tot());
+      map.set_pixel(row + 1, base + direction, tot());
+      map.set_pixel(row + 2, base + 2 * direction, tot());
+      for (int arm_row = row + 3; arm_row <= row + 6; arm_row++) begin
+        map.set_pixel(arm_row, base + 3 * direction, tot());
+        map.set_pixel(arm_row, base, tot());
+      end
+      for (int offset = inner_join ? 1 : 0; offset <= 3; offset++) map.set_pixel(row + 7, base + offset * direction, tot());
+      map.set_pixel(row + 8, base + 2 * direction, tot());
+    endfunction
+
     // Thirty-two clusters close in each of five rows, beyond 8k + 16.
     function void bunched_beyond(hmm_hitmap map);
       for (int row = 22; row <= 30; row += 2)

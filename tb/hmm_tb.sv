@@ -824,6 +824,37 @@ module hmm_tb;
     check_stalls(1, "beyond");
   endtask
 
+  // FULL TABLES AND LINKED MERGES
+  task automatic test_tables();
+    bit [4:0] tag;
+    start_run(30000);
+    send_flush(5'd11);
+    tag = 5'd12;
+    for (int index = 0; index < 8; index++) begin
+      hmm_hitmap map;
+      map = new_map();
+      tready_percent = (index >= 5) ? 50 : 100;
+      case (index % 4)
+        0: maps.full_tables(map, 0, index);
+        1: maps.full_tables(map, 5, index);
+        2: begin
+          maps.linked_arms(map, 1, index / 4);
+          maps.linked_arms(map, 16, index / 4 + 2);
+        end
+        default: begin
+          maps.linked_arms(map, 2, index / 4 + 1);
+          maps.linked_arms(map, 17, index / 4 + 3);
+        end
+      endcase
+      require_bound(map, $sformatf("table case %0d", index));
+      send_map(map, tag);
+      tag++;
+    end
+    wait_drained(8 * 1000, "table cases");
+    if (scoreboard.trailers.size() != 8) fail($sformatf("%0d trailers, expected 8", scoreboard.trailers.size()));
+    check_counters("tables");
+  endtask
+
   // TRIGGERS AND TAGS
   function automatic void send_links(hmm_hitmap map, bit [4:0] tag, int skip_link);
     for (int link = 0; link < LINKS; link++)
@@ -1433,6 +1464,7 @@ module hmm_tb;
       "boundaries": test_boundaries();
       "backpressure": test_backpressure();
       "beyond": test_beyond();
+      "tables": test_tables();
       "triggers": test_triggers();
       "resets": test_resets();
       "config_resets": test_config_resets();
