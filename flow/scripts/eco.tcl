@@ -75,14 +75,18 @@ proc buffer_ports {block} {
       set outer [$bterm getNet]
       set inner [odb::dbNet_create $block eco_port_net_$added]
       set buffer [odb::dbInst_create $block $master eco_port_buffer_$added]
-      $bterm disconnect
-      $bterm connect $inner
+
+      # The port keeps its own net, which then joins only the buffer, because a netlist names the two alike.
+      foreach iterm [$outer getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
       if {[$bterm getIoType] eq "INPUT"} {
-        [$buffer findITerm A] connect $inner
-        [$buffer findITerm X] connect $outer
-      } else {
         [$buffer findITerm A] connect $outer
         [$buffer findITerm X] connect $inner
+      } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $outer
       }
       set box [$bterm getBBox]
       set core [$block getCoreArea]
