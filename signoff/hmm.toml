@@ -2,10 +2,13 @@ include = ["signoff/hmm.limits.toml", "signoff/hmm_power.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/synth/hmm_top.v"
-def = "build/flow/results/ihp-sg13g2/hmm/eco/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/hmm/eco/6_final.gds"
+def = "$layout/results/ihp-sg13g2/hmm/eco/6_final.def"
+gds = "$layout/results/ihp-sg13g2/hmm/eco/6_final.gds"
 
 # MODES
 [[mode]]

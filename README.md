@@ -1,0 +1,95 @@
+# Hit-map merger (hmm)
+
+The hit-map merger and re-clusterer of the tracker concentrator ASIC. One block serves one pixel module of
+16 front-end chips: it takes their hit-map records on sixteen valid/ready links, stores each trigger's hit
+map in eight banks of two-port SRAM, scans the previous trigger row by row to build clusters, joins clusters
+across the seven chip-column boundaries and sends one 64-bit record per cluster, in row order, on an
+AXI4-Stream output. It is built flat in IHP SG13G2 at 120.24 MHz (`clk`, 8.316 ns) with an APB3 slave on
+`pclk` (20 MHz, asynchronous). The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
+are in [doc/interface.rst](doc/interface.rst).
+
+![routed layout](doc/layout.png)
+
+## Status
+
+The base revision is **not signed off**. RTL freeze is declared at commit `a631f93` (the scanner with the
+table loop margin); later commits change only the bench, the flow scripts and the documents. The layout
+runs to GDS with no router violation, and the last full sign-off run leaves the items of
+[signoff/pending](signoff/pending) open, each with its figure. The main misses:
+
+- The netlist is about 126,000 cells, against 61,000 planned and a sign-off ceiling of 91,500. The
+  scanners (about 11,500 cells each) and the merger (about 22,300) are larger than the plan assumed, and
+  the 26,000 scan flops make half of the standard-cell area. The outline follows the real size at 48%.
+- The worst record latency is 16 cycles against 8, for a group of boundary partials that close together
+  at the end of the scan. Interior records leave within 7 and boundary groups at a row end within 8.
+- Beyond the requirement's bound (four runs in a bank row) the scan does not stall: extra runs are folded
+  and counted as overflow runs, so charge and pixel count are kept but a cluster can be joined wrongly.
+
+The final revision with the seed pixel is not built.
+
+## Targets and results
+
+Figures come from the commit named in each row and the run record under [runs/](runs/).
+
+| target | limit | measured | where | status |
+|---|---|---|---|---|
+| core clock | 8.316 ns, setup at slow with 5% OCV and 0.25 ns uncertainty | SETUP_FIGURE | SIGNOFF_RUN | SETUP_STATUS |
+| hold | slow and fast, 0.05 ns uncertainty | HOLD_FIGURE | SIGNOFF_RUN | HOLD_STATUS |
+| trigger rate | one trigger per 264 cycles | 263 cycles per trigger | bench `+test=workload`, commit `a631f93` | met |
+| record latency | 8 cycles from the closing read | 16 cycles | bench `+test=workload`, commit `a631f93` | not met |
+| size | 91,500 cells in synthesis (1.5 x 61,000) | 126,420 cells, buffers and ties aside | run 06 | not met |
+| utilization at freeze | 48% | 47.96% at placement | run 06 | met |
+| outline | rectangle, 250 x 250 um keep-out at the southwest corner | 2,802.72 x 3,114.72 um die | run 06 | met |
+| static IR drop | 3% per rail | IR_FIGURE | SIGNOFF_RUN | IR_STATUS |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as built | `make check-layout` | met |
+| DRC, LVS | no marker | DECKS_FIGURE | SIGNOFF_RUN | DECKS_STATUS |
+| testbench, coverage | all runs pass, 90% of lines and branches | 12 runs pass, coverage passes | `make function` | met |
+| mutants | 26 of 30 and 14 of 20 in control logic | MUTANTS_FIGURE | `make function` | MUTANTS_STATUS |
+
+## Building and testing
+
+The test command that the landing checks run is
+
+    bash .ci/run
+
+It runs the sign-off command on the lock, the design description, the testbench, coverage and mutants;
+the flow through global placement at the real clock; the equivalence check of the placed netlist against
+the RTL; the early sign-off of the constraints on the placed design; and the project's own checks of the
+floorplan and of the reset state, each with its fault case. It ends with a line `N passed, N failed`.
+
+| target | what it does |
+|---|---|
+| `make synth` | synthesis of `hmm_top` with the slow library |
+| `make place` | floorplan, pins, grid, scan swap and stitch, global placement under `build/flow/` |
+| `make cts route final eco` | clock tree, routing, GDS, and the scripted ECO on the routed database |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and pin order in `build/handoff/` |
+| `make equiv` | equivalence of a netlist (`EQUIV_NETLIST=...`) with the RTL |
+| `make function` | sign-off of lock, design, bench, coverage and mutants |
+| `make early` | constraints and taps on the placed design |
+| `make checks` | four-state reset check and floorplan check, with their fault cases |
+| `make signoff` | the whole flow to the ECO's GDS, the full sign-off run, and the own checks (scan shift through every chain, layout check), each with its fault case |
+
+`build/` holds every result and may be a link to a cache folder. Each stage depends on a digest of its
+sources, so it is redone when their content changes.
+
+## Tools
+
+The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with the IHP SG13G2 platform,
+OpenROAD, KLayout, Verilator, ImageMagick (for the layout picture only) and the IHP SG13G2 PDK under
+`$PDK_ROOT`. Synthesis, the router, the simulator and the equivalence check are named, with their versions
+and the step each runs, in [tools/README.rst](tools/README.rst).
+
+## Repository
+
+| folder | content |
+|---|---|
+| `rtl/` | SystemVerilog of the block, one module per file |
+| `tb/` | reference model and self-checking testbench |
+| `tests/` | own checks and their test inputs (`tests/cases/`) |
+| `constraints/` | SDC by mode (`func`, `shift`) |
+| `flow/` | flow settings and our floorplan, grid, scan, clock, repair, ECO and hand-off scripts |
+| `scripts/` | own checks on the layout and the power feed points |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | specification, interface, design review and integration notes |
+| `runs/` | run table and records of the runs that decided something |
+| `tools/` | everything that names a particular tool |
