@@ -53,3 +53,30 @@ adjusted capacity on Metal2 to Metal5. Area is the standard-cell area (fill excl
      - 26,570
      - 0
      - 3.24
+   * - 05
+     - table loop margin, 130,128 cells
+     - ECO, GDS (discarded)
+     - +0.095
+     - 0
+     - +0.097
+     - 
+     - 0
+     - 
+   * - 06a
+     - frozen RTL, 130,128 cells
+     - ECO, GDS, sign-off to timing
+     - +0.177
+     - 0
+     - +0.075
+     - 30,426
+     - 0
+     - 3.27
+   * - 06
+     - frozen RTL, 130,128 cells
+     - ECO, GDS, full sign-off
+     - +0.075
+     - 0
+     - +0.092
+     - 30,067
+     - 0
+     - 3.22
