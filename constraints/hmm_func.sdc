@@ -55,10 +55,21 @@ set_output_delay {*}$apb_clock -max 22.0 $apb_outputs
 set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 
 # Scan
-# The chains only shift while scan_en is high, which this mode never has, so the path from a chain input is false here.
-set_false_path -from [get_ports scan_in*]
-# The tester reads the chain outputs only in shift, so the path to them is false here.
-set_false_path -to [get_ports scan_out*]
+# The chains carry nothing in this mode, so their ports get half the clk period, which the chip's test
+# logic meets. Chain 7 holds the pclk flops.
+set apb_chain 7
+set apb_scan_input [get_ports "scan_in\[$apb_chain\]"]
+set apb_scan_output [get_ports "scan_out\[$apb_chain\]"]
+set core_scan_inputs [delete_from_list [get_ports scan_in*] $apb_scan_input]
+set core_scan_outputs [delete_from_list [get_ports scan_out*] $apb_scan_output]
+set_input_delay {*}$core_clock -max 4.0 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0.0 $core_scan_inputs
+set_output_delay {*}$core_clock -max 4.0 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
+set_input_delay {*}$apb_clock -max 4.0 $apb_scan_input
+set_input_delay {*}$apb_clock -min 0.0 $apb_scan_input
+set_output_delay {*}$apb_clock -max 4.0 $apb_scan_output
+set_output_delay {*}$apb_clock -min 0.0 $apb_scan_output
 
 # RESETS
 # The resets are asserted at any time and released through two-flop synchronizers, so their delay only needs a bound.

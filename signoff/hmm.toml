@@ -69,6 +69,15 @@ output_ns = [0.0, 22.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# Scan ports in the functional mode carry nothing and get half the clk period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 # MEMORIES
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
