@@ -128,8 +128,8 @@ the tester drives the resets directly. The SRAM ports are disabled while
 ========= ========================================= ==========================
 chain     content                                   length
 ========= ========================================= ==========================
-0 to 6    ``clk`` flops, by location west to east   to be filled from run 03
-7         exactly the ``pclk`` flops                to be filled from run 03
+0 to 6    ``clk`` flops, by location west to east   3,704 or 3,705 each
+7         exactly the ``pclk`` flops                52
 ========= ========================================= ==========================
 
 The ``shift`` SDC times ``scan_in[7]`` and ``scan_out[7]`` against

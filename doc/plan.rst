@@ -482,7 +482,7 @@ The floorplan script solves these from the synthesized netlist. Flops are
 counted at the area of their scan versions, and the east region is sized
 from the merger's synthesized area.
 
-.. list-table:: Outline (to be filled from run 03)
+.. list-table:: Outline at RTL freeze (run 06)
    :header-rows: 1
    :widths: 50 50
 
@@ -497,17 +497,17 @@ from the merger's synthesized area.
    * - keep-out
      - 0.0625 mm2
    * - A_cells
-     - to be filled from run 03
+     - 2.97 mm2 (netlist 2.22, scan twins 0.38, tie cells 0.19, port buffers 0.01, scan enable tree 0.05, repair allowance 0.11)
    * - W_east
-     - to be filled from run 03
+     - 150 um
    * - core width W
-     - to be filled from run 03
+     - 2,794.08 um (260 - 4.32 margin + 2,388.16 strip row + 150)
    * - core height H
-     - to be filled from run 03
+     - 3,099.60 um, from (2.97 / 0.48 + 2.41 + 0.06) mm2 / 2,794.08 um
    * - die area
-     - to be filled from run 03
+     - 2,802.72 x 3,114.72 um = 8.73 mm2
    * - utilization at global placement
-     - to be filled from run 03
+     - 47.96%
 
 The final revision adds about 8% of logic and lands near 52% in the same
 outline.
@@ -661,27 +661,30 @@ The group store has 40 registers and the output queue 16 records.
 
 The first synthesis (run 01) gave 213,607 cells, against 30,500 planned.
 The scanners and the merger were then reworked to the structure described
-above, which brings the estimate to about 11,200 cells per scanner, 22,300
-for the merger and 10,000 for the rest, about 122,000 in all. This is still
-above the sign-off ceiling of 1.5 x 61,000 = 91,500 cells, and stays open.
+above. At RTL freeze (commit ``a631f93``) a scanner synthesizes to 11,552
+cells and the merger to 22,311, and the block to 130,128 (126,420 without
+buffers and ties). This is still above the sign-off ceiling of
+1.5 x 61,000 = 91,500 cells, and stays open. ``TABLE_DEPTH`` stays at 4,
+the lowest accepted value. Later RTL changes need a reason from a report, a
+review or a failing test.
 
-.. list-table:: Cell counts (to be filled from run 03)
+.. list-table:: Cell counts of the frozen RTL (units synthesized alone; total from run 06)
    :header-rows: 1
    :widths: 60 40
 
    * - unit
      - cells
    * - row scanner, each of 8
-     - to be filled from run 03
+     - 11,552
    * - input stage, each of 16
-     - to be filled from run 03
+     - about 216
    * - bank writer, each of 8
-     - to be filled from run 03
+     - about 400
    * - edge merger
-     - to be filled from run 03
+     - 22,311
    * - sequencer, APB and crossings
-     - to be filled from run 03
+     - about 1,000 (sequencer 414, APB 517, reset synchronizers)
    * - total cells
-     - to be filled from run 03
+     - 130,128 in synthesis, 126,420 buffers and ties aside
    * - placed cell area
-     - to be filled from run 03
+     - 3.22 mm2 after routing, of which 1.65 mm2 in 25,983 scan flops

@@ -59,5 +59,53 @@ Sign-off of 06a (every check up to timing)::
     FAIL  structure    fail undriven: 9 undriven nets and pins: eco_port_buffer_0.A, scan_in_0_port_buffer.A ...
                        fail drivers: 9 nets with drivers that can fight: scan_in[0], scan_in[1] ...
 
-The structure findings are the port wiring fault fixed in run 06. The full sign-off of run 06 is in
-``signoff/pending`` and the README, with the figures it gave.
+The structure findings are the port wiring fault fixed in run 06.
+
+Full sign-off of run 06 (all checks, extra DRC rules off), from its summary::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    FAIL  size         1 of 2 items passed, 62 s
+    PASS  bench        16 of 16 items passed, 123 s
+    PASS  structure    7 of 7 items passed, 252 s
+    PASS  placement    3 of 3 items passed, 360 s
+    PASS  antenna      1 of 1 items passed, 386 s
+    PASS  coverage     3 of 3 items passed, 392 s
+    PASS  grid         7 of 7 items passed, 518 s
+    PASS  crossings    6 of 6 items passed, 544 s
+    PASS  equiv        6 of 6 items passed, 690 s
+    PASS  parasitics   3 of 3 items passed, 1249 s
+    PASS  electrical   19 of 19 items passed, 1260 s
+    PASS  corners      12 of 12 items passed, 1271 s
+    PASS  slack        39 of 39 items passed, 1271 s
+    PASS  macros       7 of 7 items passed, 1428 s
+    PASS  rtl          7 of 7 items passed, 2408 s
+    PASS  lvs          10 of 10 items passed, 2590 s
+    PASS  drc          3 of 3 items passed, 2951 s
+    PASS  power        4 of 4 items passed, 3085 s
+    PASS  gatesim      24 of 24 items passed, 3144 s
+    PASS  mutants      2 of 2 items passed, 3973 s
+    PASS  ir           2 of 2 items passed, 4021 s
+    FAIL  exceptions   1 of 3 items passed, 4343 s
+    PASS  clocks       16 of 16 items passed, 4344 s
+    PASS  constrained  19 of 19 items passed, 4344 s
+    FAIL  sdc          19 of 23 items passed, 4345 s
+    PASS  routing      6 of 6 items passed, 4363 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    FAIL  goals        1 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+
+    figures: setup_slack_ns=0.0996 (func, slow) hold_slack_ns=0.0723 (func, fast) power_mw=122.7
+             ir_drop_pct=0.200 clock_skew_ns=0.780 (with pclk) port_skew_ns=0.482 clock_slew_ps=35.8
+             lines_percent=98.8 branches_percent=96.6 mutants_percent=86.7 control_mutants_percent=75.0
+             synth_cells=130112 logic_cells=126421 registers=25983 die_area_um2=8729688 router_violations=0
+
+The constraints were edited while this run was going (the scan ports of the functional mode got port
+delays in place of two false paths that matched no path), and the run read the configuration and the
+constraints at different times, so its sdc and exceptions findings mix the two versions. A separate run
+of sdc, constrained and exceptions on the same layout with the committed files settles them (see the
+README). The goal and the size misses are real and stand in ``signoff/pending``; the record check has no
+recorded figures yet.

@@ -33,18 +33,29 @@ Figures come from the commit named in each row and the run record under [runs/](
 
 | target | limit | measured | where | status |
 |---|---|---|---|---|
-| core clock | 8.316 ns, setup at slow with 5% OCV and 0.25 ns uncertainty | SETUP_FIGURE | SIGNOFF_RUN | SETUP_STATUS |
-| hold | slow and fast, 0.05 ns uncertainty | HOLD_FIGURE | SIGNOFF_RUN | HOLD_STATUS |
+| core clock | 8.316 ns, setup at slow with 5% OCV and 0.25 ns uncertainty | no negative slack in either mode at any corner | sign-off of run 06 | met |
+| hold | slow and fast, 0.05 ns uncertainty | no negative slack in either mode at any corner | sign-off of run 06 | met |
 | trigger rate | one trigger per 264 cycles | 263 cycles per trigger | bench `+test=workload`, commit `a631f93` | met |
 | record latency | 8 cycles from the closing read | 16 cycles | bench `+test=workload`, commit `a631f93` | not met |
 | size | 91,500 cells in synthesis (1.5 x 61,000) | 126,420 cells, buffers and ties aside | run 06 | not met |
 | utilization at freeze | 48% | 47.96% at placement | run 06 | met |
 | outline | rectangle, 250 x 250 um keep-out at the southwest corner | 2,802.72 x 3,114.72 um die | run 06 | met |
-| static IR drop | 3% per rail | IR_FIGURE | SIGNOFF_RUN | IR_STATUS |
+| static IR drop | 3% per rail | VDD 0.20% (2.4 mV) at the workload's power | sign-off of run 06 | met |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as built | `make check-layout` | met |
-| DRC, LVS | no marker | DECKS_FIGURE | SIGNOFF_RUN | DECKS_STATUS |
+| DRC, LVS | no marker | DRC and LVS pass (the kit's extra rules and density not run) | sign-off of run 06 | met |
 | testbench, coverage | all runs pass, 90% of lines and branches | 12 runs pass, coverage passes | `make function` | met |
-| mutants | 26 of 30 and 14 of 20 in control logic | MUTANTS_FIGURE | `make function` | MUTANTS_STATUS |
+| mutants | 26 of 30 and 14 of 20 in control logic | 26 of 30 and 15 of 20 caught; 4 survivors listed below | `make function` | met |
+
+## Known weaknesses
+
+- Four mutants in the scanner's table still survive the bench (26 of 30 are caught, the bar is 26): a
+  falling-edge clock at one hull register group, entries closing by scan position, folds into an entry
+  whose merge is pending, and the row end's flag for a merge of two boundary entries. Each needs a table
+  state that the maps within the bound reach rarely, and no test reaches them yet.
+- The equivalence with the RTL rests on random cycles for 3,062 of 83,057 compare points (the decode's
+  carried charge); sign-off's rtl check ran 20,000 cycles on them.
+- The IR figure rests on the workload's activity without cell delays, so glitch power is left out.
+- The kit's extra DRC rules and the density rules were not run on this die.
 
 ## Building and testing
 
