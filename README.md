@@ -12,39 +12,46 @@ are in [doc/interface.rst](doc/interface.rst).
 
 ## Status
 
-The base revision is **not signed off**. RTL freeze is declared at commit `a631f93` (the scanner with the
-table loop margin); later commits change only the bench, the flow scripts and the documents. The layout
-runs to GDS with no router violation, and the last full sign-off run leaves the items of
-[signoff/pending](signoff/pending) open, each with its figure. The main misses:
+The base revision is **not signed off**. RTL freeze is declared at commit `a631f93`; later commits change
+only the bench, the constraints of the scan ports, the flow scripts and the documents. The last full
+sign-off run judged the layout of run 06 (flow at commit `c42d9fa`, RTL at `a631f93`) and gave
+SIGNOFF FAIL with 25 checks passing, among them slack in both modes at every corner, electrical, DRC, LVS,
+routing, antenna, grid, IR drop, power, crossings, equivalence, the RTL comparison, gate simulation,
+coverage and mutants. The items left open stand in [signoff/pending](signoff/pending) with their figures:
 
-- The netlist is about 126,000 cells, against 61,000 planned and a sign-off ceiling of 91,500. The
-  scanners (about 11,500 cells each) and the merger (about 22,300) are larger than the plan assumed, and
-  the 26,000 scan flops make half of the standard-cell area. The outline follows the real size at 48%.
+- The netlist is 126,421 cells (buffers and ties aside) against 61,000 planned and a ceiling of 91,500.
+  The scanners (about 11,500 cells each) and the merger (about 22,300) are larger than the plan assumed,
+  and 25,983 scan flops make half of the standard-cell area. The outline follows the real size at 48%.
 - The worst record latency is 16 cycles against 8, for a group of boundary partials that close together
   at the end of the scan. Interior records leave within 7 and boundary groups at a row end within 8.
-- Beyond the requirement's bound (four runs in a bank row) the scan does not stall: extra runs are folded
-  and counted as overflow runs, so charge and pixel count are kept but a cluster can be joined wrongly.
+- The record check has no recorded figures yet (runs/signoff.csv is written by the next full run).
+- That run also reported sdc and exceptions findings on the scan ports, because the constraints were
+  changed while it ran (false paths replaced by port delays). The early sign-off of the committed
+  constraints on the placed design passes sdc, constrained and exceptions; the full timing group has
+  not been run again on a layout built with them.
 
+Beyond the requirement's bound (four runs in a bank row) the scan does not stall: extra runs are folded
+and counted as overflow runs, so charge and pixel count are kept but a cluster can be joined wrongly.
 The final revision with the seed pixel is not built.
 
 ## Targets and results
 
-Figures come from the commit named in each row and the run record under [runs/](runs/).
+Figures come from the run named in each row; the records are under [runs/](runs/) and the sign-off summary of run 06 is in its record.
 
 | target | limit | measured | where | status |
 |---|---|---|---|---|
-| core clock | 8.316 ns, setup at slow with 5% OCV and 0.25 ns uncertainty | no negative slack in either mode at any corner | sign-off of run 06 | met |
-| hold | slow and fast, 0.05 ns uncertainty | no negative slack in either mode at any corner | sign-off of run 06 | met |
-| trigger rate | one trigger per 264 cycles | 263 cycles per trigger | bench `+test=workload`, commit `a631f93` | met |
-| record latency | 8 cycles from the closing read | 16 cycles | bench `+test=workload`, commit `a631f93` | not met |
-| size | 91,500 cells in synthesis (1.5 x 61,000) | 126,420 cells, buffers and ties aside | run 06 | not met |
-| utilization at freeze | 48% | 47.96% at placement | run 06 | met |
-| outline | rectangle, 250 x 250 um keep-out at the southwest corner | 2,802.72 x 3,114.72 um die | run 06 | met |
-| static IR drop | 3% per rail | VDD 0.20% (2.4 mV) at the workload's power | sign-off of run 06 | met |
+| core clock | 8.316 ns, setup at slow with 5% OCV and 0.25 ns uncertainty | worst setup slack +0.100 ns (func, slow) | sign-off of run 06 | met |
+| hold | slow and fast, 0.05 ns uncertainty | worst hold slack +0.072 ns (fast) | sign-off of run 06 | met |
+| trigger rate | one trigger per 264 cycles | 263 cycles per trigger | bench `+test=workload`, sign-off of run 06 | met |
+| record latency | 8 cycles from the closing read | 16 cycles | bench `+test=workload`, sign-off of run 06 | not met |
+| size | 91,500 cells in synthesis (1.5 x 61,000) | 126,421 cells, buffers and ties aside | sign-off of run 06 | not met |
+| utilization at freeze | 48% | 47.96% at placement (standard cells over the core less macros and keep-out) | run 06 | met |
+| outline | rectangle, 250 x 250 um keep-out at the southwest corner | 2,802.72 x 3,114.72 um die (8.73 mm2) | run 06 | met |
+| static IR drop | 3% per rail | 0.20% (2.4 mV) at the workload's 122.7 mW | sign-off of run 06 | met |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as built | `make check-layout` | met |
 | DRC, LVS | no marker | DRC and LVS pass (the kit's extra rules and density not run) | sign-off of run 06 | met |
-| testbench, coverage | all runs pass, 90% of lines and branches | 12 runs pass, coverage passes | `make function` | met |
-| mutants | 26 of 30 and 14 of 20 in control logic | 26 of 30 and 15 of 20 caught; 4 survivors listed below | `make function` | met |
+| testbench, coverage | all runs pass, 90% of lines and branches | 12 runs pass, 98.8% of lines, 96.6% of branches | sign-off of run 06 | met |
+| mutants | 26 of 30 and 14 of 20 in control logic | 26 of 30 and 15 of 20 caught, 4 survivors listed below | sign-off of run 06 | met |
 
 ## Known weaknesses
 
