@@ -80,3 +80,12 @@ adjusted capacity on Metal2 to Metal5. Area is the standard-cell area (fill excl
      - 30,067
      - 0
      - 3.22
+   * - 07
+     - frozen RTL, committed scan-port constraints
+     - ECO, GDS, timing sign-off, own checks
+     - +0.173
+     - 0
+     - +0.097
+     - 
+     - 0
+     - 

@@ -26,9 +26,11 @@ coverage and mutants. The items left open stand in [signoff/pending](signoff/pen
   at the end of the scan. Interior records leave within 7 and boundary groups at a row end within 8.
 - The record check has no recorded figures yet (runs/signoff.csv is written by the next full run).
 - That run also reported sdc and exceptions findings on the scan ports, because the constraints were
-  changed while it ran (false paths replaced by port delays). The early sign-off of the committed
-  constraints on the placed design passes sdc, constrained and exceptions; the full timing group has
-  not been run again on a layout built with them.
+  changed while it ran (false paths replaced by port delays). Run 07 rebuilt the layout from the
+  committed files: slack (39 of 39), electrical and structure pass there, the scan shift simulation
+  passes through all 8 chains (25,991 bits) and the layout check passes, each with its fault case
+  failing as it should. The early sign-off of the committed constraints passes sdc, constrained and
+  exceptions; the full run of those checks on run 07 had not finished at this commit.
 
 Beyond the requirement's bound (four runs in a bank row) the scan does not stall: extra runs are folded
 and counted as overflow runs, so charge and pixel count are kept but a cluster can be joined wrongly.
