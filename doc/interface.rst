@@ -189,7 +189,9 @@ bits     field
 [63:60]  seed ToT
 ======== ===============================================================
 
-The seed bits are zero in the base revision. The seed and its tie rule are
+The seed bits are zero in the base revision. In the final revision they
+give the record's seed pixel, and a record whose seed lies below its chip's
+threshold is not sent. The seed order, the fields and the drop rule are
 given in the specification, section Seed pixel.
 
 Overflow runs are defined in the specification, section Beyond the bound. A
@@ -226,8 +228,10 @@ scanners and the merger:
 - the boundary partials that found no free group register
 
 It is zero for every trigger whose bank rows each hold at most
-``TABLE_DEPTH`` runs. ERRORS[23:16] counts the same events. A dropped cluster of the final revision is not
-counted in [14:5].
+``TABLE_DEPTH`` runs. ERRORS[23:16] counts the same events.
+
+In the final revision a record dropped by its seed threshold is not counted
+in [14:5]. The drop changes no other trailer field and no status register.
 
 Output timing
 -------------
@@ -299,9 +303,10 @@ registers. Reserved bits read 0 and ignore writes.
      - [23:0] ``clk`` cycles in which the scan was held, saturating
    * - 0x040 to 0x07C
      - THRESHOLD0 to 15
-     - see below
+     - RW
      - 0
-     - final revision: [3:0] seed threshold of link n at 0x040 + 4n
+     - [3:0] seed threshold of link n at 0x040 + 4n (final revision, see
+       Seed thresholds)
    * - other
      -
      -
@@ -314,10 +319,75 @@ registers. Reserved bits read 0 and ignore writes.
 - TRIGGERS, ERRORS and STALLS live in the core and are cleared by ``rst_n``
   only. A read does not clear them.
 - In the base revision THRESHOLD0 to 15 read 0 and ignore writes, with no
-  error. In the final revision they are read-write and cross to the core
-  like CTRL.
+  error. In the final revision they are read-write as in Seed thresholds.
 - A write to a read-only register has no effect and no error.
 - An address with ``apb_paddr[1:0]`` other than zero is unmapped.
+
+Seed thresholds (final revision)
+--------------------------------
+
+THRESHOLD0 to 15 are held on the APB side and carried to the core by the
+configuration handshake, in one transfer together with CTRL. The drop rule
+that uses them is given in the specification, section Seed pixel.
+
+- A read returns bits [3:0] as last written and zero in [31:4], with no
+  wait state. It never waits for the core, also during ``rst_n`` and the
+  configuration load. Writes to [31:4] are ignored.
+- The core uses a written value at most 8 ``pclk`` cycles after the write's
+  access ends (the edge at which ``apb_pready`` is sampled high), when the
+  core is out of reset and has loaded its configuration.
+- The core copies all sixteen thresholds at the start of each trigger's
+  scan, the edge S of Output timing at which port B samples the address of
+  row 0 segment 0. Every record of that trigger is judged against this copy,
+  also a record that leaves after the next trigger's scan has started.
+
+For a trigger whose scan starts at edge S, a write is used as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - write
+     - thresholds of the trigger
+   * - access ends 8 ``pclk`` cycles or more before S
+     - the written value
+   * - access begins after S
+     - the value before the write
+   * - access ends less than 8 ``pclk`` cycles before S, or spans S
+     - either of the two
+
+S is never earlier than E + 8, and it has passed once a record of the
+trigger has been sent, so a write that begins after the first record of a
+trigger has left never applies to that trigger.
+
+Each reset acts on the thresholds as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - reset
+     - thresholds
+   * - ``rst_n`` alone
+     - The core's copies are cleared with the rest of the core, and the
+       triggers that used them are lost. After the release the core loads
+       the whole configuration before any link is made ready, so the first
+       trigger after the reset uses the values that THRESHOLD reads return
+       at that time. A write whose transfer to the core is in flight when
+       ``rst_n`` falls is kept on the APB side and loaded after the reset. A
+       write during ``rst_n`` completes at once and is loaded after the
+       reset.
+   * - ``presetn`` alone
+     - THRESHOLD0 to 15 return to 0 and the reset values are sent to the
+       core once after the release. The core keeps its thresholds until they
+       arrive, at most 10 ``pclk`` cycles after ``presetn`` ends, and drops
+       nothing from then on. A write whose access is in progress when
+       ``presetn`` falls is not completed and its value is lost. A transfer
+       to the core that is in flight when ``presetn`` falls is either loaded
+       or not, and in both cases the reset values follow it.
+   * - both
+     - The core loads the reset values before any link is made ready, so
+       nothing is dropped until a threshold is written.
 
 Wait states and errors
 ----------------------
@@ -403,3 +473,11 @@ Where requests meet on one address or resource, the outcome is this:
      - the order among them is free
    * - records of two triggers
      - all of the first, its trailer, then the second
+   * - pixels of equal ToT in one cluster (final revision)
+     - the seed order of the specification, section Seed pixel, picks the
+       seed
+   * - THRESHOLD write while a trigger is scanned (final revision)
+     - the trigger keeps the copy taken at the start of its scan, as in
+       Seed thresholds
+   * - THRESHOLD write and a reset of either domain (final revision)
+     - as in Seed thresholds

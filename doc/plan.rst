@@ -635,23 +635,89 @@ Seed pixel (final revision)
 ===========================
 
 In the final revision every record carries the position and ToT of its
-seed, the pixel with the highest ToT. Among pixels of equal ToT the seed is
-the one with the lowest module row, and among those the lowest module
-column. The same comparison is used in segment decode, in the table merge,
-in the edge merge and in the reference model.
+seed, the pixel with the highest ToT, and a record whose seed lies below a
+per-chip threshold is not sent. The base revision sends all seed bits as
+zero and drops nothing.
 
-A cluster whose seed ToT is below the threshold register of the chip that
-holds the seed pixel is dropped and not counted in the trailer. The chip is
-always the seed's true chip, found from its module row and column, even when
-the recorded offset has saturated. A threshold of 0 drops nothing.
+Seed order
+----------
 
-The limits of the seed fields are these:
+One comparison decides the seed in segment decode, in the table merge, in
+the edge merge and in the reference model. Pixel A precedes pixel B when:
 
-- The column offset from the west column is 6 bits, so it is exact for
-  clusters up to 64 columns wide. A seed 64 or more columns east of the
-  west column reports offset 63.
-- The row offset is exact for every cluster.
-- The base revision sends all seed bits as zero.
+#. the ToT of A is higher, or
+#. the ToTs are equal and A has the lower module row, or
+#. ToT and module row are equal and A has the lower module column.
+
+Rows and columns are module coordinates, after the rotation of the bottom
+chips. No two pixels share a row and a column, so the order is total and the
+seed of a record depends only on its pixels, never on the order in which
+runs, entries and partials were joined. The seed is taken over exactly the
+pixels of the record. A folded run is part of the record that took it, and
+when a cluster leaves as two records (see Beyond the bound), each record has
+the seed of its own pixels.
+
+Seed fields
+-----------
+
+============== ==================================================== =========
+field          value                                                range
+============== ==================================================== =========
+column offset  seed column minus west column, saturating at 63      0 to 63
+row offset     seed row minus north row                             0 to 31
+seed ToT       ToT of the seed                                      1 to 15
+============== ==================================================== =========
+
+The column offset is exact for clusters up to 64 columns wide. A seed 64 or
+more columns east of the west column reports 63, which is a limit of the
+final revision. The row offset is always exact. Every pixel of a cluster has
+a nonzero ToT, so the seed ToT is never zero.
+
+Threshold and drop
+------------------
+
+THRESHOLDn belongs to link n, so a pixel at module row r and module column x
+belongs to the threshold of link x / 128 (integer division) when r < 16 and
+of link 8 + x / 128 when r >= 16. A record is dropped when its seed ToT is
+lower than the threshold of the seed's link:
+
+- A threshold of 0 drops nothing. A threshold of 15 keeps only records whose
+  seed ToT is 15. A seed ToT equal to the threshold is kept.
+- The link is always found from the seed's true row and column, also when
+  the column offset has saturated.
+- The drop is judged on the finished record, after every join in the
+  scanner and in the merger. A partial is never judged on its own, so a
+  partial whose own highest pixel lies below its chip's threshold is sent as
+  part of a cluster whose seed passes.
+- A dropped record is never sent and is not counted in the trailer's record
+  count. It changes no other trailer field and no status register, and the
+  trigger still sends its trailer, with a count of 0 when every record was
+  dropped.
+- The records that are sent keep the order of Output order. The conditions
+  of the sustained rate count every cluster found, dropped or not.
+- With a nonzero threshold the sums of Beyond the bound hold over the
+  records sent and dropped together.
+
+Which trigger uses a written threshold, and what each reset does to the
+thresholds, is given in *hmm interface*, section Seed thresholds.
+
+Seed logic
+----------
+
+- **Decode.** Each run leaves decode with its seed (bank column, ToT). A run
+  that is carried into the next segment carries its seed with it.
+- **Table.** An entry's seed is compared with the run's seed in the
+  accumulator update, and on a merge the surviving entry takes the seed that
+  precedes in the order. The seed is held as module row, bank column (7 bits)
+  and ToT, which puts a 16-bit comparison into the accumulator update.
+- **Merger.** A group accumulator keeps the preceding seed of its members as
+  module row, module column (10 bits) and ToT. The finished record is judged
+  against its trigger's threshold copy when it enters the output queue, and a
+  dropped record takes no place in the queue and no output cycle.
+- **Thresholds.** The core keeps one copy of all sixteen thresholds for each
+  bank half, taken when the scan of that half starts, so the records of a
+  trigger that leave after the next scan has started are still judged by
+  their own trigger's copy.
 
 Sizing
 ======
