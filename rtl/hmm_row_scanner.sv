@@ -190,12 +190,8 @@ module hmm_row_scanner
   // DECODE
   // The decode waits while the merger holds the scan, so the words still on their way
   // stay in the skid buffer and the run queue does not fill behind a blocked report.
-  logic                         room_run;
-  logic                         room_end;
+  logic                         room;
   logic                         push;
-  logic                         run_tail;
-  logic [7:0]                   tail_count;
-  logic [6:0]                   extra_runs;
   logic [SLOTS-1:0]             run_valid;
   logic [SLOTS-1:0][6:0]        run_first;
   logic [SLOTS-1:0][6:0]        run_last;
@@ -213,13 +209,9 @@ module hmm_row_scanner
     .rst_n     (rst_n),
     .word_valid(decode_valid),
     .word      (word),
-    .room_run  (room_run),
-    .room_end  (room_end),
+    .room      (room),
     .consume   (consume),
     .push      (push),
-    .run_tail  (run_tail),
-    .tail_count(tail_count),
-    .extra_runs(extra_runs),
     .run_valid (run_valid),
     .run_first (run_first),
     .run_last  (run_last),
@@ -239,7 +231,6 @@ module hmm_row_scanner
   logic [6:0]           item_last;
   logic [10:0]          item_charge;
   logic [7:0]           item_count;
-  logic [6:0]           item_extra;
   logic [3:0]           item_position;
   logic [ROW_WIDTH-1:0] item_row;
   logic                 take;
@@ -260,11 +251,7 @@ module hmm_row_scanner
     .push_segment (run_segment),
     .push_after   (run_after),
     .push_row_end (run_row_end),
-    .push_tail    (run_tail),
-    .push_count   (tail_count),
-    .push_extra   (extra_runs),
-    .room_run     (room_run),
-    .room_end     (room_end),
+    .room         (room),
     .empty        (queue_empty),
     .item_valid   (item_valid),
     .item_row_end (item_row_end),
@@ -272,7 +259,6 @@ module hmm_row_scanner
     .item_last    (item_last),
     .item_charge  (item_charge),
     .item_count   (item_count),
-    .item_extra   (item_extra),
     .item_position(item_position),
     .item_row     (item_row),
     .take         (take)
@@ -294,6 +280,7 @@ module hmm_row_scanner
   logic [INDEX_WIDTH-1:0] partial_entry;
   logic [ROW_WIDTH-1:0]   partial_row;
   logic                   partial_final;
+  logic                   partial_current;
   logic                   marker_ready;
   logic                   marker_end;
   logic [ROW_WIDTH-1:0]   marker_row;
@@ -314,7 +301,6 @@ module hmm_row_scanner
     .item_last    (item_last),
     .item_charge  (item_charge),
     .item_count   (item_count),
-    .item_extra   (item_extra),
     .item_position(item_position),
     .item_row     (item_row),
     .idle_position(idle_position),
@@ -334,6 +320,7 @@ module hmm_row_scanner
     .partial_entry(partial_entry),
     .partial_row  (partial_row),
     .partial_final(partial_final),
+    .partial_current(partial_current),
     .marker_ready (marker_ready),
     .marker_end   (marker_end),
     .marker_row   (marker_row),
@@ -379,7 +366,10 @@ module hmm_row_scanner
   assign report_load = partial_taken || marker_taken;
 
   always_comb begin
-    send_south = partial_final ? ROW_WIDTH'(31) : partial_row - ROW_WIDTH'(1);
+    send_south = partial_row - ROW_WIDTH'(1);
+    if (partial_final || partial_current) begin
+      send_south = partial_final ? ROW_WIDTH'(31) : partial_row;
+    end
     send_linked = ((COLUMN > 0) && (read_sums[32:26] == 7'd0))
                   || ((COLUMN < COLUMNS - 1) && (read_sums[25:19] == 7'd127));
 

@@ -19,11 +19,7 @@ module hmm_scan_queue
   input  logic [SEGMENT_WIDTH-1:0]     push_segment,
   input  logic [3:0]                   push_after,
   input  logic                         push_row_end,
-  input  logic                         push_tail,
-  input  logic [7:0]                   push_count,
-  input  logic [6:0]                   push_extra,
-  output logic                         room_run,
-  output logic                         room_end,
+  output logic                         room,
   output logic                         empty,
 
   // Head item to the table
@@ -33,7 +29,6 @@ module hmm_scan_queue
   output logic [6:0]                   item_last,
   output logic [10:0]                  item_charge,
   output logic [7:0]                   item_count,
-  output logic [6:0]                   item_extra,
   output logic [3:0]                   item_position,
   output logic [ROW_WIDTH-1:0]         item_row,
   input  logic                         take
@@ -50,16 +45,11 @@ module hmm_scan_queue
   logic [RECORDS-1:0][ROW_WIDTH-1:0]      row;
   logic [RECORDS-1:0][SEGMENT_WIDTH-1:0]  segment;
   logic [RECORDS-1:0][3:0]                after;
-  logic [RECORDS-1:0]                     tail_flag;
-  logic [RECORDS-1:0][7:0]                tail_count;
-  logic [RECORDS-1:0][6:0]                extra;
   logic [POINTER_WIDTH-1:0]               head;
   logic [POINTER_WIDTH-1:0]               tail;
   logic [POINTER_WIDTH:0]                 count;
 
-  // One record is kept for the row end, so a row's runs never take the last one.
-  assign room_run = (count < (POINTER_WIDTH + 1)'(RECORDS - 1));
-  assign room_end = (count != (POINTER_WIDTH + 1)'(RECORDS));
+  assign room = (count != (POINTER_WIDTH + 1)'(RECORDS));
   assign empty = (count == '0);
 
   for (genvar i = 0; i < RECORDS; i++) begin : g_record
@@ -79,9 +69,6 @@ module hmm_scan_queue
     logic [SEGMENT_WIDTH-1:0]  segment_q;
     logic [3:0]                after_q;
     logic                      row_end_q;
-    logic                      tail_q;
-    logic [7:0]                tail_count_q;
-    logic [6:0]                extra_q;
 
     always_ff @(posedge record_clk) begin
       first_q <= push_first;
@@ -91,9 +78,6 @@ module hmm_scan_queue
       segment_q <= push_segment;
       after_q <= push_after;
       row_end_q <= push_row_end;
-      tail_q <= push_tail;
-      tail_count_q <= push_count;
-      extra_q <= push_extra;
     end
 
     assign first[i] = first_q;
@@ -103,9 +87,6 @@ module hmm_scan_queue
     assign segment[i] = segment_q;
     assign after[i] = after_q;
     assign row_end_flag[i] = row_end_q;
-    assign tail_flag[i] = tail_q;
-    assign tail_count[i] = tail_count_q;
-    assign extra[i] = extra_q;
   end
 
   // HEAD RECORD
@@ -125,9 +106,6 @@ module hmm_scan_queue
   logic [SEGMENT_WIDTH-1:0] head_segment;
   logic [3:0]               head_after;
   logic                     head_row_end;
-  logic                     head_tail;
-  logic [7:0]               head_tail_count;
-  logic [6:0]               head_extra;
 
   assign following = (head == POINTER_WIDTH'(RECORDS - 1)) ? '0 : head + 1'b1;
   assign load_stored = pop && (count > (POINTER_WIDTH + 1)'(1));
@@ -149,9 +127,6 @@ module hmm_scan_queue
       head_segment <= push_segment;
       head_after <= push_after;
       head_row_end <= push_row_end;
-      head_tail <= push_tail;
-      head_tail_count <= push_count;
-      head_extra <= push_extra;
     end else begin
       head_first <= first[following];
       head_last <= last[following];
@@ -160,15 +135,11 @@ module hmm_scan_queue
       head_segment <= segment[following];
       head_after <= after[following];
       head_row_end <= row_end_flag[following];
-      head_tail <= tail_flag[following];
-      head_tail_count <= tail_count[following];
-      head_extra <= extra[following];
     end
   end
 
   // HEAD ITEM
-  // Runs leave in column order, then the row end. The last run carries the position after it,
-  // and at a row end it may be the tail, whose pixels need not be contiguous.
+  // Runs leave in column order, then the row end. The last run carries the position after it.
   logic [SLOTS-1:0] pick;
   logic [SLOTS-1:0] rest;
   logic             has_run;
@@ -190,16 +161,8 @@ module hmm_scan_queue
         item_charge = head_charge[k];
       end
     end
-    // The tail is met with the position of its first run, as if it had not waited.
     item_position = (rest == '0) ? head_after : 4'(head_segment);
-    if (rest == '0 && head_tail) begin
-      item_position = 4'(item_first[6:4]);
-    end
     item_count = 8'(item_last) - 8'(item_first) + 8'd1;
-    if (rest == '0 && head_tail) begin
-      item_count = head_tail_count;
-    end
-    item_extra = head_extra;
   end
 
   // POINTERS
@@ -234,7 +197,7 @@ module hmm_scan_queue
   // A record is never written over, and the table takes only what is there.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(push && !room_end));
+      assert (!(push && !room));
       assert (!(take && empty));
     end
   end

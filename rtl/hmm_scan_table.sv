@@ -18,7 +18,6 @@ module hmm_scan_table
   input  logic [6:0]                   item_last,
   input  logic [10:0]                  item_charge,
   input  logic [7:0]                   item_count,
-  input  logic [6:0]                   item_extra,
   input  logic [3:0]                   item_position,
   input  logic [ROW_WIDTH-1:0]         item_row,
   input  logic [3:0]                   idle_position,
@@ -44,6 +43,7 @@ module hmm_scan_table
   output logic [INDEX_WIDTH-1:0]       partial_entry,
   output logic [ROW_WIDTH-1:0]         partial_row,
   output logic                         partial_final,
+  output logic                         partial_current,  // the cluster ends in the reported row
   output logic                         marker_ready,
   output logic                         marker_end,
   output logic [ROW_WIDTH-1:0]         marker_row,
@@ -67,6 +67,9 @@ module hmm_scan_table
   logic [ENTRIES-1:0]                  linked_start;
   logic [ENTRIES-1:0]                  touch_west;
   logic [ENTRIES-1:0]                  touch_east;
+  logic [ENTRIES-1:0]                  west_before;    // owned column 0 in the previous row
+  logic [ENTRIES-1:0]                  east_before;    // owned column 127 in the previous row
+  logic [ENTRIES-1:0]                  close_current;  // closed with a run in the current row
   logic [ENTRIES-1:0][INDEX_WIDTH-1:0] root;
   logic [ENTRIES-1:0][6:0]             low;
   logic [ENTRIES-1:0][6:0]             high;
@@ -83,6 +86,7 @@ module hmm_scan_table
   logic                   east_valid;
   logic [INDEX_WIDTH-1:0] east_entry;
   logic [6:0]             row_overflow;
+  logic                   in_last_row;
 
   // ITEM KIND
   logic run_item;
@@ -135,6 +139,38 @@ module hmm_scan_table
     end
   end
 
+  // ROW 31 CLOSES
+  // No row follows row 31, so an entry with a run in it closes like an entry of the previous
+  // row, or at once when it started in row 31. The merger must be able to place a boundary
+  // partial before the row end: the entry was open at the row start, merged nothing and owns
+  // no bank edge in row 31 that it did not own in row 30. Other boundary entries wait for
+  // the end of the scan.
+  logic [ENTRIES-1:0] members;
+  logic [ENTRIES-1:0] linked;
+  logic [ENTRIES-1:0] west_owner;
+  logic [ENTRIES-1:0] east_owner;
+  logic [ENTRIES-1:0] early;
+  logic [ENTRIES-1:0] last_close;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      members[e] = 1'b0;
+      for (int f = 0; f < ENTRIES; f++) begin
+        if (f != e && valid[f] && merged[f] && root[f] == INDEX_WIDTH'(e)) begin
+          members[e] = 1'b1;
+        end
+      end
+      linked[e] = ((COLUMN > 0) && touch_west[e]) || ((COLUMN < COLUMNS - 1) && touch_east[e]);
+      west_owner[e] = (COLUMN > 0) && west_valid && (root[west_entry] == INDEX_WIDTH'(e));
+      east_owner[e] = (COLUMN < COLUMNS - 1) && east_valid && (root[east_entry] == INDEX_WIDTH'(e));
+      early[e] = !linked[e]
+                 || (start_open[e] && !members[e] && (!west_owner[e] || west_before[e])
+                     && (!east_owner[e] || east_before[e]));
+      last_close[e] = in_last_row && root_entry[e] && joined[e] && !touched[e] && !members[e] && early[e]
+                      && (!start_open[e] || ({1'b0, high[e][6:4]} < position));
+    end
+  end
+
   // TARGET
   // The lowest joined root, else the lowest free entry. With every entry open and nothing
   // about to be released, the run joins the lowest root and counts as an overflow run.
@@ -157,7 +193,7 @@ module hmm_scan_table
     pick_join = touched & (~touched + ENTRIES'(1));
     pick_free = free & (~free + ENTRIES'(1));
     pick_root = root_entry & (~root_entry + ENTRIES'(1));
-    releasing = (|closed) || (|fold_pending) || (|position_close);
+    releasing = (|closed) || (|fold_pending) || (|position_close) || (|last_close);
     stall_run = run_item && !any_join && !have_free && releasing;
     run_go = run_item && !stall_run;
     allocate = !any_join && have_free;
@@ -326,6 +362,9 @@ module hmm_scan_table
   logic [ENTRIES-1:0]                  next_touch_west;
   logic [ENTRIES-1:0]                  next_touch_east;
   logic [ENTRIES-1:0][INDEX_WIDTH-1:0] next_root;
+  logic [ENTRIES-1:0]                  next_west_before;
+  logic [ENTRIES-1:0]                  next_east_before;
+  logic [ENTRIES-1:0]                  next_close_current;
   logic [ENTRIES-1:0]                  write_current;
   logic [ENTRIES-1:0]                  write_previous;
 
@@ -341,6 +380,9 @@ module hmm_scan_table
     next_linked_start = linked_start;
     next_touch_west = touch_west;
     next_touch_east = touch_east;
+    next_west_before = west_before;
+    next_east_before = east_before;
+    next_close_current = close_current;
     next_root = root;
     write_current = '0;
     write_previous = '0;
@@ -352,6 +394,15 @@ module hmm_scan_table
         next_epoch[e] = load_epoch;
         next_reach[e] = 1'b0;
         next_start_open[e] = 1'b0;
+        next_close_current[e] = 1'b0;
+      end
+      if (last_close[e]) begin
+        next_closed[e] = 1'b1;
+        next_epoch[e] = load_epoch;
+        next_reach[e] = 1'b0;
+        next_joined[e] = 1'b0;
+        next_start_open[e] = 1'b0;
+        next_close_current[e] = 1'b1;
       end
 
       // Run step: groups that the run joins all take the target as root
@@ -375,6 +426,8 @@ module hmm_scan_table
             next_reach[e] = 1'b0;
             next_merged[e] = 1'b0;
             next_start_open[e] = 1'b0;
+            next_west_before[e] = 1'b0;
+            next_east_before[e] = 1'b0;
           end
         end
       end
@@ -385,14 +438,18 @@ module hmm_scan_table
         if (root_entry[e] && joined[e]) begin
           next_joined[e] = 1'b0;
           if (last_row) begin
+            // Entries that the merger cannot place yet follow the row end report.
             next_closed[e] = 1'b1;
-            next_epoch[e] = !load_epoch;
+            next_epoch[e] = early[e] ? load_epoch : !load_epoch;
             next_reach[e] = 1'b0;
             next_start_open[e] = 1'b0;
+            next_close_current[e] = 1'b1;
           end else begin
             next_reach[e] = 1'b1;
             next_start_open[e] = 1'b1;
-            next_linked_start[e] = ((COLUMN > 0) && touch_west[e]) || ((COLUMN < COLUMNS - 1) && touch_east[e]);
+            next_linked_start[e] = linked[e];
+            next_west_before[e] = west_owner[e];
+            next_east_before[e] = east_owner[e];
             write_previous[e] = 1'b1;
           end
         end
@@ -430,6 +487,9 @@ module hmm_scan_table
       linked_start <= '0;
       touch_west <= '0;
       touch_east <= '0;
+      west_before <= '0;
+      east_before <= '0;
+      close_current <= '0;
       root <= '0;
     end else begin
       valid <= next_valid;
@@ -443,6 +503,9 @@ module hmm_scan_table
       linked_start <= next_linked_start;
       touch_west <= next_touch_west;
       touch_east <= next_touch_east;
+      west_before <= next_west_before;
+      east_before <= next_east_before;
+      close_current <= next_close_current;
       root <= next_root;
     end
   end
@@ -487,6 +550,7 @@ module hmm_scan_table
 
   assign partial_row = report_row;
   assign partial_final = report_final;
+  assign partial_current = close_current[partial_entry];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -501,9 +565,17 @@ module hmm_scan_table
       east_valid <= 1'b0;
       east_entry <= '0;
       row_overflow <= '0;
+      in_last_row <= 1'b0;
       report_row <= '0;
       report_final <= 1'b0;
     end else begin
+      // A row-31 owner that closes early leaves the owners of the row end report.
+      if (|(last_close & west_owner)) begin
+        west_valid <= 1'b0;
+      end
+      if (|(last_close & east_owner)) begin
+        east_valid <= 1'b0;
+      end
       if (run_go) begin
         if (item_first == 7'd0) begin
           west_valid <= 1'b1;
@@ -538,6 +610,7 @@ module hmm_scan_table
         east_valid <= 1'b0;
         row_overflow <= '0;
         end_wait <= last_row;
+        in_last_row <= (item_row == ROW_WIDTH'(30));
       end
       if (end_marker) begin
         marker_valid <= 1'b1;
@@ -549,7 +622,14 @@ module hmm_scan_table
   end
 
   // Row end body: owners of columns 0 and 127, overflow runs, and where each entry open at the
-  // start of the row ended up.
+  // start of the row ended up. At row 31 an owner that closes ahead of the report is left out,
+  // because it owned the same column in row 30 and the merger joins through that owner.
+  logic west_reported;
+  logic east_reported;
+
+  assign west_reported = west_valid && !(last_row && early[root[west_entry]]);
+  assign east_reported = east_valid && !(last_row && early[root[east_entry]]);
+
   hmm_clock_gate u_marker_gate (
     .clk        (clk),
     .enable     (end_go),
@@ -559,11 +639,11 @@ module hmm_scan_table
 
   always_ff @(posedge marker_clk) begin
     marker_body <= '0;
-    marker_body[0] <= west_valid;
+    marker_body[0] <= west_reported;
     marker_body[4:1] <= 4'(root[west_entry]);
-    marker_body[5] <= east_valid;
+    marker_body[5] <= east_reported;
     marker_body[9:6] <= 4'(root[east_entry]);
-    marker_body[16:10] <= (8'(row_overflow) + 8'(item_extra) > 8'd127) ? 7'd127 : row_overflow + item_extra;
+    marker_body[16:10] <= row_overflow;
     marker_body[17] <= linked_merge;
     for (int e = 0; e < ENTRIES; e++) begin
       marker_body[24 + 5 * e +: 5] <= {dest_valid[e], 4'(root[e])};

@@ -37,6 +37,8 @@ module hmm_trigger_sequencer
   logic             complete_q;
   logic             complete_delay;
   logic             scan_busy;
+  logic [COLUMNS-1:0] scan_ended;                // scanners done with the current scan
+  logic             all_ended;
   logic [1:0]       outstanding;                 // started triggers whose trailer is not taken
   logic             mismatch_seen;
   logic             discarded_seen;
@@ -66,7 +68,10 @@ module hmm_trigger_sequencer
   // complete_delay at E+4 and go at E+5. The scanner samples start at E+6
   // and reads two edges later. The done bits are masked until the input
   // stages have cleared them after an advance.
-  assign go = complete_delay && (!scan_busy || (&scan_done)) && (outstanding != 2'd2);
+  // A scanner that waited on its own dense rows finishes later than the others, so each
+  // scanner's done is kept until the last one arrives.
+  assign all_ended = &(scan_ended | scan_done);
+  assign go = complete_delay && (!scan_busy || all_ended) && (outstanding != 2'd2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -95,6 +100,7 @@ module hmm_trigger_sequencer
       advance <= 1'b0;
       advance_delay <= 1'b0;
       scan_busy <= 1'b0;
+      scan_ended <= '0;
       start <= 1'b0;
       start_half <= 1'b0;
       outstanding <= '0;
@@ -126,8 +132,12 @@ module hmm_trigger_sequencer
 
       if (go) begin
         scan_busy <= 1'b1;
-      end else if (&scan_done) begin
+        scan_ended <= '0;
+      end else if (all_ended) begin
         scan_busy <= 1'b0;
+        scan_ended <= '0;
+      end else begin
+        scan_ended <= scan_ended | scan_done;
       end
 
       if (go && !trailer_sent) begin
