@@ -39,11 +39,11 @@ module hmm_edge_merger
   localparam int ENTRIES = 2 * DEPTH;
   localparam int INDEX_WIDTH = $clog2(ENTRIES);
   localparam int BOUNDARIES = COLUMNS - 1;
-  // Boundary entries a scanner can hold: every entry open at a row end has a run in that row.
-  localparam int RECORDS = DEPTH;
+  // One boundary record per table entry, so an owner always finds one.
+  localparam int RECORDS = ENTRIES;
   // Groups open at a row end, one per open entry, plus room for the new groups of one row
   // end while the finished ones are still being sent.
-  localparam int GROUPS = COLUMNS * DEPTH + COLUMNS;
+  localparam int GROUPS = COLUMNS * ENTRIES + COLUMNS;
   localparam int GROUP_WIDTH = $clog2(GROUPS);
   localparam int PARTIAL_WIDTH = 51 + INDEX_WIDTH;
   localparam int ROW_END_WIDTH = 16 + 2 * INDEX_WIDTH + ENTRIES * (INDEX_WIDTH + 1);
@@ -252,6 +252,9 @@ module hmm_edge_merger
   // The operation register holds a one-hot group select, so that every group's write
   // enable comes straight from a flop.
   operation_t        op;
+  logic              op_emit;        // the accumulate also sends the group
+  logic              fuse;
+  logic [GROUPS-1:0] late_finish;
   logic [GROUPS-1:0] op_select;
   group_t            op_operand;
   group_t            read_raw;
@@ -275,7 +278,7 @@ module hmm_edge_merger
       write_pending <= 1'b0;
       write_select <= '0;
     end else begin
-      write_pending <= op == OP_ACCUMULATE;
+      write_pending <= op == OP_ACCUMULATE && !fuse;
       write_select <= op_select;
     end
   end
@@ -304,7 +307,7 @@ module hmm_edge_merger
   // A group taken as a spare has no content yet and reads as empty.
   assign read_value = |(fresh & op_select) ? EMPTY_GROUP : read_raw;
   assign result = combine(read_value, op_operand);
-  assign emit_group = (op == OP_PASS) ? op_operand : read_value;
+  assign emit_group = fuse ? result : ((op == OP_PASS) ? op_operand : read_value);
 
   // OUTPUT QUEUE PORTS
   logic [COUNT_WIDTH-1:0] queue_count;
@@ -327,7 +330,7 @@ module hmm_edge_merger
     trailer_body[16] = current.discarded;
     trailer_body[17] = (overflow_count != 8'd0);
     trailer_body[25:18] = overflow_count;
-    group_request = op == OP_EMIT || op == OP_PASS || op == OP_TRAILER;
+    group_request = op == OP_EMIT || op == OP_PASS || op == OP_TRAILER || fuse;
     group_push = group_request && queue_room != '0;
     op_stall = group_request && queue_room == '0;
     if (op == OP_TRAILER) begin
@@ -688,18 +691,24 @@ module hmm_edge_merger
   assign boundary_apply = boundary_step && !conflict && !(need_spare && !spare_valid);
   assign decide = (map_apply && !(|active)) || (engine_ready && mode == MODE_SETTLE);
   assign decide_row = map_apply ? 6'(head_row[0]) + 6'd1 : step_row;
-  assign finish_now = candidate;
-  assign candidate_pick = first_one(candidate);
+  // A group that finishes in the cycle of its last accumulate is sent with the sum, which
+  // saves the separate read. Without room in the queue it is sent later as usual.
+  assign fuse = op == OP_ACCUMULATE && queue_room != '0
+                && (op_emit || (decide && (candidate & op_select) != '0));
+  assign finish_now = fuse ? (candidate & ~op_select) : candidate;
+  assign late_finish = (op == OP_ACCUMULATE && op_emit && !fuse) ? op_select : '0;
+  assign candidate_pick = first_one(finish_now);
   assign finishing_pick = first_one(finishing);
   assign emit_pool = decide ? finish_now : finishing;
   assign emit_pick = decide ? candidate_pick : finishing_pick;
   assign end_mark = engine_free && all_end && trigger_count != 2'd0 && op != OP_ACCUMULATE;
   // The counters take a push a cycle late, so the trailer waits for the last record.
-  assign trailer_load = engine_ready && mode == MODE_FINAL && op != OP_TRAILER && op != OP_EMIT && op != OP_PASS;
+  assign trailer_load = engine_ready && mode == MODE_FINAL && op != OP_TRAILER && op != OP_EMIT && op != OP_PASS
+                        && op != OP_ACCUMULATE;
   assign trailer_done = op == OP_TRAILER && group_push;
   assign linked_take = first_linked;
   assign trigger_pop = trailer_done;
-  assign alive_base = (op == OP_EMIT && !op_stall) ? (alive & ~op_select) : alive;
+  assign alive_base = ((op == OP_EMIT && !op_stall) || fuse) ? (alive & ~op_select) : alive;
 
   always_comb begin
     pop = pick_first | pick_second | (linked_pick & {COLUMNS{first_linked}});
@@ -711,6 +720,7 @@ module hmm_edge_merger
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       op <= OP_NONE;
+      op_emit <= 1'b0;
       op_select <= '0;
       mode <= MODE_IDLE;
       union_phase <= 1'b0;
@@ -747,7 +757,11 @@ module hmm_edge_merger
       alive <= alive_base;
       if (!op_stall) begin
         op <= OP_NONE;
+        op_emit <= 1'b0;
         op_select <= '0;
+      end
+      if (late_finish != '0) begin
+        finishing <= finishing | late_finish;
       end
 
       // The released row moves on once the groups of the decision have all been issued.
@@ -763,9 +777,9 @@ module hmm_edge_merger
           op_select <= emit_pick;
         end
         if (decide) begin
-          finishing <= candidate & ~candidate_pick;
+          finishing <= (finish_now & ~candidate_pick) | late_finish;
         end else begin
-          finishing <= finishing & ~finishing_pick;
+          finishing <= (finishing & ~finishing_pick) | late_finish;
         end
         if (decide) begin
           candidate <= '0;
@@ -904,7 +918,7 @@ module hmm_edge_merger
             candidate[linked_group] <= 1'b1;
           end
           if (linked_last && !(linked_referenced && released != 6'd32)) begin
-            finishing[linked_group] <= 1'b1;
+            op_emit <= 1'b1;
           end
         end else begin
           op <= OP_PASS;
