@@ -39,11 +39,12 @@ module hmm_edge_merger
   localparam int ENTRIES = 2 * DEPTH;
   localparam int INDEX_WIDTH = $clog2(ENTRIES);
   localparam int BOUNDARIES = COLUMNS - 1;
-  // One boundary record per table entry, so an owner always finds one.
-  localparam int RECORDS = ENTRIES;
+  // Boundary entries a scanner holds at a row end within the table bound: every entry open
+  // at a row end has a run in that row. Beyond the bound an owner without a record is left out.
+  localparam int RECORDS = DEPTH;
   // Groups open at a row end, one per open entry, plus room for the new groups of one row
   // end while the finished ones are still being sent.
-  localparam int GROUPS = COLUMNS * ENTRIES + COLUMNS;
+  localparam int GROUPS = COLUMNS * DEPTH + COLUMNS;
   localparam int GROUP_WIDTH = $clog2(GROUPS);
   localparam int PARTIAL_WIDTH = 51 + INDEX_WIDTH;
   localparam int ROW_END_WIDTH = 16 + 2 * INDEX_WIDTH + ENTRIES * (INDEX_WIDTH + 1);
