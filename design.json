@@ -63,13 +63,13 @@
       "+test=boundaries +seed=3",
       "+test=backpressure",
       "+test=backpressure +seed=9",
-      "+test=beyond",
-      "+test=triggers",
+      "+test=tables,beyond",
+      "+test=triggers,apb",
       "+test=resets",
       "+test=config_resets",
-      "+test=apb",
       "+test=workload +seed=9",
-      "+test=tables"
+      "+test=latency",
+      "+test=stalls"
     ],
     "timescale": "1ns/1ps"
   },

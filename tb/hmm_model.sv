@@ -186,7 +186,8 @@ package hmm_model_pkg;
 
     expected_record_t records[$];
     bit bound_ok;                              // every bank row within TABLE_DEPTH runs
-    bit overflow_certain;                      // even an ideal table must overflow
+    bit overflow_certain;                      // a run finds every entry in use and none being released
+    int table_overflow_runs;                   // runs that find an ideal table full
     bit within_conditions;                     // all conditions of the sustained rate
     int total_pixels;
     int total_charge;
@@ -202,14 +203,21 @@ package hmm_model_pkg;
       measure = 0;
     endfunction
 
+    // Segment of a previous-row hull's east end widened by one column.
+    function int reach_segment(int high);
+      return ((high + 1 > BANK_COLUMNS - 1) ? BANK_COLUMNS - 1 : high + 1) / 16;
+    endfunction
+
     // Span rule per bank, then joining across the seven boundaries.
     function void analyse(int table_depth);
       partial_t closed[$];
+      int merged_entries;
       int parent[$];
       int group_of[$];
       records.delete();
       bound_ok = 1;
       overflow_certain = 0;
+      table_overflow_runs = 0;
       total_pixels = 0;
       total_charge = 0;
       max_bank_words = 0;
@@ -232,6 +240,7 @@ package hmm_model_pkg;
           end
           if (run_low.size() > table_depth) bound_ok = 0;
           if (run_low.size() > max_row_runs) max_row_runs = run_low.size();
+          merged_entries = 0;
 
           foreach (run_low[run]) begin
             int low;
@@ -249,14 +258,26 @@ package hmm_model_pkg;
             if (joined.size() == 0) begin
               partial_t fresh;
               int occupied;
+              int position;
+              int next_low;
 
-              // Ideal table: an entry is free once the scan has passed its east end plus one column.
-              occupied = 0;
+              // TABLE OCCUPANCY
+              // A run that finds every entry in use waits for an entry that is being released, and
+              // is folded only when none is. Entries merged in this row stay in use until the row
+              // ends. A previous-row entry is released once the scan position has passed the
+              // segment of its east end plus one column. The position of a run is its own segment
+              // while another run of the same word follows, else the segment after it.
+              next_low = (run + 1 < run_low.size()) ? run_low[run + 1] : BANK_COLUMNS;
+              position = (next_low / 16 < high / 16 + 1) ? next_low / 16 : high / 16 + 1;
+              occupied = merged_entries;
               foreach (open[index])
                 if (open[index].has_current ||
-                    (open[index].has_previous && (open[index].previous_high + 1) / 16 >= low / 16))
+                    (open[index].has_previous && reach_segment(open[index].previous_high) >= position))
                   occupied++;
-              if (occupied >= 2 * table_depth) overflow_certain = 1;
+              if (occupied >= 2 * table_depth) begin
+                overflow_certain = 1;
+                table_overflow_runs++;
+              end
 
               fresh.bank = bank;
               fresh.west = low;
@@ -302,6 +323,7 @@ package hmm_model_pkg;
                   end
                 end
                 open.delete(joined[index]);
+                merged_entries++;
               end
               if (!open[target].has_current) begin
                 open[target].current_low = low;
@@ -537,6 +559,8 @@ package hmm_model_pkg;
     int records_total;
     int latency_worst;
     int latency_samples;
+    bit [63:0] measured_data[$];               // records launched onto a free output
+    int measured_latency[$];
     int mismatch_trailers;
     int discarded_trailers;
     int overflow_runs;
@@ -607,6 +631,8 @@ package hmm_model_pkg;
                  data, trigger.complete_cycle, trigger.records[index].close_read, cycle, latency);
       latency_samples++;
       if (latency > latency_worst) latency_worst = latency;
+      measured_data.push_back(data);
+      measured_latency.push_back(latency);
     endfunction
 
     function void record(bit [63:0] data, bit last, longint cycle);
@@ -625,7 +651,7 @@ package hmm_model_pkg;
         if (close_row < last_close_row)
           fail($sformatf("record %h closes in row %0d after a record of row %0d", data, close_row, last_close_row));
         if (close_row > last_close_row) last_close_row = close_row;
-        if (trigger.bound_ok) begin
+        if (!trigger.overflow_certain) begin
           int index;
           index = find(trigger, data, 1);
           if (index < 0) fail($sformatf("trigger %0d: unexpected record %h", trigger.tag, data));
@@ -654,7 +680,7 @@ package hmm_model_pkg;
 
       if (overflow == 0) begin
         if (trigger.overflow_certain) fail($sformatf("trigger %0d: no overflow run counted where the table must overflow", trigger.tag));
-        if (!trigger.bound_ok)
+        if (trigger.overflow_certain)
           foreach (received[index]) begin
             int match;
             match = find(trigger, received[index], 1);
@@ -668,7 +694,8 @@ package hmm_model_pkg;
         int pixels;
         int charge;
         bit saturated;
-        if (trigger.bound_ok) fail($sformatf("trigger %0d: %0d overflow runs within the table bound", trigger.tag, overflow));
+        if (!trigger.overflow_certain)
+          fail($sformatf("trigger %0d: %0d overflow runs where the table never has to fold", trigger.tag, overflow));
         pixels = 0;
         charge = 0;
         saturated = 0;

@@ -141,6 +141,38 @@ package hmm_model_cases_pkg;
       trigger.analyse(4);
       expect_true(trigger.overflow_certain, "nine runs overflow the table");
 
+      // TABLE OCCUPANCY
+      // Eight runs in one segment under an empty row, and under a cluster that the scan has passed.
+      start(5'd13);
+      for (int index = 0; index < 8; index++) trigger.map.set_pixel(6, 256 + 32 + 2 * index, 1);
+      trigger.analyse(4);
+      expect_true(!trigger.bound_ok && !trigger.overflow_certain && trigger.records.size() == 8, "one segment of eight runs");
+      trigger.map.set_pixel(5, 256 + 30, 1);
+      trigger.analyse(4);
+      expect_true(!trigger.overflow_certain, "eight runs after a passed cluster");
+      trigger.map.set_pixel(5, 256 + 30, 0);
+      trigger.map.set_pixel(5, 256 + 50, 1);
+      trigger.analyse(4);
+      expect_true(trigger.overflow_certain && trigger.table_overflow_runs == 1, "eight runs under a cluster further east");
+
+      // The last run of a word passes the clusters of its own segment.
+      start(5'd14);
+      trigger.map.set_pixel(5, 256 + 34, 1);
+      for (int index = 0; index < 8; index++) trigger.map.set_pixel(6, 256 + 37 + 2 * index, 1);
+      trigger.analyse(4);
+      expect_true(!trigger.overflow_certain && trigger.records.size() == 9, "eight runs pass a cluster of their segment");
+
+      // Entries merged in a row stay in use until its end.
+      start(5'd15);
+      for (int index = 0; index < 4; index++) trigger.map.set_pixel(7, 256 + 10 + 4 * index, 1);
+      for (int column = 9; column <= 23; column++) trigger.map.set_pixel(8, 256 + column, 1);
+      for (int index = 0; index < 4; index++) trigger.map.set_pixel(8, 256 + 40 + 10 * index, 1);
+      trigger.analyse(4);
+      expect_true(!trigger.overflow_certain, "four merged entries and four new runs");
+      trigger.map.set_pixel(8, 256 + 80, 1);
+      trigger.analyse(4);
+      expect_true(trigger.overflow_certain && trigger.table_overflow_runs == 1, "a fifth new run after a merge of four");
+
       // CLOSING WINDOW
       start(5'd12);
       for (int index = 0; index < 24; index++) trigger.map.set_pixel(20, 3 + 4 * (index / 3) * 32 + 8 * (index % 3), 1);

@@ -335,6 +335,29 @@ package hmm_stimulus_pkg;
       end
     endfunction
 
+    // TABLE_DEPTH partials in each of banks 1 to 7, each from bank column 0 east and then down to
+    // row 31, joined through the western neighbour. The first partial of every bank goes on along
+    // column 127. All of them and the first partial of bank 0 form one group that closes at the end
+    // of the scan, with TABLE_DEPTH runs in each of the last rows. More partials per bank would put
+    // rows beyond the table bound, where the scan may slow down and the closing read moves.
+    function void flush_group(hmm_hitmap map);
+      int first_row;
+      first_row = ROWS - 2 * table_depth - 4;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        int base;
+        base = BANK_COLUMNS * bank;
+        for (int column = 0; column < BANK_COLUMNS; column++) map.set_pixel(first_row, base + column, tot());
+        for (int row = first_row + 1; row < ROWS; row++) map.set_pixel(row, base + BANK_COLUMNS - 1, tot());
+        if (bank == 0) continue;
+        for (int partial = 1; partial < table_depth; partial++) begin
+          int east;
+          east = BANK_COLUMNS - 1 - (120 * partial) / table_depth;
+          for (int column = 0; column <= east; column++) map.set_pixel(first_row + 2 * partial, base + column, tot());
+          for (int row = first_row + 2 * partial + 1; row < ROWS; row++) map.set_pixel(row, base + east, tot());
+        end
+      end
+    endfunction
+
     // Clusters closing in distinct rows for the latency measurement.
     function void isolated(hmm_hitmap map, int variant);
       if (variant == 3) begin
@@ -615,6 +638,97 @@ package hmm_stimulus_pkg;
         for (int bank = 0; bank < BANKS; bank++)
           for (int run = 0; run < 4; run++)
             map.set_pixel(row, BANK_COLUMNS * bank + 10 + 30 * run + (row % 4), tot());
+    endfunction
+
+    // STALLS AT THE TABLE
+    // A row of twice TABLE_DEPTH runs under an empty row, in a different row of each bank. In even
+    // banks the runs are spread over the bank, in odd banks five of them share the first word, which
+    // holds the scan. The next row merges the first two clusters and continues the sixth.
+    function void table_rows_spread(hmm_hitmap map);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        int row;
+        int shift;
+        int column[$];
+        row = 2 + 4 * bank;
+        shift = bank % 3;
+        for (int run = 0; run < 2 * table_depth; run++) begin
+          if (bank % 2 == 0) column.push_back(3 + 15 * run + shift);
+          else if (run < 5) column.push_back(2 + 3 * run);
+          else column.push_back(40 + 25 * (run - 5) + shift);
+          run_at(map, bank, row, column[run], column[run] + ((bank % 2 == 0) ? run % 2 : 0));
+        end
+        run_at(map, bank, row + 1, column[0] + 1, column[1] - 1);
+        run_at(map, bank, row + 1, column[5], column[5]);
+      end
+    endfunction
+
+    // Twice TABLE_DEPTH single pixels in one segment, a different segment in each bank. Where there
+    // is room, a pixel two segments further west in the row above must close first. The next row
+    // merges the first four clusters and continues the last two.
+    function void table_rows_segment(hmm_hitmap map);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        int row;
+        int base;
+        row = 1 + 4 * bank;
+        base = 16 * bank;
+        if (bank >= 2) map.set_pixel(row - 1, BANK_COLUMNS * bank + base - 29, tot());
+        for (int run = 0; run < 2 * table_depth; run++) map.set_pixel(row, BANK_COLUMNS * bank + base + 2 * run, tot());
+        run_at(map, bank, row + 1, base + 1, base + 5);
+        run_at(map, bank, row + 1, base + 12, base + 12);
+        run_at(map, bank, row + 1, base + 14, base + 14);
+      end
+    endfunction
+
+    // Five clusters in one row, then three new runs in segment 0 and a fourth in segment 2 of the
+    // next row, which finds all eight entries in use. Only the scan position releases one, the
+    // cluster whose east end lies in segment 1, and the run must wait for it.
+    function void position_release(hmm_hitmap map, int row);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        int base;
+        base = BANK_COLUMNS * bank;
+        map.set_pixel(row, base + 20, tot());
+        map.set_pixel(row, base + 100, tot());
+        map.set_pixel(row, base + 104, tot());
+        map.set_pixel(row, base + 108, tot());
+        map.set_pixel(row, base + 120, tot());
+        map.set_pixel(row + 1, base + 1, tot());
+        map.set_pixel(row + 1, base + 3, tot());
+        map.set_pixel(row + 1, base + 5, tot());
+        map.set_pixel(row + 1, base + 40 + bank % 8, tot());
+      end
+    endfunction
+
+    // A run at the west end merges four clusters, and every later run of its row and of the next
+    // row joins one long cluster, one or more runs in every word. The table takes a run in every
+    // cycle from the merge until the merged cluster closes early in the next row, so its folds are
+    // still pending when it closes.
+    function void late_folds(hmm_hitmap map, int row);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        int base;
+        base = BANK_COLUMNS * bank;
+        for (int cluster = 0; cluster < 4; cluster++) map.set_pixel(row, base + 2 + 2 * cluster, tot());
+        run_at(map, bank, row, 12, 120);
+        run_at(map, bank, row + 1, 1, 9);
+        map.set_pixel(row + 1, base + 12, tot());
+        map.set_pixel(row + 1, base + 14, tot());
+        for (int segment = 1; segment < SEGMENTS; segment++) map.set_pixel(row + 1, base + 16 * segment + 2, tot());
+        for (int segment = 1; segment < SEGMENTS - 1; segment++) map.set_pixel(row + 2, base + 16 * segment + 4, tot());
+      end
+    endfunction
+
+    // Rows of twice TABLE_DEPTH plus two runs under an empty row in three banks. The last two runs of
+    // each row find the table full of clusters of the same row, which cannot close before the row
+    // ends.
+    function void table_rows_beyond(hmm_hitmap map);
+      for (int index = 0; index < 3; index++) begin
+        int bank;
+        int row;
+        bank = 1 + 3 * index;
+        if (bank >= BANKS) bank = BANKS - 1;
+        row = 5 + 9 * index;
+        for (int run = 0; run < 2 * table_depth + 2; run++)
+          run_at(map, bank, row, 4 + 12 * run, 4 + 12 * run + index);
+      end
     endfunction
   endclass
 

@@ -502,7 +502,7 @@ module hmm_tb;
 
   // START
   task automatic start_run(longint limit);
-    cycle_limit = limit;
+    cycle_limit = cycle + limit;
     tready_percent = 100;
     tready_block = 0;
     link_junk = 0;
@@ -657,6 +657,92 @@ module hmm_tb;
     check_stalls(0, "workload");
     apb_value(ADDRESS_STALLS, value);
     $display("scan stall cycles in the workload: %0d", value);
+  endtask
+
+  // LATENCY BOUND
+  // One isolated trigger per row of the latency table. Every record of the trigger must reach a free
+  // output within 8 cycles of its closing read.
+  int latency_misses;
+  string latency_missed;
+
+  task automatic latency_case(string name, hmm_hitmap map, ref bit [4:0] tag);
+    hmm_trigger trigger;
+    int worst;
+    bit [31:0] stalls_before;
+    bit [31:0] stalls_after;
+    trigger = analysed(map);
+    if (trigger.overflow_certain) fail($sformatf("bench: latency case %s folds runs", name));
+    scoreboard.measured_data.delete();
+    scoreboard.measured_latency.delete();
+    apb_value(ADDRESS_STALLS, stalls_before);
+    send_isolated(map, tag);
+    tag++;
+
+    // The closing read is taken at its nominal edge, which holds only while the scan never waits.
+    apb_value(ADDRESS_STALLS, stalls_after);
+    if (stalls_after != stalls_before)
+      fail($sformatf("latency case %s: the scan was held for %0d cycles", name, stalls_after - stalls_before));
+    worst = 0;
+    foreach (scoreboard.measured_latency[index])
+      if (scoreboard.measured_latency[index] > worst) worst = scoreboard.measured_latency[index];
+    $display("latency case %s: %0d records, %0d measured, worst %0d cycles", name, trigger.records.size(),
+             scoreboard.measured_data.size(), worst);
+    if (scoreboard.measured_data.size() != trigger.records.size())
+      fail($sformatf("latency case %s: %0d of %0d records measured", name, scoreboard.measured_data.size(),
+                     trigger.records.size()));
+    if (worst > 8) begin
+      fail($sformatf("latency case %s: a record left %0d cycles after its closing read", name, worst));
+      latency_misses++;
+      latency_missed = {latency_missed, " ", name};
+    end
+  endtask
+
+  task automatic test_latency();
+    bit [4:0] tag;
+    hmm_hitmap map;
+    start_run(20000);
+    send_flush(5'd15);
+    tag = 5'd16;
+    // The end of the configuration load reaches pclk through a two-flop synchronizer.
+    repeat (4) @(posedge pclk);
+    latency_misses = 0;
+    latency_missed = "";
+
+    // Interior records in three banks, closing in segments 0, 2 and 7 of the next row.
+    map = new_map();
+    map.set_pixel(4, BANK_COLUMNS * 2 + 9, random.range(1, 15));
+    map.set_pixel(9, BANK_COLUMNS * 5 + 44, random.range(1, 15));
+    map.set_pixel(9, BANK_COLUMNS * 5 + 45, random.range(1, 15));
+    map.set_pixel(10, BANK_COLUMNS * 5 + 46, random.range(1, 15));
+    map.set_pixel(17, BANK_COLUMNS * 6 + 120, random.range(1, 15));
+    latency_case("interior", map, tag);
+
+    // Groups across a boundary that finish at a row end, and a lone boundary pixel.
+    map = new_map();
+    map.set_pixel(6, BANK_COLUMNS * 2 - 1, random.range(1, 15));
+    map.set_pixel(7, BANK_COLUMNS * 2, random.range(1, 15));
+    map.set_pixel(13, BANK_COLUMNS * 5, random.range(1, 15));
+    map.set_pixel(13, BANK_COLUMNS * 5 - 1, random.range(1, 15));
+    map.set_pixel(20, BANK_COLUMNS * 7 - 1, random.range(1, 15));
+    latency_case("row end group", map, tag);
+
+    // A single pixel in row 31, closed by the end-of-scan flush.
+    map = new_map();
+    map.set_pixel(31, BANK_COLUMNS * 4 + 70, random.range(1, 15));
+    latency_case("flush single pixel", map, tag);
+
+    // Four partials of one scanner joined through the western neighbour, all closed by the flush.
+    map = new_map();
+    maps.partials_at_scan_end(map, 3);
+    latency_case("flush group of four partials", map, tag);
+
+    // The largest group within the table bound, TABLE_DEPTH partials in each of seven banks.
+    map = new_map();
+    maps.flush_group(map);
+    latency_case("flush largest group", map, tag);
+
+    check_counters("latency");
+    if (latency_misses > 0) $error("latency bound of 8 cycles missed in %0d cases:%s", latency_misses, latency_missed);
   endtask
 
   // BOUNDARIES
@@ -850,9 +936,70 @@ module hmm_tb;
       send_map(map, tag);
       tag++;
     end
-    wait_drained(8 * 1000, "table cases");
-    if (scoreboard.trailers.size() != 8) fail($sformatf("%0d trailers, expected 8", scoreboard.trailers.size()));
+
+    // A run that finds every entry in use waits while the scan position releases one.
+    begin
+      hmm_hitmap map;
+      map = new_map();
+      maps.position_release(map, 3);
+      maps.position_release(map, 12);
+      maps.position_release(map, 24);
+      send_map(map, tag);
+      tag++;
+    end
+    wait_drained(9 * 1000, "table cases");
+    if (scoreboard.trailers.size() != 9) fail($sformatf("%0d trailers, expected 9", scoreboard.trailers.size()));
     check_counters("tables");
+  endtask
+
+  // STALLS AT THE TABLE
+  // Rows of twice TABLE_DEPTH runs are clustered exactly while the scan waits, and a row beyond the
+  // table is folded and counted.
+  task automatic test_stalls();
+    bit [4:0] tag;
+    hmm_hitmap map;
+    int expected_overflow;
+    start_run(20000);
+    link_junk = 1;
+    send_flush(5'd21);
+    tag = 5'd22;
+
+    map = new_map();
+    maps.table_rows_spread(map);
+    send_map(map, tag);
+    tag++;
+
+    map = new_map();
+    maps.table_rows_segment(map);
+    send_map(map, tag);
+    tag++;
+
+    map = new_map();
+    maps.table_rows_beyond(map);
+    expected_overflow = analysed(map).table_overflow_runs;
+    send_map(map, tag);
+    tag++;
+
+    // A merged cluster closes early while its folds wait behind a run in every cycle.
+    map = new_map();
+    maps.late_folds(map, 4);
+    maps.late_folds(map, 16);
+    send_map(map, tag);
+    tag++;
+
+    wait_drained(8000, "stall cases");
+    if (scoreboard.trailers.size() != 4) begin
+      fail($sformatf("%0d trailers, expected 4", scoreboard.trailers.size()));
+    end else begin
+      if (trailer_of(0)[22:15] != 0) fail("a row of 2 x TABLE_DEPTH runs under an empty row was folded");
+      if (trailer_of(1)[22:15] != 0) fail("a row of 2 x TABLE_DEPTH runs in one segment was folded");
+      if (int'(trailer_of(2)[19:15]) != expected_overflow || !trailer_of(2)[22])
+        fail($sformatf("%0d overflow runs counted beyond the table, expected %0d", trailer_of(2)[19:15],
+                       expected_overflow));
+      if (trailer_of(3)[22:15] != 0) fail("runs folded behind a merge");
+    end
+    check_counters("stalls");
+    check_stalls(1, "stalls");
   endtask
 
   // TRIGGERS AND TAGS
@@ -1459,18 +1606,38 @@ module hmm_tb;
       end
     join_none
 
-    case (test_name)
-      "workload": test_workload();
-      "boundaries": test_boundaries();
-      "backpressure": test_backpressure();
-      "beyond": test_beyond();
-      "tables": test_tables();
-      "triggers": test_triggers();
-      "resets": test_resets();
-      "config_resets": test_config_resets();
-      "apb": test_apb();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A run may list several tests, which then follow one another from the same seed, each from
+    // both resets.
+    begin
+      string tests[$];
+      int first;
+      first = 0;
+      for (int index = 0; index <= test_name.len(); index++)
+        if (index == test_name.len() || test_name[index] == ",") begin
+          tests.push_back(test_name.substr(first, index - 1));
+          first = index + 1;
+        end
+      foreach (tests[index]) begin
+        random = new(seed);
+        maps = new(random, TABLE_DEPTH);
+        records = new(random);
+        case (tests[index])
+          "workload": test_workload();
+          "latency": test_latency();
+          "boundaries": test_boundaries();
+          "backpressure": test_backpressure();
+          "beyond": test_beyond();
+          "tables": test_tables();
+          "stalls": test_stalls();
+          "triggers": test_triggers();
+          "resets": test_resets();
+          "config_resets": test_config_resets();
+          "apb": test_apb();
+          default: fail($sformatf("unknown test %s", tests[index]));
+        endcase
+        if (index < tests.size() - 1) wait_drained(4000, $sformatf("end of test %s", tests[index]));
+      end
+    end
     wait_cycles(20);
     finish_run();
   end
