@@ -195,9 +195,9 @@ threshold is not sent. The seed order, the fields and the drop rule are
 given in the specification, section Seed pixel.
 
 Overflow runs are defined in the specification, section Beyond the bound. A
-folded run or a run without a free table entry is part of the record of the
-cluster that took it, in its box, count and charge. A boundary partial
-without a free group register leaves as a record of its own, so one cluster
+run folded for want of a table entry is part of the record of the cluster
+that took it, in its box, count and charge. A boundary partial without a
+free record or group register leaves as a record of its own, so one cluster
 can then leave as two records. In every case the pixel count and charge
 summed over the trigger's records equal those of the hit map.
 
@@ -222,10 +222,9 @@ Every trigger sends exactly one trailer, after all of its records and with
 ``m_axis_tlast`` high. The overflow count [19:15] adds up, over the eight
 scanners and the merger:
 
-- the runs of a bank row that were folded into its tail run, except the
-  first of them
-- the runs that found no free table entry
-- the boundary partials that found no free group register
+- the runs that were folded because every table entry was open and none
+  was being released
+- the boundary partials that found no free record or group register
 
 It is zero for every trigger whose bank rows each hold at most
 ``TABLE_DEPTH`` runs. ERRORS[23:16] counts the same events.
@@ -257,8 +256,7 @@ When the output is free (``m_axis_tready`` high and no earlier word
 waiting), ``m_axis_tvalid`` for a record should rise at most 8 cycles after
 its closing read. The testbench measures this only on triggers that start at
 S = E + 8, and reports the worst case as ``FIGURE record_latency_cycles``.
-Records closed at the end of the scan take up to 16 cycles. These cases are
-listed in the specification, section Latency.
+The cases are listed in the specification, section Latency.
 
 APB registers
 =============

@@ -112,29 +112,54 @@ are the clusters that had a run in row R - 1 and have not closed, plus the
 clusters started by runs of row R. Clusters are disjoint, so each of the two
 sets has at most one cluster per run of its row, which is at most
 ``TABLE_DEPTH``. A run that joins several entries never adds an entry.
+Beyond the bound the table can still hold up to 2 x ``TABLE_DEPTH`` open
+clusters, and the scan waits for entries as described next.
 
 Beyond the bound
 ----------------
 
-Beyond the bound the scan does not stall. Extra runs are folded, their
-pixels and charge are kept, and each is counted as an overflow run in the
-trailer and in ERRORS:
+Beyond the bound the scan stalls wherever waiting clears the shortage, and
+the row is then clustered exactly by the span rule at a lower rate:
 
-- Runs past the fourth in a bank row, and runs that find the scanner's run
-  queue short, are folded into one tail run for that row. The tail run is
-  handled just before the row end and joins clusters by its hull like any
-  other run. Every folded run after the tail's first counts as an overflow
-  run.
-- A run that finds no free table entry joins the lowest open cluster and
-  counts as an overflow run.
-- In the merger, a boundary owner that finds no free group register is left
-  out of the group. Its partial leaves as a record of its own and counts as
-  an overflow run.
+- A word with more completed runs than a run queue record holds
+  (``TABLE_DEPTH``) is decoded over several cycles, one record per cycle,
+  and stays in the skid buffer until its last record is written.
+- A word that finds the run queue full waits in the skid buffer. The
+  scanner stops its reads on the skid buffer's credit, as it does behind a
+  merger hold, and the merger waits for the late row end.
+- A run that joins no entry and finds every entry in use waits while an
+  entry is being released, that is closed and waiting for its report,
+  merged and waiting for its fold, or passed by the scan position.
 
-A cluster that took an overflow run can therefore have a larger box than
-the span rule gives, or leave as two records, but the pixel count and
-charge summed over the trigger's records are always those of the hit map.
-This is listed under Deviations.
+Only where the table is full and no entry is being released is a run
+folded. It joins the lowest open cluster, its pixels and charge are kept,
+and it counts as an overflow run in the trailer and in ERRORS. A stall
+would free nothing there. Every entry in use is then either a cluster of
+the current row, which stays open until the row end, or a cluster of the
+previous row whose hull reaches east of the scan position, which stays
+open until the scan passes it. The scan cannot pass it without taking the
+waiting run, so the table can only fold or deadlock.
+
+A store that keeps every cluster whole needs one entry per cluster that can
+be open at once. A run and the gap after it take at least two columns, so a
+bank row holds at most 64 runs. The previous row can then leave 64 clusters
+open and the current row start 64 more, which gives 2 x 64 = 128 entries per
+bank, and a merger with 8 x 128 boundary records and as many groups. Every
+entry takes part in the one-cycle table loop, so a table of that size cannot
+close timing, and we keep 2 x ``TABLE_DEPTH`` entries with the fold.
+
+The merger keeps ``TABLE_DEPTH`` boundary records per scanner and 40
+groups, which covers every row within the bound. Beyond it a scanner can
+hold more boundary entries than it has records. An owner that finds no free
+record is left out of its group, its partial leaves as a record of its own
+and it counts as an overflow run. Eight records per scanner and 72 groups
+were tried and doubled the merger (22,700 to 44,800 cells) with a row-end
+map far longer than the period, so we keep this fold.
+
+A cluster that took an overflow run can have a larger box than the span
+rule gives, or leave as two records, but the pixel count and charge summed
+over the trigger's records are always those of the hit map. This is listed
+under Deviations.
 
 Joining across chip columns
 ---------------------------
@@ -213,6 +238,9 @@ the path without queueing.
 - **Decode.** A run that continues into the next segment is carried (start
   column and partial sums) and leaves decode once, in the segment where it
   ends. The end of a row is passed on as an item after the row's last run.
+  A record holds ``TABLE_DEPTH`` runs. A word with more completed runs
+  writes one record per cycle and is consumed with its last record, and a
+  word waits while the run queue is full.
 - **Table.** The target of a run is the lowest entry that it joins, or a newly
   allocated entry. Every other entry that it joins is marked as merged into
   the target. A merged entry stays comparable until the row ends and points
@@ -222,11 +250,30 @@ the path without queueing.
 - **Accumulator.** Box, pixel count and charge are updated by one shared
   read-modify-write per cycle. Merges are folded in cycles without a run.
 
-The scanner's reads stop only on the merger's hold, which is registered and
-applied behind a skid buffer. A scanner that has fallen behind the others
-may keep reading during a hold until it has caught up. From the closing read
-to the merger input a partial takes 5 cycles in most cases, 6 to 8 after
-dense segments, and up to 10 for large blobs.
+Row 31 closes its entries as the scan passes them, like every other row.
+No row follows, so an entry with a run in row 31 can close once the scan
+has passed its previous-row hull plus one column, and an entry started in
+row 31 closes right after its run. These closes are reported before the
+row end, with the south row 31. A boundary entry closes early only if the
+merger can place its partial without the row end's report, so these wait
+for the end of the scan:
+
+- a boundary entry started in row 31, or one that merged another entry in
+  row 31
+- an entry that owns bank column 0 or 127 in row 31 without having owned
+  the same column in row 30
+
+An entry that owned the same column in rows 30 and 31 is left out of the
+row-31 owners of the row end report, because the row-30 owner already
+stands for it at that boundary. The entries that wait are reported after
+the row end, as before.
+
+The scanner's reads stop on the merger's hold, which is registered and
+applied behind a skid buffer, and on the skid buffer's credit when the
+decode waits (see Beyond the bound). A scanner that has fallen behind the
+others may keep reading during a hold until it has caught up. From the
+closing read to the merger input a partial takes 5 cycles in most cases,
+6 to 8 after dense segments, and up to 10 for large blobs.
 
 Edge merger
 -----------
@@ -249,9 +296,12 @@ Boundary partials go through the group logic:
 - A group finishes when its last member closes, unless a previous-row owner
   could still join it, and then at the next row end. After row end 31 all
   groups finish at once.
-- A union of two groups takes 2 cycles. Several partials of one group that
-  close together pass the shared accumulate path one per cycle, and the
-  record leaves 3 cycles after the last partial has arrived.
+- Boundary partials pass the shared accumulate path one per cycle. A group
+  that finishes in the cycle of its last accumulate, because the partial
+  was its last member or because the row end decides it then, is sent with
+  that sum and not read again. It reaches the output register 2 cycles
+  after the last partial has arrived.
+- A union of two groups takes 2 cycles.
 
 The merger raises the hold to the scanners when a scanner has been blocked
 for 4 cycles in a row, or when the output queue has 2 or fewer free places.
@@ -296,7 +346,7 @@ trigger meets all of these conditions:
 The third condition is the output's capacity. The output carries one record
 per cycle, and 264 cycles hold at most 263 records and the trailer. Beyond
 the first or third condition the links or the scan are held without losing a
-record. Beyond the second the runs are folded as in Beyond the bound. The
+record. Beyond the second the scan slows, as in Beyond the bound. The
 testbench reports the measured rate as ``FIGURE cycles_per_trigger``, which
 is 263 cycles on the workload run.
 
@@ -304,22 +354,36 @@ Latency
 -------
 
 The requirement allows 8 cycles from the closing read to ``m_axis_tvalid``
-when the output is free. The closing read is defined in *hmm interface*,
-section Output timing. The testbench reports the worst case as ``FIGURE
-record_latency_cycles``, and the workload run gives 16 cycles.
+when the output is free, for every record including those of row 31. The
+closing read is defined in *hmm interface*, section Output timing. The
+testbench reports the worst case as ``FIGURE record_latency_cycles``, and
+the workload run gives 8 cycles. The table gives the simulated figures of
+single isolated clusters.
 
-=========================================================== ====== =======
-record                                                      cycles target
-=========================================================== ====== =======
-interior record                                             7      met
-boundary group that finishes at a row end                   8      met
-single-pixel record closed by the end-of-scan flush         9      not met
-group of four partials closed by the end-of-scan flush      16     not met
-=========================================================== ====== =======
+=============================================================== ====== =======
+record                                                          cycles target
+=============================================================== ====== =======
+interior record                                                 7      met
+boundary group at a row end, one partial closing there          7      met
+boundary group at a row end, two scanners' partials closing     8      met
+single pixel in row 31                                          0 to 7 met
+group of four partials at the end of the scan                   8      met
+two-pixel cluster across a boundary in row 31 only              12     not met
+largest group the tables allow at the end of the scan           43     not met
+=============================================================== ====== =======
 
-The last two cases come from the end of row 31, where every open entry
-closes in the same cycles and the partials of one group pass the shared
-accumulate path one at a time. They are listed under Deviations.
+The group of four partials is the workload's case, a boundary column in
+rows 20 to 31 joined by four partials of the next bank. The largest group
+is a bar in row 31 across all eight banks that joins four row-30 prongs in
+each bank. An interior record of row 31 closes as the scan passes it and
+can leave before its closing read. A boundary group at the end of the scan
+meets 8 cycles when its members are entries that the merger can place
+before the row end (see Row scanner). Each further scanner whose partial of the group
+closes at the same row end adds one cycle, because partials pass the
+accumulate path one at a time. A boundary entry that starts, merges or
+becomes an edge owner in row 31 is placed after the row end report,
+through the row end's unions and boundary steps, and this case is listed
+under Deviations.
 
 SRAM read
 ---------
@@ -364,11 +428,14 @@ last four are open.
   by segment 5 but must wait behind bank 0's record, the queue fills, the
   scan is held, and segment 7 is never read.
 - **Overflow beyond the table bound.** The requirement says that the scan
-  stalls beyond the table. The scan does not stall, and overflow runs are
-  folded and counted as in Beyond the bound. A stall of one scanner would
-  need a shared stall into the sequencer and the merger.
-- **Latency.** Records closed by the end-of-scan flush exceed the 8 cycles,
-  up to 16 cycles for a group of four partials (see Latency).
+  stalls beyond the table. It does wherever a stall frees an entry, but a
+  run that finds every entry open with none to release is folded and
+  counted as in Beyond the bound, because no stall can free an entry there.
+- **Latency.** A boundary group at the end of the scan whose entry started,
+  merged or became an edge owner in row 31 exceeds the 8 cycles, with 12
+  cycles for a two-pixel cluster across a boundary and 43 for the largest
+  group. A group whose partials close at one row end in more than two
+  scanners takes one more cycle for each (see Latency).
 - **Reset in mid-traffic.** A core reset drops the records already held in
   an input stage's two skid entries. If those held the ``last`` of one or
   two later triggers, that link loses more than one trigger.
