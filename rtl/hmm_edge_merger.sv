@@ -331,9 +331,12 @@ module hmm_edge_merger
     trailer_body[16] = current.discarded;
     trailer_body[17] = (overflow_count != 8'd0);
     trailer_body[25:18] = overflow_count;
-    group_request = op == OP_EMIT || op == OP_PASS || op == OP_TRAILER || fuse;
-    group_push = group_request && queue_room != '0;
-    op_stall = group_request && queue_room == '0;
+    // A possible send with the accumulate keeps its queue place, whether or not the row end
+    // decides the group in this cycle. It never stalls, because it is only made with room.
+    group_request = op == OP_EMIT || op == OP_PASS || op == OP_TRAILER
+                    || (op == OP_ACCUMULATE && (op_emit || (candidate & op_select) != '0));
+    group_push = (op == OP_EMIT || op == OP_PASS || op == OP_TRAILER || fuse) && queue_room != '0;
+    op_stall = (op == OP_EMIT || op == OP_PASS || op == OP_TRAILER) && queue_room == '0;
     if (op == OP_TRAILER) begin
       group_entry = {1'b1, current.tag, trailer_body};
     end else begin
@@ -696,7 +699,8 @@ module hmm_edge_merger
   // saves the separate read. Without room in the queue it is sent later as usual.
   assign fuse = op == OP_ACCUMULATE && queue_room != '0
                 && (op_emit || (decide && (candidate & op_select) != '0));
-  assign finish_now = fuse ? (candidate & ~op_select) : candidate;
+  // The group being accumulated is sent with its sum whenever a decision falls in this cycle.
+  assign finish_now = (op == OP_ACCUMULATE && queue_room != '0) ? (candidate & ~op_select) : candidate;
   assign late_finish = (op == OP_ACCUMULATE && op_emit && !fuse) ? op_select : '0;
   assign candidate_pick = first_one(finish_now);
   assign finishing_pick = first_one(finishing);

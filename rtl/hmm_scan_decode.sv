@@ -87,9 +87,9 @@ module hmm_scan_decode
 
   // SLOT SUMS
   // Two neighbouring pixels never belong to two different runs, so sums are formed per pair.
-  // Labels are taken relative to the record, and labels of earlier records wrap out of range.
+  // Each slot compares the labels with its own label number, which comes from registers.
   logic [PIXELS/2-1:0][4:0]           pair_sum;
-  logic [PIXELS-1:0][LABEL_WIDTH-1:0] slot_label;
+  logic [SLOTS-1:0][LABEL_WIDTH-1:0]  slot_label;
   logic [SLOTS-1:0][7:0]              sum;
   logic [SLOTS-1:0]                   found;
   logic [SLOTS-1:0][3:0]              low_pixel;
@@ -99,8 +99,8 @@ module hmm_scan_decode
   logic [3:0]                         out_low;
 
   always_comb begin
-    for (int p = 0; p < PIXELS; p++) begin
-      slot_label[p] = label[p] - part_base;
+    for (int k = 0; k < SLOTS; k++) begin
+      slot_label[k] = part_base + LABEL_WIDTH'(k + 1);
     end
     for (int i = 0; i < PIXELS / 2; i++) begin
       pair_sum[i] = 5'(tot[2*i]) + 5'(tot[2*i+1]);
@@ -108,7 +108,7 @@ module hmm_scan_decode
     for (int k = 0; k < SLOTS; k++) begin
       sum[k] = 8'd0;
       for (int i = 0; i < PIXELS / 2; i++) begin
-        if (slot_label[2*i+1] == LABEL_WIDTH'(k + 1)) begin
+        if (label[2*i+1] == slot_label[k]) begin
           sum[k] = sum[k] + 8'(pair_sum[i]);
         end
       end
@@ -116,13 +116,13 @@ module hmm_scan_decode
       low_pixel[k] = 4'd0;
       high_pixel[k] = 4'd0;
       for (int p = PIXELS - 1; p >= 0; p--) begin
-        if (on[p] && slot_label[p] == LABEL_WIDTH'(k + 1)) begin
+        if (on[p] && label[p] == slot_label[k]) begin
           found[k] = 1'b1;
           low_pixel[k] = 4'(p);
         end
       end
       for (int p = 0; p < PIXELS; p++) begin
-        if (on[p] && slot_label[p] == LABEL_WIDTH'(k + 1)) begin
+        if (on[p] && label[p] == slot_label[k]) begin
           high_pixel[k] = 4'(p);
         end
       end
@@ -167,7 +167,7 @@ module hmm_scan_decode
         slot_last[k] = {segment - 3'd1, 4'd15};
       end
       run_valid[k] = (found[k] || (k == 0 && first_part && carry_ends))
-                     && (part_base + LABEL_WIDTH'(k + 1) <= completions);
+                     && (slot_label[k] <= completions);
     end
 
     out_first = {segment, out_low};

@@ -86,6 +86,7 @@ module hmm_scan_table
   logic                   east_valid;
   logic [INDEX_WIDTH-1:0] east_entry;
   logic [6:0]             row_overflow;
+  logic                   overflow_last;  // overflow run of the previous cycle, not yet counted
   logic                   in_last_row;
 
   // ITEM KIND
@@ -131,11 +132,13 @@ module hmm_scan_table
 
   // CLOSES BY POSITION
   // An entry closes once no later run can reach its previous-row hull.
+  logic [ENTRIES-1:0] passed;
   logic [ENTRIES-1:0] position_close;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      position_close[e] = open_previous[e] && !touched[e] && ({1'b0, high[e][6:4]} < position);
+      passed[e] = open_previous[e] && ({1'b0, high[e][6:4]} < position);
+      position_close[e] = passed[e] && !touched[e];
     end
   end
 
@@ -150,6 +153,7 @@ module hmm_scan_table
   logic [ENTRIES-1:0] west_owner;
   logic [ENTRIES-1:0] east_owner;
   logic [ENTRIES-1:0] early;
+  logic [ENTRIES-1:0] last_passed;
   logic [ENTRIES-1:0] last_close;
 
   always_comb begin
@@ -166,8 +170,9 @@ module hmm_scan_table
       early[e] = !linked[e]
                  || (start_open[e] && !members[e] && (!west_owner[e] || west_before[e])
                      && (!east_owner[e] || east_before[e]));
-      last_close[e] = in_last_row && root_entry[e] && joined[e] && !touched[e] && !members[e] && early[e]
-                      && (!start_open[e] || ({1'b0, high[e][6:4]} < position));
+      last_passed[e] = in_last_row && root_entry[e] && joined[e] && !members[e] && early[e]
+                       && (!start_open[e] || ({1'b0, high[e][6:4]} < position));
+      last_close[e] = last_passed[e] && !touched[e];
     end
   end
 
@@ -193,7 +198,8 @@ module hmm_scan_table
     pick_join = touched & (~touched + ENTRIES'(1));
     pick_free = free & (~free + ENTRIES'(1));
     pick_root = root_entry & (~root_entry + ENTRIES'(1));
-    releasing = (|closed) || (|fold_pending) || (|position_close) || (|last_close);
+    // A run that waits joins nothing, so the closes are counted here before the joins.
+    releasing = (|closed) || (|fold_pending) || (|passed) || (|last_passed);
     stall_run = run_item && !any_join && !have_free && releasing;
     run_go = run_item && !stall_run;
     allocate = !any_join && have_free;
@@ -565,6 +571,7 @@ module hmm_scan_table
       east_valid <= 1'b0;
       east_entry <= '0;
       row_overflow <= '0;
+      overflow_last <= 1'b0;
       in_last_row <= 1'b0;
       report_row <= '0;
       report_final <= 1'b0;
@@ -585,9 +592,11 @@ module hmm_scan_table
           east_valid <= 1'b1;
           east_entry <= target_index;
         end
-        if (overflow_run && row_overflow != 7'd127) begin
-          row_overflow <= row_overflow + 7'd1;
-        end
+      end
+      // The count lags the run by a cycle to keep its carry chain off the table loop.
+      overflow_last <= overflow_run;
+      if (overflow_last && row_overflow != 7'd127) begin
+        row_overflow <= row_overflow + 7'd1;
       end
       if (marker_taken) begin
         marker_valid <= 1'b0;
@@ -643,7 +652,7 @@ module hmm_scan_table
     marker_body[4:1] <= 4'(root[west_entry]);
     marker_body[5] <= east_reported;
     marker_body[9:6] <= 4'(root[east_entry]);
-    marker_body[16:10] <= row_overflow;
+    marker_body[16:10] <= (overflow_last && row_overflow != 7'd127) ? row_overflow + 7'd1 : row_overflow;
     marker_body[17] <= linked_merge;
     for (int e = 0; e < ENTRIES; e++) begin
       marker_body[24 + 5 * e +: 5] <= {dest_valid[e], 4'(root[e])};
