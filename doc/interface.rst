@@ -197,8 +197,8 @@ given in the specification, section Seed pixel.
 Overflow runs are defined in the specification, section Beyond the bound. A
 run folded for want of a table entry is part of the record of the cluster
 that took it, in its box, count and charge. A boundary partial without a
-free record or group register leaves as a record of its own, so one cluster
-can then leave as two records. In every case the pixel count and charge
+record or group register leaves as a record of its own, so one cluster can
+then leave as several records. In every case the pixel count and charge
 summed over the trigger's records equal those of the hit map.
 
 Trailer
@@ -224,7 +224,8 @@ scanners and the merger:
 
 - the runs that were folded because every table entry was open and none
   was being released
-- the boundary partials that found no free record or group register
+- the boundary partials that had no record or group register when they
+  closed, each counted once
 
 It is zero for every trigger whose bank rows each hold at most
 ``TABLE_DEPTH`` runs. ERRORS[23:16] counts the same events.

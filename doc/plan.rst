@@ -138,27 +138,37 @@ would free nothing there. Every entry in use is then either a cluster of
 the current row, which stays open until the row end, or a cluster of the
 previous row whose hull reaches east of the scan position, which stays
 open until the scan passes it. The scan cannot pass it without taking the
-waiting run, so the table can only fold or deadlock.
+waiting run, so the table can only fold or deadlock. The folded run widens
+the cluster's current-row hull like any joined run, so a run of the next row
+under the widened hull joins that cluster too.
 
 A store that keeps every cluster whole needs one entry per cluster that can
-be open at once. A run and the gap after it take at least two columns, so a
-bank row holds at most 64 runs. The previous row can then leave 64 clusters
-open and the current row start 64 more, which gives 2 x 64 = 128 entries per
-bank, and a merger with 8 x 128 boundary records and as many groups. Every
-entry takes part in the one-cycle table loop, so a table of that size cannot
-close timing, and we keep 2 x ``TABLE_DEPTH`` entries with the fold.
+be open at once. Give each open entry a column: a cluster of the previous
+row its westmost previous-row pixel, and a cluster started in the current
+row the westmost pixel of its run. Two runs of one row are at least two
+columns apart, and a new run lies at least two columns from every pixel of
+the previous row, or it would have joined. The columns are therefore at
+least two apart, and a bank holds at most 64 open clusters, plus the few
+entries that are closing or waiting for a fold. That is 64 entries per bank
+and a merger with 8 x 64 boundary records and as many groups. Every entry
+takes part in the one-cycle table loop, so a table of that size cannot close
+timing, and we keep 2 x ``TABLE_DEPTH`` entries with the fold.
 
 The merger keeps ``TABLE_DEPTH`` boundary records per scanner and 40
 groups, which covers every row within the bound. Beyond it a scanner can
 hold more boundary entries than it has records. An owner that finds no free
-record is left out of its group, its partial leaves as a record of its own
-and it counts as an overflow run. Eight records per scanner and 72 groups
-were tried and doubled the merger (22,700 to 44,800 cells) with a row-end
-map far longer than the period, so we keep this fold.
+record is left out of its group at that row end and is placed at a later
+row end where it still owns the column and a record is free. A boundary
+partial that has no record when it closes leaves as a record of its own and
+counts as one overflow run, so one cluster can leave as several records.
+Eight records per scanner and 72 groups were tried and doubled the merger
+(22,700 to 44,800 cells) with a row-end map far longer than the period, so
+we keep this fold.
 
 A cluster that took an overflow run can have a larger box than the span
-rule gives, or leave as two records, but the pixel count and charge summed
-over the trigger's records are always those of the hit map. This is listed
+rule gives, take in a second cluster or leave as several records, but the
+pixel count and charge summed over the trigger's records are always those of
+the hit map. This is listed
 under Deviations.
 
 Joining across chip columns
@@ -263,6 +273,10 @@ for the end of the scan:
 - an entry that owns bank column 0 or 127 in row 31 without having owned
   the same column in row 30
 
+An interior entry that merged another entry in row 31 closes at the row
+end, ahead of the row end report, because a later run can still join it
+through the merged entry's hull.
+
 An entry that owned the same column in rows 30 and 31 is left out of the
 row-31 owners of the row end report, because the row-30 owner already
 stands for it at that boundary. The entries that wait are reported after
@@ -364,6 +378,8 @@ single isolated clusters.
 record                                                          cycles target
 =============================================================== ====== =======
 interior record                                                 7      met
+interior record behind a segment of four runs                   9      not met
+interior record behind a run carried to segment 7               13     not met
 boundary group at a row end, one partial closing there          7      met
 boundary group at a row end, two scanners' partials closing     8      met
 single pixel in row 31                                          0 to 7 met
@@ -383,6 +399,12 @@ closes at the same row end adds one cycle, because partials pass the
 accumulate path one at a time. A boundary entry that starts, merges or
 becomes an edge owner in row 31 is placed after the row end report,
 through the row end's unions and boundary steps, and this case is listed
+under Deviations.
+
+An interior entry closes when the table's scan position has passed its hull,
+and that position follows the run queue and moves by whole segments. A
+queued segment of several runs, or a run that is carried across segments,
+holds it back, which gives the two interior cases above. Both are listed
 under Deviations.
 
 SRAM read
@@ -413,7 +435,7 @@ Deviations
 ==========
 
 We list these where the block differs from the requirement's wording. The
-last four are open.
+last five are open.
 
 - **Output capacity.** The requirement's two conditions allow far more
   clusters than one output can send. Each bank can hold 120 isolated single
@@ -435,7 +457,13 @@ last four are open.
   merged or became an edge owner in row 31 exceeds the 8 cycles, with 12
   cycles for a two-pixel cluster across a boundary and 43 for the largest
   group. A group whose partials close at one row end in more than two
-  scanners takes one more cycle for each (see Latency).
+  scanners takes one more cycle for each. An interior record behind a dense
+  or carried segment takes up to 13 cycles (see Latency).
+- **End of the scan and the next trigger.** The records of a trigger follow
+  the previous trailer. An end-of-scan group that takes some 40 cycles can
+  hold the next trigger's early records long enough to fill the output queue
+  and hold its scan, within the three rate conditions. No rate condition
+  covers this yet.
 - **Reset in mid-traffic.** A core reset drops the records already held in
   an input stage's two skid entries. If those held the ``last`` of one or
   two later triggers, that link loses more than one trigger.
