@@ -385,13 +385,15 @@ boundary group at a row end, two scanners' partials closing     8      met
 single pixel in row 31                                          0 to 7 met
 group of four partials at the end of the scan                   8      met
 two-pixel cluster across a boundary in row 31 only              12     not met
-largest group the tables allow at the end of the scan           43     not met
+largest group the tables allow at the end of the scan           47     not met
 =============================================================== ====== =======
 
 The group of four partials is the workload's case, a boundary column in
 rows 20 to 31 joined by four partials of the next bank. The largest group
-is a bar in row 31 across all eight banks that joins four row-30 prongs in
-each bank. An interior record of row 31 closes as the scan passes it and
+has ``TABLE_DEPTH`` partials in each of seven banks that all close during
+row 31, and its 28 partials pass the accumulate path one per cycle. A bar
+in row 31 across all eight banks that merges four row-30 prongs in each
+bank takes 43 cycles, through the row end's unions. An interior record of row 31 closes as the scan passes it and
 can leave before its closing read. A boundary group at the end of the scan
 meets 8 cycles when its members are entries that the merger can place
 before the row end (see Row scanner). Each further scanner whose partial of the group
@@ -455,8 +457,8 @@ last five are open.
   counted as in Beyond the bound, because no stall can free an entry there.
 - **Latency.** A boundary group at the end of the scan whose entry started,
   merged or became an edge owner in row 31 exceeds the 8 cycles, with 12
-  cycles for a two-pixel cluster across a boundary and 43 for the largest
-  group. A group whose partials close at one row end in more than two
+  cycles for a two-pixel cluster across a boundary and up to 47 for the
+  largest group. A group whose partials close at one row end in more than two
   scanners takes one more cycle for each. An interior record behind a dense
   or carried segment takes up to 13 cycles (see Latency).
 - **End of the scan and the next trigger.** The records of a trigger follow
