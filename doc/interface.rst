@@ -340,24 +340,24 @@ that uses them is given in the specification, section Seed pixel.
   row 0 segment 0. Every record of that trigger is judged against this copy,
   also a record that leaves after the next trigger's scan has started.
 
-For a trigger whose scan starts at edge S, a write is used as follows:
+S is not seen at the ports, but it is never earlier than E + 8 (E as in
+Output timing), and it has passed when ``m_axis_tvalid`` rises for the
+trigger's first word, record or trailer. For trigger F a write therefore
+acts as follows:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 55 45
 
    * - write
-     - thresholds of the trigger
-   * - access ends 8 ``pclk`` cycles or more before S
-     - the written value
-   * - access begins after S
-     - the value before the write
-   * - access ends less than 8 ``pclk`` cycles before S, or spans S
-     - either of the two
-
-S is never earlier than E + 8, and it has passed once a record of the
-trigger has been sent, so a write that begins after the first record of a
-trigger has left never applies to that trigger.
+     - thresholds of F
+   * - access ends 8 ``pclk`` cycles or more before E + 8
+     - include the written value
+   * - access begins after ``m_axis_tvalid`` has risen for the first word
+       of F
+     - are not changed by the write
+   * - any other write
+     - may or may not include the written value
 
 Each reset acts on the thresholds as follows:
 
@@ -370,23 +370,39 @@ Each reset acts on the thresholds as follows:
    * - ``rst_n`` alone
      - The core's copies are cleared with the rest of the core, and the
        triggers that used them are lost. After the release the core loads
-       the whole configuration before any link is made ready, so the first
-       trigger after the reset uses the values that THRESHOLD reads return
-       at that time. A write whose transfer to the core is in flight when
-       ``rst_n`` falls is kept on the APB side and loaded after the reset. A
-       write during ``rst_n`` completes at once and is loaded after the
-       reset.
+       the whole configuration before any link is made ready, so with
+       ``presetn`` high the first trigger after the reset uses the values
+       that THRESHOLD reads return at that time. A write whose transfer to
+       the core is in flight when ``rst_n`` falls is kept on the APB side
+       and loaded after the reset. A write during ``rst_n`` completes at
+       once and is loaded after the reset.
    * - ``presetn`` alone
      - THRESHOLD0 to 15 return to 0 and the reset values are sent to the
-       core once after the release. The core keeps its thresholds until they
-       arrive, at most 10 ``pclk`` cycles after ``presetn`` ends, and drops
-       nothing from then on. A write whose access is in progress when
-       ``presetn`` falls is not completed and its value is lost. A transfer
-       to the core that is in flight when ``presetn`` falls is either loaded
-       or not, and in both cases the reset values follow it.
-   * - both
+       core once after the release. They reach the core at most 10 ``pclk``
+       cycles after ``presetn`` ends. A trigger whose scan starts after that
+       drops nothing, and a trigger whose scan started earlier keeps the
+       copy that it took, also for records that leave after the reset.
+       A transfer to the core that is in flight when ``presetn`` falls is
+       either loaded or not, and in both cases the reset values follow it.
+   * - ``presetn`` during the core's configuration load
+     - When ``presetn`` falls after ``rst_n`` has ended and before the links
+       are made ready, the core may finish its load with the values from
+       before ``presetn``. The reset values then follow as for ``presetn``
+       alone, and a trigger whose scan starts before they arrive uses the
+       older values.
+   * - both, ending together
      - The core loads the reset values before any link is made ready, so
        nothing is dropped until a threshold is written.
+
+A write whose access is in progress when ``presetn`` falls ends in one of
+two ways:
+
+- A master that is reset with the APB side drops ``apb_psel``. The write
+  then has no lasting effect. THRESHOLD reads 0 after the reset, and the
+  core may hold the written value only until the reset values arrive.
+- A master that holds the access through the reset gets ``apb_pready`` after
+  the release, as for an access that begins during ``presetn``. The value is
+  then stored and is sent to the core after the reset values.
 
 Wait states and errors
 ----------------------
@@ -417,7 +433,7 @@ Wait states and errors
    * - any access while ``presetn`` is low or being released
      - held
      - ``apb_pready`` stays low until the APB side is out of reset, then as
-       above
+       above, for an access that the master holds through the reset
 
 A core register read raises a snapshot request to ``clk``, the core captures
 the addressed register and acknowledges, and the value is returned. Two

@@ -505,10 +505,11 @@ its first ``last``. The APB side keeps running, and a read of a core status
 register in this time ends with ``pslverr``.
 
 An APB reset alone returns the APB registers to their reset values and sends
-them once to the core, so the core always runs on values that APB reads
-back. The core keeps running. The configuration holding registers have no
-asynchronous reset, so they never change under a transfer that the core is
-sampling.
+them once to the core, which then runs on values that APB reads back. A
+trigger whose scan started before they arrive keeps the seed thresholds
+that it copied (see *hmm interface*, section Seed thresholds). The core keeps
+running. The configuration holding registers have no asynchronous reset, so
+they never change under a transfer that the core is sampling.
 
 Clocks and modes
 ----------------
@@ -783,9 +784,11 @@ lower than the threshold of the seed's link:
 - The link is always found from the seed's true row and column, also when
   the column offset has saturated.
 - The drop is judged on the finished record, after every join in the
-  scanner and in the merger. A partial is never judged on its own, so a
+  scanner and in the merger. A partial is not judged on its own, so a
   partial whose own highest pixel lies below its chip's threshold is sent as
-  part of a cluster whose seed passes.
+  part of a cluster whose seed passes. The exception is a boundary partial
+  that leaves as a record of its own (Beyond the bound), which is judged by
+  its own seed.
 - A dropped record is never sent and is not counted in the trailer's record
   count. It changes no other trailer field and no status register, and the
   trigger still sends its trailer, with a count of 0 when every record was
@@ -797,6 +800,22 @@ lower than the threshold of the seed's link:
 
 Which trigger uses a written threshold, and what each reset does to the
 thresholds, is given in *hmm interface*, section Seed thresholds.
+
+Limits of the seed
+------------------
+
+Two cases differ from the requirement that every record carries the
+position of its highest-charge pixel and that clusters below the threshold
+are dropped:
+
+- **Wide clusters.** All 64 record bits are in use, so the column offset
+  stays at 6 bits. A run over module columns 0 to 200 with its seed at
+  column 150 reports offset 63, and the receiver cannot place the seed. An
+  offset of 63 therefore means 63 or more. The drop still uses the true
+  column (link 1 here, not link 0).
+- **Split clusters.** A cluster that leaves as two records beyond the table
+  bound has a seed per record, and each record is dropped or sent by its own
+  seed. Part of a cluster whose true seed passes can then be dropped.
 
 Seed logic
 ----------
