@@ -361,10 +361,8 @@ module hmm_edge_merger
   logic [COLUMNS-1:0] waiting;
   logic [COLUMNS-1:0] linked_pick;
   group_t             first_group;
-  logic [42:0]        linked_cluster;
   logic [42:0]        first_cluster;
   logic [42:0]        second_cluster;
-  logic [2:0]         linked_column;
   logic [2:0]         first_column;
   logic [2:0]         second_column;
   logic [BODY_WIDTH-1:0] first_body;
@@ -416,26 +414,16 @@ module hmm_edge_merger
     first_interior = |pick_first;
     second_interior = |pick_second;
     // The picks are one-hot. Each cluster is selected first and converted after the selection.
-    linked_cluster = '0;
     first_cluster = '0;
     second_cluster = '0;
-    linked_column = '0;
     first_column = '0;
     second_column = '0;
     for (int c = 0; c < COLUMNS; c++) begin
-      linked_cluster = linked_cluster | (head_cluster[c] & {43{linked_pick[c]}});
       first_cluster = first_cluster | (head_cluster[c] & {43{pick_first[c]}});
       second_cluster = second_cluster | (head_cluster[c] & {43{pick_second[c]}});
-      linked_column = linked_column | (3'(c) & {3{linked_pick[c]}});
       first_column = first_column | (3'(c) & {3{pick_first[c]}});
       second_column = second_column | (3'(c) & {3{pick_second[c]}});
     end
-    first_group.north = linked_cluster[42:38];
-    first_group.south = linked_cluster[37:33];
-    first_group.west = {linked_column, linked_cluster[32:26]};
-    first_group.east = {linked_column, linked_cluster[25:19]};
-    first_group.count = linked_cluster[18:12];
-    first_group.charge = linked_cluster[11:0];
     first_body = partial_body(first_cluster, first_column);
     second_body = partial_body(second_cluster, second_column);
   end
@@ -451,21 +439,39 @@ module hmm_edge_merger
   logic [COLUMNS-1:0]                               west_prev_valid;
   logic [COLUMNS-1:0][GROUP_WIDTH-1:0]              west_prev_group;
 
-  // LINKED PARTIAL
-  logic [COLUMNS-1:0][RECORDS-1:0] linked_match;
-  logic                            linked_found;
-  logic [GROUP_WIDTH-1:0]          linked_group;
-  logic                            linked_last;
-  logic                            linked_referenced;
+  // LINKED PARTIALS
+  // The lowest linked head picks the group, and every other linked head whose record names
+  // the same group is summed into the same accumulate.
+  logic [COLUMNS-1:0][RECORDS-1:0]     head_match;
+  logic [COLUMNS-1:0]                  head_found;
+  logic [COLUMNS-1:0][GROUP_WIDTH-1:0] head_group;
+  logic [COLUMNS-1:0]                  gather;
+  logic [COLUMNS-1:0][RECORDS-1:0]     linked_match;
+  logic                                linked_found;
+  logic [GROUP_WIDTH-1:0]              linked_group;
+  logic                                linked_last;
+  logic                                linked_referenced;
 
   always_comb begin
-    linked_found = 1'b0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      head_found[c] = 1'b0;
+      head_group[c] = '0;
+      for (int k = 0; k < RECORDS; k++) begin
+        head_match[c][k] = record_valid[c][k] && record_entry[c][k] == head_entry[c];
+        head_found[c] = head_found[c] || head_match[c][k];
+        head_group[c] = head_group[c] | (record_group[c][k] & {GROUP_WIDTH{head_match[c][k]}});
+      end
+    end
+    linked_found = |(linked_pick & head_found);
     linked_group = '0;
     for (int c = 0; c < COLUMNS; c++) begin
+      linked_group = linked_group | (head_group[c] & {GROUP_WIDTH{linked_pick[c]}});
+    end
+    for (int c = 0; c < COLUMNS; c++) begin
+      gather[c] = linked_pick[c]
+                  || (linked_found && linked_head[c] && head_found[c] && head_group[c] == linked_group);
       for (int k = 0; k < RECORDS; k++) begin
-        linked_match[c][k] = linked_pick[c] && record_valid[c][k] && record_entry[c][k] == head_entry[c];
-        linked_found = linked_found || linked_match[c][k];
-        linked_group = linked_group | (record_group[c][k] & {GROUP_WIDTH{linked_match[c][k]}});
+        linked_match[c][k] = gather[c] && head_match[c][k];
       end
     end
     // No other entry holds the group, so it is complete unless a previous owner joins it.
@@ -484,6 +490,32 @@ module hmm_edge_merger
         linked_referenced = 1'b1;
       end
     end
+  end
+
+  // Sum of the gathered partials, a masked tree over the eight heads
+  group_t [COLUMNS-1:0] head_part;
+  group_t [3:0]         pair_sum;
+  group_t [1:0]         quad_sum;
+
+  always_comb begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      head_part[c] = EMPTY_GROUP;
+      if (gather[c]) begin
+        head_part[c].north = head_cluster[c][42:38];
+        head_part[c].south = head_cluster[c][37:33];
+        head_part[c].west = {3'(c), head_cluster[c][32:26]};
+        head_part[c].east = {3'(c), head_cluster[c][25:19]};
+        head_part[c].count = head_cluster[c][18:12];
+        head_part[c].charge = head_cluster[c][11:0];
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      pair_sum[i] = combine(head_part[2*i], head_part[2*i+1]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      quad_sum[i] = combine(pair_sum[2*i], pair_sum[2*i+1]);
+    end
+    first_group = combine(quad_sum[0], quad_sum[1]);
   end
 
   // ROW END: RECORD MAP
@@ -572,8 +604,55 @@ module hmm_edge_merger
   logic                                need_spare;
   logic                                last_boundary;
 
+  // Boundaries whose owners all hold records and name one group change no record, so every
+  // such boundary settles in the same cycle as the serial step.
+  logic [BOUNDARIES-1:0]                  settled;
+  logic [BOUNDARIES-1:0]                  skip;
+  logic [BOUNDARIES-1:0][GROUP_WIDTH-1:0] settled_group;
+
   always_comb begin
-    later_boundaries = pending & ~current_boundary;
+    for (int b = 0; b < BOUNDARIES; b++) begin
+      logic                        east_hit;
+      logic                        west_hit;
+      logic [GROUP_WIDTH-1:0]      east_name;
+      logic [GROUP_WIDTH-1:0]      west_name;
+      logic [3:0]                  side_valid;
+      logic [3:0][GROUP_WIDTH-1:0] side_group;
+      east_hit = 1'b0;
+      west_hit = 1'b0;
+      east_name = '0;
+      west_name = '0;
+      for (int k = 0; k < RECORDS; k++) begin
+        if (record_valid[b][k] && record_entry[b][k] == east_latched_entry[b]) begin
+          east_hit = 1'b1;
+          east_name = east_name | record_group[b][k];
+        end
+        if (record_valid[b+1][k] && record_entry[b+1][k] == west_latched_entry[b+1]) begin
+          west_hit = 1'b1;
+          west_name = west_name | record_group[b+1][k];
+        end
+      end
+      side_valid[0] = east_latched[b];
+      side_group[0] = east_name;
+      side_valid[1] = west_latched[b+1];
+      side_group[1] = west_name;
+      side_valid[2] = east_latched[b] && west_prev_valid[b+1];
+      side_group[2] = west_prev_group[b+1];
+      side_valid[3] = west_latched[b+1] && east_prev_valid[b];
+      side_group[3] = east_prev_group[b];
+      settled_group[b] = east_latched[b] ? east_name : west_name;
+      settled[b] = pending[b] && !current_boundary[b] && (!east_latched[b] || east_hit)
+                   && (!west_latched[b+1] || west_hit);
+      for (int j = 0; j < 4; j++) begin
+        if (side_valid[j] && side_group[j] != settled_group[b]) begin
+          settled[b] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    later_boundaries = pending & ~current_boundary & ~skip;
     last_boundary = later_boundaries == '0;
     next_boundary = later_boundaries & ~(later_boundaries - BOUNDARIES'(1));
     east_bank = {1'b0, current_boundary};
@@ -665,6 +744,7 @@ module hmm_edge_merger
   logic [5:0]              pending_row;
   logic [5:0]              step_row;
   logic                    any_finishing;
+  logic                    scan_decided;
   logic                    engine_ready;
   logic                    map_step;
   logic                    map_apply;
@@ -687,12 +767,14 @@ module hmm_edge_merger
   logic [GROUPS-1:0]       alive_base;
 
   assign any_finishing = |finishing;
+  assign scan_decided = released == 6'd32 || (release_pending && pending_row == 6'd32);
   assign engine_ready = !op_stall && !any_finishing && !union_phase;
   assign engine_free = engine_ready && mode == MODE_IDLE;
   assign map_step = engine_free && all_row_end;
   assign map_apply = map_step && !(|clash);
   assign boundary_step = engine_ready && mode == MODE_BOUNDARY;
   assign boundary_apply = boundary_step && !conflict && !(need_spare && !spare_valid);
+  assign skip = (boundary_step && !conflict) ? settled : '0;
   assign decide = (map_apply && !(|active)) || (engine_ready && mode == MODE_SETTLE);
   assign decide_row = map_apply ? 6'(head_row[0]) + 6'd1 : step_row;
   // A group that finishes in the cycle of its last accumulate is sent with the sum, which
@@ -716,7 +798,7 @@ module hmm_edge_merger
   assign alive_base = ((op == OP_EMIT && !op_stall) || fuse) ? (alive & ~op_select) : alive;
 
   always_comb begin
-    pop = pick_first | pick_second | (linked_pick & {COLUMNS{first_linked}});
+    pop = pick_first | pick_second | (gather & {COLUMNS{first_linked}});
     if (map_apply || trailer_done) begin
       pop = '1;
     end
@@ -883,11 +965,23 @@ module hmm_edge_merger
             west_prev_group[c] <= resolved;
           end
         end
-        pending <= pending & ~current_boundary;
+        pending <= pending & ~current_boundary & ~skip;
         current_boundary <= next_boundary;
         candidate[resolved] <= 1'b0;
         if (last_boundary) begin
           mode <= MODE_SETTLE;
+        end
+      end else if (skip != '0) begin
+        pending <= pending & ~skip;
+      end
+
+      for (int b = 0; b < BOUNDARIES; b++) begin
+        if (skip[b]) begin
+          east_prev_valid[b] <= east_latched[b];
+          east_prev_group[b] <= settled_group[b];
+          west_prev_valid[b+1] <= west_latched[b+1];
+          west_prev_group[b+1] <= settled_group[b];
+          candidate[settled_group[b]] <= 1'b0;
         end
       end
 
@@ -917,12 +1011,12 @@ module hmm_edge_merger
               end
             end
           end
-          // A group that no previous owner can reach finishes at once. After the last row
-          // end nothing can reach it.
-          if (linked_last && linked_referenced && released != 6'd32) begin
+          // A group that no previous owner can reach finishes at once. Once the last row
+          // end is decided nothing can reach it, even before the released row moves on.
+          if (linked_last && linked_referenced && !scan_decided) begin
             candidate[linked_group] <= 1'b1;
           end
-          if (linked_last && !(linked_referenced && released != 6'd32)) begin
+          if (linked_last && !(linked_referenced && !scan_decided)) begin
             op_emit <= 1'b1;
           end
         end else begin
