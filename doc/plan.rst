@@ -301,8 +301,11 @@ the queue empty a record goes straight to the output register.
 Boundary partials go through the group logic:
 
 - The eight row ends of a row are taken in one step. Boundary entries are
-  remapped to groups, and the active boundaries are settled one per cycle
-  from latched owners, plus one settle cycle.
+  remapped to groups, and the active boundaries are settled from latched
+  owners, plus one settle cycle. A boundary that needs a new record, a new
+  group or a union is settled alone, west to east. Every other active
+  boundary, whose owners already hold records of one group, is settled in
+  the same cycle, so a row end in steady state takes 3 cycles.
 - Group numbers are independent of table entry numbers. The store has 40
   group registers (8 x 4 open groups and room for the new groups of one row
   end), one shared read path and a registered write. It adds no fourth rate
@@ -310,11 +313,13 @@ Boundary partials go through the group logic:
 - A group finishes when its last member closes, unless a previous-row owner
   could still join it, and then at the next row end. After row end 31 all
   groups finish at once.
-- Boundary partials pass the shared accumulate path one per cycle. A group
-  that finishes in the cycle of its last accumulate, because the partial
-  was its last member or because the row end decides it then, is sent with
-  that sum and not read again. It reaches the output register 2 cycles
-  after the last partial has arrived.
+- Boundary partials pass the shared accumulate path, one group per cycle.
+  The partials at the heads of all input buffers whose records name the
+  same group are summed in one step. A group that finishes in the cycle of
+  its last accumulate, because the partial was its last member or because
+  the row end decides it then, is sent with that sum and not read again.
+  It reaches the output register 2 cycles after the last partial has
+  arrived.
 - A union of two groups takes 2 cycles.
 
 The merger raises the hold to the scanners when a scanner has been blocked
@@ -384,24 +389,28 @@ boundary group at a row end, one partial closing there          7      met
 boundary group at a row end, two scanners' partials closing     8      met
 single pixel in row 31                                          0 to 7 met
 group of four partials at the end of the scan                   8      met
-two-pixel cluster across a boundary in row 31 only              12     not met
-largest group the tables allow at the end of the scan           47     not met
+group of 28 partials that close during row 31                   8      met
+two-pixel cluster across a boundary in row 31 only              11     not met
+bar along row 31 that merges four prongs in every bank          17     not met
 =============================================================== ====== =======
 
 The group of four partials is the workload's case, a boundary column in
-rows 20 to 31 joined by four partials of the next bank. The largest group
-has ``TABLE_DEPTH`` partials in each of seven banks that all close during
-row 31, and its 28 partials pass the accumulate path one per cycle. A bar
-in row 31 across all eight banks that merges four row-30 prongs in each
-bank takes 43 cycles, through the row end's unions. An interior record of row 31 closes as the scan passes it and
+rows 20 to 31 joined by four partials of the next bank. The group of 28
+partials has ``TABLE_DEPTH`` partials in each of seven banks that all close
+during row 31. It meets 8 cycles because its row ends settle all seven
+boundaries in one cycle and the partials of the seven banks are summed
+together. An interior record of row 31 closes as the scan passes it and
 can leave before its closing read. A boundary group at the end of the scan
 meets 8 cycles when its members are entries that the merger can place
-before the row end (see Row scanner). Each further scanner whose partial of the group
-closes at the same row end adds one cycle, because partials pass the
-accumulate path one at a time. A boundary entry that starts, merges or
-becomes an edge owner in row 31 is placed after the row end report,
-through the row end's unions and boundary steps, and this case is listed
-under Deviations.
+before the row end (see Row scanner).
+
+A boundary entry that starts, merges or becomes an edge owner in row 31 is
+reported after the row end report, so it reaches the merger input at least
+one cycle after the row end, and the row end's map step, boundary steps and
+settle cycle come first. The two-pixel cluster takes 11 cycles this way.
+The bar needs a new record at each of the seven boundaries, so those are
+settled one per cycle and it takes 17 cycles. Both cases are listed under
+Deviations.
 
 An interior entry closes when the table's scan position has passed its hull,
 and that position follows the run queue and moves by whole segments. A
@@ -456,16 +465,16 @@ last five are open.
   run that finds every entry open with none to release is folded and
   counted as in Beyond the bound, because no stall can free an entry there.
 - **Latency.** A boundary group at the end of the scan whose entry started,
-  merged or became an edge owner in row 31 exceeds the 8 cycles, with 12
-  cycles for a two-pixel cluster across a boundary and up to 47 for the
-  largest group. A group whose partials close at one row end in more than two
-  scanners takes one more cycle for each. An interior record behind a dense
-  or carried segment takes up to 13 cycles (see Latency).
+  merged or became an edge owner in row 31 exceeds the 8 cycles, with 11
+  cycles for a two-pixel cluster across a boundary and 17 for the bar that
+  merges four prongs in every bank. An interior record behind a dense or
+  carried segment takes up to 13 cycles (see Latency).
 - **End of the scan and the next trigger.** The records of a trigger follow
-  the previous trailer. An end-of-scan group that takes some 40 cycles can
-  hold the next trigger's early records long enough to fill the output queue
-  and hold its scan, within the three rate conditions. No rate condition
-  covers this yet.
+  the previous trailer. An end-of-scan group that takes more than about 20
+  cycles can hold the next trigger's early records long enough to fill the
+  output queue and hold its scan, within the three rate conditions. The
+  slowest measured group takes 17 cycles, but no rate condition bounds the
+  slowest group yet.
 - **Reset in mid-traffic.** A core reset drops the records already held in
   an input stage's two skid entries. If those held the ``last`` of one or
   two later triggers, that link loses more than one trigger.
