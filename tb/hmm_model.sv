@@ -188,6 +188,7 @@ package hmm_model_pkg;
     bit bound_ok;                              // every bank row within TABLE_DEPTH runs
     bit overflow_certain;                      // a run finds every entry in use and none being released
     int table_overflow_runs;                   // runs that find an ideal table full
+    bit merger_fold;                           // more boundary clusters open in a bank than the merger keeps
     bit within_conditions;                     // all conditions of the sustained rate
     int total_pixels;
     int total_charge;
@@ -218,6 +219,7 @@ package hmm_model_pkg;
       bound_ok = 1;
       overflow_certain = 0;
       table_overflow_runs = 0;
+      merger_fold = 0;
       total_pixels = 0;
       total_charge = 0;
       max_bank_words = 0;
@@ -353,6 +355,15 @@ package hmm_model_pkg;
           end
 
           // END OF ROW
+          // The merger keeps TABLE_DEPTH boundary records per scanner. Beyond that an owner may be
+          // left out of its group and leave as a record of its own.
+          begin
+            int linked;
+            linked = 0;
+            foreach (open[index])
+              if ((bank > 0 && open[index].west_rows != 0) || (bank < BANKS - 1 && open[index].east_rows != 0)) linked++;
+            if (linked > table_depth) merger_fold = 1;
+          end
           for (int index = open.size() - 1; index >= 0; index--) begin
             if (open[index].has_current) begin
               open[index].previous_low = open[index].current_low;
@@ -651,7 +662,7 @@ package hmm_model_pkg;
         if (close_row < last_close_row)
           fail($sformatf("record %h closes in row %0d after a record of row %0d", data, close_row, last_close_row));
         if (close_row > last_close_row) last_close_row = close_row;
-        if (!trigger.overflow_certain) begin
+        if (!trigger.overflow_certain && !trigger.merger_fold) begin
           int index;
           index = find(trigger, data, 1);
           if (index < 0) fail($sformatf("trigger %0d: unexpected record %h", trigger.tag, data));
@@ -680,7 +691,7 @@ package hmm_model_pkg;
 
       if (overflow == 0) begin
         if (trigger.overflow_certain) fail($sformatf("trigger %0d: no overflow run counted where the table must overflow", trigger.tag));
-        if (trigger.overflow_certain)
+        if (trigger.overflow_certain || trigger.merger_fold)
           foreach (received[index]) begin
             int match;
             match = find(trigger, received[index], 1);
@@ -694,8 +705,9 @@ package hmm_model_pkg;
         int pixels;
         int charge;
         bit saturated;
-        if (!trigger.overflow_certain)
-          fail($sformatf("trigger %0d: %0d overflow runs where the table never has to fold", trigger.tag, overflow));
+        if (!trigger.overflow_certain && !trigger.merger_fold)
+          fail($sformatf("trigger %0d: %0d overflow runs where neither the table nor the merger has to fold", trigger.tag,
+                         overflow));
         pixels = 0;
         charge = 0;
         saturated = 0;

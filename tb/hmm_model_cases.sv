@@ -173,6 +173,20 @@ package hmm_model_cases_pkg;
       trigger.analyse(4);
       expect_true(trigger.overflow_certain && trigger.table_overflow_runs == 1, "a fifth new run after a merge of four");
 
+      // BOUNDARY RECORDS OF THE MERGER
+      // Partials that touch bank column 0 once and stay open, four and then five at a time.
+      start(5'd16);
+      for (int partial = 0; partial < 5; partial++) begin
+        int east;
+        east = 60 - 10 * partial;
+        if (partial == 4) trigger.analyse(4);
+        for (int column = 0; column <= east; column++) trigger.map.set_pixel(2 + 2 * partial, 128 + column, 1);
+        for (int row = 3 + 2 * partial; row <= 12; row++) trigger.map.set_pixel(row, 128 + east, 1);
+      end
+      expect_true(!trigger.merger_fold && trigger.records.size() == 4, "four open boundary partials");
+      trigger.analyse(4);
+      expect_true(trigger.merger_fold && !trigger.overflow_certain, "five open boundary partials");
+
       // CLOSING WINDOW
       start(5'd12);
       for (int index = 0; index < 24; index++) trigger.map.set_pixel(20, 3 + 4 * (index / 3) * 32 + 8 * (index % 3), 1);

@@ -358,6 +358,15 @@ package hmm_stimulus_pkg;
       end
     endfunction
 
+    // Four prongs in rows 27 to 30 of every bank, joined by a bar along row 31 across the module.
+    function void row31_bar(hmm_hitmap map);
+      for (int column = 0; column < BANKS * BANK_COLUMNS; column++) map.set_pixel(ROWS - 1, column, tot());
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int prong = 0; prong < table_depth; prong++)
+          for (int row = ROWS - 5; row < ROWS - 1; row++)
+            map.set_pixel(row, BANK_COLUMNS * bank + 10 + (BANK_COLUMNS / table_depth) * prong, tot());
+    endfunction
+
     // Clusters closing in distinct rows for the latency measurement.
     function void isolated(hmm_hitmap map, int variant);
       if (variant == 3) begin
@@ -698,21 +707,26 @@ package hmm_stimulus_pkg;
       end
     endfunction
 
-    // A run at the west end merges four clusters, and every later run of its row and of the next
-    // row joins one long cluster, one or more runs in every word. The table takes a run in every
-    // cycle from the merge until the merged cluster closes early in the next row, so its folds are
-    // still pending when it closes.
-    function void late_folds(hmm_hitmap map, int row);
+    // A run at the west end merges a cluster with the given number of others, and every later run
+    // of its row and of the next row joins one long cluster, one or more runs in every word. The
+    // table takes a run in every cycle from the merge until the merged cluster closes early in the
+    // next row, so the fold of its highest merged entry is still pending when it closes. Vertical
+    // lines that start a row earlier take the lowest entries, and the long cluster starts there too
+    // when long_first is set, which moves the merged cluster to higher entries.
+    function void late_folds(hmm_hitmap map, int row, int fillers, int merged, bit long_first);
       for (int bank = 0; bank < BANKS; bank++) begin
         int base;
         base = BANK_COLUMNS * bank;
-        for (int cluster = 0; cluster < 4; cluster++) map.set_pixel(row, base + 2 + 2 * cluster, tot());
-        run_at(map, bank, row, 12, 120);
-        run_at(map, bank, row + 1, 1, 9);
-        map.set_pixel(row + 1, base + 12, tot());
-        map.set_pixel(row + 1, base + 14, tot());
-        for (int segment = 1; segment < SEGMENTS; segment++) map.set_pixel(row + 1, base + 16 * segment + 2, tot());
-        for (int segment = 1; segment < SEGMENTS - 1; segment++) map.set_pixel(row + 2, base + 16 * segment + 4, tot());
+        for (int filler = 0; filler < fillers; filler++)
+          for (int filler_row = row - 1; filler_row <= row + 2; filler_row++)
+            map.set_pixel(filler_row, base + 104 + 4 * filler, tot());
+        if (long_first) run_at(map, bank, row - 1, 18, 100);
+        for (int cluster = 0; cluster <= merged; cluster++) map.set_pixel(row, base + 2 + 2 * cluster, tot());
+        run_at(map, bank, row, 18, 100);
+        run_at(map, bank, row + 1, 1, 3 + 2 * merged);
+        for (int run = 0; run < 4; run++) map.set_pixel(row + 1, base + 17 + 2 * run, tot());
+        for (int segment = 2; segment < SEGMENTS - 1; segment++) map.set_pixel(row + 1, base + 16 * segment + 2, tot());
+        for (int segment = 1; segment < SEGMENTS - 2; segment++) map.set_pixel(row + 2, base + 16 * segment + 4, tot());
       end
     endfunction
 

@@ -671,7 +671,7 @@ module hmm_tb;
     bit [31:0] stalls_before;
     bit [31:0] stalls_after;
     trigger = analysed(map);
-    if (trigger.overflow_certain) fail($sformatf("bench: latency case %s folds runs", name));
+    if (trigger.overflow_certain || trigger.merger_fold) fail($sformatf("bench: latency case %s folds runs", name));
     scoreboard.measured_data.delete();
     scoreboard.measured_latency.delete();
     apb_value(ADDRESS_STALLS, stalls_before);
@@ -736,10 +736,23 @@ module hmm_tb;
     maps.partials_at_scan_end(map, 3);
     latency_case("flush group of four partials", map, tag);
 
-    // The largest group within the table bound, TABLE_DEPTH partials in each of seven banks.
+    // Two pixels across a boundary in row 31 alone.
+    map = new_map();
+    map.set_pixel(31, BANK_COLUMNS * 6 - 1, random.range(1, 15));
+    map.set_pixel(31, BANK_COLUMNS * 6, random.range(1, 15));
+    latency_case("flush pair across a boundary", map, tag);
+
+    // The largest group that the tables allow, a bar along row 31 that merges TABLE_DEPTH prongs in
+    // every bank.
+    map = new_map();
+    maps.row31_bar(map);
+    latency_case("flush largest group", map, tag);
+
+    // The largest group whose partials all close as the scan passes them, TABLE_DEPTH partials in
+    // each of seven banks.
     map = new_map();
     maps.flush_group(map);
-    latency_case("flush largest group", map, tag);
+    latency_case("flush group of passed partials", map, tag);
 
     check_counters("latency");
     if (latency_misses > 0) $error("latency bound of 8 cycles missed in %0d cases:%s", latency_misses, latency_missed);
@@ -959,6 +972,8 @@ module hmm_tb;
     bit [4:0] tag;
     hmm_hitmap map;
     int expected_overflow;
+    int placed;
+    int fold_triggers;
     start_run(20000);
     link_junk = 1;
     send_flush(5'd21);
@@ -980,23 +995,39 @@ module hmm_tb;
     send_map(map, tag);
     tag++;
 
-    // A merged cluster closes early while its folds wait behind a run in every cycle.
-    map = new_map();
-    maps.late_folds(map, 4);
-    maps.late_folds(map, 16);
-    send_map(map, tag);
-    tag++;
+    // A merged cluster closes early while a fold into it waits behind a run in every cycle, for
+    // every pair of a target entry and a merged entry at least two above it (but entries 0 and 7).
+    placed = 0;
+    for (int target = 0; target < 2 * TABLE_DEPTH - 1; target++)
+      for (int last = target + 2; last < 2 * TABLE_DEPTH; last++) begin
+        bit long_first;
+        long_first = (last == 2 * TABLE_DEPTH - 1);
+        if (long_first && target == 0) continue;
+        if (placed % 6 == 0) map = new_map();
+        maps.late_folds(map, 1 + 5 * (placed % 6), long_first ? target - 1 : target, last - target, long_first);
+        placed++;
+        if (placed % 6 == 0) begin
+          send_map(map, tag);
+          tag++;
+        end
+      end
+    if (placed % 6 != 0) begin
+      send_map(map, tag);
+      tag++;
+    end
+    fold_triggers = (placed + 5) / 6;
 
-    wait_drained(8000, "stall cases");
-    if (scoreboard.trailers.size() != 4) begin
-      fail($sformatf("%0d trailers, expected 4", scoreboard.trailers.size()));
+    wait_drained(3000 + 1000 * fold_triggers, "stall cases");
+    if (scoreboard.trailers.size() != 3 + fold_triggers) begin
+      fail($sformatf("%0d trailers, expected %0d", scoreboard.trailers.size(), 3 + fold_triggers));
     end else begin
       if (trailer_of(0)[22:15] != 0) fail("a row of 2 x TABLE_DEPTH runs under an empty row was folded");
       if (trailer_of(1)[22:15] != 0) fail("a row of 2 x TABLE_DEPTH runs in one segment was folded");
       if (int'(trailer_of(2)[19:15]) != expected_overflow || !trailer_of(2)[22])
         fail($sformatf("%0d overflow runs counted beyond the table, expected %0d", trailer_of(2)[19:15],
                        expected_overflow));
-      if (trailer_of(3)[22:15] != 0) fail("runs folded behind a merge");
+      for (int index = 3; index < 3 + fold_triggers; index++)
+        if (trailer_of(index)[22:15] != 0) fail("runs folded behind a merge");
     end
     check_counters("stalls");
     check_stalls(1, "stalls");
