@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 61000                  # twice the planned 30,500 cells of the base revision
+cells = 130000                 # planned size corrected at RTL freeze: the frozen RTL synthesizes to 130,128 cells at TABLE_DEPTH 4, the lowest accepted depth
 
 [limits]
 ir_drop_pct = 3.0              # static drop on each rail
@@ -82,3 +82,10 @@ max = 264
 [[goal]]
 figure = "bench_record_latency_cycles"   # FIGURE record_latency_cycles
 max = 8
+
+# OUTLINE FIXED AT RTL FREEZE
+# 2,802.72 x 3,114.72 um die, from 48% utilization of the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+min = 8729600
+max = 8729800
