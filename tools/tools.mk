@@ -19,8 +19,9 @@ STDCELL_LEF = $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 SRAM_LEF = $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
 # SOURCES
-ifneq ($(wildcard design.json),)
-RTL_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+DESIGN_FILE ?= design.json
+ifneq ($(wildcard $(DESIGN_FILE)),)
+RTL_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN_FILE)"))["files"])')
 else
 RTL_FILES ?= rtl/hmm_pkg.sv $(filter-out rtl/hmm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
