@@ -18,12 +18,14 @@ export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 export CORNERS              = slow fast
 
 # FLOORPLAN
-# The outline is solved in floorplan.tcl from these widths and the target
-# utilization of the standard cells (all in um and percent).
-export HMM_CHANNEL_WIDTH   ?= 150
+# The die is fixed since RTL freeze. floorplan.tcl lays out the strips and
+# regions inside it from these widths (um), and the floorplan check holds the
+# placed utilization to its target (percent).
+export HMM_DIE_WIDTH        = 2802.72
+export HMM_DIE_HEIGHT       = 3114.72
+export HMM_CHANNEL_WIDTH   ?= 206
 export HMM_POWER_GAP       ?= 10
-export HMM_WEST_WIDTH      ?= 260
-export HMM_EAST_WIDTH      ?= 150
+export HMM_WEST_WIDTH      ?= 30
 export HMM_UTILIZATION     ?= 48
 export HMM_KEEPOUT          = 250
 export HMM_CORE_MARGIN      = 4

@@ -30,8 +30,6 @@ set stack_height [expr {2 * $macro_length}]
 set channel_width $::env(HMM_CHANNEL_WIDTH)
 set power_gap $::env(HMM_POWER_GAP)
 set west_width $::env(HMM_WEST_WIDTH)
-set east_width $::env(HMM_EAST_WIDTH)
-set target_utilization [expr {$::env(HMM_UTILIZATION) / 100.0}]
 set keepout_size $::env(HMM_KEEPOUT)
 set margin_x [snap_up $::env(HMM_CORE_MARGIN) $site_width]
 set margin_y [snap_up $::env(HMM_CORE_MARGIN) $row_height]
@@ -84,31 +82,34 @@ set repair_area [expr {$netlist_area * $::env(HMM_REPAIR_ALLOWANCE) / 100.0}]
 set cell_area [expr {$netlist_area + $scan_extra + $tie_area + $port_area + $scan_enable_area + $repair_area}]
 
 # OUTLINE
+# The die and core were fixed at RTL freeze, so the strips, channels and
+# regions are laid out inside them and the utilization is what results.
+set die_width $::env(HMM_DIE_WIDTH)
+set die_height $::env(HMM_DIE_HEIGHT)
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 set macro_area [expr {2 * $bank_count * $strip_width * $macro_length}]
 set strip_row [expr {$bank_count * $strip_width + ($bank_count / 2) * $channel_width + ($bank_count / 2 - 1) * $power_gap}]
-set core_width [snap_up [expr {$west_width - $margin_x + $strip_row + $east_width}] $site_width]
+set east_width [expr {$core_width - ($west_width - $margin_x) - $strip_row}]
 set keepout_in_core [expr {($keepout_size - $margin_x) * ($keepout_size - $margin_y)}]
-set free_area [expr {$cell_area / $target_utilization}]
-set core_height [snap_up [expr {($free_area + $macro_area + $keepout_in_core) / $core_width}] $row_height]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
 set band_height [expr {($core_height - $stack_height) / 2}]
 set utilization [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area - $keepout_in_core)}]
 
-puts "Outline derivation"
+puts "Floorplan in the fixed outline"
 puts [format "  standard cells: netlist without buffers %.0f + scan twins %.0f + tie cells %.0f + port buffers %.0f" \
   $netlist_area $scan_extra $tie_area $port_area]
 puts [format "    + scan enable tree %.0f + repair %.0f = %.0f um2" $scan_enable_area $repair_area $cell_area]
 puts [format "  strip row: %d x %.2f + %d channels x %.1f + %d gaps x %.1f = %.2f um" \
   $bank_count $strip_width [expr {$bank_count / 2}] $channel_width [expr {$bank_count / 2 - 1}] $power_gap $strip_row]
-puts [format "  core width: west %.1f - margin %.2f + strip row %.2f + east %.1f = %.2f um" \
-  $west_width $margin_x $strip_row $east_width $core_width]
-puts [format "  core height: (%.0f / %.2f + macros %.0f + keep-out %.0f) / %.2f = %.2f um" \
-  $cell_area $target_utilization $macro_area $keepout_in_core $core_width $core_height]
-puts [format "  die: %.2f x %.2f um, north and south bands %.1f um, utilization %.2f %%" \
+puts [format "  core %.2f x %.2f um: west %.1f - margin %.2f + strip row %.2f + east %.2f" \
+  $core_width $core_height $west_width $margin_x $strip_row $east_width]
+puts [format "  die: %.2f x %.2f um, north and south bands %.1f um, expected utilization %.2f %%" \
   $die_width $die_height $band_height $utilization]
 if {$band_height < 40} {
   utl::error FLW 902 "The bank stack leaves only [format %.1f $band_height] um for the link bands."
+}
+if {$east_width < 100} {
+  utl::error FLW 903 "The strip row leaves only [format %.1f $east_width] um for the east region."
 }
 
 set ::env(DIE_AREA) "0 0 $die_width $die_height"
@@ -117,6 +118,8 @@ set ::env(CORE_AREA) "$margin_x $margin_y [expr {$margin_x + $core_width}] [expr
 # MACRO PLACEMENT
 # Even banks face east and odd banks face west, so that each pair shares
 # the channel between them. R90 turns the pin edge of the memory to the east.
+# Bank 0 stands just inside the west edge, clear of the keep-out below it,
+# so that the channels take the width that a west region would leave idle.
 set stack_bottom [expr {$margin_y + [snap_up $band_height $row_height]}]
 set x [expr {$margin_x + [snap_up [expr {$west_width - $margin_x}] $site_width]}]
 set blocked {}
