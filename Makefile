@@ -1,16 +1,53 @@
 # Hit-map merger build. Tool-specific rules are in tools/.
 SHELL := /bin/bash
 
+# REVISIONS
+# The base revision builds from rtl/ and tb/. The final revision (REVISION=final) applies its patch in eco/ to a
+# copy of them and builds in a folder of its own, in the base's outline, pins, macro places and grid.
+REVISION ?= base
+ifeq ($(REVISION),final)
+DESIGN_NICKNAME := hmm_final
+BUILD_DIR := build/final
+DESIGN_FILE := design_final.json
+CONFIG := signoff/hmm_final.toml
+FINAL_SOURCE := $(BUILD_DIR)/src
+export HMM_UTILIZATION := 52
+else
+DESIGN_NICKNAME := hmm
+BUILD_DIR := build
+DESIGN_FILE := design.json
+CONFIG := signoff/hmm.toml
+endif
+
 # STAMPS
 # A stage depends on the digest of its source files, so it is redone when their content changes, not their dates.
-stamp = build/stamps/$(1).sha
+stamp = $(BUILD_DIR)/stamps/$(1).sha
 
-build/stamps/%.sha: FORCE
+$(BUILD_DIR)/stamps/%.sha: FORCE
 	@mkdir -p $(@D)
 	@sha1sum $(STAMP_FILES_$*) | sha1sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
+
+# FINAL REVISION SOURCES
+ifeq ($(REVISION),final)
+FINAL_PATCH = eco/hmm_final.patch
+BASE_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv))
+STAMP_FILES_final_source = $(FINAL_PATCH) $(BASE_SOURCES)
+
+$(FINAL_SOURCE)/applied: $(call stamp,final_source)
+	rm -rf $(FINAL_SOURCE)
+	mkdir -p $(FINAL_SOURCE)
+	cp -r rtl tb $(FINAL_SOURCE)/
+	patch -s -p1 -d $(FINAL_SOURCE) < $(FINAL_PATCH)
+	touch $@
+
+$(BUILD_DIR)/stamps/synth.sha $(BUILD_DIR)/stamps/rtl.sha: $(FINAL_SOURCE)/applied
+endif
+
+.PHONY: source
+source: $(if $(FINAL_SOURCE),$(FINAL_SOURCE)/applied)
 
 include tools/tools.mk
 include tools/checks.mk
@@ -19,15 +56,14 @@ include flow/back.mk
 include tools/back.mk
 
 SIGNOFF ?= signoff
-CONFIG = signoff/hmm.toml
-SIGNOFF_OUT = build/signoff
+SIGNOFF_OUT = $(BUILD_DIR)/signoff
 
 .PHONY: all ci function early checks signoff clean
 
 all: place
 
 # FUNCTION: lock, design, bench, coverage and mutants on the RTL
-function:
+function: source
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
 
 # CONSTRAINTS AND TAPS ON THE PLACED DESIGN
@@ -38,11 +74,20 @@ early: place
 checks: xcheck xcheck-fails check-floorplan check-floorplan-fails
 
 # SIGN-OFF
-# The whole flow to the ECO layout and its hand-off views, the sign-off run, then the own checks.
-signoff: eco handoff power-sources layout-image
+# The whole flow to the ECO layout and its hand-off views, the sign-off run, then the own checks, first for the
+# base revision and then for the final one.
+.PHONY: signoff-revision
+signoff:
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/hmm || status=1; \
-	$(MAKE) --no-print-directory checks check-layout check-layout-fails scan-shift scan-shift-fails || status=1; \
+	$(MAKE) --no-print-directory signoff-revision REVISION=base || status=1; \
+	$(MAKE) --no-print-directory signoff-revision REVISION=final || status=1; \
+	exit $$status
+
+signoff-revision: eco handoff power-sources layout-image
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN_NICKNAME) || status=1; \
+	$(MAKE) --no-print-directory checks check-layout check-layout-fails scan-shift scan-shift-fails \
+	  $(if $(FINAL_SOURCE),check-frozen check-frozen-fails) || status=1; \
 	exit $$status
 
 # CI

@@ -1,5 +1,5 @@
 # LAYOUT
-FLOW_WORK     = $(CURDIR)/build/flow
+FLOW_WORK     = $(CURDIR)/$(BUILD_DIR)/flow
 FLOW_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/hmm/base
 FLOW_NETLIST ?= $(CURDIR)/$(SYNTH_NETLIST)
 FLOW_SDC     ?= $(CURDIR)/constraints/hmm_func.sdc
