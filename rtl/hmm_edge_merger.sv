@@ -46,7 +46,7 @@ module hmm_edge_merger
   // end while the finished ones are still being sent.
   localparam int GROUPS = COLUMNS * DEPTH + COLUMNS;
   localparam int GROUP_WIDTH = $clog2(GROUPS);
-  localparam int PARTIAL_WIDTH = 51 + INDEX_WIDTH;
+  localparam int PARTIAL_WIDTH = 54 + INDEX_WIDTH;
   localparam int ROW_END_WIDTH = 16 + 2 * INDEX_WIDTH + ENTRIES * (INDEX_WIDTH + 1);
   localparam int ITEM_WIDTH = (PARTIAL_WIDTH > ROW_END_WIDTH) ? PARTIAL_WIDTH : ROW_END_WIDTH;
   localparam int BODY_WIDTH = 44;
@@ -176,6 +176,9 @@ module hmm_edge_merger
   logic [COLUMNS-1:0][INDEX_WIDTH-1:0]             head_entry;
   logic [COLUMNS-1:0]                              head_linked;
   logic [COLUMNS-1:0][42:0]                        head_cluster;
+  logic [COLUMNS-1:0]                              head_direct;
+  logic [COLUMNS-1:0]                              head_west_side;
+  logic [COLUMNS-1:0]                              head_east_side;
   logic [COLUMNS-1:0]                              west_on;
   logic [COLUMNS-1:0][INDEX_WIDTH-1:0]             west_entry;
   logic [COLUMNS-1:0]                              east_on;
@@ -191,6 +194,9 @@ module hmm_edge_merger
       head_entry[c] = head[c][7 +: INDEX_WIDTH];
       head_linked[c] = head[c][7 + INDEX_WIDTH];
       head_cluster[c] = head[c][8 + INDEX_WIDTH +: 43];
+      head_direct[c] = head[c][51 + INDEX_WIDTH];
+      head_west_side[c] = (c > 0) && head[c][52 + INDEX_WIDTH];
+      head_east_side[c] = (c < COLUMNS - 1) && head[c][53 + INDEX_WIDTH];
       // The module edges join nothing.
       west_on[c] = (c > 0) && head[c][7];
       west_entry[c] = head[c][8 +: INDEX_WIDTH];
@@ -207,6 +213,8 @@ module hmm_edge_merger
   logic all_row_end;
   logic all_end;
   logic [COLUMNS-1:0] linked_head;
+  logic [COLUMNS-1:0] direct_head;
+  logic [COLUMNS-1:0] last_end_head;   // the row end of row 31
 
   always_comb begin
     all_row_end = 1'b1;
@@ -218,7 +226,9 @@ module hmm_edge_merger
       if (!(head_valid[c] && head_kind[c] == KIND_END)) begin
         all_end = 1'b0;
       end
-      linked_head[c] = head_valid[c] && head_kind[c] == KIND_PARTIAL && head_linked[c];
+      linked_head[c] = head_valid[c] && head_kind[c] == KIND_PARTIAL && head_linked[c] && !head_direct[c];
+      direct_head[c] = head_valid[c] && head_kind[c] == KIND_PARTIAL && head_linked[c] && head_direct[c];
+      last_end_head[c] = head_valid[c] && head_kind[c] == KIND_ROW_END && head_row[c] == ROW_WIDTH'(31);
     end
   end
 
@@ -492,6 +502,103 @@ module hmm_edge_merger
     end
   end
 
+  // DIRECT PARTIALS
+  // A direct partial of row 31 names no record and is placed by its own edge flags. The lowest
+  // direct head and every direct head joined to it along row 31 form a chain that is taken in
+  // one accumulate. The chain joins the group placed beyond its outer edges, and each edge that
+  // it owns is placed in the previous-owner registers, where a later partial or the boundary
+  // step of row 31 finds it. Two different groups beyond the chain are united first.
+  logic [COLUMNS-1:0]     direct_west;
+  logic [COLUMNS-1:0]     direct_east;
+  logic [COLUMNS-1:0]     direct_pick;
+  logic [COLUMNS-1:0]     chain;
+  logic [COLUMNS-1:0]     collect;
+  logic                   outer_west_valid;
+  logic [GROUP_WIDTH-1:0] outer_west_group;
+  logic                   outer_east_valid;
+  logic [GROUP_WIDTH-1:0] outer_east_group;
+  logic                   direct_conflict;
+  logic [GROUP_WIDTH-1:0] direct_group;
+  logic                   direct_ready;
+  logic                   direct_take;
+  logic                   direct_union;
+  logic                   direct_last;
+  logic [COLUMNS-1:0]     west_placed;     // row-31 owner of column 0 placed by a direct partial
+  logic [COLUMNS-1:0]     east_placed;
+  logic [COLUMNS-1:0]     west_known;
+  logic [COLUMNS-1:0]     east_known;
+
+  always_comb begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      direct_west[c] = direct_head[c] && head_west_side[c];
+      direct_east[c] = direct_head[c] && head_east_side[c];
+    end
+    direct_pick = direct_head & ~(direct_head - COLUMNS'(1));
+    chain = direct_pick;
+    for (int c = 1; c < COLUMNS; c++) begin
+      if (chain[c-1] && direct_east[c-1] && direct_west[c]) begin
+        chain[c] = 1'b1;
+      end
+    end
+    collect = gather | (chain & {COLUMNS{linked_head == '0}});
+
+    outer_west_valid = 1'b0;
+    outer_west_group = '0;
+    outer_east_valid = 1'b0;
+    outer_east_group = '0;
+    for (int c = 1; c < COLUMNS; c++) begin
+      if (direct_pick[c] && direct_west[c] && east_prev_valid[c-1]) begin
+        outer_west_valid = 1'b1;
+        outer_west_group = east_prev_group[c-1];
+      end
+    end
+    for (int c = 0; c < COLUMNS - 1; c++) begin
+      if (chain[c] && !chain[c+1] && direct_east[c] && west_prev_valid[c+1]) begin
+        outer_east_valid = 1'b1;
+        outer_east_group = west_prev_group[c+1];
+      end
+    end
+    direct_conflict = outer_west_valid && outer_east_valid && outer_west_group != outer_east_group;
+    if (outer_west_valid) begin
+      direct_group = outer_west_group;
+    end else if (outer_east_valid) begin
+      direct_group = outer_east_group;
+    end else begin
+      direct_group = spare_group;
+    end
+    direct_ready = engine_free && linked_head == '0 && direct_head != '0;
+    direct_take = direct_ready && !direct_conflict && (outer_west_valid || outer_east_valid || spare_valid);
+    direct_union = direct_ready && direct_conflict;
+
+    // The group is complete when no record names it and every boundary next to one of its
+    // owners is known on the far side: placed, at a module edge, or a row end of row 31
+    // without an owner for the boundary step.
+    for (int c = 0; c < COLUMNS; c++) begin
+      west_known[c] = (c == 0) || west_placed[c] || (chain[c] && direct_west[c])
+                      || (last_end_head[c] && !west_on[c]);
+      east_known[c] = (c == COLUMNS - 1) || east_placed[c] || (chain[c] && direct_east[c])
+                      || (last_end_head[c] && !east_on[c]);
+    end
+    direct_last = 1'b1;
+    for (int c = 0; c < COLUMNS; c++) begin
+      for (int k = 0; k < RECORDS; k++) begin
+        if (record_valid[c][k] && record_group[c][k] == direct_group) begin
+          direct_last = 1'b0;
+        end
+      end
+    end
+    for (int c = 0; c < COLUMNS - 1; c++) begin
+      if (((chain[c] && direct_east[c]) || (east_prev_valid[c] && east_prev_group[c] == direct_group))
+          && !west_known[c+1]) begin
+        direct_last = 1'b0;
+      end
+      if (((chain[c+1] && direct_west[c+1]) || (west_prev_valid[c+1] && west_prev_group[c+1] == direct_group))
+          && !east_known[c]) begin
+        direct_last = 1'b0;
+      end
+    end
+  end
+
   // Sum of the gathered partials, a masked tree over the eight heads
   group_t [COLUMNS-1:0] head_part;
   group_t [3:0]         pair_sum;
@@ -500,7 +607,7 @@ module hmm_edge_merger
   always_comb begin
     for (int c = 0; c < COLUMNS; c++) begin
       head_part[c] = EMPTY_GROUP;
-      if (gather[c]) begin
+      if (collect[c]) begin
         head_part[c].north = head_cluster[c][42:38];
         head_part[c].south = head_cluster[c][37:33];
         head_part[c].west = {3'(c), head_cluster[c][32:26]};
@@ -798,7 +905,7 @@ module hmm_edge_merger
   assign alive_base = ((op == OP_EMIT && !op_stall) || fuse) ? (alive & ~op_select) : alive;
 
   always_comb begin
-    pop = pick_first | pick_second | (gather & {COLUMNS{first_linked}});
+    pop = pick_first | pick_second | (gather & {COLUMNS{first_linked}}) | (chain & {COLUMNS{direct_take}});
     if (map_apply || trailer_done) begin
       pop = '1;
     end
@@ -832,6 +939,8 @@ module hmm_edge_merger
       west_latched_entry <= '0;
       east_latched <= '0;
       east_latched_entry <= '0;
+      west_placed <= '0;
+      east_placed <= '0;
       pending <= '0;
       current_boundary <= '0;
       spare_valid <= 1'b0;
@@ -897,6 +1006,14 @@ module hmm_edge_merger
             west_prev_group[c] <= union_keep;
           end
         end
+      end
+
+      if (direct_union) begin
+        op <= OP_LOAD;
+        union_phase <= 1'b1;
+        op_select <= decode(outer_east_group);
+        union_keep <= outer_west_group;
+        union_drop <= outer_east_group;
       end
 
       if ((map_step && |clash) || (boundary_step && conflict)) begin
@@ -1024,8 +1141,29 @@ module hmm_edge_merger
         end
       end
 
+      if (direct_take) begin
+        op <= OP_ACCUMULATE;
+        op_select <= decode(direct_group);
+        op_emit <= direct_last;
+        if (direct_last) begin
+          candidate[direct_group] <= 1'b0;
+        end
+        for (int c = 0; c < COLUMNS; c++) begin
+          if (chain[c] && direct_west[c]) begin
+            west_prev_valid[c] <= 1'b1;
+            west_prev_group[c] <= direct_group;
+            west_placed[c] <= 1'b1;
+          end
+          if (chain[c] && direct_east[c]) begin
+            east_prev_valid[c] <= 1'b1;
+            east_prev_group[c] <= direct_group;
+            east_placed[c] <= 1'b1;
+          end
+        end
+      end
+
       // Spare group, taken alive and empty so that it never counts as free
-      if (boundary_apply && need_spare) begin
+      if ((boundary_apply && need_spare) || (direct_take && !outer_west_valid && !outer_east_valid)) begin
         spare_valid <= 1'b0;
       end
       if (refill) begin
@@ -1047,6 +1185,8 @@ module hmm_edge_merger
         record_valid <= '0;
         east_prev_valid <= '0;
         west_prev_valid <= '0;
+        west_placed <= '0;
+        east_placed <= '0;
       end
     end
   end
@@ -1056,7 +1196,7 @@ module hmm_edge_merger
     if (!op_stall) begin
       if (union_phase && !any_finishing) begin
         op_operand <= read_value;
-      end else if (linked_take) begin
+      end else if (linked_take || direct_take) begin
         op_operand <= first_group;
       end else begin
         op_operand <= EMPTY_GROUP;

@@ -27,7 +27,8 @@ module hmm_merge_input
 
   // REPACKING
   // Only the fields that the merger uses are kept. Partial: kind, closing row, entry, linked
-  // flag, cluster. Row end: kind, row, west owner, east owner, overflow runs, destination map.
+  // flag, cluster, row-31 direct and edge flags. Row end: kind, row, west owner, east owner,
+  // overflow runs, destination map.
   logic [ITEM_WIDTH-1:0] item;
 
   always_comb begin
@@ -38,6 +39,7 @@ module hmm_merge_input
       item[7 +: INDEX_WIDTH] = report_data[2 +: INDEX_WIDTH];
       item[7 + INDEX_WIDTH] = report_data[11];
       item[8 + INDEX_WIDTH +: 43] = report_data[54:12];
+      item[51 + INDEX_WIDTH +: 3] = report_data[57:55];
     end else begin
       item[6:2] = report_data[6:2];
       item[7] = report_data[24];

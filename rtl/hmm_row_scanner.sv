@@ -281,6 +281,9 @@ module hmm_row_scanner
   logic [ROW_WIDTH-1:0]   partial_row;
   logic                   partial_final;
   logic                   partial_current;
+  logic                   partial_direct;
+  logic                   partial_west;
+  logic                   partial_east;
   logic                   marker_ready;
   logic                   marker_end;
   logic [ROW_WIDTH-1:0]   marker_row;
@@ -321,6 +324,9 @@ module hmm_row_scanner
     .partial_row  (partial_row),
     .partial_final(partial_final),
     .partial_current(partial_current),
+    .partial_direct(partial_direct),
+    .partial_west (partial_west),
+    .partial_east (partial_east),
     .marker_ready (marker_ready),
     .marker_end   (marker_end),
     .marker_row   (marker_row),
@@ -382,6 +388,9 @@ module hmm_row_scanner
       next_report[54:50] = read_sums[37:33];
       next_report[49:45] = send_south;
       next_report[44:12] = read_sums[32:0];
+      next_report[55] = partial_direct;
+      next_report[56] = partial_west;
+      next_report[57] = partial_east;
     end else if (!marker_end) begin
       next_report[1:0] = KIND_ROW_END;
       next_report[6:2] = marker_row;

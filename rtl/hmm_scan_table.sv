@@ -44,6 +44,9 @@ module hmm_scan_table
   output logic [ROW_WIDTH-1:0]         partial_row,
   output logic                         partial_final,
   output logic                         partial_current,  // the cluster ends in the reported row
+  output logic                         partial_direct,   // row-31 cluster without boundary records
+  output logic                         partial_west,     // owns bank column 0 in row 31
+  output logic                         partial_east,     // owns bank column 127 in row 31
   output logic                         marker_ready,
   output logic                         marker_end,
   output logic [ROW_WIDTH-1:0]         marker_row,
@@ -70,6 +73,9 @@ module hmm_scan_table
   logic [ENTRIES-1:0]                  west_before;    // owned column 0 in the previous row
   logic [ENTRIES-1:0]                  east_before;    // owned column 127 in the previous row
   logic [ENTRIES-1:0]                  close_current;  // closed with a run in the current row
+  logic [ENTRIES-1:0]                  close_direct;
+  logic [ENTRIES-1:0]                  close_west;
+  logic [ENTRIES-1:0]                  close_east;
   logic [ENTRIES-1:0][INDEX_WIDTH-1:0] root;
   logic [ENTRIES-1:0][6:0]             low;
   logic [ENTRIES-1:0][6:0]             high;
@@ -146,9 +152,14 @@ module hmm_scan_table
   // No row follows row 31, so an entry with a run in it closes like an entry of the previous
   // row, or at once when it started in row 31. The merger must be able to place a boundary
   // partial before the row end: the entry was open at the row start, merged nothing and owns
-  // no bank edge in row 31 that it did not own in row 30. Other boundary entries wait for
-  // the end of the scan.
+  // no bank edge in row 31 that it did not own in row 30. A direct cluster, whose entries all
+  // had no boundary record at the row start, is placed by its own edge flags and leaves ahead
+  // of the row end too, at the row end if it merged. Other boundary entries wait for the end
+  // of the scan.
   logic [ENTRIES-1:0] members;
+  logic [ENTRIES-1:0] carried;
+  logic [ENTRIES-1:0] direct;
+  logic [ENTRIES-1:0] ahead;
   logic [ENTRIES-1:0] linked;
   logic [ENTRIES-1:0] west_owner;
   logic [ENTRIES-1:0] east_owner;
@@ -159,17 +170,24 @@ module hmm_scan_table
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       members[e] = 1'b0;
+      carried[e] = start_open[e] && linked_start[e];
       for (int f = 0; f < ENTRIES; f++) begin
         if (f != e && valid[f] && merged[f] && root[f] == INDEX_WIDTH'(e)) begin
           members[e] = 1'b1;
+          if (linked_start[f]) begin
+            carried[e] = 1'b1;
+          end
         end
       end
       linked[e] = ((COLUMN > 0) && touch_west[e]) || ((COLUMN < COLUMNS - 1) && touch_east[e]);
+      direct[e] = linked[e] && !carried[e];
       west_owner[e] = (COLUMN > 0) && west_valid && (root[west_entry] == INDEX_WIDTH'(e));
       east_owner[e] = (COLUMN < COLUMNS - 1) && east_valid && (root[east_entry] == INDEX_WIDTH'(e));
+      // Without members an entry carries a record only if it had one at the row start.
       early[e] = !linked[e]
-                 || (start_open[e] && !members[e] && (!west_owner[e] || west_before[e])
-                     && (!east_owner[e] || east_before[e]));
+                 || (!members[e] && (!(start_open[e] && linked_start[e])
+                                     || ((!west_owner[e] || west_before[e]) && (!east_owner[e] || east_before[e]))));
+      ahead[e] = early[e] || direct[e];
       last_passed[e] = in_last_row && root_entry[e] && joined[e] && !members[e] && early[e]
                        && (!start_open[e] || ({1'b0, high[e][6:4]} < position));
       last_close[e] = last_passed[e] && !touched[e];
@@ -371,6 +389,9 @@ module hmm_scan_table
   logic [ENTRIES-1:0]                  next_west_before;
   logic [ENTRIES-1:0]                  next_east_before;
   logic [ENTRIES-1:0]                  next_close_current;
+  logic [ENTRIES-1:0]                  next_close_direct;
+  logic [ENTRIES-1:0]                  next_close_west;
+  logic [ENTRIES-1:0]                  next_close_east;
   logic [ENTRIES-1:0]                  write_current;
   logic [ENTRIES-1:0]                  write_previous;
 
@@ -389,6 +410,9 @@ module hmm_scan_table
     next_west_before = west_before;
     next_east_before = east_before;
     next_close_current = close_current;
+    next_close_direct = close_direct;
+    next_close_west = close_west;
+    next_close_east = close_east;
     next_root = root;
     write_current = '0;
     write_previous = '0;
@@ -401,6 +425,9 @@ module hmm_scan_table
         next_reach[e] = 1'b0;
         next_start_open[e] = 1'b0;
         next_close_current[e] = 1'b0;
+        next_close_direct[e] = 1'b0;
+        next_close_west[e] = 1'b0;
+        next_close_east[e] = 1'b0;
       end
       if (last_close[e]) begin
         next_closed[e] = 1'b1;
@@ -409,6 +436,9 @@ module hmm_scan_table
         next_joined[e] = 1'b0;
         next_start_open[e] = 1'b0;
         next_close_current[e] = 1'b1;
+        next_close_direct[e] = direct[e];
+        next_close_west[e] = west_owner[e];
+        next_close_east[e] = east_owner[e];
       end
 
       // Run step: groups that the run joins all take the target as root
@@ -446,10 +476,13 @@ module hmm_scan_table
           if (last_row) begin
             // Entries that the merger cannot place yet follow the row end report.
             next_closed[e] = 1'b1;
-            next_epoch[e] = early[e] ? load_epoch : !load_epoch;
+            next_epoch[e] = ahead[e] ? load_epoch : !load_epoch;
             next_reach[e] = 1'b0;
             next_start_open[e] = 1'b0;
             next_close_current[e] = 1'b1;
+            next_close_direct[e] = direct[e];
+            next_close_west[e] = west_owner[e];
+            next_close_east[e] = east_owner[e];
           end else begin
             next_reach[e] = 1'b1;
             next_start_open[e] = 1'b1;
@@ -496,6 +529,9 @@ module hmm_scan_table
       west_before <= '0;
       east_before <= '0;
       close_current <= '0;
+      close_direct <= '0;
+      close_west <= '0;
+      close_east <= '0;
       root <= '0;
     end else begin
       valid <= next_valid;
@@ -512,6 +548,9 @@ module hmm_scan_table
       west_before <= next_west_before;
       east_before <= next_east_before;
       close_current <= next_close_current;
+      close_direct <= next_close_direct;
+      close_west <= next_close_west;
+      close_east <= next_close_east;
       root <= next_root;
     end
   end
@@ -557,6 +596,9 @@ module hmm_scan_table
   assign partial_row = report_row;
   assign partial_final = report_final;
   assign partial_current = close_current[partial_entry];
+  assign partial_direct = close_direct[partial_entry];
+  assign partial_west = close_west[partial_entry];
+  assign partial_east = close_east[partial_entry];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -632,12 +674,13 @@ module hmm_scan_table
 
   // Row end body: owners of columns 0 and 127, overflow runs, and where each entry open at the
   // start of the row ended up. At row 31 an owner that closes ahead of the report is left out,
-  // because it owned the same column in row 30 and the merger joins through that owner.
+  // because it owned the same column in row 30 and the merger joins through that owner, or
+  // because its direct partial has already placed it.
   logic west_reported;
   logic east_reported;
 
-  assign west_reported = west_valid && !(last_row && early[root[west_entry]]);
-  assign east_reported = east_valid && !(last_row && early[root[east_entry]]);
+  assign west_reported = west_valid && !(last_row && ahead[root[west_entry]]);
+  assign east_reported = east_valid && !(last_row && ahead[root[east_entry]]);
 
   hmm_clock_gate u_marker_gate (
     .clk        (clk),
