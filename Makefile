@@ -11,7 +11,7 @@ BUILD_DIR := build/final
 DESIGN_FILE := design_final.json
 CONFIG := signoff/hmm_final.toml
 FINAL_SOURCE := $(BUILD_DIR)/src
-export HMM_UTILIZATION := 52
+export HMM_UTILIZATION := 51 53
 else
 DESIGN_NICKNAME := hmm
 BUILD_DIR := build

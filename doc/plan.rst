@@ -544,100 +544,102 @@ Strips and channels
 The banks stand as vertical strips in chip-column order, so that each link
 runs straight from its edge to its own bank. Each macro (685.49 x 219.77 um)
 is rotated so that its 685 um pin edge is vertical. A bank is its two macros
-stacked, 219.77 um wide and 1370.98 um tall.
+stacked, 219.77 um wide and 1370.98 um tall, centred in the core height.
 
 The strips are paired around four channels. Bank 2k faces east and bank
 2k + 1 faces west across channel k. The backs of banks 1 and 2, 3 and 4, and
 5 and 6 abut with a power gap of 10 um. From west to east the row reads:
-west region, bank 0, channel 0, bank 1, gap, bank 2, channel 1, bank 3, gap,
-bank 4, channel 2, bank 5, gap, bank 6, channel 3, bank 7, east region.
+a 26 um west margin, bank 0, channel 0, bank 1, gap, bank 2, channel 1,
+bank 3, gap, bank 4, channel 2, bank 5, gap, bank 6, channel 3, bank 7,
+east region.
 
-- Channel k holds the writers and scanners of banks 2k and 2k + 1. The
-  ``B_DOUT`` capture registers (``rd_data_q``) are placed by script beside
-  their pins, and the scanner core sits at mid-height where the two macros
-  meet. Boundary 2k/2k+1 falls inside channel k.
+- The ``B_DOUT`` capture registers (``rd_data_q``) are placed by script
+  beside their pins. The scanners' decode sits in the channel near them, and
+  the rest of each scanner in the link bands above and below. Boundary
+  2k/2k+1 falls inside channel k.
 - Boundaries 1/2, 3/4 and 5/6 cross a pair of strips on Metal5.
-- A north band holds the top input stages under their pins and a south band
-  the bottom input stages.
-- The west region holds the APB slave, the crossings, the reset
-  synchronizers and the clock entry. The merger and the output registers
-  sit in the east region. The sequencer is placed centrally and reaches the
-  units through registers.
+- A north band holds the top input stages and a south band the bottom input
+  stages. The writers sit in the channels next to the memories' port A pins.
+- The APB slave, the crossings and the reset synchronizers sit in the north
+  band next to their pins. The merger gathers in the north band next to the
+  output pins. The sequencer is placed centrally and reaches the units
+  through registers.
 
-The channels are 150 um wide. The first estimate of about 5,200 cells per
-channel at 55% local density asked for 200 um, but the width was set by
-global routing instead. On an 87,000-cell trial netlist, routing left 5,921
-gcell edges over capacity at 90 um, 1,919 at 120 um and 243 at 150 um (run
-record *Run 02: trial placement of the first netlist*). The width is checked
-again on the reworked netlist.
+The channels carry every vertical signal at the strips' height on Metal2
+and Metal4 only, so their width sets the global-route overflow. With the
+outline fixed, bank 0 was moved from x = 260 um to the west edge, because the
+keep-out lies below the strips and needs no west region, and the 230 um gained
+widened the channels from 150 to 206 um. The output pins then moved from
+mid-height to the north band, so that the merger no longer reaches down
+channel 2. On the netlist of RTL freeze this took the overflow after the
+clock tree from 20,795 tracks (old geometry) to 8,312. Unit regions, split
+macro rows and channel blockages were tried as well and lost timing (run
+record *Run 08: floorplan in the fixed outline*). The overflow is not zero,
+and detailed routing clears it.
 
 Outline
 -------
 
 Utilization is the area of all placed standard cells (fill and decap
 excluded) over the core area less the macros and the keep-out. At RTL
-freeze the outline follows from 48%:
+freeze (commit ``a631f93``) the outline followed from 48%:
 
 .. code-block:: text
 
    A_core = A_cells / 0.48 + 16 x 685.49 x 219.77 + 250 x 250
    W      = W_west + 8 x 219.77 + 4 x W_channel + 3 x W_gap + W_east
    H      = A_core / W
-   H_band = (H - 2 x 685.49) / 2
 
-The floorplan script solves these from the synthesized netlist. Flops are
-counted at the area of their scan versions, and the east region is sized
-from the merger's synthesized area.
+Since then the die and core are fixed. The floorplan script lays the strips,
+channels and pins out inside them and reports the utilization that it finds,
+and the floorplan check measures it on the placed design.
 
-.. list-table:: Outline at RTL freeze (run 06)
+.. list-table:: Fixed outline
    :header-rows: 1
    :widths: 50 50
 
    * - quantity
      - value
-   * - W_west (keep-out 250 um and 10 um)
-     - 260 um
-   * - W_channel, W_gap
-     - 150 um, 10 um
-   * - 16 macros
-     - 2.41 mm2
-   * - keep-out
-     - 0.0625 mm2
-   * - A_cells
-     - 2.97 mm2 (netlist 2.22, scan twins 0.38, tie cells 0.19, port buffers 0.01, scan enable tree 0.05, repair allowance 0.11)
-   * - W_east
-     - 150 um
-   * - core width W
-     - 2,794.08 um (260 - 4.32 margin + 2,388.16 strip row + 150)
-   * - core height H
-     - 3,099.60 um, from (2.97 / 0.48 + 2.41 + 0.06) mm2 / 2,794.08 um
-   * - die area
+   * - die
      - 2,802.72 x 3,114.72 um = 8.73 mm2
-   * - utilization at global placement
+   * - core
+     - 2,794.08 x 3,099.60 um (margins 4.32 and 7.56 um)
+   * - 16 macros, keep-out
+     - 2.41 mm2, 0.0625 mm2
+   * - A_cells at freeze
+     - 2.97 mm2 (netlist 2.22, scan twins 0.38, tie cells 0.19, port buffers 0.01, scan enable tree 0.05, repair allowance 0.11)
+   * - utilization at freeze (run 06)
      - 47.96%
+   * - strip row now
+     - 26 um west margin, 8 x 219.77 um, 4 channels of 206 um, 3 gaps of 10 um, 156 um east region
 
-The final revision adds about 8% of logic and lands near 52% in the same
-outline.
+The base netlist after the latency and stall changes is smaller than at
+freeze, so it fills less of the outline. The final revision adds its seed
+logic and was planned to land near 52%. The utilization that each revision
+reaches is in the README with its run.
 
 Keep-out and pins
 -----------------
 
 The 250 x 250 um keep-out at the southwest corner is a blockage for cells,
-signal routing and the grid. Bank 0 starts east of it, and the bottom link
-pins of column 0 start east of it.
+signal routing and the grid. Bank 0 lies above it, and the bottom link pins
+of column 0 start east of it.
 
-=============================== ====== ==================================
+=============================== ====== =======================================
 pins                            edge   position
-=============================== ====== ==================================
+=============================== ====== =======================================
 top links                       north  link c over bank c and its channel
 bottom links                    south  the same, all east of the keep-out
-cluster output                  east   mid-height
-APB, clocks, resets and scan    west   above the keep-out
-=============================== ====== ==================================
+cluster output                  east   middle of the north band
+clock                           west   mid-height
+resets and scan                 west   south band, above the keep-out
+APB                             west   north band
+=============================== ====== =======================================
 
 Within a link's group the pins follow the bus slices in bit order.
 Signals route on Metal1 to Metal5. The strips block Metal1 to Metal4, so
-signals cross them on Metal5 only.
+signals cross them on Metal5 only. The final revision keeps these pins,
+memory places and straps, and a script compares its layout with the base's.
 
 Clocking
 ========

@@ -48,10 +48,11 @@ set keepout_y [expr {max(0, $keepout - [$core yMin])}]
 set free_area [expr {double([$core dx]) * [$core dy] - $macro_area - double($keepout_x) * $keepout_y}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 set faults {}
-if {abs($utilization - $::env(HMM_UTILIZATION)) > 1.0} {
+lassign $::env(HMM_UTILIZATION) low high
+if {$utilization < $low || $utilization > $high} {
   lappend faults [format "%.2f%%" $utilization]
 }
-verdict utilization $faults [format "%.2f %% of %.0f um2 (target %s %%)" $utilization [expr {$free_area / $dbu / $dbu}] $::env(HMM_UTILIZATION)]
+verdict utilization $faults [format "%.2f %% of %.0f um2 (target %s to %s %%)" $utilization [expr {$free_area / $dbu / $dbu}] $low $high]
 
 # KEEP-OUT
 set faults {}
