@@ -39,7 +39,7 @@ module hmm_merge_input
       item[7 +: INDEX_WIDTH] = report_data[2 +: INDEX_WIDTH];
       item[7 + INDEX_WIDTH] = report_data[11];
       item[8 + INDEX_WIDTH +: 43] = report_data[54:12];
-      item[51 + INDEX_WIDTH +: 3] = report_data[57:55];
+      item[51 + INDEX_WIDTH +: 3] = report_data[73:71];
     end else begin
       item[6:2] = report_data[6:2];
       item[7] = report_data[24];

@@ -284,6 +284,7 @@ module hmm_row_scanner
   logic                   partial_direct;
   logic                   partial_west;
   logic                   partial_east;
+  logic [ENTRIES-1:0]     partial_members;
   logic                   marker_ready;
   logic                   marker_end;
   logic [ROW_WIDTH-1:0]   marker_row;
@@ -327,6 +328,7 @@ module hmm_row_scanner
     .partial_direct(partial_direct),
     .partial_west (partial_west),
     .partial_east (partial_east),
+    .partial_members(partial_members),
     .marker_ready (marker_ready),
     .marker_end   (marker_end),
     .marker_row   (marker_row),
@@ -354,7 +356,7 @@ module hmm_row_scanner
     .fold_valid (fold_valid),
     .fold_source(fold_source),
     .fold_root  (fold_root),
-    .read_entry (partial_entry),
+    .read_mask  (partial_members),
     .read_sums  (read_sums)
   );
 
@@ -388,9 +390,9 @@ module hmm_row_scanner
       next_report[54:50] = read_sums[37:33];
       next_report[49:45] = send_south;
       next_report[44:12] = read_sums[32:0];
-      next_report[55] = partial_direct;
-      next_report[56] = partial_west;
-      next_report[57] = partial_east;
+      next_report[71] = partial_direct;
+      next_report[72] = partial_west;
+      next_report[73] = partial_east;
     end else if (!marker_end) begin
       next_report[1:0] = KIND_ROW_END;
       next_report[6:2] = marker_row;

@@ -25,8 +25,8 @@ module hmm_scan_accumulator
   input  logic [INDEX_WIDTH-1:0]       fold_source,
   input  logic [ENTRIES-1:0]           fold_root,      // one-hot
 
-  // Report read
-  input  logic [INDEX_WIDTH-1:0]       read_entry,
+  // Report read, the combined sums of a root and its merged entries
+  input  logic [ENTRIES-1:0]           read_mask,
   output logic [SUMS_WIDTH-1:0]        read_sums
 );
 
@@ -98,6 +98,41 @@ module hmm_scan_accumulator
     assign sums[e] = sums_q;
   end
 
-  assign read_sums = sums[read_entry];
+  // REPORT READ
+  // A root is reported without waiting for its folds, so the report read combines every
+  // entry of the mask in a tree. The tree lies off the update loop.
+  localparam int LEVELS = $clog2(ENTRIES);
+
+  function automatic sums_t combine(sums_t a, sums_t b);
+    sums_t       total;
+    logic [7:0]  count_total;
+    logic [12:0] charge_total;
+    count_total = 8'(a.count) + 8'(b.count);
+    charge_total = 13'(a.charge) + 13'(b.charge);
+    total.north = (a.north < b.north) ? a.north : b.north;
+    total.west = (a.west < b.west) ? a.west : b.west;
+    total.east = (a.east > b.east) ? a.east : b.east;
+    total.count = count_total[7] ? 7'd127 : count_total[6:0];
+    total.charge = charge_total[12] ? 12'd4095 : charge_total[11:0];
+    return total;
+  endfunction
+
+  localparam sums_t NO_SUMS = '{north: 5'd31, west: 7'd127, east: 7'd0, count: 7'd0, charge: 12'd0};
+
+  sums_t [LEVELS:0][ENTRIES-1:0] level;
+
+  always_comb begin
+    level = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      level[0][e] = read_mask[e] ? sums[e] : NO_SUMS;
+    end
+    for (int l = 0; l < LEVELS; l++) begin
+      for (int i = 0; i < (ENTRIES >> (l + 1)); i++) begin
+        level[l+1][i] = combine(level[l][2*i], level[l][2*i+1]);
+      end
+    end
+  end
+
+  assign read_sums = level[LEVELS][0];
 
 endmodule

@@ -47,6 +47,7 @@ module hmm_scan_table
   output logic                         partial_direct,   // row-31 cluster without boundary records
   output logic                         partial_west,     // owns bank column 0 in row 31
   output logic                         partial_east,     // owns bank column 127 in row 31
+  output logic [ENTRIES-1:0]           partial_members,  // entries summed into the report
   output logic                         marker_ready,
   output logic                         marker_end,
   output logic [ROW_WIDTH-1:0]         marker_row,
@@ -344,8 +345,8 @@ module hmm_scan_table
   end
 
   // REPORT SELECT
-  // Closed entries leave before the marker that follows them, and only once every fold into them is in.
-  logic [ENTRIES-1:0] pending_into;
+  // Closed entries leave before the marker that follows them. A root whose merged entries are
+  // still waiting for their fold leaves at once with their sums added in the report read.
   logic [ENTRIES-1:0] reportable;
   logic [ENTRIES-1:0] report_pick;
   logic               waiting;
@@ -353,13 +354,7 @@ module hmm_scan_table
   always_comb begin
     waiting = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      pending_into[e] = 1'b0;
-      for (int f = 0; f < ENTRIES; f++) begin
-        if (fold_pending[f] && root[f] == INDEX_WIDTH'(e)) begin
-          pending_into[e] = 1'b1;
-        end
-      end
-      reportable[e] = closed[e] && (epoch[e] == sent_epoch) && !pending_into[e];
+      reportable[e] = closed[e] && (epoch[e] == sent_epoch);
       waiting = waiting || (closed[e] && (epoch[e] == sent_epoch));
     end
     report_pick = reportable & (~reportable + ENTRIES'(1));
@@ -370,7 +365,27 @@ module hmm_scan_table
         partial_entry = partial_entry | INDEX_WIDTH'(e);
       end
     end
+    for (int f = 0; f < ENTRIES; f++) begin
+      partial_members[f] = report_pick[f] || (fold_pending[f] && root[f] == partial_entry);
+    end
     marker_ready = marker_valid && !waiting;
+  end
+
+  // RELEASE OF MERGED ENTRIES
+  // The merged entries of a reported root are released a cycle after the report, which keeps
+  // the report select off the table loop. A fold in that cycle lands in the released root and
+  // is overwritten when the entry is allocated again.
+  logic                   taken_valid;
+  logic [INDEX_WIDTH-1:0] taken_entry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken_valid <= 1'b0;
+      taken_entry <= '0;
+    end else begin
+      taken_valid <= partial_taken;
+      taken_entry <= partial_entry;
+    end
   end
 
   // NEXT STATE
@@ -500,6 +515,9 @@ module hmm_scan_table
 
       // Fold and report release the entry
       if (fold_valid && fold_pick[e]) begin
+        next_fold_pending[e] = 1'b0;
+      end
+      if (taken_valid && root[e] == taken_entry) begin
         next_fold_pending[e] = 1'b0;
       end
       if (partial_taken && report_pick[e]) begin
