@@ -259,28 +259,38 @@ the path without queueing.
   in order.
 - **Accumulator.** Box, pixel count and charge are updated by one shared
   read-modify-write per cycle. Merges are folded in cycles without a run.
+  A closed root is reported without waiting for its folds. The report read
+  adds the sums of the merged entries that still wait, and those entries
+  are released in the next cycle.
 
 Row 31 closes its entries as the scan passes them, like every other row.
 No row follows, so an entry with a run in row 31 can close once the scan
 has passed its previous-row hull plus one column, and an entry started in
 row 31 closes right after its run. These closes are reported before the
-row end, with the south row 31. A boundary entry closes early only if the
-merger can place its partial without the row end's report, so these wait
-for the end of the scan:
+row end, with the south row 31. A boundary entry is reported before the
+row end whenever the merger can place its partial without the row end's
+report. Two kinds of boundary entry qualify:
 
-- a boundary entry started in row 31, or one that merged another entry in
-  row 31
-- an entry that owns bank column 0 or 127 in row 31 without having owned
-  the same column in row 30
+- an entry that was open at the row start, merged nothing and owns no bank
+  edge in row 31 that it did not own in row 30, which the merger places
+  through its boundary record
+- a direct entry, whose cluster held no boundary record at the row start
+  because it started in row 31 or its earlier rows never touched a bank
+  edge, which the merger places by the edge flags of its report
 
-An interior entry that merged another entry in row 31 closes at the row
-end, ahead of the row end report, because a later run can still join it
-through the merged entry's hull.
+The report of a direct entry flags whether it owns bank column 0 and bank
+column 127 in row 31. A direct entry that merged nothing closes like any
+other row-31 entry. One that merged closes at the row end, ahead of the row
+end report, like an interior entry that merged, because a later run can
+still join it through the merged entry's hull. The remaining boundary
+entries wait for the end of the scan. These are entries that merged an
+entry with a boundary record in row 31, and entries with a boundary record
+that became a new owner of bank column 0 or 127 in row 31.
 
-An entry that owned the same column in rows 30 and 31 is left out of the
-row-31 owners of the row end report, because the row-30 owner already
-stands for it at that boundary. The entries that wait are reported after
-the row end, as before.
+The row end report of row 31 leaves out every owner that was reported
+ahead of it. An owner of the same column in rows 30 and 31 is stood for by
+the row-30 owner, and a direct owner has placed itself. The entries that
+wait are reported after the row end, as before.
 
 The scanner's reads stop on the merger's hold, which is registered and
 applied behind a skid buffer, and on the skid buffer's credit when the
@@ -321,6 +331,19 @@ Boundary partials go through the group logic:
   It reaches the output register 2 cycles after the last partial has
   arrived.
 - A union of two groups takes 2 cycles.
+- Direct partials of row 31 name no record. The lowest direct head and each
+  direct head joined to it along row 31 (east owner next to west owner)
+  form a chain, which is summed and taken in one accumulate. The chain joins
+  the group that is placed beyond its outer edges, or takes the spare group.
+  Its own edges are then placed in the previous-owner registers, where a
+  later direct partial on the other side finds them, and so does the row-31
+  boundary step for an owner that waited. Two different groups beyond one
+  chain are united first.
+- A chain is sent with its accumulate when no record names its group and
+  the far side of every boundary next to its owners is known. A far side is
+  known when it is placed, at a module edge, or reported without an owner in
+  its bank's row end of row 31. Otherwise the group finishes with the end of
+  the scan.
 
 The merger raises the hold to the scanners when a scanner has been blocked
 for 4 cycles in a row, or when the output queue has 2 or fewer free places.
@@ -390,8 +413,8 @@ boundary group at a row end, two scanners' partials closing     8      met
 single pixel in row 31                                          0 to 7 met
 group of four partials at the end of the scan                   8      met
 group of 28 partials that close during row 31                   8      met
-two-pixel cluster across a boundary in row 31 only              11     not met
-bar along row 31 that merges four prongs in every bank          17     not met
+two-pixel cluster across a boundary in row 31 only              8      met
+bar along row 31 that merges four prongs in every bank          8      met
 =============================================================== ====== =======
 
 The group of four partials is the workload's case, a boundary column in
@@ -404,12 +427,19 @@ can leave before its closing read. A boundary group at the end of the scan
 meets 8 cycles when its members are entries that the merger can place
 before the row end (see Row scanner).
 
-A boundary entry that starts, merges or becomes an edge owner in row 31 is
-reported after the row end report, so it reaches the merger input at least
-one cycle after the row end, and the row end's map step, boundary steps and
-settle cycle come first. The two-pixel cluster takes 11 cycles this way.
-The bar needs a new record at each of the seven boundaries, so those are
-settled one per cycle and it takes 17 cycles. Both cases are listed under
+The two-pixel cluster and the bar are direct clusters. Their partials are
+reported ahead of the row end and placed by their edge flags, so each is
+taken within 6 cycles of the closing read, and the record reaches the
+output register 2 cycles later.
+The bar's partial in each bank carries its four prongs through the report
+read, and its eight partials form one chain that is taken in one cycle.
+
+A boundary entry with a boundary record that merges another such entry or
+becomes a new edge owner in row 31 is still reported after the row end
+report, behind the row end's map step, boundary steps and settle cycle. A
+direct group whose far side has no owner waits for the end of the scan.
+Both exceed 8 cycles, because the group is settled only after the row end
+report. Neither is among the simulated cases, and both are listed under
 Deviations.
 
 An interior entry closes when the table's scan position has passed its hull,
@@ -464,17 +494,17 @@ last five are open.
   stalls beyond the table. It does wherever a stall frees an entry, but a
   run that finds every entry open with none to release is folded and
   counted as in Beyond the bound, because no stall can free an entry there.
-- **Latency.** A boundary group at the end of the scan whose entry started,
-  merged or became an edge owner in row 31 exceeds the 8 cycles, with 11
-  cycles for a two-pixel cluster across a boundary and 17 for the bar that
-  merges four prongs in every bank. An interior record behind a dense or
-  carried segment takes up to 13 cycles (see Latency).
+- **Latency.** A boundary group at the end of the scan exceeds the 8 cycles
+  when an entry with a boundary record merged another such entry or became
+  a new edge owner in row 31, or when a direct group waits for a far side
+  without an owner. An interior record behind a dense or carried segment
+  takes up to 13 cycles (see Latency).
 - **End of the scan and the next trigger.** The records of a trigger follow
   the previous trailer. An end-of-scan group that takes more than about 20
   cycles can hold the next trigger's early records long enough to fill the
   output queue and hold its scan, within the three rate conditions. The
-  slowest measured group takes 17 cycles, but no rate condition bounds the
-  slowest group yet.
+  slowest group of the latency cases takes 8 cycles, but no rate condition
+  bounds the slowest group yet.
 - **Reset in mid-traffic.** A core reset drops the records already held in
   an input stage's two skid entries. If those held the ``last`` of one or
   two later triggers, that link loses more than one trigger.
