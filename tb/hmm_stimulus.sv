@@ -744,6 +744,22 @@ package hmm_stimulus_pkg;
           run_at(map, bank, row, 4 + 12 * run, 4 + 12 * run + index);
       end
     endfunction
+
+    // One pixel in a segment that moves with the bank and twice TABLE_DEPTH less one at the east
+    // end fill the table. The only run of the next row lies in the same segment as the first pixel,
+    // east of it, and finds every entry in use. Only the scan position after its own word releases
+    // the first cluster, so the run must wait and not fold.
+    function void segment_release(hmm_hitmap map, int row, int shift);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        int base;
+        int segment;
+        base = BANK_COLUMNS * bank;
+        segment = (bank + shift) % (SEGMENTS - 1);
+        map.set_pixel(row, base + 16 * segment + 1, tot());
+        for (int run = 0; run < 2 * table_depth - 1; run++) map.set_pixel(row, base + 125 - 2 * run, tot());
+        map.set_pixel(row + 1, base + 16 * segment + 8, tot());
+      end
+    endfunction
   endclass
 
   // LINK RECORDS OF A TRIGGER

@@ -122,6 +122,7 @@ module hmm_tb;
   int link_idle [LINKS];
   bit link_junk;                               // random fields while valid is low
   longint links_accepted;
+  int link_accepted [LINKS];
 
   int tready_percent;
   bit tready_block;
@@ -206,6 +207,7 @@ module hmm_tb;
         assigner.accept(link, link_current[link], cycle + 1);
         link_taken[link] = 1;
         links_accepted++;
+        link_accepted[link]++;
       end
       drive_link(link, valid);
     end
@@ -1017,9 +1019,17 @@ module hmm_tb;
     end
     fold_triggers = (placed + 5) / 6;
 
-    wait_drained(3000 + 1000 * fold_triggers, "stall cases");
-    if (scoreboard.trailers.size() != 3 + fold_triggers) begin
-      fail($sformatf("%0d trailers, expected %0d", scoreboard.trailers.size(), 3 + fold_triggers));
+    // A run that waits for the scan position of its own word.
+    map = new_map();
+    maps.segment_release(map, 4, 0);
+    maps.segment_release(map, 12, 3);
+    maps.segment_release(map, 20, 5);
+    send_map(map, tag);
+    tag++;
+
+    wait_drained(4000 + 1000 * fold_triggers, "stall cases");
+    if (scoreboard.trailers.size() != 4 + fold_triggers) begin
+      fail($sformatf("%0d trailers, expected %0d", scoreboard.trailers.size(), 4 + fold_triggers));
     end else begin
       if (trailer_of(0)[22:15] != 0) fail("a row of 2 x TABLE_DEPTH runs under an empty row was folded");
       if (trailer_of(1)[22:15] != 0) fail("a row of 2 x TABLE_DEPTH runs in one segment was folded");
@@ -1028,6 +1038,7 @@ module hmm_tb;
                        expected_overflow));
       for (int index = 3; index < 3 + fold_triggers; index++)
         if (trailer_of(index)[22:15] != 0) fail("runs folded behind a merge");
+      if (trailer_of(3 + fold_triggers)[22:15] != 0) fail("a run folded while the scan position released an entry");
     end
     check_counters("stalls");
     check_stalls(1, "stalls");
@@ -1383,6 +1394,53 @@ module hmm_tb;
     first_tag_case(6, 13, 5'd26);
     if (!trailer_of(0)[20]) fail("first tag from two links: no mismatch flag on the first trigger");
     check_counters("first tag from two links");
+
+    link_order_case(5'd28);
+    check_counters("link order after a core reset");
+  endtask
+
+  // LINK ORDER AFTER A CORE RESET
+  // Only the bottom links write before the reset, so every writer last granted its bottom link.
+  // After the reset both links of a column offer the same number of records from the same cycle,
+  // and the bottom link must be written first, so the top link never gets ahead of it.
+  task automatic link_order_case(bit [4:0] tag);
+    hmm_hitmap map;
+    int top_base [8];
+    int bottom_base [8];
+    bit ahead [8];
+    int waited;
+    wait_drained(4000, "before the link order case");
+    records.plain();
+    map = new_map();
+    for (int link = 8; link < LINKS; link++) chip_hits(map, link, 6);
+    send_map(map, tag);
+    wait_drained(4000, "bottom links before the core reset");
+
+    core_reset(CORE_RESET_CYCLES);
+    wait_links_ready(READY_LIMIT, "the core reset of the link order case");
+    for (int chip = 0; chip < 8; chip++) begin
+      top_base[chip] = link_accepted[chip];
+      bottom_base[chip] = link_accepted[8 + chip];
+      ahead[chip] = 0;
+    end
+    send_flush(tag);
+    map = new_map();
+    for (int link = 0; link < LINKS; link++) chip_hits(map, link, 8);
+    send_map(map, tag + 5'd1);
+    waited = 0;
+    while (!links_idle() && waited < 2000) begin
+      @(negedge clk);
+      #1;
+      waited++;
+      for (int chip = 0; chip < 8; chip++)
+        if (!ahead[chip] && link_accepted[chip] - top_base[chip] > link_accepted[8 + chip] - bottom_base[chip]) begin
+          ahead[chip] = 1;
+          fail($sformatf("top link %0d was written ahead of bottom link %0d after the core reset", chip, 8 + chip));
+        end
+    end
+    wait_drained(4000, "link order case");
+    if (scoreboard.trailers.size() != 1 || trailer_of(0)[4:0] != tag + 5'd1)
+      fail($sformatf("link order case: %0d trailers, expected 1 with tag %0d", scoreboard.trailers.size(), tag + 5'd1));
   endtask
 
   task automatic first_tag_case(int first, int newer, bit [4:0] tag);
@@ -1605,6 +1663,7 @@ module hmm_tb;
       link_busy[link] = 0;
       link_taken[link] = 0;
       link_idle[link] = 0;
+      link_accepted[link] = 0;
       link_queue[link].delete();
     end
 
