@@ -699,6 +699,8 @@ module hmm_tb;
     end
   endtask
 
+  `include "hmm_row31_cases.svh"
+
   task automatic test_latency();
     bit [4:0] tag;
     hmm_hitmap map;
@@ -755,6 +757,8 @@ module hmm_tb;
     map = new_map();
     maps.flush_group(map);
     latency_case("flush group of passed partials", map, tag);
+
+    row31_cases(tag);
 
     check_counters("latency");
     if (latency_misses > 0) $error("latency bound of 8 cycles missed in %0d cases:%s", latency_misses, latency_missed);
