@@ -85,6 +85,9 @@ export HMM_ECO_ROUNDS          = 4
 export HMM_ECO_SETUP_MARGIN    = 0.1
 export HMM_ECO_HOLD_MARGIN     = 0.03
 export HMM_ECO_HOLD_CELL       = sg13g2_dlygate4sd1_1
+# Both scanner loops keep 15% of the period (1.25 ns). The ECO's bound on
+# them comes on top of the clock uncertainty and its setup margin.
+export HMM_LOOP_MARGIN         = 1.25
 
 # HAND-OFF
 # Wire spread of the corners, about 11% from nominal as the sign-off timing uses.

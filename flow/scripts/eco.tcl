@@ -138,6 +138,20 @@ source $::env(FASTROUTE_TCL)
 set bare_ports [llength [lsearch -all -index 1 -exact [buffered_ports $block] ""]]
 puts "Ports without a buffer: $bare_ports"
 
+# SCANNER LOOPS
+# The table update and the accumulator of each scanner are one-cycle loops
+# that must keep a share of the period on the routed layout. The repairs
+# below see each loop against the period less that margin, and the bound is
+# taken off again before the constraints are written.
+set loop_bound [expr {[get_property [get_clocks clk] period] - $::env(HMM_LOOP_MARGIN)}]
+set loops {}
+foreach pattern {*u_table* *u_accumulator*} {
+  set registers [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*" $pattern]
+  set_max_delay $loop_bound -from $registers -to $registers
+  lappend loops $registers
+}
+timing_summary "Routed design, loops at [format %.3f $loop_bound] ns"
+
 # ROUNDS
 # A round repairs, routes and extracts again, and the next one starts only
 # where the extracted wires still miss.
@@ -214,6 +228,9 @@ for {set round 1} {$round <= $::env(HMM_ECO_ROUNDS)} {incr round} {
   set bare_ports 0
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+foreach registers $loops {
+  unset_path_exceptions -from $registers -to $registers
+}
 
 
 # SHIFT MODE
