@@ -48,10 +48,16 @@ Pins
      - chip column 0 to 7 from west to east
    * - ``m_axis_*``
      - east
-     - at mid-height
-   * - ``apb_*``, clocks, resets, ``scan_*``, ``test_mode``
+     - in the middle of the north band, bit order from south to north
+   * - ``clk``
      - west
-     - above the keep-out
+     - at mid-height, where the clock trunk starts
+   * - ``apb_*``, ``pclk``
+     - west
+     - in the north band, just above the memory strips
+   * - ``rst_n``, ``presetn``, ``scan_*``, ``test_mode``
+     - west
+     - in the south band, above the keep-out
 
 The pins of link c are grouped over bank c and its channel, with every bus
 slice of that chip in bit order. The bottom pins of link 0 start east of the
