@@ -523,6 +523,7 @@ module hmm_edge_merger
   logic                   direct_take;
   logic                   direct_union;
   logic                   direct_last;
+  logic                   direct_unnamed;  // no record names the chain's group
   logic [COLUMNS-1:0]     west_placed;     // row-31 owner of column 0 placed by a direct partial
   logic [COLUMNS-1:0]     east_placed;
   logic [COLUMNS-1:0]     west_known;
@@ -579,14 +580,15 @@ module hmm_edge_merger
       east_known[c] = (c == COLUMNS - 1) || east_placed[c] || (chain[c] && direct_east[c])
                       || (last_end_head[c] && !east_on[c]);
     end
-    direct_last = 1'b1;
+    direct_unnamed = 1'b1;
     for (int c = 0; c < COLUMNS; c++) begin
       for (int k = 0; k < RECORDS; k++) begin
         if (record_valid[c][k] && record_group[c][k] == direct_group) begin
-          direct_last = 1'b0;
+          direct_unnamed = 1'b0;
         end
       end
     end
+    direct_last = direct_unnamed;
     for (int c = 0; c < COLUMNS - 1; c++) begin
       if (((chain[c] && direct_east[c]) || (east_prev_valid[c] && east_prev_group[c] == direct_group))
           && !west_known[c+1]) begin
@@ -1145,9 +1147,9 @@ module hmm_edge_merger
         op <= OP_ACCUMULATE;
         op_select <= decode(direct_group);
         op_emit <= direct_last;
-        if (direct_last) begin
-          candidate[direct_group] <= 1'b0;
-        end
+        // A group that waits only for a far side finishes with the row end of row 31. Every
+        // owner still open there is settled by a boundary step, which clears the mark.
+        candidate[direct_group] <= direct_unnamed && !direct_last;
         for (int c = 0; c < COLUMNS; c++) begin
           if (chain[c] && direct_west[c]) begin
             west_prev_valid[c] <= 1'b1;
