@@ -284,7 +284,8 @@ other row-31 entry. One that merged closes at the row end, ahead of the row
 end report, like an interior entry that merged, because a later run can
 still join it through the merged entry's hull. The remaining boundary
 entries wait for the end of the scan. These are entries that merged an
-entry with a boundary record in row 31, and entries with a boundary record
+entry with a boundary record in row 31, entries with a boundary record
+that merged any other entry in row 31, and entries with a boundary record
 that became a new owner of bank column 0 or 127 in row 31.
 
 The row end report of row 31 leaves out every owner that was reported
@@ -340,10 +341,16 @@ Boundary partials go through the group logic:
   boundary step for an owner that waited. Two different groups beyond one
   chain are united first.
 - A chain is sent with its accumulate when no record names its group and
-  the far side of every boundary next to its owners is known. A far side is
-  known when it is placed, at a module edge, or reported without an owner in
-  its bank's row end of row 31. Otherwise the group finishes with the end of
-  the scan.
+  every boundary next to an owner of the group is known on the far side.
+  The rule is per group, not per chain. The owners are the chain's own
+  edges and every row-30 owner of the group in the previous-owner
+  registers, on any boundary, including owners that have already closed.
+  A far side is known when it is placed, at a module edge, or reported
+  without an owner in its bank's row end of row 31.
+- A group that no record names and that waits only for a far side is marked
+  to finish when row end 31 is decided. A boundary step of row 31 that finds
+  an owner for the group clears the mark, and the group then finishes with
+  the end of the scan, like every other group.
 
 The merger raises the hold to the scanners when a scanner has been blocked
 for 4 cycles in a row, or when the output queue has 2 or fewer free places.
@@ -410,11 +417,16 @@ interior record behind a segment of four runs                   9      not met
 interior record behind a run carried to segment 7               13     not met
 boundary group at a row end, one partial closing there          7      met
 boundary group at a row end, two scanners' partials closing     8      met
-single pixel in row 31                                          0 to 7 met
+single pixel in row 31 inside a bank                            0 to 7 met
+single pixel in row 31 on a boundary column                     7 to 8 met
 group of four partials at the end of the scan                   8      met
 group of 28 partials that close during row 31                   8      met
 two-pixel cluster across a boundary in row 31 only              8      met
 bar along row 31 that merges four prongs in every bank          8      met
+chain in row 31 with a group of row 30 beyond one edge only     8      met
+bar in row 31 between two groups of row 30                      10     not met
+row-31 entry with a record that merges one without              10     not met
+row-31 group that meets a new owner with a record               14     not met
 =============================================================== ====== =======
 
 The group of four partials is the workload's case, a boundary column in
@@ -434,13 +446,21 @@ output register 2 cycles later.
 The bar's partial in each bank carries its four prongs through the report
 read, and its eight partials form one chain that is taken in one cycle.
 
-A boundary entry with a boundary record that merges another such entry or
+A single pixel on a boundary column of row 31 is a direct group whose far
+side has no owner. It is marked when it is taken and finishes when row end
+31 is decided, which is at the map step when no boundary is active in that
+row end.
+
+A boundary entry with a boundary record that merges another entry or
 becomes a new edge owner in row 31 is still reported after the row end
 report, behind the row end's map step, boundary steps and settle cycle. A
-direct group whose far side has no owner waits for the end of the scan.
-Both exceed 8 cycles, because the group is settled only after the row end
-report. Neither is among the simulated cases, and both are listed under
-Deviations.
+direct chain that meets a different group beyond each of its edges unites
+them before its accumulate, which takes 2 more cycles. The last three rows
+of the table are these cases (a bar in bank 2 between single pixels of row
+30 at bank 1 column 127 and bank 3 column 0, an entry owning bank column 0
+in rows 20 to 30 joined in row 31 to a prong at column 3, and a row-31 chain
+whose group has a row-30 owner facing such a new owner). They exceed 8
+cycles and are listed under Deviations.
 
 An interior entry closes when the table's scan position has passed its hull,
 and that position follows the run queue and moves by whole segments. A
@@ -495,10 +515,10 @@ last five are open.
   run that finds every entry open with none to release is folded and
   counted as in Beyond the bound, because no stall can free an entry there.
 - **Latency.** A boundary group at the end of the scan exceeds the 8 cycles
-  when an entry with a boundary record merged another such entry or became
-  a new edge owner in row 31, or when a direct group waits for a far side
-  without an owner. An interior record behind a dense or carried segment
-  takes up to 13 cycles (see Latency).
+  when an entry with a boundary record merged another entry or became a new
+  edge owner in row 31 (10 to 14 cycles), or when a direct chain meets two
+  different groups and unites them first (10 cycles). An interior record
+  behind a dense or carried segment takes up to 13 cycles (see Latency).
 - **End of the scan and the next trigger.** The records of a trigger follow
   the previous trailer. An end-of-scan group that takes more than about 20
   cycles can hold the next trigger's early records long enough to fill the
