@@ -35,8 +35,8 @@
     // Group sent while another of its boundaries is open
     // P (bank 1 column 127) and Q (bank 5 column 127) are joined through row 25 and close in row 31.
     // Bank 2 joins its two prongs in row 31 next to P. Bank 6 joins the cluster through R, an entry
-    // with a boundary record that first owns column 0 in row 31, diagonal to Q. Such an entry waits
-    // for the end of the scan, so the record is allowed 14 cycles.
+    // with a boundary record that first owns column 0 in row 31, diagonal to Q. The record must still
+    // leave within the 8 cycles that every record is given.
     map = new_map();
     span_in_column(map, BANK_COLUMNS * 2 - 1, 25, 30);
     span_in_row(map, 25, BANK_COLUMNS * 2, BANK_COLUMNS * 6 - 1);
@@ -50,7 +50,7 @@
     span_in_row(map, 30, BANK_COLUMNS * 6 + 2, BANK_COLUMNS * 6 + 60);
     span_in_row(map, 31, BANK_COLUMNS * 6, BANK_COLUMNS * 6 + 10);
     span_in_column(map, BANK_COLUMNS * 7, 12, 14);
-    single_cluster_case("row 31 group with a boundary still open", map, tag, 14);
+    single_cluster_case("row 31 group with a boundary still open", map, tag, 8);
 
     // Chain between two groups
     // Direct partials of banks 1 and 3 take spare groups before bank 2's bar, which merged two prongs,
@@ -61,22 +61,20 @@
     span_in_column(map, BANK_COLUMNS * 2 + 80, 28, 30);
     latency_case("row 31 chain between two spare groups", map, tag);
 
-    // Single pixels of row 30 on both sides of bank 2 hold records, and bank 2's bar unites them. The
-    // union ahead of the accumulate allows 10 cycles.
+    // Single pixels of row 30 on both sides of bank 2 hold records, and bank 2's bar unites them.
     map = new_map();
     map.set_pixel(30, BANK_COLUMNS * 2 - 1, random.range(1, 15));
     map.set_pixel(30, BANK_COLUMNS * 3, random.range(1, 15));
     span_in_row(map, 31, BANK_COLUMNS * 2, BANK_COLUMNS * 3 - 1);
-    latency_case("row 31 chain between two placed groups", map, tag, 10);
+    latency_case("row 31 chain between two placed groups", map, tag);
 
     // Entry with a record merging one without
     // X holds bank 3 column 0 from row 20 and is allocated first. Z is an interior prong at column 3.
-    // X waits for the end of the scan, which allows 10 cycles.
     map = new_map();
     span_in_column(map, BANK_COLUMNS * 3, 20, 30);
     span_in_column(map, BANK_COLUMNS * 3 + 3, 28, 30);
     span_in_row(map, 31, BANK_COLUMNS * 3, BANK_COLUMNS * 3 + 3);
-    latency_case("row 31 entry with a record merging one without", map, tag, 10);
+    latency_case("row 31 entry with a record merging one without", map, tag);
 
     // Lone pixels on a boundary column
     // Neither has a neighbour across the boundary in rows 30 and 31.
