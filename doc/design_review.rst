@@ -3,7 +3,10 @@ hmm design review
 =================
 
 The plan was reviewed twice against the requirements, by working concrete
-cases through it. Each finding below is a case that failed on the plan as it
+cases through it. Each later change of the architecture (the scan stall and
+the end-of-scan latency, the direct row-31 partials, and the seed pixel of
+the final revision) was reviewed the same way, from the requirements and the
+changed specification only. Each finding below is a case that failed on the plan as it
 then stood. The fixes are part of the specification, and each
 finding names the testbench run (``+test=NAME``, with ``+seed=N`` where it
 is not the default) or the layout run record that covers it. Every
@@ -158,11 +161,11 @@ Second review
        table at row 5 segment 0, so a pixel at column 10 in rows 5 and 6
        leaves as two records.
      - high
-     - Fixed within the bound by 2 x ``TABLE_DEPTH`` entries. Beyond it,
-       runs are folded and counted and the scan does not stall.
-     - ``+test=workload`` and ``+test=boundaries`` at the bound,
-       ``+test=beyond`` beyond it. Open beyond the bound (listed in the
-       specification).
+     - Fixed within the bound by 2 x ``TABLE_DEPTH`` entries. Beyond it the
+       scan now stalls where waiting frees an entry, and folds only where
+       none can be freed.
+     - ``+test=workload``, ``+test=boundaries``, ``+test=stalls`` and
+       ``+test=tables,beyond``.
    * - 2.2
      - A pixel at column 0 of bank 1 in row r and one at column 127 of bank
        0 in row r + 1 leave as two records, because the entry closed and was
@@ -197,13 +200,170 @@ Second review
      - high
      - The merger accumulates the partials of one group one per cycle
        and sends the record 3 cycles after the last one.
-     - ``+test=boundaries`` (four partials closing at the end of the
-       scan on boundaries 2 and 5), ``+test=workload`` latency trigger
-       4. Open, 16 cycles against 8.
+     - ``+test=latency``: the four partials now leave after 8 cycles, and
+       the workload's worst record after 8. Three row-31 cases remain above
+       8 (rows 4.1 to 4.3).
    * - 2.6
      - Two pixels of ToT 9 at module columns 127 and 128 with thresholds 5
        and 12 are sent or dropped depending on the tie.
      - medium
      - Tie rule in the specification (lowest module row, then lowest
-       column) for the final revision, not built yet.
-     - Final revision, not built.
+       column), built in the final revision.
+     - ``+test=seed_order,seed_thresholds`` (final revision).
+
+Review of the scan stall and end-of-scan change
+===============================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 3.1
+     - In row 31 a root entry closes on its own hull while an entry merged into
+       it can still take a later run of the row, so pixels are lost or leave
+       as a second record.
+     - high
+     - An entry that merged another in row 31 closes at the row end.
+     - ``+test=latency`` (bar cases), ``+test=stalls``
+   * - 3.2
+     - The 43-cycle end-of-scan group holds the next trigger's scan through the
+       output queue, so 264 cycles per trigger is missed inside the three rate
+       conditions.
+     - high
+     - End-of-scan groups now leave within 8 cycles (direct row-31 partials,
+       several partials per accumulate), so the queue no longer backs up.
+     - ``+test=latency``, ``+test=workload`` (262 cycles per trigger)
+   * - 3.3
+     - An interior record waits 9 cycles behind a segment of four runs and 13
+       behind a run carried to segment 7.
+     - medium
+     - Not fixed: the close position moves by whole segments. Listed under
+       Deviations with both figures.
+     - Listed, no bench run asserts it
+   * - 3.4
+     - A boundary entry that finds no free record splits one cluster into more
+       than two records, and the count rule was open.
+     - medium
+     - The specification states that such an entry is placed again at a later
+       row end and counted once.
+     - ``+test=tables,beyond`` (totals and overflow count)
+   * - 3.5
+     - A store that keeps every cluster whole needs 64 entries per bank, not
+       128.
+     - low
+     - Corrected with its derivation.
+     - Specification, Beyond the bound
+   * - 3.6
+     - The hull of a folded run was not specified, and one reading puts two
+       clusters in one record.
+     - low
+     - A folded run widens its target's hull; listed as a deviation beyond the
+       bound.
+     - ``+test=stalls`` (rows beyond the table)
+
+Review of the direct row-31 partials
+====================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 4.1
+     - A chain's group is sent while another boundary of the same group is
+       still open (a row-30 owner on another boundary), so one cluster leaves
+       as two records inside the table bound.
+     - high
+     - The merger already held the group until every boundary next to its
+       owners, row-30 owners included, was settled. The send rule of the
+       specification was restated per group. The cluster leaves as one
+       record, but 14 cycles after its closing read (a listed miss).
+     - ``+test=latency`` (case of the split group)
+   * - 4.2
+     - A row-31 chain that meets two different groups waits for their union and
+       takes 9 to 10 cycles.
+     - medium
+     - Not fixed: 10 cycles, a listed miss. Eight cycles needs a second read
+       path into the group store, about 2,000 cells.
+     - ``+test=latency`` (chain between two placed groups)
+   * - 4.3
+     - An entry with a record that merges an entry without one in row 31 waits
+       for the row end.
+     - low
+     - Not fixed: 10 cycles, a listed miss. A scanner change reached 7 cycles
+       but was left out, because the table loop's delay in synthesis moved by
+       up to 0.2 ns with it.
+     - ``+test=latency`` (entry with a record merging one without)
+   * - 4.4
+     - A lone pixel on a boundary column in row 31 waits for the end of the
+       scan, 9 or more cycles.
+     - low
+     - Fixed: the group finishes when row end 31 is decided, 7 cycles at bank
+       2 column 0 and 8 at bank 5 column 127.
+     - ``+test=latency`` (pixel on bank 2 column 0)
+
+Review of the seed pixel (final revision)
+=========================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 5.1
+     - ``presetn`` while a trigger is scanned: one rule said the core drops
+       nothing from then on, the copy rule said the trigger keeps its copy.
+     - medium
+     - A trigger whose scan started before the reset keeps its copy. Later
+       triggers see the reset values.
+     - ``+test=seed_resets`` (final revision)
+   * - 5.2
+     - A write in progress when ``presetn`` falls had two outcomes.
+     - medium
+     - Both endings are defined: an abandoned access has no effect, an access
+       held through the reset completes after it.
+     - ``+test=seed_resets``
+   * - 5.3
+     - ``presetn`` during the core's configuration load after ``rst_n`` let the
+       first trigger use values that reads no longer return.
+     - medium
+     - The specification gives this overlap its own row: the first trigger may
+       use the older values.
+     - ``+test=seed_resets`` (sweep across the load)
+   * - 5.4
+     - Two writes either side of the scan start had two answers.
+     - low
+     - A write after the scan start does not change the trigger's copy.
+     - ``+test=seed_order,seed_thresholds``
+   * - 5.5
+     - The write timing rested on the scan start, which the ports do not
+       show.
+     - low
+     - Stated from what the ports show (E + 8 and the first word of the
+       trigger).
+     - ``+test=seed_order,seed_thresholds``
+   * - 5.6
+     - Beyond the bound a partial that leaves as its own record is judged on
+       its own seed and can be dropped while the cluster's seed passes.
+     - low
+     - Listed under Limits of the seed.
+     - ``+test=seed_order,seed_thresholds`` (trigger beyond the bound)
+   * - 5.7
+     - The saturated column offset loses the seed position for clusters 64 or
+       more columns wide.
+     - low
+     - Listed under Limits of the seed; the drop still uses the true column.
+     - ``+test=seed_order,seed_thresholds`` (offsets 63, 64 and 141)

@@ -89,3 +89,30 @@ adjusted capacity on Metal2 to Metal5. Area is the standard-cell area (fill excl
      - 
      - 0
      - 
+   * - 08
+     - scan stall and end-of-scan change (``3988a72``), 125,239 cells, fixed outline
+     - ECO, GDS, full sign-off
+     - +0.097
+     - 0
+     - +0.066
+     - 13,443
+     - 0
+     - 3.09
+   * - 09
+     - direct row-31 partials (``2a3ca8a``), 143,305 cells
+     - ECO, GDS; ECO again with the loop bound
+     - +0.102
+     - 0
+     - +0.096
+     - 22,464
+     - 0
+     - 
+   * - 10
+     - row-31 send rule (``c2a51af``), 143,099 cells
+     - ECO, GDS, full sign-off
+     - +0.089
+     - 0
+     - +0.084
+     - 19,868
+     - 0
+     - 3.31
