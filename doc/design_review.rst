@@ -299,9 +299,9 @@ Review of the direct row-31 partials
      - An entry with a record that merges an entry without one in row 31 waits
        for the row end.
      - low
-     - Not fixed: 10 cycles, a listed miss. A scanner change reached 7 cycles
-       but was left out, because the table loop's delay in synthesis moved by
-       up to 0.2 ns with it.
+     - Fixed: such an entry is placed through its own record and closes at
+       the row end ahead of the row end report, 7 cycles. The table loop moved
+       by up to 0.12 ns in synthesis, within the spread of unchanged logic.
      - ``+test=latency`` (entry with a record merging one without)
    * - 4.4
      - A lone pixel on a boundary column in row 31 waits for the end of the

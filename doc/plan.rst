@@ -271,22 +271,22 @@ row end, with the south row 31. A boundary entry is reported before the
 row end whenever the merger can place its partial without the row end's
 report. Two kinds of boundary entry qualify:
 
-- an entry that was open at the row start, merged nothing and owns no bank
-  edge in row 31 that it did not own in row 30, which the merger places
-  through its boundary record
+- an entry that was open at the row start, merged no entry that holds a
+  boundary record and owns no bank edge in row 31 that it did not own in
+  row 30, which the merger places through its boundary record
 - a direct entry, whose cluster held no boundary record at the row start
   because it started in row 31 or its earlier rows never touched a bank
   edge, which the merger places by the edge flags of its report
 
 The report of a direct entry flags whether it owns bank column 0 and bank
-column 127 in row 31. A direct entry that merged nothing closes like any
-other row-31 entry. One that merged closes at the row end, ahead of the row
-end report, like an interior entry that merged, because a later run can
-still join it through the merged entry's hull. The remaining boundary
-entries wait for the end of the scan. These are entries that merged an
-entry with a boundary record in row 31, entries with a boundary record
-that merged any other entry in row 31, and entries with a boundary record
-that became a new owner of bank column 0 or 127 in row 31.
+column 127 in row 31. An entry of either kind that merged nothing closes
+like any other row-31 entry. One that merged closes at the row end, ahead
+of the row end report, like an interior entry that merged, because a later
+run can still join it through the merged entry's hull. The merged entries
+add only their sums, because they hold no boundary record. The remaining
+boundary entries wait for the end of the scan. These are entries that
+merged an entry with a boundary record in row 31 and entries with a
+boundary record that became a new owner of bank column 0 or 127 in row 31.
 
 The row end report of row 31 leaves out every owner that was reported
 ahead of it. An owner of the same column in rows 30 and 31 is stood for by
@@ -425,7 +425,7 @@ two-pixel cluster across a boundary in row 31 only              8      met
 bar along row 31 that merges four prongs in every bank          8      met
 chain in row 31 with a group of row 30 beyond one edge only     8      met
 bar in row 31 between two groups of row 30                      10     not met
-row-31 entry with a record that merges one without              10     not met
+row-31 entry with a record that merges one without              7      met
 row-31 group that meets a new owner with a record               14     not met
 =============================================================== ====== =======
 
@@ -451,16 +451,21 @@ side has no owner. It is marked when it is taken and finishes when row end
 31 is decided, which is at the map step when no boundary is active in that
 row end.
 
-A boundary entry with a boundary record that merges another entry or
-becomes a new edge owner in row 31 is still reported after the row end
-report, behind the row end's map step, boundary steps and settle cycle. A
-direct chain that meets a different group beyond each of its edges unites
-them before its accumulate, which takes 2 more cycles. The last three rows
-of the table are these cases (a bar in bank 2 between single pixels of row
-30 at bank 1 column 127 and bank 3 column 0, an entry owning bank column 0
-in rows 20 to 30 joined in row 31 to a prong at column 3, and a row-31 chain
-whose group has a row-30 owner facing such a new owner). They exceed 8
-cycles and are listed under Deviations.
+An entry with a boundary record that merges an entry without one in row
+31 is placed through its own record. The case in the table is an entry
+owning bank column 0 in rows 20 to 30 joined in row 31 to a prong at
+column 3. It closes at the row end, its report reaches the merger ahead of
+the row end report, and the record leaves within 7 cycles.
+
+A boundary entry that merges an entry with a boundary record or becomes a
+new edge owner in row 31 is still reported after the row end report,
+behind the row end's map step, boundary steps and settle cycle. A direct
+chain that meets a different group beyond each of its edges unites them
+before its accumulate, which takes 2 more cycles. The two rows of the
+table that are not met are these cases (a bar in bank 2 between single
+pixels of row 30 at bank 1 column 127 and bank 3 column 0, and a row-31
+chain whose group has a row-30 owner facing such a new owner). They are
+listed under Deviations.
 
 An interior entry closes when the table's scan position has passed its hull,
 and that position follows the run queue and moves by whole segments. A
@@ -515,10 +520,11 @@ last five are open.
   run that finds every entry open with none to release is folded and
   counted as in Beyond the bound, because no stall can free an entry there.
 - **Latency.** A boundary group at the end of the scan exceeds the 8 cycles
-  when an entry with a boundary record merged another entry or became a new
-  edge owner in row 31 (10 to 14 cycles), or when a direct chain meets two
-  different groups and unites them first (10 cycles). An interior record
-  behind a dense or carried segment takes up to 13 cycles (see Latency).
+  when an entry merged an entry with a boundary record or an entry with a
+  boundary record became a new edge owner in row 31 (14 cycles for the
+  case in the table), or when a direct chain meets two different groups and
+  unites them first (10 cycles). An interior record behind a dense or
+  carried segment takes up to 13 cycles (see Latency).
 - **End of the scan and the next trigger.** The records of a trigger follow
   the previous trailer. An end-of-scan group that takes more than about 20
   cycles can hold the next trigger's early records long enough to fill the

@@ -152,12 +152,13 @@ module hmm_scan_table
   // ROW 31 CLOSES
   // No row follows row 31, so an entry with a run in it closes like an entry of the previous
   // row, or at once when it started in row 31. The merger must be able to place a boundary
-  // partial before the row end: the entry was open at the row start, merged nothing and owns
-  // no bank edge in row 31 that it did not own in row 30. A direct cluster, whose entries all
-  // had no boundary record at the row start, is placed by its own edge flags and leaves ahead
-  // of the row end too, at the row end if it merged. Other boundary entries wait for the end
-  // of the scan.
+  // partial before the row end: the entry was open at the row start, merged no entry that
+  // holds a boundary record and owns no bank edge in row 31 that it did not own in row 30. A
+  // direct cluster, whose entries all had no boundary record at the row start, is placed by its
+  // own edge flags and leaves ahead of the row end too. Either kind closes at the row end if it
+  // merged. Other boundary entries wait for the end of the scan.
   logic [ENTRIES-1:0] members;
+  logic [ENTRIES-1:0] member_record;   // merged an entry that holds a boundary record
   logic [ENTRIES-1:0] carried;
   logic [ENTRIES-1:0] direct;
   logic [ENTRIES-1:0] ahead;
@@ -165,21 +166,23 @@ module hmm_scan_table
   logic [ENTRIES-1:0] west_owner;
   logic [ENTRIES-1:0] east_owner;
   logic [ENTRIES-1:0] early;
+  logic [ENTRIES-1:0] placed;          // placed through its own record at the row end
   logic [ENTRIES-1:0] last_passed;
   logic [ENTRIES-1:0] last_close;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       members[e] = 1'b0;
-      carried[e] = start_open[e] && linked_start[e];
+      member_record[e] = 1'b0;
       for (int f = 0; f < ENTRIES; f++) begin
         if (f != e && valid[f] && merged[f] && root[f] == INDEX_WIDTH'(e)) begin
           members[e] = 1'b1;
           if (linked_start[f]) begin
-            carried[e] = 1'b1;
+            member_record[e] = 1'b1;
           end
         end
       end
+      carried[e] = (start_open[e] && linked_start[e]) || member_record[e];
       linked[e] = ((COLUMN > 0) && touch_west[e]) || ((COLUMN < COLUMNS - 1) && touch_east[e]);
       direct[e] = linked[e] && !carried[e];
       west_owner[e] = (COLUMN > 0) && west_valid && (root[west_entry] == INDEX_WIDTH'(e));
@@ -188,7 +191,11 @@ module hmm_scan_table
       early[e] = !linked[e]
                  || (!members[e] && (!(start_open[e] && linked_start[e])
                                      || ((!west_owner[e] || west_before[e]) && (!east_owner[e] || east_before[e]))));
-      ahead[e] = early[e] || direct[e];
+      // Members without a boundary record add only sums, so the merger still places the entry
+      // through its own record. The term stays out of the early closes, which feed the run stall.
+      placed[e] = members[e] && !member_record[e] && start_open[e] && linked_start[e]
+                  && (!west_owner[e] || west_before[e]) && (!east_owner[e] || east_before[e]);
+      ahead[e] = early[e] || direct[e] || placed[e];
       last_passed[e] = in_last_row && root_entry[e] && joined[e] && !members[e] && early[e]
                        && (!start_open[e] || ({1'b0, high[e][6:4]} < position));
       last_close[e] = last_passed[e] && !touched[e];
