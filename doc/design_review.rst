@@ -285,8 +285,10 @@ Review of the direct row-31 partials
      - high
      - The merger already held the group until every boundary next to its
        owners, row-30 owners included, was settled. The send rule of the
-       specification was restated per group. The cluster leaves as one
-       record, but 14 cycles after its closing read (a listed miss).
+       specification was restated per group. The entry that first owns the
+       facing column in row 31 now closes as the scan passes it and the
+       merger unites and places its edge before the row end, so the cluster
+       leaves as one record within 8 cycles (14 before).
      - ``+test=latency`` (case of the split group)
    * - 4.2
      - A row-31 chain that meets two different groups waits for their union and

@@ -271,27 +271,27 @@ row end, with the south row 31. A boundary entry is reported before the
 row end whenever the merger can place its partial without the row end's
 report. Two kinds of boundary entry qualify:
 
-- an entry that was open at the row start, merged no entry that holds a
-  boundary record and owns no bank edge in row 31 that it did not own in
-  row 30, which the merger places through its boundary record
+- an entry that was open at the row start and merged no entry that holds
+  a boundary record, which the merger places through its boundary record
 - a direct entry, whose cluster held no boundary record at the row start
   because it started in row 31 or its earlier rows never touched a bank
   edge, which the merger places by the edge flags of its report
 
 The report of a direct entry flags whether it owns bank column 0 and bank
-column 127 in row 31. An entry of either kind that merged nothing closes
+column 127 in row 31. The report of an entry with a boundary record flags
+a bank edge only when the entry owns it in row 31 and did not own it in
+row 30 (a new owner). An entry of either kind that merged nothing closes
 like any other row-31 entry. One that merged closes at the row end, ahead
 of the row end report, like an interior entry that merged, because a later
 run can still join it through the merged entry's hull. The merged entries
 add only their sums, because they hold no boundary record. The remaining
-boundary entries wait for the end of the scan. These are entries that
-merged an entry with a boundary record in row 31 and entries with a
-boundary record that became a new owner of bank column 0 or 127 in row 31.
+boundary entries, which merged an entry with a boundary record in row 31,
+wait for the end of the scan.
 
 The row end report of row 31 leaves out every owner that was reported
 ahead of it. An owner of the same column in rows 30 and 31 is stood for by
-the row-30 owner, and a direct owner has placed itself. The entries that
-wait are reported after the row end, as before.
+the row-30 owner, and a direct owner or a new owner has placed itself. The
+entries that wait are reported after the row end, as before.
 
 The scanner's reads stop on the merger's hold, which is registered and
 applied behind a skid buffer, and on the skid buffer's credit when the
@@ -340,6 +340,13 @@ Boundary partials go through the group logic:
   later direct partial on the other side finds them, and so does the row-31
   boundary step for an owner that waited. Two different groups beyond one
   chain are united first.
+- A linked partial of row 31 with a new-owner flag is taken alone, not
+  summed with other heads of its group. If the previous-owner register
+  beyond the flagged edge names a different group, the two groups are
+  united first. The accumulate then places the flagged edge in the
+  previous-owner registers, like a chain's edge. Its group counts as
+  reached by a previous owner, so it is marked to finish when row end 31
+  is decided unless a later accumulate sends it.
 - A chain is sent with its accumulate when no record names its group and
   every boundary next to an owner of the group is known on the far side.
   The rule is per group, not per chain. The owners are the chain's own
@@ -426,7 +433,7 @@ bar along row 31 that merges four prongs in every bank          8      met
 chain in row 31 with a group of row 30 beyond one edge only     8      met
 bar in row 31 between two groups of row 30                      10     not met
 row-31 entry with a record that merges one without              7      met
-row-31 group that meets a new owner with a record               14     not met
+row-31 group that meets a new owner with a record               8      met
 =============================================================== ====== =======
 
 The group of four partials is the workload's case, a boundary column in
@@ -457,15 +464,22 @@ owning bank column 0 in rows 20 to 30 joined in row 31 to a prong at
 column 3. It closes at the row end, its report reaches the merger ahead of
 the row end report, and the record leaves within 7 cycles.
 
-A boundary entry that merges an entry with a boundary record or becomes a
-new edge owner in row 31 is still reported after the row end report,
-behind the row end's map step, boundary steps and settle cycle. A direct
-chain that meets a different group beyond each of its edges unites them
-before its accumulate, which takes 2 more cycles. The two rows of the
-table that are not met are these cases (a bar in bank 2 between single
-pixels of row 30 at bank 1 column 127 and bank 3 column 0, and a row-31
-chain whose group has a row-30 owner facing such a new owner). They are
-listed under Deviations.
+An entry with a boundary record that becomes a new owner of a bank edge
+in row 31 closes as the scan passes it, like an entry that owns no new
+edge. The case in the table is a group whose row-30 owner at bank 5
+column 127 is diagonal to the new owner of bank 6 column 0, which holds
+the record of another group. The new owner is reported once the scan has
+passed its row-30 hull, its groups are united and its edge is placed
+before the row end, and the group leaves with the accumulate of its last
+direct chain, within 8 cycles.
+
+A boundary entry that merges an entry with a boundary record in row 31 is
+still reported after the row end report, behind the row end's map step,
+boundary steps and settle cycle. A direct chain that meets a different
+group beyond each of its edges unites them before its accumulate, which
+takes 2 more cycles. The row of the table that is not met is this case (a
+bar in bank 2 between single pixels of row 30 at bank 1 column 127 and
+bank 3 column 0), listed under Deviations.
 
 An interior entry closes when the table's scan position has passed its hull,
 and that position follows the run queue and moves by whole segments. A
@@ -520,11 +534,11 @@ last five are open.
   run that finds every entry open with none to release is folded and
   counted as in Beyond the bound, because no stall can free an entry there.
 - **Latency.** A boundary group at the end of the scan exceeds the 8 cycles
-  when an entry merged an entry with a boundary record or an entry with a
-  boundary record became a new edge owner in row 31 (14 cycles for the
-  case in the table), or when a direct chain meets two different groups and
-  unites them first (10 cycles). An interior record behind a dense or
-  carried segment takes up to 13 cycles (see Latency).
+  when an entry merged an entry with a boundary record in row 31, because
+  it waits for the row end's steps (not in the table), or when a direct
+  chain meets two different groups and unites them first (10 cycles). An
+  interior record behind a dense or carried segment takes up to 13 cycles
+  (see Latency).
 - **End of the scan and the next trigger.** The records of a trigger follow
   the previous trailer. An end-of-scan group that takes more than about 20
   cycles can hold the next trigger's early records long enough to fill the

@@ -451,8 +451,11 @@ module hmm_edge_merger
 
   // LINKED PARTIALS
   // The lowest linked head picks the group, and every other linked head whose record names
-  // the same group is summed into the same accumulate.
+  // the same group is summed into the same accumulate. A row-31 head that became an edge
+  // owner is taken only as the pick, because its edge must first be united with the group
+  // placed beyond it and then placed itself, as a direct partial places its edges.
   logic [COLUMNS-1:0][RECORDS-1:0]     head_match;
+  logic [COLUMNS-1:0]                  head_new_edge;
   logic [COLUMNS-1:0]                  head_found;
   logic [COLUMNS-1:0][GROUP_WIDTH-1:0] head_group;
   logic [COLUMNS-1:0]                  gather;
@@ -461,6 +464,9 @@ module hmm_edge_merger
   logic [GROUP_WIDTH-1:0]              linked_group;
   logic                                linked_last;
   logic                                linked_referenced;
+  logic                                linked_placing;   // the pick places a new edge
+  logic                                linked_conflict;  // a different group beyond that edge
+  logic [GROUP_WIDTH-1:0]              linked_beyond;
 
   always_comb begin
     for (int c = 0; c < COLUMNS; c++) begin
@@ -478,8 +484,10 @@ module hmm_edge_merger
       linked_group = linked_group | (head_group[c] & {GROUP_WIDTH{linked_pick[c]}});
     end
     for (int c = 0; c < COLUMNS; c++) begin
+      head_new_edge[c] = head_west_side[c] || head_east_side[c];
       gather[c] = linked_pick[c]
-                  || (linked_found && linked_head[c] && head_found[c] && head_group[c] == linked_group);
+                  || (linked_found && linked_head[c] && !head_new_edge[c] && head_found[c]
+                      && head_group[c] == linked_group);
       for (int k = 0; k < RECORDS; k++) begin
         linked_match[c][k] = gather[c] && head_match[c][k];
       end
@@ -498,6 +506,25 @@ module hmm_edge_merger
       if ((east_prev_valid[c] && east_prev_group[c] == linked_group)
           || (west_prev_valid[c] && west_prev_group[c] == linked_group)) begin
         linked_referenced = 1'b1;
+      end
+    end
+
+    // New edge of the pick
+    linked_placing = linked_found && |(linked_pick & head_new_edge);
+    linked_conflict = 1'b0;
+    linked_beyond = '0;
+    for (int c = 1; c < COLUMNS; c++) begin
+      if (linked_found && linked_pick[c] && head_west_side[c] && east_prev_valid[c-1]
+          && east_prev_group[c-1] != linked_group) begin
+        linked_conflict = 1'b1;
+        linked_beyond = east_prev_group[c-1];
+      end
+    end
+    for (int c = 0; c < COLUMNS - 1; c++) begin
+      if (linked_found && linked_pick[c] && head_east_side[c] && west_prev_valid[c+1]
+          && west_prev_group[c+1] != linked_group && !linked_conflict) begin
+        linked_conflict = 1'b1;
+        linked_beyond = west_prev_group[c+1];
       end
     end
   end
@@ -870,6 +897,7 @@ module hmm_edge_merger
   logic                    trailer_load;
   logic                    trailer_done;
   logic                    linked_take;
+  logic                    linked_union;
   logic                    refill;
   logic [GROUP_WIDTH-1:0]  free_index;
   logic                    free_found;
@@ -902,12 +930,13 @@ module hmm_edge_merger
   assign trailer_load = engine_ready && mode == MODE_FINAL && op != OP_TRAILER && op != OP_EMIT && op != OP_PASS
                         && op != OP_ACCUMULATE;
   assign trailer_done = op == OP_TRAILER && group_push;
-  assign linked_take = first_linked;
+  assign linked_take = first_linked && !linked_conflict;
+  assign linked_union = first_linked && linked_conflict;
   assign trigger_pop = trailer_done;
   assign alive_base = ((op == OP_EMIT && !op_stall) || fuse) ? (alive & ~op_select) : alive;
 
   always_comb begin
-    pop = pick_first | pick_second | (gather & {COLUMNS{first_linked}}) | (chain & {COLUMNS{direct_take}});
+    pop = pick_first | pick_second | (gather & {COLUMNS{linked_take}}) | (chain & {COLUMNS{direct_take}});
     if (map_apply || trailer_done) begin
       pop = '1;
     end
@@ -1016,6 +1045,14 @@ module hmm_edge_merger
         op_select <= decode(outer_east_group);
         union_keep <= outer_west_group;
         union_drop <= outer_east_group;
+      end
+
+      if (linked_union) begin
+        op <= OP_LOAD;
+        union_phase <= 1'b1;
+        op_select <= decode(linked_beyond);
+        union_keep <= linked_group;
+        union_drop <= linked_beyond;
       end
 
       if ((map_step && |clash) || (boundary_step && conflict)) begin
@@ -1132,11 +1169,23 @@ module hmm_edge_merger
           end
           // A group that no previous owner can reach finishes at once. Once the last row
           // end is decided nothing can reach it, even before the released row moves on.
-          if (linked_last && linked_referenced && !scan_decided) begin
+          if (linked_last && (linked_referenced || linked_placing) && !scan_decided) begin
             candidate[linked_group] <= 1'b1;
           end
-          if (linked_last && !(linked_referenced && !scan_decided)) begin
+          if (linked_last && !((linked_referenced || linked_placing) && !scan_decided)) begin
             op_emit <= 1'b1;
+          end
+          for (int c = 0; c < COLUMNS; c++) begin
+            if (linked_pick[c] && head_west_side[c]) begin
+              west_prev_valid[c] <= 1'b1;
+              west_prev_group[c] <= linked_group;
+              west_placed[c] <= 1'b1;
+            end
+            if (linked_pick[c] && head_east_side[c]) begin
+              east_prev_valid[c] <= 1'b1;
+              east_prev_group[c] <= linked_group;
+              east_placed[c] <= 1'b1;
+            end
           end
         end else begin
           op <= OP_PASS;

@@ -45,8 +45,8 @@ module hmm_scan_table
   output logic                         partial_final,
   output logic                         partial_current,  // the cluster ends in the reported row
   output logic                         partial_direct,   // row-31 cluster without boundary records
-  output logic                         partial_west,     // owns bank column 0 in row 31
-  output logic                         partial_east,     // owns bank column 127 in row 31
+  output logic                         partial_west,     // owns bank column 0 first in row 31
+  output logic                         partial_east,     // owns bank column 127 first in row 31
   output logic [ENTRIES-1:0]           partial_members,  // entries summed into the report
   output logic                         marker_ready,
   output logic                         marker_end,
@@ -152,11 +152,12 @@ module hmm_scan_table
   // ROW 31 CLOSES
   // No row follows row 31, so an entry with a run in it closes like an entry of the previous
   // row, or at once when it started in row 31. The merger must be able to place a boundary
-  // partial before the row end: the entry was open at the row start, merged no entry that
-  // holds a boundary record and owns no bank edge in row 31 that it did not own in row 30. A
-  // direct cluster, whose entries all had no boundary record at the row start, is placed by its
-  // own edge flags and leaves ahead of the row end too. Either kind closes at the row end if it
-  // merged. Other boundary entries wait for the end of the scan.
+  // partial before the row end: the entry was open at the row start and merged no entry that
+  // holds a boundary record. A bank edge that it owns first in row 31 is flagged, and the
+  // merger unites it with the group beyond. A direct cluster, whose entries all had no boundary
+  // record at the row start, is placed by its own edge flags and leaves ahead of the row end
+  // too. Either kind closes at the row end if it merged. Other boundary entries wait for the
+  // end of the scan.
   logic [ENTRIES-1:0] members;
   logic [ENTRIES-1:0] member_record;   // merged an entry that holds a boundary record
   logic [ENTRIES-1:0] carried;
@@ -165,8 +166,6 @@ module hmm_scan_table
   logic [ENTRIES-1:0] linked;
   logic [ENTRIES-1:0] west_owner;
   logic [ENTRIES-1:0] east_owner;
-  logic [ENTRIES-1:0] early;
-  logic [ENTRIES-1:0] placed;          // placed through its own record at the row end
   logic [ENTRIES-1:0] last_passed;
   logic [ENTRIES-1:0] last_close;
 
@@ -187,16 +186,10 @@ module hmm_scan_table
       direct[e] = linked[e] && !carried[e];
       west_owner[e] = (COLUMN > 0) && west_valid && (root[west_entry] == INDEX_WIDTH'(e));
       east_owner[e] = (COLUMN < COLUMNS - 1) && east_valid && (root[east_entry] == INDEX_WIDTH'(e));
-      // Without members an entry carries a record only if it had one at the row start.
-      early[e] = !linked[e]
-                 || (!members[e] && (!(start_open[e] && linked_start[e])
-                                     || ((!west_owner[e] || west_before[e]) && (!east_owner[e] || east_before[e]))));
       // Members without a boundary record add only sums, so the merger still places the entry
-      // through its own record. The term stays out of the early closes, which feed the run stall.
-      placed[e] = members[e] && !member_record[e] && start_open[e] && linked_start[e]
-                  && (!west_owner[e] || west_before[e]) && (!east_owner[e] || east_before[e]);
-      ahead[e] = early[e] || direct[e] || placed[e];
-      last_passed[e] = in_last_row && root_entry[e] && joined[e] && !members[e] && early[e]
+      // through its own record or its edge flags.
+      ahead[e] = !linked[e] || !member_record[e];
+      last_passed[e] = in_last_row && root_entry[e] && joined[e] && !members[e]
                        && (!start_open[e] || ({1'b0, high[e][6:4]} < position));
       last_close[e] = last_passed[e] && !touched[e];
     end
@@ -459,8 +452,8 @@ module hmm_scan_table
         next_start_open[e] = 1'b0;
         next_close_current[e] = 1'b1;
         next_close_direct[e] = direct[e];
-        next_close_west[e] = west_owner[e];
-        next_close_east[e] = east_owner[e];
+        next_close_west[e] = west_owner[e] && !west_before[e];
+        next_close_east[e] = east_owner[e] && !east_before[e];
       end
 
       // Run step: groups that the run joins all take the target as root
@@ -503,8 +496,8 @@ module hmm_scan_table
             next_start_open[e] = 1'b0;
             next_close_current[e] = 1'b1;
             next_close_direct[e] = direct[e];
-            next_close_west[e] = west_owner[e];
-            next_close_east[e] = east_owner[e];
+            next_close_west[e] = west_owner[e] && !west_before[e];
+            next_close_east[e] = east_owner[e] && !east_before[e];
           end else begin
             next_reach[e] = 1'b1;
             next_start_open[e] = 1'b1;
