@@ -294,8 +294,9 @@ Review of the direct row-31 partials
      - A row-31 chain that meets two different groups waits for their union and
        takes 9 to 10 cycles.
      - medium
-     - Not fixed: 10 cycles, a listed miss. Eight cycles needs a second read
-       path into the group store, about 2,000 cells.
+     - Fixed: the group store has a second read path, and the chain's
+       accumulate adds both groups and its own sum in one step, 8 cycles
+       (10 before). The merger grew by about 3,000 cells.
      - ``+test=latency`` (chain between two placed groups)
    * - 4.3
      - An entry with a record that merges an entry without one in row 31 waits

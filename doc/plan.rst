@@ -319,7 +319,8 @@ Boundary partials go through the group logic:
   the same cycle, so a row end in steady state takes 3 cycles.
 - Group numbers are independent of table entry numbers. The store has 40
   group registers (8 x 4 open groups and room for the new groups of one row
-  end), one shared read path and a registered write. It adds no fourth rate
+  end), two read paths and a registered write. The second read path serves
+  only the chain accumulate described below. The store adds no fourth rate
   condition.
 - A group finishes when its last member closes, unless a previous-row owner
   could still join it, and then at the next row end. After row end 31 all
@@ -338,8 +339,12 @@ Boundary partials go through the group logic:
   the group that is placed beyond its outer edges, or takes the spare group.
   Its own edges are then placed in the previous-owner registers, where a
   later direct partial on the other side finds them, and so does the row-31
-  boundary step for an owner that waited. Two different groups beyond one
-  chain are united first.
+  boundary step for an owner that waited. When the chain meets two
+  different groups beyond its edges, its accumulate reads both through the
+  two read paths and adds them and the chain's sum into the west group. The
+  east group is freed, and its names in the records and previous-owner
+  registers are moved to the west group in the next cycle, which holds the
+  engine.
 - A linked partial of row 31 with a new-owner flag is taken alone, not
   summed with other heads of its group. If the previous-owner register
   beyond the flagged edge names a different group, the two groups are
@@ -431,7 +436,7 @@ group of 28 partials that close during row 31                   8      met
 two-pixel cluster across a boundary in row 31 only              8      met
 bar along row 31 that merges four prongs in every bank          8      met
 chain in row 31 with a group of row 30 beyond one edge only     8      met
-bar in row 31 between two groups of row 30                      10     not met
+bar in row 31 between two groups of row 30                      8      met
 row-31 entry with a record that merges one without              7      met
 row-31 group that meets a new owner with a record               8      met
 =============================================================== ====== =======
@@ -473,13 +478,15 @@ passed its row-30 hull, its groups are united and its edge is placed
 before the row end, and the group leaves with the accumulate of its last
 direct chain, within 8 cycles.
 
+The bar between two groups of row 30 is a bar in bank 2 between single
+pixels of row 30 at bank 1 column 127 and bank 3 column 0. Its chain
+accumulate adds both groups and the bar in one step, so the record is sent
+with it, within 8 cycles.
+
 A boundary entry that merges an entry with a boundary record in row 31 is
 still reported after the row end report, behind the row end's map step,
-boundary steps and settle cycle. A direct chain that meets a different
-group beyond each of its edges unites them before its accumulate, which
-takes 2 more cycles. The row of the table that is not met is this case (a
-bar in bank 2 between single pixels of row 30 at bank 1 column 127 and
-bank 3 column 0), listed under Deviations.
+boundary steps and settle cycle. This case exceeds 8 cycles and is listed
+under Deviations.
 
 An interior entry closes when the table's scan position has passed its hull,
 and that position follows the run queue and moves by whole segments. A
@@ -535,10 +542,8 @@ last five are open.
   counted as in Beyond the bound, because no stall can free an entry there.
 - **Latency.** A boundary group at the end of the scan exceeds the 8 cycles
   when an entry merged an entry with a boundary record in row 31, because
-  it waits for the row end's steps (not in the table), or when a direct
-  chain meets two different groups and unites them first (10 cycles). An
-  interior record behind a dense or carried segment takes up to 13 cycles
-  (see Latency).
+  it waits for the row end's steps (not in the table). An interior record
+  behind a dense or carried segment takes up to 13 cycles (see Latency).
 - **End of the scan and the next trigger.** The records of a trigger follow
   the previous trailer. An end-of-scan group that takes more than about 20
   cycles can hold the next trigger's early records long enough to fill the

@@ -267,9 +267,12 @@ module hmm_edge_merger
   logic              fuse;
   logic [GROUPS-1:0] late_finish;
   logic [GROUPS-1:0] op_select;
+  logic [GROUPS-1:0] op_drop;        // group folded into the accumulate and freed
   group_t            op_operand;
   group_t            read_raw;
   group_t            read_value;
+  group_t            drop_raw;
+  group_t            drop_value;
   group_t            result;
   group_t            emit_group;
   logic [GROUPS-1:0] alive;
@@ -283,6 +286,7 @@ module hmm_edge_merger
   logic [GROUPS-1:0] write_select;
   group_t            write_data;
   group_t            stored;
+  group_t            stored_drop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -307,17 +311,21 @@ module hmm_edge_merger
     .clk       (clk),
     .scan_en   (scan_en),
     .select    (op_select),
+    .drop_select(op_drop),
     .write_select(write_select),
     .write     (write_pending),
     .write_data(write_data),
-    .read_data (stored)
+    .read_data (stored),
+    .drop_data (stored_drop)
   );
 
   assign read_raw = (write_pending && (write_select & op_select) != '0) ? write_data : stored;
+  assign drop_raw = (write_pending && (write_select & op_drop) != '0) ? write_data : stored_drop;
 
   // A group taken as a spare has no content yet and reads as empty.
   assign read_value = |(fresh & op_select) ? EMPTY_GROUP : read_raw;
-  assign result = combine(read_value, op_operand);
+  assign drop_value = (op_drop == '0 || |(fresh & op_drop)) ? EMPTY_GROUP : drop_raw;
+  assign result = combine(read_value, combine(drop_value, op_operand));
   assign emit_group = fuse ? result : ((op == OP_PASS) ? op_operand : read_value);
 
   // OUTPUT QUEUE PORTS
@@ -548,7 +556,6 @@ module hmm_edge_merger
   logic [GROUP_WIDTH-1:0] direct_group;
   logic                   direct_ready;
   logic                   direct_take;
-  logic                   direct_union;
   logic                   direct_last;
   logic                   direct_unnamed;  // no record names the chain's group
   logic [COLUMNS-1:0]     west_placed;     // row-31 owner of column 0 placed by a direct partial
@@ -595,8 +602,9 @@ module hmm_edge_merger
       direct_group = spare_group;
     end
     direct_ready = engine_free && linked_head == '0 && direct_head != '0;
-    direct_take = direct_ready && !direct_conflict && (outer_west_valid || outer_east_valid || spare_valid);
-    direct_union = direct_ready && direct_conflict;
+    // Two different groups beyond the chain are united by the chain's own accumulate, which
+    // reads both and frees the east one.
+    direct_take = direct_ready && (outer_west_valid || outer_east_valid || spare_valid);
 
     // The group is complete when no record names it and every boundary next to one of its
     // owners is known on the far side: placed, at a module edge, or a row end of row 31
@@ -610,18 +618,23 @@ module hmm_edge_merger
     direct_unnamed = 1'b1;
     for (int c = 0; c < COLUMNS; c++) begin
       for (int k = 0; k < RECORDS; k++) begin
-        if (record_valid[c][k] && record_group[c][k] == direct_group) begin
+        if (record_valid[c][k] && (record_group[c][k] == direct_group
+                                   || (direct_conflict && record_group[c][k] == outer_east_group))) begin
           direct_unnamed = 1'b0;
         end
       end
     end
     direct_last = direct_unnamed;
     for (int c = 0; c < COLUMNS - 1; c++) begin
-      if (((chain[c] && direct_east[c]) || (east_prev_valid[c] && east_prev_group[c] == direct_group))
+      if (((chain[c] && direct_east[c])
+           || (east_prev_valid[c] && (east_prev_group[c] == direct_group
+                                      || (direct_conflict && east_prev_group[c] == outer_east_group))))
           && !west_known[c+1]) begin
         direct_last = 1'b0;
       end
-      if (((chain[c+1] && direct_west[c+1]) || (west_prev_valid[c+1] && west_prev_group[c+1] == direct_group))
+      if (((chain[c+1] && direct_west[c+1])
+           || (west_prev_valid[c+1] && (west_prev_group[c+1] == direct_group
+                                        || (direct_conflict && west_prev_group[c+1] == outer_east_group))))
           && !east_known[c]) begin
         direct_last = 1'b0;
       end
@@ -874,6 +887,7 @@ module hmm_edge_merger
 
   mode_t                   mode;
   logic                    union_phase;
+  logic                    union_folded;     // the union's sum is already in flight
   logic [GROUP_WIDTH-1:0]  union_keep;
   logic [GROUP_WIDTH-1:0]  union_drop;
   logic                    release_pending;
@@ -947,8 +961,10 @@ module hmm_edge_merger
       op <= OP_NONE;
       op_emit <= 1'b0;
       op_select <= '0;
+      op_drop <= '0;
       mode <= MODE_IDLE;
       union_phase <= 1'b0;
+      union_folded <= 1'b0;
       union_keep <= '0;
       union_drop <= '0;
       release_pending <= 1'b0;
@@ -986,6 +1002,7 @@ module hmm_edge_merger
         op <= OP_NONE;
         op_emit <= 1'b0;
         op_select <= '0;
+        op_drop <= '0;
       end
       if (late_finish != '0) begin
         finishing <= finishing | late_finish;
@@ -1016,14 +1033,18 @@ module hmm_edge_merger
       end
 
       if (!op_stall && !any_finishing && union_phase) begin
-        // Second half of a union: the dropped group is added into the kept one.
-        op <= OP_ACCUMULATE;
-        op_select <= decode(union_keep);
+        // Second half of a union: the dropped group is added into the kept one, unless a
+        // chain's accumulate has already read both.
+        if (!union_folded) begin
+          op <= OP_ACCUMULATE;
+          op_select <= decode(union_keep);
+          candidate[union_keep] <= candidate[union_keep] && candidate[union_drop];
+        end
         union_phase <= 1'b0;
+        union_folded <= 1'b0;
         alive[union_drop] <= 1'b0;
         fresh[union_drop] <= 1'b0;
         candidate[union_drop] <= 1'b0;
-        candidate[union_keep] <= candidate[union_keep] && candidate[union_drop];
         for (int c = 0; c < COLUMNS; c++) begin
           for (int k = 0; k < RECORDS; k++) begin
             if (record_group[c][k] == union_drop) begin
@@ -1037,14 +1058,6 @@ module hmm_edge_merger
             west_prev_group[c] <= union_keep;
           end
         end
-      end
-
-      if (direct_union) begin
-        op <= OP_LOAD;
-        union_phase <= 1'b1;
-        op_select <= decode(outer_east_group);
-        union_keep <= outer_west_group;
-        union_drop <= outer_east_group;
       end
 
       if (linked_union) begin
@@ -1190,6 +1203,16 @@ module hmm_edge_merger
         end else begin
           op <= OP_PASS;
         end
+      end
+
+      // The names of the east group are moved in the union's second half, which holds the
+      // engine for that cycle.
+      if (direct_take && direct_conflict) begin
+        op_drop <= decode(outer_east_group);
+        union_phase <= 1'b1;
+        union_folded <= 1'b1;
+        union_keep <= outer_west_group;
+        union_drop <= outer_east_group;
       end
 
       if (direct_take) begin
