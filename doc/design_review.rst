@@ -370,3 +370,84 @@ Review of the seed pixel (final revision)
      - low
      - Listed under Limits of the seed; the drop still uses the true column.
      - ``+test=seed_order,seed_thresholds`` (offsets 63, 64 and 141)
+
+Closure of the base revision
+============================
+
+These items came from the full sign-off of run 06 and from reading its
+figures against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 6.1
+     - A group of four boundary partials closed by the end-of-scan flush left
+       16 cycles after its closing read, against 8.
+     - high
+     - Row-31 entries close as the scan passes them, row-31 boundary clusters
+       are handed to the merger before the row end, and the merger sums a
+       group's partials in one accumulate through a second read path. Every
+       case of the latency table now leaves within 8 cycles.
+     - ``+test=latency`` (every row of the latency table), ``+test=workload``; run 11
+   * - 6.2
+     - Beyond the table bound every run after the fourth was folded, even with
+       free entries.
+     - high
+     - The scan stalls where waiting frees a decode slot or a run queue place,
+       and folds only where no entry can be freed.
+     - ``+test=stalls``, ``+test=tables,beyond``
+   * - 6.3
+     - The floorplan script solved the die from each netlist, so the outline
+       moved with the RTL.
+     - medium
+     - Die and core are fixed at their freeze values, and the floorplan
+       check measures the utilization that results.
+     - ``make check-floorplan``; run 11 (49.70%)
+   * - 6.4
+     - Run 06 went to detailed routing with 30,067 tracks over the global
+       router's adjusted capacity.
+     - medium
+     - Bank 0 moved to the west edge, channels widened from 150 to 206 um and
+       the output pins moved to the north band (8,312 tracks on the frozen
+       netlist). The larger netlists after the latency changes came back to
+       13,443 to 29,988 tracks, and detailed routing ends with no violation.
+       Open.
+     - Run records 08 and 11
+   * - 6.5
+     - The outline counted 0.19 mm2 of tie cells without saying what they
+       drive.
+     - low
+     - Counted by load in the specification, section Sizing.
+     - Run 08 placed netlist
+   * - 6.6
+     - Four table mutants survived.
+     - medium
+     - Tests added for the ones that can show. The falling-edge hull clock
+       and the unread row-end flag cannot be seen at the ports.
+     - Mutants check, 26 of 30 and 16 of 20
+   * - 6.7
+     - The sdc and exceptions findings of run 06 and the missing
+       ``runs/signoff.csv``.
+     - low
+     - Rerun on the committed constraints (pass), and the figures recorded
+       with the full run.
+     - Sign-off of runs 08 and 11
+   * - 6.8
+     - The hand-off SDC read the sign-off command's helper file.
+     - low
+     - The hand-off views write each mode's constraints resolved, with every
+       port delay and its reference pin, and ``make handoff`` fails on a
+       ``source`` line.
+     - ``make handoff``
+   * - 6.9
+     - Run records did not name the worst paths or the clock figures.
+     - low
+     - Records from run 08 on list the worst setup and hold path of each mode
+       and corner, the insertion delay, skew and memory clock advance.
+     - Run records 08 and 11

@@ -59,7 +59,8 @@ $(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds $(call stamp,eco)
 	$(ECO_MAKE) do-6_report do-gds
 
 # HAND-OFF VIEWS
-# Each timing view and each mode's constraints come from a session of its own.
+# Each timing view and each mode's constraints come from a session of its own. The constraints are written
+# resolved, so they must not read any other file.
 handoff: $(HANDOFF_DIR)/hmm_top_pins.txt
 
 $(HANDOFF_DIR)/hmm_top_pins.txt: $(HANDOFF_RESULTS)/6_final.gds flow/scripts/handoff.tcl \
@@ -74,6 +75,7 @@ $(HANDOFF_DIR)/hmm_top_pins.txt: $(HANDOFF_RESULTS)/6_final.gds flow/scripts/han
 	    || exit 1; \
 	done
 	rm -rf $(HANDOFF_DIR)/work
+	! grep -n "^ *source " $(HANDOFF_DIR)/*.sdc
 	ls -l $(HANDOFF_DIR)
 
 # SCAN CHAINS OF THE FINAL LAYOUT
