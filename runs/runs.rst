@@ -116,3 +116,12 @@ adjusted capacity on Metal2 to Metal5. Area is the standard-cell area (fill excl
      - 19,868
      - 0
      - 3.31
+   * - 11
+     - all row-31 changes (``105fd31``), 146,178 cells
+     - ECO, GDS, full sign-off, own checks
+     - +0.094
+     - 0
+     - +0.097
+     - 29,988
+     - 0
+     - 3.38
