@@ -75,7 +75,7 @@ checks: xcheck xcheck-fails check-floorplan check-floorplan-fails
 
 # SIGN-OFF
 # The whole flow to the ECO layout and its hand-off views, the sign-off run, then the own checks, first for the
-# base revision and then for the final one.
+# base revision and then for the final one. The own checks all run, whichever of them fails.
 .PHONY: signoff-revision
 signoff:
 	status=0; \
@@ -86,7 +86,7 @@ signoff:
 signoff-revision: eco handoff power-sources layout-image
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN_NICKNAME) || status=1; \
-	$(MAKE) --no-print-directory checks check-layout check-layout-fails scan-shift scan-shift-fails \
+	$(MAKE) -k --no-print-directory checks check-layout check-layout-fails scan-shift scan-shift-fails \
 	  $(if $(FINAL_SOURCE),check-frozen check-frozen-fails) || status=1; \
 	exit $$status
 
