@@ -113,6 +113,12 @@ reason = "the configuration holding register is stable while the synchronized re
 
 [[crossing]]
 scheme = "qualified"
+from = ["u_apb.cfg_hold"]
+to = ["u_apb.thresholds"]
+reason = "the thresholds travel in the configuration holding register, which is stable while the synchronized request loads them into clk"
+
+[[crossing]]
+scheme = "qualified"
 from = ["u_apb.snapshot"]
 to = ["u_apb.apb_prdata"]
 reason = "the status snapshot is stable while the synchronized acknowledge loads it into pclk"
