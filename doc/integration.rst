@@ -122,6 +122,29 @@ trailer when the block is reset. Records already taken into an input stage
 are dropped with the reset, so a link can lose one or two triggers more
 than the one in progress.
 
+The clock enters at ``clk`` on the west edge at mid-height and reaches the
+registers through an own trunk and the tree. The insertion delay from the
+pin to the registers is given below for the layouts that were signed off.
+The Liberty views carry it, and a chip tree must allow for it.
+
+=========== ============= ============= =========================
+revision    slow (ns)     fast (ns)     skew at slow, fast (ns)
+=========== ============= ============= =========================
+base        3.77 to 3.89  1.70 to 1.89  0.13, 0.19
+final       3.55 to 3.68  1.58 to 1.79  0.13, 0.21
+=========== ============= ============= =========================
+
+Estimates
+=========
+
+These figures rest on estimates and are marked so in the run records:
+
+- The slow and fast SPEF are the flow's nominal extraction scaled by 1.11
+  and 0.89, as the sign-off timing scales it. The timing views follow.
+- Power and IR drop come from the workload run's activity without cell
+  delays, so glitch power is left out.
+- The IR drop assumes the chip's TopMetal2 feeds described under Power.
+
 Scan
 ====
 
@@ -134,8 +157,9 @@ the tester drives the resets directly. The SRAM ports are disabled while
 ========= ========================================= ==========================
 chain     content                                   length
 ========= ========================================= ==========================
-0 to 6    ``clk`` flops, by location west to east   3,704 or 3,705 each
-7         exactly the ``pclk`` flops                52
+0 to 6    ``clk`` flops, by location west to east   base 3,605 or 3,606 each,
+                                                    final 4,300 or 4,301
+7         exactly the ``pclk`` flops                base 52, final 180
 ========= ========================================= ==========================
 
 The ``shift`` SDC times ``scan_in[7]`` and ``scan_out[7]`` against
