@@ -131,7 +131,7 @@ The Liberty views carry it, and a chip tree must allow for it.
 revision    slow (ns)     fast (ns)     skew at slow, fast (ns)
 =========== ============= ============= =========================
 base        3.77 to 3.89  1.70 to 1.89  0.13, 0.19
-final       3.55 to 3.68  1.58 to 1.79  0.13, 0.21
+final       3.63 to 3.76  1.60 to 1.80  0.13, 0.20
 =========== ============= ============= =========================
 
 Estimates
