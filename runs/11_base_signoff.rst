@@ -110,7 +110,19 @@ for the missing ``runs/signoff.csv``, which this run wrote::
 
 Figures of the run: 262 cycles per trigger, worst record latency 8 cycles, 146,160 cells, cell area 3.38 mm2,
 124.8 mW on the workload, setup slack +0.139 ns and hold slack +0.079 ns. With the row removed and the
-figures recorded, the configuration was run again on the same layout (run 11a).
+figures recorded, the configuration was run again on the same layout as a release run (run 11a, from
+commit ``9cea0a6``, ``signoff run signoff/hmm.toml --release``)::
+
+    PASS  slack        39 of 39 items passed, 1004 s
+    PASS  drc          3 of 3 items passed, 2174 s
+    PASS  lvs          10 of 10 items passed, 3237 s
+    PASS  routing      6 of 6 items passed, 3550 s
+    PASS  mutants      2 of 2 items passed, 3907 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS hmm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+The own checks of ``make signoff`` passed on the same layout (listed above).
 
 Worst paths
 -----------

@@ -125,3 +125,21 @@ adjusted capacity on Metal2 to Metal5. Area is the standard-cell area (fill excl
      - 29,988
      - 0
      - 3.38
+   * - 11a
+     - run 11's layout, release run
+     - full sign-off with ``--release``: SIGNOFF PASS
+     - +0.139 (sign-off)
+     - 0
+     - +0.079 (sign-off)
+     - 
+     - 0
+     - 3.38
+   * - 12
+     - final revision, seed pixel (``6f566d1``), 177,108 cells
+     - ECO, GDS, full sign-off, own checks
+     - +0.080
+     - 0
+     - +0.099
+     - 16,649
+     - 0
+     - 
