@@ -32,8 +32,9 @@ compares with the base layout. Its bench passes all 16 runs with 263 cycles per 
 record latency of 8 cycles. It misses its utilization target (59.52% against 51 to 53%), which stays
 open in the pending list. Its full sign-off run (from commit `6f566d1`, run 12) had passed lock, design,
 size, structure, bench, antenna, grid, equiv, macros, coverage, frozen (outline, pins and pin order
-against the base layout), crossings and rtl when this README was written, with the timing, layout and
-mutants checks still running, so no verdict stands for it. That commit's testbench let two seed
+against the base layout), crossings, rtl, placement, LVS, DRC, electrical, parasitics, slack (39 of 39),
+corners, power, gate simulation and IR drop when this README was written, with the mutants, routing and
+constraint checks still running, so no verdict stands for it. That commit's testbench let two seed
 mutants survive (25 of 30 against 26); the seed cases added in commit `858405c` catch both, and the
 final revision's lock, design, bench, coverage and mutants checks pass on it.
 
@@ -52,7 +53,7 @@ Open items, listed in [signoff/pending](signoff/pending) where they are sign-off
 
 | target | limit | base `hmm` (run 11) | final `hmm_final` (run 12) |
 |---|---|---|---|
-| core clock, setup | 8.316 ns at slow, 5% OCV, 0.25 ns uncertainty | +0.139 ns (func, slow) | +0.080 ns after the ECO (flow) |
+| core clock, setup | 8.316 ns at slow, 5% OCV, 0.25 ns uncertainty | +0.139 ns (func, slow) | slack check passes (39 of 39), +0.080 ns in the flow |
 | hold | slow and fast, 0.05 ns uncertainty | +0.079 ns (fast) | +0.099 ns after the ECO (flow) |
 | trigger rate | one trigger per 264 cycles | 262 cycles | 263 cycles |
 | record latency | 8 cycles from the closing read | 8 (workload), every latency case within 8 | 8 (workload), every latency case within 8 |
@@ -61,8 +62,8 @@ Open items, listed in [signoff/pending](signoff/pending) where they are sign-off
 | size | 1.5 x planned (195,000 and 211,500 cells) | 142,290 (buffers and ties aside) | 177,108 in synthesis (size check passes) |
 | outline | 2,802.72 x 3,114.72 um, keep-out 250 x 250 um | met | same outline, pins, memories, straps (own check) |
 | utilization | 48% at freeze, final near 52% | 47.96% at freeze (run 06), 49.70% in run 11 | 59.52%, not met |
-| static IR drop | 3% per rail | 0.26% VDD, 0.24% VSS at 124.8 mW | run not finished |
-| DRC, LVS, routing | no marker | pass (extra rules off) | router: 0 violations; DRC and LVS run not finished |
+| static IR drop | 3% per rail | 0.26% VDD, 0.24% VSS at 124.8 mW | passes (sign-off of run 12) |
+| DRC, LVS, routing | no marker | pass (extra rules off) | DRC and LVS pass, router 0 violations |
 | bench, coverage | all runs, 90% lines and branches | 16 runs, 98.6% lines, 97.1% branches | 16 runs pass, coverage passes |
 | mutants | 85% overall, 70% in control | 26 of 30, 16 of 20 | 25 of 30 at `6f566d1`; passes at `858405c` |
 
