@@ -64,8 +64,8 @@ while the repository was updated under it, rebuilt the floorplan. Its figures ma
 The full sign-off of this layout (``signoff run signoff/hmm_final.toml``, from commit ``6f566d1``) had
 passed lock, design, size, structure, bench (16 runs), antenna, grid, equiv, macros, coverage, frozen,
 crossings, rtl, placement, lvs, drc, electrical, parasitics, slack (39 of 39), corners, power, gatesim and
-ir when this record was written; its mutants, routing and constraint checks had not finished, so it
-gives no verdict here. A first start of that run was killed by the kernel for memory while the
+ir, and had failed mutants (25 of 30 caught against 26), when this record was written; its routing and
+constraint checks had not finished, so it gives no verdict here. A first start of that run was killed by the kernel for memory while the
 base's release run was in its LVS step. On the testbench of that commit the mutants check of the
 function checks caught 25 of 30 (bar 26); two seed mutants survived and are caught by the seed cases of
 commit ``858405c``, on which lock, design, bench, coverage and mutants pass (``make function

@@ -33,9 +33,9 @@ record latency of 8 cycles. It misses its utilization target (59.52% against 51 
 open in the pending list. Its full sign-off run (from commit `6f566d1`, run 12) had passed lock, design,
 size, structure, bench, antenna, grid, equiv, macros, coverage, frozen (outline, pins and pin order
 against the base layout), crossings, rtl, placement, LVS, DRC, electrical, parasitics, slack (39 of 39),
-corners, power, gate simulation and IR drop when this README was written, with the mutants, routing and
-constraint checks still running, so no verdict stands for it. That commit's testbench let two seed
-mutants survive (25 of 30 against 26); the seed cases added in commit `858405c` catch both, and the
+corners, power, gate simulation and IR drop, and had failed mutants, when this README was written; its
+routing and constraint checks were still running, so no verdict stands for it. That commit's testbench
+let two seed mutants survive (25 of 30 against 26); the seed cases added in commit `858405c` catch both, and the
 final revision's lock, design, bench, coverage and mutants checks pass on it.
 
 Open items, listed in [signoff/pending](signoff/pending) where they are sign-off or own-check misses:
