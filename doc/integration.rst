@@ -20,15 +20,57 @@ view          content
 GDS           full layout, standard cells and SRAM macros merged
 LEF           abstract with pins, Metal1 to Metal5 obstructions and the
               TopMetal1 supply straps
-Liberty       one model per corner, slow (1.08 V, 125 C) and fast
-              (1.32 V, -40 C)
+Liberty       one model per corner, slow (1.08 V, 125 C), typical
+              (1.20 V, 25 C) and fast (1.32 V, -40 C)
 netlist       routed Verilog netlist
 SPEF          parasitics per corner
 SDC           one file per mode, ``func`` and ``shift``
+pin order     every signal pin with its edge, layer and position
+manifest      size and SHA-1 of every view above
 ============= =============================================================
 
 The SDC of each mode holds the clocks, the port budgets below and the
 crossing and reset exceptions with their reasons.
+
+Each timing model is written in a session that loads only its own corner's
+cell and SRAM libraries, because a model written with several corners loaded
+takes its delays from the wrong corner.
+
+Manifest
+--------
+
+``make handoff`` writes the manifest ``hmm_top.manifest`` beside the views.
+It has one line per view file, sorted by file name, with the name, the size
+in bytes and the SHA-1 digest. The target fails and writes no manifest when
+a view is missing or empty. The chip team can compare a delivery against it
+before the views are read. Each revision's manifest is copied below from the
+hand-off of its released commit.
+
+Base revision:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - file
+     - size (bytes)
+     - SHA-1
+   * - to be filled from the released commit's hand-off
+     -
+     -
+
+Final revision:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - file
+     - size (bytes)
+     - SHA-1
+   * - to be filled from the released commit's hand-off
+     -
+     -
 
 Pins
 ====
@@ -140,7 +182,8 @@ Estimates
 These figures rest on estimates and are marked so in the run records:
 
 - The slow and fast SPEF are the flow's nominal extraction scaled by 1.11
-  and 0.89, as the sign-off timing scales it. The timing views follow.
+  and 0.89, as the sign-off timing scales it. The typical SPEF is the
+  nominal extraction itself. The timing views follow.
 - Power and IR drop come from the workload run's activity without cell
   delays, so glitch power is left out.
 - The IR drop assumes the chip's TopMetal2 feeds described under Power.

@@ -60,23 +60,36 @@ $(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds $(call stamp,eco)
 
 # HAND-OFF VIEWS
 # Each timing view and each mode's constraints come from a session of its own. The constraints are written
-# resolved, so they must not read any other file.
-handoff: $(HANDOFF_DIR)/hmm_top_pins.txt
+# resolved, so they must not read any other file. The manifest lists size and SHA-1 of every view and is
+# written only when no view is missing or empty.
+HANDOFF_SESSIONS ?= slow typ fast func shift abstract
+HANDOFF_VIEWS     = hmm_top.gds hmm_top.v hmm_top.lef hmm_top_pins.txt hmm_top_func.sdc hmm_top_shift.sdc \
+  $(foreach corner,slow typ fast,hmm_top_$(corner).lib hmm_top_$(corner).spef)
+HANDOFF_MANIFEST  = $(HANDOFF_DIR)/hmm_top.manifest
 
-$(HANDOFF_DIR)/hmm_top_pins.txt: $(HANDOFF_RESULTS)/6_final.gds flow/scripts/handoff.tcl \
+handoff: $(HANDOFF_MANIFEST)
+
+$(HANDOFF_MANIFEST): $(HANDOFF_RESULTS)/6_final.gds flow/scripts/handoff.tcl \
   constraints/hmm_func.sdc constraints/hmm_shift.sdc
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/work
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/hmm_top.gds
 	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF_DIR)/hmm_top.v
-	for view in slow fast func shift abstract; do \
+	for view in $(HANDOFF_SESSIONS); do \
 	  $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$$view \
 	    HMM_HANDOFF_VIEW=$$view HMM_HANDOFF_DIR=$(HANDOFF_DIR) HMM_HANDOFF_DB=$(HANDOFF_RESULTS)/6_final.odb \
 	    || exit 1; \
 	done
 	rm -rf $(HANDOFF_DIR)/work
 	! grep -n "^ *source " $(HANDOFF_DIR)/*.sdc
-	ls -l $(HANDOFF_DIR)
+	cd $(HANDOFF_DIR) && status=0 && for view in $(HANDOFF_VIEWS); do \
+	  test -s $$view || { echo "Hand-off view $$view is missing or empty."; status=1; }; \
+	done && test $$status -eq 0
+	cd $(HANDOFF_DIR) && for view in $(sort $(HANDOFF_VIEWS)); do \
+	  echo "$$view $$(stat -c %s $$view) $$(sha1sum $$view | cut -d ' ' -f 1)"; \
+	done > $@.part
+	mv $@.part $@
+	cat $@
 
 # SCAN CHAINS OF THE FINAL LAYOUT
 scan-chains: $(SCAN_DIR)/chains.txt

@@ -1,7 +1,7 @@
 set view $::env(HMM_HANDOFF_VIEW)
 set folder $::env(HMM_HANDOFF_DIR)
 set design $::env(DESIGN_NAME)
-set corner_libraries [dict create slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)]
+set corner_libraries [dict create slow $::env(SLOW_LIB_FILES) typ $::env(TYP_LIB_FILES) fast $::env(FAST_LIB_FILES)]
 
 # Each session loads one corner, because a timing model written with several
 # corners loaded takes clock-to-output delays from the slowest of them.
@@ -20,12 +20,17 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] parasitics.tcl]
 
 switch -- $view {
-  slow - fast {
+  slow - typ - fast {
     # PARASITICS
+    # The typical view takes the nominal extraction unscaled.
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $folder/work/${design}_nominal.spef
-    set factor [dict get $::env(HMM_SPEF_SCALE) $view]
-    scale_spef $folder/work/${design}_nominal.spef $folder/${design}_$view.spef $factor
+    if {$view eq "typ"} {
+      write_spef $folder/${design}_typ.spef
+    } else {
+      write_spef $folder/work/${design}_nominal.spef
+      set factor [dict get $::env(HMM_SPEF_SCALE) $view]
+      scale_spef $folder/work/${design}_nominal.spef $folder/${design}_$view.spef $factor
+    }
 
     # TIMING MODEL
     # The port drivers stay out of the model, or every arc from an input
