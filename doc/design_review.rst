@@ -11,8 +11,13 @@ then stood. The fixes are part of the specification, and each
 finding names the testbench run (``+test=NAME``, with ``+seed=N`` where it
 is not the default) or the layout run record that covers it. Every
 testbench run also checks each record and trailer against the reference
-model, the closing-row order and the stream handshake. The status gives the
-result where the figures show it.
+model, the closing-row order and the stream handshake.
+
+The last column also gives the outcome and the run that gave it. The
+testbench runs of the base passed in the sign-off bench of the release run
+11a (16 of 16 items, commit ``9cea0a6``). Those of the final revision, the
+seed runs among them, passed in the sign-off bench of run 12 (16 of 16
+items, commit ``6f566d1``).
 
 First review
 ============
@@ -35,8 +40,8 @@ First review
        condition, listed as a deviation.
      - ``+test=workload`` and ``+test=workload +seed=9`` (263
        clusters) within all three conditions,
-       ``+test=beyond`` (320 clusters) beyond them. Met, 263 cycles per
-       trigger on the workload run.
+       ``+test=beyond`` (320 clusters) beyond them. Met, 262 cycles per
+       trigger on the workload run (run 11a).
    * - 2
      - Six pixels per bank in each of rows 22 to 30 (even) close 48 clusters
        in each of five rows, and the scan stalls to about 420 cycles.
@@ -44,7 +49,7 @@ First review
      - Output queue of ``OUTPUT_DEPTH`` (16) records and the windowed
        condition of at most 8k + 16 closing in k rows.
      - ``+test=workload`` bunched within the window, ``+test=beyond``
-       beyond it, ``+test=backpressure``.
+       beyond it, ``+test=backpressure``. Passed in run 11a.
    * - 3
      - Six lines per boundary touch it in rows 0 to 10 and run to row 31.
        24 groups wait, a bounded pool fills and the scan never drains.
@@ -55,7 +60,7 @@ First review
        waits for a group.
      - ``+test=workload`` and ``+test=boundaries`` with 28 boundary
        groups open from row 6 to rows 20 to 31, exact records and no
-       hang.
+       hang. Passed in run 11a.
    * - 4
      - Six pixels in row 9 at bank columns 100 to 115 and one in row 10 at
        column 4 need a seventh entry at row 10 segment 0.
@@ -64,7 +69,7 @@ First review
        2 x ``TABLE_DEPTH`` entries (see case 2.1).
      - ``+test=workload`` and ``+test=boundaries`` at the bound (four
        runs at the east end, four at the west end of the next row),
-       overflow count 0.
+       overflow count 0. Passed in run 11a.
    * - 5
      - Pixels at row 4 column 15 and row 5 column 16 are 8-connected, but
        the first entry closed before the second was read.
@@ -73,7 +78,7 @@ First review
        one column.
      - ``+test=boundaries`` and ``+test=boundaries +seed=3``, diagonal
        pairs over all seven segment boundaries of all eight banks, both
-       directions.
+       directions. Passed in run 11a.
    * - 6
      - Six entries and seven runs merging in one cycle take 7.4 to 7.9 ns at
        slow with the charge sum in the loop.
@@ -81,7 +86,9 @@ First review
      - The table takes one run per cycle against the registered hulls,
        and the accumulator applies one shared update per cycle outside
        the loop.
-     - Placed timing run on the reworked netlist. Open, not yet measured.
+     - Routed slack of the table loop at slow (``make loops``). Met,
+       +1.49 ns in run 06, +1.50 ns in run 11 and +1.49 ns in run 12,
+       against the 1.25 ns kept spare.
    * - 7
      - Eight runs against a full table decide the stall last in the loop,
        and it must reach eight scanners over about 1.9 mm.
@@ -91,7 +98,7 @@ First review
        behind a skid buffer.
      - ``+test=beyond`` with random ``m_axis_tready`` (60%), checks an
        overflow count of 16 in the trailer and ERRORS[23:16] and the
-       sums kept.
+       sums kept. Passed in run 11a.
    * - 8
      - A core reset while chip A has sent ``last`` for N + 1 and chip B is
        halfway through it joins A's N + 2 with B's N + 1 for good.
@@ -101,7 +108,7 @@ First review
      - ``+test=resets`` (core reset in mid-traffic, link 5 slow, link 0
        fast), ``+test=triggers`` with lost and repeated ``last``.
        Records held in an input stage are lost with the reset, listed as
-       a deviation.
+       a deviation. Passed in run 11a.
    * - 9
      - Two writes during a core reset leave the toggle unchanged, and the
        core runs on values that APB does not read back.
@@ -111,19 +118,20 @@ First review
        asynchronous reset.
      - ``+test=resets``, ``+test=config_resets`` (``rst_n`` at each of
        24 ``clk`` cycles of a CTRL write, ``presetn`` at each of 10 half
-       ``pclk`` cycles), ``+test=apb``.
+       ``pclk`` cycles), ``+test=apb``. Passed in run 11a.
    * - 10
      - A track from column 120 to 260 with its seed at 258 reported an
        offset saturated at 31, inside another chip.
      - medium
      - 6-bit column offset, exact up to 64 columns, and the drop uses the
        seed's true chip. The limit is in the specification.
-     - Final revision, not built.
+     - ``+test=seed_order,seed_thresholds`` (offsets 63, 64 and 141,
+       drop by the seed's true chip). Passed in run 12.
    * - 11
      - All 64 record bits were assigned, leaving no room for a split flag.
      - low
      - No record carries the flag. The trailer counts overflow runs.
-     - ``+test=beyond``, trailer overflow count.
+     - ``+test=beyond``, trailer overflow count. Passed in run 11a.
    * - 12
      - 0.85 mm2 of cells in 2.9 x 1.5 mm is 45.3%, and the strip row leaves
        21 um for the merger.
@@ -131,8 +139,14 @@ First review
      - Width from the strip row and sized west and east regions, height
        solved for 48%, unit estimates raised.
      - Run records *Run 01: trial synthesis of the first full RTL* and
-       *Run 02: trial placement of the first netlist*. Open, the block is
-       about 122,000 cells against the ceiling of 91,500.
+       *Run 02: trial placement of the first netlist*. The outline was
+       fixed at RTL freeze (47.96% in run 06), and the base fills 49.70%
+       of it (run 11). The planned size was corrected to 130,000 cells
+       (base) and 141,000 (final revision), and the size check passed
+       with 142,289 cells against the ceiling of 195,000 (run 11a) and
+       on the final revision (177,108 cells in synthesis) against 211,500
+       (run 12). The final revision fills 59.52% of the outline against
+       51 to 53% (run 12), which stands as a pending miss.
    * - 13
      - ``A_DIN`` hold of 1.02 ns against 0.29 ns of early clock-to-output
        needs two delay cells on about 700 nets.
@@ -140,9 +154,13 @@ First review
      - Memory clocks lead their interface registers by at least 1.0 ns
        (slow) and 0.5 ns (fast), from a buffer per bank one trunk level
        above the column buffers.
-     - Clock tree run record, hold at slow and fast with the count of
-       hold buffers. Open, the trial after routing gave 0.99 ns (slow)
-       and 0.36 ns (fast).
+     - Clock tree figures of the run records and the sign-off slack
+       check. The least advance is 0.929 ns (slow) and 0.427 ns (fast)
+       in run 11, and 0.925 ns and 0.416 ns in run 12, short of the
+       bound. Hold repair covered the short inputs (159 at slow and 195
+       at fast of 4,960 before repair, run 11), and hold passed at every
+       corner in run 11a (worst +0.079 ns) and run 12. The hold buffers
+       on the memory inputs were not counted.
 
 Second review
 =============
@@ -165,7 +183,7 @@ Second review
        scan now stalls where waiting frees an entry, and folds only where
        none can be freed.
      - ``+test=workload``, ``+test=boundaries``, ``+test=stalls`` and
-       ``+test=tables,beyond``.
+       ``+test=tables,beyond``. Passed in run 11a.
    * - 2.2
      - A pixel at column 0 of bank 1 in row r and one at column 127 of bank
        0 in row r + 1 leave as two records, because the entry closed and was
@@ -174,7 +192,8 @@ Second review
      - Boundary joins are made at the end of each row, and groups carry
        numbers independent of table entries.
      - ``+test=boundaries`` (contacts on all seven boundaries, rows 1/2,
-       5/6 and 15/16), ``+test=workload`` latency triggers.
+       5/6 and 15/16), ``+test=workload`` latency triggers. Passed in
+       run 11a.
    * - 2.3
      - 19 clusters closing in row 6, finished in banks 5 to 7 by segment 5
        but ordered behind bank 0's segment 7, fill the queue and hang the
@@ -184,7 +203,7 @@ Second review
        deviation.
      - Every run checks the closing-row order, with
        ``+test=backpressure``, ``+test=backpressure +seed=9`` and
-       ``+test=beyond`` filling the queue.
+       ``+test=beyond`` filling the queue. Passed in run 11a.
    * - 2.4
      - After a core reset link 0 offers N + 2 while the others fill N + 1,
        and N + 1 never completes. A lost ``last`` does the same.
@@ -192,7 +211,8 @@ Second review
      - A newer tag ends the link's part of the trigger being filled, which
        is sent with the tag-mismatch flag.
      - ``+test=triggers`` (link 12 skips two triggers, every link skips
-       one), ``+test=resets``, mismatch flags and ERRORS[7:0].
+       one), ``+test=resets``, mismatch flags and ERRORS[7:0]. Passed in
+       run 11a.
    * - 2.5
      - Five entries of one cluster in bank 1, joined only through bank 0,
        close together at the end of row 31. Read one per cycle, the record
@@ -200,16 +220,18 @@ Second review
      - high
      - The merger accumulates the partials of one group one per cycle
        and sends the record 3 cycles after the last one.
-     - ``+test=latency``: the four partials now leave after 8 cycles, and
-       the workload's worst record after 8. Three row-31 cases remain above
-       8 (rows 4.1 to 4.3).
+     - ``+test=latency``: the four partials leave after 8 cycles. Met in
+       run 11, where no case of the latency run is above 8 cycles (rows
+       4.1 to 4.3 were fixed), and the workload's worst record took 8
+       cycles in run 11a.
    * - 2.6
      - Two pixels of ToT 9 at module columns 127 and 128 with thresholds 5
        and 12 are sent or dropped depending on the tie.
      - medium
      - Tie rule in the specification (lowest module row, then lowest
        column), built in the final revision.
-     - ``+test=seed_order,seed_thresholds`` (final revision).
+     - ``+test=seed_order,seed_thresholds`` (final revision). Passed in
+       run 12.
 
 Review of the scan stall and end-of-scan change
 ===============================================
@@ -229,7 +251,7 @@ Review of the scan stall and end-of-scan change
        as a second record.
      - high
      - An entry that merged another in row 31 closes at the row end.
-     - ``+test=latency`` (bar cases), ``+test=stalls``
+     - ``+test=latency`` (bar cases), ``+test=stalls``. Passed in run 11a.
    * - 3.2
      - The 43-cycle end-of-scan group holds the next trigger's scan through the
        output queue, so 264 cycles per trigger is missed inside the three rate
@@ -237,34 +259,38 @@ Review of the scan stall and end-of-scan change
      - high
      - End-of-scan groups now leave within 8 cycles (direct row-31 partials,
        several partials per accumulate), so the queue no longer backs up.
-     - ``+test=latency``, ``+test=workload`` (262 cycles per trigger)
+     - ``+test=latency``, ``+test=workload``. Met, 262 cycles per trigger
+       in run 11a.
    * - 3.3
      - An interior record waits 9 cycles behind a segment of four runs and 13
        behind a run carried to segment 7.
      - medium
      - Not fixed: the close position moves by whole segments. Listed under
        Deviations with both figures.
-     - Listed, no bench run asserts it
+     - Open, listed under Deviations. No bench run asserts it, and the
+       workload's worst record took 8 cycles in run 11a.
    * - 3.4
      - A boundary entry that finds no free record splits one cluster into more
        than two records, and the count rule was open.
      - medium
      - The specification states that such an entry is placed again at a later
        row end and counted once.
-     - ``+test=tables,beyond`` (totals and overflow count)
+     - ``+test=tables,beyond`` (totals and overflow count). Passed in run
+       11a.
    * - 3.5
      - A store that keeps every cluster whole needs 64 entries per bank, not
        128.
      - low
      - Corrected with its derivation.
-     - Specification, Beyond the bound
+     - Specification, section Beyond the bound. A corrected derivation,
+       which no run measures.
    * - 3.6
      - The hull of a folded run was not specified, and one reading puts two
        clusters in one record.
      - low
      - A folded run widens its target's hull; listed as a deviation beyond the
        bound.
-     - ``+test=stalls`` (rows beyond the table)
+     - ``+test=stalls`` (rows beyond the table). Passed in run 11a.
 
 Review of the direct row-31 partials
 ====================================
@@ -289,7 +315,7 @@ Review of the direct row-31 partials
        facing column in row 31 now closes as the scan passes it and the
        merger unites and places its edge before the row end, so the cluster
        leaves as one record within 8 cycles (14 before).
-     - ``+test=latency`` (case of the split group)
+     - ``+test=latency`` (case of the split group). Passed in run 11a.
    * - 4.2
      - A row-31 chain that meets two different groups waits for their union and
        takes 9 to 10 cycles.
@@ -297,7 +323,8 @@ Review of the direct row-31 partials
      - Fixed: the group store has a second read path, and the chain's
        accumulate adds both groups and its own sum in one step, 8 cycles
        (10 before). The merger grew by about 3,000 cells.
-     - ``+test=latency`` (chain between two placed groups)
+     - ``+test=latency`` (chain between two placed groups). Passed in run
+       11a.
    * - 4.3
      - An entry with a record that merges an entry without one in row 31 waits
        for the row end.
@@ -305,14 +332,16 @@ Review of the direct row-31 partials
      - Fixed: such an entry is placed through its own record and closes at
        the row end ahead of the row end report, 7 cycles. The table loop moved
        by up to 0.12 ns in synthesis, within the spread of unchanged logic.
-     - ``+test=latency`` (entry with a record merging one without)
+     - ``+test=latency`` (entry with a record merging one without).
+       Passed in run 11a, and the table loop kept +1.50 ns after routing
+       (run 11).
    * - 4.4
      - A lone pixel on a boundary column in row 31 waits for the end of the
        scan, 9 or more cycles.
      - low
      - Fixed: the group finishes when row end 31 is decided, 7 cycles at bank
        2 column 0 and 8 at bank 5 column 127.
-     - ``+test=latency`` (pixel on bank 2 column 0)
+     - ``+test=latency`` (pixel on bank 2 column 0). Passed in run 11a.
 
 Review of the seed pixel (final revision)
 =========================================
@@ -332,44 +361,46 @@ Review of the seed pixel (final revision)
      - medium
      - A trigger whose scan started before the reset keeps its copy. Later
        triggers see the reset values.
-     - ``+test=seed_resets`` (final revision)
+     - ``+test=seed_resets`` (final revision). Passed in run 12.
    * - 5.2
      - A write in progress when ``presetn`` falls had two outcomes.
      - medium
      - Both endings are defined: an abandoned access has no effect, an access
        held through the reset completes after it.
-     - ``+test=seed_resets``
+     - ``+test=seed_resets``. Passed in run 12.
    * - 5.3
      - ``presetn`` during the core's configuration load after ``rst_n`` let the
        first trigger use values that reads no longer return.
      - medium
      - The specification gives this overlap its own row: the first trigger may
        use the older values.
-     - ``+test=seed_resets`` (sweep across the load)
+     - ``+test=seed_resets`` (sweep across the load). Passed in run 12.
    * - 5.4
      - Two writes either side of the scan start had two answers.
      - low
      - A write after the scan start does not change the trigger's copy.
-     - ``+test=seed_order,seed_thresholds``
+     - ``+test=seed_order,seed_thresholds``. Passed in run 12.
    * - 5.5
      - The write timing rested on the scan start, which the ports do not
        show.
      - low
      - Stated from what the ports show (E + 8 and the first word of the
        trigger).
-     - ``+test=seed_order,seed_thresholds``
+     - ``+test=seed_order,seed_thresholds``. Passed in run 12.
    * - 5.6
      - Beyond the bound a partial that leaves as its own record is judged on
        its own seed and can be dropped while the cluster's seed passes.
      - low
      - Listed under Limits of the seed.
-     - ``+test=seed_order,seed_thresholds`` (trigger beyond the bound)
+     - ``+test=seed_order,seed_thresholds`` (trigger beyond the bound).
+       Passed in run 12.
    * - 5.7
      - The saturated column offset loses the seed position for clusters 64 or
        more columns wide.
      - low
      - Listed under Limits of the seed; the drop still uses the true column.
-     - ``+test=seed_order,seed_thresholds`` (offsets 63, 64 and 141)
+     - ``+test=seed_order,seed_thresholds`` (offsets 63, 64 and 141).
+       Passed in run 12.
 
 Closure of the base revision
 ============================
@@ -394,21 +425,24 @@ figures against the requirements.
        are handed to the merger before the row end, and the merger sums a
        group's partials in one accumulate through a second read path. Every
        case of the latency table now leaves within 8 cycles.
-     - ``+test=latency`` (every row of the latency table), ``+test=workload``; run 11
+     - ``+test=latency`` (every row of the latency table),
+       ``+test=workload``. Met in run 11, passed in run 11a with the
+       worst record at 8 cycles.
    * - 6.2
      - Beyond the table bound every run after the fourth was folded, even with
        free entries.
      - high
      - The scan stalls where waiting frees a decode slot or a run queue place,
        and folds only where no entry can be freed.
-     - ``+test=stalls``, ``+test=tables,beyond``
+     - ``+test=stalls``, ``+test=tables,beyond``. Passed in run 11a.
    * - 6.3
      - The floorplan script solved the die from each netlist, so the outline
        moved with the RTL.
      - medium
      - Die and core are fixed at their freeze values, and the floorplan
        check measures the utilization that results.
-     - ``make check-floorplan``; run 11 (49.70%)
+     - ``make check-floorplan``. Passed in run 11 (49.70%, 40 to 52%
+       allowed). The final revision fails it at 59.52% (run 12).
    * - 6.4
      - Run 06 went to detailed routing with 30,067 tracks over the global
        router's adjusted capacity.
@@ -417,37 +451,46 @@ figures against the requirements.
        the output pins moved to the north band (8,312 tracks on the frozen
        netlist). The larger netlists after the latency changes came back to
        13,443 to 29,988 tracks, and detailed routing ends with no violation.
-       Open.
-     - Run records 08 and 11
+     - Run records 08, 11 and 12. The overflow stays open (29,988 tracks
+       in run 11, 16,649 in run 12), but the routing, drc and lvs checks
+       passed in run 11a, and drc and lvs in run 12, whose routing check
+       did not finish.
    * - 6.5
      - The outline counted 0.19 mm2 of tie cells without saying what they
        drive.
      - low
      - Counted by load in the specification, section Sizing.
-     - Run 08 placed netlist
+     - Counted on the placed netlist of run 08 (26,083 tie cells). Not
+       recounted on later runs.
    * - 6.6
      - Four table mutants survived.
      - medium
      - Tests added for the ones that can show. The falling-edge hull clock
        and the unread row-end flag cannot be seen at the ports.
-     - Mutants check, 26 of 30 and 16 of 20
+     - Mutants check. Passed in run 11a, 26 of 30 and 16 of 20 control
+       mutants. The final revision caught 25 of 30 in run 12 and failed.
+       The seed cases of commit ``858405c`` catch its two seed survivors,
+       and the function checks pass on that commit.
    * - 6.7
      - The sdc and exceptions findings of run 06 and the missing
        ``runs/signoff.csv``.
      - low
      - Rerun on the committed constraints (pass), and the figures recorded
        with the full run.
-     - Sign-off of runs 08 and 11
+     - Sign-off of runs 08 and 11. Passed in run 11 (sdc 23 of 23,
+       exceptions 3 of 3), which wrote the figures. The record check
+       passed in run 11a.
    * - 6.8
      - The hand-off SDC read the sign-off command's helper file.
      - low
      - The hand-off views write each mode's constraints resolved, with every
        port delay and its reference pin, and ``make handoff`` fails on a
        ``source`` line.
-     - ``make handoff``
+     - ``make handoff``. Passed on the layout of run 11, whose two SDC
+       files hold no ``source`` line.
    * - 6.9
      - Run records did not name the worst paths or the clock figures.
      - low
      - Records from run 08 on list the worst setup and hold path of each mode
        and corner, the insertion delay, skew and memory clock advance.
-     - Run records 08 and 11
+     - Run records 08, 11 and 12. Done from run 08 on.

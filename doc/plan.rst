@@ -516,7 +516,9 @@ slack                                           +1.68
 =============================================== ==========
 
 Without the advance the slack is 0.68 ns, which still leaves no room for
-logic ahead of the register.
+logic ahead of the register. The routed trees give less advance than the
+1.00 ns above (see Memory clock advance). With the least of them, 0.929 ns
+in run 11, the slack is 1.605 ns.
 
 Deviations
 ==========
@@ -553,8 +555,15 @@ last five are open.
 - **Reset in mid-traffic.** A core reset drops the records already held in
   an input stage's two skid entries. If those held the ``last`` of one or
   two later triggers, that link loses more than one trigger.
-- **Size.** The block is well above the planned 30,500 cells and the
-  sign-off ceiling of 1.5 x 61,000 = 91,500 cells (see Sizing).
+- **Size.** The block is well above the requirement's estimates of 30,500
+  cells for the base and about 33,000 for the final revision. The planned
+  size was corrected to 130,000 cells for the base at RTL freeze and to
+  141,000 for the final revision, so the sign-off ceilings are 195,000 and
+  211,500 cells (1.5 times the planned size, see Sizing). The base of run 11
+  synthesizes to 146,178 cells, 142,289 with buffers and ties aside, and
+  passed the size check in its release run (run 11a). The final revision of
+  run 12 synthesizes to 177,108 cells and passed the size check of its
+  sign-off run.
 
 Resets, clocks and modes
 ========================
@@ -764,8 +773,22 @@ input paths the same time, which they can spend because their setup is
 negative on address and data, at most 0.85 ns on the enables, and every
 one of them starts at a register.
 
-The trial after routing gave 0.99 ns at slow and 0.36 ns at fast, so both
-targets are still short.
+The routed trees miss both bounds by a little. The least advance of a bank
+is 0.929 ns at slow and 0.427 ns at fast in run 11 (base), and 0.925 ns and
+0.416 ns in run 12 (final revision), from the clock reports in the run
+records.
+
+The hold at the memory inputs does not depend on the bound, because hold
+repair pads every input that the advance leaves short, and the bound only
+sets how many inputs need it. Run 11's clock report, taken after the tree
+and ahead of repair, counts 159 of the 4,960 memory inputs below the 0.10 ns
+hold margin at slow (worst -0.068 ns) and 195 at fast (worst +0.006 ns).
+After routing, the sign-off slack check passed hold in both modes at the
+slow, typical and fast corners (run 11a, worst +0.079 ns at fast, between
+two scanner registers), and it passed on the final revision's layout as well
+(run 12, 39 of 39 items). We did not count the delay cells that repair put on
+the memory inputs, and no report lists the routed hold slack of the memory
+inputs on their own.
 
 Power grid
 ==========

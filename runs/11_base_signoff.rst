@@ -48,7 +48,11 @@ Clock tree (flow report after the tree, ns; cells, mean, late and skew at the re
     fast   clk       25239    1.697    1.780    1.886    0.189
 
 The memory clock advance was 0.929 to 1.038 ns at slow (mean 0.971) and 0.427 to 0.496 ns at fast
-(mean 0.458).
+(mean 0.458). The same report, taken ahead of hold repair, counts the memory inputs that the advance
+leaves below the flow's hold margin::
+
+    Memory inputs below the hold margin of 0.10 ns at slow: 159 of 4960, worst slack -0.068 ns
+    Memory inputs below the hold margin of 0.10 ns at fast: 195 of 4960, worst slack 0.006 ns
 
 Own checks on this layout, each with its fault case::
 
