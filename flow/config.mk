@@ -57,6 +57,14 @@ export HMM_SCAN_BAND        = 40
 export HMM_SCAN_FANOUT      = 8
 export HMM_SCAN_BUFFER      = sg13g2_buf_4
 
+# Nearby constant loads share a tie cell after global placement. A tie only
+# holds a constant, so the kit's default fanout limit of 8 binds it. Loads
+# within a 40 um square keep a tie net under about 100 um of wire, some 50 fF
+# with its pins against the default limit of 300 fF.
+export HMM_TIE_SHARE_TCL    = $(HMM_ROOT)/flow/scripts/tie_share.tcl
+export HMM_TIE_FANOUT       = 8
+export HMM_TIE_REACH        = 40
+
 # CLOCK TREE
 # cts.tcl builds the trunk and hands only the tap and gate nets to the tree builder.
 # cts_repair.tcl balances the taps, reads the SDC again with the tree and repairs.

@@ -34,7 +34,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(SYNTH_NETLIST) $(call stamp,floorplan)
 
 place: $(FLOW_RESULTS)/3_3_place_gp.odb
 
-STAMP_FILES_place = flow/scripts/scan_stitch.tcl
+STAMP_FILES_place = flow/scripts/scan_stitch.tcl flow/scripts/tie_share.tcl
 
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(call stamp,place)
 	rm -f $(FLOW_RESULTS)/3_*

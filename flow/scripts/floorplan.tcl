@@ -36,8 +36,8 @@ set margin_y [snap_up $::env(HMM_CORE_MARGIN) $row_height]
 set pin_halo $::env(HMM_PIN_HALO)
 
 # STANDARD-CELL AREA
-# Flops are counted at the area of their scan twins, each tie load gets its
-# own tie cell, and every signal port gets a buffer, because all of these are
+# Flops are counted at the area of their scan twins, tie loads share a tie
+# cell up to the tie fanout, and every signal port gets a buffer, because all of these are
 # in place by global placement. Timing-driven placement replaces the buffers
 # of synthesis by its own, which the repair allowance (a share of the logic,
 # measured on a placed netlist) stands for.
@@ -59,7 +59,7 @@ foreach inst [$block getInsts] {
         incr loads [expr {[llength [[$iterm getNet] getITerms]] - 1 + [llength [[$iterm getNet] getBTerms]]}]
       }
     }
-    set tie_area [expr {$tie_area + $loads * $area}]
+    set tie_area [expr {$tie_area + ceil($loads / double($::env(HMM_TIE_FANOUT))) * $area}]
     continue
   }
   if {[string match sg13g2_buf_* $name]} {

@@ -298,6 +298,7 @@ if {[llength $inverted_loads] > 0} {
 }
 build_tree $root $true_loads scan_en
 global_connect
+source $::env(HMM_TIE_SHARE_TCL)
 
 # LEGALIZATION
 # The tree's buffers sit on top of their loads, and global placement leaves
