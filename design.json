@@ -68,7 +68,7 @@
       "+test=resets",
       "+test=config_resets",
       "+test=workload +seed=9",
-      "+test=latency",
+      "+test=latency,interior",
       "+test=stalls"
     ],
     "timescale": "1ns/1ps"

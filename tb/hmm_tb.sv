@@ -701,6 +701,7 @@ module hmm_tb;
   endtask
 
   `include "hmm_row31_cases.svh"
+  `include "hmm_interior_cases.svh"
 
   task automatic test_latency();
     bit [4:0] tag;
@@ -1719,6 +1720,7 @@ module hmm_tb;
         case (tests[index])
           "workload": test_workload();
           "latency": test_latency();
+          "interior": test_interior();
           "boundaries": test_boundaries();
           "backpressure": test_backpressure();
           "beyond": test_beyond();

@@ -1,0 +1,227 @@
+  // INTERIOR RECORDS BEHIND DENSE AND CARRIED SEGMENTS
+  int subject_rows[$];                         // single-pixel records that a case must measure
+  int subject_columns[$];
+  int interior_misses;
+  string interior_missed;
+
+  function automatic void subject_at(hmm_hitmap map, int bank, int row, int column);
+    maps.run_at(map, bank, row, column, column);
+    subject_rows.push_back(row);
+    subject_columns.push_back(BANK_COLUMNS * bank + column);
+  endfunction
+
+  // A single pixel at row, closing in row + 1 at the given segment, with four runs of row + 1 in
+  // segment - offset. The four runs hang from a bar in row or are joined by a bar in row + 2, and
+  // both forms go on to row + 3 so that their record leaves well after the subject.
+  function automatic void dense_behind(hmm_hitmap map, int bank, int row, int segment, int offset, bit joined_above);
+    int base;
+    base = 16 * (segment - offset);
+    subject_at(map, bank, row, 16 * segment + 14);
+    for (int run = 0; run < 4; run++) maps.run_at(map, bank, row + 1, base + 2 + 3 * run, base + 2 + 3 * run);
+    if (joined_above) begin
+      maps.run_at(map, bank, row, base + 1, base + 12);
+      maps.run_at(map, bank, row + 2, base + 2, base + 2);
+    end else begin
+      maps.run_at(map, bank, row + 2, base + 2, base + 11);
+    end
+    maps.run_at(map, bank, row + 3, base + 2, base + 2);
+  endfunction
+
+  // A single pixel at row and a run of row + 1 from segment first to segment last. Side 0 puts the
+  // pixel behind the run, closing at segment first. Side 1 puts it west of the run, closing at
+  // segment first - 1, and side 2 east of it, closing at segment last.
+  function automatic void carried_beside(hmm_hitmap map, int bank, int row, int first, int last, int side);
+    maps.run_at(map, bank, row + 1, 16 * first + 4, 16 * last + 9);
+    case (side)
+      0: subject_at(map, bank, row, 16 * first + 2);
+      1: subject_at(map, bank, row, 16 * first - 6);
+      default: subject_at(map, bank, row, 16 * last + 12);
+    endcase
+  endfunction
+
+  // Both rows at the table bound. Row keeps the subject in segment 0 and three runs in segment 7
+  // hanging from a bar in row - 1, and row + 1 opens four runs in segment 0 that a bar in row + 2
+  // joins. With carry set, the fourth run of row + 1 goes on to segment 7 and joins the upper comb.
+  function automatic void dense_rows(hmm_hitmap map, int bank, int row, bit carry);
+    subject_at(map, bank, row, 1);
+    maps.run_at(map, bank, row - 1, 113, 122);
+    for (int run = 0; run < 3; run++) maps.run_at(map, bank, row, 114 + 3 * run, 114 + 3 * run);
+    for (int run = 0; run < 3; run++) maps.run_at(map, bank, row + 1, 4 + 2 * run, 4 + 2 * run);
+    if (carry) maps.run_at(map, bank, row + 1, 10, 126);
+    else maps.run_at(map, bank, row + 1, 10, 10);
+    maps.run_at(map, bank, row + 2, 4, carry ? 8 : 10);
+  endfunction
+
+  // Beyond the table bound: four runs in each of the segments 0 to count - 1 of row + 1, all under
+  // one bar of row, and the subject just east of the bar.
+  function automatic void dense_segments(hmm_hitmap map, int bank, int row, int count);
+    maps.run_at(map, bank, row, 1, 16 * count - 1);
+    for (int segment = 0; segment < count; segment++)
+      for (int run = 0; run < 4; run++)
+        maps.run_at(map, bank, row + 1, 16 * segment + 2 + 3 * run, 16 * segment + 2 + 3 * run);
+    maps.run_at(map, bank, row + 2, 2, 2);
+    maps.run_at(map, bank, row + 3, 2, 2);
+    subject_at(map, bank, row, 16 * count + 3);
+  endfunction
+
+  // Beyond the table bound: eight runs in segment first of row + 1 under a bar of row, and the
+  // subject closing at segment close.
+  function automatic void eight_runs(hmm_hitmap map, int bank, int row, int first, int close);
+    maps.run_at(map, bank, row, 16 * first + 1, 16 * first + 15);
+    for (int run = 0; run < 8; run++) maps.run_at(map, bank, row + 1, 16 * first + 1 + 2 * run, 16 * first + 1 + 2 * run);
+    maps.run_at(map, bank, row + 2, 16 * first + 1, 16 * first + 1);
+    maps.run_at(map, bank, row + 3, 16 * first + 1, 16 * first + 1);
+    subject_at(map, bank, row, 16 * close + 5);
+  endfunction
+
+  // Every record of the case must be interior, and every measured record must meet 8 cycles. A
+  // record that leaves right behind another is not measured, but each subject must be.
+  // Where the scan may be held (beyond the bound), the held cycles counted in STALLS are taken off
+  // every measurement, because the closing read is then that much later. The dense segment lies
+  // ahead of the subject's closing read so that the hold comes before it.
+  task automatic interior_case(string name, hmm_hitmap map, ref bit [4:0] tag, input bit hold_expected = 0);
+    hmm_trigger trigger;
+    bit [31:0] stalls_before;
+    bit [31:0] stalls_after;
+    int held;
+    int worst;
+    int missed;
+    trigger = analysed(map);
+    if (trigger.overflow_certain || trigger.merger_fold) fail($sformatf("bench: interior case %s folds runs", name));
+    foreach (trigger.records[index]) begin
+      int west;
+      int east;
+      west = int'(trigger.records[index].data[14:5]);
+      east = west + int'(trigger.records[index].data[24:20]);
+      if (west / BANK_COLUMNS != east / BANK_COLUMNS || west % BANK_COLUMNS == 0 || east % BANK_COLUMNS == BANK_COLUMNS - 1)
+        fail($sformatf("bench: interior case %s has a record on a bank edge (columns %0d to %0d)", name, west, east));
+    end
+    scoreboard.measured_data.delete();
+    scoreboard.measured_latency.delete();
+    apb_value(ADDRESS_STALLS, stalls_before);
+    send_isolated(map, tag);
+    tag++;
+    apb_value(ADDRESS_STALLS, stalls_after);
+    held = int'(stalls_after - stalls_before);
+    if (held != 0 && !hold_expected)
+      fail($sformatf("interior case %s: the scan was held for %0d cycles", name, held));
+
+    // MEASURED RECORDS
+    worst = 0;
+    missed = 0;
+    foreach (scoreboard.measured_data[measured]) begin
+      bit [63:0] data;
+      int close_read;
+      int cycles;
+      data = scoreboard.measured_data[measured];
+      close_read = -1;
+      foreach (trigger.records[index])
+        if (trigger.records[index].data[48:5] == data[48:5]) close_read = trigger.records[index].close_read;
+      cycles = scoreboard.measured_latency[measured] - held;
+      if (cycles > worst) worst = cycles;
+      if (verbose || cycles > 8)
+        $display("interior case %s: record at row %0d column %0d, closing read row %0d segment %0d, %0d cycles", name,
+                 data[19:15], data[14:5], close_read / 8, close_read % 8, cycles);
+      if (cycles > 8) begin
+        missed++;
+        fail($sformatf("interior case %s: record at row %0d column %0d left %0d cycles after its closing read (row %0d segment %0d), bound 8",
+                       name, data[19:15], data[14:5], cycles, close_read / 8, close_read % 8));
+      end
+    end
+
+    // SUBJECTS
+    foreach (subject_rows[subject]) begin
+      bit found;
+      found = 0;
+      foreach (scoreboard.measured_data[measured])
+        if (int'(scoreboard.measured_data[measured][19:15]) == subject_rows[subject] &&
+            int'(scoreboard.measured_data[measured][14:5]) == subject_columns[subject])
+          found = 1;
+      if (!found)
+        fail($sformatf("interior case %s: the record at row %0d column %0d was not measured on a free output", name,
+                       subject_rows[subject], subject_columns[subject]));
+    end
+
+    $display("interior case %s: %0d records, %0d measured, %0d subjects, %0d held cycles, worst %0d cycles", name,
+             trigger.records.size(), scoreboard.measured_data.size(), subject_rows.size(), held, worst);
+    if (missed > 0) begin
+      interior_misses++;
+      interior_missed = {interior_missed, " ", name};
+    end
+    subject_rows.delete();
+    subject_columns.delete();
+  endtask
+
+  task automatic test_interior();
+    bit [4:0] tag;
+    hmm_hitmap map;
+    start_run(30000);
+    send_flush(5'd3);
+    tag = 5'd4;
+    // The end of the configuration load reaches pclk through a two-flop synchronizer.
+    repeat (4) @(posedge pclk);
+    interior_misses = 0;
+    interior_missed = "";
+    subject_rows.delete();
+    subject_columns.delete();
+
+    // SEGMENT OF FOUR RUNS
+    // Within the table bound, with the four runs in the closing segment or one or two ahead of it.
+    for (int offset = 0; offset < 3; offset++) begin
+      map = new_map();
+      for (int place = 0; place < 5; place++)
+        dense_behind(map, (3 * place + offset) % BANKS, 1 + 6 * place, offset + (2 * place + offset) % (8 - offset),
+                     offset, place % 2 == 0);
+      interior_case($sformatf("four runs %0d segments ahead", offset), map, tag);
+    end
+
+    // DENSE SEGMENTS IN SUCCESSIVE ROWS
+    map = new_map();
+    for (int place = 0; place < 3; place++) dense_rows(map, (2 + 3 * place) % BANKS, 1 + 9 * place, 0);
+    interior_case("dense segments in successive rows", map, tag);
+
+    map = new_map();
+    for (int place = 0; place < 3; place++) dense_rows(map, (1 + 3 * place) % BANKS, 1 + 9 * place, 1);
+    interior_case("dense rows and a run carried to segment 7", map, tag);
+
+    // RUN CARRIED ACROSS SEGMENTS
+    // Every start segment of a run over span segments, with the subject behind it, and subjects
+    // beside it where rows are left.
+    for (int span = 2; span <= SEGMENTS; span++) begin
+      int place;
+      map = new_map();
+      place = 0;
+      for (int first = 0; first + span <= SEGMENTS; first++) begin
+        carried_beside(map, (place + span) % BANKS, 4 * place, first, first + span - 1, 0);
+        place++;
+      end
+      if (place < 8) begin
+        carried_beside(map, (place + span) % BANKS, 4 * place, SEGMENTS - span, SEGMENTS - 1, 2);
+        place++;
+      end
+      if (place < 8 && span < SEGMENTS) begin
+        carried_beside(map, (place + span) % BANKS, 4 * place, 1, span, 1);
+        place++;
+      end
+      interior_case($sformatf("run carried over %0d segments", span), map, tag);
+    end
+
+    // BEYOND THE TABLE BOUND
+    // One placement per trigger, so that the held cycles belong to one subject.
+    map = new_map();
+    dense_segments(map, 3, 6, 5);
+    interior_case("four runs in each of five segments", map, tag, 1);
+
+    map = new_map();
+    dense_segments(map, 6, 12, 7);
+    interior_case("four runs in each of seven segments", map, tag, 1);
+
+    for (int gap = 1; gap <= 5; gap += 2) begin
+      map = new_map();
+      eight_runs(map, gap, 3 + 4 * gap, (5 - gap) / 2, (5 - gap) / 2 + gap);
+      interior_case($sformatf("eight runs %0d segments ahead", gap), map, tag, 1);
+    end
+
+    check_counters("interior");
+    if (interior_misses > 0) $error("interior latency bound missed in %0d cases:%s", interior_misses, interior_missed);
+  endtask
