@@ -77,8 +77,8 @@
   // Every record of the case must be interior, and every measured record must meet 8 cycles. A
   // record that leaves right behind another is not measured, but each subject must be.
   // Where the scan may be held (beyond the bound), the held cycles counted in STALLS are taken off
-  // every measurement, because the closing read is then that much later. The dense segment lies
-  // ahead of the subject's closing read so that the hold comes before it.
+  // every measurement, because the closing read can be up to that much later. A hold after the
+  // closing read then lowers the figure, so a miss there is certain but a pass is not.
   task automatic interior_case(string name, hmm_hitmap map, ref bit [4:0] tag, input bit hold_expected = 0);
     hmm_trigger trigger;
     bit [31:0] stalls_before;
