@@ -257,6 +257,19 @@ the path without queueing.
   its joins to the root, so no hull union is needed inside the loop. The
   table takes runs in column order with the scan position, so entries close
   in order.
+- **Pixel check.** A run joins an entry exactly when one of its pixels lies
+  in the entry's widened previous-row hull. One cycle after the decode takes
+  a word, its hit pixels are checked against every previous-row hull of the
+  table's row. An interior entry whose hull is covered by checked words, none
+  with a pixel in it, is reported at once, even while runs west of it wait
+  in the run queue or a run carried east of it holds the scan position back.
+  The entry stays in use until the scan position closes it and is then
+  released without a second report, so the table fills, stalls and folds
+  exactly as before. Beyond the table bound a run that would be folded into
+  such an entry starts a new cluster there instead, and it still counts as an
+  overflow run. A word that the decode takes while the row end before it
+  still waits behind queued runs is not checked, and entries over it are
+  reported when they close.
 - **Accumulator.** Box, pixel count and charge are updated by one shared
   read-modify-write per cycle. Merges are folded in cycles without a run.
   A closed root is reported without waiting for its folds. The report read
@@ -425,8 +438,10 @@ single isolated clusters.
 record                                                          cycles target
 =============================================================== ====== =======
 interior record                                                 7      met
-interior record behind a segment of four runs                   9      not met
-interior record behind a run carried to segment 7               13     not met
+interior record behind a segment of four runs                   7      met
+interior record behind a run carried to segment 7               7      met
+interior record in segment 0 behind three runs of segment 7     12     not met
+the same with a run carried to segment 7 in the closing row     13     not met
 boundary group at a row end, one partial closing there          7      met
 boundary group at a row end, two scanners' partials closing     8      met
 single pixel in row 31 inside a bank                            0 to 7 met
@@ -488,11 +503,28 @@ still reported after the row end report, behind the row end's map step,
 boundary steps and settle cycle. This case exceeds 8 cycles and is listed
 under Deviations.
 
-An interior entry closes when the table's scan position has passed its hull,
-and that position follows the run queue and moves by whole segments. A
-queued segment of several runs, or a run that is carried across segments,
-holds it back, which gives the two interior cases above. Both are listed
-under Deviations.
+An interior record behind a dense or carried segment is reported by the
+pixel check (see Row scanner) and no longer waits for the scan position. The
+four runs lie in the closing segment or one or two segments ahead of it, and
+the carried run spans 2 to 8 segments with the record beside or behind it.
+
+An interior record that closes in segment 0 can still wait for the row end
+of its south row. Its report must follow that row end report, and the table
+takes the row end only after the runs of the row's last segment, one per
+cycle. The case in the table is a single pixel at bank column 1 with three
+runs in segment 7 of the same row, which is within the table bound. When the
+closing row also holds a run from segment 0 to segment 7, the record is not
+covered by the pixel check, because the decode took segment 0 before the row
+end, and it leaves one cycle later. Within the scanner, 8 cycles here would
+need the table to take the row end together with the last run, which
+lengthens the table loop. Both cases are listed under Deviations.
+
+Beyond the table bound the same wait applies. With four runs in each of
+seven segments of one row, the table is still taking them when the rows
+below end, and the cluster that holds them closes in segment 0 of the third
+row after them 13 cycles after its closing read, not counting the cycles
+that the scan is held. With four runs in each of five segments, or eight
+runs in one segment, the records meet 8 cycles.
 
 SRAM read
 ---------
@@ -545,7 +577,9 @@ last five are open.
 - **Latency.** A boundary group at the end of the scan exceeds the 8 cycles
   when an entry merged an entry with a boundary record in row 31, because
   it waits for the row end's steps (not in the table). An interior record
-  behind a dense or carried segment takes up to 13 cycles (see Latency).
+  that closes in segment 0 behind three runs in the last segment of its south
+  row takes 12 cycles, or 13 with a run carried across its closing row (see
+  Latency).
 - **End of the scan and the next trigger.** The records of a trigger follow
   the previous trailer. An end-of-scan group that takes more than about 20
   cycles can hold the next trigger's early records long enough to fill the

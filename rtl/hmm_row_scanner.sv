@@ -201,6 +201,7 @@ module hmm_row_scanner
   logic [3:0]                   run_after;
   logic                         run_row_end;
   logic [3:0]                   idle_position;
+  logic [PIXELS-1:0]            word_pixels;
 
   hmm_scan_decode #(
     .SLOTS(SLOTS)
@@ -220,7 +221,8 @@ module hmm_row_scanner
     .segment   (run_segment),
     .after     (run_after),
     .row_end   (run_row_end),
-    .position  (idle_position)
+    .position  (idle_position),
+    .pixels    (word_pixels)
   );
 
   // RUN QUEUE
@@ -334,7 +336,11 @@ module hmm_row_scanner
     .marker_row   (marker_row),
     .marker_body  (marker_body),
     .partial_taken(partial_taken),
-    .marker_taken (marker_taken)
+    .marker_taken (marker_taken),
+    .word_taken   (consume),
+    .word_pixels  (word_pixels),
+    .word_row     (run_row),
+    .word_segment (run_segment)
   );
 
   // ACCUMULATOR

@@ -25,7 +25,10 @@ module hmm_scan_decode
   output logic                         row_end,
 
   // Scan position of the latest decoded word, for closes while the queue is empty
-  output logic [3:0]                   position
+  output logic [3:0]                   position,
+
+  // Hit pixels of the offered word, for the table's pixel check
+  output logic [PIXELS-1:0]            pixels
 );
 
   localparam int LABEL_WIDTH = 4;
@@ -55,6 +58,8 @@ module hmm_scan_decode
     carry_ends = carry_valid && !on[0];
     last_segment = (segment == SEGMENT_WIDTH'(7));
   end
+
+  assign pixels = on;
 
   // RUN LABELS
   // Label n marks the pixels of the n-th completion of the word. A carried run that ends

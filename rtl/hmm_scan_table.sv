@@ -53,7 +53,13 @@ module hmm_scan_table
   output logic [ROW_WIDTH-1:0]         marker_row,
   output logic [63:0]                  marker_body,
   input  logic                         partial_taken,
-  input  logic                         marker_taken
+  input  logic                         marker_taken,
+
+  // Word that the decode consumes, for the pixel check
+  input  logic                         word_taken,
+  input  logic [PIXELS-1:0]            word_pixels,
+  input  logic [ROW_WIDTH-1:0]         word_row,
+  input  logic [SEGMENT_WIDTH-1:0]     word_segment
 );
 
   // ENTRY STATE
@@ -66,6 +72,7 @@ module hmm_scan_table
   logic [ENTRIES-1:0]                  merged;
   logic [ENTRIES-1:0]                  fold_pending;
   logic [ENTRIES-1:0]                  closed;
+  logic [ENTRIES-1:0]                  early;          // reported ahead of its close
   logic [ENTRIES-1:0]                  epoch;
   logic [ENTRIES-1:0]                  start_open;     // open when the row started
   logic [ENTRIES-1:0]                  linked_start;
@@ -136,6 +143,15 @@ module hmm_scan_table
     end
     any_join = |touched;
   end
+
+  // REPORTS AHEAD OF THE CLOSE
+  // A run joins an entry exactly when one of its pixels lies inside the widened previous-row hull.
+  // Once the decode has taken every word under the hull and none had a pixel there, the cluster is
+  // complete, even while runs west of it wait in the run queue or a run carried on east of it holds
+  // the scan position back. Such an interior entry is reported at once, but it stays in use until
+  // the scan position closes it, and is then released without a second report. The table therefore
+  // fills and folds exactly as with closes by position alone.
+  logic [ENTRIES-1:0] pixel_clear;     // no pixel of the table's row under the hull
 
   // CLOSES BY POSITION
   // An entry closes once no later run can reach its previous-row hull.
@@ -221,7 +237,9 @@ module hmm_scan_table
     releasing = (|closed) || (|fold_pending) || (|passed) || (|last_passed);
     stall_run = run_item && !any_join && !have_free && releasing;
     run_go = run_item && !stall_run;
-    allocate = !any_join && have_free;
+    // An entry reported ahead of its close cannot take a folded run. The run is written into it as
+    // a new cluster instead, and it still counts as an overflow run.
+    allocate = !any_join && (have_free || (|(pick_root & early)));
     overflow_run = run_go && !any_join && !have_free;
     if (any_join) begin
       target = pick_join;
@@ -283,8 +301,9 @@ module hmm_scan_table
 
     new_touch_west = (item_first == 7'd0);
     new_touch_east = (item_last == 7'd127);
+    // An entry reported ahead of its close is a target only as a new cluster.
     for (int g = 0; g < ENTRIES; g++) begin
-      if (group[g]) begin
+      if (group[g] && !early[g]) begin
         new_touch_west = new_touch_west || touch_west[g];
         new_touch_east = new_touch_east || touch_east[g];
       end
@@ -346,19 +365,27 @@ module hmm_scan_table
 
   // REPORT SELECT
   // Closed entries leave before the marker that follows them. A root whose merged entries are
-  // still waiting for their fold leaves at once with their sums added in the report read.
-  logic [ENTRIES-1:0] reportable;
+  // still waiting for their fold leaves at once with their sums added in the report read. Closed
+  // entries go ahead of complete ones, whose closing read is usually the later.
+  logic [ENTRIES-1:0] complete;        // open interior entry that no run of the row can reach
+  logic [ENTRIES-1:0] closed_ready;
+  logic [ENTRIES-1:0] complete_ready;
   logic [ENTRIES-1:0] report_pick;
   logic               waiting;
 
   always_comb begin
-    waiting = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      reportable[e] = closed[e] && (epoch[e] == sent_epoch);
-      waiting = waiting || (closed[e] && (epoch[e] == sent_epoch));
+      complete[e] = open_previous[e] && pixel_clear[e] && !linked[e] && !early[e];
+      closed_ready[e] = closed[e] && !early[e] && (epoch[e] == sent_epoch);
+      complete_ready[e] = complete[e] && (load_epoch == sent_epoch);
     end
-    report_pick = reportable & (~reportable + ENTRIES'(1));
-    partial_valid = |reportable;
+    waiting = |closed_ready;
+    if (waiting) begin
+      report_pick = closed_ready & (~closed_ready + ENTRIES'(1));
+    end else begin
+      report_pick = complete_ready & (~complete_ready + ENTRIES'(1));
+    end
+    partial_valid = waiting || (|complete_ready);
     partial_entry = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (report_pick[e]) begin
@@ -395,6 +422,7 @@ module hmm_scan_table
   logic [ENTRIES-1:0]                  next_merged;
   logic [ENTRIES-1:0]                  next_fold_pending;
   logic [ENTRIES-1:0]                  next_closed;
+  logic [ENTRIES-1:0]                  next_early;
   logic [ENTRIES-1:0]                  next_epoch;
   logic [ENTRIES-1:0]                  next_start_open;
   logic [ENTRIES-1:0]                  next_linked_start;
@@ -417,6 +445,7 @@ module hmm_scan_table
     next_merged = merged;
     next_fold_pending = fold_pending;
     next_closed = closed;
+    next_early = early;
     next_epoch = epoch;
     next_start_open = start_open;
     next_linked_start = linked_start;
@@ -476,6 +505,7 @@ module hmm_scan_table
           if (allocate) begin
             next_reach[e] = 1'b0;
             next_merged[e] = 1'b0;
+            next_early[e] = 1'b0;
             next_start_open[e] = 1'b0;
             next_west_before[e] = 1'b0;
             next_east_before[e] = 1'b0;
@@ -521,8 +551,17 @@ module hmm_scan_table
         next_fold_pending[e] = 1'b0;
       end
       if (partial_taken && report_pick[e]) begin
+        if (closed[e]) begin
+          next_valid[e] = 1'b0;
+          next_closed[e] = 1'b0;
+        end else begin
+          next_early[e] = 1'b1;
+        end
+      end
+      if (closed[e] && early[e]) begin
         next_valid[e] = 1'b0;
         next_closed[e] = 1'b0;
+        next_early[e] = 1'b0;
       end
       if (next_merged[e] && !next_reach[e] && !next_fold_pending[e]) begin
         next_valid[e] = 1'b0;
@@ -539,6 +578,7 @@ module hmm_scan_table
       merged <= '0;
       fold_pending <= '0;
       closed <= '0;
+      early <= '0;
       epoch <= '0;
       start_open <= '0;
       linked_start <= '0;
@@ -558,6 +598,7 @@ module hmm_scan_table
       merged <= next_merged;
       fold_pending <= next_fold_pending;
       closed <= next_closed;
+      early <= next_early;
       epoch <= next_epoch;
       start_open <= next_start_open;
       linked_start <= next_linked_start;
@@ -572,6 +613,146 @@ module hmm_scan_table
       root <= next_root;
     end
   end
+
+  // PIXEL FLAGS
+  // A word is checked in the cycle after the decode takes it, against the previous-row hulls of the
+  // table's row. The row end before it is then taken already unless it still waits behind queued
+  // runs, and such a word is left out, so that entries over it close by position only. Whether the
+  // checked segments cover a hull is registered from the next state of the checks, which keeps the
+  // compares off the report select. A row end clears it, because the words of the next row checked
+  // before it are all left out.
+  logic                    check_valid;
+  logic [PIXELS-1:0]       check_pixels;
+  logic [ROW_WIDTH-1:0]    check_row;
+  logic [2:0]              check_segment;
+  logic                    check_sound;
+  logic [3:0]              from_pixel;
+  logic [3:0]              to_pixel;
+  logic [PIXELS-1:0]       in_hull;
+  logic [ENTRIES-1:0]      word_hit;
+  logic                    row_start;
+  logic [ENTRIES-1:0]      row_hit;
+  logic [3:0]              row_from;
+  logic [ROW_WIDTH-1:0]    table_row;
+  logic [ROW_WIDTH-1:0]    hit_row;         // row of the words checked so far
+  logic [3:0]              hit_segments;    // segments of hit_row checked
+  logic [3:0]              hit_from;        // first segment of the sound stretch up to hit_segments
+  logic [ENTRIES-1:0]      hit;             // a pixel of hit_row under the hull
+  logic [ROW_WIDTH-1:0]    done_row;        // last row with every segment checked
+  logic [3:0]              done_from;
+  logic [ENTRIES-1:0]      done_hit;
+  logic [ROW_WIDTH-1:0]    next_table_row;
+  logic [ROW_WIDTH-1:0]    next_hit_row;
+  logic [3:0]              next_hit_segments;
+  logic [3:0]              next_hit_from;
+  logic [ENTRIES-1:0]      next_hit;
+  logic [ROW_WIDTH-1:0]    next_done_row;
+  logic [3:0]              next_done_from;
+  logic [ENTRIES-1:0]      next_done_hit;
+  logic                    next_use_done;
+  logic [ENTRIES-1:0]      next_covered;
+  logic                    use_done;        // the table's row is done_row
+  logic [ENTRIES-1:0]      covered;         // every segment under the hull checked and sound
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+      check_pixels <= '0;
+      check_row <= '0;
+      check_segment <= '0;
+    end else begin
+      check_valid <= word_taken;
+      if (word_taken) begin
+        check_pixels <= word_pixels;
+        check_row <= word_row;
+        check_segment <= word_segment;
+      end
+    end
+  end
+
+  always_comb begin
+    check_sound = (check_row == table_row);
+    for (int e = 0; e < ENTRIES; e++) begin
+      from_pixel = (low[e][6:4] == check_segment) ? low[e][3:0] : 4'd0;
+      to_pixel = (high[e][6:4] == check_segment) ? high[e][3:0] : 4'd15;
+      for (int p = 0; p < PIXELS; p++) begin
+        in_hull[p] = (4'(p) >= from_pixel) && (4'(p) <= to_pixel);
+      end
+      word_hit[e] = (low[e][6:4] <= check_segment) && (high[e][6:4] >= check_segment)
+                    && (|(check_pixels & in_hull));
+    end
+
+    row_start = (check_segment == '0);
+    row_hit = row_start ? '0 : hit;
+    row_from = row_start ? 4'd0 : hit_from;
+    if (check_sound) begin
+      row_hit = row_hit | word_hit;
+    end else begin
+      row_from = 4'(check_segment) + 4'd1;
+    end
+
+    next_table_row = end_go ? ROW_WIDTH'(item_row + 1'b1) : table_row;
+    next_hit_row = hit_row;
+    next_hit_segments = hit_segments;
+    next_hit_from = hit_from;
+    next_hit = hit;
+    next_done_row = done_row;
+    next_done_from = done_from;
+    next_done_hit = done_hit;
+    if (check_valid && check_segment == 3'd7) begin
+      next_done_row = check_row;
+      next_done_from = row_from;
+      next_done_hit = row_hit;
+      next_hit_row = ROW_WIDTH'(check_row + 1'b1);
+      next_hit_segments = '0;
+    end else if (check_valid) begin
+      next_hit_row = check_row;
+      next_hit_segments = 4'(check_segment) + 4'd1;
+      next_hit_from = row_from;
+      next_hit = row_hit;
+    end
+
+    next_use_done = (next_hit_row != table_row);
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (next_use_done) begin
+        next_covered[e] = (next_done_row == table_row) && ({1'b0, low[e][6:4]} >= next_done_from);
+      end else begin
+        next_covered[e] = ({1'b0, low[e][6:4]} >= next_hit_from)
+                          && ({1'b0, high[e][6:4]} < next_hit_segments);
+      end
+      if (end_go) begin
+        next_covered[e] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_row <= '0;
+      hit_row <= '0;
+      hit_segments <= '0;
+      hit_from <= '0;
+      hit <= '0;
+      done_row <= '0;
+      done_from <= 4'd8;
+      done_hit <= '0;
+      use_done <= 1'b0;
+      covered <= '0;
+    end else begin
+      table_row <= next_table_row;
+      hit_row <= next_hit_row;
+      hit_segments <= next_hit_segments;
+      hit_from <= next_hit_from;
+      hit <= next_hit;
+      done_row <= next_done_row;
+      done_from <= next_done_from;
+      done_hit <= next_done_hit;
+      use_done <= next_use_done;
+      covered <= next_covered;
+    end
+  end
+
+  assign pixel_clear = covered & ~(use_done ? done_hit : hit);
 
   // HULL REGISTERS
   for (genvar e = 0; e < ENTRIES; e++) begin : g_hull
@@ -613,10 +794,11 @@ module hmm_scan_table
 
   assign partial_row = report_row;
   assign partial_final = report_final;
-  assign partial_current = close_current[partial_entry];
-  assign partial_direct = close_direct[partial_entry];
-  assign partial_west = close_west[partial_entry];
-  assign partial_east = close_east[partial_entry];
+  // A report ahead of the close carries the flags of a close by position, which are all clear.
+  assign partial_current = closed[partial_entry] && close_current[partial_entry];
+  assign partial_direct = closed[partial_entry] && close_direct[partial_entry];
+  assign partial_west = closed[partial_entry] && close_west[partial_entry];
+  assign partial_east = closed[partial_entry] && close_east[partial_entry];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
