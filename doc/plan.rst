@@ -268,8 +268,11 @@ the path without queueing.
   exactly as before. Beyond the table bound a run that would be folded into
   such an entry starts a new cluster there instead, and it still counts as an
   overflow run. A word that the decode takes while the row end before it
-  still waits behind queued runs is not checked, and entries over it are
-  reported when they close.
+  still waits behind queued runs is checked against the current-row hulls,
+  which become its previous-row hulls at that row end. An entry that a
+  queued run writes after such a check counts as hit in that word and is
+  reported when it closes. A word two rows ahead of the table is not
+  checked.
 - **Accumulator.** Box, pixel count and charge are updated by one shared
   read-modify-write per cycle. Merges are folded in cycles without a run.
   A closed root is reported without waiting for its folds. The report read
@@ -440,8 +443,8 @@ record                                                          cycles target
 interior record                                                 7      met
 interior record behind a segment of four runs                   7      met
 interior record behind a run carried to segment 7               7      met
-interior record in segment 0 behind three runs of segment 7     12     not met
-the same with a run carried to segment 7 in the closing row     13     not met
+interior record in segment 0 behind three runs of segment 7     10     not met
+the same with a run carried to segment 7 in the closing row     10     not met
 boundary group at a row end, one partial closing there          7      met
 boundary group at a row end, two scanners' partials closing     8      met
 single pixel in row 31 inside a bank                            0 to 7 met
@@ -508,16 +511,23 @@ pixel check (see Row scanner) and no longer waits for the scan position. The
 four runs lie in the closing segment or one or two segments ahead of it, and
 the carried run spans 2 to 8 segments with the record beside or behind it.
 
-An interior record that closes in segment 0 can still wait for the row end
-of its south row. Its report must follow that row end report, and the table
-takes the row end only after the runs of the row's last segment, one per
-cycle. The case in the table is a single pixel at bank column 1 with three
-runs in segment 7 of the same row, which is within the table bound. When the
-closing row also holds a run from segment 0 to segment 7, the record is not
-covered by the pixel check, because the decode took segment 0 before the row
-end, and it leaves one cycle later. Within the scanner, 8 cycles here would
-need the table to take the row end together with the last run, which
-lengthens the table loop. Both cases are listed under Deviations.
+An interior record that closes in segment 0 still waits for the row end of
+its south row L. The merger releases closing row L + 1 only once the row end
+reports of row L from every scanner are decided, because a boundary group
+or a late interior record of row L must leave first. The record therefore
+follows its own scanner's row end report, and the table takes that row end
+only after the runs of the row's last segment, one per cycle. The case in
+the table is a single pixel at bank column 1 with three runs in segment 7
+of the same row, which is within the table bound. The pixel check has
+already cleared the record when the row end is taken, also when the closing
+row holds a run from segment 0 to segment 7, so the record follows the row
+end report directly. The table takes the row end 5 cycles after the closing
+read, the row end report and the record leave the scanner in the next 3
+cycles, and the merger's row end step releases the row 2 cycles later, which
+gives 10 cycles. Meeting 8 cycles would need the row end report 2 cycles
+sooner. Taking the row end together with the last run would gain one of
+them and lengthen the table loop, so we keep the wait. Both cases are
+listed under Deviations.
 
 Beyond the table bound the same wait applies. With four runs in each of
 seven segments of one row, the table is still taking them when the rows
@@ -578,8 +588,8 @@ last five are open.
   when an entry merged an entry with a boundary record in row 31, because
   it waits for the row end's steps (not in the table). An interior record
   that closes in segment 0 behind three runs in the last segment of its south
-  row takes 12 cycles, or 13 with a run carried across its closing row (see
-  Latency).
+  row takes 10 cycles, also with a run carried across its closing row, and
+  beyond the table bound up to 13 (see Latency).
 - **End of the scan and the next trigger.** The records of a trigger follow
   the previous trailer. An end-of-scan group that takes more than about 20
   cycles can hold the next trigger's early records long enough to fill the

@@ -616,16 +616,25 @@ module hmm_scan_table
 
   // PIXEL FLAGS
   // A word is checked in the cycle after the decode takes it, against the previous-row hulls of the
-  // table's row. The row end before it is then taken already unless it still waits behind queued
-  // runs, and such a word is left out, so that entries over it close by position only. Whether the
-  // checked segments cover a hull is registered from the next state of the checks, which keeps the
-  // compares off the report select. A row end clears it, because the words of the next row checked
-  // before it are all left out.
+  // table's row. A word of the next row, taken while the row end before it still waits behind queued
+  // runs, is checked against the current-row hulls instead, which become its previous-row hulls at
+  // that row end. A queued run can still widen or allocate such a hull after the check, so an entry
+  // that a run writes over a segment already checked is flagged as hit, from the registered
+  // operation, and closes by position. Whether the checked segments cover a hull is registered from the next state of the
+  // checks, which keeps the compares off the report select. A row end clears it for a cycle, because
+  // it was formed from the hulls of the row before.
   logic                    check_valid;
   logic [PIXELS-1:0]       check_pixels;
   logic [ROW_WIDTH-1:0]    check_row;
   logic [2:0]              check_segment;
   logic                    check_sound;
+  logic                    check_level;     // word of the table's row
+  logic                    check_ahead;     // word of the row after it
+  logic [6:0]              hull_low;
+  logic [6:0]              hull_high;
+  logic [ENTRIES-1:0]      rewritten;       // current-row hull written by the last run
+  logic [ENTRIES-1:0]      hit_stale;       // rewritten over a segment of hit_row already checked
+  logic [ENTRIES-1:0]      done_stale;
   logic [3:0]              from_pixel;
   logic [3:0]              to_pixel;
   logic [PIXELS-1:0]       in_hull;
@@ -660,26 +669,33 @@ module hmm_scan_table
       check_pixels <= '0;
       check_row <= '0;
       check_segment <= '0;
+      check_level <= 1'b0;
+      check_ahead <= 1'b0;
     end else begin
       check_valid <= word_taken;
       if (word_taken) begin
         check_pixels <= word_pixels;
         check_row <= word_row;
         check_segment <= word_segment;
+        check_level <= (word_row == next_table_row);
+        check_ahead <= (word_row == ROW_WIDTH'(next_table_row + 1'b1)) && (next_table_row != ROW_WIDTH'(31));
       end
     end
   end
 
   always_comb begin
-    check_sound = (check_row == table_row);
+    check_sound = check_level || check_ahead;
     for (int e = 0; e < ENTRIES; e++) begin
-      from_pixel = (low[e][6:4] == check_segment) ? low[e][3:0] : 4'd0;
-      to_pixel = (high[e][6:4] == check_segment) ? high[e][3:0] : 4'd15;
+      hull_low = check_ahead ? cur_low[e] : low[e];
+      hull_high = check_ahead ? cur_high[e] : high[e];
+      from_pixel = (hull_low[6:4] == check_segment) ? hull_low[3:0] : 4'd0;
+      to_pixel = (hull_high[6:4] == check_segment) ? hull_high[3:0] : 4'd15;
       for (int p = 0; p < PIXELS; p++) begin
         in_hull[p] = (4'(p) >= from_pixel) && (4'(p) <= to_pixel);
       end
-      word_hit[e] = (low[e][6:4] <= check_segment) && (high[e][6:4] >= check_segment)
-                    && (|(check_pixels & in_hull));
+      word_hit[e] = (hull_low[6:4] <= check_segment) && (hull_high[6:4] >= check_segment)
+                    && (|(check_pixels & in_hull)) && (joined[e] || !check_ahead);
+      rewritten[e] = op_run && (op_target == INDEX_WIDTH'(e));
     end
 
     row_start = (check_segment == '0);
@@ -710,6 +726,19 @@ module hmm_scan_table
       next_hit_segments = 4'(check_segment) + 4'd1;
       next_hit_from = row_from;
       next_hit = row_hit;
+    end
+
+    // Runs behind the checks
+    for (int e = 0; e < ENTRIES; e++) begin
+      hit_stale[e] = rewritten[e] && (hit_row == ROW_WIDTH'(op_north + 1'b1))
+                     && ({1'b0, cur_low[e][6:4]} < hit_segments);
+      done_stale[e] = rewritten[e] && (done_row == ROW_WIDTH'(op_north + 1'b1));
+    end
+    next_hit = next_hit | hit_stale;
+    if (check_valid && check_segment == 3'd7) begin
+      next_done_hit = next_done_hit | hit_stale;
+    end else begin
+      next_done_hit = next_done_hit | done_stale;
     end
 
     next_use_done = (next_hit_row != table_row);
