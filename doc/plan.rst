@@ -743,8 +743,10 @@ and the floorplan check measures it on the placed design.
 
 The base netlist after the latency and stall changes is smaller than at
 freeze, so it fills less of the outline. The final revision adds its seed
-logic and was planned to land near 52%. The utilization that each revision
-reaches is in the README with its run.
+logic and was planned to land near 52%. It fills 58.36% at placement,
+because its seed storage alone takes about 5 points (see section Final
+revision under Sizing). The utilization that each revision reaches is in the
+README with its run.
 
 Keep-out and pins
 -----------------
@@ -973,8 +975,13 @@ are dropped:
 Seed logic
 ----------
 
-- **Decode.** Each run leaves decode with its seed (bank column, ToT). A run
-  that is carried into the next segment carries its seed with it.
+- **Decode.** Each run leaves decode with its seed (bank column, ToT). A
+  prefix over the word's pixel pairs gives the seed of the run up to each
+  pair, and a run takes the prefix at the pair of its last pixel. A run that
+  is carried into the next segment carries its seed with it.
+- **Run queue.** Only slot 0 of a record can hold a run that began in an
+  earlier word. The queue keeps ToT and pixel of every seed and the segment
+  of slot 0 alone, and the other slots take the record's segment.
 - **Table.** An entry's seed is compared with the run's seed in the
   accumulator update, and on a merge the surviving entry takes the seed that
   precedes in the order. The seed is held as module row, bank column (7 bits)
@@ -982,7 +989,10 @@ Seed logic
 - **Merger.** A group accumulator keeps the preceding seed of its members as
   module row, module column (10 bits) and ToT. The finished record is judged
   against its trigger's threshold copy when it enters the output queue, and a
-  dropped record takes no place in the queue and no output cycle.
+  dropped record takes no place in the queue and no output cycle. A record
+  sent in the cycle of its last accumulate is judged by the seed that
+  precedes among the group read, the operand and a group that a union folds
+  in. The choice is made beside the sum, so the drop does not wait for it.
 - **Thresholds.** The core keeps one copy of all sixteen thresholds for each
   bank half, taken when the scan of that half starts, so the records of a
   trigger that leave after the next scan has started are still judged by
@@ -1043,3 +1053,42 @@ input. In the placed netlist of run 08 they are 26,083 tie cells:
      - 130,128 in synthesis, 126,420 buffers and ties aside
    * - placed cell area
      - 3.22 mm2 after routing, of which 1.65 mm2 in 25,983 scan flops
+
+Final revision
+--------------
+
+The requirement estimated the seed pixel at about 8% more logic. The final
+revision synthesizes to 172,056 cells, 17.7% more than the base's 146,178,
+and its placed cell area is 3.61 mm2 against the base's 3.08 mm2 (58.36% and
+49.70% of the fixed outline, run 13). The 53% limit leaves 0.20 mm2 over the
+base.
+
+Most of the difference is storage that the seed function needs. The final
+revision adds 4,559 registers, of which these are the main stores:
+
+.. list-table:: Seed storage of the final revision
+   :header-rows: 1
+   :widths: 60 40
+
+   * - store
+     - registers
+   * - run queue, each of 8 scanners
+     - 210 (24 seeds of 8 bits, and the segment of slot 0 in each record)
+   * - table accumulators, each of 8 scanners
+     - 128 (8 entries of 16 bits)
+   * - decode carry and table operand, each of 8 scanners
+     - 22
+   * - merger groups
+     - 760 (40 groups of 19 bits)
+   * - merger output queue and input buffers
+     - 496 (16 entries of 15 bits, 8 buffers of 32 bits)
+   * - thresholds
+     - 320 (APB side, holding register, core, and one copy for each of the two triggers in flight)
+
+Each register becomes a 63.5 um2 scan flop, and most take a tie cell on the
+reset pin. Together they take about 0.32 mm2, or 5.2 points of utilization,
+so the seed storage alone would place the final revision near 54.9%. The
+seed logic (the decode prefix, the 16-bit comparisons of the accumulator
+update and report tree, and the merger's comparisons and threshold selects)
+takes most of the remaining 0.21 mm2. The final revision therefore misses
+the 51 to 53% target, and nothing is padded or cut to meet it.

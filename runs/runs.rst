@@ -143,3 +143,12 @@ adjusted capacity on Metal2 to Metal5. Area is the standard-cell area (fill excl
      - 16,649
      - 0
      - 
+   * - 13
+     - final revision, seed area (``fc6ab48``), 172,056 cells
+     - global placement, floorplan check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3.61
