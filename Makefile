@@ -75,8 +75,12 @@ checks: xcheck xcheck-fails check-floorplan check-floorplan-fails
 
 # SIGN-OFF
 # The whole flow to the ECO layout and its hand-off views, the sign-off run, then the own checks, first for the
-# base revision and then for the final one. The own checks all run, whichever of them fails.
-.PHONY: signoff-revision
+# base revision and then for the final one. The own checks all run, whichever of them fails. The sign-off's
+# cores are pinned, because its own process holds over 20 GB and the deck, extraction and timing jobs that
+# each core starts come on top; the count is the one that a measured run showed to fit 48 GB.
+SIGNOFF_JOBS ?= 6
+
+.PHONY: signoff-revision release release-revision
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-revision REVISION=base || status=1; \
@@ -85,10 +89,21 @@ signoff:
 
 signoff-revision: eco handoff power-sources layout-image
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN_NICKNAME) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(DESIGN_NICKNAME) || status=1; \
 	$(MAKE) -k --no-print-directory checks check-layout check-layout-fails scan-shift scan-shift-fails \
 	  $(if $(FINAL_SOURCE),check-frozen check-frozen-fails) || status=1; \
 	exit $$status
+
+# RELEASE
+# The release bars on the same views, with nothing open, and the figures written to the run table.
+release:
+	status=0; \
+	$(MAKE) --no-print-directory release-revision REVISION=base || status=1; \
+	$(MAKE) --no-print-directory release-revision REVISION=final || status=1; \
+	exit $$status
+
+release-revision: eco handoff power-sources layout-image
+	$(SIGNOFF) run $(CONFIG) --release --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(DESIGN_NICKNAME)_release
 
 # CI
 ci:
