@@ -63,7 +63,7 @@
       "+test=boundaries +seed=3",
       "+test=backpressure",
       "+test=backpressure +seed=9",
-      "+test=tables,beyond",
+      "+test=tables,beyond,early",
       "+test=triggers,apb",
       "+test=resets",
       "+test=config_resets",

@@ -133,6 +133,7 @@ module hmm_tb;
   bit [63:0] output_data;
   bit output_last;
   bit output_previous_valid;
+  bit [63:0] output_words[$];                  // cluster records taken since a case cleared it
 
   // CHECKS
   function automatic void fail(string message);
@@ -233,6 +234,7 @@ module hmm_tb;
         $display("cycle %0d: word %h last %0d closing row %0d", cycle + 1, m_axis_tdata, m_axis_tlast,
                  word_close_row(m_axis_tdata));
       scoreboard.record(m_axis_tdata, m_axis_tlast, cycle + 1);
+      if (!m_axis_tlast) output_words.push_back(m_axis_tdata);
       output_pending = 0;
     end else begin
       output_pending = valid;
@@ -702,6 +704,7 @@ module hmm_tb;
 
   `include "hmm_row31_cases.svh"
   `include "hmm_interior_cases.svh"
+  `include "hmm_early_cases.svh"
 
   task automatic test_latency();
     bit [4:0] tag;
@@ -1721,6 +1724,7 @@ module hmm_tb;
           "workload": test_workload();
           "latency": test_latency();
           "interior": test_interior();
+          "early": test_early();
           "boundaries": test_boundaries();
           "backpressure": test_backpressure();
           "beyond": test_beyond();
