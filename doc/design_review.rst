@@ -4,8 +4,8 @@ hmm design review
 
 The plan was reviewed twice against the requirements, by working concrete
 cases through it. Each later change of the architecture (the scan stall and
-the end-of-scan latency, the direct row-31 partials, and the seed pixel of
-the final revision) was reviewed the same way, from the requirements and the
+the end-of-scan latency, the direct row-31 partials, the seed pixel of
+the final revision, and the early interior report) was reviewed the same way, from the requirements and the
 changed specification only. Each finding below is a case that failed on the plan as it
 then stood. The fixes are part of the specification, and each
 finding names the testbench run (``+test=NAME``, with ``+seed=N`` where it
@@ -401,6 +401,105 @@ Review of the seed pixel (final revision)
      - Listed under Limits of the seed; the drop still uses the true column.
      - ``+test=seed_order,seed_thresholds`` (offsets 63, 64 and 141).
        Passed in run 12.
+
+Review of the early interior report
+===================================
+
+The scanner reports an interior entry once every word under its widened
+hull has been checked and found clear (specification, Row scanner). The
+review worked cases through the changed specification only. Findings 7.1
+to 7.3 and 7.7 to 7.8 were reproduced as directed testbench cases
+(``+test=early``, 62 isolated triggers, each record against the reference
+model), and the RTL gave the model's records in every one of them. Several
+families also run with a hold in the closing row, because without one the
+scan position closes the entry about as early as the check does. Mutating
+the check to ignore hits makes 12 of these cases fail with split records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 7.1
+     - A root that merged an entry in row 5 is checked against the row-6
+       words with its own hull only, so a row-6 pixel under the merged
+       entry's hull would be lost.
+     - high
+     - Not reproduced: the RTL gives the model's record in the case and its
+       variants. The specification does not yet say how the check of a root
+       covers the entries merged into it.
+     - ``+test=tables,beyond,early`` (merge family, with and without a
+       carried run in row 6). Passes on commit ``98f39cd``.
+   * - 7.2
+     - A word of row L + 1 checked in the cycle in which row end L is taken
+       is compared with the row L - 1 hulls.
+     - high
+     - Not reproduced. The table registers whether each word belongs to its
+       row or the next one when the word is taken, and checks the next
+       row's words against the current-row hulls.
+     - ``+test=tables,beyond,early`` (row-end family in banks 0 and 3 and
+       in all banks, and the U variant). Passes on commit ``98f39cd``.
+   * - 7.3
+     - A U-shaped entry cleared against its narrow current-row hull is
+       joined by queued runs of its row through its wide previous-row hull.
+     - high
+     - Not reproduced. A queued run that writes the entry after its check
+       flags it as hit, so it is not reported early.
+     - ``+test=tables,beyond,early`` (U joined by queued runs). Passes on
+       commit ``98f39cd``.
+   * - 7.4
+     - The release of closing row L + 1 waits for the row end of L in every
+       scanner, so runs in segment 7 of row L in any bank delay an interior
+       record of row L by about one cycle each (7 + n - s cycles for n runs
+       and closing segment s).
+     - medium
+     - Listed under Deviations with the simulated cases. The cross-bank
+       form (runs in another bank than the record) was worked from the
+       specification and not simulated.
+     - ``+test=latency,interior``, which fails on the listed cases (10, 10
+       and 13 cycles).
+   * - 7.5
+     - The latency figures cannot be rederived from the stage table, which
+       does not say at which edge the table takes a run.
+     - low
+     - Not changed. The figures in the Latency table are simulated, not
+       derived.
+     - ``+test=latency,interior`` reports each case's cycles.
+   * - 7.6
+     - Beyond the table bound, eight runs in segment 7 of another bank
+       delay a record by up to 15 cycles, against the text's 8.
+     - medium
+     - The text's figures hold for runs in the record's own bank, which
+       is what the bench measures. The cross-bank form is open and not
+       simulated.
+     - ``+test=latency,interior`` (own bank only).
+   * - 7.7
+     - A run that finds the table full after an entry was reported early
+       takes that entry's slot and may inherit its previous-row hull.
+     - high
+     - Not reproduced. The beyond-the-bound case keeps every pixel and the
+       charge of the map, and folded runs are counted.
+     - ``+test=tables,beyond,early`` (table full and a fifth run).
+       Passes on commit ``98f39cd``.
+   * - 7.8
+     - "Interior" is not defined for a root that merged an entry with a
+       boundary record.
+     - high
+     - Not reproduced: the RTL sends the cluster as one record in all three
+       forms. The specification does not yet define the term for this case.
+     - ``+test=tables,beyond,early`` (boundary entry merged into an
+       interior root, three forms). Passes on commit ``98f39cd``.
+   * - 7.9
+     - Which scanner's read is the closing read of a cluster across banks
+       once scanners are out of step.
+     - low
+     - Not changed. The testbench measures latency only on isolated
+       triggers, where all scanners read in step.
+     - Not covered.
 
 Closure of the base revision
 ============================

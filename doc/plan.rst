@@ -589,7 +589,11 @@ last five are open.
   it waits for the row end's steps (not in the table). An interior record
   that closes in segment 0 behind three runs in the last segment of its south
   row takes 10 cycles, also with a run carried across its closing row, and
-  beyond the table bound up to 13 (see Latency).
+  beyond the table bound up to 13 (see Latency). Because the merger releases
+  a closing row only after the row end of every scanner, runs in the last
+  segment of another bank delay such a record in the same way. That form was
+  worked from this specification (up to 15 cycles with eight runs beyond the
+  bound) and is not simulated.
 - **End of the scan and the next trigger.** The records of a trigger follow
   the previous trailer. An end-of-scan group that takes more than about 20
   cycles can hold the next trigger's early records long enough to fill the
