@@ -77,7 +77,8 @@ checks: xcheck xcheck-fails check-floorplan check-floorplan-fails
 # The whole flow to the ECO layout and its hand-off views, the sign-off run, then the own checks, first for the
 # base revision and then for the final one. The own checks all run, whichever of them fails. The sign-off's
 # cores are pinned, because its own process holds over 20 GB and the deck, extraction and timing jobs that
-# each core starts come on top; the count is the one that a measured run showed to fit 48 GB.
+# each core starts come on top; the count is the one that a measured run showed to fit 48 GB. Each run writes
+# its figures to runs/signoff.csv, against which its record check compares them.
 SIGNOFF_JOBS ?= 6
 
 .PHONY: signoff-revision release release-revision
@@ -89,7 +90,7 @@ signoff:
 
 signoff-revision: eco handoff power-sources layout-image
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(DESIGN_NICKNAME) || status=1; \
+	$(SIGNOFF) run $(CONFIG) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(DESIGN_NICKNAME) || status=1; \
 	$(MAKE) -k --no-print-directory checks check-layout check-layout-fails scan-shift scan-shift-fails \
 	  $(if $(FINAL_SOURCE),check-frozen check-frozen-fails) || status=1; \
 	exit $$status
