@@ -3,7 +3,9 @@ FLOW_WORK     = $(CURDIR)/$(BUILD_DIR)/flow
 FLOW_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/hmm/base
 FLOW_NETLIST ?= $(CURDIR)/$(SYNTH_NETLIST)
 FLOW_SDC     ?= $(CURDIR)/constraints/hmm_func.sdc
-FLOW_CORES   ?= 8
+# The placer and router repeat a run exactly only at the same thread count, and the released layouts were
+# built at 6.
+FLOW_CORES   ?= 6
 FLOW_SCRIPTS  = $(addprefix flow/scripts/,floorplan.tcl scan_replace.tcl pins.tcl tracks.tcl fastroute.tcl \
   capture.tcl pdn.tcl) flow/config.mk
 
