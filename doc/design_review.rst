@@ -146,7 +146,9 @@ First review
        with 142,289 cells against the ceiling of 195,000 (run 11a) and
        on the final revision (177,108 cells in synthesis) against 211,500
        (run 12). The final revision fills 59.52% of the outline against
-       51 to 53% (run 12), which stands as a pending miss.
+       51 to 53% (run 12) and 58.37% after the attempts of run 13 and the
+       layout of run 14, which stands as a pending miss. The base fills
+       49.83% in run 14.
    * - 13
      - ``A_DIN`` hold of 1.02 ns against 0.29 ns of early clock-to-output
        needs two delay cells on about 700 nets.
@@ -540,8 +542,9 @@ figures against the requirements.
      - medium
      - Die and core are fixed at their freeze values, and the floorplan
        check measures the utilization that results.
-     - ``make check-floorplan``. Passed in run 11 (49.70%, 40 to 52%
-       allowed). The final revision fails it at 59.52% (run 12).
+     - ``make check-floorplan``. Passed in runs 11 and 14 (49.70% and
+       49.83%, 40 to 52% allowed). The final revision fails it at 59.52%
+       (run 12) and 58.37% (run 14).
    * - 6.4
      - Run 06 went to detailed routing with 30,067 tracks over the global
        router's adjusted capacity.
@@ -551,16 +554,16 @@ figures against the requirements.
        netlist). The larger netlists after the latency changes came back to
        13,443 to 29,988 tracks, and detailed routing ends with no violation.
      - Run records 08, 11 and 12. The overflow stays open (29,988 tracks
-       in run 11, 16,649 in run 12), but the routing, drc and lvs checks
-       passed in run 11a, and drc and lvs in run 12, whose routing check
-       did not finish.
+       in run 11, 16,649 in run 12, 15,912 and 12,528 in run 14), but the
+       routing, drc and lvs checks passed in runs 11a and 14.
    * - 6.5
      - The outline counted 0.19 mm2 of tie cells without saying what they
        drive.
      - low
      - Counted by load in the specification, section Sizing.
-     - Counted on the placed netlist of run 08 (26,083 tie cells). Not
-       recounted on later runs.
+     - Counted on the placed netlist of run 08 (26,083 tie cells). From run
+       14 on, nearby loads share a tie (at most 8 within 40 um): 4,841 ties
+       on the base and 5,414 on the final revision.
    * - 6.6
      - Four table mutants survived.
      - medium

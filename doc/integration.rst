@@ -46,7 +46,7 @@ a view is missing or empty. The chip team can compare a delivery against it
 before the views are read. Each revision's manifest is copied below from the
 hand-off of its released commit.
 
-Base revision:
+Base revision, release 1.1 (run 14, layout from commit ``4e7fea0``):
 
 .. list-table::
    :header-rows: 1
@@ -55,11 +55,44 @@ Base revision:
    * - file
      - size (bytes)
      - SHA-1
-   * - to be filled from the released commit's hand-off
-     -
-     -
+   * - ``hmm_top.gds``
+     - 268,450,118
+     - ``0a1de0721db7b2de450d0aa50372e26615b9932c``
+   * - ``hmm_top.lef``
+     - 916,109
+     - ``089db48d7a7bb17571091c952582dd19608cb58a``
+   * - ``hmm_top.v``
+     - 30,257,348
+     - ``33f011fca1f06f4a4367e766094ee29021a35ad4``
+   * - ``hmm_top_fast.lib``
+     - 5,231,569
+     - ``d18064f00a3c8f62cd58b08b89407078f9afbd51``
+   * - ``hmm_top_fast.spef``
+     - 344,074,294
+     - ``f98e35183407f985aae5422bc9316b67a041a595``
+   * - ``hmm_top_func.sdc``
+     - 678,314
+     - ``ccbbed13d9ec2153cb34375cb17f7f6758b82b23``
+   * - ``hmm_top_pins.txt``
+     - 107,625
+     - ``b7f448692bb73382cf39f200ffc3448400ff465f``
+   * - ``hmm_top_shift.sdc``
+     - 678,331
+     - ``710344a7dd9320935e6cad6c2b1740a968dc481c``
+   * - ``hmm_top_slow.lib``
+     - 5,229,643
+     - ``04f5b7334aac62cd60654363314a3629560a6a5c``
+   * - ``hmm_top_slow.spef``
+     - 343,949,588
+     - ``25371ca48021867c219b8c19b5aa17b55b36a737``
+   * - ``hmm_top_typ.lib``
+     - 5,233,299
+     - ``d8b437d9a811b3218229121078abe2002403a30d``
+   * - ``hmm_top_typ.spef``
+     - 343,924,454
+     - ``7b1e07180cb69e227973620d961b844547d7b978``
 
-Final revision:
+Final revision, not released (run 14, layout from commit ``4e7fea0``):
 
 .. list-table::
    :header-rows: 1
@@ -68,9 +101,42 @@ Final revision:
    * - file
      - size (bytes)
      - SHA-1
-   * - to be filled from the released commit's hand-off
-     -
-     -
+   * - ``hmm_top.gds``
+     - 309,836,184
+     - ``3e7c6a88c8fb3a7cc908741f8334bc0364af2e12``
+   * - ``hmm_top.lef``
+     - 925,559
+     - ``b995bdc44193efc4972d1370ac0848fd7266e874``
+   * - ``hmm_top.v``
+     - 35,483,332
+     - ``d4f48b31bd9e3faddb12bcce86e7f24001114c5a``
+   * - ``hmm_top_fast.lib``
+     - 5,266,004
+     - ``1d261a695f80728b196a6e3c17cd0499e7ba4a6d``
+   * - ``hmm_top_fast.spef``
+     - 403,344,963
+     - ``dd2f3997110a6d83e0d0033115897eaff485b78d``
+   * - ``hmm_top_func.sdc``
+     - 720,856
+     - ``97b113b3519846001ceede3681ef0caec6796f7a``
+   * - ``hmm_top_pins.txt``
+     - 107,625
+     - ``b7f448692bb73382cf39f200ffc3448400ff465f``
+   * - ``hmm_top_shift.sdc``
+     - 720,873
+     - ``a885e13a40a00158208f6c669ac8c08e3867bf72``
+   * - ``hmm_top_slow.lib``
+     - 5,263,150
+     - ``5a609f6042032883c688ee68f62f75630bf7ae16``
+   * - ``hmm_top_slow.spef``
+     - 403,195,517
+     - ``c9cafa27a9b84ec97eaecd228588e1ba1f9ce9e1``
+   * - ``hmm_top_typ.lib``
+     - 5,265,563
+     - ``48d9a310f9f796b9a3f82f5a25169b197c52d6b2``
+   * - ``hmm_top_typ.spef``
+     - 403,191,668
+     - ``f146fcf40be8b4e920b4514d2755922dd5d865bb``
 
 Pins
 ====
@@ -166,14 +232,15 @@ than the one in progress.
 
 The clock enters at ``clk`` on the west edge at mid-height and reaches the
 registers through an own trunk and the tree. The insertion delay from the
-pin to the registers is given below for the layouts that were signed off.
+pin to the registers is given below for the layouts of run 14, from the
+flow's report after the tree.
 The Liberty views carry it, and a chip tree must allow for it.
 
 =========== ============= ============= =========================
 revision    slow (ns)     fast (ns)     skew at slow, fast (ns)
 =========== ============= ============= =========================
-base        3.77 to 3.89  1.70 to 1.89  0.13, 0.19
-final       3.63 to 3.76  1.60 to 1.80  0.13, 0.20
+base        3.48 to 3.60  1.56 to 1.74  0.12, 0.17
+final       3.60 to 3.73  1.61 to 1.79  0.13, 0.19
 =========== ============= ============= =========================
 
 Estimates
@@ -200,8 +267,8 @@ the tester drives the resets directly. The SRAM ports are disabled while
 ========= ========================================= ==========================
 chain     content                                   length
 ========= ========================================= ==========================
-0 to 6    ``clk`` flops, by location west to east   base 3,605 or 3,606 each,
-                                                    final 4,300 or 4,301
+0 to 6    ``clk`` flops, by location west to east   base 3,705 each,
+                                                    final 4,338 each
 7         exactly the ``pclk`` flops                base 52, final 180
 ========= ========================================= ==========================
 

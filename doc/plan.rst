@@ -747,8 +747,10 @@ and the floorplan check measures it on the placed design.
 
 The base netlist after the latency and stall changes is smaller than at
 freeze, so it fills less of the outline. The final revision adds its seed
-logic and was planned to land near 52%. It fills 58.36% at placement,
-because its seed storage alone takes about 5 points (see section Final
+logic and was planned to land near 52%. It fills 58.37% at placement in
+run 14, where the shared tie cells and the early interior report of the
+scanner about offset each other, because its seed storage alone takes about
+5 points (see section Final
 revision under Sizing). The utilization that each revision reaches is in the
 README with its run.
 

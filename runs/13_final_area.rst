@@ -202,7 +202,26 @@ all, and the 53% limit leaves 0.20 mm2 over the base for everything the seed add
 Tie cells
 ---------
 
-Measured in the flow run of this revision.
+The floorplan gives each constant load its own tie cell, so the base placed 25,672 tie cells and the
+final revision 30,037, about 7.3 um2 each. The flow now merges nearby ties after global placement
+(``flow/scripts/tie_share.tcl``): ties of one kind whose loads lie in one square of 40 um keep one tie
+for at most 8 loads, the kit's default fanout limit, moved to the centre of its loads. Ties that drive a
+port or are fixed keep their own net. A tie only holds a constant, so the bounds serve the fanout check
+and keep each net short (some 50 fF with its pins, against the default limit of 300 fF).
+
+============================================= ============= ================ ====================
+netlist and tie rule                          tie cells     utilization      command
+============================================= ============= ================ ====================
+base of run 11, one tie per load              25,672        49.70%           run 11
+base of run 11, 8 loads within 20 um          9,757         47.83%           ``make check-floorplan``
+base of run 11, 8 loads within 40 um          4,785         47.25%           ``make check-floorplan``
+final, ``fc6ab48``, one tie per load          30,037        58.36%           above
+final of run 14, 8 loads within 40 um         5,414         58.37%           ``make check-floorplan REVISION=final``
+============================================= ============= ================ ====================
+
+The 40 um square saves 2.45 points on the base. On the final revision the saving is taken up again by
+the early interior report of the scanner (run 14), which adds 13,643 cells to the base and 14,315 to the final revision in synthesis, so
+the final revision of run 14 places at 58.37%. Without the shared ties (24,623 more cells of 7.26 um2) it would be near 61.3%.
 
 Not checked
 -----------

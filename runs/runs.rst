@@ -152,3 +152,21 @@ adjusted capacity on Metal2 to Metal5. Area is the standard-cell area (fill excl
      - 
      - 
      - 3.61
+   * - 14
+     - base, early interior report and shared ties (``4e7fea0``), 159,821 cells
+     - ECO, GDS, full sign-off (``make signoff``), own checks
+     - +0.103
+     - 0
+     - +0.098
+     - 15,912
+     - 0
+     - 3.50
+   * - 14
+     - final, the same with the seed area of run 13 (``4e7fea0``), 186,371 cells
+     - ECO, GDS, full sign-off (``make signoff``), own checks
+     - +0.066
+     - 0
+     - +0.077
+     - 12,528
+     - 0
+     - 4.13

@@ -9,63 +9,73 @@ AXI4-Stream output. It is built flat in IHP SG13G2 at 120.24 MHz (`clk`, 8.316 n
 pixel and per-chip thresholds in the same outline, pins, memory places and grid. The specification is
 [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-![routed layout of the base revision](doc/layout.png)
+![routed layout of the base revision, run 14](doc/layout.png)
 
 ## Status
 
 Figures come from the runs named here. The records are under [runs/](runs/), with the run table in
 [runs/runs.rst](runs/runs.rst) and the review findings in [doc/design_review.rst](doc/design_review.rst).
+The current figures of both revisions come from run 14: the layouts were built from commit `4e7fea0` with
+6 flow threads and signed off by `make signoff` in a clean checkout of commit `a2eacd3`, which differs
+from `4e7fea0` in the testbench (the early-report cases), the final revision's patch, the sign-off
+targets of the Makefile and documents, none of which changes the layout.
 
-**Base revision `hmm`.** **Signed off.** The release sign-off (`signoff run signoff/hmm.toml --release`, run 11a, from commit
-`9cea0a6`) gave SIGNOFF PASS with 30 checks on the layout of run 11, built from commit `105fd31`. The
-first full run of that layout had passed 29 checks and failed only the record check, on a stale pending
-row for the `runs/signoff.csv` that the same run wrote. Slack in both modes at all three corners,
-electrical, clocks, DRC (the kit's extra rules off), LVS, routing, antenna, grid, IR drop, power,
-crossings, equivalence, the RTL comparison, gate simulation, bench (16 runs), coverage, mutants, size and
-the goals pass. The own checks pass on run 11, each with its fault case: scan shift through all 8 chains
-(25,299 bits), four-state reset, floorplan (49.70% in the fixed outline) and layout.
+**Base revision `hmm`.** **Not signed off: SIGNOFF OPEN.** `make signoff` (run 14) passes 25 checks: slack in both
+modes at all three corners (39 of 39), electrical, clocks, DRC (the kit's extra rules off), LVS, routing,
+antenna, grid, IR drop, power, crossings, equivalence, the RTL comparison, constraints, size and the goals.
+Open, and listed, are bench, coverage, mutants and gate simulation: the interior latency run fails (see
+below), and coverage and mutants do not start while a run fails. The own checks pass, each with its fault
+case: scan shift through all 8 chains (25,995 bits), four-state reset, floorplan (49.83%) and layout.
 
-**Final revision `hmm_final`.** **Not signed off.** Its layout (run 12, from commit `6f566d1`) closes timing after the ECO (setup
-+0.080 ns, hold +0.099 ns in the flow), routes without a violation, keeps both scanner loops above 1.25 ns
-and keeps the base's pins, memory places and orientations, and supply straps, which the own check
-compares with the base layout. Its bench passes all 16 runs with 263 cycles per trigger and a worst
-record latency of 8 cycles. It misses its utilization target (59.52% against 51 to 53%), which stays
-open in the pending list. Its full sign-off run (from commit `6f566d1`, run 12) had passed lock, design,
-size, structure, bench, antenna, grid, equiv, macros, coverage, frozen (outline, pins and pin order
-against the base layout), crossings, rtl, placement, LVS, DRC, electrical, parasitics, slack (39 of 39),
-corners, power, gate simulation and IR drop, and had failed mutants, when this README was written; its
-routing and constraint checks were still running, so no verdict stands for it. That commit's testbench
-let two seed mutants survive (25 of 30 against 26); the seed cases added in commit `858405c` catch both, and the
-final revision's lock, design, bench, coverage and mutants checks pass on it.
+**Final revision `hmm_final`.** **Not signed off: SIGNOFF OPEN.** `make signoff` (run 14) passes 26 checks, the base's 25
+and the frozen check of outline, pins and pin order against the base layout. Setup is +0.130 ns at slow,
+hold +0.074 ns at fast, IR drop 0.37% at 129.3 mW, and DRC, LVS and routing are clean. Bench, coverage,
+mutants and gate simulation are open for the same interior latency run as the base. The own checks pass,
+each with its fault case: scan shift (30,554 bits), four-state reset, layout, and the frozen pins, memories
+and straps (1,436 pins, 16 memories, 53,104 strap shapes identical to the base). The floorplan check fails
+on utilization alone (58.37% against 51 to 53%), the listed miss, so `make signoff` exits with an error.
+
+Since release 1.0 the scanner reports an interior cluster as soon as the words under its hull have been
+read and found clear, instead of waiting for the scan position, and nearby constant loads share a tie
+cell. The first took the two interior cases that the specification listed (9 and 13 cycles) and most of
+the new directed cases within 8 cycles, and added about 13,600 cells. The second saves 2.45 points of
+utilization on the base.
 
 Open items, listed in [signoff/pending](signoff/pending) where they are sign-off or own-check misses:
 
-- The final revision fills 59.52% of the fixed outline against a target near 52% (51 to 53% in the
-  floorplan check). The seed logic is 21% more cells than the base, not the 8% the requirement estimated.
-- Global routing still leaves tracks over the router's adjusted capacity: 29,988 on run 11 and 16,649 on
-  the final revision (run 12), down to 8,312 on the frozen netlist in the changed floorplan (from 30,067 in run 06)
-  but back up with the 17% larger netlist. Detailed routing ends with no violation on every run.
-- Interior records behind a run carried to segment 7 or a segment of four runs take 13 and 9 cycles; the
-  latency table in the specification lists these, and no bench run asserts them.
+- Interior record latency. The testbench run `+test=latency,interior` asserts the 8-cycle bound on
+  directed interior cases and fails on three of them: a record that closes in segment 0 behind three runs
+  in the last segment of its south row takes 10 cycles, also with a run carried across its closing row,
+  and 13 beyond the table bound. The record must follow its bank's row end report, which the table takes
+  one run per cycle. Because that run fails, coverage and mutants cannot start and gate simulation fails
+  in both revisions; these rows are listed. The last measured coverage and mutant figures are those of
+  release 1.0 (base) and run 13 (final, 27 of 30 and 15 of 20 mutants).
+- Final utilization: 58.37% of the fixed outline at placement against 51 to 53% (run 14), after three
+  attempts at its cause (run 13): the combinational seed logic, the seed fields and shared tie cells.
+  The seed registers and their ties alone take about 5.2 points.
+- Global routing leaves tracks over the router's adjusted capacity: 15,912 (base) and 12,528 (final) in
+  run 14. Detailed routing ends with no violation.
+- Release runs (`make release`) were not run: the release bars fail on any open item, and both revisions
+  have the interior latency rows open.
 
 
 ## Targets and results
 
-| target | limit | base `hmm` (run 11) | final `hmm_final` (run 12) |
+| target | limit | base `hmm` (run 14) | final `hmm_final` (run 14) |
 |---|---|---|---|
-| core clock, setup | 8.316 ns at slow, 5% OCV, 0.25 ns uncertainty | +0.139 ns (func, slow) | slack check passes (39 of 39), +0.080 ns in the flow |
-| hold | slow and fast, 0.05 ns uncertainty | +0.079 ns (fast) | +0.099 ns after the ECO (flow) |
+| core clock, setup | 8.316 ns at slow, 5% OCV, 0.25 ns uncertainty | +0.092 ns (func, slow); +0.055 ns smallest setup-type figure | +0.130 ns (func, slow) |
+| hold | slow and fast, 0.05 ns uncertainty | +0.070 ns (fast) | +0.074 ns (fast) |
 | trigger rate | one trigger per 264 cycles | 262 cycles | 263 cycles |
-| record latency | 8 cycles from the closing read | 8 (workload), every latency case within 8 | 8 (workload), every latency case within 8 |
-| scanner loops | 1.25 ns margin, routed, slow | table +1.50 ns, accumulator +3.18 ns | table +1.49 ns, accumulator +3.05 ns |
-| frozen floorplan | final's pins, memories and straps as the base's | | 1,436 pins, 16 memories, 53,104 strap shapes identical (own check) |
-| size | 1.5 x planned (195,000 and 211,500 cells) | 142,290 (buffers and ties aside) | 177,108 in synthesis (size check passes) |
-| outline | 2,802.72 x 3,114.72 um, keep-out 250 x 250 um | met | same outline, pins, memories, straps (own check) |
-| utilization | 48% at freeze, final near 52% | 47.96% at freeze (run 06), 49.70% in run 11 | 59.52%, not met |
-| static IR drop | 3% per rail | 0.26% VDD, 0.24% VSS at 124.8 mW | passes (sign-off of run 12) |
-| DRC, LVS, routing | no marker | pass (extra rules off) | DRC and LVS pass, router 0 violations |
-| bench, coverage | all runs, 90% lines and branches | 16 runs, 98.6% lines, 97.1% branches | 16 runs pass, coverage passes |
-| mutants | 85% overall, 70% in control | 26 of 30, 16 of 20 | 25 of 30 at `6f566d1`; passes at `858405c` |
+| record latency | 8 cycles from the closing read | 8 on the workload; 3 directed interior cases at 10, 10 and 13 | the same |
+| scanner loops | 1.25 ns margin, routed, slow | table +1.51 ns, accumulator +3.23 ns | table +1.76 ns, accumulator +3.40 ns |
+| frozen floorplan | final's pins, memories and straps as the base's | | 1,436 pins, 16 memories, 53,104 strap shapes identical (own check); frozen check passes |
+| size | 1.5 x planned (195,000 and 211,500 cells) | 159,821 in synthesis (size check passes) | 186,371 in synthesis (size check passes) |
+| outline | 2,802.72 x 3,114.72 um, keep-out 250 x 250 um | met | same outline, pins, memories, straps |
+| utilization | 48% at freeze, final near 52% | 49.83% | 58.37%, not met |
+| static IR drop | 3% per rail | 0.24% VDD, 0.18% VSS at 131.3 mW | 0.37% VDD, 0.29% VSS at 129.3 mW |
+| DRC, LVS, routing | no marker | pass (extra rules off), router 0 violations | pass (extra rules off), router 0 violations |
+| bench | every run passes | 15 of 16 items; the interior latency run fails (listed) | the same |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | cannot start (listed); 98.6%, 97.1%, 26 of 30, 16 of 20 at release 1.0 | cannot start (listed); 27 of 30, 15 of 20 in run 13 |
 
 
 ## Known weaknesses
@@ -78,6 +88,12 @@ Open items, listed in [signoff/pending](signoff/pending) where they are sign-off
 - The IR figure rests on the workload's activity without cell delays, so glitch power is left out.
 - The kit's extra DRC rules and the density rules were not run on this die.
 - Hand-off timing views come from the flow's extraction scaled by 11% per corner, as sign-off does.
+- The specification review of the early interior report (review 7) left two texts undefined (how a
+  root's check covers its merged entries, and "interior" for a root that merged a boundary entry); the
+  directed cases give the model's records there. The cross-bank form of the row-end wait is not simulated.
+- The sign-off's peak memory on the final revision at 6 cores is 45.3 GB of 48 GB (run 14).
+- The mutant survivors listed above were last measured at release 1.0; mutants cannot run on the
+  current testbench while the interior latency run fails.
 
 
 ## Building and testing
@@ -101,11 +117,12 @@ applies `eco/hmm_final.patch` to a copy of `rtl/` and `tb/` under `build/final/s
 | `make synth` | synthesis of `hmm_top` with the slow library |
 | `make place` | floorplan, pins, grid, scan swap and stitch, global placement under `build/flow/` |
 | `make cts route final eco` | clock tree, routing, GDS, and the scripted ECO on the routed database |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and pin order in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty and SPEF at slow, typical and fast, netlist, SDC per mode, pin order and a manifest of sizes and SHA-1 in `build/handoff/` |
 | `make equiv` | equivalence of a netlist (`EQUIV_NETLIST=...`) with the RTL |
 | `make function` | sign-off of lock, design, bench, coverage and mutants |
 | `make early` | constraints and taps on the placed design |
 | `make checks` | four-state reset check and floorplan check, with their fault cases |
+| `make release` | for each revision, the sign-off run with the release bars, its figures recorded |
 | `make signoff` | for each revision, the whole flow to the ECO's GDS, the hand-off views, the full sign-off run and the own checks (scan shift through every chain, four-state reset, floorplan, layout, and for the final revision the frozen pins, memories and straps), each with its fault case |
 | `make loops` | slack of the scanner's two one-cycle loops on the routed layout |
 
@@ -136,7 +153,18 @@ and the step each runs, in [tools/README.rst](tools/README.rst).
 | `tools/` | everything that names a particular tool |
 ## Releases
 
-| tag | revision | commit | sign-off |
+Tags are made on the commits below but have not reached the landed repository, which holds branch `main`
+only. The commit in the table identifies each release.
+
+| release | revision | commit | sign-off |
 |---|---|---|---|
-| `hmm-1.0` | base | `9cea0a6` | SIGNOFF PASS (release run 11a), own checks pass |
-| `hmm_final-1.0` | final | `6f566d1` | not signed off: utilization 59.52% against 51 to 53% (pending); sign-off run not finished at tagging |
+| `hmm-1.0` | base | `9cea0a6` | SIGNOFF PASS, release run 11a on the layout of run 11; own checks pass |
+| `hmm-1.1` | base | the commit that adds this row (figures of run 14) | not signed off: SIGNOFF OPEN on the listed interior latency cases; 25 checks pass; own checks pass |
+
+Release 1.1 of the base changes the scanner so that an interior cluster is reported as soon as the words
+under its hull are read and clear, which the directed interior cases added to the testbench ask for, and
+shares tie cells among nearby loads in the flow. Its testbench holds the interior cases that still miss 8
+cycles, so it is not signed off, and 1.0 stays the last signed-off base release.
+
+The final revision has no release: no sign-off of it has passed. Its last layout and sign-off are those of
+run 14.
