@@ -1025,10 +1025,15 @@ module hmm_edge_merger
         end else begin
           finishing <= (finishing & ~finishing_pick) | late_finish;
         end
+        // A decision that finishes no group releases the row at once.
         if (decide) begin
           candidate <= '0;
-          release_pending <= 1'b1;
-          pending_row <= decide_row;
+          if (finish_now == '0 && late_finish == '0) begin
+            released <= decide_row;
+          end else begin
+            release_pending <= 1'b1;
+            pending_row <= decide_row;
+          end
         end
       end
 

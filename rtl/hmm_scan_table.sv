@@ -94,6 +94,8 @@ module hmm_scan_table
   logic                   load_epoch;
   logic                   sent_epoch;
   logic                   marker_valid;
+  logic                   marker_end_q;
+  logic [ROW_WIDTH-1:0]   marker_row_q;
   logic                   end_wait;
   logic                   west_valid;
   logic [INDEX_WIDTH-1:0] west_entry;
@@ -318,6 +320,7 @@ module hmm_scan_table
   logic [ENTRIES-1:0] dest_valid;
   logic               linked_merge;
   logic               end_marker;
+  logic               marker_bypass;
 
   always_comb begin
     end_go = end_item && !marker_valid;
@@ -336,6 +339,9 @@ module hmm_scan_table
       end
     end
     end_marker = end_wait && !marker_valid;
+    // A row end that closes nothing and finds no report waiting goes straight to the report
+    // register, a cycle ahead of the marker register.
+    marker_bypass = end_go && !last_row && !in_last_row && !(|end_close) && !partial_valid;
   end
 
   assign take = run_go || end_go;
@@ -395,7 +401,7 @@ module hmm_scan_table
     for (int f = 0; f < ENTRIES; f++) begin
       partial_members[f] = report_pick[f] || (fold_pending[f] && root[f] == partial_entry);
     end
-    marker_ready = marker_valid && !waiting;
+    marker_ready = (marker_valid && !waiting) || marker_bypass;
   end
 
   // RELEASE OF MERGED ENTRIES
@@ -620,9 +626,8 @@ module hmm_scan_table
   // runs, is checked against the current-row hulls instead, which become its previous-row hulls at
   // that row end. A queued run can still widen or allocate such a hull after the check, so an entry
   // that a run writes over a segment already checked is flagged as hit, from the registered
-  // operation, and closes by position. Whether the checked segments cover a hull is registered from the next state of the
-  // checks, which keeps the compares off the report select. A row end clears it for a cycle, because
-  // it was formed from the hulls of the row before.
+  // operation, and closes by position. Whether the checked segments cover a hull is registered from
+  // the next state of the checks, which keeps the compares off the report select.
   logic                    check_valid;
   logic [PIXELS-1:0]       check_pixels;
   logic [ROW_WIDTH-1:0]    check_row;
@@ -661,6 +666,8 @@ module hmm_scan_table
   logic                    next_use_done;
   logic [ENTRIES-1:0]      next_covered;
   logic                    use_done;        // the table's row is done_row
+  logic [2:0]              cover_low;
+  logic [2:0]              cover_high;
   logic [ENTRIES-1:0]      covered;         // every segment under the hull checked and sound
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -741,15 +748,18 @@ module hmm_scan_table
       next_done_hit = next_done_hit | done_stale;
     end
 
-    next_use_done = (next_hit_row != table_row);
+    // At the row end the current-row hulls become the previous-row hulls of the next row, whose
+    // words may already have been checked against them.
+    next_use_done = (next_hit_row != next_table_row);
     for (int e = 0; e < ENTRIES; e++) begin
+      cover_low = end_go ? cur_low[e][6:4] : low[e][6:4];
+      cover_high = end_go ? cur_high[e][6:4] : high[e][6:4];
       if (next_use_done) begin
-        next_covered[e] = (next_done_row == table_row) && ({1'b0, low[e][6:4]} >= next_done_from);
+        next_covered[e] = (next_done_row == next_table_row) && ({1'b0, cover_low} >= next_done_from);
       end else begin
-        next_covered[e] = ({1'b0, low[e][6:4]} >= next_hit_from)
-                          && ({1'b0, high[e][6:4]} < next_hit_segments);
+        next_covered[e] = ({1'b0, cover_low} >= next_hit_from) && ({1'b0, cover_high} < next_hit_segments);
       end
-      if (end_go) begin
+      if (end_go && !(root_entry[e] && joined[e] && !last_row)) begin
         next_covered[e] = 1'b0;
       end
     end
@@ -834,8 +844,8 @@ module hmm_scan_table
       load_epoch <= 1'b0;
       sent_epoch <= 1'b0;
       marker_valid <= 1'b0;
-      marker_end <= 1'b0;
-      marker_row <= '0;
+      marker_end_q <= 1'b0;
+      marker_row_q <= '0;
       end_wait <= 1'b0;
       west_valid <= 1'b0;
       west_entry <= '0;
@@ -882,9 +892,9 @@ module hmm_scan_table
         end
       end
       if (end_go) begin
-        marker_valid <= 1'b1;
-        marker_end <= 1'b0;
-        marker_row <= item_row;
+        marker_valid <= !marker_taken;
+        marker_end_q <= 1'b0;
+        marker_row_q <= item_row;
         load_epoch <= !load_epoch;
         west_valid <= 1'b0;
         east_valid <= 1'b0;
@@ -894,7 +904,7 @@ module hmm_scan_table
       end
       if (end_marker) begin
         marker_valid <= 1'b1;
-        marker_end <= 1'b1;
+        marker_end_q <= 1'b1;
         load_epoch <= !load_epoch;
         end_wait <= 1'b0;
       end
@@ -918,18 +928,30 @@ module hmm_scan_table
     .gated_clk  (marker_clk)
   );
 
-  always_ff @(posedge marker_clk) begin
-    marker_body <= '0;
-    marker_body[0] <= west_reported;
-    marker_body[4:1] <= 4'(root[west_entry]);
-    marker_body[5] <= east_reported;
-    marker_body[9:6] <= 4'(root[east_entry]);
-    marker_body[16:10] <= (overflow_last && row_overflow != 7'd127) ? row_overflow + 7'd1 : row_overflow;
-    marker_body[17] <= linked_merge;
+  logic [63:0] end_body;
+  logic [63:0] marker_body_q;
+
+  always_comb begin
+    end_body = '0;
+    end_body[0] = west_reported;
+    end_body[4:1] = 4'(root[west_entry]);
+    end_body[5] = east_reported;
+    end_body[9:6] = 4'(root[east_entry]);
+    end_body[16:10] = (overflow_last && row_overflow != 7'd127) ? row_overflow + 7'd1 : row_overflow;
+    end_body[17] = linked_merge;
     for (int e = 0; e < ENTRIES; e++) begin
-      marker_body[24 + 5 * e +: 5] <= {dest_valid[e], 4'(root[e])};
+      end_body[24 + 5 * e +: 5] = {dest_valid[e], 4'(root[e])};
     end
   end
+
+  always_ff @(posedge marker_clk) begin
+    marker_body_q <= end_body;
+  end
+
+  // Marker outputs, from the marker register or from the row end that bypasses it
+  assign marker_end = marker_valid && marker_end_q;
+  assign marker_row = marker_valid ? marker_row_q : item_row;
+  assign marker_body = marker_valid ? marker_body_q : end_body;
 
   // OPERATION REGISTER
   always_ff @(posedge clk or negedge rst_n) begin
