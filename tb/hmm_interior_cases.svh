@@ -74,12 +74,35 @@
     subject_at(map, bank, row, 16 * close + 5);
   endfunction
 
-  // Every record of the case must be interior, and every measured record must meet 8 cycles. A
-  // record that leaves right behind another is not measured, but each subject must be.
+  // A single pixel at bank column 1 of row, closing in segment 0 of row + 1, and count runs in
+  // segment 7 of row in another bank. With hanging set the runs hang from a bar in row - 1.
+  function automatic void dense_elsewhere(hmm_hitmap map, int bank, int dense_bank, int row, int count, bit hanging);
+    subject_at(map, bank, row, 1);
+    if (hanging) maps.run_at(map, dense_bank, row - 1, 113, 115 + 3 * (count - 1));
+    for (int run = 0; run < count; run++) maps.run_at(map, dense_bank, row, 114 + 3 * run, 114 + 3 * run);
+  endfunction
+
+  // Two pixels joined across the boundary east of bank in row, closing at row + 1 segment 7, and
+  // count runs in segment 7 of row + offset in dense_bank. A bar below the runs and a pixel under
+  // the bar keep their cluster open until the group has left.
+  function automatic void boundary_behind(hmm_hitmap map, int bank, int dense_bank, int row, int offset, int count);
+    maps.run_at(map, bank, row, BANK_COLUMNS - 1, BANK_COLUMNS - 1);
+    maps.run_at(map, bank + 1, row, 0, 0);
+    subject_rows.push_back(row);
+    subject_columns.push_back(BANK_COLUMNS * bank + BANK_COLUMNS - 1);
+    for (int run = 0; run < count; run++) maps.run_at(map, dense_bank, row + offset, 114 + 3 * run, 114 + 3 * run);
+    maps.run_at(map, dense_bank, row + offset + 1, 114, 115 + 3 * (count - 1));
+    maps.run_at(map, dense_bank, row + offset + 2, 114, 114);
+  endfunction
+
+  // Every record of the case must be interior unless edges are allowed, and every measured record
+  // must meet 8 cycles. A record that leaves right behind another is not measured, but each subject
+  // must be. A case that does not expect the scan to be held must be within the table bound.
   // Where the scan may be held (beyond the bound), the held cycles counted in STALLS are taken off
   // every measurement, because the closing read can be up to that much later. A hold after the
   // closing read then lowers the figure, so a miss there is certain but a pass is not.
-  task automatic interior_case(string name, hmm_hitmap map, ref bit [4:0] tag, input bit hold_expected = 0);
+  task automatic interior_case(string name, hmm_hitmap map, ref bit [4:0] tag, input bit hold_expected = 0,
+                               input bit edges_allowed = 0);
     hmm_trigger trigger;
     bit [31:0] stalls_before;
     bit [31:0] stalls_after;
@@ -88,7 +111,8 @@
     int missed;
     trigger = analysed(map);
     if (trigger.overflow_certain || trigger.merger_fold) fail($sformatf("bench: interior case %s folds runs", name));
-    foreach (trigger.records[index]) begin
+    if (!hold_expected && !trigger.bound_ok) fail($sformatf("bench: interior case %s is beyond the table bound", name));
+    if (!edges_allowed) foreach (trigger.records[index]) begin
       int west;
       int east;
       west = int'(trigger.records[index].data[14:5]);
@@ -205,6 +229,40 @@
       end
       interior_case($sformatf("run carried over %0d segments", span), map, tag);
     end
+
+    // DENSE LAST SEGMENT IN ANOTHER BANK
+    // Row end L of every scanner must be decided before closing row L + 1 is released, so a segment-0
+    // record waits for the runs of segment 7 in the dense bank. The pairs put the dense bank next to
+    // the subject's and far from it, on both sides.
+    for (int count = TABLE_DEPTH; count >= 3; count--)
+      for (int hanging = 0; hanging < 2; hanging++) begin
+        int pairs[8][2] = '{'{3, 4}, '{4, 3}, '{0, 7}, '{7, 0}, '{1, 5}, '{6, 2}, '{2, 3}, '{5, 4}};
+        string name;
+        map = new_map();
+        foreach (pairs[place]) dense_elsewhere(map, pairs[place][0], pairs[place][1], 1 + 4 * place, count, hanging);
+        name = $sformatf("%0d runs of segment 7 in another bank", count);
+        if (hanging) name = {name, " under a bar"};
+        interior_case(name, map, tag);
+      end
+
+    // BOUNDARY GROUP BEHIND A DENSE LAST SEGMENT
+    // The dense runs lie in the closing row or in the group's own row, in the west or the east bank
+    // of the boundary. In its own row a bank already holds a pixel of the group, so three runs fill
+    // the table there.
+    for (int offset = 1; offset >= 0; offset--)
+      for (int count = offset ? TABLE_DEPTH : TABLE_DEPTH - 1; count >= 3; count--)
+        for (int variant = 0; variant < 2; variant++) begin
+          map = new_map();
+          for (int place = 0; place < 6; place++) begin
+            int bank;
+            bank = (2 * place + variant) % (BANKS - 1);
+            boundary_behind(map, bank, bank + (place + variant) % 2, 5 * place, offset, count);
+          end
+          if (offset) interior_case($sformatf("boundary group behind %0d runs of segment 7 in its closing row, variant %0d",
+                                              count, variant), map, tag, 0, 1);
+          else interior_case($sformatf("boundary group behind %0d runs of segment 7 in its own row, variant %0d", count,
+                                       variant), map, tag, 0, 1);
+        end
 
     // BEYOND THE TABLE BOUND
     // One placement per trigger, so that the held cycles belong to one subject.
