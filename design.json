@@ -69,6 +69,7 @@
       "+test=config_resets",
       "+test=workload +seed=9",
       "+test=latency,interior",
+      "+test=row_end",
       "+test=stalls"
     ],
     "timescale": "1ns/1ps"

@@ -705,6 +705,7 @@ module hmm_tb;
   `include "hmm_row31_cases.svh"
   `include "hmm_interior_cases.svh"
   `include "hmm_early_cases.svh"
+  `include "hmm_row_end_cases.svh"
 
   task automatic test_latency();
     bit [4:0] tag;
@@ -1725,6 +1726,7 @@ module hmm_tb;
           "latency": test_latency();
           "interior": test_interior();
           "early": test_early();
+          "row_end": test_row_end();
           "boundaries": test_boundaries();
           "backpressure": test_backpressure();
           "beyond": test_beyond();
