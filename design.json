@@ -69,8 +69,7 @@
       "+test=config_resets",
       "+test=workload +seed=9",
       "+test=latency,interior",
-      "+test=row_end",
-      "+test=stalls"
+      "+test=stalls,row_end"
     ],
     "timescale": "1ns/1ps"
   },
