@@ -459,11 +459,11 @@ the check to ignore hits makes 12 of these cases fail with split records.
        record of row L by about one cycle each (7 + n - s cycles for n runs
        and closing segment s).
      - medium
-     - Listed under Deviations with the simulated cases. The cross-bank
-       form (runs in another bank than the record) was worked from the
-       specification and not simulated.
-     - ``+test=latency,interior``, which fails on the listed cases (10, 10
-       and 13 cycles).
+     - The row end bypass (review 8) took the two cases within the bound
+       from 10 to 8 cycles. The cross-bank form is now simulated: four runs
+       in another bank give 9 cycles, three give 8. Listed under Deviations.
+     - ``+test=latency,interior``, which fails on the listed cases (9 in
+       another bank, 13 beyond the bound) on commit ``ec0d736``.
    * - 7.5
      - The latency figures cannot be rederived from the stage table, which
        does not say at which edge the table takes a run.
@@ -475,10 +475,9 @@ the check to ignore hits makes 12 of these cases fail with split records.
      - Beyond the table bound, eight runs in segment 7 of another bank
        delay a record by up to 15 cycles, against the text's 8.
      - medium
-     - The text's figures hold for runs in the record's own bank, which
-       is what the bench measures. The cross-bank form is open and not
-       simulated.
-     - ``+test=latency,interior`` (own bank only).
+     - Open. Within the bound the cross-bank form gives 9 cycles (bench).
+       Beyond the bound it is worked from the specification only.
+     - ``+test=latency,interior`` (another bank within the bound).
    * - 7.7
      - A run that finds the table full after an entry was reported early
        takes that entry's slot and may inherit its previous-row hull.
@@ -502,6 +501,104 @@ the check to ignore hits makes 12 of these cases fail with split records.
      - Not changed. The testbench measures latency only on isolated
        triggers, where all scanners read in step.
      - Not covered.
+
+Review of the row end bypass
+============================
+
+Three steps shorten the path of an interior record that closes in segment 0
+(specification, Latency): a row end that closes nothing goes straight to the
+report register, the pixel check's coverage is formed from the current-row
+hulls at the row end, and a merger decision that finishes no group releases
+the row at once. The review worked cases through the changed specification
+only. Each finding was then written as a bench case, in ``+test=row_end``
+or ``+test=interior``, and run on the RTL of commit ``ec0d736``. Every
+record of these cases matched the reference model, so the findings that
+could give a wrong record or order were not reproduced. The latency forms
+were.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 8.1
+     - A run merges two entries of row L - 1, and a pixel of row L + 1
+       under the merged entry's hull is checked against the root's own
+       hull only, so the record could be split or lose the pixel.
+     - high
+     - Not reproduced. The root's current-row hull takes the lowest
+       current-row low of its group, and a queued run that writes an entry
+       after its check flags it as hit.
+     - ``+test=row_end`` (merge family, 36 triggers in three banks).
+   * - 8.2
+     - A row end that finishes a group under back-pressure, then a row end
+       that finishes none: the next row's records could overtake the
+       group.
+     - high
+     - Not reproduced. The merger takes no decision while a group of an
+       earlier one is still to be issued, which the specification now
+       states.
+     - ``+test=row_end`` (two row ends, ``m_axis_tready`` low for 20 to 40
+       cycles from three places, order checked).
+   * - 8.3
+     - Row end 31 releases at once, so the trailer could leave ahead of
+       a group that waits for the end of the scan.
+     - high
+     - Not reproduced. The trailer still waits for every scanner's end of
+       scan and for the issue of every group.
+     - ``+test=row_end`` (row 31 family), ``+test=latency`` (end-of-scan
+       groups).
+   * - 8.4
+     - The bypass could overtake a marker register that still holds a merge
+       of the last run.
+     - medium
+     - Not a fault. The table takes a row end only with the marker register
+       empty, and the bypassed body is read from the registers that the last
+       run has already written.
+     - ``+test=row_end``, ``+test=tables,beyond,early``.
+   * - 8.5
+     - The specification's cycle count for the own-bank case gives 9, not 8.
+     - low
+     - The text no longer derives the count. The figure is the bench's.
+     - ``+test=interior`` (8 cycles).
+   * - 8.6
+     - An active boundary in the south row delays every segment-0 record of
+       the next row while the merger settles it.
+     - medium
+     - Open, listed under Deviations: 10 cycles for one line across a
+       boundary, 11 with five more new pairs, where the scan is also held 7
+       cycles within the table bound.
+     - ``+test=row_end`` (line on boundary 3), fails.
+   * - 8.7
+     - Four runs in segment 7 of another bank.
+     - medium
+     - Open, listed: 9 cycles (three runs give 8).
+     - ``+test=interior`` (eight bank pairs), fails.
+   * - 8.8
+     - A row end that closes an entry cannot bypass the marker register.
+     - medium
+     - Not reproduced as a miss: the subject still takes 8 cycles with
+       three runs in segment 7 and a closing entry.
+     - ``+test=row_end`` (entry closed at the row end, 8 triggers).
+   * - 8.9
+     - A boundary group behind four runs in segment 7 of its closing row,
+       and a merged row-31 entry behind three runs.
+     - medium
+     - The first is open and listed (10 cycles, 9 with three runs). The
+       row-31 records leave one per cycle behind the first of their word,
+       which takes 8, so the output is not free for them.
+     - ``+test=row_end`` and ``+test=interior`` (boundary group), fail.
+       ``+test=row_end`` (row 31 family) passes.
+   * - 8.10
+     - The Deviations contradicted the Latency table, and "eight runs in one
+       segment" did not name the segment.
+     - low
+     - Both texts rewritten with the bench figures.
+     - Not applicable.
 
 Closure of the base revision
 ============================

@@ -440,13 +440,16 @@ single isolated clusters.
 =============================================================== ====== =======
 record                                                          cycles target
 =============================================================== ====== =======
-interior record                                                 7      met
-interior record behind a segment of four runs                   7      met
-interior record behind a run carried to segment 7               7      met
-interior record in segment 0 behind three runs of segment 7     10     not met
-the same with a run carried to segment 7 in the closing row     10     not met
+interior record                                                 6      met
+interior record behind a segment of four runs                   6      met
+interior record behind a run carried to segment 7               6      met
+interior record in segment 0 behind three runs of segment 7     8      met
+the same with a run carried to segment 7 in the closing row     8      met
+the same behind four runs of segment 7 in another bank          9      not met
+interior record in segment 0 below an active boundary           10     not met
 boundary group at a row end, one partial closing there          7      met
 boundary group at a row end, two scanners' partials closing     8      met
+boundary group behind four runs of segment 7 in its closing row 10     not met
 single pixel in row 31 inside a bank                            0 to 7 met
 single pixel in row 31 on a boundary column                     7 to 8 met
 group of four partials at the end of the scan                   8      met
@@ -518,23 +521,33 @@ or a late interior record of row L must leave first. The record therefore
 follows its own scanner's row end report, and the table takes that row end
 only after the runs of the row's last segment, one per cycle. The case in
 the table is a single pixel at bank column 1 with three runs in segment 7
-of the same row, which is within the table bound. The pixel check has
-already cleared the record when the row end is taken, also when the closing
-row holds a run from segment 0 to segment 7, so the record follows the row
-end report directly. The table takes the row end 5 cycles after the closing
-read, the row end report and the record leave the scanner in the next 3
-cycles, and the merger's row end step releases the row 2 cycles later, which
-gives 10 cycles. Meeting 8 cycles would need the row end report 2 cycles
-sooner. Taking the row end together with the last run would gain one of
-them and lengthen the table loop, so we keep the wait. Both cases are
-listed under Deviations.
+of the same row, which is within the table bound. Three steps shorten the
+path from the row end to the output:
+
+- A row end that closes no entry and finds no report waiting is loaded into
+  the report register in the cycle the table takes it, without passing the
+  marker register.
+- At the row end the pixel check's coverage is formed from the current-row
+  hulls, which become the previous-row hulls. Words of the closing row that
+  were checked ahead of the row end then clear the record at once, and it
+  follows the row end report in the next cycle, also when the closing row
+  holds a run from segment 0 to segment 7.
+- A row end decision of the merger that finishes no group releases the row
+  in the same cycle. The merger takes no decision while a group of an
+  earlier decision is still to be issued, so those groups always leave
+  first.
+
+The bench measures 8 cycles for this case. Each run in segment 7 of row L
+adds a cycle, so three runs beside the record are the most that its own
+bank allows within the bound. Other forms of the same wait still exceed 8
+cycles and are listed under Deviations.
 
 Beyond the table bound the same wait applies. With four runs in each of
 seven segments of one row, the table is still taking them when the rows
 below end, and the cluster that holds them closes in segment 0 of the third
 row after them 13 cycles after its closing read, not counting the cycles
 that the scan is held. With four runs in each of five segments, or eight
-runs in one segment, the records meet 8 cycles.
+runs in segment 0, 1 or 2, the records meet 8 cycles.
 
 SRAM read
 ---------
@@ -584,16 +597,28 @@ last five are open.
   stalls beyond the table. It does wherever a stall frees an entry, but a
   run that finds every entry open with none to release is folded and
   counted as in Beyond the bound, because no stall can free an entry there.
-- **Latency.** A boundary group at the end of the scan exceeds the 8 cycles
-  when an entry merged an entry with a boundary record in row 31, because
-  it waits for the row end's steps (not in the table). An interior record
-  that closes in segment 0 behind three runs in the last segment of its south
-  row takes 10 cycles, also with a run carried across its closing row, and
-  beyond the table bound up to 13 (see Latency). Because the merger releases
-  a closing row only after the row end of every scanner, runs in the last
-  segment of another bank delay such a record in the same way. That form was
-  worked from this specification (up to 15 cycles with eight runs beyond the
-  bound) and is not simulated.
+- **Latency.** Several forms exceed the 8 cycles, each measured by a
+  bench case that fails and is kept in the bench. A closing row is released
+  only after every scanner's row end, and each table takes that row end only
+  after the runs of its last segment, one per cycle, so the dense forms
+  below add a cycle for each such run. Within the table bound:
+
+  - an interior record in segment 0 behind four runs in segment 7 of its
+    south row in another bank, 9 cycles (three runs give 8)
+  - a boundary group behind four or three runs in segment 7 of its closing
+    row, 10 and 9 cycles
+  - an interior record in segment 0 of a row whose south row has an active
+    boundary, 10 cycles, because the merger settles the boundary before it
+    decides the row end, and 11 with five more new boundary pairs in that
+    row, where the merger also holds the scan for 7 cycles
+  - a boundary group at the end of the scan whose entry merged an entry
+    with a boundary record in row 31, which waits for the row end's steps
+    (worked from this specification, not simulated)
+
+  Beyond the table bound a merged cluster with three more runs in its row
+  takes 9 cycles, and four runs in each of seven segments 13. The row-31
+  records that leave one per cycle behind the first of their word are not
+  bound, because the output is not free for them.
 - **End of the scan and the next trigger.** The records of a trigger follow
   the previous trailer. An end-of-scan group that takes more than about 20
   cycles can hold the next trigger's early records long enough to fill the
