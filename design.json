@@ -64,7 +64,7 @@
       "+test=backpressure",
       "+test=backpressure +seed=9",
       "+test=tables,beyond,early",
-      "+test=triggers,apb",
+      "+test=triggers,apb,boundary_rate",
       "+test=resets",
       "+test=config_resets",
       "+test=workload +seed=9",

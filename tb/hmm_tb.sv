@@ -706,6 +706,7 @@ module hmm_tb;
   `include "hmm_interior_cases.svh"
   `include "hmm_early_cases.svh"
   `include "hmm_row_end_cases.svh"
+  `include "hmm_rate_cases.svh"
 
   task automatic test_latency();
     bit [4:0] tag;
@@ -1727,6 +1728,7 @@ module hmm_tb;
           "interior": test_interior();
           "early": test_early();
           "row_end": test_row_end();
+          "boundary_rate": test_boundary_rate();
           "boundaries": test_boundaries();
           "backpressure": test_backpressure();
           "beyond": test_beyond();
