@@ -425,7 +425,9 @@ per cycle, and 264 cycles hold at most 263 records and the trailer. Beyond
 the first or third condition the links or the scan are held without losing a
 record. Beyond the second the scan slows, as in Beyond the bound. The
 testbench reports the measured rate as ``FIGURE cycles_per_trigger``, which
-is 263 cycles on the workload run.
+is 262 cycles on the workload run (263 with seed 9). Triggers that meet the
+three conditions but carry many boundary groups do not reach this rate (see
+Deviations).
 
 Latency
 -------
@@ -579,7 +581,7 @@ Deviations
 ==========
 
 We list these where the block differs from the requirement's wording. The
-last five are open.
+last six are open.
 
 - **Output capacity.** The requirement's two conditions allow far more
   clusters than one output can send. Each bank can hold 120 isolated single
@@ -619,6 +621,17 @@ last five are open.
   takes 9 cycles, and four runs in each of seven segments 13. The row-31
   records that leave one per cycle behind the first of their word are not
   bound, because the output is not free for them.
+- **Rate with many boundary groups.** The merger settles a boundary that
+  needs a new record, group or union alone, one per cycle, and takes one
+  group accumulate per cycle, so a row with several new boundary groups
+  takes longer than the 8 cycles of its scan and the merger holds the scan.
+  Streams that meet all three rate conditions run at 453 cycles per trigger
+  with new pairs on all seven boundaries in every other row, 449 with pairs
+  in every row on alternate boundaries, 266 with lines on all seven
+  boundaries over all rows and 316 with lines that a bar unites every four
+  rows (bench run ``boundary_rate``), against 264. The workload meets the
+  rate. A fourth rate condition on boundary groups, or a merger that
+  settles several boundaries and accumulates per cycle, is needed.
 - **End of the scan and the next trigger.** The records of a trigger follow
   the previous trailer. An end-of-scan group that takes more than about 20
   cycles can hold the next trigger's early records long enough to fill the
