@@ -46,6 +46,52 @@ a view is missing or empty. The chip team can compare a delivery against it
 before the views are read. Each revision's manifest is copied below from the
 hand-off of its released commit.
 
+Base revision, release 1.2 (run 15, layout from commit ``665c4e8``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - file
+     - size (bytes)
+     - SHA-1
+   * - ``hmm_top.gds``
+     - 267,681,692
+     - ``177788b90f71faa61047750f9e34af1b6e3838ad``
+   * - ``hmm_top.lef``
+     - 919,126
+     - ``f2debefb5b97e7c6b68adde2f60733bff3fa4161``
+   * - ``hmm_top.v``
+     - 30,039,363
+     - ``c50192d04f86919e95a2d5c2ab292e317795919a``
+   * - ``hmm_top_fast.lib``
+     - 5,227,897
+     - ``3b3efc68a9f144888a044500c81f9ff32186c2cb``
+   * - ``hmm_top_fast.spef``
+     - 338,604,572
+     - ``53c5ba7222eb903726450e14ada8ab40d2f297c4``
+   * - ``hmm_top_func.sdc``
+     - 726,568
+     - ``5c2946ac43bddb58ad4f7677365ece9ff85f3c06``
+   * - ``hmm_top_pins.txt``
+     - 107,625
+     - ``b7f448692bb73382cf39f200ffc3448400ff465f``
+   * - ``hmm_top_shift.sdc``
+     - 726,585
+     - ``06bf6c87bbda4a58326f73f79495fb141884b0db``
+   * - ``hmm_top_slow.lib``
+     - 5,223,677
+     - ``41604b02e677b02d47610a0367c6a9f3433f7b77``
+   * - ``hmm_top_slow.spef``
+     - 338,473,456
+     - ``bc204418e707e4c9c79b74c3e95522f0d90ffe57``
+   * - ``hmm_top_typ.lib``
+     - 5,224,794
+     - ``ef8f2dbc73d25eced3bc4136c7c86a47e27152af``
+   * - ``hmm_top_typ.spef``
+     - 338,473,547
+     - ``3dc227fc0b474915fb100e091dade92de316aee9``
+
 Base revision, release 1.1 (run 14, layout from commit ``4e7fea0``):
 
 .. list-table::
@@ -92,7 +138,7 @@ Base revision, release 1.1 (run 14, layout from commit ``4e7fea0``):
      - 343,924,454
      - ``7b1e07180cb69e227973620d961b844547d7b978``
 
-Final revision, not released (run 14, layout from commit ``4e7fea0``):
+Final revision, not released (run 15, layout from commit ``665c4e8``):
 
 .. list-table::
    :header-rows: 1
@@ -102,41 +148,41 @@ Final revision, not released (run 14, layout from commit ``4e7fea0``):
      - size (bytes)
      - SHA-1
    * - ``hmm_top.gds``
-     - 309,836,184
-     - ``3e7c6a88c8fb3a7cc908741f8334bc0364af2e12``
+     - 313,378,892
+     - ``858f8a40a7af6f3a4ddb2e2755d273bee3f8b2dc``
    * - ``hmm_top.lef``
-     - 925,559
-     - ``b995bdc44193efc4972d1370ac0848fd7266e874``
+     - 927,338
+     - ``e609196aea6911b0e93930b378c07fe87bc29432``
    * - ``hmm_top.v``
-     - 35,483,332
-     - ``d4f48b31bd9e3faddb12bcce86e7f24001114c5a``
+     - 35,491,148
+     - ``ed982672caf461976ca82db3183539b067b9856b``
    * - ``hmm_top_fast.lib``
-     - 5,266,004
-     - ``1d261a695f80728b196a6e3c17cd0499e7ba4a6d``
+     - 5,271,068
+     - ``140ce04aa0e8b64db21da7325b0a3db2436f2ebf``
    * - ``hmm_top_fast.spef``
-     - 403,344,963
-     - ``dd2f3997110a6d83e0d0033115897eaff485b78d``
+     - 409,600,584
+     - ``250c3bd3202f11c8f058fc0aba5e3794bc1a7f35``
    * - ``hmm_top_func.sdc``
-     - 720,856
-     - ``97b113b3519846001ceede3681ef0caec6796f7a``
+     - 734,638
+     - ``1e44e2a789d00302f3247f2e976b721d0eb8b87f``
    * - ``hmm_top_pins.txt``
      - 107,625
      - ``b7f448692bb73382cf39f200ffc3448400ff465f``
    * - ``hmm_top_shift.sdc``
-     - 720,873
-     - ``a885e13a40a00158208f6c669ac8c08e3867bf72``
+     - 734,655
+     - ``195542c849a16395691c589a3dd1498601d4af3c``
    * - ``hmm_top_slow.lib``
-     - 5,263,150
-     - ``5a609f6042032883c688ee68f62f75630bf7ae16``
+     - 5,267,963
+     - ``bf6f5c36980ae8a5d5d8260243186db05b6304bc``
    * - ``hmm_top_slow.spef``
-     - 403,195,517
-     - ``c9cafa27a9b84ec97eaecd228588e1ba1f9ce9e1``
+     - 409,456,979
+     - ``b0725f9bc1bd414fc8182b22a1c88c6c0e456bc1``
    * - ``hmm_top_typ.lib``
-     - 5,265,563
-     - ``48d9a310f9f796b9a3f82f5a25169b197c52d6b2``
+     - 5,266,486
+     - ``3624cad4cefa3fae84a627b5871f2ed107158c86``
    * - ``hmm_top_typ.spef``
-     - 403,191,668
-     - ``f146fcf40be8b4e920b4514d2755922dd5d865bb``
+     - 409,452,231
+     - ``bab868002b61d7953747856ff66132511aa7b1fa``
 
 Pins
 ====

@@ -170,3 +170,21 @@ adjusted capacity on Metal2 to Metal5. Area is the standard-cell area (fill excl
      - 12,528
      - 0
      - 4.13
+   * - 15
+     - base, row end bypass (``665c4e8``), 161,167 cells
+     - ECO, GDS, full sign-off (``make signoff``), own checks
+     - +0.083
+     - 0
+     - +0.098
+     - 6,501
+     - 0
+     - 3.49
+   * - 15
+     - final, the same (``665c4e8``), 187,642 cells
+     - ECO, GDS, full sign-off (``make signoff``), own checks
+     - +0.102
+     - 0
+     - +0.095
+     - 8,818
+     - 0
+     - 4.10

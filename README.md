@@ -9,72 +9,79 @@ AXI4-Stream output. It is built flat in IHP SG13G2 at 120.24 MHz (`clk`, 8.316 n
 pixel and per-chip thresholds in the same outline, pins, memory places and grid. The specification is
 [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-![routed layout of the base revision, run 14](doc/layout.png)
+![routed layout of the base revision, run 15](doc/layout.png)
 
 ## Status
 
 Figures come from the runs named here. The records are under [runs/](runs/), with the run table in
 [runs/runs.rst](runs/runs.rst) and the review findings in [doc/design_review.rst](doc/design_review.rst).
-The current figures of both revisions come from run 14: the layouts were built from commit `4e7fea0` with
-6 flow threads and signed off by `make signoff` in a clean checkout of commit `a2eacd3`, which differs
-from `4e7fea0` in the testbench (the early-report cases), the final revision's patch, the sign-off
-targets of the Makefile and documents, none of which changes the layout.
+The current figures of both revisions come from run 15: the layouts were built from commit `665c4e8`
+with 6 flow threads and signed off by `make signoff` in a clean checkout of commit `8f20bf7`, which
+differs from `665c4e8` only in the testbench, the bench run list, the pending rows, the CI script and documents. The
+boundary rate run was added after that sign-off (commit `cff97c6`) and fails on the same RTL.
 
-**Base revision `hmm`.** **Not signed off: SIGNOFF OPEN.** `make signoff` (run 14) passes 25 checks: slack in both
+**Base revision `hmm`.** **Not signed off: SIGNOFF OPEN.** `make signoff` (run 15) passes 25 checks: slack in both
 modes at all three corners (39 of 39), electrical, clocks, DRC (the kit's extra rules off), LVS, routing,
 antenna, grid, IR drop, power, crossings, equivalence, the RTL comparison, constraints, size and the goals.
-Open, and listed, are bench, coverage, mutants and gate simulation: the interior latency run fails (see
-below), and coverage and mutants do not start while a run fails. The own checks pass, each with its fault
-case: scan shift through all 8 chains (25,995 bits), four-state reset, floorplan (49.83%) and layout.
+Open, and listed, are bench, coverage, mutants and gate simulation: the interior and row end runs fail
+(see below), and coverage and mutants do not start while a run fails. Setup is +0.113 ns at slow, hold
++0.078 ns at fast, IR drop 0.48% at 130.0 mW. The own checks pass, each with its fault case: scan shift
+through all 8 chains (25,995 bits), four-state reset, floorplan (50.06%) and layout.
 
-**Final revision `hmm_final`.** **Not signed off: SIGNOFF OPEN.** `make signoff` (run 14) passes 26 checks, the base's 25
-and the frozen check of outline, pins and pin order against the base layout. Setup is +0.130 ns at slow,
-hold +0.074 ns at fast, IR drop 0.37% at 129.3 mW, and DRC, LVS and routing are clean. Bench, coverage,
-mutants and gate simulation are open for the same interior latency run as the base. The own checks pass,
-each with its fault case: scan shift (30,554 bits), four-state reset, layout, and the frozen pins, memories
+**Final revision `hmm_final`.** **Not signed off: SIGNOFF OPEN.** `make signoff` (run 15) passes 26 checks, the base's 25
+and the frozen check of outline, pins and pin order against the base layout. Setup is +0.114 ns at slow,
+hold +0.059 ns at fast, IR drop 0.30% at 126.1 mW, and DRC, LVS and routing are clean. Bench, coverage,
+mutants and gate simulation are open for the same latency runs as the base. The own checks pass, each
+with its fault case: scan shift (30,554 bits), four-state reset, layout, and the frozen pins, memories
 and straps (1,436 pins, 16 memories, 53,104 strap shapes identical to the base). The floorplan check fails
-on utilization alone (58.37% against 51 to 53%), the listed miss, so `make signoff` exits with an error.
+on utilization alone (58.41% against 51 to 53%), the listed miss, so `make signoff` exits with an error.
 
-Since release 1.0 the scanner reports an interior cluster as soon as the words under its hull have been
-read and found clear, instead of waiting for the scan position, and nearby constant loads share a tie
-cell. The first took the two interior cases that the specification listed (9 and 13 cycles) and most of
-the new directed cases within 8 cycles, and added about 13,600 cells. The second saves 2.45 points of
-utilization on the base.
+Since release 1.1 a row end that closes nothing goes straight to the scanner's report register, the
+pixel check's coverage is formed at the row end from the current-row hulls, and a merger decision that
+finishes no group releases its row at once. This took the two interior cases that missed within the
+table bound from 10 to 8 cycles and most interior records from 7 to 6. New directed bench runs then
+measured the forms that still miss, and a rate case that misses the trigger rate.
 
 Open items, listed in [signoff/pending](signoff/pending) where they are sign-off or own-check misses:
 
-- Interior record latency. The testbench run `+test=latency,interior` asserts the 8-cycle bound on
-  directed interior cases and fails on three of them: a record that closes in segment 0 behind three runs
-  in the last segment of its south row takes 10 cycles, also with a run carried across its closing row,
-  and 13 beyond the table bound. The record must follow its bank's row end report, which the table takes
-  one run per cycle. Because that run fails, coverage and mutants cannot start and gate simulation fails
-  in both revisions; these rows are listed. The last measured coverage and mutant figures are those of
-  release 1.0 (base) and run 13 (final, 27 of 30 and 15 of 20 mutants).
-- Final utilization: 58.37% of the fixed outline at placement against 51 to 53% (run 14), after three
+- Trigger rate with many boundary groups. Streams of triggers that meet all three rate conditions but
+  carry new boundary pairs on all seven boundaries in every other row run at 453 cycles per trigger
+  against 264 (449, 266 and 316 in the other forms of the boundary rate run). The merger settles such
+  boundaries and accumulates their groups one per cycle and holds the scan. The workload meets the rate
+  (262 and 263 cycles). This misses the requirement's rate and is the first item to fix.
+- Record latency. Within the table bound, a segment-0 interior record behind four runs of segment 7 in
+  another bank takes 9 cycles, a boundary group behind four or three runs of segment 7 in its closing
+  row 10 and 9, and a segment-0 record below an active boundary 10 (11 with five more new boundary pairs,
+  where the scan is also held 7 cycles). Beyond the bound a merge with three more runs takes 9 and four
+  runs in each of seven segments 13. A closing row waits for every scanner's row end, which each table
+  takes one run per cycle after the last segment's runs, and for the merger's boundary steps. The bench
+  runs that measure these cases fail, so coverage and mutants cannot start and gate simulation fails in
+  both revisions. The last coverage and mutant figures are those of release 1.0 (base) and run 13
+  (final, 27 of 30 and 15 of 20 mutants).
+- Final utilization: 58.41% (run 15) of the fixed outline at placement against 51 to 53%, after three
   attempts at its cause (run 13): the combinational seed logic, the seed fields and shared tie cells.
   The seed registers and their ties alone take about 5.2 points.
-- Global routing leaves tracks over the router's adjusted capacity: 15,912 (base) and 12,528 (final) in
-  run 14. Detailed routing ends with no violation.
-- Release runs (`make release`) were not run: the release bars fail on any open item, and both revisions
-  have the interior latency rows open.
+- Global routing leaves tracks over the router's adjusted capacity: 6,501 (base) and 8,818 (final) in
+  run 15. Detailed routing ends with no violation.
+- Release runs (`make release`) were not run: the release bars fail on any open item.
 
 
 ## Targets and results
 
-| target | limit | base `hmm` (run 14) | final `hmm_final` (run 14) |
+| target | limit | base `hmm` (run 15) | final `hmm_final` (run 15) |
 |---|---|---|---|
-| core clock, setup | 8.316 ns at slow, 5% OCV, 0.25 ns uncertainty | +0.092 ns (func, slow); +0.055 ns smallest setup-type figure | +0.130 ns (func, slow) |
-| hold | slow and fast, 0.05 ns uncertainty | +0.070 ns (fast) | +0.074 ns (fast) |
-| trigger rate | one trigger per 264 cycles | 262 cycles | 263 cycles |
-| record latency | 8 cycles from the closing read | 8 on the workload; 3 directed interior cases at 10, 10 and 13 | the same |
-| scanner loops | 1.25 ns margin, routed, slow | table +1.51 ns, accumulator +3.23 ns | table +1.76 ns, accumulator +3.40 ns |
+| core clock, setup | 8.316 ns at slow, 5% OCV, 0.25 ns uncertainty | +0.113 ns (func, slow), also the smallest setup-type figure | +0.114 ns (func, slow), also the smallest setup-type figure |
+| hold | slow and fast, 0.05 ns uncertainty | +0.078 ns (fast) | +0.059 ns (fast) |
+| trigger rate | one trigger per 264 cycles within the rate conditions | 262 cycles on the workload; 453, 449, 266 and 316 on the boundary rate run (not met) | 263 on the workload; the same boundary rate figures (not met) |
+| record latency | 8 cycles from the closing read | 8 on the workload; directed cases up to 9 (another bank), 10 (boundary group, active boundary), 13 beyond the bound (not met) | the same |
+| scanner loops | 1.25 ns margin, routed, slow | table +1.50 ns, accumulator +2.96 ns | table +1.52 ns, accumulator +2.98 ns |
 | frozen floorplan | final's pins, memories and straps as the base's | | 1,436 pins, 16 memories, 53,104 strap shapes identical (own check); frozen check passes |
-| size | 1.5 x planned (195,000 and 211,500 cells) | 159,821 in synthesis (size check passes) | 186,371 in synthesis (size check passes) |
+| size | 1.5 x planned (195,000 and 211,500 cells) | 161,167 in synthesis (size check passes) | 187,642 in synthesis (size check passes) |
 | outline | 2,802.72 x 3,114.72 um, keep-out 250 x 250 um | met | same outline, pins, memories, straps |
-| utilization | 48% at freeze, final near 52% | 49.83% | 58.37%, not met |
-| static IR drop | 3% per rail | 0.24% VDD, 0.18% VSS at 131.3 mW | 0.37% VDD, 0.29% VSS at 129.3 mW |
+| utilization | 48% at freeze, final near 52% | 50.06% | 58.41%, not met |
+| static IR drop | 3% per rail | 0.48% VDD, 0.32% VSS at 130.0 mW | 0.30% VDD, 0.29% VSS at 126.1 mW |
 | DRC, LVS, routing | no marker | pass (extra rules off), router 0 violations | pass (extra rules off), router 0 violations |
-| bench | every run passes | 15 of 16 items; the interior latency run fails (listed) | the same |
+| bench | every run passes | 14 of 16 items; the interior and row end runs fail (listed); the boundary rate run, added after the sign-off, fails (listed) | the same as the base |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | cannot start (listed); 98.6%, 97.1%, 26 of 30, 16 of 20 at release 1.0 | cannot start (listed); 27 of 30, 15 of 20 in run 13 |
 
 
@@ -90,10 +97,14 @@ Open items, listed in [signoff/pending](signoff/pending) where they are sign-off
 - Hand-off timing views come from the flow's extraction scaled by 11% per corner, as sign-off does.
 - The specification review of the early interior report (review 7) left two texts undefined (how a
   root's check covers its merged entries, and "interior" for a root that merged a boundary entry); the
-  directed cases give the model's records there. The cross-bank form of the row-end wait is not simulated.
-- The sign-off's peak memory on the final revision at 6 cores is 45.3 GB of 48 GB (run 14).
+  directed cases give the model's records there.
+- A boundary group at the end of the scan whose entry merged an entry with a boundary record in row 31
+  exceeds 8 cycles by the specification's own count. No bench case measures it.
+- The interior latency cases beyond the table bound subtract every held cycle of the trigger, so a
+  pass there would not be certain, while a miss is.
+- The sign-off's peak memory on the final revision at 6 cores is 45.3 GB of 48 GB (run 15).
 - The mutant survivors listed above were last measured at release 1.0; mutants cannot run on the
-  current testbench while the interior latency run fails.
+  current testbench while the latency runs fail.
 
 
 ## Building and testing
@@ -159,12 +170,16 @@ only. The commit in the table identifies each release.
 | release | revision | commit | sign-off |
 |---|---|---|---|
 | `hmm-1.0` | base | `9cea0a6` | SIGNOFF PASS, release run 11a on the layout of run 11; own checks pass |
-| `hmm-1.1` | base | the commit that adds this row (figures of run 14) | not signed off: SIGNOFF OPEN on the listed interior latency cases; 25 checks pass; own checks pass |
+| `hmm-1.1` | base | `695cdc4` (figures of run 14) | not signed off: SIGNOFF OPEN on the listed interior latency cases; 25 checks pass; own checks pass |
+| `hmm-1.2` | base | the commit that adds this row (figures of run 15) | not signed off: SIGNOFF OPEN on the listed latency cases; 25 checks pass; own checks pass; the boundary rate run fails |
 
 Release 1.1 of the base changes the scanner so that an interior cluster is reported as soon as the words
 under its hull are read and clear, which the directed interior cases added to the testbench ask for, and
-shares tie cells among nearby loads in the flow. Its testbench holds the interior cases that still miss 8
-cycles, so it is not signed off, and 1.0 stays the last signed-off base release.
+shares tie cells among nearby loads in the flow. Release 1.2 shortens the row end path of the scanner and
+merger (row end bypass), which takes two more interior cases within 8 cycles, and its testbench measures
+the latency forms and the boundary-heavy rate that still miss. Neither is signed off, and 1.0 stays the
+last signed-off base release. The merger's boundary steps are those of 1.0, so the boundary-heavy rate
+miss and the latency forms that hang on them apply to 1.0 as well, whose testbench did not measure them.
 
 The final revision has no release: no sign-off of it has passed. Its last layout and sign-off are those of
-run 14.
+run 15.
