@@ -260,8 +260,9 @@ the path without queueing.
 - **Pixel check.** A run joins an entry exactly when one of its pixels lies
   in the entry's widened previous-row hull. One cycle after the decode takes
   a word, its hit pixels are checked against every previous-row hull of the
-  table's row. An interior entry whose hull is covered by checked words, none
-  with a pixel in it, is reported at once, even while runs west of it wait
+  table's row. An entry whose hull is covered by checked words, none with a
+  pixel in it, is reported at once, in every row but row 31 and also when it
+  touches a bank edge, even while runs west of it wait
   in the run queue or a run carried east of it holds the scan position back.
   The entry stays in use until the scan position closes it and is then
   released without a second report, so the table fills, stalls and folds
@@ -325,30 +326,38 @@ group logic. Up to two interior records per cycle go into the output queue
 of ``OUTPUT_DEPTH`` records (16), ordered by a released-row barrier. With
 the queue empty a record goes straight to the output register.
 
-Boundary partials go through the group logic:
+Boundary partials go through the group logic, which runs one step per
+cycle. The row end step is described in Merger row end below.
 
-- The eight row ends of a row are taken in one step. Boundary entries are
-  remapped to groups, and the active boundaries are settled from latched
-  owners, plus one settle cycle. A boundary that needs a new record, a new
-  group or a union is settled alone, west to east. Every other active
-  boundary, whose owners already hold records of one group, is settled in
-  the same cycle, so a row end in steady state takes 3 cycles.
 - Group numbers are independent of table entry numbers. The store has 40
   group registers (8 x 4 open groups and room for the new groups of one row
-  end), two read paths and a registered write. The second read path serves
-  only the chain accumulate described below. The store adds no fourth rate
-  condition.
-- A group finishes when its last member closes, unless a previous-row owner
-  could still join it, and then at the next row end. After row end 31 all
-  groups finish at once.
-- Boundary partials pass the shared accumulate path, one group per cycle.
-  The partials at the heads of all input buffers whose records name the
-  same group are summed in one step. A group that finishes in the cycle of
-  its last accumulate, because the partial was its last member or because
-  the row end decides it then, is sent with that sum and not read again.
-  It reaches the output register 2 cycles after the last partial has
-  arrived.
-- A union of two groups takes 2 cycles.
+  end), two read paths and two registered write paths. The store adds no
+  fourth rate condition.
+- Seven spare groups, one per boundary, are kept alive and empty. A spare
+  that a step takes is refilled from the free groups, one per cycle, lowest
+  empty boundary first.
+- A group finishes when no record names it and no owner of the next row
+  can still join it, or at the next row end. A previous-row owner on
+  boundary b can be joined only through the other side of b in the current
+  row. Once the owner on that other side has closed (its partial is taken
+  in this row), no run of the current row touches the column next to the
+  boundary there, so that side can no longer reach the group. The rule is
+  used for every closing row below 31. After row end 31 all groups finish
+  at once.
+- Boundary partials pass two accumulate paths, so up to two groups are
+  accumulated per cycle. The first takes the group of the lowest linked
+  head and sums every other head whose record names the same group. The
+  second takes the lowest remaining linked head whose record names another
+  group, on its own. A group that finishes in the cycle of its accumulate,
+  because the partial was its last member or because the row end decides
+  it then, is sent with that sum and not read again. It reaches the output
+  register 2 cycles after the last partial has arrived. The second path is
+  not used for row-31 partials that place a new edge, for direct partials
+  or in a union cycle.
+- A union of two groups takes 1 cycle. Both groups are read through the two
+  read paths and their sum is written into the kept group, and every record
+  and previous-owner register that names the dropped group is renamed in
+  the same cycle.
 - Direct partials of row 31 name no record. The lowest direct head and each
   direct head joined to it along row 31 (east owner next to west owner)
   form a chain, which is summed and taken in one accumulate. The chain joins
@@ -382,6 +391,79 @@ Boundary partials go through the group logic:
 
 The merger raises the hold to the scanners when a scanner has been blocked
 for 4 cycles in a row, or when the output queue has 2 or fewer free places.
+
+Merger row end
+--------------
+
+A row end is taken when a row end item is at the head of all eight input
+buffers. It takes these steps, one per cycle:
+
+#. **Map.** Every record follows the destination map of its scanner. When
+   two records of one bank map onto one entry and name different groups,
+   the two groups are united in this cycle and the map step is repeated in
+   the next. Otherwise the map is applied, the owners of bank columns 0 and
+   127 are latched, and the boundaries with an owner on either side become
+   pending. A row end without a pending boundary is decided here.
+#. **Boundaries.** Every pending boundary is settled in this cycle when its
+   owners and the previous-row owners beyond them name at most one group,
+   and when each owner without a record owns no other pending boundary.
+   The owners without a record take a record of that group, or of the
+   boundary's own spare group when no group is named. In each bank the
+   owner of column 0 takes the lowest free record and the owner of column
+   127 the next one. A boundary that meets two groups, or whose owner
+   without a record also owns the next boundary, is settled alone, lowest
+   first, and a union costs one more cycle. The boundaries next to it wait
+   for the next cycle unless they change no record.
+#. **Settle.** The row end is decided: every group that waits for it
+   finishes and is sent, one per cycle, ahead of the records of the next
+   closing row.
+
+A row end in steady state, with new pairs on all seven boundaries or with
+every boundary already settled, therefore takes 3 cycles. Each union of
+the map step and each boundary settled alone adds one cycle. The other
+cycles of the row are left to the accumulates, two groups per cycle.
+
+===================================================== =====================
+row end within the three rate conditions              engine cycles
+===================================================== =====================
+no pending boundary                                   1
+new pairs or settled owners on all seven boundaries   3
+a bar across banks 1 to 6 that unites seven groups    3 + 6 = 9
+``TABLE_DEPTH`` partials closing in each of 8 banks   16, two per cycle
+each group that the row end decides                   1, or 0 when sent
+                                                      with its accumulate
+===================================================== =====================
+
+The seven boundaries form a chain, and each union along the chain costs a
+cycle, so a row end that unites u pairs of groups takes 3 + u cycles. A
+bar over banks 1 to 6 unites 6 pairs. A row end can meet at most
+``TABLE_DEPTH`` - 1 unions in each bank, 24 in all, but every union uses
+up a group that was created by an earlier row end of the same trigger.
+The input buffers and the hold after 4 blocked cycles carry a row end of
+more than 8 cycles, and the next rows repay it while their row ends take
+3 cycles. The budgets of the boundary rate forms are:
+
+=============================================== ======================= ======
+form                                            cycles per 8 rows       budget
+=============================================== ======================= ======
+pairs on all boundaries every other row         4 x (3 + 4 + 4 + 1)     64
+pairs on alternate boundaries every row         8 x (3 + 2 + 2)         64
+lines on all boundaries                         8 x 3                   64
+lines of three rows united by a bar             2 x (3 + 3 + 9 + 2 + 1) 64
+=============================================== ======================= ======
+
+In the pair forms the two partials of a pair close in different cycles:
+the column-0 partials early in the closing row, the column-127 partials at
+its end. The seven column-0 partials take 4 cycles on the two paths, and
+the seven column-127 partials take 4 more and are sent with them, because
+their far sides have closed.
+
+The end of the scan takes the row end of row 31 (3 cycles plus its unions
+and lone boundaries), one cycle for every two partials that wait for it,
+and one cycle for each group that is still open. With at most 4 records in
+each bank, at most 32 groups are open, so the end of the scan takes at most
+3 + 24 + 32 + 32 = 91 cycles. The group of the latency cases that waits for
+it leaves within 8 cycles.
 
 Rate and margins
 ================
