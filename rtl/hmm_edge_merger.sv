@@ -52,7 +52,7 @@ module hmm_edge_merger
   localparam int BODY_WIDTH = 44;
   localparam int QUEUE_WIDTH = 1 + TAG_WIDTH + BODY_WIDTH;
   localparam int COUNT_WIDTH = $clog2(QUEUE_DEPTH) + 1;
-  localparam int HOLD_AFTER = 4;                     // cycles a scanner may wait before hold
+  localparam int HOLD_AFTER = 8;                     // cycles a scanner may wait before hold
   localparam int HOLD_ROOM = 2;                      // free queue places that raise hold
   localparam int DEST_BASE = 16 + 2 * INDEX_WIDTH;
 
@@ -75,7 +75,6 @@ module hmm_edge_merger
   typedef enum logic [2:0] {
     OP_NONE,
     OP_ACCUMULATE,
-    OP_LOAD,
     OP_EMIT,
     OP_PASS,
     OP_TRAILER
@@ -275,6 +274,13 @@ module hmm_edge_merger
   group_t            drop_value;
   group_t            result;
   group_t            emit_group;
+  logic              op_second;      // second accumulate path in use
+  logic              op_second_emit;
+  logic [GROUPS-1:0] op_second_select;
+  group_t            op_second_operand;
+  group_t            second_value;
+  group_t            second_result;
+  logic              second_fuse;
   logic [GROUPS-1:0] alive;
   logic [GROUPS-1:0] fresh;
   logic [GROUPS-1:0] candidate;
@@ -285,6 +291,9 @@ module hmm_edge_merger
   logic              write_pending;
   logic [GROUPS-1:0] write_select;
   group_t            write_data;
+  logic              second_pending;
+  logic [GROUPS-1:0] second_select;
+  group_t            second_data;
   group_t            stored;
   group_t            stored_drop;
 
@@ -292,15 +301,22 @@ module hmm_edge_merger
     if (!rst_n) begin
       write_pending <= 1'b0;
       write_select <= '0;
+      second_pending <= 1'b0;
+      second_select <= '0;
     end else begin
       write_pending <= op == OP_ACCUMULATE && !fuse;
       write_select <= op_select;
+      second_pending <= op_second && !second_fuse;
+      second_select <= op_second_select;
     end
   end
 
   always_ff @(posedge clk) begin
     if (op == OP_ACCUMULATE) begin
       write_data <= result;
+    end
+    if (op_second) begin
+      second_data <= second_result;
     end
   end
 
@@ -311,21 +327,39 @@ module hmm_edge_merger
     .clk       (clk),
     .scan_en   (scan_en),
     .select    (op_select),
-    .drop_select(op_drop),
+    .drop_select(op_drop | op_second_select),
     .write_select(write_select),
     .write     (write_pending),
     .write_data(write_data),
+    .second_select(second_select),
+    .second_write(second_pending),
+    .second_data(second_data),
     .read_data (stored),
     .drop_data (stored_drop)
   );
 
-  assign read_raw = (write_pending && (write_select & op_select) != '0) ? write_data : stored;
-  assign drop_raw = (write_pending && (write_select & op_drop) != '0) ? write_data : stored_drop;
+  // A read of a group whose sum is still being written takes the pending sum.
+  always_comb begin
+    read_raw = stored;
+    if (write_pending && (write_select & op_select) != '0) begin
+      read_raw = write_data;
+    end else if (second_pending && (second_select & op_select) != '0) begin
+      read_raw = second_data;
+    end
+    drop_raw = stored_drop;
+    if (write_pending && (write_select & (op_drop | op_second_select)) != '0) begin
+      drop_raw = write_data;
+    end else if (second_pending && (second_select & (op_drop | op_second_select)) != '0) begin
+      drop_raw = second_data;
+    end
+  end
 
   // A group taken as a spare has no content yet and reads as empty.
   assign read_value = |(fresh & op_select) ? EMPTY_GROUP : read_raw;
   assign drop_value = (op_drop == '0 || |(fresh & op_drop)) ? EMPTY_GROUP : drop_raw;
+  assign second_value = |(fresh & op_second_select) ? EMPTY_GROUP : drop_raw;
   assign result = combine(read_value, combine(drop_value, op_operand));
+  assign second_result = combine(second_value, op_second_operand);
   assign emit_group = fuse ? result : ((op == OP_PASS) ? op_operand : read_value);
 
   // OUTPUT QUEUE PORTS
@@ -333,6 +367,9 @@ module hmm_edge_merger
   logic [COUNT_WIDTH-1:0] queue_room;
   logic                   group_request;
   logic                   group_push;
+  logic                   second_request;
+  logic                   second_group_push;
+  logic [QUEUE_WIDTH-1:0] second_entry;
   logic                   op_stall;
   logic [QUEUE_WIDTH-1:0] group_entry;
   logic [9:0]             record_count;
@@ -360,7 +397,14 @@ module hmm_edge_merger
     end else begin
       group_entry = {1'b0, current.tag, record_body(emit_group)};
     end
+    // The second path sends only with its own accumulate, behind the first.
+    second_request = op_second && op_second_emit;
+    second_group_push = second_fuse;
+    second_entry = {1'b0, current.tag, record_body(second_result)};
   end
+
+  assign second_fuse = op_second && op_second_emit
+                       && queue_room >= (group_push ? COUNT_WIDTH'(2) : COUNT_WIDTH'(1));
 
   // PARTIAL SELECTION
   // Per cycle one linked partial goes to the group engine and up to two interior records go
@@ -399,7 +443,9 @@ module hmm_edge_merger
       interior_ok[c] = head_valid[c] && head_kind[c] == KIND_PARTIAL && !head_linked[c]
                        && {1'b0, head_row[c]} <= released;
     end
-    if (group_request) begin
+    if (group_request && second_request) begin
+      capacity = 2'd0;
+    end else if (group_request || second_request) begin
       capacity = (queue_room >= COUNT_WIDTH'(2)) ? 2'd1 : 2'd0;
     end else if (queue_room >= COUNT_WIDTH'(2)) begin
       capacity = 2'd2;
@@ -456,6 +502,11 @@ module hmm_edge_merger
   logic [COLUMNS-1:0][GROUP_WIDTH-1:0]              east_prev_group;
   logic [COLUMNS-1:0]                               west_prev_valid;
   logic [COLUMNS-1:0][GROUP_WIDTH-1:0]              west_prev_group;
+  // Entry of each previous-row owner, and whether its partial has been taken in this row
+  logic [COLUMNS-1:0][INDEX_WIDTH-1:0]              east_prev_entry;
+  logic [COLUMNS-1:0][INDEX_WIDTH-1:0]              west_prev_entry;
+  logic [COLUMNS-1:0]                               east_gone;
+  logic [COLUMNS-1:0]                               west_gone;
 
   // LINKED PARTIALS
   // The lowest linked head picks the group, and every other linked head whose record names
@@ -537,7 +588,122 @@ module hmm_edge_merger
     end
   end
 
+  // SECOND ACCUMULATE
+  // The lowest linked head of another group is accumulated on the second path, on its own.
+  logic [COLUMNS-1:0]              second_candidates;
+  logic [COLUMNS-1:0]              second_pick;
+  logic                            second_take;
+  logic [GROUP_WIDTH-1:0]          second_group;
+  logic [ROW_WIDTH-1:0]            second_row;
+  logic                            second_last;
+  logic                            second_referenced;
+  group_t                          second_part;
+  logic [COLUMNS-1:0]              taken_now;
+  logic [COLUMNS-1:0]              east_gone_now;
+  logic [COLUMNS-1:0]              west_gone_now;
+  logic [ROW_WIDTH-1:0]            linked_row;
+  logic                            linked_reach;
+  logic                            second_reach;
+  logic                            linked_waits;
+  logic                            second_waits;
+
+  // A previous-row owner on boundary b can be joined only from the other side of b. Once the
+  // owner on that side has closed, no run of this row touches the column beside the boundary.
+  function automatic logic reachable(logic [GROUP_WIDTH-1:0] name, logic [COLUMNS-1:0] east_closed,
+                                     logic [COLUMNS-1:0] west_closed);
+    logic found;
+    found = 1'b0;
+    for (int b = 0; b < BOUNDARIES; b++) begin
+      if (east_prev_valid[b] && east_prev_group[b] == name && !west_closed[b+1]) begin
+        found = 1'b1;
+      end
+      if (west_prev_valid[b+1] && west_prev_group[b+1] == name && !east_closed[b]) begin
+        found = 1'b1;
+      end
+    end
+    return found;
+  endfunction
+
+  always_comb begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      second_candidates[c] = linked_head[c] && head_found[c] && !head_new_edge[c] && !gather[c]
+                             && head_group[c] != linked_group;
+    end
+    second_pick = second_candidates & ~(second_candidates - COLUMNS'(1));
+    second_take = linked_take && linked_found && !linked_placing && second_candidates != '0;
+    second_group = '0;
+    second_row = '0;
+    second_part = EMPTY_GROUP;
+    for (int c = 0; c < COLUMNS; c++) begin
+      if (second_pick[c]) begin
+        second_group = head_group[c];
+        second_row = head_row[c];
+        second_part.north = head_cluster[c][42:38];
+        second_part.south = head_cluster[c][37:33];
+        second_part.west = {3'(c), head_cluster[c][32:26]};
+        second_part.east = {3'(c), head_cluster[c][25:19]};
+        second_part.count = head_cluster[c][18:12];
+        second_part.charge = head_cluster[c][11:0];
+      end
+    end
+    second_last = 1'b1;
+    for (int c = 0; c < COLUMNS; c++) begin
+      for (int k = 0; k < RECORDS; k++) begin
+        if (record_valid[c][k] && !(second_pick[c] && head_match[c][k]) && record_group[c][k] == second_group) begin
+          second_last = 1'b0;
+        end
+      end
+    end
+    second_referenced = 1'b0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      if ((east_prev_valid[c] && east_prev_group[c] == second_group)
+          || (west_prev_valid[c] && west_prev_group[c] == second_group)) begin
+        second_referenced = 1'b1;
+      end
+    end
+
+    // Owners closing now count as closed for both paths.
+    taken_now = (gather & {COLUMNS{linked_take}}) | (second_pick & {COLUMNS{second_take}});
+    for (int c = 0; c < COLUMNS; c++) begin
+      east_gone_now[c] = east_prev_valid[c]
+                         && (east_gone[c] || (taken_now[c] && head_entry[c] == east_prev_entry[c]));
+      west_gone_now[c] = west_prev_valid[c]
+                         && (west_gone[c] || (taken_now[c] && head_entry[c] == west_prev_entry[c]));
+    end
+    linked_reach = reachable(linked_group, east_gone_now, west_gone_now);
+    second_reach = reachable(second_group, east_gone_now, west_gone_now);
+
+    // A group of row 31 keeps the rule of the end of the scan: any previous owner may join it.
+    linked_row = '0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      linked_row = linked_row | (head_row[c] & {ROW_WIDTH{linked_pick[c]}});
+    end
+    linked_waits = linked_row == ROW_WIDTH'(31) ? linked_referenced : linked_reach;
+    second_waits = second_row == ROW_WIDTH'(31) ? second_referenced : second_reach;
+  end
+
   // DIRECT PARTIALS
+  // A chain without a group beyond it takes the lowest spare.
+  logic [BOUNDARIES-1:0]                  spare_valid;
+  logic [BOUNDARIES-1:0][GROUP_WIDTH-1:0] spare_group;
+  logic [BOUNDARIES-1:0]                  direct_spare;
+  logic [GROUP_WIDTH-1:0] direct_spare_group;
+  logic [GROUPS-1:0]      spare_alive;
+
+  always_comb begin
+    spare_alive = '0;
+    for (int b = 0; b < BOUNDARIES; b++) begin
+      if (spare_valid[b]) begin
+        spare_alive = spare_alive | decode(spare_group[b]);
+      end
+    end
+    direct_spare = spare_valid & ~(spare_valid - BOUNDARIES'(1));
+    direct_spare_group = '0;
+    for (int b = 0; b < BOUNDARIES; b++) begin
+      direct_spare_group = direct_spare_group | (spare_group[b] & {GROUP_WIDTH{direct_spare[b]}});
+    end
+  end
+
   // A direct partial of row 31 names no record and is placed by its own edge flags. The lowest
   // direct head and every direct head joined to it along row 31 form a chain that is taken in
   // one accumulate. The chain joins the group placed beyond its outer edges, and each edge that
@@ -599,12 +765,12 @@ module hmm_edge_merger
     end else if (outer_east_valid) begin
       direct_group = outer_east_group;
     end else begin
-      direct_group = spare_group;
+      direct_group = direct_spare_group;
     end
     direct_ready = engine_free && linked_head == '0 && direct_head != '0;
     // Two different groups beyond the chain are united by the chain's own accumulate, which
     // reads both and frees the east one.
-    direct_take = direct_ready && (outer_west_valid || outer_east_valid || spare_valid);
+    direct_take = direct_ready && (outer_west_valid || outer_east_valid || spare_valid != '0);
 
     // The group is complete when no record names it and every boundary next to one of its
     // owners is known on the far side: placed, at a module edge, or a row end of row 31
@@ -712,170 +878,142 @@ module hmm_edge_merger
   end
 
   // ROW END: BOUNDARIES
-  // The owners of columns 0 and 127 are latched when the row ends are taken, and the active
-  // boundaries are then settled one per cycle, west to east. An entry that owns both columns
-  // of its bank therefore has its record before the east boundary looks for it.
-  logic [COLUMNS-1:0]                  west_latched;
-  logic [COLUMNS-1:0][INDEX_WIDTH-1:0] west_latched_entry;
-  logic [COLUMNS-1:0]                  east_latched;
-  logic [COLUMNS-1:0][INDEX_WIDTH-1:0] east_latched_entry;
-  logic [BOUNDARIES-1:0]               pending;
-  logic [BOUNDARIES-1:0]               current_boundary;
-  logic [BOUNDARIES-1:0]               next_boundary;
-  logic [BOUNDARIES-1:0]               later_boundaries;
-  logic [COLUMNS-1:0]                  east_bank;
-  logic [COLUMNS-1:0]                  west_bank;
-  logic                                east_now;
-  logic                                west_now;
-  logic [INDEX_WIDTH-1:0]              east_now_entry;
-  logic [INDEX_WIDTH-1:0]              west_now_entry;
-  logic                                east_found;
-  logic                                west_found;
-  logic [GROUP_WIDTH-1:0]              east_group;
-  logic [GROUP_WIDTH-1:0]              west_group;
-  logic [RECORDS-1:0]                  east_free;
-  logic [RECORDS-1:0]                  west_free;
-  logic                                east_owner;
-  logic                                west_owner;
-  logic                                prev_west_valid;
-  logic [GROUP_WIDTH-1:0]              prev_west_group;
-  logic                                prev_east_valid;
-  logic [GROUP_WIDTH-1:0]              prev_east_group;
-  logic [3:0]                          join_valid;
-  logic [3:0][GROUP_WIDTH-1:0]         join_group;
-  logic                                have_group;
-  logic [GROUP_WIDTH-1:0]              chosen;
-  logic                                conflict;
-  logic [GROUP_WIDTH-1:0]              conflict_group;
-  logic                                spare_valid;
-  logic [GROUP_WIDTH-1:0]              spare_group;
-  logic [GROUP_WIDTH-1:0]              resolved;
-  logic                                need_spare;
-  logic                                last_boundary;
+  // The owners of columns 0 and 127 are latched when the row ends are taken. Every pending
+  // boundary whose owners and previous owners meet at most one group is settled in one step.
+  // A boundary that meets two groups, or whose owner without a record also owns the next
+  // pending boundary, is settled alone, lowest first.
+  logic [COLUMNS-1:0]                     west_latched;
+  logic [COLUMNS-1:0][INDEX_WIDTH-1:0]    west_latched_entry;
+  logic [COLUMNS-1:0]                     east_latched;
+  logic [COLUMNS-1:0][INDEX_WIDTH-1:0]    east_latched_entry;
+  logic [BOUNDARIES-1:0]                  pending;
 
-  // Boundaries whose owners all hold records and name one group change no record, so every
-  // such boundary settles in the same cycle as the serial step.
-  logic [BOUNDARIES-1:0]                  settled;
-  logic [BOUNDARIES-1:0]                  skip;
-  logic [BOUNDARIES-1:0][GROUP_WIDTH-1:0] settled_group;
+  // Owner records and free records per bank
+  logic [COLUMNS-1:0]                     west_hit;
+  logic [COLUMNS-1:0][GROUP_WIDTH-1:0]    west_name;
+  logic [COLUMNS-1:0]                     east_hit;
+  logic [COLUMNS-1:0][GROUP_WIDTH-1:0]    east_name;
+  logic [COLUMNS-1:0][RECORDS-1:0]        west_slot;
+  logic [COLUMNS-1:0][RECORDS-1:0]        east_slot;
+
+  always_comb begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      logic [RECORDS-1:0] open_records;
+      logic [RECORDS-1:0] first_open;
+      logic [RECORDS-1:0] other_open;
+      west_hit[c] = 1'b0;
+      west_name[c] = '0;
+      east_hit[c] = 1'b0;
+      east_name[c] = '0;
+      for (int k = 0; k < RECORDS; k++) begin
+        if (record_valid[c][k] && record_entry[c][k] == west_latched_entry[c]) begin
+          west_hit[c] = 1'b1;
+          west_name[c] = west_name[c] | record_group[c][k];
+        end
+        if (record_valid[c][k] && record_entry[c][k] == east_latched_entry[c]) begin
+          east_hit[c] = 1'b1;
+          east_name[c] = east_name[c] | record_group[c][k];
+        end
+      end
+      // The owner of column 0 takes the lowest free record and the owner of column 127 the next.
+      open_records = ~record_valid[c];
+      first_open = open_records & ~(open_records - RECORDS'(1));
+      other_open = open_records & ~first_open;
+      west_slot[c] = first_open;
+      if (west_latched[c] && !west_hit[c]) begin
+        east_slot[c] = other_open & ~(other_open - RECORDS'(1));
+      end else begin
+        east_slot[c] = first_open;
+      end
+    end
+  end
+
+  // Per boundary: owners on both sides (bank b east, bank b + 1 west)
+  logic [BOUNDARIES-1:0]                  east_owner;
+  logic [BOUNDARIES-1:0]                  west_owner;
+  logic [BOUNDARIES-1:0]                  east_new;
+  logic [BOUNDARIES-1:0]                  west_new;
+  logic [BOUNDARIES-1:0]                  named;
+  logic [BOUNDARIES-1:0][GROUP_WIDTH-1:0] chosen;
+  logic [BOUNDARIES-1:0]                  conflict;
+  logic [BOUNDARIES-1:0][GROUP_WIDTH-1:0] conflict_group;
+  logic [BOUNDARIES-1:0]                  need_spare;
+  logic [BOUNDARIES-1:0][GROUP_WIDTH-1:0] resolved;
+  logic [BOUNDARIES-1:0]                  shared;
+  logic [BOUNDARIES-1:0]                  together;
+  logic [BOUNDARIES-1:0]                  alone;
+  logic [BOUNDARIES-1:0]                  alone_pick;
+  logic [BOUNDARIES-1:0]                  settle_now;
+  logic                                   boundary_union;
+  logic [GROUP_WIDTH-1:0]                 boundary_keep;
+  logic [GROUP_WIDTH-1:0]                 boundary_drop;
 
   always_comb begin
     for (int b = 0; b < BOUNDARIES; b++) begin
-      logic                        east_hit;
-      logic                        west_hit;
-      logic [GROUP_WIDTH-1:0]      east_name;
-      logic [GROUP_WIDTH-1:0]      west_name;
-      logic [3:0]                  side_valid;
-      logic [3:0][GROUP_WIDTH-1:0] side_group;
-      east_hit = 1'b0;
-      west_hit = 1'b0;
-      east_name = '0;
-      west_name = '0;
-      for (int k = 0; k < RECORDS; k++) begin
-        if (record_valid[b][k] && record_entry[b][k] == east_latched_entry[b]) begin
-          east_hit = 1'b1;
-          east_name = east_name | record_group[b][k];
-        end
-        if (record_valid[b+1][k] && record_entry[b+1][k] == west_latched_entry[b+1]) begin
-          west_hit = 1'b1;
-          west_name = west_name | record_group[b+1][k];
+      logic [3:0]                  join_valid;
+      logic [3:0][GROUP_WIDTH-1:0] join_group;
+      // Without a free record the owner is left out, and its partial leaves as overflow.
+      east_owner[b] = east_latched[b] && (east_hit[b] || east_slot[b] != '0);
+      west_owner[b] = west_latched[b+1] && (west_hit[b+1] || west_slot[b+1] != '0);
+      east_new[b] = east_owner[b] && !east_hit[b];
+      west_new[b] = west_owner[b] && !west_hit[b+1];
+
+      // Groups that meet here: the owners on both sides and, across one row, the previous
+      // owner of the other side.
+      join_valid[0] = east_owner[b] && east_hit[b];
+      join_group[0] = east_name[b];
+      join_valid[1] = west_owner[b] && west_hit[b+1];
+      join_group[1] = west_name[b+1];
+      join_valid[2] = east_owner[b] && west_prev_valid[b+1];
+      join_group[2] = west_prev_group[b+1];
+      join_valid[3] = west_owner[b] && east_prev_valid[b];
+      join_group[3] = east_prev_group[b];
+      named[b] = |join_valid;
+      chosen[b] = '0;
+      for (int j = 3; j >= 0; j--) begin
+        if (join_valid[j]) begin
+          chosen[b] = join_group[j];
         end
       end
-      side_valid[0] = east_latched[b];
-      side_group[0] = east_name;
-      side_valid[1] = west_latched[b+1];
-      side_group[1] = west_name;
-      side_valid[2] = east_latched[b] && west_prev_valid[b+1];
-      side_group[2] = west_prev_group[b+1];
-      side_valid[3] = west_latched[b+1] && east_prev_valid[b];
-      side_group[3] = east_prev_group[b];
-      settled_group[b] = east_latched[b] ? east_name : west_name;
-      settled[b] = pending[b] && !current_boundary[b] && (!east_latched[b] || east_hit)
-                   && (!west_latched[b+1] || west_hit);
+      conflict[b] = 1'b0;
+      conflict_group[b] = '0;
       for (int j = 0; j < 4; j++) begin
-        if (side_valid[j] && side_group[j] != settled_group[b]) begin
-          settled[b] = 1'b0;
+        if (join_valid[j] && join_group[j] != chosen[b]) begin
+          conflict[b] = 1'b1;
+          conflict_group[b] = join_group[j];
         end
+      end
+      need_spare[b] = (east_owner[b] || west_owner[b]) && !named[b];
+      resolved[b] = named[b] ? chosen[b] : spare_group[b];
+
+      shared[b] = 1'b0;
+      if (b > 0) begin
+        if (east_new[b] && west_latched[b] && west_latched_entry[b] == east_latched_entry[b] && pending[b-1]) begin
+          shared[b] = 1'b1;
+        end
+      end
+      if (b < BOUNDARIES - 1) begin
+        if (west_new[b] && east_latched[b+1] && east_latched_entry[b+1] == west_latched_entry[b+1]
+            && pending[b+1]) begin
+          shared[b] = 1'b1;
+        end
+      end
+      together[b] = pending[b] && !conflict[b] && !shared[b] && !(need_spare[b] && !spare_valid[b]);
+    end
+
+    alone = pending & ~together;
+    alone_pick = alone & ~(alone - BOUNDARIES'(1));
+    boundary_union = (alone_pick & conflict) != '0;
+    boundary_keep = '0;
+    boundary_drop = '0;
+    for (int b = 0; b < BOUNDARIES; b++) begin
+      if (alone_pick[b]) begin
+        boundary_keep = chosen[b];
+        boundary_drop = conflict_group[b];
       end
     end
   end
 
-  always_comb begin
-    later_boundaries = pending & ~current_boundary & ~skip;
-    last_boundary = later_boundaries == '0;
-    next_boundary = later_boundaries & ~(later_boundaries - BOUNDARIES'(1));
-    east_bank = {1'b0, current_boundary};
-    west_bank = {current_boundary, 1'b0};
-
-    east_now = |(east_latched & east_bank);
-    west_now = |(west_latched & west_bank);
-    east_now_entry = '0;
-    west_now_entry = '0;
-    prev_west_valid = |(west_prev_valid & west_bank);
-    prev_east_valid = |(east_prev_valid & east_bank);
-    prev_west_group = '0;
-    prev_east_group = '0;
-    for (int c = 0; c < COLUMNS; c++) begin
-      east_now_entry = east_now_entry | (east_latched_entry[c] & {INDEX_WIDTH{east_bank[c]}});
-      west_now_entry = west_now_entry | (west_latched_entry[c] & {INDEX_WIDTH{west_bank[c]}});
-      prev_west_group = prev_west_group | (west_prev_group[c] & {GROUP_WIDTH{west_bank[c]}});
-      prev_east_group = prev_east_group | (east_prev_group[c] & {GROUP_WIDTH{east_bank[c]}});
-    end
-
-    east_found = 1'b0;
-    west_found = 1'b0;
-    east_group = '0;
-    west_group = '0;
-    east_free = '0;
-    west_free = '0;
-    for (int c = 0; c < COLUMNS; c++) begin
-      for (int k = 0; k < RECORDS; k++) begin
-        if (east_bank[c] && record_valid[c][k] && record_entry[c][k] == east_now_entry) begin
-          east_found = 1'b1;
-          east_group = east_group | record_group[c][k];
-        end
-        if (west_bank[c] && record_valid[c][k] && record_entry[c][k] == west_now_entry) begin
-          west_found = 1'b1;
-          west_group = west_group | record_group[c][k];
-        end
-        east_free[k] = east_free[k] || (east_bank[c] && !record_valid[c][k]);
-        west_free[k] = west_free[k] || (west_bank[c] && !record_valid[c][k]);
-      end
-    end
-    east_free = east_free & ~(east_free - RECORDS'(1));
-    west_free = west_free & ~(west_free - RECORDS'(1));
-    // Without a free record the owner is left out, and its partial leaves as overflow.
-    east_owner = east_now && (east_found || east_free != '0);
-    west_owner = west_now && (west_found || west_free != '0);
-
-    // Groups that meet here: the owners on both sides and, across one row, the previous
-    // owner of the other side.
-    join_valid[0] = east_owner && east_found;
-    join_group[0] = east_group;
-    join_valid[1] = west_owner && west_found;
-    join_group[1] = west_group;
-    join_valid[2] = east_owner && prev_west_valid;
-    join_group[2] = prev_west_group;
-    join_valid[3] = west_owner && prev_east_valid;
-    join_group[3] = prev_east_group;
-    have_group = |join_valid;
-    chosen = '0;
-    for (int j = 3; j >= 0; j--) begin
-      if (join_valid[j]) begin
-        chosen = join_group[j];
-      end
-    end
-    conflict = 1'b0;
-    conflict_group = '0;
-    for (int j = 0; j < 4; j++) begin
-      if (join_valid[j] && join_group[j] != chosen) begin
-        conflict = 1'b1;
-        conflict_group = join_group[j];
-      end
-    end
-    need_spare = (east_owner || west_owner) && !have_group;
-    resolved = have_group ? chosen : spare_group;
-  end
 
   // ENGINE
   typedef enum logic [1:0] {
@@ -887,7 +1025,6 @@ module hmm_edge_merger
 
   mode_t                   mode;
   logic                    union_phase;
-  logic                    union_folded;     // the union's sum is already in flight
   logic [GROUP_WIDTH-1:0]  union_keep;
   logic [GROUP_WIDTH-1:0]  union_drop;
   logic                    release_pending;
@@ -899,7 +1036,6 @@ module hmm_edge_merger
   logic                    map_step;
   logic                    map_apply;
   logic                    boundary_step;
-  logic                    boundary_apply;
   logic                    decide;
   logic [5:0]              decide_row;
   logic [GROUPS-1:0]       finish_now;
@@ -912,7 +1048,11 @@ module hmm_edge_merger
   logic                    trailer_done;
   logic                    linked_take;
   logic                    linked_union;
+  logic                    unite;
+  logic [GROUP_WIDTH-1:0]  unite_keep;
+  logic [GROUP_WIDTH-1:0]  unite_drop;
   logic                    refill;
+  logic [BOUNDARIES-1:0]   refill_slot;
   logic [GROUP_WIDTH-1:0]  free_index;
   logic                    free_found;
   logic [GROUPS-1:0]       alive_base;
@@ -924,8 +1064,8 @@ module hmm_edge_merger
   assign map_step = engine_free && all_row_end;
   assign map_apply = map_step && !(|clash);
   assign boundary_step = engine_ready && mode == MODE_BOUNDARY;
-  assign boundary_apply = boundary_step && !conflict && !(need_spare && !spare_valid);
-  assign skip = (boundary_step && !conflict) ? settled : '0;
+  assign settle_now = (boundary_step && !boundary_union)
+                      ? (together | (alone_pick & ~(need_spare & ~spare_valid))) : '0;
   assign decide = (map_apply && !(|active)) || (engine_ready && mode == MODE_SETTLE);
   assign decide_row = map_apply ? 6'(head_row[0]) + 6'd1 : step_row;
   // A group that finishes in the cycle of its last accumulate is sent with the sum, which
@@ -934,7 +1074,8 @@ module hmm_edge_merger
                 && (op_emit || (decide && (candidate & op_select) != '0));
   // The group being accumulated is sent with its sum whenever a decision falls in this cycle.
   assign finish_now = (op == OP_ACCUMULATE && queue_room != '0) ? (candidate & ~op_select) : candidate;
-  assign late_finish = (op == OP_ACCUMULATE && op_emit && !fuse) ? op_select : '0;
+  assign late_finish = ((op == OP_ACCUMULATE && op_emit && !fuse) ? op_select : '0)
+                       | ((op_second && op_second_emit && !second_fuse) ? op_second_select : '0);
   assign candidate_pick = first_one(finish_now);
   assign finishing_pick = first_one(finishing);
   assign emit_pool = decide ? finish_now : finishing;
@@ -946,11 +1087,30 @@ module hmm_edge_merger
   assign trailer_done = op == OP_TRAILER && group_push;
   assign linked_take = first_linked && !linked_conflict;
   assign linked_union = first_linked && linked_conflict;
-  assign trigger_pop = trailer_done;
-  assign alive_base = ((op == OP_EMIT && !op_stall) || fuse) ? (alive & ~op_select) : alive;
+  assign unite = linked_union || (map_step && |clash) || (boundary_step && boundary_union);
 
   always_comb begin
-    pop = pick_first | pick_second | (gather & {COLUMNS{linked_take}}) | (chain & {COLUMNS{direct_take}});
+    unite_keep = linked_group;
+    unite_drop = linked_beyond;
+    if (map_step) begin
+      for (int c = COLUMNS - 1; c >= 0; c--) begin
+        if (clash[c]) begin
+          unite_keep = clash_keep[c];
+          unite_drop = clash_drop[c];
+        end
+      end
+    end else if (boundary_step) begin
+      unite_keep = boundary_keep;
+      unite_drop = boundary_drop;
+    end
+  end
+  assign trigger_pop = trailer_done;
+  assign alive_base = (((op == OP_EMIT && !op_stall) || fuse) ? (alive & ~op_select) : alive)
+                      & ~(second_fuse ? op_second_select : '0);
+
+  always_comb begin
+    pop = pick_first | pick_second | (gather & {COLUMNS{linked_take}}) | (second_pick & {COLUMNS{second_take}})
+          | (chain & {COLUMNS{direct_take}});
     if (map_apply || trailer_done) begin
       pop = '1;
     end
@@ -964,7 +1124,6 @@ module hmm_edge_merger
       op_drop <= '0;
       mode <= MODE_IDLE;
       union_phase <= 1'b0;
-      union_folded <= 1'b0;
       union_keep <= '0;
       union_drop <= '0;
       release_pending <= 1'b0;
@@ -989,13 +1148,19 @@ module hmm_edge_merger
       west_placed <= '0;
       east_placed <= '0;
       pending <= '0;
-      current_boundary <= '0;
-      spare_valid <= 1'b0;
+      spare_valid <= '0;
       spare_group <= '0;
+      east_prev_entry <= '0;
+      west_prev_entry <= '0;
+      east_gone <= '0;
+      west_gone <= '0;
+      op_second <= 1'b0;
+      op_second_emit <= 1'b0;
+      op_second_select <= '0;
     end else begin
       // Results of the operation in flight
       if (op == OP_ACCUMULATE) begin
-        fresh <= fresh & ~op_select;
+        fresh <= fresh & ~op_select & ~(op_second ? op_second_select : '0);
       end
       alive <= alive_base;
       if (!op_stall) begin
@@ -1003,6 +1168,9 @@ module hmm_edge_merger
         op_emit <= 1'b0;
         op_select <= '0;
         op_drop <= '0;
+        op_second <= 1'b0;
+        op_second_emit <= 1'b0;
+        op_second_select <= '0;
       end
       if (late_finish != '0) begin
         finishing <= finishing | late_finish;
@@ -1038,15 +1206,8 @@ module hmm_edge_merger
       end
 
       if (!op_stall && !any_finishing && union_phase) begin
-        // Second half of a union: the dropped group is added into the kept one, unless a
-        // chain's accumulate has already read both.
-        if (!union_folded) begin
-          op <= OP_ACCUMULATE;
-          op_select <= decode(union_keep);
-          candidate[union_keep] <= candidate[union_keep] && candidate[union_drop];
-        end
+        // Second half of a chain's union: its accumulate has already read both groups.
         union_phase <= 1'b0;
-        union_folded <= 1'b0;
         alive[union_drop] <= 1'b0;
         fresh[union_drop] <= 1'b0;
         candidate[union_drop] <= 1'b0;
@@ -1065,29 +1226,27 @@ module hmm_edge_merger
         end
       end
 
-      if (linked_union) begin
-        op <= OP_LOAD;
-        union_phase <= 1'b1;
-        op_select <= decode(linked_beyond);
-        union_keep <= linked_group;
-        union_drop <= linked_beyond;
-      end
-
-      if ((map_step && |clash) || (boundary_step && conflict)) begin
-        op <= OP_LOAD;
-        union_phase <= 1'b1;
-        if (map_step) begin
-          for (int c = COLUMNS - 1; c >= 0; c--) begin
-            if (clash[c]) begin
-              op_select <= decode(clash_drop[c]);
-              union_keep <= clash_keep[c];
-              union_drop <= clash_drop[c];
+      // One-cycle union: both groups are read by the accumulate through the two read paths,
+      // and every name of the dropped group is moved now, so the next step sees one group.
+      if (unite) begin
+        op <= OP_ACCUMULATE;
+        op_select <= decode(unite_keep);
+        op_drop <= decode(unite_drop);
+        alive[unite_drop] <= 1'b0;
+        candidate[unite_keep] <= candidate[unite_keep] && candidate[unite_drop];
+        candidate[unite_drop] <= 1'b0;
+        for (int c = 0; c < COLUMNS; c++) begin
+          for (int k = 0; k < RECORDS; k++) begin
+            if (record_group[c][k] == unite_drop) begin
+              record_group[c][k] <= unite_keep;
             end
           end
-        end else begin
-          op_select <= decode(conflict_group);
-          union_keep <= chosen;
-          union_drop <= conflict_group;
+          if (east_prev_group[c] == unite_drop) begin
+            east_prev_group[c] <= unite_keep;
+          end
+          if (west_prev_group[c] == unite_drop) begin
+            west_prev_group[c] <= unite_keep;
+          end
         end
       end
 
@@ -1103,8 +1262,9 @@ module hmm_edge_merger
         east_latched <= east_on;
         east_latched_entry <= east_entry;
         pending <= active;
-        current_boundary <= active & ~(active - BOUNDARIES'(1));
         step_row <= 6'(head_row[0]) + 6'd1;
+        east_gone <= '0;
+        west_gone <= '0;
         for (int b = 0; b < BOUNDARIES; b++) begin
           if (!active[b]) begin
             east_prev_valid[b] <= 1'b0;
@@ -1116,46 +1276,36 @@ module hmm_edge_merger
         end
       end
 
-      if (boundary_apply) begin
-        for (int c = 0; c < COLUMNS; c++) begin
-          for (int k = 0; k < RECORDS; k++) begin
-            if (east_bank[c] && east_owner && !east_found && east_free[k]) begin
-              record_valid[c][k] <= 1'b1;
-              record_entry[c][k] <= east_now_entry;
-              record_group[c][k] <= resolved;
-            end
-            if (west_bank[c] && west_owner && !west_found && west_free[k]) begin
-              record_valid[c][k] <= 1'b1;
-              record_entry[c][k] <= west_now_entry;
-              record_group[c][k] <= resolved;
-            end
-          end
-          if (east_bank[c]) begin
-            east_prev_valid[c] <= east_owner;
-            east_prev_group[c] <= resolved;
-          end
-          if (west_bank[c]) begin
-            west_prev_valid[c] <= west_owner;
-            west_prev_group[c] <= resolved;
-          end
-        end
-        pending <= pending & ~current_boundary & ~skip;
-        current_boundary <= next_boundary;
-        candidate[resolved] <= 1'b0;
-        if (last_boundary) begin
-          mode <= MODE_SETTLE;
-        end
-      end else if (skip != '0) begin
-        pending <= pending & ~skip;
-      end
-
       for (int b = 0; b < BOUNDARIES; b++) begin
-        if (skip[b]) begin
-          east_prev_valid[b] <= east_latched[b];
-          east_prev_group[b] <= settled_group[b];
-          west_prev_valid[b+1] <= west_latched[b+1];
-          west_prev_group[b+1] <= settled_group[b];
-          candidate[settled_group[b]] <= 1'b0;
+        if (settle_now[b]) begin
+          for (int k = 0; k < RECORDS; k++) begin
+            if (east_new[b] && east_slot[b][k]) begin
+              record_valid[b][k] <= 1'b1;
+              record_entry[b][k] <= east_latched_entry[b];
+              record_group[b][k] <= resolved[b];
+            end
+            if (west_new[b] && west_slot[b+1][k]) begin
+              record_valid[b+1][k] <= 1'b1;
+              record_entry[b+1][k] <= west_latched_entry[b+1];
+              record_group[b+1][k] <= resolved[b];
+            end
+          end
+          east_prev_valid[b] <= east_owner[b];
+          east_prev_group[b] <= resolved[b];
+          east_prev_entry[b] <= east_latched_entry[b];
+          west_prev_valid[b+1] <= west_owner[b];
+          west_prev_group[b+1] <= resolved[b];
+          west_prev_entry[b+1] <= west_latched_entry[b+1];
+          candidate[resolved[b]] <= 1'b0;
+          if (need_spare[b]) begin
+            spare_valid[b] <= 1'b0;
+          end
+        end
+      end
+      if (boundary_step && !boundary_union) begin
+        pending <= pending & ~settle_now;
+        if ((pending & ~settle_now) == '0) begin
+          mode <= MODE_SETTLE;
         end
       end
 
@@ -1164,9 +1314,10 @@ module hmm_edge_merger
       end
 
       if (end_mark) begin
-        // End of the scan: every group left finishes, and the spare is given back.
+        // End of the scan: every group left finishes. Empty groups are given back, but the
+        // spares stay alive for the first row end of the next trigger.
         finishing <= alive_base & ~fresh;
-        alive <= alive_base & ~fresh;
+        alive <= (alive_base & ~fresh) | spare_alive;
         mode <= MODE_FINAL;
       end
 
@@ -1185,14 +1336,16 @@ module hmm_edge_merger
               end
             end
           end
-          // A group that no previous owner can reach finishes at once. Once the last row
+          // A group that no owner of this row can reach finishes at once. Once the last row
           // end is decided nothing can reach it, even before the released row moves on.
-          if (linked_last && (linked_referenced || linked_placing) && !scan_decided) begin
+          if (linked_last && (linked_waits || linked_placing) && !scan_decided) begin
             candidate[linked_group] <= 1'b1;
           end
-          if (linked_last && !((linked_referenced || linked_placing) && !scan_decided)) begin
+          if (linked_last && !((linked_waits || linked_placing) && !scan_decided)) begin
             op_emit <= 1'b1;
           end
+          east_gone <= east_gone_now;
+          west_gone <= west_gone_now;
           for (int c = 0; c < COLUMNS; c++) begin
             if (linked_pick[c] && head_west_side[c]) begin
               west_prev_valid[c] <= 1'b1;
@@ -1210,12 +1363,29 @@ module hmm_edge_merger
         end
       end
 
+      if (second_take) begin
+        op_second <= 1'b1;
+        op_second_select <= decode(second_group);
+        for (int c = 0; c < COLUMNS; c++) begin
+          for (int k = 0; k < RECORDS; k++) begin
+            if (second_pick[c] && head_match[c][k]) begin
+              record_valid[c][k] <= 1'b0;
+            end
+          end
+        end
+        if (second_last && second_waits && !scan_decided) begin
+          candidate[second_group] <= 1'b1;
+        end
+        if (second_last && !(second_waits && !scan_decided)) begin
+          op_second_emit <= 1'b1;
+        end
+      end
+
       // The names of the east group are moved in the union's second half, which holds the
       // engine for that cycle.
       if (direct_take && direct_conflict) begin
         op_drop <= decode(outer_east_group);
         union_phase <= 1'b1;
-        union_folded <= 1'b1;
         union_keep <= outer_west_group;
         union_drop <= outer_east_group;
       end
@@ -1241,18 +1411,20 @@ module hmm_edge_merger
         end
       end
 
-      // Spare group, taken alive and empty so that it never counts as free
-      if ((boundary_apply && need_spare) || (direct_take && !outer_west_valid && !outer_east_valid)) begin
-        spare_valid <= 1'b0;
+      // Spare groups, taken alive and empty so that they never count as free. A boundary step
+      // takes only the spares of the boundaries it settles.
+      if (direct_take && !outer_west_valid && !outer_east_valid) begin
+        spare_valid <= spare_valid & ~direct_spare;
       end
       if (refill) begin
-        spare_valid <= 1'b1;
-        spare_group <= free_index;
+        for (int b = 0; b < BOUNDARIES; b++) begin
+          if (refill_slot[b]) begin
+            spare_valid[b] <= 1'b1;
+            spare_group[b] <= free_index;
+          end
+        end
         alive[free_index] <= 1'b1;
         fresh[free_index] <= 1'b1;
-      end
-      if (end_mark) begin
-        spare_valid <= 1'b0;
       end
 
       // Next trigger
@@ -1273,13 +1445,14 @@ module hmm_edge_merger
   // Operand of the next operation
   always_ff @(posedge clk) begin
     if (!op_stall) begin
-      if (union_phase && !any_finishing) begin
-        op_operand <= read_value;
-      end else if (linked_take || direct_take) begin
+      if (linked_take || direct_take) begin
         op_operand <= first_group;
       end else begin
         op_operand <= EMPTY_GROUP;
       end
+    end
+    if (second_take) begin
+      op_second_operand <= second_part;
     end
   end
 
@@ -1287,12 +1460,13 @@ module hmm_edge_merger
   logic [GROUPS-1:0] free_vector;
   logic [GROUPS-1:0] free_first;
 
-  assign refill = !spare_valid && free_found && mode != MODE_FINAL && !all_end;
+  assign refill_slot = ~spare_valid & (spare_valid + BOUNDARIES'(1));
+  assign refill = spare_valid != '1 && free_found && mode != MODE_FINAL && !all_end;
 
-  // The spare register stays full for a cycle after each refill, so the registered
-  // index never names a group that was just taken.
+  // The group taken by this cycle's refill is still free in alive, so it is masked out of the
+  // next registered index.
   always_comb begin
-    free_vector = ~alive;
+    free_vector = ~alive & ~(refill ? decode(free_index) : '0);
     free_first = first_one(free_vector);
   end
 
@@ -1318,7 +1492,7 @@ module hmm_edge_merger
 
   assign first_push = first_interior;
   assign second_push = second_interior;
-  assign pushes = 2'(group_push && op != OP_TRAILER) + 2'(first_push) + 2'(second_push);
+  assign pushes = 2'(group_push && op != OP_TRAILER) + 2'(second_group_push) + 2'(first_push) + 2'(second_push);
 
   logic [9:0] row_overflow_sum;
   logic [1:0] pushes_late;
@@ -1357,8 +1531,18 @@ module hmm_edge_merger
   always_comb begin
     interior_first = {1'b0, current.tag, first_body};
     interior_second = {1'b0, current.tag, second_body};
-    if (group_push) begin
+    if (group_push && second_group_push) begin
       port_first = group_entry;
+      port_second = second_entry;
+      push_first = 1'b1;
+      push_second = 1'b1;
+    end else if (group_push) begin
+      port_first = group_entry;
+      port_second = interior_first;
+      push_first = 1'b1;
+      push_second = first_push;
+    end else if (second_group_push) begin
+      port_first = second_entry;
       port_second = interior_first;
       push_first = 1'b1;
       push_second = first_push;
@@ -1407,7 +1591,7 @@ module hmm_edge_merger
   // A scanner keeps its reports while the input buffer is full, so a burst holds the scan
   // only when a scanner has waited for HOLD_AFTER cycles in a row. A stalled output fills
   // the queue first and holds the scan before any scanner has to wait.
-  logic [COLUMNS-1:0][1:0] blocked;
+  logic [COLUMNS-1:0][2:0] blocked;
   logic [COLUMNS-1:0]      blocked_long;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1418,7 +1602,7 @@ module hmm_edge_merger
         if (!(report_valid[c] && !report_ready[c])) begin
           blocked[c] <= '0;
         end else if (!blocked_long[c]) begin
-          blocked[c] <= blocked[c] + 2'd1;
+          blocked[c] <= blocked[c] + 3'd1;
         end
       end
     end
@@ -1426,7 +1610,7 @@ module hmm_edge_merger
 
   always_comb begin
     for (int c = 0; c < COLUMNS; c++) begin
-      blocked_long[c] = report_valid[c] && !report_ready[c] && blocked[c] >= 2'(HOLD_AFTER - 1);
+      blocked_long[c] = report_valid[c] && !report_ready[c] && blocked[c] >= 3'(HOLD_AFTER - 1);
     end
   end
 
@@ -1493,6 +1677,7 @@ module hmm_edge_merger
       assert (!(op == OP_ACCUMULATE && !(|(alive & op_select))));
       assert (!(trigger_valid && trigger_count == 2'd2 && !trigger_pop));
       assert (!(op == OP_EMIT && !(|(alive & op_select))));
+      assert (!(op_second && (op != OP_ACCUMULATE || !(|(alive & op_second_select)) || (op_second_select & op_select) != '0)));
     end
   end
 

@@ -1,15 +1,18 @@
-// Group accumulators of the edge merger: registers with two read ports and one write bus.
+// Group accumulators of the edge merger: registers with two read ports and two write buses.
 module hmm_merge_groups #(
   parameter int GROUPS = 40,
   parameter int WIDTH = 49
 ) (
   input  logic              clk,
   input  logic              scan_en,
-  input  logic [GROUPS-1:0] select,       // one-hot read select, from a register
-  input  logic [GROUPS-1:0] drop_select,  // one-hot or zero, from a register
-  input  logic [GROUPS-1:0] write_select, // one-hot, from a register
+  input  logic [GROUPS-1:0] select,        // one-hot read select, from a register
+  input  logic [GROUPS-1:0] drop_select,   // one-hot or zero, from a register
+  input  logic [GROUPS-1:0] write_select,  // one-hot, from a register
   input  logic              write,
   input  logic [WIDTH-1:0]  write_data,
+  input  logic [GROUPS-1:0] second_select, // one-hot, from a register, never equal to write_select
+  input  logic              second_write,
+  input  logic [WIDTH-1:0]  second_data,
   output logic [WIDTH-1:0]  read_data,
   output logic [WIDTH-1:0]  drop_data
 );
@@ -18,17 +21,20 @@ module hmm_merge_groups #(
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic             group_clk;
+    logic             take_second;
     logic [WIDTH-1:0] acc_q;
+
+    assign take_second = second_select[g] && second_write;
 
     hmm_clock_gate u_gate (
       .clk        (clk),
-      .enable     (write_select[g] && write),
+      .enable     ((write_select[g] && write) || take_second),
       .test_enable(scan_en),
       .gated_clk  (group_clk)
     );
 
     always_ff @(posedge group_clk) begin
-      acc_q <= write_data;
+      acc_q <= take_second ? second_data : write_data;
     end
 
     assign store[g] = acc_q;

@@ -150,9 +150,10 @@ module hmm_scan_table
   // A run joins an entry exactly when one of its pixels lies inside the widened previous-row hull.
   // Once the decode has taken every word under the hull and none had a pixel there, the cluster is
   // complete, even while runs west of it wait in the run queue or a run carried on east of it holds
-  // the scan position back. Such an interior entry is reported at once, but it stays in use until
+  // the scan position back. Such an entry is reported at once, but it stays in use until
   // the scan position closes it, and is then released without a second report. The table therefore
-  // fills and folds exactly as with closes by position alone.
+  // fills and folds exactly as with closes by position alone. Boundary entries of row 31 keep the
+  // ordering of the row-31 closes and are left out.
   logic [ENTRIES-1:0] pixel_clear;     // no pixel of the table's row under the hull
 
   // CLOSES BY POSITION
@@ -373,7 +374,7 @@ module hmm_scan_table
   // Closed entries leave before the marker that follows them. A root whose merged entries are
   // still waiting for their fold leaves at once with their sums added in the report read. Closed
   // entries go ahead of complete ones, whose closing read is usually the later.
-  logic [ENTRIES-1:0] complete;        // open interior entry that no run of the row can reach
+  logic [ENTRIES-1:0] complete;        // open entry that no run of the row can reach
   logic [ENTRIES-1:0] closed_ready;
   logic [ENTRIES-1:0] complete_ready;
   logic [ENTRIES-1:0] report_pick;
@@ -381,7 +382,7 @@ module hmm_scan_table
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      complete[e] = open_previous[e] && pixel_clear[e] && !linked[e] && !early[e];
+      complete[e] = open_previous[e] && pixel_clear[e] && !early[e] && (!linked[e] || !in_last_row);
       closed_ready[e] = closed[e] && !early[e] && (epoch[e] == sent_epoch);
       complete_ready[e] = complete[e] && (load_epoch == sent_epoch);
     end
