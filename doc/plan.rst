@@ -268,7 +268,8 @@ the path without queueing.
   released without a second report, so the table fills, stalls and folds
   exactly as before. Beyond the table bound a run that would be folded into
   such an entry starts a new cluster there instead, and it still counts as an
-  overflow run. A word that the decode takes while the row end before it
+  overflow run. The entry then holds only the new cluster, which is
+  reported when it closes. A word that the decode takes while the row end before it
   still waits behind queued runs is checked against the current-row hulls,
   which become its previous-row hulls at that row end. An entry that a
   queued run writes after such a check counts as hit in that word and is
@@ -339,11 +340,13 @@ cycle. The row end step is described in Merger row end below.
 - A group finishes when no record names it and no owner of the next row
   can still join it, or at the next row end. A previous-row owner on
   boundary b can be joined only through the other side of b in the current
-  row. Once the owner on that other side has closed (its partial is taken
-  in this row), no run of the current row touches the column next to the
-  boundary there, so that side can no longer reach the group. The rule is
-  used for every closing row below 31. After row end 31 all groups finish
-  at once.
+  row. Once the previous-row owner on that other side has closed (its
+  partial is taken in this row), no run of the current row touches the
+  column next to the boundary there, so that side can no longer reach the
+  group. A side that had no previous-row owner is known only at its bank's
+  row end, so a group with such a side waits for that row end and stays
+  alive until then. The rule is used for every closing row below 31. After
+  row end 31 all groups finish at once.
 - Boundary partials pass two accumulate paths, so up to two groups are
   accumulated per cycle. The first takes the group of the lowest linked
   head and sums every other head whose record names the same group. The
@@ -354,6 +357,10 @@ cycle. The row end step is described in Merger row end below.
   register 2 cycles after the last partial has arrived. The second path is
   not used for row-31 partials that place a new edge, for direct partials
   or in a union cycle.
+- The output queue takes up to two records per cycle. The sends of the two
+  accumulate paths go first, and an interior record takes a place only
+  when one is left. A send finds its place reserved when the accumulate is
+  issued; without a free place the group is sent later by its own read.
 - A union of two groups takes 1 cycle. Both groups are read through the two
   read paths and their sum is written into the kept group, and every record
   and previous-owner register that names the dropped group is renamed in
@@ -390,7 +397,10 @@ cycle. The row end step is described in Merger row end below.
   the end of the scan, like every other group.
 
 The merger raises the hold to the scanners when a scanner has been blocked
-for 4 cycles in a row, or when the output queue has 2 or fewer free places.
+for 8 cycles in a row, or when the output queue has 2 or fewer free places.
+A blocked scanner stops on its own once its report register and run queue
+are full, so the hold only keeps the other scanners from running ahead.
+Eight cycles let a row end with six unions pass without holding the scan.
 
 Merger row end
 --------------
@@ -401,16 +411,18 @@ buffers. It takes these steps, one per cycle:
 #. **Map.** Every record follows the destination map of its scanner. When
    two records of one bank map onto one entry and name different groups,
    the two groups are united in this cycle and the map step is repeated in
-   the next. Otherwise the map is applied, the owners of bank columns 0 and
-   127 are latched, and the boundaries with an owner on either side become
+   the next. Otherwise the map is applied, and of two records that map onto
+   one entry the higher one is freed. The owners of bank columns 0 and 127
+   are latched, and the boundaries with an owner on either side become
    pending. A row end without a pending boundary is decided here.
 #. **Boundaries.** Every pending boundary is settled in this cycle when its
    owners and the previous-row owners beyond them name at most one group,
    and when each owner without a record owns no other pending boundary.
    The owners without a record take a record of that group, or of the
-   boundary's own spare group when no group is named. In each bank the
-   owner of column 0 takes the lowest free record and the owner of column
-   127 the next one. A boundary that meets two groups, or whose owner
+   boundary's own spare group when no group is named. A boundary whose
+   spare has not been refilled yet waits for it. In each bank the owner of
+   column 0 takes the lowest free record and the owner of column 127 the
+   next one. A boundary that meets two groups, or whose owner
    without a record also owns the next boundary, is settled alone, lowest
    first, and a union costs one more cycle. The boundaries next to it wait
    for the next cycle unless they change no record.
@@ -436,12 +448,13 @@ each group that the row end decides                   1, or 0 when sent
 
 The seven boundaries form a chain, and each union along the chain costs a
 cycle, so a row end that unites u pairs of groups takes 3 + u cycles. A
-bar over banks 1 to 6 unites 6 pairs. A row end can meet at most
-``TABLE_DEPTH`` - 1 unions in each bank, 24 in all, but every union uses
-up a group that was created by an earlier row end of the same trigger.
-The input buffers and the hold after 4 blocked cycles carry a row end of
-more than 8 cycles, and the next rows repay it while their row ends take
-3 cycles. The budgets of the boundary rate forms are:
+bar over banks 1 to 6 unites 6 pairs. Every union uses up a group, so a
+row end can meet at most one union fewer than the groups that are open,
+31 in all. The input buffers and the hold after 8 blocked cycles carry a
+row end of up to about 14 cycles without holding the scan. A row end with
+more unions holds it, and the held cycles are lost to the rate, because
+the scan never reads more than one segment per cycle. This is listed
+under Deviations. The budgets of the boundary rate forms are:
 
 =============================================== ======================= ======
 form                                            cycles per 8 rows       budget
@@ -462,8 +475,8 @@ The end of the scan takes the row end of row 31 (3 cycles plus its unions
 and lone boundaries), one cycle for every two partials that wait for it,
 and one cycle for each group that is still open. With at most 4 records in
 each bank, at most 32 groups are open, so the end of the scan takes at most
-3 + 24 + 32 + 32 = 91 cycles. The group of the latency cases that waits for
-it leaves within 8 cycles.
+3 + 31 + 32 + 32 = 98 cycles. A row 31 without unions and with one group
+waiting takes 5 cycles.
 
 Rate and margins
 ================
@@ -507,9 +520,10 @@ per cycle, and 264 cycles hold at most 263 records and the trailer. Beyond
 the first or third condition the links or the scan are held without losing a
 record. Beyond the second the scan slows, as in Beyond the bound. The
 testbench reports the measured rate as ``FIGURE cycles_per_trigger``, which
-is 262 cycles on the workload run (263 with seed 9). Triggers that meet the
-three conditions but carry many boundary groups do not reach this rate (see
-Deviations).
+is 262 cycles on the workload run (263 with seed 9). The boundary rate run
+streams four forms of boundary-heavy triggers within the three conditions
+(see Merger row end). Three of them meet the rate; the form whose bars
+unite seven groups in row 31 gives 265 cycles (see Deviations).
 
 Latency
 -------
@@ -703,23 +717,26 @@ last six are open.
   takes 9 cycles, and four runs in each of seven segments 13. The row-31
   records that leave one per cycle behind the first of their word are not
   bound, because the output is not free for them.
-- **Rate with many boundary groups.** The merger settles a boundary that
-  needs a new record, group or union alone, one per cycle, and takes one
-  group accumulate per cycle, so a row with several new boundary groups
-  takes longer than the 8 cycles of its scan and the merger holds the scan.
-  Streams that meet all three rate conditions run at 453 cycles per trigger
-  with new pairs on all seven boundaries in every other row, 449 with pairs
-  in every row on alternate boundaries, 266 with lines on all seven
-  boundaries over all rows and 316 with lines that a bar unites every four
-  rows (bench run ``boundary_rate``), against 264. The workload meets the
-  rate. A fourth rate condition on boundary groups, or a merger that
-  settles several boundaries and accumulates per cycle, is needed.
+- **Rate with many unions.** The merger unites two groups per cycle, so a
+  row end takes 3 cycles plus one per union. In the bench run
+  ``boundary_rate`` pairs on all seven boundaries every other row give 262
+  cycles per trigger, pairs on alternate boundaries every row 263, lines
+  on all boundaries 262, and lines that a bar unites every four rows 265,
+  against 264, with the scan never held. In the last form every other
+  trigger has its bar in row 31, where the six unions and the end of the
+  scan put its trailer about 7 cycles later than that of a trigger with the
+  bar in row 30, and the measured span holds one such step. A row end with
+  more than about 11 unions holds the scan. A form that reaches it within
+  the three conditions unites 27 groups at one row end, with single edge
+  pixels of four rows joined by a full-width run, which we estimate at about
+  284 cycles per trigger (not simulated). Two unions per cycle would need
+  further read paths into the group store.
 - **End of the scan and the next trigger.** The records of a trigger follow
   the previous trailer. An end-of-scan group that takes more than about 20
   cycles can hold the next trigger's early records long enough to fill the
-  output queue and hold its scan, within the three rate conditions. The
-  slowest group of the latency cases takes 8 cycles, but no rate condition
-  bounds the slowest group yet.
+  output queue and hold its scan. The end of the scan takes at most 98
+  cycles (see Merger row end), and 5 for a row 31 without unions. No rate
+  condition bounds the unions of row 31.
 - **Reset in mid-traffic.** A core reset drops the records already held in
   an input stage's two skid entries. If those held the ``last`` of one or
   two later triggers, that link loses more than one trigger.
