@@ -19,12 +19,18 @@
   // Sends one isolated trigger and compares every record taken from the output with the model. The
   // scoreboard checks the same trigger on its own, and this adds the first mismatch to the log.
   // Where the model folds runs, only the totals can be compared, and every pixel must then lie in
-  // the box of a record that was sent.
+  // the box of a record that was sent. The latency of the records that rise on a free output is
+  // printed from both references with no bound, less the cycles that the scan was held.
   task automatic early_case(string name, hmm_hitmap map, ref bit [4:0] tag, input int records_expected);
     hmm_trigger trigger;
     bit matched[$];
     int errors_before;
     int mismatches;
+    int worst;
+    int hull_worst;
+    bit [31:0] stalls_before;
+    bit [31:0] stalls_after;
+    int held;
     trigger = analysed(map);
     if (!trigger.overflow_certain && trigger.records.size() != records_expected)
       fail($sformatf("bench: early case %s has %0d records in the model, expected %0d", name, trigger.records.size(),
@@ -32,8 +38,14 @@
     errors_before = scoreboard.errors;
     mismatches = 0;
     output_words.delete();
+    scoreboard.measured_data.delete();
+    scoreboard.measured_latency.delete();
+    scoreboard.measured_hull_latency.delete();
+    apb_value(ADDRESS_STALLS, stalls_before);
     send_isolated(map, tag);
     tag++;
+    apb_value(ADDRESS_STALLS, stalls_after);
+    held = int'(stalls_after - stalls_before);
 
     if (!trigger.overflow_certain && !trigger.merger_fold) begin
       foreach (trigger.records[index]) matched.push_back(0);
@@ -86,8 +98,17 @@
 
     if (mismatches > 0)
       fail($sformatf("early case %s: %0d records differ from the model", name, mismatches));
+    worst = 0;
+    hull_worst = 0;
+    foreach (scoreboard.measured_latency[index]) begin
+      if (index == 0 || scoreboard.measured_latency[index] - held > worst) worst = scoreboard.measured_latency[index] - held;
+      if (index == 0 || scoreboard.measured_hull_latency[index] - held > hull_worst)
+        hull_worst = scoreboard.measured_hull_latency[index] - held;
+    end
     $display("early case %s: %0d records expected, %0d sent, %0d differ, %0d checks failed%s", name, trigger.records.size(),
              output_words.size(), mismatches, scoreboard.errors - errors_before, trigger.overflow_certain ? ", runs folded" : "");
+    $display("early case %s: %0d measured, %0d held cycles, worst %0d cycles from the row read, %0d from the hull's next segment",
+             name, scoreboard.measured_data.size(), held, worst, hull_worst);
     if (scoreboard.errors != errors_before) begin
       early_failures++;
       early_failed = {early_failed, " [", name, "]"};

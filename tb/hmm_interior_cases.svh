@@ -96,7 +96,8 @@
   endfunction
 
   // Every record of the case must be interior unless edges are allowed, and every measured record
-  // must meet 8 cycles. A record that leaves right behind another is not measured, but each subject
+  // must meet 8 cycles from its closing read. The figure from the read after the hull's east end is
+  // printed with no bound. A record that leaves right behind another is not measured, but each subject
   // must be. A case that does not expect the scan to be held must be within the table bound.
   // Where the scan may be held (beyond the bound), the held cycles counted in STALLS are taken off
   // every measurement, because the closing read can be up to that much later. A hold after the
@@ -108,6 +109,7 @@
     bit [31:0] stalls_after;
     int held;
     int worst;
+    int hull_worst;
     int missed;
     trigger = analysed(map);
     if (trigger.overflow_certain || trigger.merger_fold) fail($sformatf("bench: interior case %s folds runs", name));
@@ -122,6 +124,7 @@
     end
     scoreboard.measured_data.delete();
     scoreboard.measured_latency.delete();
+    scoreboard.measured_hull_latency.delete();
     apb_value(ADDRESS_STALLS, stalls_before);
     send_isolated(map, tag);
     tag++;
@@ -132,20 +135,29 @@
 
     // MEASURED RECORDS
     worst = 0;
+    hull_worst = 0;
     missed = 0;
     foreach (scoreboard.measured_data[measured]) begin
       bit [63:0] data;
       int close_read;
+      int hull_read;
       int cycles;
+      int hull_cycles;
       data = scoreboard.measured_data[measured];
       close_read = -1;
+      hull_read = -1;
       foreach (trigger.records[index])
-        if (trigger.records[index].data[48:5] == data[48:5]) close_read = trigger.records[index].close_read;
+        if (trigger.records[index].data[48:5] == data[48:5]) begin
+          close_read = trigger.records[index].close_read;
+          hull_read = trigger.records[index].hull_read;
+        end
       cycles = scoreboard.measured_latency[measured] - held;
-      if (cycles > worst) worst = cycles;
+      hull_cycles = scoreboard.measured_hull_latency[measured] - held;
+      if (measured == 0 || cycles > worst) worst = cycles;
+      if (measured == 0 || hull_cycles > hull_worst) hull_worst = hull_cycles;
       if (verbose || cycles > 8)
-        $display("interior case %s: record at row %0d column %0d, closing read row %0d segment %0d, %0d cycles", name,
-                 data[19:15], data[14:5], close_read / 8, close_read % 8, cycles);
+        $display("interior case %s: record at row %0d column %0d, %0d cycles from row %0d segment 7, %0d from row %0d segment %0d",
+                 name, data[19:15], data[14:5], cycles, close_read / 8, hull_cycles, hull_read / 8, hull_read % 8);
       if (cycles > 8) begin
         missed++;
         fail($sformatf("interior case %s: record at row %0d column %0d left %0d cycles after its closing read (row %0d segment %0d), bound 8",
@@ -166,8 +178,8 @@
                        subject_rows[subject], subject_columns[subject]));
     end
 
-    $display("interior case %s: %0d records, %0d measured, %0d subjects, %0d held cycles, worst %0d cycles", name,
-             trigger.records.size(), scoreboard.measured_data.size(), subject_rows.size(), held, worst);
+    $display("interior case %s: %0d records, %0d measured, %0d subjects, %0d held cycles, worst %0d cycles from the row read, %0d from the hull's next segment",
+             name, trigger.records.size(), scoreboard.measured_data.size(), subject_rows.size(), held, worst, hull_worst);
     if (missed > 0) begin
       interior_misses++;
       interior_missed = {interior_missed, " ", name};

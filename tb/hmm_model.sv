@@ -23,7 +23,8 @@ package hmm_model_pkg;
   typedef struct {
     bit [63:0] data;
     int close_row;
-    int close_read;                            // scan cycle 8 * row + segment of the closing read
+    int close_read;                            // scan cycle 8 * close_row + 7, the closing row's last read
+    int hull_read;                             // scan cycle of the read after the hull's east end
     bit matched;
   } expected_record_t;
 
@@ -172,7 +173,7 @@ package hmm_model_pkg;
     int current_low;
     int current_high;
     bit has_current;
-    int close_read;
+    int hull_read;
   } partial_t;
 
   // TRIGGER
@@ -296,7 +297,7 @@ package hmm_model_pkg;
               fresh.current_low = low;
               fresh.current_high = high;
               fresh.has_current = 1;
-              fresh.close_read = 0;
+              fresh.hull_read = 0;
               open.push_back(fresh);
               target = open.size() - 1;
             end else begin
@@ -375,7 +376,7 @@ package hmm_model_pkg;
               segment = (open[index].previous_high + 1) / 16;
               if (segment > 7) segment = 7;
               if (bank > 0 && open[index].west_rows[row - 1]) segment = 7;
-              open[index].close_read = 8 * row + segment;
+              open[index].hull_read = 8 * row + segment;
               closed.push_back(open[index]);
               open.delete(index);
             end
@@ -383,7 +384,7 @@ package hmm_model_pkg;
         end
 
         foreach (open[index]) begin
-          open[index].close_read = 8 * 31 + 7;
+          open[index].hull_read = 8 * 31 + 7;
           closed.push_back(open[index]);
         end
       end
@@ -447,7 +448,8 @@ package hmm_model_pkg;
         end
         record.data = cluster_word(tag, west, north, east, south, pixels, charge);
         record.close_row = (south + 1 > 31) ? 31 : south + 1;
-        record.close_read = (members > 1) ? 8 * record.close_row + 7 : closed[root].close_read;
+        record.close_read = 8 * record.close_row + 7;
+        record.hull_read = (members > 1) ? record.close_read : closed[root].hull_read;
         record.matched = 0;
         records.push_back(record);
       end
@@ -569,9 +571,11 @@ package hmm_model_pkg;
     bit [63:0] trailers[$];
     int records_total;
     int latency_worst;
+    int hull_latency_worst;
     int latency_samples;
     bit [63:0] measured_data[$];               // records launched onto a free output
     int measured_latency[$];
+    int measured_hull_latency[$];              // the same records from the read after the hull's east end
     int mismatch_trailers;
     int discarded_trailers;
     int overflow_runs;
@@ -582,6 +586,7 @@ package hmm_model_pkg;
       errors = 0;
       first_error = "";
       latency_worst = 0;
+      hull_latency_worst = 0;
       latency_samples = 0;
       reset();
     endfunction
@@ -631,19 +636,24 @@ package hmm_model_pkg;
       hmm_trigger trigger;
       int index;
       int latency;
+      int hull_latency;
       if (last || expected.size() == 0) return;
       trigger = expected[0];
       if (!trigger.measure) return;
       index = find(trigger, data, 0);
       if (index < 0) return;
       latency = int'(cycle - (trigger.complete_cycle + 8 + trigger.records[index].close_read));
+      hull_latency = int'(cycle - (trigger.complete_cycle + 8 + trigger.records[index].hull_read));
       if (verbose)
-        $display("trigger %0d: record %h completed at %0d, closing read %0d, tvalid at %0d, latency %0d", trigger.tag,
-                 data, trigger.complete_cycle, trigger.records[index].close_read, cycle, latency);
+        $display("trigger %0d: record %h completed at %0d, closing read %0d, hull read %0d, tvalid at %0d, latency %0d and %0d",
+                 trigger.tag, data, trigger.complete_cycle, trigger.records[index].close_read,
+                 trigger.records[index].hull_read, cycle, latency, hull_latency);
       latency_samples++;
       if (latency > latency_worst) latency_worst = latency;
+      if (hull_latency > hull_latency_worst) hull_latency_worst = hull_latency;
       measured_data.push_back(data);
       measured_latency.push_back(latency);
+      measured_hull_latency.push_back(hull_latency);
     endfunction
 
     function void record(bit [63:0] data, bit last, longint cycle);

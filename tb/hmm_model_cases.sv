@@ -20,19 +20,25 @@ package hmm_model_cases_pkg;
       trigger = new(tag);
     endfunction
 
-    // Expects exactly one record with these fields and closing read.
+    // Expects exactly one record with these fields and hull read. The closing read is always the
+    // last read of row min(south + 1, 31).
     function void expect_record(string name, int west, int north, int east, int south, int pixels, int charge,
-                                int close_read);
+                                int hull_read);
       bit [63:0] word;
       int found;
+      int close_read;
       word = cluster_word(trigger.tag, west, north, east, south, pixels, charge);
+      close_read = 8 * ((south + 1 > 31) ? 31 : south + 1) + 7;
       found = -1;
       foreach (trigger.records[index])
         if (trigger.records[index].data == word) found = index;
       expect_true(found >= 0, $sformatf("%s: record %h not found", name, word));
-      if (found >= 0)
+      if (found >= 0) begin
         expect_true(trigger.records[found].close_read == close_read,
                     $sformatf("%s: closing read %0d, expected %0d", name, trigger.records[found].close_read, close_read));
+        expect_true(trigger.records[found].hull_read == hull_read,
+                    $sformatf("%s: hull read %0d, expected %0d", name, trigger.records[found].hull_read, hull_read));
+      end
     endfunction
 
     function void expect_count(string name, int count);

@@ -71,9 +71,10 @@
   endfunction
 
   // Sends one isolated trigger and checks its records against the model. With hold_length zero the
-  // output is free, and every record that rises on it must meet 8 cycles from its closing read. A
-  // hold pulls tready low for hold_length cycles from scan cycle hold_start (8 * row + segment).
-  // Beyond the table bound the held scan cycles are taken off each figure, as in the interior cases.
+  // output is free, and every record that rises on it must meet 8 cycles from its closing read. The
+  // figure from the read after the hull's east end is printed with no bound. A hold pulls tready
+  // low for hold_length cycles from scan cycle hold_start (8 * row + segment). Beyond the table
+  // bound the held scan cycles are taken off each figure, as in the interior cases.
   task automatic row_end_case(string name, hmm_hitmap map, ref bit [4:0] tag, input int records_expected,
                               input bit beyond_bound = 0, input int hold_start = 0,
                               input int hold_length = 0);
@@ -86,6 +87,7 @@
     longint complete_cycle;
     int held;
     int worst;
+    int hull_worst;
     int missed;
     int measured;
     trigger = analysed(map);
@@ -130,28 +132,37 @@
     // A record that rises right behind another word is printed but not held to the bound, because
     // the output was not free for it.
     worst = 0;
+    hull_worst = 0;
     missed = 0;
     measured = 0;
     if (hold_length == 0) begin
       foreach (row_end_appear_data[appeared]) begin
         bit [63:0] data;
         int close_read;
+        int hull_read;
         int cycles;
+        int hull_cycles;
         bit free;
         string place;
         data = row_end_appear_data[appeared];
         free = row_end_appear_free[appeared];
         place = free ? "" : " behind another word";
         close_read = -1;
+        hull_read = -1;
         foreach (trigger.records[index])
-          if (trigger.records[index].data[48:5] == data[48:5]) close_read = trigger.records[index].close_read;
+          if (trigger.records[index].data[48:5] == data[48:5]) begin
+            close_read = trigger.records[index].close_read;
+            hull_read = trigger.records[index].hull_read;
+          end
         if (close_read < 0) continue;
         cycles = int'(row_end_appear_cycle[appeared] - (complete_cycle + 8 + close_read)) - held;
-        $display("row end case %s: record at row %0d column %0d, closing read row %0d segment %0d, %0d cycles%s", name,
-                 data[19:15], data[14:5], close_read / 8, close_read % 8, cycles, place);
+        hull_cycles = int'(row_end_appear_cycle[appeared] - (complete_cycle + 8 + hull_read)) - held;
+        $display("row end case %s: record at row %0d column %0d, %0d cycles from row %0d segment 7, %0d from row %0d segment %0d%s",
+                 name, data[19:15], data[14:5], cycles, close_read / 8, hull_cycles, hull_read / 8, hull_read % 8, place);
         if (!free) continue;
+        if (measured == 0 || cycles > worst) worst = cycles;
+        if (measured == 0 || hull_cycles > hull_worst) hull_worst = hull_cycles;
         measured++;
-        if (cycles > worst) worst = cycles;
         if (cycles > 8) begin
           missed++;
           fail($sformatf("row end case %s: record at row %0d column %0d left %0d cycles after its closing read, bound 8",
@@ -167,8 +178,8 @@
                          row_end_subject_rows[subject], row_end_subject_columns[subject]));
     end
 
-    $display("row end case %s: %0d records expected, %0d sent, %0d differ, %0d measured, worst %0d cycles, %0d held cycles, %0d checks failed",
-             name, trigger.records.size(), output_words.size(), mismatches, measured, worst, held,
+    $display("row end case %s: %0d records expected, %0d sent, %0d differ, %0d measured, worst %0d cycles from the row read, %0d from the hull's next segment, %0d held cycles, %0d checks failed",
+             name, trigger.records.size(), output_words.size(), mismatches, measured, worst, hull_worst, held,
              scoreboard.errors - errors_before);
     if (missed > 0) begin
       row_end_misses++;

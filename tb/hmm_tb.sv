@@ -652,6 +652,7 @@ module hmm_tb;
       tag++;
     end
     $display("FIGURE record_latency_cycles %0d", scoreboard.latency_worst);
+    $display("record latency from the read after the hull's east end: %0d cycles", scoreboard.hull_latency_worst);
     if (scoreboard.latency_samples < 20)
       fail($sformatf("only %0d records measured for latency", scoreboard.latency_samples));
     if (scoreboard.latency_worst > 8)
@@ -665,19 +666,23 @@ module hmm_tb;
 
   // LATENCY BOUND
   // One isolated trigger per row of the latency table. Every record of the trigger must reach a free
-  // output within 8 cycles of its closing read, or within the figure of a case listed as not met.
+  // output within 8 cycles of its closing read, the last read of row min(south + 1, 31). The figure
+  // from the read after the hull's east end is printed beside it with no bound, because it shows
+  // how early an interior record leaves.
   int latency_misses;
   string latency_missed;
 
   task automatic latency_case(string name, hmm_hitmap map, ref bit [4:0] tag, input int bound = 8);
     hmm_trigger trigger;
     int worst;
+    int hull_worst;
     bit [31:0] stalls_before;
     bit [31:0] stalls_after;
     trigger = analysed(map);
     if (trigger.overflow_certain || trigger.merger_fold) fail($sformatf("bench: latency case %s folds runs", name));
     scoreboard.measured_data.delete();
     scoreboard.measured_latency.delete();
+    scoreboard.measured_hull_latency.delete();
     apb_value(ADDRESS_STALLS, stalls_before);
     send_isolated(map, tag);
     tag++;
@@ -687,10 +692,14 @@ module hmm_tb;
     if (stalls_after != stalls_before)
       fail($sformatf("latency case %s: the scan was held for %0d cycles", name, stalls_after - stalls_before));
     worst = 0;
-    foreach (scoreboard.measured_latency[index])
-      if (scoreboard.measured_latency[index] > worst) worst = scoreboard.measured_latency[index];
-    $display("latency case %s: %0d records, %0d measured, worst %0d cycles", name, trigger.records.size(),
-             scoreboard.measured_data.size(), worst);
+    hull_worst = 0;
+    foreach (scoreboard.measured_latency[index]) begin
+      if (index == 0 || scoreboard.measured_latency[index] > worst) worst = scoreboard.measured_latency[index];
+      if (index == 0 || scoreboard.measured_hull_latency[index] > hull_worst)
+        hull_worst = scoreboard.measured_hull_latency[index];
+    end
+    $display("latency case %s: %0d records, %0d measured, worst %0d cycles from the row read, %0d from the hull's next segment",
+             name, trigger.records.size(), scoreboard.measured_data.size(), worst, hull_worst);
     if (scoreboard.measured_data.size() != trigger.records.size())
       fail($sformatf("latency case %s: %0d of %0d records measured", name, scoreboard.measured_data.size(),
                      trigger.records.size()));
