@@ -243,15 +243,10 @@ edge S = E + 8. Otherwise the scan starts later. Without stalls, row R
 segment s is read at edge S + 8R + s. Consecutive scans start at least 256
 and at most 264 cycles apart at full rate.
 
-The closing read of a record is defined from its south row L:
-
-- For a cluster that lies inside one bank, has no pixel on a boundary column
-  in row L, and has L < 31: the read of row L + 1, segment
-  min(7, floor((q + 1) / 16)), where q is the east end (bank column) of its
-  hull in row L.
-- Otherwise (joined across a boundary, a pixel on bank column 0 of banks 1
-  to 7 or bank column 127 of banks 0 to 6 in row L, or L = 31): the read of
-  row min(L + 1, 31), segment 7.
+The closing read of a record with south row L is the read of row
+min(L + 1, 31), segment 7, the last of the eight reads of its closing row
+(edge S + 8 min(L + 1, 31) + 7 without stalls). It is the same for every
+record, inside one bank, on a boundary column or in row 31.
 
 When the output is free (``m_axis_tready`` high and no earlier word
 waiting), ``m_axis_tvalid`` for a record should rise at most 8 cycles after

@@ -242,8 +242,8 @@ t+4   table: the run against every entry's widened previous-row hull, target
 t+5   accumulator update, closed partial into the merger's input buffer
 ===== ========================================================================
 
-Here t is the edge at which port B samples the closing read. The table shows
-the path without queueing.
+Here t is the edge at which port B samples the read that closes the entry.
+The table shows the path without queueing.
 
 - **Decode.** A run that continues into the next segment is carried (start
   column and partial sums) and leaves decode once, in the segment where it
@@ -315,8 +315,8 @@ The scanner's reads stop on the merger's hold, which is registered and
 applied behind a skid buffer, and on the skid buffer's credit when the
 decode waits (see Beyond the bound). A scanner that has fallen behind the
 others may keep reading during a hold until it has caught up. From the
-closing read to the merger input a partial takes 5 cycles in most cases,
-6 to 8 after dense segments, and up to 10 for large blobs.
+read that closes its entry to the merger input a partial takes 5 cycles in
+most cases, 6 to 8 after dense segments, and up to 10 for large blobs.
 
 Edge merger
 -----------
@@ -528,37 +528,75 @@ unite seven groups in row 31 gives 265 cycles (see Deviations).
 Latency
 -------
 
-The requirement allows 8 cycles from the closing read to ``m_axis_tvalid``
-when the output is free, for every record including those of row 31. The
-closing read is defined in *hmm interface*, section Output timing. The
-testbench reports the worst case as ``FIGURE record_latency_cycles``, and
-the workload run gives 8 cycles. The table gives the simulated figures of
-single isolated clusters.
+The requirement allows 8 cycles from the read of a record's closing row to
+``m_axis_tvalid`` when the output is free, for every record including those
+of row 31. A row is read in eight segment reads, so we count from the read of
+segment 7 of row min(L + 1, 31), where L is the record's south row. This is
+the closing read of *hmm interface*, section Output timing, and it is the
+same for interior records, boundary groups and row 31.
 
-=============================================================== ====== =======
-record                                                          cycles target
-=============================================================== ====== =======
-interior record                                                 6      met
-interior record behind a segment of four runs                   6      met
-interior record behind a run carried to segment 7               6      met
-interior record in segment 0 behind three runs of segment 7     8      met
-the same with a run carried to segment 7 in the closing row     8      met
-the same behind four runs of segment 7 in another bank          9      not met
-interior record in segment 0 below an active boundary           10     not met
-boundary group at a row end, one partial closing there          7      met
-boundary group at a row end, two scanners' partials closing     8      met
-boundary group behind four runs of segment 7 in its closing row 10     not met
-single pixel in row 31 inside a bank                            0 to 7 met
-single pixel in row 31 on a boundary column                     7 to 8 met
-group of four partials at the end of the scan                   8      met
-group of 28 partials that close during row 31                   8      met
-two-pixel cluster across a boundary in row 31 only              8      met
-bar along row 31 that merges four prongs in every bank          8      met
-chain in row 31 with a group of row 30 beyond one edge only     8      met
-bar in row 31 between two groups of row 30                      8      met
-row-31 entry with a record that merges one without              7      met
-row-31 group that meets a new owner with a record               8      met
-=============================================================== ====== =======
+Counting an interior record from the read of the segment after its hull's
+east end would be stricter than the requirement. Every record of closing row
+L leaves before any record of L + 1, so an interior record that its scanner
+closes in segment 0 of row L + 1 must still wait for the row ends of row L
+in the other banks, and the requirement does not count that wait against it.
+
+The testbench reports the worst case of the workload run as ``FIGURE
+record_latency_cycles``, 8 cycles in the runs ``workload`` and ``workload``
+with seed 9. Every directed case also prints its worst figure from the read
+of the segment after the hull's east end, with no bound, because that figure
+shows how early an interior record leaves. For a record on a boundary column
+or in row 31 the two references are the same read. The tables give the
+worst figure of each case of the bench runs ``latency,interior`` and
+``stalls,row_end``, in cycles, from the closing read (row read) and from the
+hull's next segment (hull). A negative figure means that the record left
+before its closing read.
+
+======================================================================= ======== ======== =======
+record, within the table bound                                          row read hull     target
+======================================================================= ======== ======== =======
+interior records closing in segments 0, 2 and 7                         6        6        met
+interior record behind a segment of four runs                           5        6        met
+interior record behind a run carried over 2 to 8 segments               6        6        met
+interior record in segment 0 behind three runs of segment 7             6        8        met
+the same with a run carried to segment 7 in the closing row             6        8        met
+the same behind three or four runs of segment 7 in another bank         6        8 to 9   met
+interior record in segment 0 below an active boundary                   3        10       met
+line along a boundary over three rows                                   7        7        met
+merged cluster closing in segment 0                                     -1       6        met
+cluster merged in a row with two more runs in segment 7                 6        8        met
+boundary group at a row end, one partial closing there                  6        6        met
+boundary group at a row end, two scanners' partials closing             7        7        met
+single pixel on a boundary column                                       7        7        met
+boundary group behind three runs of segment 7 in its own row            7        7        met
+boundary group behind three runs of segment 7 in its closing row        9        9        not met
+boundary group behind four runs of segment 7 in its closing row         10       10       not met
+five more boundary pairs in the row of an active boundary               12       12       not met
+single pixel in row 31 inside a bank                                    4        4        met
+single pixel in row 31 on a boundary column                             7 to 8   7 to 8   met
+group of four partials at the end of the scan                           8        8        met
+group of 28 partials that close during row 31                           8        8        met
+two-pixel cluster across a boundary in row 31 only                      8        8        met
+bar along row 31 that merges four prongs in every bank                  8        8        met
+chain in row 31 between two spare groups                                8        8        met
+bar in row 31 between two groups of row 30                              8        8        met
+row-31 entry with a record that merges one without                      7        7        met
+row-31 group that meets a new owner with a record                       8        8        met
+row-31 merge beside three runs of row 31                                8        8        met
+======================================================================= ======== ======== =======
+
+Beyond the table bound the cycles that the scan is held are taken off each
+figure.
+
+======================================================================= ======== ======== =======
+record, beyond the table bound                                          row read hull     target
+======================================================================= ======== ======== =======
+four runs in each of five segments                                      4        6        met
+four runs in each of seven segments (7 held cycles)                     6        13       met
+eight runs in segment 0, 1 or 2                                         3 to 5   7        met
+cluster merged in a row with three more runs in segment 7               6        9        met
+six more boundary pairs in the row of an active boundary (12 held)      12       12       not met
+======================================================================= ======== ======== =======
 
 The group of four partials is the workload's case, a boundary column in
 rows 20 to 31 joined by four partials of the next bank. The group of 28
@@ -612,15 +650,17 @@ pixel check (see Row scanner) and no longer waits for the scan position. The
 four runs lie in the closing segment or one or two segments ahead of it, and
 the carried run spans 2 to 8 segments with the record beside or behind it.
 
-An interior record that closes in segment 0 still waits for the row end of
-its south row L. The merger releases closing row L + 1 only once the row end
-reports of row L from every scanner are decided, because a boundary group
-or a late interior record of row L must leave first. The record therefore
-follows its own scanner's row end report, and the table takes that row end
-only after the runs of the row's last segment, one per cycle. The case in
-the table is a single pixel at bank column 1 with three runs in segment 7
-of the same row, which is within the table bound. Three steps shorten the
-path from the row end to the output:
+An interior record that its scanner closes in segment 0 of row L + 1 still
+waits for the row end of row L in every bank. The merger releases closing
+row L + 1 only once the row end reports of row L from every scanner are
+decided, because a boundary group or a late interior record of row L must
+leave first. Each table takes that row end only after the runs of the row's
+last segment, one per cycle. The row ends of row L are decided during the
+reads of row L + 1, so the record meets 8 cycles from its closing read with
+room to spare. The cases give at most 6 cycles with three or four runs of
+segment 7 in any bank, and 3 below an active boundary. Three steps shorten
+the path from the row end to the output, and they still set the figure from
+the hull's next segment:
 
 - A row end that closes no entry and finds no report waiting is loaded into
   the report register in the cycle the table takes it, without passing the
@@ -635,17 +675,30 @@ path from the row end to the output:
   earlier decision is still to be issued, so those groups always leave
   first.
 
-The bench measures 8 cycles for this case. Each run in segment 7 of row L
-adds a cycle, so three runs beside the record are the most that its own
-bank allows within the bound. Other forms of the same wait still exceed 8
-cycles and are listed under Deviations.
+The wait still counts against a boundary group, whose closing read is the
+segment-7 read of its closing row, right ahead of the row end. Each run in
+segment 7 of the closing row adds a cycle, so a group behind three or four
+such runs takes 9 or 10 cycles. New boundary pairs in the row of an active
+boundary are settled one per cycle before the row end is decided, which
+gives 12 cycles with five more pairs. Both are listed under Deviations.
 
 Beyond the table bound the same wait applies. With four runs in each of
 seven segments of one row, the table is still taking them when the rows
-below end, and the cluster that holds them closes in segment 0 of the third
-row after them 13 cycles after its closing read, not counting the cycles
-that the scan is held. With four runs in each of five segments, or eight
-runs in segment 0, 1 or 2, the records meet 8 cycles.
+below end. The cluster that holds them closes in segment 0 of the third row
+after them and leaves 13 cycles after its hull's next segment but 6 after
+its closing read, not counting the 7 cycles that the scan is held.
+
+The bench run ``tables,beyond,early`` prints both figures for its cases too,
+with no bound. Three of its forms exceed 8 cycles from the closing read, all
+of them records on a boundary column, where the two references are the same
+read:
+
+- a single pixel on bank column 127 behind two or three other runs of
+  segment 7 in its own row, 9 and 10 cycles
+- a boundary entry merged into an interior root, with four runs in
+  segment 5 of the closing row, 9 cycles
+- an entry at column 126 of row 30 joined at column 127 in row 31, with four
+  runs in segment 5 of row 31, 10 cycles
 
 SRAM read
 ---------
@@ -695,28 +748,37 @@ last six are open.
   stalls beyond the table. It does wherever a stall frees an entry, but a
   run that finds every entry open with none to release is folded and
   counted as in Beyond the bound, because no stall can free an entry there.
-- **Latency.** Several forms exceed the 8 cycles, each measured by a
-  bench case that fails and is kept in the bench. A closing row is released
-  only after every scanner's row end, and each table takes that row end only
-  after the runs of its last segment, one per cycle, so the dense forms
-  below add a cycle for each such run. Within the table bound:
+- **Latency.** Several forms exceed 8 cycles from the closing read, each
+  measured by a bench case that fails and is kept in the bench. A closing
+  row is released only after every scanner's row end, and each table takes
+  that row end only after the runs of its last segment, one per cycle, so a
+  boundary group adds a cycle for each such run in its closing row. Within
+  the table bound:
 
-  - an interior record in segment 0 behind four runs in segment 7 of its
-    south row in another bank, 9 cycles (three runs give 8)
   - a boundary group behind four or three runs in segment 7 of its closing
-    row, 10 and 9 cycles
-  - an interior record in segment 0 of a row whose south row has an active
-    boundary, 10 cycles, because the merger settles the boundary before it
-    decides the row end, and 11 with five more new boundary pairs in that
-    row, where the merger also holds the scan for 7 cycles
+    row, 10 and 9 cycles (runs ``latency,interior`` and ``stalls,row_end``)
+  - five more new boundary pairs in the row of an active boundary, 12
+    cycles, because the merger settles the new pairs one per cycle before it
+    decides the row end, and the merger also holds the scan for 7 cycles
+    (run ``stalls,row_end``)
   - a boundary group at the end of the scan whose entry merged an entry
     with a boundary record in row 31, which waits for the row end's steps
     (worked from this specification, not simulated)
 
-  Beyond the table bound a merged cluster with three more runs in its row
-  takes 9 cycles, and four runs in each of seven segments 13. The row-31
-  records that leave one per cycle behind the first of their word are not
-  bound, because the output is not free for them.
+  The run ``tables,beyond,early`` prints three more boundary forms of 9 and
+  10 cycles without a bound (see Latency). Beyond the table bound six more
+  boundary pairs give 12 cycles after the held cycles are taken off. The
+  row-31 records that leave one per cycle behind the first of their word are
+  not bound, because the output is not free for them.
+
+  Counted from the closing read, the interior forms that were listed here
+  meet the bound: a segment-0 record behind four runs of segment 7 in
+  another bank leaves within 6 cycles (run ``latency,interior``), a segment-0
+  record below an active boundary within 3, and 4 with five more pairs (run
+  ``stalls,row_end``). Beyond the table bound a cluster merged in a row with
+  three more runs in segment 7 leaves within 6 cycles (run
+  ``stalls,row_end``), and four runs in each of seven segments within 6 (run
+  ``latency,interior``).
 - **Rate with many unions.** The merger unites two groups per cycle, so a
   row end takes 3 cycles plus one per union. In the bench run
   ``boundary_rate`` pairs on all seven boundaries every other row give 262
