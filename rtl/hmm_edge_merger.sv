@@ -662,13 +662,16 @@ module hmm_edge_merger
       end
     end
 
-    // Owners closing now count as closed for both paths.
+    // Owners closing now count as closed for both paths. A bank whose row end is at its head
+    // without an owner of that column has closed the side as well.
     taken_now = (gather & {COLUMNS{linked_take}}) | (second_pick & {COLUMNS{second_take}});
     for (int c = 0; c < COLUMNS; c++) begin
-      east_gone_now[c] = east_prev_valid[c]
-                         && (east_gone[c] || (taken_now[c] && head_entry[c] == east_prev_entry[c]));
-      west_gone_now[c] = west_prev_valid[c]
-                         && (west_gone[c] || (taken_now[c] && head_entry[c] == west_prev_entry[c]));
+      east_gone_now[c] = (east_prev_valid[c]
+                          && (east_gone[c] || (taken_now[c] && head_entry[c] == east_prev_entry[c])))
+                         || (head_valid[c] && head_kind[c] == KIND_ROW_END && !east_on[c]);
+      west_gone_now[c] = (west_prev_valid[c]
+                          && (west_gone[c] || (taken_now[c] && head_entry[c] == west_prev_entry[c])))
+                         || (head_valid[c] && head_kind[c] == KIND_ROW_END && !west_on[c]);
     end
     linked_reach = reachable(linked_group, east_gone_now, west_gone_now);
     second_reach = reachable(second_group, east_gone_now, west_gone_now);
