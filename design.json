@@ -60,7 +60,7 @@
     "plusargs": [
       "+test=workload",
       "+test=boundaries",
-      "+test=boundaries +seed=3",
+      "+test=boundaries,merger +seed=3",
       "+test=backpressure",
       "+test=backpressure +seed=9",
       "+test=tables,beyond,early",

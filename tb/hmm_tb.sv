@@ -716,6 +716,7 @@ module hmm_tb;
   `include "hmm_early_cases.svh"
   `include "hmm_row_end_cases.svh"
   `include "hmm_rate_cases.svh"
+  `include "hmm_merger_cases.svh"
 
   task automatic test_latency();
     bit [4:0] tag;
@@ -1738,6 +1739,7 @@ module hmm_tb;
           "early": test_early();
           "row_end": test_row_end();
           "boundary_rate": test_boundary_rate();
+          "merger": test_merger();
           "boundaries": test_boundaries();
           "backpressure": test_backpressure();
           "beyond": test_beyond();

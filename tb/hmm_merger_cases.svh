@@ -1,0 +1,369 @@
+  // EDGE MERGER CASES
+  int merger_failures;
+  string merger_failed;
+
+  function automatic void merger_note(string name, int errors_before);
+    if (scoreboard.errors == errors_before) return;
+    merger_failures++;
+    merger_failed = {merger_failed, " [", name, "]"};
+  endfunction
+
+  // A line in one bank column that reaches its bank edge along touch_row and runs down to last_row.
+  function automatic void edge_line(hmm_hitmap map, int bank, int column, int touch_row, int last_row);
+    if (column < BANK_COLUMNS / 2) maps.run_at(map, bank, touch_row, 0, column);
+    else maps.run_at(map, bank, touch_row, column, BANK_COLUMNS - 1);
+    span_in_column(map, BANK_COLUMNS * bank + column, touch_row + 1, last_row);
+  endfunction
+
+  // Counts the records taken since output_words was cleared that the model does not give, the model's
+  // records that were not taken, and every record that closes in an earlier row than the one before it.
+  function automatic int merger_compare(string name, hmm_trigger trigger);
+    bit matched[$];
+    int differ;
+    int close_row;
+    differ = 0;
+    close_row = 0;
+    foreach (trigger.records[index]) matched.push_back(0);
+    foreach (output_words[sent]) begin
+      int found;
+      found = -1;
+      foreach (trigger.records[index])
+        if (found < 0 && !matched[index] && trigger.records[index].data[48:5] == output_words[sent][48:5]) found = index;
+      if (found >= 0) matched[found] = 1;
+      else begin
+        differ++;
+        $display("merger case %s: got %s", name, record_text(output_words[sent]));
+      end
+      if (word_close_row(output_words[sent]) < close_row) begin
+        differ++;
+        $display("merger case %s: %s closes in row %0d after a record of row %0d", name, record_text(output_words[sent]),
+                 word_close_row(output_words[sent]), close_row);
+      end else begin
+        close_row = word_close_row(output_words[sent]);
+      end
+    end
+    foreach (trigger.records[index])
+      if (!matched[index]) begin
+        differ++;
+        $display("merger case %s: expected %s", name, record_text(trigger.records[index].data));
+      end
+    return differ;
+  endfunction
+
+  // Sends one isolated trigger within the three rate conditions and holds it to the model record by
+  // record. A record that rises on a free output must do so within 8 cycles of its closing read. One
+  // that rises right behind another word is not measured, because the output was not free for it.
+  task automatic merger_case(string name, hmm_hitmap map, ref bit [4:0] tag, input int records_expected);
+    hmm_trigger trigger;
+    int errors_before;
+    int first;
+    int differ;
+    int worst;
+    bit [31:0] stalls_before;
+    bit [31:0] stalls_after;
+    errors_before = scoreboard.errors;
+    trigger = analysed(map);
+    if (!trigger.within_conditions || trigger.overflow_certain || trigger.merger_fold)
+      fail($sformatf("bench: merger case %s is not within the rate conditions or folds", name));
+    if (trigger.records.size() != records_expected)
+      fail($sformatf("bench: merger case %s has %0d records in the model, expected %0d", name, trigger.records.size(),
+                     records_expected));
+    first = scoreboard.trailers.size();
+    output_words.delete();
+    scoreboard.measured_data.delete();
+    scoreboard.measured_latency.delete();
+    apb_value(ADDRESS_STALLS, stalls_before);
+    send_isolated(map, tag);
+    tag++;
+    apb_value(ADDRESS_STALLS, stalls_after);
+
+    // RECORDS AND TRAILER
+    differ = merger_compare(name, trigger);
+    if (differ > 0) fail($sformatf("merger case %s: %0d records differ from the model or break the order", name, differ));
+    if (scoreboard.trailers.size() != first + 1)
+      fail($sformatf("merger case %s: %0d trailers, expected one", name, scoreboard.trailers.size() - first));
+    else if (int'(trailer_of(first)[14:5]) != trigger.records.size() || trailer_of(first)[22:15] != 0)
+      fail($sformatf("merger case %s: trailer %h, the model gives %0d records and no overflow", name, trailer_of(first),
+                     trigger.records.size()));
+
+    // LATENCY AND STALLS
+    worst = 0;
+    foreach (scoreboard.measured_latency[index]) begin
+      if (scoreboard.measured_latency[index] > worst) worst = scoreboard.measured_latency[index];
+      if (scoreboard.measured_latency[index] > 8)
+        fail($sformatf("merger case %s: %s left %0d cycles after its closing read, bound 8", name,
+                       record_text(scoreboard.measured_data[index]), scoreboard.measured_latency[index]));
+    end
+    if (scoreboard.measured_data.size() == 0) fail($sformatf("merger case %s: no record rose on a free output", name));
+    if (stalls_after != stalls_before)
+      fail($sformatf("merger case %s: the scan was held for %0d cycles", name, stalls_after - stalls_before));
+
+    // A held scan moves the closing reads, so the figures then count from their nominal edges.
+    $display("merger case %s: %0d records in the model, %0d sent, %0d differ, %0d measured, worst %0d cycles, scan held %0d cycles, %0d checks failed",
+             name, trigger.records.size(), output_words.size(), differ, scoreboard.measured_data.size(), worst,
+             stalls_after - stalls_before, scoreboard.errors - errors_before);
+    merger_note(name, errors_before);
+  endtask
+
+  // END OF THE SCAN
+  // Bank 3 holds X, a column-0 line from row 20 beside a column-127 line of bank 2 from row 24, and Y, a
+  // column-127 line beside a column-0 line of bank 4. A run of row 31 joins them, so the entry that
+  // survives merged one that holds a boundary record. With y_first, Y is allocated first and X is the
+  // entry merged into it. The run ends at east, so with 126 it reaches Y only through Y's widened hull.
+  function automatic void scan_end_merge(hmm_hitmap map, bit y_first, int east);
+    int y_row;
+    y_row = y_first ? 18 : 22;
+    span_in_column(map, BANK_COLUMNS * 3, 20, 31);
+    span_in_column(map, BANK_COLUMNS * 3 - 1, 24, 31);
+    span_in_column(map, BANK_COLUMNS * 4 - 1, y_row, 30);
+    span_in_column(map, BANK_COLUMNS * 4, y_row, 30);
+    maps.run_at(map, 3, 31, 0, east);
+  endfunction
+
+  // RECORDS IN USE
+  // Four lines of bank hold boundary records, two reached column 0 and two column 127. In pair_row the
+  // outer line of each side comes back to its edge while a pixel is set across each boundary of the
+  // bank, so both boundaries settle against the bank's records in one row end with none to spare.
+  function automatic void records_in_use(hmm_hitmap map, int bank, int pair_row);
+    edge_line(map, bank, 8, 2, 18);
+    edge_line(map, bank, 119, 2, 16);
+    edge_line(map, bank, 3, 5, 20);
+    edge_line(map, bank, 124, 5, 22);
+    maps.run_at(map, bank, pair_row, 0, 3);
+    maps.run_at(map, bank, pair_row, 124, BANK_COLUMNS - 1);
+    maps.run_at(map, bank - 1, pair_row, BANK_COLUMNS - 1, BANK_COLUMNS - 1);
+    maps.run_at(map, bank + 1, pair_row, 0, 0);
+  endfunction
+
+  // BOTH EDGES OF ONE BANK
+  function automatic void both_edges(hmm_hitmap map, int bank, int first, int last);
+    for (int row = first; row <= last; row++) begin
+      boundary_pair(map, row, bank - 1);
+      boundary_pair(map, row, bank);
+      maps.run_at(map, bank, row, 0, BANK_COLUMNS - 1);
+    end
+  endfunction
+
+  // LIVE GROUPS
+  // Every bank holds TABLE_DEPTH lines that each reach a boundary column once, two rows away from the
+  // lines across it, so from row 14 on the merger keeps 32 groups of one member each. The lines nearest
+  // the edges end in row 17 to leave room for pairs on all seven boundaries in rows 20, 22 and 24.
+  function automatic void live_groups(hmm_hitmap map);
+    int last_inner;
+    int last_outer;
+    last_outer = 17;
+    last_inner = 26;
+    edge_line(map, 0, 104, 0, last_inner);
+    edge_line(map, 0, 112, 4, last_inner);
+    edge_line(map, 0, 118, 8, last_outer);
+    edge_line(map, 0, 124, 12, last_outer);
+    for (int bank = 1; bank < BANKS - 1; bank++) begin
+      edge_line(map, bank, 119, 0, last_inner);
+      edge_line(map, bank, 8, 2, last_inner);
+      edge_line(map, bank, 124, 4, last_outer);
+      edge_line(map, bank, 3, 6, last_outer);
+    end
+    edge_line(map, BANKS - 1, 24, 2, last_inner);
+    edge_line(map, BANKS - 1, 16, 6, last_inner);
+    edge_line(map, BANKS - 1, 10, 10, last_outer);
+    edge_line(map, BANKS - 1, 3, 14, last_outer);
+    for (int row = 20; row <= 24; row += 2)
+      for (int boundary = 0; boundary < BANKS - 1; boundary++) boundary_pair(map, row, boundary);
+  endfunction
+
+  // THREE GROUPS UNDER ONE BAR
+  // G1 is a column-0 line of bank from row 10 beside a column-127 line of bank - 1, and G2 a
+  // column-127 line beside a column-0 line of bank + 1. G3 is a line at column 40 that reached column 0
+  // in row 6, beside a piece of bank - 1 that holds column 127 in rows 5 to 7 and then runs down
+  // column 100 to member_row, where it closes and is added to G3. A bar along bar_row joins all three.
+  function automatic void three_groups(hmm_hitmap map, int bank, int bar_row, int member_row);
+    int base;
+    base = BANK_COLUMNS * bank;
+    span_in_column(map, base - 1, 10, bar_row);
+    span_in_column(map, base, 10, bar_row);
+    span_in_column(map, base + BANK_COLUMNS - 1, 10, bar_row);
+    span_in_column(map, base + BANK_COLUMNS, 10, bar_row);
+    span_in_column(map, base - 1, 5, 7);
+    maps.run_at(map, bank - 1, 7, 100, BANK_COLUMNS - 1);
+    span_in_column(map, base - BANK_COLUMNS + 100, 8, member_row);
+    edge_line(map, bank, 40, 6, bar_row);
+    maps.run_at(map, bank, bar_row, 0, BANK_COLUMNS - 1);
+  endfunction
+
+  // WORST ROW END
+  // Each boundary gets a group in row - 2 whose two lines go on to row, and a new pair in row beside
+  // them. Banks 0 and 7 take two interior pixels in row, so every bank holds TABLE_DEPTH partials that
+  // close in row + 1. Rows repeat every four from first_row.
+  function automatic void worst_row_ends(hmm_hitmap map, int first_row);
+    for (int row = first_row; row < ROWS; row += 4) begin
+      for (int boundary = 0; boundary < BANKS - 1; boundary++) begin
+        maps.run_at(map, boundary, row - 2, 118, BANK_COLUMNS - 1);
+        maps.run_at(map, boundary, row - 1, 118, 118);
+        maps.run_at(map, boundary, row, 118, 118);
+        maps.run_at(map, boundary + 1, row - 2, 0, 9);
+        maps.run_at(map, boundary + 1, row - 1, 9, 9);
+        maps.run_at(map, boundary + 1, row, 9, 9);
+        boundary_pair(map, row, boundary);
+      end
+      maps.run_at(map, 0, row, 40, 40);
+      maps.run_at(map, 0, row, 70, 70);
+      maps.run_at(map, BANKS - 1, row, 50, 50);
+      maps.run_at(map, BANKS - 1, row, 80, 80);
+    end
+  endfunction
+
+  // Offers count triggers of the worst row ends back to back. Without a hold the trailer period past
+  // the first two is held to one trigger per 264 cycles, as in the boundary rate run, and the scan must
+  // not wait. With a hold, tready falls for stretches, one of them long enough to fill the output queue.
+  task automatic merger_stream(string name, int count, bit hold, ref bit [4:0] tag);
+    int base;
+    int errors_before;
+    int worst_words;
+    int worst_runs;
+    int clusters;
+    int worst_window;
+    int period;
+    bit [31:0] stalls_before;
+    bit [31:0] stalls_after;
+    base = scoreboard.trailer_cycles.size();
+    errors_before = scoreboard.errors;
+    worst_words = 0;
+    worst_runs = 0;
+    clusters = 0;
+    worst_window = -1000;
+    period = 0;
+    wait_drained(3000, $sformatf("before merger stream %s", name));
+    apb_value(ADDRESS_STALLS, stalls_before);
+
+    for (int index = 0; index < count; index++) begin
+      hmm_hitmap map;
+      map = new_map();
+      worst_row_ends(map, 2 + index % 2);
+      rate_conditions(map, $sformatf("%s %0d", name, index), worst_words, worst_runs, clusters, worst_window);
+      send_map(map, tag);
+      tag++;
+    end
+
+    // TREADY STRETCHES
+    if (hold) begin
+      wait_cycles(300);
+      for (int stretch = 0; stretch < 12; stretch++) begin
+        tready_block = 1;
+        wait_cycles((stretch == 3) ? 400 : random.range(20, 120));
+        tready_block = 0;
+        wait_cycles(random.range(10, 40));
+      end
+    end
+    wait_drained(count * 1500, $sformatf("merger stream %s", name));
+    apb_value(ADDRESS_STALLS, stalls_after);
+
+    if (scoreboard.trailer_cycles.size() != base + count) begin
+      fail($sformatf("merger stream %s: %0d trailers, expected %0d", name, scoreboard.trailer_cycles.size() - base,
+                     count));
+    end else if (!hold) begin
+      longint span;
+      span = scoreboard.trailer_cycles[base + count - 1] - scoreboard.trailer_cycles[base + RATE_FIRST];
+      period = int'((span + count - RATE_FIRST - 2) / (count - RATE_FIRST - 1));
+      if (period > RATE_PERIOD)
+        fail($sformatf("merger stream %s: %0d cycles per trigger, bound %0d", name, period, RATE_PERIOD));
+    end
+    if (!hold && stalls_after != stalls_before)
+      fail($sformatf("merger stream %s: the scan was held for %0d cycles", name, stalls_after - stalls_before));
+    if (hold && stalls_after == stalls_before)
+      fail($sformatf("merger stream %s: the scan was never held although tready was low for 400 cycles", name));
+
+    $display("merger stream %s: %0d triggers of at most %0d clusters, %0d to spare in the worst row window, %s, scan held %0d cycles, %0d checks failed",
+             name, count, clusters, OUTPUT_DEPTH - worst_window,
+             hold ? "tready low in stretches" : $sformatf("%0d cycles per trigger", period), stalls_after - stalls_before,
+             scoreboard.errors - errors_before);
+    merger_note(name, errors_before);
+  endtask
+
+  task automatic test_merger();
+    bit [4:0] tag;
+    hmm_hitmap map;
+    start_run(60000);
+    send_flush(5'd9);
+    tag = 5'd10;
+    // The end of the configuration load reaches pclk through a two-flop synchronizer.
+    repeat (4) @(posedge pclk);
+    merger_failures = 0;
+    merger_failed = "";
+
+    // END OF THE SCAN
+    map = new_map();
+    scan_end_merge(map, 0, BANK_COLUMNS - 1);
+    merger_case("row 31 entry at column 0 merges a column-127 entry with a record", map, tag, 1);
+
+    map = new_map();
+    scan_end_merge(map, 1, BANK_COLUMNS - 1);
+    merger_case("row 31 entry at column 127 merges a column-0 entry with a record", map, tag, 1);
+
+    map = new_map();
+    scan_end_merge(map, 0, BANK_COLUMNS - 2);
+    merger_case("row 31 entry merges a column-127 entry of row 30 through its hull", map, tag, 1);
+
+    // PAIR ROW IN A BANK WITH NO FREE RECORD
+    map = new_map();
+    records_in_use(map, 3, 12);
+    merger_case("pairs on boundaries 2 and 3 with four records of bank 3 in use", map, tag, 4);
+
+    map = new_map();
+    records_in_use(map, 6, 9);
+    merger_case("pairs on boundaries 5 and 6 with four records of bank 6 in use", map, tag, 4);
+
+    // ONE ENTRY ON BOTH EDGES
+    map = new_map();
+    both_edges(map, 4, 9, 9);
+    merger_case("bar over bank 4 between pairs on boundaries 3 and 4", map, tag, 1);
+
+    map = new_map();
+    both_edges(map, 2, 14, 16);
+    merger_case("bar over bank 2 in rows 14 to 16 between lines on boundaries 1 and 2", map, tag, 1);
+
+    // LIVE GROUPS
+    map = new_map();
+    live_groups(map);
+    merger_case("32 live groups, then pairs on all boundaries in rows 20, 22 and 24", map, tag, 53);
+
+    // UNIONS
+    map = new_map();
+    three_groups(map, 3, 20, 7);
+    merger_case("bar in row 20 joins three groups", map, tag, 1);
+
+    map = new_map();
+    three_groups(map, 3, 20, 18);
+    merger_case("bar in row 20 joins three groups one row after an accumulate", map, tag, 1);
+
+    map = new_map();
+    three_groups(map, 3, 20, 19);
+    merger_case("bar in row 20 joins three groups in the row end of an accumulate", map, tag, 1);
+
+    // DIAGONAL OWNERS
+    map = new_map();
+    maps.run_at(map, 1, 7, BANK_COLUMNS - 1, BANK_COLUMNS - 1);
+    maps.run_at(map, 2, 8, 0, 0);
+    merger_case("bank 1 column 127 in row 7, bank 2 column 0 in row 8", map, tag, 1);
+
+    map = new_map();
+    maps.run_at(map, 5, 19, BANK_COLUMNS - 1, BANK_COLUMNS - 1);
+    maps.run_at(map, 6, 18, 0, 0);
+    merger_case("bank 5 column 127 in row 19, bank 6 column 0 in row 18", map, tag, 1);
+
+    // GROUP NUMBER TAKEN AGAIN
+    map = new_map();
+    boundary_pair(map, 10, 2);
+    boundary_pair(map, 12, 2);
+    merger_case("pairs on boundary 2 in rows 10 and 12", map, tag, 2);
+
+    map = new_map();
+    for (int row = 3; row <= 7; row += 2) boundary_pair(map, row, 5);
+    merger_case("pairs on boundary 5 in rows 3, 5 and 7", map, tag, 3);
+
+    // WORST ROW END
+    merger_stream("worst row ends", RATE_STREAM, 0, tag);
+    merger_stream("worst row ends under back-pressure", 4, 1, tag);
+
+    check_counters("merger");
+    if (merger_failures > 0) $error("edge merger cases failed in %0d cases:%s", merger_failures, merger_failed);
+  endtask
