@@ -52,7 +52,8 @@ module hmm_edge_merger
   localparam int BODY_WIDTH = 44;
   localparam int QUEUE_WIDTH = 1 + TAG_WIDTH + BODY_WIDTH;
   localparam int COUNT_WIDTH = $clog2(QUEUE_DEPTH) + 1;
-  localparam int HOLD_AFTER = 8;                     // cycles a scanner may wait before hold
+  localparam int HOLD_AFTER = 8;                     // cycles a scanner may wait at its row end
+  localparam int HOLD_BUSY = 16;                     // cycles it may wait behind a partial
   localparam int HOLD_ROOM = 2;                      // free queue places that raise hold
   localparam int DEST_BASE = 16 + 2 * INDEX_WIDTH;
 
@@ -1592,9 +1593,12 @@ module hmm_edge_merger
 
   // BACK-PRESSURE
   // A scanner keeps its reports while the input buffer is full, so a burst holds the scan
-  // only when a scanner has waited for HOLD_AFTER cycles in a row. A stalled output fills
-  // the queue first and holds the scan before any scanner has to wait.
-  logic [COLUMNS-1:0][2:0] blocked;
+  // only when a scanner has waited for some cycles in a row. A scanner whose row end is at
+  // the head waits for a slower scanner, and the hold keeps the others from running ahead.
+  // A scanner behind a partial waits for the accumulates, which catch up within the next
+  // rows, so it waits longer before the hold. A stalled output fills the queue first and
+  // holds the scan before any scanner has to wait.
+  logic [COLUMNS-1:0][3:0] blocked;
   logic [COLUMNS-1:0]      blocked_long;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1605,7 +1609,7 @@ module hmm_edge_merger
         if (!(report_valid[c] && !report_ready[c])) begin
           blocked[c] <= '0;
         end else if (!blocked_long[c]) begin
-          blocked[c] <= blocked[c] + 3'd1;
+          blocked[c] <= blocked[c] + 4'd1;
         end
       end
     end
@@ -1613,7 +1617,11 @@ module hmm_edge_merger
 
   always_comb begin
     for (int c = 0; c < COLUMNS; c++) begin
-      blocked_long[c] = report_valid[c] && !report_ready[c] && blocked[c] >= 3'(HOLD_AFTER - 1);
+      if (head_valid[c] && head_kind[c] == KIND_ROW_END) begin
+        blocked_long[c] = report_valid[c] && !report_ready[c] && blocked[c] >= 4'(HOLD_AFTER - 1);
+      end else begin
+        blocked_long[c] = report_valid[c] && !report_ready[c] && blocked[c] >= 4'(HOLD_BUSY - 1);
+      end
     end
   end
 
