@@ -600,6 +600,101 @@ were.
      - Both texts rewritten with the bench figures.
      - Not applicable.
 
+Review of the merger at the row rate
+====================================
+
+The merger settles every boundary of a row end in one step, accumulates
+two groups per cycle, unites two groups in one cycle, and sends a group
+with its last accumulate once no owner of the next row can reach it
+(specification, Edge merger and Merger row end). Boundary entries below
+row 31 are reported by the pixel check too. The review worked cases
+through the changed specification only, before the RTL was written. The
+findings were then run as bench cases in ``+test=merger`` (run
+``boundaries,merger`` with seed 3) and ``+test=boundary_rate``, on the
+RTL of commit ``a104b98`` and its successor with the far bank's row end.
+Every record of these cases matched the reference model, also under
+back-pressure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 9.1
+     - A lone column-127 pixel of row 9 and a column-0 pixel of the next
+       bank in row 10: the group could be sent when the first closes,
+       since the far side had no previous-row owner to close.
+     - high
+     - The specification now says that a side without a previous-row owner
+       is known only at its bank's row end. The group waits for that row
+       end and stays alive until then.
+     - ``+test=merger`` (diagonal owners in both directions): one record
+       each, 6 and 7 cycles.
+   * - 9.2
+     - Two records of one bank map onto one entry, and a new owner in that
+       bank finds no free record and is left out as overflow.
+     - high
+     - Not a fault of the design. The map step frees the higher of the two
+       records, which the specification now states.
+     - ``+test=merger`` (pairs on two boundaries with four records of one
+       bank in use): 4 records, 7 cycles. The exact form of the finding
+       was not written as a case.
+   * - 9.3
+     - Unions are not bounded by 24 but by the open groups less one (31),
+       and a row end with many unions holds the scan, which the next rows
+       cannot repay.
+     - high
+     - The bound and the hold are corrected in the specification, and the
+       hold now follows 8 blocked cycles, not 4. A row end of more than
+       about 11 unions still holds the scan. Listed under Deviations.
+     - ``+test=boundary_rate``: lines united by a bar every four rows give
+       265 cycles per trigger, scan never held (open). The form of 27
+       unions is an estimate, not simulated.
+   * - 9.4
+     - The end of the scan had a worked figure but no bound, and a group
+       that waits for it can miss 8 cycles.
+     - high
+     - The specification gives the bound (98 cycles) and keeps the
+       deviation open.
+     - ``+test=merger`` (a row-31 entry that merged an entry with a
+       boundary record, three forms): 13 cycles against 8 (open).
+   * - 9.5
+     - The Sustained rate section and the Deviations still described the
+       old merger.
+     - medium
+     - Both rewritten with the boundary rate run's figures.
+     - Not applicable.
+   * - 9.6
+     - Two sends and two interior records in one cycle need four queue
+       places.
+     - medium
+     - The queue takes two records per cycle, the sends of both paths
+       first. A send reserves its place when the accumulate is issued and
+       is sent later by its own read without one.
+     - ``+test=merger`` (worst row ends under back-pressure): every record
+       correct and in row order.
+   * - 9.7
+     - A boundary can find its spare not yet refilled after back-to-back
+       row ends.
+     - medium
+     - The boundary waits for its spare, as now specified. The spares are
+       kept alive over the end of the scan, so the first row end of a
+       trigger finds all seven.
+     - ``+test=merger`` (32 live groups, then pairs on all boundaries): 53
+       records, 7 cycles, scan not held.
+   * - 9.8
+     - An entry reported ahead of its close and then reused beyond the
+       table bound could lose the new cluster's charge.
+     - medium
+     - Not a fault. The reused entry holds only the new cluster and reports
+       it when it closes, which the specification now states.
+     - ``+test=early`` (run ``tables,beyond,early``), whose records and
+       charge sums match the model.
+
 Closure of the base revision
 ============================
 

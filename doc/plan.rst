@@ -547,8 +547,8 @@ with seed 9. Every directed case also prints its worst figure from the read
 of the segment after the hull's east end, with no bound, because that figure
 shows how early an interior record leaves. For a record on a boundary column
 or in row 31 the two references are the same read. The tables give the
-worst figure of each case of the bench runs ``latency,interior`` and
-``stalls,row_end``, in cycles, from the closing read (row read) and from the
+worst figure of each case of the bench runs ``latency,interior``,
+``stalls,row_end`` and ``boundaries,merger`` (commit of run 16), in cycles, from the closing read (row read) and from the
 hull's next segment (hull). A negative figure means that the record left
 before its closing read.
 
@@ -561,7 +561,7 @@ interior record behind a run carried over 2 to 8 segments               6       
 interior record in segment 0 behind three runs of segment 7             6        8        met
 the same with a run carried to segment 7 in the closing row             6        8        met
 the same behind three or four runs of segment 7 in another bank         6        8 to 9   met
-interior record in segment 0 below an active boundary                   3        10       met
+line on a boundary above an interior record in segment 0                7        10       met
 line along a boundary over three rows                                   7        7        met
 merged cluster closing in segment 0                                     -1       6        met
 cluster merged in a row with two more runs in segment 7                 6        8        met
@@ -569,9 +569,9 @@ boundary group at a row end, one partial closing there                  6       
 boundary group at a row end, two scanners' partials closing             7        7        met
 single pixel on a boundary column                                       7        7        met
 boundary group behind three runs of segment 7 in its own row            7        7        met
-boundary group behind three runs of segment 7 in its closing row        9        9        not met
-boundary group behind four runs of segment 7 in its closing row         10       10       not met
-five more boundary pairs in the row of an active boundary               12       12       not met
+boundary group behind three runs of segment 7 in its closing row        7        7        met
+boundary group behind four runs of segment 7 in its closing row         7        7        met
+five more boundary pairs in the row of an active boundary               7        10       met
 single pixel in row 31 inside a bank                                    4        4        met
 single pixel in row 31 on a boundary column                             7 to 8   7 to 8   met
 group of four partials at the end of the scan                           8        8        met
@@ -583,6 +583,7 @@ bar in row 31 between two groups of row 30                              8       
 row-31 entry with a record that merges one without                      7        7        met
 row-31 group that meets a new owner with a record                       8        8        met
 row-31 merge beside three runs of row 31                                8        8        met
+row-31 entry that merged an entry with a boundary record                13       13       not met
 ======================================================================= ======== ======== =======
 
 Beyond the table bound the cycles that the scan is held are taken off each
@@ -592,10 +593,10 @@ figure.
 record, beyond the table bound                                          row read hull     target
 ======================================================================= ======== ======== =======
 four runs in each of five segments                                      4        6        met
-four runs in each of seven segments (7 held cycles)                     6        13       met
+four runs in each of seven segments (3 held cycles)                     7        14       met
 eight runs in segment 0, 1 or 2                                         3 to 5   7        met
 cluster merged in a row with three more runs in segment 7               6        9        met
-six more boundary pairs in the row of an active boundary (12 held)      12       12       not met
+six more boundary pairs in the row of an active boundary                7        11       met
 ======================================================================= ======== ======== =======
 
 The group of four partials is the workload's case, a boundary column in
@@ -642,8 +643,16 @@ with it, within 8 cycles.
 
 A boundary entry that merges an entry with a boundary record in row 31 is
 still reported after the row end report, behind the row end's map step,
-boundary steps and settle cycle. This case exceeds 8 cycles and is listed
+boundary step and settle cycle, and its group is sent with the end of the
+scan. The merger run measures 13 cycles for three forms of it, listed
 under Deviations.
+
+A boundary group whose closing row has three or four runs in segment 7 of
+its bank meets 8 cycles because the pixel check reports the boundary entry
+once the word of segment 7 has been checked, ahead of those runs, and the
+group is sent with that accumulate when the far side has closed. Without
+the report ahead of the close the same cases take 9 and 10 cycles, so the
+pixel check stays in both revisions for them.
 
 An interior record behind a dense or carried segment is reported by the
 pixel check (see Row scanner) and no longer waits for the scan position. The
@@ -730,7 +739,7 @@ Deviations
 ==========
 
 We list these where the block differs from the requirement's wording. The
-last six are open.
+last seven are open.
 
 - **Output capacity.** The requirement's two conditions allow far more
   clusters than one output can send. Each bank can hold 120 isolated single
@@ -748,39 +757,32 @@ last six are open.
   stalls beyond the table. It does wherever a stall frees an entry, but a
   run that finds every entry open with none to release is folded and
   counted as in Beyond the bound, because no stall can free an entry there.
-- **Latency.** Several forms exceed 8 cycles from the closing read, each
-  measured by a bench case that fails and is kept in the bench. A closing
-  row is released only after every scanner's row end, and each table takes
-  that row end only after the runs of its last segment, one per cycle, so a
-  boundary group adds a cycle for each such run in its closing row. Within
-  the table bound:
+- **Latency.** A few forms exceed 8 cycles from the closing read, each
+  measured by a bench case. Within the table bound:
 
-  - a boundary group behind four or three runs in segment 7 of its closing
-    row, 10 and 9 cycles (runs ``latency,interior`` and ``stalls,row_end``)
-  - five more new boundary pairs in the row of an active boundary, 12
-    cycles, because the merger settles the new pairs one per cycle before it
-    decides the row end, and the merger also holds the scan for 7 cycles
-    (run ``stalls,row_end``)
-  - a boundary group at the end of the scan whose entry merged an entry
-    with a boundary record in row 31, which waits for the row end's steps
-    (worked from this specification, not simulated)
+  - a group whose row-31 entry merged an entry with a boundary record,
+    which waits for the end of the scan, 13 cycles (run
+    ``boundaries,merger``, three forms, failing and kept)
+  - three forms in the run ``tables,beyond,early`` that are printed without
+    a bound: a lone pixel at bank column 127 behind two or three runs of
+    segment 7 in its own row (9 and 10), a boundary entry merged into an
+    interior root behind four runs in segment 5 of its closing row (9), and
+    a row 30 to 31 entry joined at column 127 behind four runs in segment 5
+    of row 31 (10). Their records close together in one bank and leave
+    the scanner one per cycle.
 
-  The run ``tables,beyond,early`` prints three more boundary forms of 9 and
-  10 cycles without a bound (see Latency). Beyond the table bound six more
-  boundary pairs give 12 cycles after the held cycles are taken off. The
-  row-31 records that leave one per cycle behind the first of their word are
-  not bound, because the output is not free for them.
+  The row-31 records that leave one per cycle behind the first of their
+  word are not bound, because the output is not free for them.
 
-  Counted from the closing read, the interior forms that were listed here
-  meet the bound: a segment-0 record behind four runs of segment 7 in
-  another bank leaves within 6 cycles (run ``latency,interior``), a segment-0
-  record below an active boundary within 3, and 4 with five more pairs (run
-  ``stalls,row_end``). Beyond the table bound a cluster merged in a row with
-  three more runs in segment 7 leaves within 6 cycles (run
-  ``stalls,row_end``), and four runs in each of seven segments within 6 (run
-  ``latency,interior``).
-- **Rate with many unions.** The merger unites two groups per cycle, so a
-  row end takes 3 cycles plus one per union. In the bench run
+  The forms listed here before the merger change now meet the bound: a
+  boundary group behind four or three runs of segment 7 in its closing row
+  leaves within 7 cycles (run ``latency,interior``), five or six more
+  boundary pairs in the row of an active boundary within 7, without a held
+  cycle (run ``stalls,row_end``), a segment-0 record behind four runs of
+  segment 7 in another bank within 6, and four runs in each of seven
+  segments within 7.
+- **Rate with many unions.** The merger unites one pair of groups per
+  cycle, so a row end takes 3 cycles plus one per union. In the bench run
   ``boundary_rate`` pairs on all seven boundaries every other row give 262
   cycles per trigger, pairs on alternate boundaries every row 263, lines
   on all boundaries 262, and lines that a bar unites every four rows 265,
@@ -793,6 +795,11 @@ last six are open.
   pixels of four rows joined by a full-width run, which we estimate at about
   284 cycles per trigger (not simulated). Two unions per cycle would need
   further read paths into the group store.
+- **Worst row end.** New pairs on all seven boundaries in one row, with
+  ``TABLE_DEPTH`` partials closing in every bank in the next, within the
+  three conditions, run at 318 cycles per trigger with the scan held (run
+  ``boundaries,merger``). The 32 partials of such a row close within a few
+  cycles, and the two accumulate paths take at most two groups per cycle.
 - **End of the scan and the next trigger.** The records of a trigger follow
   the previous trailer. An end-of-scan group that takes more than about 20
   cycles can hold the next trigger's early records long enough to fill the
