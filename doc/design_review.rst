@@ -649,8 +649,9 @@ back-pressure.
        cannot repay.
      - high
      - The bound and the hold are corrected in the specification, and the
-       hold now follows 8 blocked cycles, not 4. A row end of more than
-       about 11 unions still holds the scan. Listed under Deviations.
+       hold now follows 8 blocked cycles at a row end and 16 behind a
+       partial, not 4. A row end of more than about 11 unions still holds
+       the scan. Listed under Deviations.
      - ``+test=boundary_rate``: lines united by a bar every four rows give
        265 cycles per trigger, scan never held (open). The form of 27
        unions is an estimate, not simulated.

@@ -396,11 +396,16 @@ cycle. The row end step is described in Merger row end below.
   an owner for the group clears the mark, and the group then finishes with
   the end of the scan, like every other group.
 
-The merger raises the hold to the scanners when a scanner has been blocked
-for 8 cycles in a row, or when the output queue has 2 or fewer free places.
-A blocked scanner stops on its own once its report register and run queue
-are full, so the hold only keeps the other scanners from running ahead.
-Eight cycles let a row end with six unions pass without holding the scan.
+The merger raises the hold to the scanners when the output queue has 2 or
+fewer free places, or when a scanner has been blocked for some cycles in a
+row: 8 cycles when its row end is at the head of its input buffer, and 16
+when a partial is. A blocked scanner stops on its own once its report
+register and run queue are full, so the hold only keeps the other scanners
+from running ahead. A scanner that waits at its row end waits for a slower
+scanner, and is held soon. A scanner that waits behind a partial waits for
+the accumulates, which catch up within the next rows: the 32 partials of a
+row with four boundary partials closing in every bank take 16 cycles on
+the two accumulate paths.
 
 Merger row end
 --------------
@@ -450,8 +455,8 @@ The seven boundaries form a chain, and each union along the chain costs a
 cycle, so a row end that unites u pairs of groups takes 3 + u cycles. A
 bar over banks 1 to 6 unites 6 pairs. Every union uses up a group, so a
 row end can meet at most one union fewer than the groups that are open,
-31 in all. The input buffers and the hold after 8 blocked cycles carry a
-row end of up to about 14 cycles without holding the scan. A row end with
+31 in all. The input buffers and the hold after 8 cycles at a row end carry
+a row end of up to about 14 cycles without holding the scan. A row end with
 more unions holds it, and the held cycles are lost to the rate, because
 the scan never reads more than one segment per cycle. This is listed
 under Deviations. The budgets of the boundary rate forms are:
@@ -523,7 +528,10 @@ testbench reports the measured rate as ``FIGURE cycles_per_trigger``, which
 is 262 cycles on the workload run (263 with seed 9). The boundary rate run
 streams four forms of boundary-heavy triggers within the three conditions
 (see Merger row end). Three of them meet the rate; the form whose bars
-unite seven groups in row 31 gives 265 cycles (see Deviations).
+unite seven groups in row 31 gives 265 cycles (see Deviations). New pairs
+on all seven boundaries with four partials closing in every bank in the
+next row, the worst row end within the conditions, run at 262 cycles per
+trigger with the scan never held (run ``boundaries,merger``).
 
 Latency
 -------
@@ -739,7 +747,7 @@ Deviations
 ==========
 
 We list these where the block differs from the requirement's wording. The
-last seven are open.
+last six are open.
 
 - **Output capacity.** The requirement's two conditions allow far more
   clusters than one output can send. Each bank can hold 120 isolated single
@@ -795,11 +803,6 @@ last seven are open.
   pixels of four rows joined by a full-width run, which we estimate at about
   284 cycles per trigger (not simulated). Two unions per cycle would need
   further read paths into the group store.
-- **Worst row end.** New pairs on all seven boundaries in one row, with
-  ``TABLE_DEPTH`` partials closing in every bank in the next, within the
-  three conditions, run at 318 cycles per trigger with the scan held (run
-  ``boundaries,merger``). The 32 partials of such a row close within a few
-  cycles, and the two accumulate paths take at most two groups per cycle.
 - **End of the scan and the next trigger.** The records of a trigger follow
   the previous trailer. An end-of-scan group that takes more than about 20
   cycles can hold the next trigger's early records long enough to fill the

@@ -164,22 +164,18 @@ and the step each runs, in [tools/README.rst](tools/README.rst).
 | `tools/` | everything that names a particular tool |
 ## Releases
 
-Tags are made on the commits below but have not reached the landed repository, which holds branch `main`
-only. The commit in the table identifies each release.
+The table lists only commits whose sign-off passed. Tags are made on these commits but have not reached
+the landed repository, which holds branch `main` only, so the commit identifies each release.
 
-| release | revision | commit | sign-off |
-|---|---|---|---|
-| `hmm-1.0` | base | `9cea0a6` | SIGNOFF PASS, release run 11a on the layout of run 11; own checks pass |
-| `hmm-1.1` | base | `695cdc4` (figures of run 14) | not signed off: SIGNOFF OPEN on the listed interior latency cases; 25 checks pass; own checks pass |
-| `hmm-1.2` | base | the commit that adds this row (figures of run 15) | not signed off: SIGNOFF OPEN on the listed latency cases; 25 checks pass; own checks pass; the boundary rate run fails |
+| release | revision | commit | sign-off run | hand-off manifest |
+|---|---|---|---|---|
+| `hmm-1.0` | base | `9cea0a6` | SIGNOFF PASS, release run 11a on the layout of run 11; own checks pass | run 11 record, [runs/11_base_signoff.rst](runs/11_base_signoff.rst) |
 
-Release 1.1 of the base changes the scanner so that an interior cluster is reported as soon as the words
-under its hull are read and clear, which the directed interior cases added to the testbench ask for, and
-shares tie cells among nearby loads in the flow. Release 1.2 shortens the row end path of the scanner and
-merger (row end bypass), which takes two more interior cases within 8 cycles, and its testbench measures
-the latency forms and the boundary-heavy rate that still miss. Neither is signed off, and 1.0 stays the
-last signed-off base release. The merger's boundary steps are those of 1.0, so the boundary-heavy rate
-miss and the latency forms that hang on them apply to 1.0 as well, whose testbench did not measure them.
+Withdrawn, never signed off: `hmm-1.1` (base, `695cdc4`, figures of run 14) and `hmm-1.2` (base,
+`9e9b98f`, figures of run 15) were named on commits whose sign-off was SIGNOFF OPEN. They are not
+releases. The boundary-heavy rate miss and the latency forms measured since then apply to `hmm-1.0` as
+well, whose testbench did not measure them.
 
-The final revision has no release: no sign-off of it has passed. Its last layout and sign-off are those of
-run 15.
+The next signed-off base release will be `hmm-1.3` and the first final release `hmm_final-1.0`. Neither
+exists yet: the sign-off of both revisions is still open (see Status).
+
