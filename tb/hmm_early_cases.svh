@@ -1,4 +1,6 @@
   // EARLY INTERIOR REPORT
+  int early_misses;
+  string early_missed;
   int early_failures;
   string early_failed;
 
@@ -19,8 +21,11 @@
   // Sends one isolated trigger and compares every record taken from the output with the model. The
   // scoreboard checks the same trigger on its own, and this adds the first mismatch to the log.
   // Where the model folds runs, only the totals can be compared, and every pixel must then lie in
-  // the box of a record that was sent. The latency of the records that rise on a free output is
-  // printed from both references with no bound, less the cycles that the scan was held.
+  // the box of a record that was sent. Within the table bound the scan must never be held, and every
+  // record that rises on a free output must meet 8 cycles from its closing read. A record that rises
+  // right behind another word is not measured. Beyond the bound the held cycles are taken off each
+  // figure and it is printed with no bound, because a hold after the closing read lowers it. The
+  // figure from the hull's next segment is printed with no bound in both.
   task automatic early_case(string name, hmm_hitmap map, ref bit [4:0] tag, input int records_expected);
     hmm_trigger trigger;
     bit matched[$];
@@ -31,6 +36,8 @@
     bit [31:0] stalls_before;
     bit [31:0] stalls_after;
     int held;
+    int missed;
+    string rule;
     trigger = analysed(map);
     if (!trigger.overflow_certain && trigger.records.size() != records_expected)
       fail($sformatf("bench: early case %s has %0d records in the model, expected %0d", name, trigger.records.size(),
@@ -46,6 +53,8 @@
     tag++;
     apb_value(ADDRESS_STALLS, stalls_after);
     held = int'(stalls_after - stalls_before);
+    if (held != 0 && trigger.bound_ok)
+      fail($sformatf("early case %s: the scan was held for %0d cycles within the table bound", name, held));
 
     if (!trigger.overflow_certain && !trigger.merger_fold) begin
       foreach (trigger.records[index]) matched.push_back(0);
@@ -98,18 +107,37 @@
 
     if (mismatches > 0)
       fail($sformatf("early case %s: %0d records differ from the model", name, mismatches));
+
+    // LATENCY
     worst = 0;
     hull_worst = 0;
+    missed = 0;
     foreach (scoreboard.measured_latency[index]) begin
-      if (index == 0 || scoreboard.measured_latency[index] - held > worst) worst = scoreboard.measured_latency[index] - held;
+      int cycles;
+      cycles = scoreboard.measured_latency[index] - held;
+      if (index == 0 || cycles > worst) worst = cycles;
       if (index == 0 || scoreboard.measured_hull_latency[index] - held > hull_worst)
         hull_worst = scoreboard.measured_hull_latency[index] - held;
+      if (trigger.bound_ok && cycles > 8) begin
+        missed++;
+        fail($sformatf("early case %s: %s left %0d cycles after its closing read, bound 8", name,
+                       record_text(scoreboard.measured_data[index]), cycles));
+      end
     end
+    if (trigger.bound_ok && scoreboard.measured_data.size() == 0)
+      fail($sformatf("early case %s: no record rose on a free output", name));
+
     $display("early case %s: %0d records expected, %0d sent, %0d differ, %0d checks failed%s", name, trigger.records.size(),
              output_words.size(), mismatches, scoreboard.errors - errors_before, trigger.overflow_certain ? ", runs folded" : "");
-    $display("early case %s: %0d measured, %0d held cycles, worst %0d cycles from the row read, %0d from the hull's next segment",
-             name, scoreboard.measured_data.size(), held, worst, hull_worst);
-    if (scoreboard.errors != errors_before) begin
+    rule = "bound 8";
+    if (!trigger.bound_ok) rule = "beyond the table bound";
+    $display("early case %s: %0d measured, %0d held cycles, worst %0d cycles from the row read (%s), %0d from the hull's next segment",
+             name, scoreboard.measured_data.size(), held, worst, rule, hull_worst);
+    if (missed > 0) begin
+      early_misses++;
+      early_missed = {early_missed, " [", name, "]"};
+    end
+    if (scoreboard.errors - errors_before > missed) begin
       early_failures++;
       early_failed = {early_failed, " [", name, "]"};
     end
@@ -171,6 +199,8 @@
     tag = 5'd4;
     // The end of the configuration load reaches pclk through a two-flop synchronizer.
     repeat (4) @(posedge pclk);
+    early_misses = 0;
+    early_missed = "";
     early_failures = 0;
     early_failed = "";
 
@@ -318,5 +348,8 @@
     early_case("column 126 joined by a run carried to column 127", map, tag, 1);
 
     check_counters("early");
-    if (early_failures > 0) $error("early interior report wrong in %0d cases:%s", early_failures, early_failed);
+    // One line for both lists, because the first $error ends the run.
+    if (early_misses > 0 || early_failures > 0)
+      $error("early latency bound missed in %0d cases:%s, early interior report wrong in %0d cases:%s", early_misses,
+             early_missed, early_failures, early_failed);
   endtask
