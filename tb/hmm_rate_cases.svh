@@ -143,9 +143,14 @@
     end else begin
       longint span;
       int period;
+      string spacing;
       span = scoreboard.trailer_cycles[base + RATE_STREAM - 1] - scoreboard.trailer_cycles[base + RATE_FIRST];
       period = int'((span + RATE_STREAM - RATE_FIRST - 2) / (RATE_STREAM - RATE_FIRST - 1));
       $display("boundary rate %s: %0d cycles per trigger", name, period);
+      spacing = "";
+      for (int index = base + RATE_FIRST + 1; index < base + RATE_STREAM; index++)
+        spacing = {spacing, $sformatf(" %0d", scoreboard.trailer_cycles[index] - scoreboard.trailer_cycles[index - 1])};
+      $display("boundary rate %s: trailer spacing%s cycles", name, spacing);
       if (period > RATE_PERIOD) begin
         fail($sformatf("boundary rate %s: %0d cycles per trigger, bound %0d", name, period, RATE_PERIOD));
         rate_misses++;
