@@ -692,30 +692,30 @@ the hull's next segment:
   earlier decision is still to be issued, so those groups always leave
   first.
 
-The wait still counts against a boundary group, whose closing read is the
-segment-7 read of its closing row, right ahead of the row end. Each run in
-segment 7 of the closing row adds a cycle, so a group behind three or four
-such runs takes 9 or 10 cycles. New boundary pairs in the row of an active
-boundary are settled one per cycle before the row end is decided, which
-gives 12 cycles with five more pairs. Both are listed under Deviations.
+The wait would count against a boundary group, whose closing read is the
+segment-7 read of its closing row, right ahead of the row end. The pixel
+check reports the group's boundary entries once that word is checked, and
+the merger sends the group with its last accumulate when the far sides of
+its previous-row owners have closed, so a group behind three or four runs
+of segment 7 in its closing row leaves within 7 cycles. New boundary pairs
+in the row of an active boundary are settled together, and five or six
+more pairs give 7 cycles.
 
 Beyond the table bound the same wait applies. With four runs in each of
 seven segments of one row, the table is still taking them when the rows
 below end. The cluster that holds them closes in segment 0 of the third row
-after them and leaves 13 cycles after its hull's next segment but 6 after
-its closing read, not counting the 7 cycles that the scan is held.
+after them and leaves 14 cycles after its hull's next segment but 7 after
+its closing read, not counting the 3 cycles that the scan is held.
 
-The bench run ``tables,beyond,early`` prints both figures for its cases too,
-with no bound. Three of its forms exceed 8 cycles from the closing read, all
-of them records on a boundary column, where the two references are the same
-read:
-
-- a single pixel on bank column 127 behind two or three other runs of
-  segment 7 in its own row, 9 and 10 cycles
-- a boundary entry merged into an interior root, with four runs in
-  segment 5 of the closing row, 9 cycles
-- an entry at column 126 of row 30 joined at column 127 in row 31, with four
-  runs in segment 5 of row 31, 10 cycles
+The bench run ``tables,beyond,early`` prints both figures for its cases
+too, and bounds the figure from the closing read in every case within the
+table bound. Six of them miss it, all with a single pixel on bank column
+127 behind two or three other runs of segment 7 in its own row, beside a
+larger cluster of the same bank, at 9 and 10 cycles. That row end closes
+the pixel together with the other records of the bank, which leave the
+scanner one per cycle. Beyond the table bound an entry at column 126 of
+row 30 joined at column 127 in row 31, with four runs in segment 5 of row
+31, gives 10 cycles.
 
 SRAM read
 ---------
@@ -771,14 +771,16 @@ last six are open.
   - a group whose row-31 entry merged an entry with a boundary record,
     which waits for the end of the scan, 13 cycles (run
     ``boundaries,merger``, three forms, failing and kept)
-  - three forms in the run ``tables,beyond,early`` that are printed without
-    a bound: a lone pixel at bank column 127 behind two or three runs of
-    segment 7 in its own row (9 and 10), a boundary entry merged into an
-    interior root behind four runs in segment 5 of its closing row (9), and
-    a row 30 to 31 entry joined at column 127 behind four runs in segment 5
-    of row 31 (10). Their records close together in one bank and leave
-    the scanner one per cycle.
+  - a lone pixel at bank column 127 behind two or three runs of segment 7
+    in its own row, beside a larger cluster of the same bank: 9 and 10
+    cycles in six cases of the run ``tables,beyond,early`` (failing and
+    kept). The records of that row end leave the scanner one per cycle,
+    and the pixel's group waits for its far side.
 
+  Beyond the table bound the early run prints its figures without a
+  bound, with the held cycles taken off. A pixel at column 126 joined at
+  column 127 behind four runs in segment 5 of its closing row gives 10
+  cycles there.
   The row-31 records that leave one per cycle behind the first of their
   word are not bound, because the output is not free for them.
 
