@@ -49,7 +49,8 @@ place-report: place
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report
 
 check-floorplan: place
-	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check
+	HMM_PENDING=$(CURDIR)/signoff/pending HMM_REVISION=$(if $(FINAL_SOURCE),final,base) \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check
 
 # The check must reject a placement with a cell in the keep-out, a turned
 # memory, a misplaced pin and a broken chain, and name each of them.

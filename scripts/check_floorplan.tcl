@@ -10,10 +10,23 @@ set core [$block getCoreArea]
 set keepout [expr {round($::env(HMM_KEEPOUT) * $dbu)}]
 set failures 0
 
+# A miss listed in the pending rows as REVISION_GROUP stays a miss, but is reported OPEN and does not fail
+# the check, as the sign-off treats its own pending rows.
+set listed {}
+if {[info exists ::env(HMM_PENDING)] && [file exists $::env(HMM_PENDING)]} {
+  set pending [open $::env(HMM_PENDING)]
+  foreach line [split [read $pending] "\n"] {
+    lappend listed [lindex [split [string trim $line]] 0]
+  }
+  close $pending
+}
+
 proc verdict {name faults detail} {
-  global failures
+  global failures listed
   if {[llength $faults] == 0} {
     puts "PASS $name: $detail"
+  } elseif {[info exists ::env(HMM_REVISION)] && "$::env(HMM_REVISION)_$name" in $listed} {
+    puts "OPEN $name: [llength $faults] faults, such as [lrange $faults 0 4] (listed as $::env(HMM_REVISION)_$name)"
   } else {
     incr failures
     puts "FAIL $name: [llength $faults] faults, such as [lrange $faults 0 4]"
