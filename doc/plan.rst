@@ -377,8 +377,7 @@ cycle. The row end step is described in Merger row end below.
   form a chain, which is summed and taken in one accumulate. The chain joins
   the group that is placed beyond its outer edges, or takes the spare group.
   Its own edges are then placed in the previous-owner registers, where a
-  later direct partial on the other side finds them, and so does the row-31
-  boundary step for an owner that waited. When the chain meets two
+  later partial of row 31 on the other side finds them. When the chain meets two
   different groups beyond its edges, its accumulate reads both through the
   two read paths and adds them and the chain's sum into the west group. The
   east group is freed, and its names in the records and previous-owner
@@ -386,9 +385,8 @@ cycle. The row end step is described in Merger row end below.
   engine.
 - A linked partial of row 31 with a new-owner flag is taken as the pick,
   ahead of the other heads, and the other heads of its group are summed
-  with it. If the previous-owner register
-  beyond the flagged edge names a different group, the two groups are
-  united first. The accumulate then places the flagged edge in the
+  with it. If the previous-owner register beyond the flagged edge names a
+  different group, the two groups are united first. The accumulate then places the flagged edge in the
   previous-owner registers, like a chain's edge. Its group counts as
   reached by a previous owner, so it is marked to finish when row end 31
   is decided unless a later accumulate sends it.
@@ -397,12 +395,14 @@ cycle. The row end step is described in Merger row end below.
   The rule is per group, not per chain. The owners are the chain's own
   edges and every row-30 owner of the group in the previous-owner
   registers, on any boundary, including owners that have already closed.
-  A far side is known when it is placed, at a module edge, or reported
-  without an owner in its bank's row end of row 31.
+  A far side is known when it is placed, at a module edge, or when its
+  bank's row end of row 31 has arrived, since every row-31 owner is
+  reported ahead of it. Beyond the table bound an owner of row 31 that
+  holds no record because none was free is not placed and leaves as its
+  own record, counted as overflow.
 - A group that no record names and that waits only for a far side is marked
-  to finish when row end 31 is decided. A boundary step of row 31 that finds
-  an owner for the group clears the mark, and the group then finishes with
-  the end of the scan, like every other group.
+  to finish when row end 31 is decided, and then finishes with the end of
+  the scan, like every other group.
 
 The merger raises the hold to the scanners when the output queue has 2 or
 fewer free places, or when a scanner has been blocked for some cycles in a
