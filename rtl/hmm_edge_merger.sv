@@ -46,7 +46,7 @@ module hmm_edge_merger
   // end while the finished ones are still being sent.
   localparam int GROUPS = COLUMNS * DEPTH + COLUMNS;
   localparam int GROUP_WIDTH = $clog2(GROUPS);
-  localparam int PARTIAL_WIDTH = 54 + INDEX_WIDTH + ENTRIES;
+  localparam int PARTIAL_WIDTH = 54 + INDEX_WIDTH;
   localparam int ROW_END_WIDTH = 16 + 2 * INDEX_WIDTH + ENTRIES * (INDEX_WIDTH + 1);
   localparam int ITEM_WIDTH = (PARTIAL_WIDTH > ROW_END_WIDTH) ? PARTIAL_WIDTH : ROW_END_WIDTH;
   localparam int BODY_WIDTH = 44;
@@ -179,7 +179,6 @@ module hmm_edge_merger
   logic [COLUMNS-1:0]                              head_direct;
   logic [COLUMNS-1:0]                              head_west_side;
   logic [COLUMNS-1:0]                              head_east_side;
-  logic [COLUMNS-1:0][ENTRIES-1:0]                 head_carried;
   logic [COLUMNS-1:0]                              west_on;
   logic [COLUMNS-1:0][INDEX_WIDTH-1:0]             west_entry;
   logic [COLUMNS-1:0]                              east_on;
@@ -198,7 +197,6 @@ module hmm_edge_merger
       head_direct[c] = head[c][51 + INDEX_WIDTH];
       head_west_side[c] = (c > 0) && head[c][52 + INDEX_WIDTH];
       head_east_side[c] = (c < COLUMNS - 1) && head[c][53 + INDEX_WIDTH];
-      head_carried[c] = head[c][54 + INDEX_WIDTH +: ENTRIES];
       // The module edges join nothing.
       west_on[c] = (c > 0) && head[c][7];
       west_entry[c] = head[c][8 +: INDEX_WIDTH];
@@ -425,7 +423,6 @@ module hmm_edge_merger
   logic [COLUMNS-1:0] first_candidates;
   logic [COLUMNS-1:0] waiting;
   logic [COLUMNS-1:0] linked_pick;
-  logic [COLUMNS-1:0] placing_heads;
   group_t             first_group;
   logic [42:0]        first_cluster;
   logic [42:0]        second_cluster;
@@ -459,14 +456,7 @@ module hmm_edge_merger
     // A linked partial goes to the group engine whenever it is free. Interior records take
     // the lowest and the highest eligible scanner, those that wait behind a full buffer
     // first.
-    // A head that places a new edge is taken only as the pick, so it goes first and the other
-    // heads of its group are gathered with it.
-    placing_heads = linked_head & ((head_west_side | head_east_side));
-    if (placing_heads != '0) begin
-      linked_pick = placing_heads & ~(placing_heads - COLUMNS'(1));
-    end else begin
-      linked_pick = linked_head & ~(linked_head - COLUMNS'(1));
-    end
+    linked_pick = linked_head & ~(linked_head - COLUMNS'(1));
     first_linked = engine_free && linked_head != '0;
     first_candidates = interior_ok;
     if ((interior_ok & waiting) != '0) begin
@@ -528,12 +518,6 @@ module hmm_edge_merger
   logic [COLUMNS-1:0]                  head_new_edge;
   logic [COLUMNS-1:0]                  head_found;
   logic [COLUMNS-1:0][GROUP_WIDTH-1:0] head_group;
-  logic [COLUMNS-1:0]                  head_split;   // records of two groups, to be united first
-  logic [COLUMNS-1:0][GROUP_WIDTH-1:0] head_other;
-  logic [COLUMNS-1:0]                  head_multi;   // records of three or more groups
-  logic                                fold;         // a second group is folded into the accumulate
-  logic [GROUP_WIDTH-1:0]              fold_group;
-  logic [COLUMNS-1:0]                  head_pair;    // the head's records name the group and the fold
   logic [COLUMNS-1:0]                  gather;
   logic [COLUMNS-1:0][RECORDS-1:0]     linked_match;
   logic                                linked_found;
@@ -545,33 +529,13 @@ module hmm_edge_merger
   logic [GROUP_WIDTH-1:0]              linked_beyond;
 
   always_comb begin
-    // A row-31 root also names its merged entries that hold a record.
     for (int c = 0; c < COLUMNS; c++) begin
       head_found[c] = 1'b0;
       head_group[c] = '0;
-      head_split[c] = 1'b0;
-      head_other[c] = '0;
       for (int k = 0; k < RECORDS; k++) begin
-        head_match[c][k] = record_valid[c][k]
-                           && (record_entry[c][k] == head_entry[c] || head_carried[c][record_entry[c][k]]);
-      end
-      for (int k = RECORDS - 1; k >= 0; k--) begin
-        if (head_match[c][k]) begin
-          head_found[c] = 1'b1;
-          head_group[c] = record_group[c][k];
-        end
-      end
-      for (int k = 0; k < RECORDS; k++) begin
-        if (head_match[c][k] && record_group[c][k] != head_group[c]) begin
-          head_split[c] = 1'b1;
-          head_other[c] = record_group[c][k];
-        end
-      end
-      head_multi[c] = 1'b0;
-      for (int k = 0; k < RECORDS; k++) begin
-        if (head_match[c][k] && record_group[c][k] != head_group[c] && record_group[c][k] != head_other[c]) begin
-          head_multi[c] = 1'b1;
-        end
+        head_match[c][k] = record_valid[c][k] && record_entry[c][k] == head_entry[c];
+        head_found[c] = head_found[c] || head_match[c][k];
+        head_group[c] = head_group[c] | (record_group[c][k] & {GROUP_WIDTH{head_match[c][k]}});
       end
     end
     linked_found = |(linked_pick & head_found);
@@ -579,34 +543,11 @@ module hmm_edge_merger
     for (int c = 0; c < COLUMNS; c++) begin
       linked_group = linked_group | (head_group[c] & {GROUP_WIDTH{linked_pick[c]}});
     end
-    // A head whose records name two groups folds the second one into the accumulate, which
-    // reads it on the drop path. The pick's pair comes first, else that of the lowest such head.
     for (int c = 0; c < COLUMNS; c++) begin
       head_new_edge[c] = head_west_side[c] || head_east_side[c];
-    end
-    fold = 1'b0;
-    fold_group = '0;
-    for (int c = COLUMNS - 1; c >= 0; c--) begin
-      if (linked_found && linked_head[c] && head_split[c] && !head_multi[c] && (!head_new_edge[c] || linked_pick[c])
-          && (head_group[c] == linked_group || head_other[c] == linked_group)) begin
-        fold = 1'b1;
-        fold_group = (head_group[c] == linked_group) ? head_other[c] : head_group[c];
-      end
-    end
-    for (int c = 0; c < COLUMNS; c++) begin
-      if (linked_pick[c] && head_split[c] && !head_multi[c]) begin
-        fold = 1'b1;
-        fold_group = head_other[c];
-      end
-    end
-    for (int c = 0; c < COLUMNS; c++) begin
-      head_pair[c] = head_split[c] && !head_multi[c] && fold
-                     && ((head_group[c] == linked_group && head_other[c] == fold_group)
-                         || (head_group[c] == fold_group && head_other[c] == linked_group));
       gather[c] = linked_pick[c]
                   || (linked_found && linked_head[c] && !head_new_edge[c] && head_found[c]
-                      && ((!head_split[c] && (head_group[c] == linked_group || (fold && head_group[c] == fold_group)))
-                          || head_pair[c]));
+                      && head_group[c] == linked_group);
       for (int k = 0; k < RECORDS; k++) begin
         linked_match[c][k] = gather[c] && head_match[c][k];
       end
@@ -615,41 +556,33 @@ module hmm_edge_merger
     linked_last = 1'b1;
     for (int c = 0; c < COLUMNS; c++) begin
       for (int k = 0; k < RECORDS; k++) begin
-        if (record_valid[c][k] && !linked_match[c][k]
-            && (record_group[c][k] == linked_group || (fold && record_group[c][k] == fold_group))) begin
+        if (record_valid[c][k] && !linked_match[c][k] && record_group[c][k] == linked_group) begin
           linked_last = 1'b0;
         end
       end
     end
     linked_referenced = 1'b0;
     for (int c = 0; c < COLUMNS; c++) begin
-      if ((east_prev_valid[c] && (east_prev_group[c] == linked_group || (fold && east_prev_group[c] == fold_group)))
-          || (west_prev_valid[c] && (west_prev_group[c] == linked_group || (fold && west_prev_group[c] == fold_group)))) begin
+      if ((east_prev_valid[c] && east_prev_group[c] == linked_group)
+          || (west_prev_valid[c] && west_prev_group[c] == linked_group)) begin
         linked_referenced = 1'b1;
       end
     end
 
-    // New edge of the pick. Records of two groups under the pick are united first.
+    // New edge of the pick
     linked_placing = linked_found && |(linked_pick & head_new_edge);
     linked_conflict = 1'b0;
     linked_beyond = '0;
-    for (int c = 0; c < COLUMNS; c++) begin
-      if (linked_pick[c] && head_multi[c]) begin
-        linked_conflict = 1'b1;
-        linked_beyond = head_other[c];
-      end
-    end
     for (int c = 1; c < COLUMNS; c++) begin
       if (linked_found && linked_pick[c] && head_west_side[c] && east_prev_valid[c-1]
-          && east_prev_group[c-1] != linked_group && !(fold && east_prev_group[c-1] == fold_group)) begin
+          && east_prev_group[c-1] != linked_group) begin
         linked_conflict = 1'b1;
         linked_beyond = east_prev_group[c-1];
       end
     end
     for (int c = 0; c < COLUMNS - 1; c++) begin
       if (linked_found && linked_pick[c] && head_east_side[c] && west_prev_valid[c+1]
-          && west_prev_group[c+1] != linked_group && !(fold && west_prev_group[c+1] == fold_group)
-          && !linked_conflict) begin
+          && west_prev_group[c+1] != linked_group && !linked_conflict) begin
         linked_conflict = 1'b1;
         linked_beyond = west_prev_group[c+1];
       end
@@ -694,8 +627,8 @@ module hmm_edge_merger
 
   always_comb begin
     for (int c = 0; c < COLUMNS; c++) begin
-      second_candidates[c] = linked_head[c] && head_found[c] && !head_new_edge[c] && !gather[c] && !head_split[c]
-                             && head_group[c] != linked_group && !(fold && head_group[c] == fold_group);
+      second_candidates[c] = linked_head[c] && head_found[c] && !head_new_edge[c] && !gather[c]
+                             && head_group[c] != linked_group;
     end
     second_pick = second_candidates & ~(second_candidates - COLUMNS'(1));
     second_take = linked_take && linked_found && !linked_placing && second_candidates != '0;
@@ -741,8 +674,7 @@ module hmm_edge_merger
                           && (west_gone[c] || (taken_now[c] && head_entry[c] == west_prev_entry[c])))
                          || (head_valid[c] && head_kind[c] == KIND_ROW_END && !west_on[c]);
     end
-    linked_reach = reachable(linked_group, east_gone_now, west_gone_now)
-                   || (fold && reachable(fold_group, east_gone_now, west_gone_now));
+    linked_reach = reachable(linked_group, east_gone_now, west_gone_now);
     second_reach = reachable(second_group, east_gone_now, west_gone_now);
 
     // A group of row 31 keeps the rule of the end of the scan: any previous owner may join it.
@@ -1401,25 +1333,6 @@ module hmm_edge_merger
         if (linked_found) begin
           op <= OP_ACCUMULATE;
           op_select <= decode(linked_group);
-          // The folded group is read on the drop path, and its names move to the kept group now.
-          if (fold) begin
-            op_drop <= decode(fold_group);
-            alive[fold_group] <= 1'b0;
-            candidate[fold_group] <= 1'b0;
-            for (int c = 0; c < COLUMNS; c++) begin
-              for (int k = 0; k < RECORDS; k++) begin
-                if (record_group[c][k] == fold_group) begin
-                  record_group[c][k] <= linked_group;
-                end
-              end
-              if (east_prev_group[c] == fold_group) begin
-                east_prev_group[c] <= linked_group;
-              end
-              if (west_prev_group[c] == fold_group) begin
-                west_prev_group[c] <= linked_group;
-              end
-            end
-          end
           for (int c = 0; c < COLUMNS; c++) begin
             for (int k = 0; k < RECORDS; k++) begin
               if (linked_match[c][k]) begin
