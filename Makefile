@@ -33,7 +33,7 @@ FORCE:
 # FINAL REVISION SOURCES
 ifeq ($(REVISION),final)
 FINAL_PATCH = eco/hmm_final.patch
-BASE_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv))
+BASE_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh))
 STAMP_FILES_final_source = $(FINAL_PATCH) $(BASE_SOURCES)
 
 $(FINAL_SOURCE)/applied: $(call stamp,final_source)
