@@ -279,6 +279,117 @@
     merger_note(name, errors_before);
   endtask
 
+  // ROW 31 MERGES OF BOUNDARY ENTRIES
+  // Bank 4 holds e1, which touched column 0 in rows 2 to 4 beside X, a column-127 line of bank 3, and
+  // then runs down column 10, and e0, a lone pixel at column 3 in row 30. W is a pixel of bank 3 at
+  // column 127 in row 30. The run [0, 11] of row 31 joins e0 and e1 and newly owns column 0 beside W.
+  // With pixel_root, a line at column 60 holds the lowest entry until row 5, so e0 takes it in row 30
+  // and becomes the root that names e1.
+  function automatic void new_owner_beside_owner(hmm_hitmap map, bit pixel_root);
+    int base;
+    base = BANK_COLUMNS * 4;
+    if (pixel_root) span_in_column(map, base + 60, 0, 5);
+    span_in_column(map, base - 1, 2, 4);
+    span_in_column(map, base, 2, 4);
+    maps.run_at(map, 4, 4, 0, 10);
+    span_in_column(map, base + 10, 5, 30);
+    maps.run_at(map, 3, 30, BANK_COLUMNS - 1, BANK_COLUMNS - 1);
+    maps.run_at(map, 4, 30, 3, 3);
+    maps.run_at(map, 4, 31, 0, 11);
+  endfunction
+
+  // Three entries of bank 3 end row 30 at [10], [14, 30] and [32]. A reached column 0 in row 20 beside a
+  // pixel of bank 2, B and C reached column 127 in rows 22 and 24 beside pixels of bank 4, so each holds
+  // the record of its own group. The row-31 runs [9, 13] and [29, 33] chain all three into A.
+  function automatic void merge_chain(hmm_hitmap map);
+    int base;
+    base = BANK_COLUMNS * 3;
+    edge_line(map, 3, 10, 20, 30);
+    maps.run_at(map, 2, 20, BANK_COLUMNS - 1, BANK_COLUMNS - 1);
+
+    maps.run_at(map, 3, 22, 30, BANK_COLUMNS - 1);
+    span_in_column(map, base + 30, 23, 29);
+    maps.run_at(map, 3, 30, 14, 30);
+    maps.run_at(map, 4, 22, 0, 0);
+
+    maps.run_at(map, 3, 24, 32, BANK_COLUMNS - 1);
+    span_in_column(map, base + 32, 25, 30);
+    maps.run_at(map, 4, 24, 0, 0);
+
+    maps.run_at(map, 3, 31, 9, 13);
+    maps.run_at(map, 3, 31, 29, 33);
+  endfunction
+
+  // In bank 3, A (column 120 from row 26) merges B, which owns column 127 in row 30 only, beside Z, a
+  // column-0 line of bank 4 from row 10. In bank 4, W reached column 127 in row 20 beside a pixel of
+  // bank 5 and runs down column 6, and the row-31 run [0, 6] makes Z its root. Both roots close at the
+  // row end, each naming an entry that holds a record.
+  function automatic void roots_on_both_sides(hmm_hitmap map);
+    span_in_column(map, BANK_COLUMNS * 3 + 120, 26, 30);
+    maps.run_at(map, 3, 30, BANK_COLUMNS - 1, BANK_COLUMNS - 1);
+    maps.run_at(map, 3, 31, 120, 126);
+
+    span_in_column(map, BANK_COLUMNS * 4, 10, 30);
+    maps.run_at(map, 4, 20, 6, BANK_COLUMNS - 1);
+    span_in_column(map, BANK_COLUMNS * 4 + 6, 21, 30);
+    maps.run_at(map, 5, 20, 0, 0);
+    maps.run_at(map, 4, 31, 0, 6);
+  endfunction
+
+  // Bank 3 holds e0 at [0, 1] from row 28, beside a pixel of bank 2, and e1 at column 4 in row 30. The
+  // row-31 run [0, 5] merges them, and lone pixels at 113, 117 and 121 follow in segment 7.
+  function automatic void merge_before_pixels(hmm_hitmap map, int pixels);
+    for (int row = 28; row <= 30; row++) maps.run_at(map, 3, row, 0, 1);
+    maps.run_at(map, 2, 28, BANK_COLUMNS - 1, BANK_COLUMNS - 1);
+    maps.run_at(map, 3, 30, 4, 4);
+    maps.run_at(map, 3, 31, 0, 5);
+    for (int pixel = 0; pixel < pixels; pixel++) maps.run_at(map, 3, 31, 113 + 4 * pixel, 113 + 4 * pixel);
+  endfunction
+
+  // Four entries of bank 2 touch its edges beside lines of banks 1 and 3: E1 column 0 in rows 0 to 2,
+  // E2 column 0 in rows 5 to 7, E3 column 127 in rows 0 to 2 and E4 column 127 in rows 5 to 7. They
+  // turn inward along their last edge row and run down columns 30, 22, 97 and 105, and the row-31 run
+  // [22, 105] joins every one. With entries at 3, E4 and its partner are left out.
+  function automatic void four_edge_entries(hmm_hitmap map, int entries);
+    int base;
+    base = BANK_COLUMNS * 2;
+    span_in_column(map, base, 0, 2);
+    maps.run_at(map, 2, 2, 0, 30);
+    span_in_column(map, base + 30, 3, 30);
+    span_in_column(map, base - 1, 0, 2);
+
+    span_in_column(map, base + BANK_COLUMNS - 1, 0, 2);
+    maps.run_at(map, 2, 2, 97, BANK_COLUMNS - 1);
+    span_in_column(map, base + 97, 3, 30);
+    span_in_column(map, base + BANK_COLUMNS, 0, 2);
+
+    span_in_column(map, base, 5, 7);
+    maps.run_at(map, 2, 7, 0, 22);
+    span_in_column(map, base + 22, 8, 30);
+    span_in_column(map, base - 1, 5, 7);
+
+    if (entries > 3) begin
+      span_in_column(map, base + BANK_COLUMNS - 1, 5, 7);
+      maps.run_at(map, 2, 7, 105, BANK_COLUMNS - 1);
+      span_in_column(map, base + 105, 8, 30);
+      span_in_column(map, base + BANK_COLUMNS, 5, 7);
+    end
+
+    maps.run_at(map, 2, 31, 22, 105);
+  endfunction
+
+  // Bank 5 ends row 30 with e0 at [0, 1] from row 28, beside a pixel of bank 4, and pixels at 3, 112 and
+  // 114. Row 31 merges them in twos with the runs [0, 4] and [111, 115].
+  function automatic void two_merges(hmm_hitmap map);
+    for (int row = 28; row <= 30; row++) maps.run_at(map, 5, row, 0, 1);
+    maps.run_at(map, 4, 28, BANK_COLUMNS - 1, BANK_COLUMNS - 1);
+    maps.run_at(map, 5, 30, 3, 3);
+    maps.run_at(map, 5, 30, 112, 112);
+    maps.run_at(map, 5, 30, 114, 114);
+    maps.run_at(map, 5, 31, 0, 4);
+    maps.run_at(map, 5, 31, 111, 115);
+  endfunction
+
   task automatic test_merger();
     bit [4:0] tag;
     hmm_hitmap map;
@@ -359,6 +470,40 @@
     map = new_map();
     for (int row = 3; row <= 7; row += 2) boundary_pair(map, row, 5);
     merger_case("pairs on boundary 5 in rows 3, 5 and 7", map, tag, 3);
+
+    // ROW 31 MERGES OF BOUNDARY ENTRIES
+    map = new_map();
+    new_owner_beside_owner(map, 0);
+    merger_case("row 31 run [0,11] of bank 4 joins e0, e1 with a record and W across boundary 3", map, tag, 1);
+
+    map = new_map();
+    new_owner_beside_owner(map, 1);
+    merger_case("row 31 run [0,11] of bank 4 with e0 as the root that names e1", map, tag, 2);
+
+    map = new_map();
+    merge_chain(map);
+    merger_case("row 31 runs [9,13] and [29,33] chain three entries of three groups", map, tag, 1);
+
+    map = new_map();
+    roots_on_both_sides(map);
+    merger_case("row 31 roots in banks 3 and 4 both name entries with records", map, tag, 1);
+
+    for (int pixels = 1; pixels <= 3; pixels++) begin
+      map = new_map();
+      merge_before_pixels(map, pixels);
+      merger_case($sformatf("row 31 run [0,5] of bank 3 merging a record, then %0d of the pixels at 113, 117 and 121",
+                            pixels), map, tag, 1 + pixels);
+    end
+
+    for (int entries = 3; entries <= 4; entries++) begin
+      map = new_map();
+      four_edge_entries(map, entries);
+      merger_case($sformatf("row 31 run [22,105] of bank 2 joins %0d entries with records", entries), map, tag, 1);
+    end
+
+    map = new_map();
+    two_merges(map);
+    merger_case("row 31 runs [0,4] and [111,115] of bank 5 each merge two entries", map, tag, 2);
 
     // WORST ROW END
     merger_stream("worst row ends", RATE_STREAM, 0, tag);
