@@ -76,10 +76,15 @@ checks: xcheck xcheck-fails check-floorplan check-floorplan-fails
 # SIGN-OFF
 # The whole flow to the ECO layout and its hand-off views, the sign-off run, then the own checks, first for the
 # base revision and then for the final one. The own checks all run, whichever of them fails. The sign-off's
-# cores are pinned, because its own process holds over 20 GB and the deck, extraction and timing jobs that
-# each core starts come on top; the count is the one that a measured run showed to fit 48 GB. Each run writes
-# its figures to runs/signoff.csv, against which its record check compares them.
+# cores are pinned per revision, because its own process holds over 20 GB and the deck, extraction and timing
+# jobs that each core starts come on top. The base peaked at 35.2 GB on 6 cores (run 16), which leaves 6 GB of
+# the machine's 48 GB free. The final revision peaked at 42.2 GB on 4 cores before its DRC (run 16), so it runs
+# on 3. Each run writes its figures to runs/signoff.csv, against which its record check compares them.
+ifeq ($(REVISION),final)
+SIGNOFF_JOBS ?= 3
+else
 SIGNOFF_JOBS ?= 6
+endif
 
 .PHONY: signoff-revision release release-revision
 signoff:
