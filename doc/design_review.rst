@@ -696,6 +696,79 @@ back-pressure.
      - ``+test=early`` (run ``tables,beyond,early``), whose records and
        charge sums match the model.
 
+Review of the row-31 reports ahead of the row end
+=================================================
+
+A change that reported every row-31 entry ahead of the row end, with the
+merged entries that hold a record named in the report and their group
+folded into the accumulate, was reviewed from the changed specification
+only. It passed every bench run, but missed the clock after routing and
+was taken out again (run 17). The findings stay listed here for the next
+attempt. Each finding was written as a case in ``+test=merger``. Every
+record of these cases matches the reference model on the design as it
+stands and on the change, so no finding that could give a wrong record
+was reproduced. The latency forms miss 8 cycles on the design as it
+stands, because its merged row-31 roots wait for the end of the scan, and
+three of them miss on the change as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 10.1
+     - A row-31 root without a record that merged a record holder could
+       leave its new edge unplaced.
+     - high
+     - The new-owner flag is set per entry whether or not it holds a
+       record. To be stated per cluster in the specification.
+     - ``+test=merger`` (run [0,11] of bank 4, two forms): one and two records as the model, 9 and 12 cycles on the design as it stands (8 on the change).
+   * - 10.2
+     - A merge chain inside row 31 (a root merged into another root) might
+       not name every record holder.
+     - high
+     - A run redirects the root of every entry of the groups it joins, so
+       the kept list follows the chain. To be stated.
+     - ``+test=merger`` (runs [9,13] and [29,33]): one record, 10 cycles (8 on the change).
+   * - 10.3
+     - The second accumulate path could take a head whose group the first
+       path folds in the same cycle.
+     - high
+     - The second path excludes heads of the folded group and heads whose
+       records name two groups.
+     - ``+test=merger`` (roots in banks 3 and 4): one record, 12 cycles (8 on the change).
+   * - 10.4
+     - A merged row-31 root behind runs of segment 7 closes only at the
+       row end, about 10 cycles.
+     - medium
+     - Open. Close a merged row-31 root once checked words cover the
+       hulls of its merged entries.
+     - ``+test=merger`` (run [0,5] and one to three pixels of segment 7): 10 to 12 cycles, also on the change (open).
+   * - 10.5
+     - A row-31 root that joins three or four groups needs a union cycle
+       per extra group, about 10 cycles.
+     - medium
+     - Open.
+     - ``+test=merger`` (run [22,105] joining three and four entries): 10 and 11 cycles (8 and 9 on the change, open).
+   * - 10.6
+     - A merged entry with its fold still pending could be released
+       before its root's report read.
+     - medium
+     - Not a fault: a merged entry is released only once its fold is done
+       or its root's report has been read.
+     - ``+test=merger`` (runs [0,4] and [111,115]): two records as the model, 10 cycles, also on the change (open).
+   * - 10.7
+     - Stale text on a row-31 boundary step, and an owner without a record
+       beyond the table bound that is never placed.
+     - low
+     - Text to be rewritten with the next attempt; the owner beyond the
+       bound leaves as its own record counted as overflow.
+     - Not applicable.
+
 Closure of the base revision
 ============================
 

@@ -770,7 +770,10 @@ last six are open.
 
   - a group whose row-31 entry merged an entry with a boundary record,
     which waits for the end of the scan, 13 cycles (run
-    ``boundaries,merger``, three forms, failing and kept)
+    ``boundaries,merger``, three forms, failing and kept), and the forms of
+    review 10 with merged row-31 roots (merge chains, roots that name
+    several record holders, merged roots behind runs of segment 7), 9 to
+    12 cycles in the same run
   - a lone pixel at bank column 127 behind two or three runs of segment 7
     in its own row, beside a larger cluster of the same bank: 9 and 10
     cycles in six cases of the run ``tables,beyond,early`` (failing and
