@@ -44,55 +44,9 @@ It has one line per view file, sorted by file name, with the name, the size
 in bytes and the SHA-1 digest. The target fails and writes no manifest when
 a view is missing or empty. The chip team can compare a delivery against it
 before the views are read. Each revision's manifest is copied below from the
-hand-off of its released commit.
+hand-off of its latest layout.
 
-Base revision, release 1.2 (run 15, layout from commit ``665c4e8``):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 16 44
-
-   * - file
-     - size (bytes)
-     - SHA-1
-   * - ``hmm_top.gds``
-     - 267,681,692
-     - ``177788b90f71faa61047750f9e34af1b6e3838ad``
-   * - ``hmm_top.lef``
-     - 919,126
-     - ``f2debefb5b97e7c6b68adde2f60733bff3fa4161``
-   * - ``hmm_top.v``
-     - 30,039,363
-     - ``c50192d04f86919e95a2d5c2ab292e317795919a``
-   * - ``hmm_top_fast.lib``
-     - 5,227,897
-     - ``3b3efc68a9f144888a044500c81f9ff32186c2cb``
-   * - ``hmm_top_fast.spef``
-     - 338,604,572
-     - ``53c5ba7222eb903726450e14ada8ab40d2f297c4``
-   * - ``hmm_top_func.sdc``
-     - 726,568
-     - ``5c2946ac43bddb58ad4f7677365ece9ff85f3c06``
-   * - ``hmm_top_pins.txt``
-     - 107,625
-     - ``b7f448692bb73382cf39f200ffc3448400ff465f``
-   * - ``hmm_top_shift.sdc``
-     - 726,585
-     - ``06bf6c87bbda4a58326f73f79495fb141884b0db``
-   * - ``hmm_top_slow.lib``
-     - 5,223,677
-     - ``41604b02e677b02d47610a0367c6a9f3433f7b77``
-   * - ``hmm_top_slow.spef``
-     - 338,473,456
-     - ``bc204418e707e4c9c79b74c3e95522f0d90ffe57``
-   * - ``hmm_top_typ.lib``
-     - 5,224,794
-     - ``ef8f2dbc73d25eced3bc4136c7c86a47e27152af``
-   * - ``hmm_top_typ.spef``
-     - 338,473,547
-     - ``3dc227fc0b474915fb100e091dade92de316aee9``
-
-Base revision, release 1.1 (run 14, layout from commit ``4e7fea0``):
+Base revision, run 16 (layout from commit ``4df5b36``), not released:
 
 .. list-table::
    :header-rows: 1
@@ -102,43 +56,43 @@ Base revision, release 1.1 (run 14, layout from commit ``4e7fea0``):
      - size (bytes)
      - SHA-1
    * - ``hmm_top.gds``
-     - 268,450,118
-     - ``0a1de0721db7b2de450d0aa50372e26615b9932c``
+     - 279,249,334
+     - ``5012ed2a2d8ec37bd635752b2a1b103edcd34126``
    * - ``hmm_top.lef``
-     - 916,109
-     - ``089db48d7a7bb17571091c952582dd19608cb58a``
+     - 922,389
+     - ``016d5f9d2aea76401ca8ad554c8c86ed45035edf``
    * - ``hmm_top.v``
-     - 30,257,348
-     - ``33f011fca1f06f4a4367e766094ee29021a35ad4``
+     - 31,457,476
+     - ``6a96708b328e437995b4f428e2ad735d6cb15aba``
    * - ``hmm_top_fast.lib``
-     - 5,231,569
-     - ``d18064f00a3c8f62cd58b08b89407078f9afbd51``
+     - 5,231,783
+     - ``b71e63ff525ba7d7c4fb7f2940d16edbc0346478``
    * - ``hmm_top_fast.spef``
-     - 344,074,294
-     - ``f98e35183407f985aae5422bc9316b67a041a595``
+     - 362,359,788
+     - ``4eb63b8d320f7ea5d51c3bd5141bc78b7eac72d0``
    * - ``hmm_top_func.sdc``
-     - 678,314
-     - ``ccbbed13d9ec2153cb34375cb17f7f6758b82b23``
+     - 681,004
+     - ``196be56922646fa764a7ccc7772a6b3a61e11a4c``
    * - ``hmm_top_pins.txt``
      - 107,625
      - ``b7f448692bb73382cf39f200ffc3448400ff465f``
    * - ``hmm_top_shift.sdc``
-     - 678,331
-     - ``710344a7dd9320935e6cad6c2b1740a968dc481c``
+     - 681,021
+     - ``890b84c8be9551606c5e58391636904f75c14a69``
    * - ``hmm_top_slow.lib``
-     - 5,229,643
-     - ``04f5b7334aac62cd60654363314a3629560a6a5c``
+     - 5,222,357
+     - ``e99905de7b5d5fd91430c941bbf11d7575170d17``
    * - ``hmm_top_slow.spef``
-     - 343,949,588
-     - ``25371ca48021867c219b8c19b5aa17b55b36a737``
+     - 362,225,227
+     - ``20db1a7d9cc003c44ab3d6584443b1cc8365c9a5``
    * - ``hmm_top_typ.lib``
-     - 5,233,299
-     - ``d8b437d9a811b3218229121078abe2002403a30d``
+     - 5,229,413
+     - ``581633f24aa8f5f49e0f6ea54333c2eeacb99659``
    * - ``hmm_top_typ.spef``
-     - 343,924,454
-     - ``7b1e07180cb69e227973620d961b844547d7b978``
+     - 362,199,307
+     - ``01064de506fc4e188716e620417f201dff4f1819``
 
-Final revision, not released (run 15, layout from commit ``665c4e8``):
+Final revision, run 16 (layout from commit ``4df5b36``), not released:
 
 .. list-table::
    :header-rows: 1
@@ -148,41 +102,44 @@ Final revision, not released (run 15, layout from commit ``665c4e8``):
      - size (bytes)
      - SHA-1
    * - ``hmm_top.gds``
-     - 313,378,892
-     - ``858f8a40a7af6f3a4ddb2e2755d273bee3f8b2dc``
+     - 325,554,926
+     - ``5223733978006b1e743d3373895161e2dd8e8ead``
    * - ``hmm_top.lef``
-     - 927,338
-     - ``e609196aea6911b0e93930b378c07fe87bc29432``
+     - 926,675
+     - ``a609d228f9621b708e5e5630479af80facd6f570``
    * - ``hmm_top.v``
-     - 35,491,148
-     - ``ed982672caf461976ca82db3183539b067b9856b``
+     - 37,166,709
+     - ``0f9c1996046a57722f7715e36b92414d7d205058``
    * - ``hmm_top_fast.lib``
-     - 5,271,068
-     - ``140ce04aa0e8b64db21da7325b0a3db2436f2ebf``
+     - 5,268,112
+     - ``67db9b691d07e3716fb12455b7fc891e745dfa87``
    * - ``hmm_top_fast.spef``
-     - 409,600,584
-     - ``250c3bd3202f11c8f058fc0aba5e3794bc1a7f35``
+     - 443,496,372
+     - ``cff1df64fa47b8a0ff005c94c50852cea8460700``
    * - ``hmm_top_func.sdc``
-     - 734,638
-     - ``1e44e2a789d00302f3247f2e976b721d0eb8b87f``
+     - 681,502
+     - ``8e97d4aa64edad3040e280d43284070feba3e9de``
    * - ``hmm_top_pins.txt``
      - 107,625
      - ``b7f448692bb73382cf39f200ffc3448400ff465f``
    * - ``hmm_top_shift.sdc``
-     - 734,655
-     - ``195542c849a16395691c589a3dd1498601d4af3c``
+     - 681,519
+     - ``293a2838c7eec48429e25d93e92bae4df8183d4a``
    * - ``hmm_top_slow.lib``
-     - 5,267,963
-     - ``bf6f5c36980ae8a5d5d8260243186db05b6304bc``
+     - 5,252,600
+     - ``a0cb45d44eadbb5519eecda78274d5b4d7da5f22``
    * - ``hmm_top_slow.spef``
-     - 409,456,979
-     - ``b0725f9bc1bd414fc8182b22a1c88c6c0e456bc1``
+     - 443,338,297
+     - ``a944efb76745a8ee179a0d3aa78074e18496376d``
    * - ``hmm_top_typ.lib``
-     - 5,266,486
-     - ``3624cad4cefa3fae84a627b5871f2ed107158c86``
+     - 5,266,376
+     - ``72ad1ba441e230237fa1ef2fc1fa0467ac3945e3``
    * - ``hmm_top_typ.spef``
-     - 409,452,231
-     - ``bab868002b61d7953747856ff66132511aa7b1fa``
+     - 443,312,282
+     - ``b1fe4816f687c4e8a0901c2a983c95f9e35bd0eb``
+
+The manifests of the withdrawn names 1.1 and 1.2 were removed with them. Release 1.0 of the base
+was handed off from the layout of run 11.
 
 Pins
 ====

@@ -188,3 +188,39 @@ adjusted capacity on Metal2 to Metal5. Area is the standard-cell area (fill excl
      - 8,818
      - 0
      - 4.10
+   * - 16
+     - base, merger at the row rate (``4df5b36``), 171,674 cells
+     - ECO, GDS, full sign-off (``make signoff-revision``), own checks
+     - +0.087
+     - 0
+     - +0.093
+     - 14,829
+     - 0
+     - 3.63
+   * - 16
+     - final, the same (``4df5b36``), 200,456 cells
+     - ECO, GDS, full sign-off (``make signoff-revision``), own checks
+     - +0.102
+     - 0
+     - +0.097
+     - 29,346
+     - 0
+     - not recorded (sign-off stopped)
+   * - 17
+     - base, row-31 reports ahead of the row end (``56867ec``, taken out), 174,022 cells
+     - ECO, GDS (discarded)
+     - -1.963
+     - -2,209
+     - +0.037
+     - not recorded
+     - 0
+     - not recorded
+   * - 17
+     - final, the same (``3b9afc5``, taken out), 202,027 cells
+     - ECO (discarded)
+     - -2.254
+     - -2,603
+     - +0.017
+     - not recorded
+     - 
+     - not recorded

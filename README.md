@@ -9,79 +9,88 @@ AXI4-Stream output. It is built flat in IHP SG13G2 at 120.24 MHz (`clk`, 8.316 n
 pixel and per-chip thresholds in the same outline, pins, memory places and grid. The specification is
 [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-![routed layout of the base revision, run 15](doc/layout.png)
+![routed layout of the base revision, run 16](doc/layout.png)
 
 ## Status
 
 Figures come from the runs named here. The records are under [runs/](runs/), with the run table in
 [runs/runs.rst](runs/runs.rst) and the review findings in [doc/design_review.rst](doc/design_review.rst).
-The current figures of both revisions come from run 15: the layouts were built from commit `665c4e8`
-with 6 flow threads and signed off by `make signoff` in a clean checkout of commit `8f20bf7`, which
-differs from `665c4e8` only in the testbench, the bench run list, the pending rows, the CI script and documents. The
-boundary rate run was added after that sign-off (commit `cff97c6`) and fails on the same RTL.
+The current figures of both revisions come from run 16: both layouts were built from commit `4df5b36`
+with 6 flow threads, whose RTL and final-revision patch are those of the head of `main`. The base was
+signed off by `make signoff-revision` at that commit. The sign-off of the final revision was started at
+commit `9f47b1c` and stopped after 47 minutes (see below). Neither revision is signed off.
 
-**Base revision `hmm`.** **Not signed off: SIGNOFF OPEN.** `make signoff` (run 15) passes 25 checks: slack in both
-modes at all three corners (39 of 39), electrical, clocks, DRC (the kit's extra rules off), LVS, routing,
-antenna, grid, IR drop, power, crossings, equivalence, the RTL comparison, constraints, size and the goals.
-Open, and listed, are bench, coverage, mutants and gate simulation: the interior and row end runs fail
-(see below), and coverage and mutants do not start while a run fails. Setup is +0.113 ns at slow, hold
-+0.078 ns at fast, IR drop 0.48% at 130.0 mW. The own checks pass, each with its fault case: scan shift
-through all 8 chains (25,995 bits), four-state reset, floorplan (50.06%) and layout.
+The merger now settles every boundary of a row end in one step, accumulates two groups per cycle,
+unites two groups in one cycle and sends a group with its last accumulate once no owner of the next
+row can reach it (specification, Edge merger and Merger row end). The testbench counts every record
+from the read of segment 7 of its closing row, as the requirement does.
 
-**Final revision `hmm_final`.** **Not signed off: SIGNOFF OPEN.** `make signoff` (run 15) passes 26 checks, the base's 25
-and the frozen check of outline, pins and pin order against the base layout. Setup is +0.114 ns at slow,
-hold +0.059 ns at fast, IR drop 0.30% at 126.1 mW, and DRC, LVS and routing are clean. Bench, coverage,
-mutants and gate simulation are open for the same latency runs as the base. The own checks pass, each
-with its fault case: scan shift (30,554 bits), four-state reset, layout, and the frozen pins, memories
-and straps (1,436 pins, 16 memories, 53,104 strap shapes identical to the base). The floorplan check fails
-on utilization alone (58.41% against 51 to 53%), the listed miss, so `make signoff` exits with an error.
+**Base revision `hmm`.** **Not signed off: SIGNOFF OPEN.** The sign-off of run 16 passes 25 checks:
+slack in both modes at all three corners (39 of 39), electrical, clocks, DRC (the kit's extra rules off),
+LVS, routing, antenna, grid, IR drop, power, crossings, equivalence, the RTL comparison, constraints,
+size and the goals. Open, and listed, are bench, coverage, mutants and gate simulation: the boundary rate
+and merger runs fail (see below), and coverage and mutants do not start while a run fails. Setup is
++0.064 ns at slow (merger input count to a group's finish mark), hold +0.073 ns at fast, IR drop 0.28%
+at 133.8 mW. The own checks pass with their fault cases (scan shift through all 8 chains, 26,286 bits,
+four-state reset, layout), and the floorplan check reports the listed utilization miss (52.02%).
+The testbench of that commit did not yet bound the early cases; on the current testbench the early run
+fails as well (listed).
 
-Since release 1.1 a row end that closes nothing goes straight to the scanner's report register, the
-pixel check's coverage is formed at the row end from the current-row hulls, and a merger decision that
-finishes no group releases its row at once. This took the two interior cases that missed within the
-table bound from 10 to 8 cycles and most interior records from 7 to 6. New directed bench runs then
-measured the forms that still miss, and a rate case that misses the trigger rate.
+**Final revision `hmm_final`.** **Not signed off: no complete sign-off run.** The run of run 16 passed
+lock, design, size, structure, antenna, placement, grid, equivalence, crossings and the frozen check of
+outline, pins and pin order before it was stopped. Its bench check failed on a pending row, because the
+final revision's copy of the sources did not follow the testbench include files that bound the early
+cases (fixed in commit `9ca5cd7`). The flow gives setup +0.102 ns and hold +0.097 ns after the ECO,
+detailed routing is clean, and the floorplan check measures 60.58% utilization (listed).
 
-Open items, listed in [signoff/pending](signoff/pending) where they are sign-off or own-check misses:
+Open items, listed in [signoff/pending](signoff/pending):
 
-- Trigger rate with many boundary groups. Streams of triggers that meet all three rate conditions but
-  carry new boundary pairs on all seven boundaries in every other row run at 453 cycles per trigger
-  against 264 (449, 266 and 316 in the other forms of the boundary rate run). The merger settles such
-  boundaries and accumulates their groups one per cycle and holds the scan. The workload meets the rate
-  (262 and 263 cycles). This misses the requirement's rate and is the first item to fix.
-- Record latency. The bench counts every record from the read of segment 7 of its closing row, as the
-  requirement does, so the segment-0 interior records that wait for other banks' row ends meet 8 cycles
-  (6 at most). Within the table bound a boundary group behind four or three runs of segment 7 in its
-  closing row takes 10 and 9 cycles, and five more new boundary pairs in the row of an active boundary
-  12, where the scan is also held 7 cycles. A closing row waits for every scanner's row end, which each
-  table takes one run per cycle after the last segment's runs, and for the merger's boundary steps. The
-  bench runs that measure these cases fail, so coverage and mutants cannot start and gate simulation
-  fails in both revisions. The last coverage and mutant figures are those of release 1.0 (base) and run 13
-  (final, 27 of 30 and 15 of 20 mutants).
-- Final utilization: 58.41% (run 15) of the fixed outline at placement against 51 to 53%, after three
-  attempts at its cause (run 13): the combinational seed logic, the seed fields and shared tie cells.
-  The seed registers and their ties alone take about 5.2 points.
-- Global routing leaves tracks over the router's adjusted capacity: 6,501 (base) and 8,818 (final) in
-  run 15. Detailed routing ends with no violation.
+- Record latency at the end of the scan: a group whose row-31 entry merged an entry with a boundary
+  record waits for the row end of row 31 and leaves 13 cycles after its closing row's read (run
+  `boundaries,merger`, three forms). Such entries are reported after the row end, because the merger
+  finds their member's record only through the row end's map.
+- Record latency of a lone pixel at bank column 127 behind two or three runs of segment 7 in its own
+  row, beside a larger cluster of the bank: 9 and 10 cycles (run `tables,beyond,early`, six cases).
+- Rate with many unions: lines that a bar unites every four rows give 265 cycles per trigger against
+  264 (run `boundary_rate`). The scan is never held: every other trigger has its bar in row 31, whose
+  six unions put its trailer 15 cycles late, and the trailer spacings alternate 277 and 247. The other
+  forms give 262, 263 and 262, and the worst row end stream 262. A row end with more than about 11
+  unions would hold the scan (estimated, not simulated).
+- Coverage and mutants cannot start while these runs fail, and gate simulation fails on them. The last
+  figures are those of release 1.0 (base) and run 13 (final).
+- Utilization: the base is at 52.02% against its own 40 to 52%, the final at 60.58% against 51 to 53%
+  (run 16). The merger at the row rate added about 10,500 cells to each revision.
+- Global routing leaves tracks over the router's adjusted capacity: 14,829 (base) and 29,346 (final) in
+  run 16. Detailed routing ends with no violation.
 - Release runs (`make release`) were not run: the release bars fail on any open item.
+- Sign-off memory: the base peaked at 35.2 GB on 6 cores (run 16, 4,340 s). The final revision reached
+  42.2 GB on 4 cores before its DRC, which leaves less than 6 GB free, so `make signoff` now runs it on 3
+  cores; that count has not been measured yet.
+
+A change that reports every row-31 entry ahead of the row end, names a root's merged entries that hold a
+record and folds their group into the accumulate passed all twelve bench runs in both revisions (the
+end-of-scan group in 8 cycles, the lines united by bars at 263 cycles per trigger and the lone column-127
+pixel in 8). Its gather and fold logic in front of the accumulate operand missed the clock after routing
+by 1.96 ns (base) and 2.25 ns (final), so it was taken out again (run 17). Pipelining that path is the
+next step for the three open bench runs.
 
 
 ## Targets and results
 
-| target | limit | base `hmm` (run 15) | final `hmm_final` (run 15) |
+| target | limit | base `hmm` (run 16) | final `hmm_final` (run 16) |
 |---|---|---|---|
-| core clock, setup | 8.316 ns at slow, 5% OCV, 0.25 ns uncertainty | +0.113 ns (func, slow), also the smallest setup-type figure | +0.114 ns (func, slow), also the smallest setup-type figure |
-| hold | slow and fast, 0.05 ns uncertainty | +0.078 ns (fast) | +0.059 ns (fast) |
-| trigger rate | one trigger per 264 cycles within the rate conditions | 262 cycles on the workload; 453, 449, 266 and 316 on the boundary rate run (not met) | 263 on the workload; the same boundary rate figures (not met) |
-| record latency | 8 cycles from the closing row's read | 8 on the workload; directed cases up to 10 (boundary group behind a dense closing row) and 12 (new boundary pairs), not met | the same |
-| scanner loops | 1.25 ns margin, routed, slow | table +1.50 ns, accumulator +2.96 ns | table +1.52 ns, accumulator +2.98 ns |
-| frozen floorplan | final's pins, memories and straps as the base's | | 1,436 pins, 16 memories, 53,104 strap shapes identical (own check); frozen check passes |
-| size | 1.5 x planned (195,000 and 211,500 cells) | 161,167 in synthesis (size check passes) | 187,642 in synthesis (size check passes) |
+| core clock, setup | 8.316 ns at slow, 5% OCV, 0.25 ns uncertainty | +0.064 ns (func, slow) | +0.102 ns (flow, after the ECO; no sign-off) |
+| hold | slow and fast, 0.05 ns uncertainty | +0.073 ns (fast) | +0.097 ns (flow, after the ECO; no sign-off) |
+| trigger rate | one trigger per 264 cycles within the rate conditions | 262 on the workload; boundary rate 262, 263, 262 and 265 (not met); worst row end 262 | 262 on the workload; the same boundary rate figures |
+| record latency | 8 cycles from the closing row's read | 8 on the workload; end-of-scan group 13 and lone column-127 pixel 9 to 10, not met | the same |
+| scanner loops | 1.25 ns margin, routed, slow | table +1.53 ns, accumulator +2.96 ns | table +1.81 ns, accumulator +3.24 ns |
+| frozen floorplan | final's pins, memories and straps as the base's | | frozen check passes (sign-off, stopped run) |
+| size | 1.5 x planned (195,000 and 211,500 cells) | 171,658 in synthesis (size check passes) | 200,456 in synthesis (size check passes) |
 | outline | 2,802.72 x 3,114.72 um, keep-out 250 x 250 um | met | same outline, pins, memories, straps |
-| utilization | 48% at freeze, final near 52% | 50.06% | 58.41%, not met |
-| static IR drop | 3% per rail | 0.48% VDD, 0.32% VSS at 130.0 mW | 0.30% VDD, 0.29% VSS at 126.1 mW |
-| DRC, LVS, routing | no marker | pass (extra rules off), router 0 violations | pass (extra rules off), router 0 violations |
-| bench | every run passes | 14 of 16 items; the interior and row end runs fail (listed); the boundary rate run, added after the sign-off, fails (listed) | the same as the base |
+| utilization | 48% at freeze, final near 52% | 52.02% (own target 40 to 52%, not met) | 60.58%, not met |
+| static IR drop | 3% per rail | 0.28% VDD, 0.20% VSS at 133.8 mW | not run (stopped run) |
+| DRC, LVS, routing | no marker | pass (extra rules off), router 0 violations | router 0 violations; DRC and LVS not run (stopped run) |
+| bench | every run passes | 14 of 16 items; the boundary rate and merger runs fail (listed), and the early run on the current testbench | the same runs fail in the quick build of the simulator |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | cannot start (listed); 98.6%, 97.1%, 26 of 30, 16 of 20 at release 1.0 | cannot start (listed); 27 of 30, 15 of 20 in run 13 |
 
 
@@ -90,21 +99,21 @@ Open items, listed in [signoff/pending](signoff/pending) where they are sign-off
 - Three mutants in the scanner table cannot show at the ports: a falling-edge clock on one hull register
   group (its registers are never read in the half cycle), the row end's merge flag (the merger drops
   that bit) and a root bit that only differs when the east owner is invalid. They stay as survivors.
-- The overflow figures change by up to a factor of two between runs of similar netlists, so the floorplan
-  changes were kept only where a cause stood behind them (run 08 record).
+- The overflow figures change by up to a factor of four between runs of similar netlists (6,501 and
+  14,829 on the base in runs 15 and 16), so the floorplan changes were kept only where a cause stood
+  behind them (run 08 record).
 - The IR figure rests on the workload's activity without cell delays, so glitch power is left out.
 - The kit's extra DRC rules and the density rules were not run on this die.
 - Hand-off timing views come from the flow's extraction scaled by 11% per corner, as sign-off does.
 - The specification review of the early interior report (review 7) left two texts undefined (how a
   root's check covers its merged entries, and "interior" for a root that merged a boundary entry); the
   directed cases give the model's records there.
-- A boundary group at the end of the scan whose entry merged an entry with a boundary record in row 31
-  exceeds 8 cycles by the specification's own count. No bench case measures it.
-- The interior latency cases beyond the table bound subtract every held cycle of the trigger, so a
-  pass there would not be certain, while a miss is.
-- The sign-off's peak memory on the final revision at 6 cores is 45.3 GB of 48 GB (run 15).
+- The latency cases beyond the table bound subtract the held cycles of the scan, which STALLS counts
+  for bank 0 only, so a pass there would not be certain, while a miss is.
+- The boundary rate figure is the mean trailer spacing over seven intervals. A form whose maps
+  alternate from trigger to trigger can miss it on one late trailer while its scan is never held.
 - The mutant survivors listed above were last measured at release 1.0; mutants cannot run on the
-  current testbench while the latency runs fail.
+  current testbench while bench runs fail.
 
 
 ## Building and testing
@@ -162,6 +171,7 @@ and the step each runs, in [tools/README.rst](tools/README.rst).
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | run table and records of the runs that decided something |
 | `tools/` | everything that names a particular tool |
+
 ## Releases
 
 The table lists only commits whose sign-off passed. Tags are made on these commits but have not reached
