@@ -653,8 +653,9 @@ back-pressure.
        partial, not 4. A row end of more than about 11 unions still holds
        the scan. Listed under Deviations.
      - ``+test=boundary_rate``: lines united by a bar every four rows give
-       265 cycles per trigger, scan never held (open). The form of 27
-       unions is an estimate, not simulated.
+       263 cycles per trigger with the row-31 reports ahead of the row end
+       (265 before), scan never held. The form of 27 unions is an
+       estimate, not simulated.
    * - 9.4
      - The end of the scan had a worked figure but no bound, and a group
        that waits for it can miss 8 cycles.
@@ -662,7 +663,8 @@ back-pressure.
      - The specification gives the bound (98 cycles) and keeps the
        deviation open.
      - ``+test=merger`` (a row-31 entry that merged an entry with a
-       boundary record, three forms): 13 cycles against 8 (open).
+       boundary record, three forms): 8 cycles in each with the row-31
+       reports ahead of the row end (13 before).
    * - 9.5
      - The Sustained rate section and the Deviations still described the
        old merger.
@@ -702,14 +704,18 @@ Review of the row-31 reports ahead of the row end
 A change that reported every row-31 entry ahead of the row end, with the
 merged entries that hold a record named in the report and their group
 folded into the accumulate, was reviewed from the changed specification
-only. It passed every bench run, but missed the clock after routing and
-was taken out again (run 17). The findings stay listed here for the next
-attempt. Each finding was written as a case in ``+test=merger``. Every
-record of these cases matches the reference model on the design as it
-stands and on the change, so no finding that could give a wrong record
-was reproduced. The latency forms miss 8 cycles on the design as it
-stands, because its merged row-31 roots wait for the end of the scan, and
-three of them miss on the change as well.
+only. Its first form passed every bench run then written, but missed the
+clock after routing and was taken out again (run 17). Each finding was
+written as a case in ``+test=merger``. The second form (run 18) folds only
+into the accumulate of the pick and takes heads that name merged entries
+first, compares the heads' groups pairwise ahead of the pick, closes a
+merged row-31 root once the scan has passed its merged entries, and sends
+a marked group as soon as the far sides of its owners have closed, in row
+31 too. Every record of these cases matches the reference model on the
+design before the change, on the first form and on the second, so no
+finding that could give a wrong record was reproduced. The figures below
+are those of the design before the change, the first form of run 17 and
+the second form; one case still misses 8 cycles on the second form.
 
 .. list-table::
    :header-rows: 1
@@ -726,47 +732,49 @@ three of them miss on the change as well.
      - high
      - The new-owner flag is set per entry whether or not it holds a
        record. To be stated per cluster in the specification.
-     - ``+test=merger`` (run [0,11] of bank 4, two forms): one and two records as the model, 9 and 12 cycles on the design as it stands (8 on the change).
+     - ``+test=merger`` (run [0,11] of bank 4, two forms): one and two records as the model, 9 and 12 cycles before the change, 8 on the first form, 7 on the second.
    * - 10.2
      - A merge chain inside row 31 (a root merged into another root) might
        not name every record holder.
      - high
      - A run redirects the root of every entry of the groups it joins, so
        the kept list follows the chain. To be stated.
-     - ``+test=merger`` (runs [9,13] and [29,33]): one record, 10 cycles (8 on the change).
+     - ``+test=merger`` (runs [9,13] and [29,33]): one record, 10 cycles before the change, 8 on the first form, 4 on the second.
    * - 10.3
      - The second accumulate path could take a head whose group the first
        path folds in the same cycle.
      - high
      - The second path excludes heads of the folded group and heads whose
        records name two groups.
-     - ``+test=merger`` (roots in banks 3 and 4): one record, 12 cycles (8 on the change).
+     - ``+test=merger`` (roots in banks 3 and 4): one record, 12 cycles before the change, 8 on both forms.
    * - 10.4
      - A merged row-31 root behind runs of segment 7 closes only at the
        row end, about 10 cycles.
      - medium
-     - Open. Close a merged row-31 root once checked words cover the
-       hulls of its merged entries.
-     - ``+test=merger`` (run [0,5] and one to three pixels of segment 7): 10 to 12 cycles, also on the change (open).
+     - A merged row-31 root now closes once the scan has passed the hulls
+       of its merged entries, and its group leaves once the far sides of
+       its owners have closed, without waiting for the row end of row 31.
+     - ``+test=merger`` (run [0,5] and one to three pixels of segment 7): 10 to 12 cycles before the change and on the first form, 7 on the second.
    * - 10.5
      - A row-31 root that joins three or four groups needs a union cycle
        per extra group, about 10 cycles.
      - medium
-     - Open.
-     - ``+test=merger`` (run [22,105] joining three and four entries): 10 and 11 cycles (8 and 9 on the change, open).
+     - Open for four groups: the accumulate reads two groups, so the others
+       are united one per cycle ahead of it.
+     - ``+test=merger`` (run [22,105] joining three and four entries): 10 and 11 cycles before the change, 8 and 9 on both forms (open for four).
    * - 10.6
      - A merged entry with its fold still pending could be released
        before its root's report read.
      - medium
      - Not a fault: a merged entry is released only once its fold is done
        or its root's report has been read.
-     - ``+test=merger`` (runs [0,4] and [111,115]): two records as the model, 10 cycles, also on the change (open).
+     - ``+test=merger`` (runs [0,4] and [111,115]): two records as the model, 10 cycles before the change and on the first form, 7 on the second.
    * - 10.7
      - Stale text on a row-31 boundary step, and an owner without a record
        beyond the table bound that is never placed.
      - low
-     - Text to be rewritten with the next attempt; the owner beyond the
-       bound leaves as its own record counted as overflow.
+     - Text rewritten with the second form; the owner beyond the bound
+       leaves as its own record counted as overflow.
      - Not applicable.
 
 Closure of the base revision

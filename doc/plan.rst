@@ -285,31 +285,33 @@ Row 31 closes its entries as the scan passes them, like every other row.
 No row follows, so an entry with a run in row 31 can close once the scan
 has passed its previous-row hull plus one column, and an entry started in
 row 31 closes right after its run. These closes are reported before the
-row end, with the south row 31. A boundary entry is reported before the
-row end whenever the merger can place its partial without the row end's
-report. Two kinds of boundary entry qualify:
+row end, with the south row 31, and so is every other entry of row 31.
+The merger places each partial without the row end's report:
 
-- an entry that was open at the row start and merged no entry that holds
-  a boundary record, which the merger places through its boundary record
+- an entry that was open at the row start is placed through its boundary
+  record
 - a direct entry, whose cluster held no boundary record at the row start
   because it started in row 31 or its earlier rows never touched a bank
-  edge, which the merger places by the edge flags of its report
+  edge, is placed by the edge flags of its report
+- an entry that merged entries holding a boundary record names them in its
+  report, and the merger finds their records too and unites their groups
+  with its own in the accumulate that takes it
 
 The report of a direct entry flags whether it owns bank column 0 and bank
 column 127 in row 31. The report of an entry with a boundary record flags
 a bank edge only when the entry owns it in row 31 and did not own it in
-row 30 (a new owner). An entry of either kind that merged nothing closes
-like any other row-31 entry. One that merged closes at the row end, ahead
-of the row end report, like an interior entry that merged, because a later
-run can still join it through the merged entry's hull. The merged entries
-add only their sums, because they hold no boundary record. The remaining
-boundary entries, which merged an entry with a boundary record in row 31,
-wait for the end of the scan.
+row 30 (a new owner). An entry that merged closes like one that did not,
+once the scan has passed its own previous-row hull and that of every entry
+it merged, because a later run can join it only through one of those
+hulls. The merged entries that hold a record are kept per root from its
+close until the root is reported, since the row end clears the table's
+record flags.
 
-The row end report of row 31 leaves out every owner that was reported
-ahead of it. An owner of the same column in rows 30 and 31 is stood for by
-the row-30 owner, and a direct owner or a new owner has placed itself. The
-entries that wait are reported after the row end, as before.
+The row end report of row 31 names no owner. An owner of the same column in
+rows 30 and 31 is stood for by the row-30 owner, and a direct owner or a
+new owner has placed itself. Among the entries that close together, the
+boundary entries are reported first in every row, because their groups
+take a step more in the merger.
 
 The scanner's reads stop on the merger's hold, which is registered and
 applied behind a skid buffer, and on the skid buffer's credit when the
@@ -345,11 +347,30 @@ cycle. The row end step is described in Merger row end below.
   column next to the boundary there, so that side can no longer reach the
   group. A side that had no previous-row owner is known only at its bank's
   row end, so a group with such a side waits for that row end and stays
-  alive until then. The rule is used for every closing row below 31. After
-  row end 31 all groups finish at once.
+  alive until then. A group that waits is marked to finish, and leaves in
+  the first cycle in which every such far side has closed and no linked
+  head waits, ahead of the row end's decision if that comes later. The
+  rule holds in row 31 as well, because a run of row 31 beside a row-30
+  owner joins that owner's entry, so no new owner can appear on a side
+  whose row-30 owner has closed. An owner placed in row 31 by a direct or
+  new-owner partial has no such entry beyond it, so its group waits for
+  the end of the scan. An owner that a row-31 root names among its merged
+  entries closes with the root. After row end 31 all groups finish at
+  once.
+- A group marked to finish by an accumulate is held for one cycle in a
+  mark of its own before it joins the other marks, and a union or fold
+  clears its marks one cycle late. Every reader of the marks sees these
+  pending changes at once, so nothing waits for them, and the accumulate's
+  decision drives a few registers instead of all 40 marks.
 - Boundary partials pass two accumulate paths, so up to two groups are
   accumulated per cycle. The first takes the group of the lowest linked
   head and sums every other head whose record names the same group. The
+  groups of the eight heads are compared pairwise, and the pick selects
+  among those comparisons, so that the choice of heads does not wait for
+  the picked group. The chosen heads are summed in one step: the west end
+  is that of the lowest chosen bank and the east end that of the highest,
+  and counts and charges are added at once and limited once, which gives
+  the same sum as adding pairs. The
   second takes the lowest remaining linked head whose record names another
   group, on its own. A group that finishes in the cycle of its accumulate,
   because the partial was its last member or because the row end decides
@@ -365,6 +386,15 @@ cycle. The row end step is described in Merger row end below.
   read paths and their sum is written into the kept group, and every record
   and previous-owner register that names the dropped group is renamed in
   the same cycle.
+- When the records of the pick name two groups, as for a row-31 entry that
+  names its merged entries, the second group is folded into the accumulate
+  of the first path through the drop read path and renamed in the same
+  cycle, so the union costs no cycle of its own. Another head whose records
+  name the same two groups is summed with it. Only the pick folds, so a
+  head that names merged entries is taken as the pick ahead of the others,
+  after a head that places a new edge; a head whose records name two
+  groups and that is still not the pick waits until it is. A head whose
+  records name three or more groups is united one pair per cycle first.
 - Direct partials of row 31 name no record. The lowest direct head and each
   direct head joined to it along row 31 (east owner next to west owner)
   form a chain, which is summed and taken in one accumulate. The chain joins
@@ -377,10 +407,10 @@ cycle. The row end step is described in Merger row end below.
   east group is freed, and its names in the records and previous-owner
   registers are moved to the west group in the next cycle, which holds the
   engine.
-- A linked partial of row 31 with a new-owner flag is taken alone, not
-  summed with other heads of its group. If the previous-owner register
-  beyond the flagged edge names a different group, the two groups are
-  united first. The accumulate then places the flagged edge in the
+- A linked partial of row 31 with a new-owner flag is taken as the pick,
+  ahead of the other heads, and the other heads of its group are summed
+  with it. If the previous-owner register beyond the flagged edge names a
+  different group, the two groups are united first. The accumulate then places the flagged edge in the
   previous-owner registers, like a chain's edge. Its group counts as
   reached by a previous owner, so it is marked to finish when row end 31
   is decided unless a later accumulate sends it.
@@ -389,12 +419,14 @@ cycle. The row end step is described in Merger row end below.
   The rule is per group, not per chain. The owners are the chain's own
   edges and every row-30 owner of the group in the previous-owner
   registers, on any boundary, including owners that have already closed.
-  A far side is known when it is placed, at a module edge, or reported
-  without an owner in its bank's row end of row 31.
+  A far side is known when it is placed, at a module edge, or when its
+  bank's row end of row 31 has arrived, since every row-31 owner is
+  reported ahead of it. Beyond the table bound an owner of row 31 that
+  holds no record because none was free is not placed and leaves as its
+  own record, counted as overflow.
 - A group that no record names and that waits only for a far side is marked
-  to finish when row end 31 is decided. A boundary step of row 31 that finds
-  an owner for the group clears the mark, and the group then finishes with
-  the end of the scan, like every other group.
+  to finish when row end 31 is decided, and then finishes with the end of
+  the scan, like every other group.
 
 The merger raises the hold to the scanners when the output queue has 2 or
 fewer free places, or when a scanner has been blocked for some cycles in a
@@ -527,8 +559,8 @@ record. Beyond the second the scan slows, as in Beyond the bound. The
 testbench reports the measured rate as ``FIGURE cycles_per_trigger``, which
 is 262 cycles on the workload run (263 with seed 9). The boundary rate run
 streams four forms of boundary-heavy triggers within the three conditions
-(see Merger row end). Three of them meet the rate; the form whose bars
-unite seven groups in row 31 gives 265 cycles (see Deviations). New pairs
+(see Merger row end), and all four meet the rate (262, 263, 262 and 263
+cycles). New pairs
 on all seven boundaries with four partials closing in every bank in the
 next row, the worst row end within the conditions, run at 262 cycles per
 trigger with the scan never held (run ``boundaries,merger``).
@@ -591,7 +623,7 @@ bar in row 31 between two groups of row 30                              8       
 row-31 entry with a record that merges one without                      7        7        met
 row-31 group that meets a new owner with a record                       8        8        met
 row-31 merge beside three runs of row 31                                8        8        met
-row-31 entry that merged an entry with a boundary record                13       13       not met
+row-31 entry that merged an entry with a boundary record                8        8        met
 ======================================================================= ======== ======== =======
 
 Beyond the table bound the cycles that the scan is held are taken off each
@@ -632,8 +664,8 @@ row end.
 An entry with a boundary record that merges an entry without one in row
 31 is placed through its own record. The case in the table is an entry
 owning bank column 0 in rows 20 to 30 joined in row 31 to a prong at
-column 3. It closes at the row end, its report reaches the merger ahead of
-the row end report, and the record leaves within 7 cycles.
+column 3. It closes once the scan has passed both entries' row-30 hulls,
+ahead of the row end report, and the record leaves within 7 cycles.
 
 An entry with a boundary record that becomes a new owner of a bank edge
 in row 31 closes as the scan passes it, like an entry that owns no new
@@ -650,10 +682,11 @@ accumulate adds both groups and the bar in one step, so the record is sent
 with it, within 8 cycles.
 
 A boundary entry that merges an entry with a boundary record in row 31 is
-still reported after the row end report, behind the row end's map step,
-boundary step and settle cycle, and its group is sent with the end of the
-scan. The merger run measures 13 cycles for three forms of it, listed
-under Deviations.
+reported ahead of the row end report and names the merged entries that hold
+a record. The merger takes it as the pick, because it places a new edge,
+sums the other heads of its group with it and folds the merged entry's
+group into the same accumulate. The merger run measures 8 cycles for all
+three forms of it (13 before).
 
 A boundary group whose closing row has three or four runs in segment 7 of
 its bank meets 8 cycles because the pixel check reports the boundary entry
@@ -709,13 +742,13 @@ its closing read, not counting the 3 cycles that the scan is held.
 
 The bench run ``tables,beyond,early`` prints both figures for its cases
 too, and bounds the figure from the closing read in every case within the
-table bound. Six of them miss it, all with a single pixel on bank column
-127 behind two or three other runs of segment 7 in its own row, beside a
-larger cluster of the same bank, at 9 and 10 cycles. That row end closes
-the pixel together with the other records of the bank, which leave the
-scanner one per cycle. Beyond the table bound an entry at column 126 of
+table bound. With a single pixel on bank column 127 behind two or three
+other runs of segment 7 in its own row, the row end closes the pixel
+together with the other records of the bank, which leave the scanner one
+per cycle. The boundary entry is reported first, so the case gives 7 or 8
+cycles (9 and 10 before). Beyond the table bound an entry at column 126 of
 row 30 joined at column 127 in row 31, with four runs in segment 5 of row
-31, gives 10 cycles.
+31, gives 10 cycles, which the run prints without a bound.
 
 SRAM read
 ---------
@@ -768,17 +801,12 @@ last six are open.
 - **Latency.** A few forms exceed 8 cycles from the closing read, each
   measured by a bench case. Within the table bound:
 
-  - a group whose row-31 entry merged an entry with a boundary record,
-    which waits for the end of the scan, 13 cycles (run
-    ``boundaries,merger``, three forms, failing and kept), and the forms of
-    review 10 with merged row-31 roots (merge chains, roots that name
-    several record holders, merged roots behind runs of segment 7), 9 to
-    12 cycles in the same run
-  - a lone pixel at bank column 127 behind two or three runs of segment 7
-    in its own row, beside a larger cluster of the same bank: 9 and 10
-    cycles in six cases of the run ``tables,beyond,early`` (failing and
-    kept). The records of that row end leave the scanner one per cycle,
-    and the pixel's group waits for its far side.
+  - a row-31 root that merges four entries whose records name four
+    groups, 9 cycles (run ``boundaries,merger``, failing and kept). The
+    accumulate reads two groups, so the other two are united with the
+    first one per cycle ahead of it; with three groups the case meets 8.
+    The root closes in segment 6 and reaches the merger with the row ends
+    of row 31 in the bench run, so the two union cycles are not hidden.
 
   Beyond the table bound the early run prints its figures without a
   bound, with the held cycles taken off. A pixel at column 126 joined at
@@ -787,7 +815,12 @@ last six are open.
   The row-31 records that leave one per cycle behind the first of their
   word are not bound, because the output is not free for them.
 
-  The forms listed here before the merger change now meet the bound: a
+  The forms listed here before now meet the bound: a group whose row-31
+  entry merged an entry with a boundary record, 8 cycles in all three
+  forms (13 before), the other merged row-31 roots of review 10 within 8
+  (9 to 12 before; merged roots beside lone pixels of segment 7 and two
+  merges in one bank's row 31 now 7), a lone pixel at bank column 127 behind two or three
+  runs of segment 7 in its own row within 8 (9 and 10 before), a
   boundary group behind four or three runs of segment 7 in its closing row
   leaves within 7 cycles (run ``latency,interior``), five or six more
   boundary pairs in the row of an active boundary within 7, without a held
@@ -795,14 +828,9 @@ last six are open.
   segment 7 in another bank within 6, and four runs in each of seven
   segments within 7.
 - **Rate with many unions.** The merger unites one pair of groups per
-  cycle, so a row end takes 3 cycles plus one per union. In the bench run
-  ``boundary_rate`` pairs on all seven boundaries every other row give 262
-  cycles per trigger, pairs on alternate boundaries every row 263, lines
-  on all boundaries 262, and lines that a bar unites every four rows 265,
-  against 264, with the scan never held. In the last form every other
-  trigger has its bar in row 31, where the six unions and the end of the
-  scan put its trailer about 7 cycles later than that of a trigger with the
-  bar in row 30, and the measured span holds one such step. A row end with
+  cycle, so a row end takes 3 cycles plus one per union. The bench run
+  ``boundary_rate`` meets 264 cycles per trigger in all four forms (262,
+  263, 262 and 263), and the scan is never held. A row end with
   more than about 11 unions holds the scan. A form that reaches it within
   the three conditions unites 27 groups at one row end, with single edge
   pixels of four rows joined by a full-width run, which we estimate at about
@@ -1128,7 +1156,10 @@ seed of a record depends only on its pixels, never on the order in which
 runs, entries and partials were joined. The seed is taken over exactly the
 pixels of the record. A folded run is part of the record that took it, and
 when a cluster leaves as two records (see Beyond the bound), each record has
-the seed of its own pixels.
+the seed of its own pixels. Because the order is total, the merger compares
+the seeds of the eight heads pairwise ahead of choosing which heads to sum,
+and then only selects the seed of the chosen head that precedes all other
+chosen heads.
 
 Seed fields
 -----------

@@ -46,7 +46,7 @@ module hmm_edge_merger
   // end while the finished ones are still being sent.
   localparam int GROUPS = COLUMNS * DEPTH + COLUMNS;
   localparam int GROUP_WIDTH = $clog2(GROUPS);
-  localparam int PARTIAL_WIDTH = 54 + INDEX_WIDTH;
+  localparam int PARTIAL_WIDTH = 54 + INDEX_WIDTH + ENTRIES;
   localparam int ROW_END_WIDTH = 16 + 2 * INDEX_WIDTH + ENTRIES * (INDEX_WIDTH + 1);
   localparam int ITEM_WIDTH = (PARTIAL_WIDTH > ROW_END_WIDTH) ? PARTIAL_WIDTH : ROW_END_WIDTH;
   localparam int BODY_WIDTH = 44;
@@ -179,6 +179,7 @@ module hmm_edge_merger
   logic [COLUMNS-1:0]                              head_direct;
   logic [COLUMNS-1:0]                              head_west_side;
   logic [COLUMNS-1:0]                              head_east_side;
+  logic [COLUMNS-1:0][ENTRIES-1:0]                 head_carried;
   logic [COLUMNS-1:0]                              west_on;
   logic [COLUMNS-1:0][INDEX_WIDTH-1:0]             west_entry;
   logic [COLUMNS-1:0]                              east_on;
@@ -197,6 +198,7 @@ module hmm_edge_merger
       head_direct[c] = head[c][51 + INDEX_WIDTH];
       head_west_side[c] = (c > 0) && head[c][52 + INDEX_WIDTH];
       head_east_side[c] = (c < COLUMNS - 1) && head[c][53 + INDEX_WIDTH];
+      head_carried[c] = head[c][54 + INDEX_WIDTH +: ENTRIES];
       // The module edges join nothing.
       west_on[c] = (c > 0) && head[c][7];
       west_entry[c] = head[c][8 +: INDEX_WIDTH];
@@ -285,6 +287,19 @@ module hmm_edge_merger
   logic [GROUPS-1:0] alive;
   logic [GROUPS-1:0] fresh;
   logic [GROUPS-1:0] candidate;
+  // A group that an accumulate marks to finish is held for a cycle in a mark of its own, which
+  // keeps the accumulate's decision off the 40 marks. Every read sees the mark at once.
+  logic                   mark_linked;
+  logic [GROUP_WIDTH-1:0] mark_linked_group;
+  logic                   mark_second;
+  logic [GROUP_WIDTH-1:0] mark_second_group;
+  logic [GROUPS-1:0]      marked;
+  logic [GROUPS-1:0]      marked_raw;
+  logic                   pend_unite;      // a union of the last cycle, applied to the marks now
+  logic [GROUP_WIDTH-1:0] pend_keep;
+  logic [GROUP_WIDTH-1:0] pend_drop;
+  logic                   pend_fold;       // a group folded in the last cycle
+  logic [GROUP_WIDTH-1:0] pend_fold_group;
   logic [GROUPS-1:0] finishing;
 
   // The sum is written one cycle later from registers, which keeps the write bus of all
@@ -390,7 +405,7 @@ module hmm_edge_merger
     // A possible send with the accumulate keeps its queue place, whether or not the row end
     // decides the group in this cycle. It never stalls, because it is only made with room.
     group_request = op == OP_EMIT || op == OP_PASS || op == OP_TRAILER
-                    || (op == OP_ACCUMULATE && (op_emit || (candidate & op_select) != '0));
+                    || (op == OP_ACCUMULATE && (op_emit || (marked & op_select) != '0));
     group_push = (op == OP_EMIT || op == OP_PASS || op == OP_TRAILER || fuse) && queue_room != '0;
     op_stall = (op == OP_EMIT || op == OP_PASS || op == OP_TRAILER) && queue_room == '0;
     if (op == OP_TRAILER) begin
@@ -423,6 +438,8 @@ module hmm_edge_merger
   logic [COLUMNS-1:0] first_candidates;
   logic [COLUMNS-1:0] waiting;
   logic [COLUMNS-1:0] linked_pick;
+  logic [COLUMNS-1:0] placing_heads;
+  logic [COLUMNS-1:0] carried_heads;
   group_t             first_group;
   logic [42:0]        first_cluster;
   logic [42:0]        second_cluster;
@@ -456,7 +473,20 @@ module hmm_edge_merger
     // A linked partial goes to the group engine whenever it is free. Interior records take
     // the lowest and the highest eligible scanner, those that wait behind a full buffer
     // first.
-    linked_pick = linked_head & ~(linked_head - COLUMNS'(1));
+    // A head that places a new edge is taken only as the pick, so it goes first and the other
+    // heads of its group are gathered with it.
+    // A head that names merged entries goes next, since only the pick folds a second group.
+    placing_heads = linked_head & ((head_west_side | head_east_side));
+    for (int c = 0; c < COLUMNS; c++) begin
+      carried_heads[c] = linked_head[c] && head_carried[c] != '0;
+    end
+    if (placing_heads != '0) begin
+      linked_pick = placing_heads & ~(placing_heads - COLUMNS'(1));
+    end else if (carried_heads != '0) begin
+      linked_pick = carried_heads & ~(carried_heads - COLUMNS'(1));
+    end else begin
+      linked_pick = linked_head & ~(linked_head - COLUMNS'(1));
+    end
     first_linked = engine_free && linked_head != '0;
     first_candidates = interior_ok;
     if ((interior_ok & waiting) != '0) begin
@@ -518,7 +548,27 @@ module hmm_edge_merger
   logic [COLUMNS-1:0]                  head_new_edge;
   logic [COLUMNS-1:0]                  head_found;
   logic [COLUMNS-1:0][GROUP_WIDTH-1:0] head_group;
+  logic [COLUMNS-1:0][RECORDS-1:0]     head_first;   // the first matching record
+  logic [COLUMNS-1:0][RECORDS-1:0]     head_differs; // a matching record of another group
+  logic [COLUMNS-1:0][RECORDS-1:0]     head_other_pick;
+  logic [COLUMNS-1:0][RECORDS-1:0]     head_third;
+  logic [COLUMNS-1:0][RECORDS-1:0][RECORDS-1:0] record_same;  // two records of a scanner name one group
+  logic [COLUMNS-1:0]                  head_split;   // records of two groups, to be united first
+  logic [COLUMNS-1:0][GROUP_WIDTH-1:0] head_other;
+  logic [COLUMNS-1:0]                  head_multi;   // records of three or more groups
+  logic                                fold;         // a second group is folded into the accumulate
+  logic [GROUP_WIDTH-1:0]              fold_group;
+  logic [COLUMNS-1:0]                  head_pair;    // the head's records name the group and the fold
+  logic [COLUMNS-1:0][COLUMNS-1:0]     same_gg;      // two heads' groups are equal
+  logic [COLUMNS-1:0][COLUMNS-1:0]     same_go;      // a head's group is another head's second group
+  logic [COLUMNS-1:0][COLUMNS-1:0]     same_oo;
+  logic [COLUMNS-1:0]                  group_is_linked;
+  logic [COLUMNS-1:0]                  group_is_fold;
+  logic [COLUMNS-1:0]                  other_is_linked;
+  logic [COLUMNS-1:0]                  other_is_fold;
   logic [COLUMNS-1:0]                  gather;
+  logic [COLUMNS-1:0]                  names_other;  // a record beside the head's names the group
+  logic [COLUMNS-1:0]                  names_head;   // a record under the head names the group
   logic [COLUMNS-1:0][RECORDS-1:0]     linked_match;
   logic                                linked_found;
   logic [GROUP_WIDTH-1:0]              linked_group;
@@ -530,12 +580,62 @@ module hmm_edge_merger
 
   always_comb begin
     for (int c = 0; c < COLUMNS; c++) begin
+      for (int k = 0; k < RECORDS; k++) begin
+        for (int j = 0; j < RECORDS; j++) begin
+          record_same[c][k][j] = record_group[c][k] == record_group[c][j];
+        end
+      end
+    end
+    // A row-31 root also names its merged entries that hold a record.
+    for (int c = 0; c < COLUMNS; c++) begin
       head_found[c] = 1'b0;
       head_group[c] = '0;
+      head_split[c] = 1'b0;
+      head_other[c] = '0;
       for (int k = 0; k < RECORDS; k++) begin
-        head_match[c][k] = record_valid[c][k] && record_entry[c][k] == head_entry[c];
-        head_found[c] = head_found[c] || head_match[c][k];
-        head_group[c] = head_group[c] | (record_group[c][k] & {GROUP_WIDTH{head_match[c][k]}});
+        head_match[c][k] = record_valid[c][k]
+                           && (record_entry[c][k] == head_entry[c] || head_carried[c][record_entry[c][k]]);
+      end
+      // The first matching record gives the group. The records' own group comparisons need no
+      // match, so a second group under the head is found without comparing the selected group.
+      for (int k = 0; k < RECORDS; k++) begin
+        head_first[c][k] = head_match[c][k];
+        for (int j = 0; j < k; j++) begin
+          if (head_match[c][j]) begin
+            head_first[c][k] = 1'b0;
+          end
+        end
+        head_found[c] = head_found[c] | head_match[c][k];
+        head_group[c] = head_group[c] | (record_group[c][k] & {GROUP_WIDTH{head_first[c][k]}});
+      end
+      for (int k = 0; k < RECORDS; k++) begin
+        head_differs[c][k] = head_match[c][k];
+        for (int j = 0; j < RECORDS; j++) begin
+          if (head_first[c][j] && record_same[c][j][k]) begin
+            head_differs[c][k] = 1'b0;
+          end
+        end
+      end
+      for (int k = 0; k < RECORDS; k++) begin
+        head_other_pick[c][k] = head_differs[c][k];
+        for (int j = k + 1; j < RECORDS; j++) begin
+          if (head_differs[c][j]) begin
+            head_other_pick[c][k] = 1'b0;
+          end
+        end
+        head_split[c] = head_split[c] | head_differs[c][k];
+        head_other[c] = head_other[c] | (record_group[c][k] & {GROUP_WIDTH{head_other_pick[c][k]}});
+      end
+      // A third group is a record that differs from both.
+      head_multi[c] = 1'b0;
+      for (int k = 0; k < RECORDS; k++) begin
+        head_third[c][k] = head_differs[c][k];
+        for (int j = 0; j < RECORDS; j++) begin
+          if (head_other_pick[c][j] && record_same[c][j][k]) begin
+            head_third[c][k] = 1'b0;
+          end
+        end
+        head_multi[c] = head_multi[c] | head_third[c][k];
       end
     end
     linked_found = |(linked_pick & head_found);
@@ -543,46 +643,101 @@ module hmm_edge_merger
     for (int c = 0; c < COLUMNS; c++) begin
       linked_group = linked_group | (head_group[c] & {GROUP_WIDTH{linked_pick[c]}});
     end
+    // A pick whose records name two groups folds the second one into the accumulate, which reads
+    // it on the drop path.
     for (int c = 0; c < COLUMNS; c++) begin
       head_new_edge[c] = head_west_side[c] || head_east_side[c];
+    end
+    fold = 1'b0;
+    fold_group = '0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      if (linked_pick[c] && head_split[c] && !head_multi[c]) begin
+        fold = 1'b1;
+        fold_group = head_other[c];
+      end
+    end
+    // The heads' groups are compared pairwise, and the pick then selects the comparisons, so the
+    // gather does not wait for the picked group.
+    for (int c = 0; c < COLUMNS; c++) begin
+      for (int d = 0; d < COLUMNS; d++) begin
+        same_gg[c][d] = head_group[c] == head_group[d];
+        same_go[c][d] = head_group[c] == head_other[d];
+        same_oo[c][d] = head_other[c] == head_other[d];
+      end
+    end
+    for (int c = 0; c < COLUMNS; c++) begin
+      group_is_linked[c] = |(linked_pick & same_gg[c]);
+      group_is_fold[c] = fold && |(linked_pick & same_go[c]);
+      other_is_fold[c] = fold && |(linked_pick & same_oo[c]);
+      other_is_linked[c] = 1'b0;
+      for (int d = 0; d < COLUMNS; d++) begin
+        if (linked_pick[d] && same_go[d][c]) begin
+          other_is_linked[c] = 1'b1;
+        end
+      end
+    end
+    for (int c = 0; c < COLUMNS; c++) begin
+      head_pair[c] = head_split[c] && !head_multi[c]
+                     && ((group_is_linked[c] && other_is_fold[c]) || (group_is_fold[c] && other_is_linked[c]));
       gather[c] = linked_pick[c]
                   || (linked_found && linked_head[c] && !head_new_edge[c] && head_found[c]
-                      && head_group[c] == linked_group);
+                      && ((!head_split[c] && (group_is_linked[c] || group_is_fold[c])) || head_pair[c]));
       for (int k = 0; k < RECORDS; k++) begin
         linked_match[c][k] = gather[c] && head_match[c][k];
       end
     end
-    // No other entry holds the group, so it is complete unless a previous owner joins it.
+    // No other entry holds the group, so it is complete unless a previous owner joins it. The
+    // records under each head are judged apart from the others, so that the gather comes last.
     linked_last = 1'b1;
     for (int c = 0; c < COLUMNS; c++) begin
+      names_other[c] = 1'b0;
+      names_head[c] = 1'b0;
       for (int k = 0; k < RECORDS; k++) begin
-        if (record_valid[c][k] && !linked_match[c][k] && record_group[c][k] == linked_group) begin
-          linked_last = 1'b0;
+        if (record_valid[c][k]
+            && (record_group[c][k] == linked_group || (fold && record_group[c][k] == fold_group))) begin
+          if (head_match[c][k]) begin
+            names_head[c] = 1'b1;
+          end else begin
+            names_other[c] = 1'b1;
+          end
         end
       end
+      if (names_other[c] || (names_head[c] && !gather[c])) begin
+        linked_last = 1'b0;
+      end
     end
+    // An owner placed in row 31 can be joined from the far side until the end of the scan.
     linked_referenced = 1'b0;
     for (int c = 0; c < COLUMNS; c++) begin
-      if ((east_prev_valid[c] && east_prev_group[c] == linked_group)
-          || (west_prev_valid[c] && west_prev_group[c] == linked_group)) begin
+      if ((east_prev_valid[c] && east_placed[c]
+           && (east_prev_group[c] == linked_group || (fold && east_prev_group[c] == fold_group)))
+          || (west_prev_valid[c] && west_placed[c]
+              && (west_prev_group[c] == linked_group || (fold && west_prev_group[c] == fold_group)))) begin
         linked_referenced = 1'b1;
       end
     end
 
-    // New edge of the pick
+    // New edge of the pick. Records of two groups under the pick are united first.
     linked_placing = linked_found && |(linked_pick & head_new_edge);
     linked_conflict = 1'b0;
     linked_beyond = '0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      if (linked_pick[c] && head_multi[c]) begin
+        linked_conflict = 1'b1;
+        linked_beyond = head_other[c];
+      end
+    end
     for (int c = 1; c < COLUMNS; c++) begin
       if (linked_found && linked_pick[c] && head_west_side[c] && east_prev_valid[c-1]
-          && east_prev_group[c-1] != linked_group) begin
+          && east_prev_group[c-1] != linked_group && !(fold && east_prev_group[c-1] == fold_group)) begin
         linked_conflict = 1'b1;
         linked_beyond = east_prev_group[c-1];
       end
     end
     for (int c = 0; c < COLUMNS - 1; c++) begin
       if (linked_found && linked_pick[c] && head_east_side[c] && west_prev_valid[c+1]
-          && west_prev_group[c+1] != linked_group && !linked_conflict) begin
+          && west_prev_group[c+1] != linked_group && !(fold && west_prev_group[c+1] == fold_group)
+          && !linked_conflict) begin
         linked_conflict = 1'b1;
         linked_beyond = west_prev_group[c+1];
       end
@@ -627,8 +782,8 @@ module hmm_edge_merger
 
   always_comb begin
     for (int c = 0; c < COLUMNS; c++) begin
-      second_candidates[c] = linked_head[c] && head_found[c] && !head_new_edge[c] && !gather[c]
-                             && head_group[c] != linked_group;
+      second_candidates[c] = linked_head[c] && head_found[c] && !head_new_edge[c] && !gather[c] && !head_split[c]
+                             && !group_is_linked[c] && !group_is_fold[c];
     end
     second_pick = second_candidates & ~(second_candidates - COLUMNS'(1));
     second_take = linked_take && linked_found && !linked_placing && second_candidates != '0;
@@ -657,33 +812,42 @@ module hmm_edge_merger
     end
     second_referenced = 1'b0;
     for (int c = 0; c < COLUMNS; c++) begin
-      if ((east_prev_valid[c] && east_prev_group[c] == second_group)
-          || (west_prev_valid[c] && west_prev_group[c] == second_group)) begin
+      if ((east_prev_valid[c] && east_placed[c] && east_prev_group[c] == second_group)
+          || (west_prev_valid[c] && west_placed[c] && west_prev_group[c] == second_group)) begin
         second_referenced = 1'b1;
       end
     end
 
-    // Owners closing now count as closed for both paths. A bank whose row end is at its head
-    // without an owner of that column has closed the side as well.
-    taken_now = (gather & {COLUMNS{linked_take}}) | (second_pick & {COLUMNS{second_take}});
+    // Owners closing now count as closed for both paths, also when a row-31 root names the owner
+    // among its merged entries. A bank whose row end is at its head without an owner of that
+    // column has closed the side as well.
+    // Only a take reads these, so the take itself is not waited for.
+    taken_now = gather | (second_pick & {COLUMNS{linked_found && !linked_placing}});
     for (int c = 0; c < COLUMNS; c++) begin
       east_gone_now[c] = (east_prev_valid[c]
-                          && (east_gone[c] || (taken_now[c] && head_entry[c] == east_prev_entry[c])))
+                          && (east_gone[c]
+                              || (taken_now[c] && (head_entry[c] == east_prev_entry[c]
+                                                   || head_carried[c][east_prev_entry[c]]))))
                          || (head_valid[c] && head_kind[c] == KIND_ROW_END && !east_on[c]);
       west_gone_now[c] = (west_prev_valid[c]
-                          && (west_gone[c] || (taken_now[c] && head_entry[c] == west_prev_entry[c])))
+                          && (west_gone[c]
+                              || (taken_now[c] && (head_entry[c] == west_prev_entry[c]
+                                                   || head_carried[c][west_prev_entry[c]]))))
                          || (head_valid[c] && head_kind[c] == KIND_ROW_END && !west_on[c]);
     end
-    linked_reach = reachable(linked_group, east_gone_now, west_gone_now);
+    linked_reach = reachable(linked_group, east_gone_now, west_gone_now)
+                   || (fold && reachable(fold_group, east_gone_now, west_gone_now));
     second_reach = reachable(second_group, east_gone_now, west_gone_now);
 
-    // A group of row 31 keeps the rule of the end of the scan: any previous owner may join it.
+    // In row 31 a run beside a row-30 owner joins that owner's entry, so a far side whose row-30
+    // owner has closed is settled as in every other row. An owner placed in row 31 has no such
+    // entry on its far side, and its group waits for the end of the scan.
     linked_row = '0;
     for (int c = 0; c < COLUMNS; c++) begin
       linked_row = linked_row | (head_row[c] & {ROW_WIDTH{linked_pick[c]}});
     end
-    linked_waits = linked_row == ROW_WIDTH'(31) ? linked_referenced : linked_reach;
-    second_waits = second_row == ROW_WIDTH'(31) ? second_referenced : second_reach;
+    linked_waits = linked_reach || (linked_row == ROW_WIDTH'(31) && linked_referenced);
+    second_waits = second_reach || (second_row == ROW_WIDTH'(31) && second_referenced);
   end
 
   // DIRECT PARTIALS
@@ -811,30 +975,51 @@ module hmm_edge_merger
     end
   end
 
-  // Sum of the gathered partials, a masked tree over the eight heads
-  group_t [COLUMNS-1:0] head_part;
-  group_t [3:0]         pair_sum;
-  group_t [1:0]         quad_sum;
+  // Sum of the gathered partials over the eight heads. The heads lie in column order, so the west
+  // end is that of the lowest collected head and the east end that of the highest. Counts and
+  // charges are summed at once and saturated once, which gives the pairwise saturating sums,
+  // since no term is negative.
+  logic [COLUMNS-1:0][4:0] part_north;
+  logic [COLUMNS-1:0][4:0] part_south;
+  logic [3:0][4:0]         pair_north;
+  logic [3:0][4:0]         pair_south;
+  logic [1:0][4:0]         quad_north;
+  logic [1:0][4:0]         quad_south;
+  logic [9:0]              count_total;
+  logic [14:0]             charge_total;
 
   always_comb begin
+    count_total = '0;
+    charge_total = '0;
     for (int c = 0; c < COLUMNS; c++) begin
-      head_part[c] = EMPTY_GROUP;
-      if (collect[c]) begin
-        head_part[c].north = head_cluster[c][42:38];
-        head_part[c].south = head_cluster[c][37:33];
-        head_part[c].west = {3'(c), head_cluster[c][32:26]};
-        head_part[c].east = {3'(c), head_cluster[c][25:19]};
-        head_part[c].count = head_cluster[c][18:12];
-        head_part[c].charge = head_cluster[c][11:0];
-      end
+      part_north[c] = collect[c] ? head_cluster[c][42:38] : 5'd31;
+      part_south[c] = collect[c] ? head_cluster[c][37:33] : 5'd0;
+      count_total = count_total + (collect[c] ? 10'(head_cluster[c][18:12]) : 10'd0);
+      charge_total = charge_total + (collect[c] ? 15'(head_cluster[c][11:0]) : 15'd0);
     end
     for (int i = 0; i < 4; i++) begin
-      pair_sum[i] = combine(head_part[2*i], head_part[2*i+1]);
+      pair_north[i] = (part_north[2*i] < part_north[2*i+1]) ? part_north[2*i] : part_north[2*i+1];
+      pair_south[i] = (part_south[2*i] > part_south[2*i+1]) ? part_south[2*i] : part_south[2*i+1];
     end
     for (int i = 0; i < 2; i++) begin
-      quad_sum[i] = combine(pair_sum[2*i], pair_sum[2*i+1]);
+      quad_north[i] = (pair_north[2*i] < pair_north[2*i+1]) ? pair_north[2*i] : pair_north[2*i+1];
+      quad_south[i] = (pair_south[2*i] > pair_south[2*i+1]) ? pair_south[2*i] : pair_south[2*i+1];
     end
-    first_group = combine(quad_sum[0], quad_sum[1]);
+    first_group = EMPTY_GROUP;
+    first_group.north = (quad_north[0] < quad_north[1]) ? quad_north[0] : quad_north[1];
+    first_group.south = (quad_south[0] > quad_south[1]) ? quad_south[0] : quad_south[1];
+    for (int c = COLUMNS - 1; c >= 0; c--) begin
+      if (collect[c]) begin
+        first_group.west = {3'(c), head_cluster[c][32:26]};
+      end
+    end
+    for (int c = 0; c < COLUMNS; c++) begin
+      if (collect[c]) begin
+        first_group.east = {3'(c), head_cluster[c][25:19]};
+      end
+    end
+    first_group.count = (count_total > 10'd127) ? 7'd127 : count_total[6:0];
+    first_group.charge = (charge_total > 15'd4095) ? 12'd4095 : charge_total[11:0];
   end
 
   // ROW END: RECORD MAP
@@ -1060,6 +1245,32 @@ module hmm_edge_merger
   logic [GROUP_WIDTH-1:0]  free_index;
   logic                    free_found;
   logic [GROUPS-1:0]       alive_base;
+  logic [GROUPS-1:0]       reach_mask;     // groups that an owner of the current row can still join
+  logic [GROUPS-1:0]       reach_finish;   // groups marked to finish that nothing can reach any more
+  logic [COLUMNS-1:0]      east_closed;
+  logic [COLUMNS-1:0]      west_closed;
+
+  // A group marked to finish waits only for the far sides of its previous-row owners, so it
+  // leaves as soon as they have closed, ahead of the row end. An owner placed in row 31 keeps
+  // its group until the end of the scan.
+  always_comb begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      east_closed[c] = (east_prev_valid[c] && east_gone[c])
+                       || (head_valid[c] && head_kind[c] == KIND_ROW_END && !east_on[c]);
+      west_closed[c] = (west_prev_valid[c] && west_gone[c])
+                       || (head_valid[c] && head_kind[c] == KIND_ROW_END && !west_on[c]);
+    end
+    reach_mask = '0;
+    for (int b = 0; b < BOUNDARIES; b++) begin
+      if (east_prev_valid[b] && (east_placed[b] || !west_closed[b+1])) begin
+        reach_mask = reach_mask | decode(east_prev_group[b]);
+      end
+      if (west_prev_valid[b+1] && (west_placed[b+1] || !east_closed[b])) begin
+        reach_mask = reach_mask | decode(west_prev_group[b+1]);
+      end
+    end
+    reach_finish = (engine_free && !all_row_end && linked_head == '0) ? (marked & ~reach_mask) : '0;
+  end
 
   assign any_finishing = |finishing;
   assign scan_decided = released == 6'd32 || (release_pending && pending_row == 6'd32);
@@ -1075,11 +1286,24 @@ module hmm_edge_merger
   // A group that finishes in the cycle of its last accumulate is sent with the sum, which
   // saves the separate read. Without room in the queue it is sent later as usual.
   assign fuse = op == OP_ACCUMULATE && queue_room != '0
-                && (op_emit || (decide && (candidate & op_select) != '0));
+                && (op_emit || (decide && (marked & op_select) != '0));
   // The group being accumulated is sent with its sum whenever a decision falls in this cycle.
-  assign finish_now = (op == OP_ACCUMULATE && queue_room != '0) ? (candidate & ~op_select) : candidate;
+  always_comb begin
+    marked_raw = candidate | (mark_linked ? decode(mark_linked_group) : '0)
+                 | (mark_second ? decode(mark_second_group) : '0);
+    marked = marked_raw;
+    if (pend_fold) begin
+      marked[pend_fold_group] = 1'b0;
+    end
+    if (pend_unite) begin
+      marked[pend_keep] = marked_raw[pend_keep] && marked_raw[pend_drop];
+      marked[pend_drop] = 1'b0;
+    end
+  end
+  assign finish_now = (op == OP_ACCUMULATE && queue_room != '0) ? (marked & ~op_select) : marked;
   assign late_finish = ((op == OP_ACCUMULATE && op_emit && !fuse) ? op_select : '0)
-                       | ((op_second && op_second_emit && !second_fuse) ? op_second_select : '0);
+                       | ((op_second && op_second_emit && !second_fuse) ? op_second_select : '0)
+                       | reach_finish;
   assign candidate_pick = first_one(finish_now);
   assign finishing_pick = first_one(finishing);
   assign emit_pool = decide ? finish_now : finishing;
@@ -1137,6 +1361,15 @@ module hmm_edge_merger
       alive <= '0;
       fresh <= '0;
       candidate <= '0;
+      mark_linked <= 1'b0;
+      mark_linked_group <= '0;
+      mark_second <= 1'b0;
+      mark_second_group <= '0;
+      pend_unite <= 1'b0;
+      pend_keep <= '0;
+      pend_drop <= '0;
+      pend_fold <= 1'b0;
+      pend_fold_group <= '0;
       finishing <= '0;
       record_valid <= '0;
       record_entry <= '0;
@@ -1162,6 +1395,12 @@ module hmm_edge_merger
       op_second_emit <= 1'b0;
       op_second_select <= '0;
     end else begin
+      // The marks of the last cycle join the others; every later write of this block overrides.
+      candidate <= marked;
+      mark_linked <= 1'b0;
+      mark_second <= 1'b0;
+      pend_unite <= 1'b0;
+      pend_fold <= 1'b0;
       // Results of the operation in flight
       if (op == OP_ACCUMULATE) begin
         fresh <= fresh & ~op_select & ~(op_second ? op_second_select : '0);
@@ -1237,8 +1476,9 @@ module hmm_edge_merger
         op_select <= decode(unite_keep);
         op_drop <= decode(unite_drop);
         alive[unite_drop] <= 1'b0;
-        candidate[unite_keep] <= candidate[unite_keep] && candidate[unite_drop];
-        candidate[unite_drop] <= 1'b0;
+        pend_unite <= 1'b1;
+        pend_keep <= unite_keep;
+        pend_drop <= unite_drop;
         for (int c = 0; c < COLUMNS; c++) begin
           for (int k = 0; k < RECORDS; k++) begin
             if (record_group[c][k] == unite_drop) begin
@@ -1333,6 +1573,26 @@ module hmm_edge_merger
         if (linked_found) begin
           op <= OP_ACCUMULATE;
           op_select <= decode(linked_group);
+          // The folded group is read on the drop path, and its names move to the kept group now.
+          if (fold) begin
+            op_drop <= decode(fold_group);
+            alive[fold_group] <= 1'b0;
+            pend_fold <= 1'b1;
+            pend_fold_group <= fold_group;
+            for (int c = 0; c < COLUMNS; c++) begin
+              for (int k = 0; k < RECORDS; k++) begin
+                if (record_group[c][k] == fold_group) begin
+                  record_group[c][k] <= linked_group;
+                end
+              end
+              if (east_prev_group[c] == fold_group) begin
+                east_prev_group[c] <= linked_group;
+              end
+              if (west_prev_group[c] == fold_group) begin
+                west_prev_group[c] <= linked_group;
+              end
+            end
+          end
           for (int c = 0; c < COLUMNS; c++) begin
             for (int k = 0; k < RECORDS; k++) begin
               if (linked_match[c][k]) begin
@@ -1343,7 +1603,8 @@ module hmm_edge_merger
           // A group that no owner of this row can reach finishes at once. Once the last row
           // end is decided nothing can reach it, even before the released row moves on.
           if (linked_last && (linked_waits || linked_placing) && !scan_decided) begin
-            candidate[linked_group] <= 1'b1;
+            mark_linked <= 1'b1;
+            mark_linked_group <= linked_group;
           end
           if (linked_last && !((linked_waits || linked_placing) && !scan_decided)) begin
             op_emit <= 1'b1;
@@ -1378,7 +1639,8 @@ module hmm_edge_merger
           end
         end
         if (second_last && second_waits && !scan_decided) begin
-          candidate[second_group] <= 1'b1;
+          mark_second <= 1'b1;
+          mark_second_group <= second_group;
         end
         if (second_last && !(second_waits && !scan_decided)) begin
           op_second_emit <= 1'b1;
@@ -1429,6 +1691,13 @@ module hmm_edge_merger
         end
         alive[free_index] <= 1'b1;
         fresh[free_index] <= 1'b1;
+      end
+
+      // Groups marked to finish that nothing can reach any more leave ahead of the row end.
+      for (int g = 0; g < GROUPS; g++) begin
+        if (reach_finish[g]) begin
+          candidate[g] <= 1'b0;
+        end
       end
 
       // Next trigger

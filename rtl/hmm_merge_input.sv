@@ -27,7 +27,8 @@ module hmm_merge_input
 
   // REPACKING
   // Only the fields that the merger uses are kept. Partial: kind, closing row, entry, linked
-  // flag, cluster, row-31 direct and edge flags. Row end: kind, row, west owner, east owner,
+  // flag, cluster, row-31 direct and edge flags, and the merged entries that hold a boundary
+  // record. Row end: kind, row, west owner, east owner,
   // overflow runs, destination map.
   logic [ITEM_WIDTH-1:0] item;
 
@@ -40,6 +41,7 @@ module hmm_merge_input
       item[7 + INDEX_WIDTH] = report_data[11];
       item[8 + INDEX_WIDTH +: 43] = report_data[54:12];
       item[51 + INDEX_WIDTH +: 3] = report_data[73:71];
+      item[54 + INDEX_WIDTH +: ENTRIES] = report_data[74 +: ENTRIES];
     end else begin
       item[6:2] = report_data[6:2];
       item[7] = report_data[24];

@@ -287,6 +287,7 @@ module hmm_row_scanner
   logic                   partial_west;
   logic                   partial_east;
   logic [ENTRIES-1:0]     partial_members;
+  logic [ENTRIES-1:0]     partial_carried;
   logic                   marker_ready;
   logic                   marker_end;
   logic [ROW_WIDTH-1:0]   marker_row;
@@ -331,6 +332,7 @@ module hmm_row_scanner
     .partial_west (partial_west),
     .partial_east (partial_east),
     .partial_members(partial_members),
+    .partial_carried(partial_carried),
     .marker_ready (marker_ready),
     .marker_end   (marker_end),
     .marker_row   (marker_row),
@@ -399,6 +401,7 @@ module hmm_row_scanner
       next_report[71] = partial_direct;
       next_report[72] = partial_west;
       next_report[73] = partial_east;
+      next_report[74 +: ENTRIES] = partial_carried;
     end else if (!marker_end) begin
       next_report[1:0] = KIND_ROW_END;
       next_report[6:2] = marker_row;

@@ -48,6 +48,7 @@ module hmm_scan_table
   output logic                         partial_west,     // owns bank column 0 first in row 31
   output logic                         partial_east,     // owns bank column 127 first in row 31
   output logic [ENTRIES-1:0]           partial_members,  // entries summed into the report
+  output logic [ENTRIES-1:0]           partial_carried,  // merged entries that hold a boundary record
   output logic                         marker_ready,
   output logic                         marker_end,
   output logic [ROW_WIDTH-1:0]         marker_row,
@@ -170,33 +171,40 @@ module hmm_scan_table
 
   // ROW 31 CLOSES
   // No row follows row 31, so an entry with a run in it closes like an entry of the previous
-  // row, or at once when it started in row 31. The merger must be able to place a boundary
-  // partial before the row end: the entry was open at the row start and merged no entry that
-  // holds a boundary record. A bank edge that it owns first in row 31 is flagged, and the
-  // merger unites it with the group beyond. A direct cluster, whose entries all had no boundary
-  // record at the row start, is placed by its own edge flags and leaves ahead of the row end
-  // too. Either kind closes at the row end if it merged. Other boundary entries wait for the
-  // end of the scan.
+  // row, or at once when it started in row 31. Every entry is reported ahead of the row end. A
+  // bank edge that an entry owns first in row 31 is flagged, and the merger unites it with the
+  // group beyond. A direct cluster, whose entries all had no boundary record at the row start,
+  // is placed by its own edge flags. An entry that merged closes like any other once no run can
+  // reach it or its merged entries, and names the merged entries that hold a boundary record, so
+  // that the merger finds their records.
   logic [ENTRIES-1:0] members;
   logic [ENTRIES-1:0] member_record;   // merged an entry that holds a boundary record
   logic [ENTRIES-1:0] carried;
   logic [ENTRIES-1:0] direct;
-  logic [ENTRIES-1:0] ahead;
   logic [ENTRIES-1:0] linked;
   logic [ENTRIES-1:0] west_owner;
   logic [ENTRIES-1:0] east_owner;
   logic [ENTRIES-1:0] last_passed;
   logic [ENTRIES-1:0] last_close;
+  logic [ENTRIES-1:0] members_passed;  // no merged entry can take a later run
+  logic [ENTRIES-1:0][ENTRIES-1:0] member_carried;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       members[e] = 1'b0;
       member_record[e] = 1'b0;
+      members_passed[e] = 1'b1;
       for (int f = 0; f < ENTRIES; f++) begin
+        member_carried[e][f] = 1'b0;
         if (f != e && valid[f] && merged[f] && root[f] == INDEX_WIDTH'(e)) begin
           members[e] = 1'b1;
           if (linked_start[f]) begin
             member_record[e] = 1'b1;
+            member_carried[e][f] = 1'b1;
+          end
+          // A merged entry's previous-row hull can still take a run, which joins the root.
+          if (reach[f] && !({1'b0, high[f][6:4]} < position)) begin
+            members_passed[e] = 1'b0;
           end
         end
       end
@@ -205,10 +213,7 @@ module hmm_scan_table
       direct[e] = linked[e] && !carried[e];
       west_owner[e] = (COLUMN > 0) && west_valid && (root[west_entry] == INDEX_WIDTH'(e));
       east_owner[e] = (COLUMN < COLUMNS - 1) && east_valid && (root[east_entry] == INDEX_WIDTH'(e));
-      // Members without a boundary record add only sums, so the merger still places the entry
-      // through its own record or its edge flags.
-      ahead[e] = !linked[e] || !member_record[e];
-      last_passed[e] = in_last_row && root_entry[e] && joined[e] && !members[e]
+      last_passed[e] = in_last_row && root_entry[e] && joined[e] && members_passed[e]
                        && (!start_open[e] || ({1'b0, high[e][6:4]} < position));
       last_close[e] = last_passed[e] && !touched[e];
     end
@@ -386,8 +391,11 @@ module hmm_scan_table
       closed_ready[e] = closed[e] && !early[e] && (epoch[e] == sent_epoch);
       complete_ready[e] = complete[e] && (load_epoch == sent_epoch);
     end
+    // Boundary entries go first, because their groups take a step more in the merger.
     waiting = |closed_ready;
-    if (waiting) begin
+    if ((closed_ready & linked) != '0) begin
+      report_pick = closed_ready & linked & (~(closed_ready & linked) + ENTRIES'(1));
+    end else if (waiting) begin
       report_pick = closed_ready & (~closed_ready + ENTRIES'(1));
     end else begin
       report_pick = complete_ready & (~complete_ready + ENTRIES'(1));
@@ -404,6 +412,26 @@ module hmm_scan_table
     end
     marker_ready = (marker_valid && !waiting) || marker_bypass;
   end
+
+  // RECORD-HOLDING MEMBERS OF ROW 31
+  // The row end clears the start flags before a root that closes there is reported, so the
+  // members that hold a boundary record are kept per root from its close on.
+  logic [ENTRIES-1:0][ENTRIES-1:0] carried_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carried_q <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (last_close[e] || (end_go && !closed[e])) begin
+          carried_q[e] <= (last_close[e] || last_row) ? member_carried[e] : '0;
+        end
+      end
+    end
+  end
+
+  assign partial_carried = (closed[partial_entry] && close_current[partial_entry])
+                           ? carried_q[partial_entry] : '0;
 
   // RELEASE OF MERGED ENTRIES
   // The merged entries of a reported root are released a cycle after the report, which keeps
@@ -526,9 +554,8 @@ module hmm_scan_table
         if (root_entry[e] && joined[e]) begin
           next_joined[e] = 1'b0;
           if (last_row) begin
-            // Entries that the merger cannot place yet follow the row end report.
             next_closed[e] = 1'b1;
-            next_epoch[e] = ahead[e] ? load_epoch : !load_epoch;
+            next_epoch[e] = load_epoch;
             next_reach[e] = 1'b0;
             next_start_open[e] = 1'b0;
             next_close_current[e] = 1'b1;
@@ -913,14 +940,14 @@ module hmm_scan_table
   end
 
   // Row end body: owners of columns 0 and 127, overflow runs, and where each entry open at the
-  // start of the row ended up. At row 31 an owner that closes ahead of the report is left out,
-  // because it owned the same column in row 30 and the merger joins through that owner, or
-  // because its direct partial has already placed it.
+  // start of the row ended up. At row 31 the owners are left out, because each was reported
+  // ahead and either owned the same column in row 30, where the merger joins through that
+  // owner, or placed the edge itself with its flags.
   logic west_reported;
   logic east_reported;
 
-  assign west_reported = west_valid && !(last_row && ahead[root[west_entry]]);
-  assign east_reported = east_valid && !(last_row && ahead[root[east_entry]]);
+  assign west_reported = west_valid && !last_row;
+  assign east_reported = east_valid && !last_row;
 
   hmm_clock_gate u_marker_gate (
     .clk        (clk),
