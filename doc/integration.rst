@@ -46,7 +46,7 @@ a view is missing or empty. The chip team can compare a delivery against it
 before the views are read. Each revision's manifest is copied below from the
 hand-off of its latest layout.
 
-Base revision, run 16 (layout from commit ``4df5b36``), not released:
+Base revision, run 18 (layout of commit ``45413cc``), not released:
 
 .. list-table::
    :header-rows: 1
@@ -56,43 +56,43 @@ Base revision, run 16 (layout from commit ``4df5b36``), not released:
      - size (bytes)
      - SHA-1
    * - ``hmm_top.gds``
-     - 279,249,334
-     - ``5012ed2a2d8ec37bd635752b2a1b103edcd34126``
+     - 291,785,952
+     - ``8a69e74b7b1fac224ee3a7436b85eefbea0b1a43``
    * - ``hmm_top.lef``
-     - 922,389
-     - ``016d5f9d2aea76401ca8ad554c8c86ed45035edf``
+     - 924,835
+     - ``69bec362de8a647da35a61259c2ee2a9df26247d``
    * - ``hmm_top.v``
-     - 31,457,476
-     - ``6a96708b328e437995b4f428e2ad735d6cb15aba``
+     - 33,040,252
+     - ``8bc79962135854ef480c029c954e6a66898b5124``
    * - ``hmm_top_fast.lib``
-     - 5,231,783
-     - ``b71e63ff525ba7d7c4fb7f2940d16edbc0346478``
+     - 5,225,970
+     - ``27202e6f883315fe4fed83e872c37d5a361de811``
    * - ``hmm_top_fast.spef``
-     - 362,359,788
-     - ``4eb63b8d320f7ea5d51c3bd5141bc78b7eac72d0``
+     - 376,653,980
+     - ``b5b9af796cc8cfb44e8d536950c4b7f036a97bc8``
    * - ``hmm_top_func.sdc``
-     - 681,004
-     - ``196be56922646fa764a7ccc7772a6b3a61e11a4c``
+     - 707,904
+     - ``59f82de9b024125d165687a53a24567d9de125cf``
    * - ``hmm_top_pins.txt``
      - 107,625
      - ``b7f448692bb73382cf39f200ffc3448400ff465f``
    * - ``hmm_top_shift.sdc``
-     - 681,021
-     - ``890b84c8be9551606c5e58391636904f75c14a69``
+     - 707,921
+     - ``d1b4b123fd840c21754c3745a6c6746d9c883880``
    * - ``hmm_top_slow.lib``
-     - 5,222,357
-     - ``e99905de7b5d5fd91430c941bbf11d7575170d17``
+     - 5,221,347
+     - ``ce7f84d8186bc9b0e2bd9767335c8f3ddf15c2f5``
    * - ``hmm_top_slow.spef``
-     - 362,225,227
-     - ``20db1a7d9cc003c44ab3d6584443b1cc8365c9a5``
+     - 376,504,138
+     - ``bd5fdaea193d1d4c40bd63fcd4b83b3a2f697370``
    * - ``hmm_top_typ.lib``
-     - 5,229,413
-     - ``581633f24aa8f5f49e0f6ea54333c2eeacb99659``
+     - 5,222,765
+     - ``3f1fcc17da9a7f07781306e51d44a79d7d15ae67``
    * - ``hmm_top_typ.spef``
-     - 362,199,307
-     - ``01064de506fc4e188716e620417f201dff4f1819``
+     - 376,506,050
+     - ``66770d89848d60e7f88439d4be97f2eaf55a18b4``
 
-Final revision, run 16 (layout from commit ``4df5b36``), not released:
+Final revision, run 18 (layout of commit ``45413cc``), not released:
 
 .. list-table::
    :header-rows: 1
@@ -102,41 +102,41 @@ Final revision, run 16 (layout from commit ``4df5b36``), not released:
      - size (bytes)
      - SHA-1
    * - ``hmm_top.gds``
-     - 325,554,926
-     - ``5223733978006b1e743d3373895161e2dd8e8ead``
+     - 348,078,246
+     - ``d227906e8959d84e68e8c52156536d15f3a9d383``
    * - ``hmm_top.lef``
-     - 926,675
-     - ``a609d228f9621b708e5e5630479af80facd6f570``
+     - 929,513
+     - ``856da93bd6dab5fcbcf12ab7ad1be940ea3874c5``
    * - ``hmm_top.v``
-     - 37,166,709
-     - ``0f9c1996046a57722f7715e36b92414d7d205058``
+     - 38,992,131
+     - ``c5fdb58d5ff5d88bd6945f2847e3e4536ec650e8``
    * - ``hmm_top_fast.lib``
-     - 5,268,112
-     - ``67db9b691d07e3716fb12455b7fc891e745dfa87``
+     - 5,262,868
+     - ``ff982910f0814f479ebf67da765db3fbaa3f21f4``
    * - ``hmm_top_fast.spef``
-     - 443,496,372
-     - ``cff1df64fa47b8a0ff005c94c50852cea8460700``
+     - 465,194,123
+     - ``fdd287390ee5dd60020323cce4d3468daa97d980``
    * - ``hmm_top_func.sdc``
-     - 681,502
-     - ``8e97d4aa64edad3040e280d43284070feba3e9de``
+     - 724,044
+     - ``fb02caacca4986600c957d26a8ba0c4da92a82ae``
    * - ``hmm_top_pins.txt``
      - 107,625
      - ``b7f448692bb73382cf39f200ffc3448400ff465f``
    * - ``hmm_top_shift.sdc``
-     - 681,519
-     - ``293a2838c7eec48429e25d93e92bae4df8183d4a``
+     - 724,061
+     - ``c1cce2d4bb03003e597d31a7e163f67cc7a6368c``
    * - ``hmm_top_slow.lib``
-     - 5,252,600
-     - ``a0cb45d44eadbb5519eecda78274d5b4d7da5f22``
+     - 5,248,073
+     - ``d38d9e4057356580f924433d231f3ce183f5f7e8``
    * - ``hmm_top_slow.spef``
-     - 443,338,297
-     - ``a944efb76745a8ee179a0d3aa78074e18496376d``
+     - 465,021,223
+     - ``835a65d9851fa24957157199b665b5b29f773906``
    * - ``hmm_top_typ.lib``
-     - 5,266,376
-     - ``72ad1ba441e230237fa1ef2fc1fa0467ac3945e3``
+     - 5,258,978
+     - ``bbf075c4a8a315901f16b7e3f497c3fa3827e7ef``
    * - ``hmm_top_typ.spef``
-     - 443,312,282
-     - ``b1fe4816f687c4e8a0901c2a983c95f9e35bd0eb``
+     - 465,024,538
+     - ``54ece6a3d8acd6a5e2c752a9572df6d41aa0728f``
 
 The manifests of the withdrawn names 1.1 and 1.2 were removed with them. Release 1.0 of the base
 was handed off from the layout of run 11.

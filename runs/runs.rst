@@ -224,3 +224,21 @@ adjusted capacity on Metal2 to Metal5. Area is the standard-cell area (fill excl
      - not recorded
      - 
      - not recorded
+   * - 18
+     - base, row-31 reports ahead of the row end, second form (``314a171``, same base as ``45413cc``), 179,501 cells
+     - ECO, GDS, full sign-off (``make signoff-revision``), own checks
+     - +0.109
+     - 0
+     - +0.079
+     - 7,487
+     - 0
+     - 3.82
+   * - 18
+     - final, the same with the selects ahead of the gather (``45413cc``), 211,097 cells
+     - ECO, GDS, full sign-off (``make signoff-revision``), own checks
+     - +0.065
+     - 0
+     - +0.101
+     - 20,420
+     - 0
+     - not recorded (sign-off running)

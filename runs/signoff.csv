@@ -1,19 +1,19 @@
 name,figure,value
 hmm,bench_cycles_per_trigger,262
 hmm,bench_record_latency_cycles,8
-hmm,cell_area_um2,3.63105e+06
+hmm,cell_area_um2,3.81571e+06
 hmm,core_area_um2,8.66053e+06
 hmm,die_area_um2,8.72969e+06
-hmm,excepted_endpoints,10384
+hmm,excepted_endpoints,11480
 hmm,exceptions,16
-hmm,hold_slack_ns,0.073435
+hmm,hold_slack_ns,0.069555
 hmm,max_delays_ns,8
 hmm,period_ns,8.316
-hmm,power_mw,133.762
-hmm,setup_slack_ns,0.063619
-hmm,synth_cells,171658
-hmm,timed_endpoints,116106
-hmm,wire_length_um,1.40641e+07
+hmm,power_mw,138.107
+hmm,setup_slack_ns,0.156884
+hmm,synth_cells,179485
+hmm,timed_endpoints,120002
+hmm,wire_length_um,1.44467e+07
 hmm_final,bench_cycles_per_trigger,263
 hmm_final,bench_record_latency_cycles,8
 hmm_final,cell_area_um2,4.10263e+06
