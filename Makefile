@@ -77,9 +77,11 @@ checks: xcheck xcheck-fails check-floorplan check-floorplan-fails
 # The whole flow to the ECO layout and its hand-off views, the sign-off run, then the own checks, first for the
 # base revision and then for the final one. The own checks all run, whichever of them fails. The sign-off's
 # cores are pinned per revision, because its own process holds over 20 GB and the deck, extraction and timing
-# jobs that each core starts come on top. The base peaked at 35.2 GB on 6 cores (run 16), which leaves 6 GB of
-# the machine's 48 GB free. The final revision peaked at 42.2 GB on 4 cores before its DRC (run 16), so it runs
-# on 3. Each run writes its figures to runs/signoff.csv, against which its record check compares them.
+# jobs that each core starts come on top. The base peaked at 35.2 GB (run 16) and 37.2 GB (run 18) on 6 cores,
+# which leaves more than 6 GB of the machine's 48 GB free. The final revision peaked at 42.2 GB on 4 cores before
+# its DRC (run 16), so it runs on 3, where it peaked at 39.8 GB through its DRC and LVS (run 18, stopped after
+# 8,290 s with the routing, IR and constraint checks still running). Each run writes its figures to
+# runs/signoff.csv, against which its record check compares them.
 ifeq ($(REVISION),final)
 SIGNOFF_JOBS ?= 3
 else

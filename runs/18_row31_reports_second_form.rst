@@ -218,4 +218,32 @@ Own checks of the base, each with its fault case::
     SCAN SHIFT FAIL: 1927 of 26994 bits wrong                               (two scan inputs swapped)
 
 Final revision, ``make signoff-revision REVISION=final SIGNOFF_JOBS=3`` on the layout above (commit
-``45413cc``): not finished when this section was written.
+``45413cc``), pinned to 3 cores with nothing else running for most of it (the dry run of the landing
+checks beside it in its first 17 minutes). It was stopped after 8,290 s, before the landing, with the
+routing, IR, macro, exception, clock and constraint checks still running, so it has no verdict::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       3 of 3 items passed, 1362 s
+    PASS  equiv        6 of 6 items passed, 2554 s
+    PASS  drc          3 of 3 items passed, 5190 s
+    PASS  lvs          10 of 10 items passed, 5199 s
+    OPEN  coverage     1 of 2 items passed, 5219 s
+    PASS  antenna      1 of 1 items passed, 5565 s
+    OPEN  bench        15 of 16 items passed, 5584 s
+    OPEN  mutants      0 of 1 items passed, 5822 s
+    PASS  slack        39 of 39 items passed, 7106 s
+    OPEN  gatesim      22 of 24 items passed, 7964 s
+    PASS  power        4 of 4 items passed, 8183 s
+
+Also passed: design, size, structure, crossings, rtl, placement, electrical, parasitics, corners and grid.
+The open items are the merger run's four-group case, as in the base. Worst paths of the finished slack
+check (``tclsh scripts/worst_paths.tcl``)::
+
+    func  slow  setup +0.043  u_merger.record_group[156] -> u_merger.op_operand[25]
+    func  fast  hold  +0.069  u_merger.u_groups.g_group[36].acc_q[20] -> g_group[35].acc_q[23]
+    func  slow  hold  +0.265  u_merger.u_groups.g_group[34].acc_q[4] -> g_group[37].acc_q[4]
+    shift slow  setup +0.381  rst_n -> gen_column[7].u_scanner.u_queue.count[1] (path group)
+
+Sign-off memory: the process tree peaked at 39.8 GB on 3 cores, through DRC and LVS, which leaves about
+8 GB of the machine's 48 GB free; run 16's final revision reached 42.2 GB on 4 cores before its DRC. The
+time of a whole run on 3 cores is not measured: it exceeds 8,290 s, against 6,185 s for the base on 6.

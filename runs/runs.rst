@@ -241,4 +241,4 @@ adjusted capacity on Metal2 to Metal5. Area is the standard-cell area (fill excl
      - +0.101
      - 20,420
      - 0
-     - not recorded (sign-off running)
+     - not recorded (sign-off stopped)

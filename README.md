@@ -17,8 +17,9 @@ Figures come from the runs named here. The records are under [runs/](runs/), wit
 [runs/runs.rst](runs/runs.rst) and the review findings in [doc/design_review.rst](doc/design_review.rst).
 The current figures of both revisions come from run 18: both layouts belong to commit `45413cc`, the head
 of the RTL and of the final revision's patch (the base's layout was made from `314a171`, whose base
-sources are the same byte for byte). Both were signed off by `make signoff-revision` at that commit.
-Neither revision is signed off: both sign-offs are SIGNOFF OPEN on one listed bench case.
+sources are the same byte for byte). The base was run through `make signoff-revision` at that commit; the
+final revision's run was stopped before its end (see below). Neither revision is signed off: the base's
+sign-off is SIGNOFF OPEN on one listed bench case, which the final revision shares.
 
 The merger settles every boundary of a row end in one step, accumulates two groups per cycle, unites two
 groups in one cycle, sends a group as soon as no owner of the next row can reach it, and takes every
@@ -38,9 +39,16 @@ fails on one case (see below), and coverage and mutants do not start while a run
 four-state reset, layout), and the floorplan check reports the listed utilization miss (54.14%). The run
 took 6,185 s on 6 cores and its process tree peaked at 37.2 GB.
 
-**Final revision `hmm_final`.** **Not signed off.** Its sign-off of run 18 (`make signoff-revision`
-on 3 cores) had not finished at this commit. The flow gives setup +0.065 ns and hold +0.101 ns after the
-ECO, detailed routing is clean, and the floorplan check measures 63.26% utilization (listed).
+**Final revision `hmm_final`.** **Not signed off: no complete sign-off run.** Its sign-off of run 18
+(`make signoff-revision` on 3 cores) was stopped after 8,290 s, before the landing, with the routing, IR,
+macro and constraint checks still running. By then it had passed lock, design, size, structure, the
+frozen check of outline, pins and pin order, equivalence, DRC (extra rules off), LVS, antenna,
+crossings, the RTL comparison, placement, electrical, parasitics, corners, grid, power and slack in both
+modes at all three corners (39 of 39: setup +0.043 ns at slow, record group to accumulate operand; hold
++0.069 ns at fast); bench, coverage, mutants and gate simulation were open on the same merger case as
+the base. Its process tree peaked at 39.8 GB, through DRC and LVS. The flow gives setup +0.065 ns and
+hold +0.101 ns after the ECO, detailed routing is clean, and the floorplan check measures 63.26%
+utilization (listed).
 
 Open items, listed in [signoff/pending](signoff/pending):
 
@@ -55,6 +63,8 @@ Open items, listed in [signoff/pending](signoff/pending):
 - Global routing leaves tracks over the router's adjusted capacity: 7,487 (base) and 20,420 (final) in
   run 18. Detailed routing ends with no violation.
 - Release runs (`make release`) were not run: the release bars fail on any open item.
+- The final revision has no complete sign-off run: at 3 cores it needs more than the 8,290 s that run 18
+  gave it, and its remaining checks (routing, IR, macros, constraints) were not reached.
 - A row end with more than about 11 unions would hold the scan (estimated, not simulated).
 
 The forms that missed in run 16 now meet their bounds: the end-of-scan group whose row-31 entry merged an
@@ -69,18 +79,18 @@ of it, and a group's finish mark waits a cycle in a register of its own (run 18 
 
 | target | limit | base `hmm` (run 18) | final `hmm_final` (run 18) |
 |---|---|---|---|
-| core clock, setup | 8.316 ns at slow, 5% OCV, 0.25 ns uncertainty | +0.157 ns (func, slow) | +0.065 ns (flow, after the ECO) |
-| hold | slow and fast, 0.05 ns uncertainty | +0.070 ns (fast) | +0.101 ns (flow, after the ECO) |
+| core clock, setup | 8.316 ns at slow, 5% OCV, 0.25 ns uncertainty | +0.157 ns (func, slow) | +0.043 ns (func, slow; stopped sign-off run) |
+| hold | slow and fast, 0.05 ns uncertainty | +0.070 ns (fast) | +0.069 ns (fast; stopped sign-off run) |
 | trigger rate | one trigger per 264 cycles within the rate conditions | 262 on the workload; boundary rate 263, 263, 262 and 263; worst row end 263 | the same |
 | record latency | 8 cycles from the closing row's read | 8 on the workload; one row-31 form at 9, not met | the same |
 | scanner loops | 1.25 ns margin, routed, slow | table +1.53 ns, accumulator +3.34 ns | table +1.53 ns, accumulator +3.04 ns |
-| frozen floorplan | final's pins, memories and straps as the base's | | sign-off and own frozen check not finished |
-| size | 1.5 x planned (195,000 and 211,500 cells) | 179,485 in synthesis (size check passes) | 211,097 in synthesis (synthesis report) |
+| frozen floorplan | final's pins, memories and straps as the base's | | frozen check passes (sign-off, stopped run); own check of memories and straps not reached |
+| size | 1.5 x planned (195,000 and 211,500 cells) | 179,485 in synthesis (size check passes) | 211,097 in synthesis (size check passes) |
 | outline | 2,802.72 x 3,114.72 um, keep-out 250 x 250 um | met | same outline, pins, memories, straps |
 | utilization | 48% at freeze, final near 52% | 54.14% (own target 40 to 52%, not met) | 63.26%, not met |
-| static IR drop | 3% per rail | 0.33% VDD, 0.24% VSS at 138.1 mW | sign-off not finished |
-| DRC, LVS, routing | no marker | pass (extra rules off), router 0 violations | router 0 violations; sign-off not finished |
-| bench | every run passes | 15 of 16 items; the merger run fails on one case (listed) | the same runs as the base in the quick build of the simulator |
+| static IR drop | 3% per rail | 0.33% VDD, 0.24% VSS at 138.1 mW | not reached (stopped run) |
+| DRC, LVS, routing | no marker | pass (extra rules off), router 0 violations | DRC and LVS pass (extra rules off), router 0 violations; routing check not reached |
+| bench | every run passes | 15 of 16 items; the merger run fails on one case (listed) | 15 of 16 items, the same merger case open (listed) |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | cannot start (listed); 98.6%, 97.1%, 26 of 30, 16 of 20 at release 1.0 | cannot start (listed); 27 of 30, 15 of 20 in run 13 |
 
 
