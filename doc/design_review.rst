@@ -759,9 +759,10 @@ the second form; one case still misses 8 cycles on the second form.
      - A row-31 root that joins three or four groups needs a union cycle
        per extra group, about 10 cycles.
      - medium
-     - Open for four groups: the accumulate reads two groups, so the others
-       are united one per cycle ahead of it.
-     - ``+test=merger`` (run [22,105] joining three and four entries): 10 and 11 cycles before the change, 8 and 9 on both forms (open for four).
+     - A third read path into the group store lets the union ahead of the
+       pick drop two groups in one cycle; a fourth group is folded by the
+       accumulate, so four groups take one union cycle, as three.
+     - ``+test=merger`` (run [22,105] joining three and four entries): 10 and 11 cycles before the change, 8 and 9 on the first two forms, 8 and 8 with the third read path.
    * - 10.6
      - A merged entry with its fold still pending could be released
        before its root's report read.

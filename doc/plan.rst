@@ -334,8 +334,9 @@ cycle. The row end step is described in Merger row end below.
 
 - Group numbers are independent of table entry numbers. The store has 40
   group registers (8 x 4 open groups and room for the new groups of one row
-  end), two read paths and two registered write paths. The store adds no
-  fourth rate condition.
+  end), three read paths and two registered write paths. The third read
+  path serves only the union ahead of a pick whose records name three or
+  more groups. The store adds no fourth rate condition.
 - Seven spare groups, one per boundary, are kept alive and empty. A spare
   that a step takes is refilled from the free groups, one per cycle, lowest
   empty boundary first.
@@ -385,7 +386,10 @@ cycle. The row end step is described in Merger row end below.
 - A union of two groups takes 1 cycle. Both groups are read through the two
   read paths and their sum is written into the kept group, and every record
   and previous-owner register that names the dropped group is renamed in
-  the same cycle.
+  the same cycle. A union ahead of a pick whose records name three or more
+  groups drops two groups in its cycle: the second is read on the drop path
+  and the third on the third path, which takes the place of the operand,
+  empty in a union.
 - When the records of the pick name two groups, as for a row-31 entry that
   names its merged entries, the second group is folded into the accumulate
   of the first path through the drop read path and renamed in the same
@@ -394,7 +398,11 @@ cycle. The row end step is described in Merger row end below.
   head that names merged entries is taken as the pick ahead of the others,
   after a head that places a new edge; a head whose records name two
   groups and that is still not the pick waits until it is. A head whose
-  records name three or more groups is united one pair per cycle first.
+  records name three or more groups is united first, in one cycle: its
+  first group keeps, and the last group that differs from it and the
+  lowest that differs from both are dropped into it. A fourth group is then
+  folded by the accumulate, so a root whose merged entries name four groups
+  costs one union cycle, as one that names three.
 - Direct partials of row 31 name no record. The lowest direct head and each
   direct head joined to it along row 31 (east owner next to west owner)
   form a chain, which is summed and taken in one accumulate. The chain joins
@@ -798,24 +806,17 @@ last six are open.
   stalls beyond the table. It does wherever a stall frees an entry, but a
   run that finds every entry open with none to release is folded and
   counted as in Beyond the bound, because no stall can free an entry there.
-- **Latency.** A few forms exceed 8 cycles from the closing read, each
-  measured by a bench case. Within the table bound:
-
-  - a row-31 root that merges four entries whose records name four
-    groups, 9 cycles (run ``boundaries,merger``, failing and kept). The
-    accumulate reads two groups, so the other two are united with the
-    first one per cycle ahead of it; with three groups the case meets 8.
-    The root closes in segment 6 and reaches the merger with the row ends
-    of row 31 in the bench run, so the two union cycles are not hidden.
-
-  Beyond the table bound the early run prints its figures without a
+- **Latency.** Within the table bound every bench case meets 8 cycles from
+  the closing read. Beyond the table bound the early run prints its figures without a
   bound, with the held cycles taken off. A pixel at column 126 joined at
   column 127 behind four runs in segment 5 of its closing row gives 10
   cycles there.
   The row-31 records that leave one per cycle behind the first of their
   word are not bound, because the output is not free for them.
 
-  The forms listed here before now meet the bound: a group whose row-31
+  The forms listed here before now meet the bound: a row-31 root that
+  merges four entries whose records name four groups, 8 cycles (9 before,
+  when the two groups beyond the first were united one per cycle), a group whose row-31
   entry merged an entry with a boundary record, 8 cycles in all three
   forms (13 before), the other merged row-31 roots of review 10 within 8
   (9 to 12 before; merged roots beside lone pixels of segment 7 and two
@@ -834,8 +835,9 @@ last six are open.
   more than about 11 unions holds the scan. A form that reaches it within
   the three conditions unites 27 groups at one row end, with single edge
   pixels of four rows joined by a full-width run, which we estimate at about
-  284 cycles per trigger (not simulated). Two unions per cycle would need
-  further read paths into the group store.
+  284 cycles per trigger (not simulated). Two unions per cycle at the row
+  end would need a further read path into the group store and a second
+  rename of the chain; the third read path serves only the pick.
 - **End of the scan and the next trigger.** The records of a trigger follow
   the previous trailer. An end-of-scan group that takes more than about 20
   cycles can hold the next trigger's early records long enough to fill the
@@ -1243,7 +1245,8 @@ Seed logic
   dropped record takes no place in the queue and no output cycle. A record
   sent in the cycle of its last accumulate is judged by the seed that
   precedes among the group read, the operand and a group that a union folds
-  in. The choice is made beside the sum, so the drop does not wait for it.
+  in; in a union that drops two groups the operand path carries the third.
+  The choice is made beside the sum, so the drop does not wait for it.
 - **Thresholds.** The core keeps one copy of all sixteen thresholds for each
   bank half, taken when the scan of that half starts, so the records of a
   trigger that leave after the next scan has started are still judged by

@@ -270,11 +270,15 @@ module hmm_edge_merger
   logic [GROUPS-1:0] late_finish;
   logic [GROUPS-1:0] op_select;
   logic [GROUPS-1:0] op_drop;        // group folded into the accumulate and freed
+  logic [GROUPS-1:0] op_third;       // a second group dropped by a union, on the third read path
   group_t            op_operand;
   group_t            read_raw;
   group_t            read_value;
   group_t            drop_raw;
   group_t            drop_value;
+  group_t            third_raw;
+  group_t            third_value;
+  group_t            operand_value;
   group_t            result;
   group_t            emit_group;
   logic              op_second;      // second accumulate path in use
@@ -298,6 +302,8 @@ module hmm_edge_merger
   logic                   pend_unite;      // a union of the last cycle, applied to the marks now
   logic [GROUP_WIDTH-1:0] pend_keep;
   logic [GROUP_WIDTH-1:0] pend_drop;
+  logic                   pend_third;      // the union of the last cycle dropped a second group
+  logic [GROUP_WIDTH-1:0] pend_third_group;
   logic                   pend_fold;       // a group folded in the last cycle
   logic [GROUP_WIDTH-1:0] pend_fold_group;
   logic [GROUPS-1:0] finishing;
@@ -312,6 +318,7 @@ module hmm_edge_merger
   group_t            second_data;
   group_t            stored;
   group_t            stored_drop;
+  group_t            stored_third;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -344,6 +351,7 @@ module hmm_edge_merger
     .scan_en   (scan_en),
     .select    (op_select),
     .drop_select(op_drop | op_second_select),
+    .third_select(op_third),
     .write_select(write_select),
     .write     (write_pending),
     .write_data(write_data),
@@ -351,7 +359,8 @@ module hmm_edge_merger
     .second_write(second_pending),
     .second_data(second_data),
     .read_data (stored),
-    .drop_data (stored_drop)
+    .drop_data (stored_drop),
+    .third_data(stored_third)
   );
 
   // A read of a group whose sum is still being written takes the pending sum.
@@ -368,13 +377,23 @@ module hmm_edge_merger
     end else if (second_pending && (second_select & (op_drop | op_second_select)) != '0) begin
       drop_raw = second_data;
     end
+    third_raw = stored_third;
+    if (write_pending && (write_select & op_third) != '0) begin
+      third_raw = write_data;
+    end else if (second_pending && (second_select & op_third) != '0) begin
+      third_raw = second_data;
+    end
   end
 
   // A group taken as a spare has no content yet and reads as empty.
   assign read_value = |(fresh & op_select) ? EMPTY_GROUP : read_raw;
   assign drop_value = (op_drop == '0 || |(fresh & op_drop)) ? EMPTY_GROUP : drop_raw;
   assign second_value = |(fresh & op_second_select) ? EMPTY_GROUP : drop_raw;
-  assign result = combine(read_value, combine(drop_value, op_operand));
+  // A union that drops two groups reads the second one in place of the operand, which a
+  // union leaves empty.
+  assign third_value = |(fresh & op_third) ? EMPTY_GROUP : third_raw;
+  assign operand_value = (op_third != '0) ? third_value : op_operand;
+  assign result = combine(read_value, combine(drop_value, operand_value));
   assign second_result = combine(second_value, op_second_operand);
   assign emit_group = fuse ? result : ((op == OP_PASS) ? op_operand : read_value);
 
@@ -556,6 +575,8 @@ module hmm_edge_merger
   logic [COLUMNS-1:0]                  head_split;   // records of two groups, to be united first
   logic [COLUMNS-1:0][GROUP_WIDTH-1:0] head_other;
   logic [COLUMNS-1:0]                  head_multi;   // records of three or more groups
+  logic [COLUMNS-1:0][RECORDS-1:0]     head_third_pick;
+  logic [COLUMNS-1:0][GROUP_WIDTH-1:0] head_third_group; // a third group, united with the second
   logic                                fold;         // a second group is folded into the accumulate
   logic [GROUP_WIDTH-1:0]              fold_group;
   logic [COLUMNS-1:0]                  head_pair;    // the head's records name the group and the fold
@@ -577,6 +598,8 @@ module hmm_edge_merger
   logic                                linked_placing;   // the pick places a new edge
   logic                                linked_conflict;  // a different group beyond that edge
   logic [GROUP_WIDTH-1:0]              linked_beyond;
+  logic                                linked_third;     // the union also drops a third group
+  logic [GROUP_WIDTH-1:0]              linked_third_group;
 
   always_comb begin
     for (int c = 0; c < COLUMNS; c++) begin
@@ -636,6 +659,17 @@ module hmm_edge_merger
           end
         end
         head_multi[c] = head_multi[c] | head_third[c][k];
+      end
+      // The lowest record of a third group gives the group that a union drops with the second.
+      head_third_group[c] = '0;
+      for (int k = 0; k < RECORDS; k++) begin
+        head_third_pick[c][k] = head_third[c][k];
+        for (int j = 0; j < k; j++) begin
+          if (head_third[c][j]) begin
+            head_third_pick[c][k] = 1'b0;
+          end
+        end
+        head_third_group[c] = head_third_group[c] | (record_group[c][k] & {GROUP_WIDTH{head_third_pick[c][k]}});
       end
     end
     linked_found = |(linked_pick & head_found);
@@ -719,12 +753,18 @@ module hmm_edge_merger
 
     // New edge of the pick. Records of two groups under the pick are united first.
     linked_placing = linked_found && |(linked_pick & head_new_edge);
+    // Records of three or more groups under the pick are united in one step: the second and the
+    // third group are dropped into the first, and a fourth is then folded with the accumulate.
     linked_conflict = 1'b0;
     linked_beyond = '0;
+    linked_third = 1'b0;
+    linked_third_group = '0;
     for (int c = 0; c < COLUMNS; c++) begin
       if (linked_pick[c] && head_multi[c]) begin
         linked_conflict = 1'b1;
         linked_beyond = head_other[c];
+        linked_third = 1'b1;
+        linked_third_group = head_third_group[c];
       end
     end
     for (int c = 1; c < COLUMNS; c++) begin
@@ -732,6 +772,7 @@ module hmm_edge_merger
           && east_prev_group[c-1] != linked_group && !(fold && east_prev_group[c-1] == fold_group)) begin
         linked_conflict = 1'b1;
         linked_beyond = east_prev_group[c-1];
+        linked_third = 1'b0;
       end
     end
     for (int c = 0; c < COLUMNS - 1; c++) begin
@@ -1240,6 +1281,7 @@ module hmm_edge_merger
   logic                    unite;
   logic [GROUP_WIDTH-1:0]  unite_keep;
   logic [GROUP_WIDTH-1:0]  unite_drop;
+  logic                    unite_third;
   logic                    refill;
   logic [BOUNDARIES-1:0]   refill_slot;
   logic [GROUP_WIDTH-1:0]  free_index;
@@ -1296,8 +1338,12 @@ module hmm_edge_merger
       marked[pend_fold_group] = 1'b0;
     end
     if (pend_unite) begin
-      marked[pend_keep] = marked_raw[pend_keep] && marked_raw[pend_drop];
+      marked[pend_keep] = marked_raw[pend_keep] && marked_raw[pend_drop]
+                          && (!pend_third || marked_raw[pend_third_group]);
       marked[pend_drop] = 1'b0;
+      if (pend_third) begin
+        marked[pend_third_group] = 1'b0;
+      end
     end
   end
   assign finish_now = (op == OP_ACCUMULATE && queue_room != '0) ? (marked & ~op_select) : marked;
@@ -1316,6 +1362,7 @@ module hmm_edge_merger
   assign linked_take = first_linked && !linked_conflict;
   assign linked_union = first_linked && linked_conflict;
   assign unite = linked_union || (map_step && |clash) || (boundary_step && boundary_union);
+  assign unite_third = linked_union && linked_third;
 
   always_comb begin
     unite_keep = linked_group;
@@ -1350,6 +1397,7 @@ module hmm_edge_merger
       op_emit <= 1'b0;
       op_select <= '0;
       op_drop <= '0;
+      op_third <= '0;
       mode <= MODE_IDLE;
       union_phase <= 1'b0;
       union_keep <= '0;
@@ -1368,6 +1416,8 @@ module hmm_edge_merger
       pend_unite <= 1'b0;
       pend_keep <= '0;
       pend_drop <= '0;
+      pend_third <= 1'b0;
+      pend_third_group <= '0;
       pend_fold <= 1'b0;
       pend_fold_group <= '0;
       finishing <= '0;
@@ -1400,6 +1450,7 @@ module hmm_edge_merger
       mark_linked <= 1'b0;
       mark_second <= 1'b0;
       pend_unite <= 1'b0;
+      pend_third <= 1'b0;
       pend_fold <= 1'b0;
       // Results of the operation in flight
       if (op == OP_ACCUMULATE) begin
@@ -1411,6 +1462,7 @@ module hmm_edge_merger
         op_emit <= 1'b0;
         op_select <= '0;
         op_drop <= '0;
+        op_third <= '0;
         op_second <= 1'b0;
         op_second_emit <= 1'b0;
         op_second_select <= '0;
@@ -1489,6 +1541,27 @@ module hmm_edge_merger
             east_prev_group[c] <= unite_keep;
           end
           if (west_prev_group[c] == unite_drop) begin
+            west_prev_group[c] <= unite_keep;
+          end
+        end
+      end
+      // A union under a pick with records of three or more groups drops a third group as well,
+      // read on the third path, and moves its names too.
+      if (unite_third) begin
+        op_third <= decode(linked_third_group);
+        alive[linked_third_group] <= 1'b0;
+        pend_third <= 1'b1;
+        pend_third_group <= linked_third_group;
+        for (int c = 0; c < COLUMNS; c++) begin
+          for (int k = 0; k < RECORDS; k++) begin
+            if (record_group[c][k] == linked_third_group) begin
+              record_group[c][k] <= unite_keep;
+            end
+          end
+          if (east_prev_group[c] == linked_third_group) begin
+            east_prev_group[c] <= unite_keep;
+          end
+          if (west_prev_group[c] == linked_third_group) begin
             west_prev_group[c] <= unite_keep;
           end
         end

@@ -1,4 +1,4 @@
-// Group accumulators of the edge merger: registers with two read ports and two write buses.
+// Group accumulators of the edge merger: registers with three read ports and two write buses.
 module hmm_merge_groups #(
   parameter int GROUPS = 40,
   parameter int WIDTH = 49
@@ -7,6 +7,7 @@ module hmm_merge_groups #(
   input  logic              scan_en,
   input  logic [GROUPS-1:0] select,        // one-hot read select, from a register
   input  logic [GROUPS-1:0] drop_select,   // one-hot or zero, from a register
+  input  logic [GROUPS-1:0] third_select,  // one-hot or zero, from a register
   input  logic [GROUPS-1:0] write_select,  // one-hot, from a register
   input  logic              write,
   input  logic [WIDTH-1:0]  write_data,
@@ -14,7 +15,8 @@ module hmm_merge_groups #(
   input  logic              second_write,
   input  logic [WIDTH-1:0]  second_data,
   output logic [WIDTH-1:0]  read_data,
-  output logic [WIDTH-1:0]  drop_data
+  output logic [WIDTH-1:0]  drop_data,
+  output logic [WIDTH-1:0]  third_data
 );
 
   logic [GROUPS-1:0][WIDTH-1:0] store;
@@ -43,9 +45,11 @@ module hmm_merge_groups #(
   always_comb begin
     read_data = '0;
     drop_data = '0;
+    third_data = '0;
     for (int g = 0; g < GROUPS; g++) begin
       read_data = read_data | (store[g] & {WIDTH{select[g]}});
       drop_data = drop_data | (store[g] & {WIDTH{drop_select[g]}});
+      third_data = third_data | (store[g] & {WIDTH{third_select[g]}});
     end
   end
 
