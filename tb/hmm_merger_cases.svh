@@ -336,6 +336,29 @@
     maps.run_at(map, 4, 31, 0, 6);
   endfunction
 
+  // A and B cross boundary 3 in rows 3 and 8 and run down columns 113 and 120 of bank 3 and columns
+  // 120 and 113 of bank 4 to row 30, so both roots close in segment 7 and reach the merger together.
+  // C, a pair on boundary 4 in rows 1 to 4, holds bank 4's first record when A is placed, so bank 4
+  // lists B ahead of A while bank 3 lists A ahead of B. The row-31 runs [113, 120] of banks 3 and 4
+  // make roots that name both entries, the second root with the two groups in the other order, and
+  // both are summed in the accumulate that folds one group into the other.
+  function automatic void crossed_record_order(hmm_hitmap map);
+    for (int row = 1; row <= 4; row++) begin
+      maps.run_at(map, 4, row, BANK_COLUMNS - 1, BANK_COLUMNS - 1);
+      maps.run_at(map, 5, row, 0, 0);
+    end
+    maps.run_at(map, 3, 3, 113, BANK_COLUMNS - 1);
+    span_in_column(map, BANK_COLUMNS * 3 + 113, 4, 30);
+    maps.run_at(map, 4, 3, 0, 120);
+    span_in_column(map, BANK_COLUMNS * 4 + 120, 4, 30);
+    maps.run_at(map, 3, 8, 120, BANK_COLUMNS - 1);
+    span_in_column(map, BANK_COLUMNS * 3 + 120, 9, 30);
+    maps.run_at(map, 4, 8, 0, 113);
+    span_in_column(map, BANK_COLUMNS * 4 + 113, 9, 30);
+    maps.run_at(map, 3, 31, 113, 120);
+    maps.run_at(map, 4, 31, 113, 120);
+  endfunction
+
   // Bank 3 holds e0 at [0, 1] from row 28, beside a pixel of bank 2, and e1 at column 4 in row 30. The
   // row-31 run [0, 5] merges them, and lone pixels at 113, 117 and 121 follow in segment 7.
   function automatic void merge_before_pixels(hmm_hitmap map, int pixels);
@@ -487,6 +510,10 @@
     map = new_map();
     roots_on_both_sides(map);
     merger_case("row 31 roots in banks 3 and 4 both name entries with records", map, tag, 1);
+
+    map = new_map();
+    crossed_record_order(map);
+    merger_case("row 31 roots in banks 3 and 4 name two groups in crossed record order", map, tag, 2);
 
     for (int pixels = 1; pixels <= 3; pixels++) begin
       map = new_map();
