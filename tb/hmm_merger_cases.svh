@@ -359,6 +359,28 @@
     maps.run_at(map, 4, 31, 113, 120);
   endfunction
 
+  // A and B cross boundary 0 in rows 3 and 8 and run down columns 113 and 120 of bank 0 and columns 120
+  // and 113 of bank 1 to row 30. C, a pair on boundary 1 in rows 1 to 4, holds bank 1's first record when
+  // A is placed, so bank 1 lists B ahead of A while bank 0 lists A ahead of B. The row-31 run [113, 127]
+  // of bank 1 names both entries and places a new east edge, so it is the pick; the row-31 run
+  // [113, 120] of bank 0 names both entries in the other order and is summed with it.
+  function automatic void crossed_order_placing(hmm_hitmap map);
+    for (int row = 1; row <= 4; row++) begin
+      maps.run_at(map, 1, row, BANK_COLUMNS - 1, BANK_COLUMNS - 1);
+      maps.run_at(map, 2, row, 0, 0);
+    end
+    maps.run_at(map, 0, 3, 113, BANK_COLUMNS - 1);
+    span_in_column(map, 113, 4, 30);
+    maps.run_at(map, 1, 3, 0, 120);
+    span_in_column(map, BANK_COLUMNS + 120, 4, 30);
+    maps.run_at(map, 0, 8, 120, BANK_COLUMNS - 1);
+    span_in_column(map, 120, 9, 30);
+    maps.run_at(map, 1, 8, 0, 113);
+    span_in_column(map, BANK_COLUMNS + 113, 9, 30);
+    maps.run_at(map, 0, 31, 113, 120);
+    maps.run_at(map, 1, 31, 113, BANK_COLUMNS - 1);
+  endfunction
+
   // Bank 3 holds e0 at [0, 1] from row 28, beside a pixel of bank 2, and e1 at column 4 in row 30. The
   // row-31 run [0, 5] merges them, and lone pixels at 113, 117 and 121 follow in segment 7.
   function automatic void merge_before_pixels(hmm_hitmap map, int pixels);
@@ -514,6 +536,10 @@
     map = new_map();
     crossed_record_order(map);
     merger_case("row 31 roots in banks 3 and 4 name two groups in crossed record order", map, tag, 2);
+
+    map = new_map();
+    crossed_order_placing(map);
+    merger_case("row 31 roots in banks 0 and 1 name two groups in crossed record order, bank 1 placing an edge", map, tag, 2);
 
     for (int pixels = 1; pixels <= 3; pixels++) begin
       map = new_map();
