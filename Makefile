@@ -103,7 +103,8 @@ signoff-revision: eco handoff power-sources layout-image
 	exit $$status
 
 # RELEASE
-# The release bars on the same views, with nothing open, and the figures written to the run table.
+# The release bars on the same views, with nothing open. The run compares its figures with those that the
+# last sign-off run recorded in runs/signoff.csv, so it records nothing itself.
 release:
 	status=0; \
 	$(MAKE) --no-print-directory release-revision REVISION=base || status=1; \
@@ -111,7 +112,7 @@ release:
 	exit $$status
 
 release-revision: eco handoff power-sources layout-image
-	$(SIGNOFF) run $(CONFIG) --release --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(DESIGN_NICKNAME)_release
+	$(SIGNOFF) run $(CONFIG) --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(DESIGN_NICKNAME)_release
 
 # CI
 ci:
