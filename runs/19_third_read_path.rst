@@ -18,7 +18,9 @@ In the final revision the threshold drop of a record sent with its last accumula
 path's seed, which carries the third group in such a union.
 
 Commit ``12772df`` holds the change (RTL, the final revision's patch regenerated on it, the
-specification, review 10.5 and the pending rows).
+specification, review 10.5 and the pending rows). Commits ``bbd3f25`` and ``9b9f8b2`` add two bench cases
+for a control mutant that survived the sign-off of ``12772df`` (see Sign-off); they change no RTL, so
+the layouts of ``12772df`` are those of ``9b9f8b2`` as well.
 
 Synthesis of the merger alone (scratch run with the slow library, the project's synthesis settings and
 a clock of 7.6 ns, as in run 18; not committed): the latest path is 0.58 ns short against 0.63 ns for
@@ -49,6 +51,12 @@ and every record of every run matches the reference model.
    * - every other case of the merger run
      - within 8
      - unchanged
+   * - two row-31 roots whose records name two groups in crossed order, pick in bank 3 (new case)
+     - not run
+     - 8
+   * - the same with the pick in bank 1 placing a new edge and the second root in bank 0 (new case)
+     - not run
+     - 8
 
 Layout
 ------
@@ -76,7 +84,7 @@ by side.
      - 0.77 ns short
    * - utilization at placement (floorplan check)
      - 54.14%
-     - BASE_UTIL
+     - 55.02%
      - 63.26%
      - 63.78%
    * - global-route overflow (tracks)
@@ -88,7 +96,7 @@ by side.
      - +0.269 ns
      - +0.197 ns
      - +0.050 ns
-     - FINAL_GRT
+     - +0.221 ns
    * - setup and hold WNS after the ECO (flow)
      - +0.109, +0.079 ns
      - +0.101, +0.088 ns
@@ -117,3 +125,64 @@ by side.
 
 The third read path adds about 4,700 cells to the base and 3,900 to the final revision in synthesis.
 Detailed routing is clean in both, and the loops keep their 1.25 ns.
+
+Sign-off
+--------
+
+Base revision, ``make signoff-revision REVISION=base`` on the layout above (commit ``12772df``), pinned to
+6 cores; the scratch simulations of the next paragraph and a function run of the final revision ran beside
+it::
+
+    PASS  bench        16 of 16 items passed, 416 s
+    PASS  coverage     3 of 3 items passed, 743 s
+    PASS  lvs          10 of 10 items passed, 2794 s
+    PASS  drc          3 of 3 items passed, 3009 s
+    PASS  slack        39 of 39 items passed, 3139 s
+    PASS  gatesim      24 of 24 items passed, 3620 s
+    PASS  ir           2 of 2 items passed, 4518 s
+    FAIL  mutants      1 of 2 items passed, 4652 s
+            fail control: 65 % (at least 70), 13 of 20 caught (1 others proved equivalent)
+    PASS  routing      6 of 6 items passed, 7470 s
+    SIGNOFF FAIL hmm (not signed off): 28 passed; failed: mutants; not applicable: frozen, rebuilt,
+      levels, faults, record
+
+Every bench run passes on the RTL and on both netlists (gate simulation 24 of 24), coverage is 99.16% of
+lines and 97.99% of branches, and 26 of 30 mutants of the whole design are caught. Of the 20 control
+mutants, 13 are caught against at least 14. IR drop is 0.26% on VDD and 0.23% on VSS at 139.1 mW. The run
+took 7,470 s and its process tree peaked at 41.0 GB, while two scratch builds of the simulator ran beside
+it for part of the DRC and LVS phase. Worst paths (``tclsh scripts/worst_paths.tcl``)::
+
+    func  slow  setup +0.054  u_merger.mark_second_group[5] -> u_merger.g_input[2].u_input.u_first_gate
+    func  fast  hold  +0.059  gen_column[2].u_writer.wr_data[59] -> gen_column[1].u_scanner.u_table.report_row[4]
+    func  slow  hold  +0.232  gen_column[5].u_scanner.u_table.root[22] -> gen_column[5].u_scanner.report_data[50]
+    shift slow  setup +0.608  rst_n -> gen_column[7].u_scanner.rd_addr[5] (path group)
+
+Own checks of the base on the same layout, each with its fault case::
+
+    XCHECK PASS 1200 cycles, no unknown control output
+    XCHECK FAIL 1200 of 1200 cycles with an unknown control output          (register without reset)
+    OPEN utilization: 1 faults, such as 55.02% (listed as base_utilization)
+    PASS signal-layers: 249700 routed nets on Metal5 and below
+    FAIL signal-layers: 2 faults, such as {top_layer_fault on TopMetal1}    (fault case)
+    SCAN SHIFT PASS: 8 chains, 27041 bits checked
+    SCAN SHIFT FAIL: 1931 of 27041 bits wrong                               (two scan inputs swapped)
+
+The control mutants' survivors were: bit 1 of a scanner's blocked count in the merger's back-pressure,
+a direct row-31 take without a spare, the row-31 reference of an owner not placed in row 31, the gather
+of a second head whose records name the pick's two groups in crossed order for picks in banks 0 to 2,
+and three scanner-table terms (a merged entry 7 of bank 1 in a row-31 root's list, the previous-row
+write of a joined root, the lowest member of bank 6). The gather was taken first, because it can show at
+the ports as one cycle of latency:
+
+- ``bbd3f25`` adds two row-31 roots in banks 3 and 4 whose records name the same two groups in crossed
+  order. With the gather of the second root forced off in a scratch copy of the RTL the record leaves
+  after 9 cycles, against 8, but the drawn mutant touches only picks in banks 0 to 2, and the sign-off's
+  function run of the final revision on ``bbd3f25`` still counted it as a survivor.
+- ``9b9f8b2`` adds the form for those picks: only a head that places a new edge is taken as the pick
+  ahead of a lower root, so the pick is bank 1's row-31 root, which places a new east edge, and the root
+  of bank 0 lists the two groups in the other order. It leaves after 8 cycles, 9 with the gather
+  forced off for picks in banks 0 to 2. The function run of the final revision on ``9b9f8b2``
+  (``make function REVISION=final`` in a scratch clone without the lock folder, so the lock was not
+  compared) catches it: bench 16 of 16, coverage 3 of 3, mutants 2 of 2 (control 14 of 20).
+
+The figures of this run were recorded in ``runs/signoff.csv`` (commit ``0242c37``).

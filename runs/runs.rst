@@ -242,3 +242,21 @@ adjusted capacity on Metal2 to Metal5. Area is the standard-cell area (fill excl
      - 20,420
      - 0
      - not recorded (sign-off stopped)
+   * - 19
+     - base, third read path into the group store (``12772df``), 184,247 cells
+     - ECO, GDS, full sign-off (``make signoff-revision``), own checks
+     - +0.101
+     - 0
+     - +0.088
+     - 8,218
+     - 0
+     - 3.91
+   * - 19
+     - final, the same (``12772df``), 215,024 cells
+     - ECO, GDS, hand-off views, loops and floorplan check; no sign-off run
+     - +0.083
+     - 0
+     - +0.098
+     - 24,818
+     - 0
+     - not recorded (no sign-off run)
