@@ -46,7 +46,7 @@ a view is missing or empty. The chip team can compare a delivery against it
 before the views are read. Each revision's manifest is copied below from the
 hand-off of its latest layout.
 
-Base revision, run 18 (layout of commit ``45413cc``), not released:
+Base revision, run 19 (layout of commit ``12772df``), released as ``hmm-1.3``:
 
 .. list-table::
    :header-rows: 1
@@ -56,43 +56,43 @@ Base revision, run 18 (layout of commit ``45413cc``), not released:
      - size (bytes)
      - SHA-1
    * - ``hmm_top.gds``
-     - 291,785,952
-     - ``8a69e74b7b1fac224ee3a7436b85eefbea0b1a43``
+     - 306,716,838
+     - ``267d39b787045732f911491c273c30aaf2659add``
    * - ``hmm_top.lef``
-     - 924,835
-     - ``69bec362de8a647da35a61259c2ee2a9df26247d``
+     - 920,361
+     - ``fb2c0738f0f2b2848aa16b1b51b0938d9e3a3363``
    * - ``hmm_top.v``
-     - 33,040,252
-     - ``8bc79962135854ef480c029c954e6a66898b5124``
+     - 34,174,396
+     - ``6444041210336831eb2593fc3252350278c15951``
    * - ``hmm_top_fast.lib``
-     - 5,225,970
-     - ``27202e6f883315fe4fed83e872c37d5a361de811``
+     - 5,228,604
+     - ``fa7d1f40ed9451134bc588d96e8f0dee9cc2eece``
    * - ``hmm_top_fast.spef``
-     - 376,653,980
-     - ``b5b9af796cc8cfb44e8d536950c4b7f036a97bc8``
+     - 399,115,860
+     - ``435c18f6546f81fea264ee17b25e9135a4864ebd``
    * - ``hmm_top_func.sdc``
-     - 707,904
-     - ``59f82de9b024125d165687a53a24567d9de125cf``
+     - 726,734
+     - ``e3fa33498b758866ddd2702545c506762f55f4ac``
    * - ``hmm_top_pins.txt``
      - 107,625
      - ``b7f448692bb73382cf39f200ffc3448400ff465f``
    * - ``hmm_top_shift.sdc``
-     - 707,921
-     - ``d1b4b123fd840c21754c3745a6c6746d9c883880``
+     - 726,751
+     - ``606d4c73ba2a7eb40c770fe931b0c0f538b89168``
    * - ``hmm_top_slow.lib``
-     - 5,221,347
-     - ``ce7f84d8186bc9b0e2bd9767335c8f3ddf15c2f5``
+     - 5,221,730
+     - ``e81c282eb2285aab8da6e1e4f2e6d61e9004e43d``
    * - ``hmm_top_slow.spef``
-     - 376,504,138
-     - ``bd5fdaea193d1d4c40bd63fcd4b83b3a2f697370``
+     - 398,964,864
+     - ``2e4c0f8adb368c1851a313e7102079fbbb3841e9``
    * - ``hmm_top_typ.lib``
-     - 5,222,765
-     - ``3f1fcc17da9a7f07781306e51d44a79d7d15ae67``
+     - 5,230,858
+     - ``13916125ba66049e26ea6f4b29c401cc6355683f``
    * - ``hmm_top_typ.spef``
-     - 376,506,050
-     - ``66770d89848d60e7f88439d4be97f2eaf55a18b4``
+     - 398,964,153
+     - ``f036f29cba052c5e0bf81c29ddf1ffffc7badaca``
 
-Final revision, run 18 (layout of commit ``45413cc``), not released:
+Final revision, run 19 (layout of commit ``12772df``), not released:
 
 .. list-table::
    :header-rows: 1
@@ -102,41 +102,41 @@ Final revision, run 18 (layout of commit ``45413cc``), not released:
      - size (bytes)
      - SHA-1
    * - ``hmm_top.gds``
-     - 348,078,246
-     - ``d227906e8959d84e68e8c52156536d15f3a9d383``
+     - 355,367,648
+     - ``b632c05184fef3be4d76eb6be38f89a0fea4ccdc``
    * - ``hmm_top.lef``
-     - 929,513
-     - ``856da93bd6dab5fcbcf12ab7ad1be940ea3874c5``
+     - 931,702
+     - ``1c5dd76642165a8d7f2fb82d72ea918b389564c0``
    * - ``hmm_top.v``
-     - 38,992,131
-     - ``c5fdb58d5ff5d88bd6945f2847e3e4536ec650e8``
+     - 39,998,615
+     - ``bad5cf66c27fa67ef855cb3cd1d975b082cda9a7``
    * - ``hmm_top_fast.lib``
-     - 5,262,868
-     - ``ff982910f0814f479ebf67da765db3fbaa3f21f4``
+     - 5,266,351
+     - ``15510b9d03b609593fbcde5cd9e742fa09447a08``
    * - ``hmm_top_fast.spef``
-     - 465,194,123
-     - ``fdd287390ee5dd60020323cce4d3468daa97d980``
+     - 482,008,255
+     - ``1375c383f8860fc28d64ecb915a9532f4bd7feeb``
    * - ``hmm_top_func.sdc``
-     - 724,044
-     - ``fb02caacca4986600c957d26a8ba0c4da92a82ae``
+     - 724,376
+     - ``e0e8277539f07f2fce00eb12ad55df8f7678ac7b``
    * - ``hmm_top_pins.txt``
      - 107,625
      - ``b7f448692bb73382cf39f200ffc3448400ff465f``
    * - ``hmm_top_shift.sdc``
-     - 724,061
-     - ``c1cce2d4bb03003e597d31a7e163f67cc7a6368c``
+     - 724,393
+     - ``33d64d5e7d3cc50509f632d1ef0f99a0048249a6``
    * - ``hmm_top_slow.lib``
-     - 5,248,073
-     - ``d38d9e4057356580f924433d231f3ce183f5f7e8``
+     - 5,253,513
+     - ``b981e04015cdd1e5c0fc834e5a6408bea6953b5b``
    * - ``hmm_top_slow.spef``
-     - 465,021,223
-     - ``835a65d9851fa24957157199b665b5b29f773906``
+     - 481,831,368
+     - ``965f16fb749cded296090c62b45185ffe39c190c``
    * - ``hmm_top_typ.lib``
-     - 5,258,978
-     - ``bbf075c4a8a315901f16b7e3f497c3fa3827e7ef``
+     - 5,264,939
+     - ``fe1707ca5cc86ba4d00d5187645a67f105d6f528``
    * - ``hmm_top_typ.spef``
-     - 465,024,538
-     - ``54ece6a3d8acd6a5e2c752a9572df6d41aa0728f``
+     - 481,838,618
+     - ``dde606c663e465185e284e4b34512dfd6a9d09f6``
 
 The manifests of the withdrawn names 1.1 and 1.2 were removed with them. Release 1.0 of the base
 was handed off from the layout of run 11.

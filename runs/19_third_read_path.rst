@@ -186,3 +186,24 @@ the ports as one cycle of latency:
   compared) catches it: bench 16 of 16, coverage 3 of 3, mutants 2 of 2 (control 14 of 20).
 
 The figures of this run were recorded in ``runs/signoff.csv`` (commit ``0242c37``).
+
+Release run (run 19a): ``make release-revision REVISION=base`` at commit ``f95500e`` (the bench of
+``9b9f8b2``, the release target of ``f95500e``, the figures recorded by the run above) on the same
+layout, pinned to 6 cores; the landing's dry run of ``.ci/run`` ran beside it from its 59th minute::
+
+    PASS  bench        16 of 16 items passed, 532 s
+    PASS  coverage     3 of 3 items passed, 777 s
+    PASS  lvs          10 of 10 items passed, 2977 s
+    PASS  drc          3 of 3 items passed, 3179 s
+    PASS  slack        39 of 39 items passed, 3938 s
+    PASS  gatesim      24 of 24 items passed, 3958 s
+    PASS  ir           2 of 2 items passed, 4995 s
+    PASS  mutants      2 of 2 items passed, 5105 s
+    PASS  sdc          23 of 23 items passed, 7180 s
+    PASS  routing      6 of 6 items passed, 8082 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS hmm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It took 8,082 s and its process tree peaked at 37.8 GB. The figures are those of the run above: setup
++0.054 ns, hold +0.059 ns, 139.1 mW, 184,231 cells in synthesis. The own checks of the run above stand for
+this layout, which is the same. The base is tagged ``hmm-1.3`` on ``f95500e``.

@@ -244,7 +244,7 @@ adjusted capacity on Metal2 to Metal5. Area is the standard-cell area (fill excl
      - not recorded (sign-off stopped)
    * - 19
      - base, third read path into the group store (``12772df``), 184,247 cells
-     - ECO, GDS, full sign-off (``make signoff-revision``), own checks
+     - ECO, GDS, full sign-off (``make signoff-revision``), own checks, release run 19a (SIGNOFF PASS, ``hmm-1.3``)
      - +0.101
      - 0
      - +0.088

@@ -9,96 +9,88 @@ AXI4-Stream output. It is built flat in IHP SG13G2 at 120.24 MHz (`clk`, 8.316 n
 pixel and per-chip thresholds in the same outline, pins, memory places and grid. The specification is
 [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-![routed layout of the base revision, run 18](doc/layout.png)
+![routed layout of the base revision, run 19](doc/layout.png)
 
 ## Status
 
 Figures come from the runs named here. The records are under [runs/](runs/), with the run table in
 [runs/runs.rst](runs/runs.rst) and the review findings in [doc/design_review.rst](doc/design_review.rst).
-The current figures of both revisions come from run 18: both layouts belong to commit `45413cc`, the head
-of the RTL and of the final revision's patch (the base's layout was made from `314a171`, whose base
-sources are the same byte for byte). The base was run through `make signoff-revision` at that commit; the
-final revision's run was stopped before its end (see below). Neither revision is signed off: the base's
-sign-off is SIGNOFF OPEN on one listed bench case, which the final revision shares.
+The current figures of both revisions come from run 19. Both layouts belong to commit `12772df`, the head
+of the RTL and of the final revision's patch; later commits add bench cases, the release target's fix,
+recorded figures and documents only, so the layouts are those of the landed head as well.
 
 The merger settles every boundary of a row end in one step, accumulates two groups per cycle, unites two
-groups in one cycle, sends a group as soon as no owner of the next row can reach it, and takes every
-row-31 entry ahead of the row end, folding the group of a root's merged record holders into the same
-accumulate (specification, Edge merger and Merger row end). The testbench counts every record from the
-read of segment 7 of its closing row, as the requirement does. Eleven of the twelve bench runs pass in both
-revisions, among them the boundary rate run (262 to 263 cycles per trigger in all four forms) and the early
-run.
+groups in one cycle, and a third read path into the group store lets the union ahead of a pick whose
+records name three or more groups drop two groups at once. It sends a group as soon as no owner of the
+next row can reach it, and takes every row-31 entry ahead of the row end, folding the group of a root's
+merged record holders into the same accumulate (specification, Edge merger and Merger row end). The
+testbench counts every record from the read of segment 7 of its closing row, as the requirement does.
+All twelve bench runs pass in both revisions, among them the boundary rate run (262 to 263 cycles per
+trigger in all four forms), the merger run (every case within 8 cycles) and the early run.
 
-**Base revision `hmm`.** **Not signed off: SIGNOFF OPEN.** The sign-off of run 18 passes 25 checks:
-slack in both modes at all three corners (39 of 39), electrical, clocks, DRC (the kit's extra rules off),
-LVS, routing, antenna, grid, IR drop, power, crossings, equivalence, the RTL comparison, constraints,
-size and the goals. Open, and listed, are bench, coverage, mutants and gate simulation: the merger run
-fails on one case (see below), and coverage and mutants do not start while a run fails. Setup is
-+0.157 ns at slow (merger finish mark to the output queue), hold +0.070 ns at fast, IR drop 0.33% at
-138.1 mW. The own checks pass with their fault cases (scan shift through all 8 chains, 26,994 bits,
-four-state reset, layout), and the floorplan check reports the listed utilization miss (54.14%). The run
-took 6,185 s on 6 cores and its process tree peaked at 37.2 GB.
+**Base revision `hmm`.** **Signed off and released as `hmm-1.3`.** The release run of run 19
+(`make release-revision REVISION=base`, that is `signoff run signoff/hmm.toml --release`, at commit
+`f95500e` on the layout of `12772df`) gives SIGNOFF PASS: slack in both modes at all three corners
+(39 of 39; setup +0.054 ns at slow, from the merger's second finish mark to an input buffer's clock gate;
+hold +0.059 ns at fast), electrical, clocks, DRC (the kit's extra rules off), LVS, routing, antenna,
+grid, IR drop 0.26% on VDD and 0.23% on VSS at 139.1 mW, bench 16 of 16 on the RTL and 24 of 24 on both
+netlists, coverage 99.16% of lines and 97.99% of branches, mutants 26 of 30 and 14 of 20, constraints,
+equivalence, the RTL comparison, the goals and the record. It took 8,082 s on 6 cores and its process tree
+peaked at 37.8 GB. The sign-off run of `12772df` before it (`make signoff-revision`) passed the same checks
+but 13 of 20 control mutants; the bench case of `9b9f8b2` catches the survivor that mattered, and that
+run recorded the figures the release compares with. The own checks of `make signoff` pass on the same
+layout with their fault cases (scan shift through all 8 chains, 27,041 bits; four-state reset; layout),
+and the floorplan check reports the listed utilization (55.02%).
 
-**Final revision `hmm_final`.** **Not signed off: no complete sign-off run.** Its sign-off of run 18
-(`make signoff-revision` on 3 cores) was stopped after 8,290 s, before the landing, with the routing, IR,
-macro and constraint checks still running. By then it had passed lock, design, size, structure, the
-frozen check of outline, pins and pin order, equivalence, DRC (extra rules off), LVS, antenna,
-crossings, the RTL comparison, placement, electrical, parasitics, corners, grid, power and slack in both
-modes at all three corners (39 of 39: setup +0.043 ns at slow, record group to accumulate operand; hold
-+0.069 ns at fast); bench, coverage, mutants and gate simulation were open on the same merger case as
-the base. Its process tree peaked at 39.8 GB, through DRC and LVS. The flow gives setup +0.065 ns and
-hold +0.101 ns after the ECO, detailed routing is clean, and the floorplan check measures 63.26%
-utilization (listed).
+**Final revision `hmm_final`.** **Not signed off: no sign-off run on the layout of run 19.** Run 19 laid
+it out from `12772df` in the frozen floorplan: setup +0.083 ns and hold +0.098 ns in the flow after the
+ECO, detailed routing clean, loops +1.54/+3.16 ns, utilization 63.78% (listed). The function part of
+the sign-off (`make function REVISION=final`, in a scratch clone without the lock folder) passes on
+`9b9f8b2`: bench 16 of 16, coverage, and mutants with 14 of 20 control mutants caught. Its last sign-off
+run is that of run 18 on an earlier layout, stopped after 8,290 s on 3 cores without a verdict; a whole
+run on 3 cores needs more than that, so it did not fit beside the base's sign-off and release runs in
+one working session.
 
 Open items, listed in [signoff/pending](signoff/pending):
 
-- Record latency of a row-31 root whose four merged entries hold records of four groups: 9 cycles after
-  its closing row's read (run `boundaries,merger`, one case). The accumulate reads two groups, so the
-  other two are united with the first one per cycle ahead of it; with three groups the case meets 8.
-- Coverage and mutants cannot start while that run fails, and gate simulation fails on it. The last
-  figures are those of release 1.0 (base) and run 13 (final).
-- Utilization: the base is at 54.14% against its own 40 to 52%, the final at 63.26% against 51 to 53%
-  (run 18). The merger at the row rate and the row-31 reports ahead of the row end added about 18,300
-  cells to the base since run 15.
-- Global routing leaves tracks over the router's adjusted capacity: 7,487 (base) and 20,420 (final) in
-  run 18. Detailed routing ends with no violation.
-- Release runs (`make release`) were not run: the release bars fail on any open item.
-- The final revision has no complete sign-off run: at 3 cores it needs more than the 8,290 s that run 18
-  gave it, and its remaining checks (routing, IR, macros, constraints) were not reached.
-- A row end with more than about 11 unions would hold the scan (estimated, not simulated).
+- Utilization: the base is at 55.02% against its own 40 to 52%, the final at 63.78% against 51 to 53%
+  (run 19). The merger at the row rate, the row-31 reports ahead of the row end and the third read
+  path added about 23,000 cells to the base since run 15.
 
-The forms that missed in run 16 now meet their bounds: the end-of-scan group whose row-31 entry merged an
-entry with a boundary record (13 -> 8 cycles, three forms), the lines united by bars (265 -> 263 cycles
-per trigger), the lone column-127 pixel behind runs of segment 7 (9 and 10 -> 7 and 8) and six more
-review-10 forms of merged row-31 roots (9 to 12 -> 4 to 8). The path that made run 17 miss the clock by
-about 2 ns now closes: the heads are summed in one step, the gather selects among comparisons made ahead
-of it, and a group's finish mark waits a cycle in a register of its own (run 18 record).
+Also open, without a pending row:
+
+- The final revision's sign-off and release runs on the layout of run 19.
+- Global routing leaves tracks over the router's adjusted capacity: 8,218 (base) and 24,818 (final) in
+  run 19. Detailed routing ends with no violation.
+- A row end with more than about 11 unions would hold the scan (estimated, not simulated).
 
 
 ## Targets and results
 
-| target | limit | base `hmm` (run 18) | final `hmm_final` (run 18) |
+| target | limit | base `hmm` (run 19) | final `hmm_final` (run 19) |
 |---|---|---|---|
-| core clock, setup | 8.316 ns at slow, 5% OCV, 0.25 ns uncertainty | +0.157 ns (func, slow) | +0.043 ns (func, slow; stopped sign-off run) |
-| hold | slow and fast, 0.05 ns uncertainty | +0.070 ns (fast) | +0.069 ns (fast; stopped sign-off run) |
+| core clock, setup | 8.316 ns at slow, 5% OCV, 0.25 ns uncertainty | +0.054 ns (func, slow; sign-off) | +0.083 ns (flow after the ECO; no sign-off run) |
+| hold | slow and fast, 0.05 ns uncertainty | +0.059 ns (fast; sign-off) | +0.098 ns (flow after the ECO; no sign-off run) |
 | trigger rate | one trigger per 264 cycles within the rate conditions | 262 on the workload; boundary rate 263, 263, 262 and 263; worst row end 263 | the same |
-| record latency | 8 cycles from the closing row's read | 8 on the workload; one row-31 form at 9, not met | the same |
-| scanner loops | 1.25 ns margin, routed, slow | table +1.53 ns, accumulator +3.34 ns | table +1.53 ns, accumulator +3.04 ns |
-| frozen floorplan | final's pins, memories and straps as the base's | | frozen check passes (sign-off, stopped run); own check of memories and straps not reached |
-| size | 1.5 x planned (195,000 and 211,500 cells) | 179,485 in synthesis (size check passes) | 211,097 in synthesis (size check passes) |
+| record latency | 8 cycles from the closing row's read | 8 on the workload and in every directed case within the table bound | the same |
+| scanner loops | 1.25 ns margin, routed, slow | table +1.53 ns, accumulator +3.37 ns | table +1.54 ns, accumulator +3.16 ns |
+| frozen floorplan | final's pins, memories and straps as the base's | | floorplan check passes on pins and memories (run 19); frozen check of sign-off last run in run 18 |
+| size | 1.5 x planned (195,000 and 211,500 cells) | 184,231 in synthesis (size check passes) | 215,024 in synthesis (flow) |
 | outline | 2,802.72 x 3,114.72 um, keep-out 250 x 250 um | met | same outline, pins, memories, straps |
-| utilization | 48% at freeze, final near 52% | 54.14% (own target 40 to 52%, not met) | 63.26%, not met |
-| static IR drop | 3% per rail | 0.33% VDD, 0.24% VSS at 138.1 mW | not reached (stopped run) |
-| DRC, LVS, routing | no marker | pass (extra rules off), router 0 violations | DRC and LVS pass (extra rules off), router 0 violations; routing check not reached |
-| bench | every run passes | 15 of 16 items; the merger run fails on one case (listed) | 15 of 16 items, the same merger case open (listed) |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | cannot start (listed); 98.6%, 97.1%, 26 of 30, 16 of 20 at release 1.0 | cannot start (listed); 27 of 30, 15 of 20 in run 13 |
+| utilization | 48% at freeze, final near 52% | 55.02% (own target 40 to 52%, not met) | 63.78%, not met |
+| static IR drop | 3% per rail | 0.26% VDD, 0.23% VSS at 139.1 mW | no sign-off run |
+| DRC, LVS, routing | no marker | pass (extra rules off), router 0 violations | router 0 violations; no sign-off run |
+| bench | every run passes | 16 of 16 items, RTL and both netlists (24 of 24) | 16 of 16 items (function run) |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.16%, 97.99%; 26 of 30, 14 of 20 (release run) | 3 of 3; 27 of 30, 14 of 20 (function run) |
 
 
 ## Known weaknesses
 
-- Three mutants in the scanner table cannot show at the ports: a falling-edge clock on one hull register
-  group (its registers are never read in the half cycle), the row end's merge flag (the merger drops
-  that bit) and a root bit that only differs when the east owner is invalid. They stay as survivors.
+- Survivors among the mutants of the whole design in run 19: a falling-edge clock on one hull register
+  group (its registers are never read in the half cycle, so it cannot show at the ports), bit 1 of the
+  entry of bank 1's fourth record in the merger's merged-entry lookup, one bit of bank 4's early-report
+  cover and, in the base only, the last-close term of one entry of bank 5. The last three were not
+  analysed.
 - The overflow figures change by up to a factor of four between runs of similar netlists (6,501 and
   14,829 on the base in runs 15 and 16), so the floorplan changes were kept only where a cause stood
   behind them (run 08 record).
@@ -112,8 +104,11 @@ of it, and a group's finish mark waits a cycle in a register of its own (run 18 
   for bank 0 only, so a pass there would not be certain, while a miss is.
 - The boundary rate figure is the mean trailer spacing over seven intervals. A form whose maps
   alternate from trigger to trigger can miss it on one late trailer while its scan is never held.
-- The mutant survivors listed above were last measured at release 1.0; mutants cannot run on the
-  current testbench while bench runs fail.
+- Survivors among the control mutants of run 19, none of them shown at the ports by a bench case yet:
+  bit 1 of a scanner's blocked count in the merger's back-pressure (the hold would come two cycles
+  early), a direct row-31 take without a spare, the row-31 reference of an owner not placed in row 31,
+  and three scanner-table terms (a merged entry 7 of bank 1 in a row-31 root's list, the previous-row
+  write of a joined root, the lowest member of bank 6). They were not analysed further in run 19.
 - A group of row 31 now leaves once the far sides of its row-30 owners have closed. That rests on an
   argument, not a proof: a run of row 31 beside a row-30 owner joins that owner's entry, so no new owner
   appears on a side whose row-30 owner has closed; owners placed in row 31 still wait for the end of the
@@ -122,8 +117,11 @@ of it, and a group's finish mark waits a cycle in a register of its own (run 18 
 - The merger's finish marks, and the clears of a union or fold, take effect one cycle late, with every
   reader seeing them at once. That no take falls in a union or decision cycle was read from the RTL and
   is exercised by the bench, not proven.
-- The merger has about 0.6 ns less margin in synthesis than in run 16 (scratch runs at 7.6 ns), and the
-  final revision met setup after the ECO with +0.065 ns in the flow.
+- The merger has about 0.6 ns less margin in synthesis than in run 16 (scratch runs at 7.6 ns). The
+  base's sign-off setup slack is +0.054 ns (run 19), on a path from the merger's second finish mark to
+  a clock gate of an input buffer.
+- The third read path serves only the union ahead of a pick; a row end still unites one pair of groups
+  per cycle.
 
 
 ## Building and testing
@@ -152,7 +150,7 @@ applies `eco/hmm_final.patch` to a copy of `rtl/` and `tb/` under `build/final/s
 | `make function` | sign-off of lock, design, bench, coverage and mutants |
 | `make early` | constraints and taps on the placed design |
 | `make checks` | four-state reset check and floorplan check, with their fault cases |
-| `make release` | for each revision, the sign-off run with the release bars, its figures recorded |
+| `make release` | for each revision, the sign-off run with the release bars, its figures compared with those that `make signoff` recorded |
 | `make signoff` | for each revision, the whole flow to the ECO's GDS, the hand-off views, the full sign-off run and the own checks (scan shift through every chain, four-state reset, floorplan, layout, and for the final revision the frozen pins, memories and straps), each with its fault case |
 | `make loops` | slack of the scanner's two one-cycle loops on the routed layout |
 
@@ -190,12 +188,13 @@ the landed repository, which holds branch `main` only, so the commit identifies 
 | release | revision | commit | sign-off run | hand-off manifest |
 |---|---|---|---|---|
 | `hmm-1.0` | base | `9cea0a6` | SIGNOFF PASS, release run 11a on the layout of run 11; own checks pass | run 11 record, [runs/11_base_signoff.rst](runs/11_base_signoff.rst) |
+| `hmm-1.3` | base | `f95500e` | SIGNOFF PASS, release run 19a on the layout of run 19 (commit `12772df`); own checks pass | run 19 in [doc/integration.rst](doc/integration.rst), record [runs/19_third_read_path.rst](runs/19_third_read_path.rst) |
 
 Withdrawn, never signed off: `hmm-1.1` (base, `695cdc4`, figures of run 14) and `hmm-1.2` (base,
 `9e9b98f`, figures of run 15) were named on commits whose sign-off was SIGNOFF OPEN. They are not
 releases. The boundary-heavy rate miss and the latency forms measured since then apply to `hmm-1.0` as
 well, whose testbench did not measure them.
 
-The next signed-off base release will be `hmm-1.3` and the first final release `hmm_final-1.0`. Neither
-exists yet: the sign-off of both revisions is still open (see Status).
+The first final release will be `hmm_final-1.0`. It does not exist yet: the final revision has no
+sign-off run on the layout of run 19 (see Status).
 
