@@ -125,8 +125,8 @@ reason = "the seed column offset, seed row offset and seed ToT are zero in the b
 
 [[allow]]
 what = "unread_input"
-names = ["apb_pwdata[*]"]
-reason = "only CTRL bit 0 is writable in the base revision; the threshold registers of the final revision are reserved"
+names = ["apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "bits 31:1 are unread because only CTRL bit 0 is writable in the base revision; the threshold registers of the final revision are reserved"
 
 # DECKS
 # The kit's extra rules run on one core and take over an hour on a die of this size; a release leaves them out too.

@@ -133,8 +133,8 @@ keep = ["pins", "pin_order", "outline"]
 # STRUCTURE
 [[allow]]
 what = "unread_input"
-names = ["apb_pwdata[*]"]
-reason = "only bits 3:0 are written, by CTRL bit 0 and the sixteen 4-bit thresholds"
+names = ["apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "bits 31:4 are unread because only bits 3:0 are written, by CTRL bit 0 and the sixteen 4-bit thresholds"
 
 # DECKS
 # The kit's extra rules run on one core and take over an hour on a die of this size; a release leaves them out too.
