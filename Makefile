@@ -98,7 +98,7 @@ signoff:
 signoff-revision: eco handoff power-sources layout-image
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(DESIGN_NICKNAME) || status=1; \
-	$(MAKE) -k --no-print-directory checks check-layout check-layout-fails scan-shift scan-shift-fails \
+	$(MAKE) -k --no-print-directory checks check-layout check-layout-fails check-lef check-lef-fails scan-shift scan-shift-fails \
 	  $(if $(FINAL_SOURCE),check-frozen check-frozen-fails) || status=1; \
 	exit $$status
 

@@ -10,7 +10,7 @@ CLOCK_SCRIPTS   = flow/scripts/cts.tcl flow/scripts/cts_repair.tcl flow/scripts/
   flow/scripts/report_clock.tcl
 ECO_MAKE        = $(FLOW_MAKE) FLOW_VARIANT=eco
 
-.PHONY: cts route final eco handoff scan-chains check-layout check-layout-fails layout-report
+.PHONY: cts route final eco handoff scan-chains check-layout check-layout-fails check-lef check-lef-fails layout-report
 
 # CLOCK TREE
 # Sizing and legalization of the placement run here too, ahead of the tree.
@@ -114,6 +114,16 @@ check-layout: $(HANDOFF_RESULTS)/6_final.gds
 check-layout-fails: $(HANDOFF_RESULTS)/6_final.gds
 	! $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/check_layout.tcl RUN_LOG_NAME_STEM=7_check_layout_bad \
 	  HMM_LAYOUT_DB=$(HANDOFF_RESULTS)/6_final.odb HMM_CHECK_EDITS=$(CURDIR)/tests/cases/layout_faults.tcl
+
+# OBSTRUCTIONS OF THE HAND-OFF ABSTRACT
+LEF_KEEPOUT = $(shell awk '/^export HMM_KEEPOUT/ {print $$NF}' flow/config.mk)
+
+check-lef: $(HANDOFF_MANIFEST)
+	tclsh scripts/check_lef.tcl $(HANDOFF_DIR)/hmm_top.lef $(LEF_KEEPOUT)
+
+# The check must reject an abstract with a TopMetal2 obstruction and one in the keep-out.
+check-lef-fails: $(HANDOFF_MANIFEST)
+	! tclsh scripts/check_lef.tcl $(HANDOFF_DIR)/hmm_top.lef $(LEF_KEEPOUT) tests/cases/lef_faults.tcl
 
 # CLOCK AND TIMING OF THE DELIVERED LAYOUT
 layout-report: $(HANDOFF_RESULTS)/6_final.gds

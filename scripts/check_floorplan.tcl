@@ -104,12 +104,19 @@ foreach obstruction [$block getObstructions] {
     lappend covered [[$box getTechLayer] getName]
   }
 }
+set grid_top [[ord::get_db_tech] findLayer TopMetal1]
 foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] eq "ROUTING" && [$layer getName] ni $covered} {
+  if {[$layer getType] ne "ROUTING"} {
+    continue
+  }
+  set own [expr {[$layer getRoutingLevel] <= [$grid_top getRoutingLevel]}]
+  if {$own && [$layer getName] ni $covered} {
     lappend faults "no obstruction on [$layer getName]"
+  } elseif {!$own && [$layer getName] in $covered} {
+    lappend faults "obstruction on [$layer getName]"
   }
 }
-verdict keep-out $faults "no cell, row, grid shape or pin in [um $keepout] x [um $keepout] um, obstructed on every routing layer"
+verdict keep-out $faults "no cell, row, grid shape or pin in [um $keepout] x [um $keepout] um, obstructed on Metal1 to TopMetal1 and free on TopMetal2"
 
 # PIN SIDES
 set faults {}

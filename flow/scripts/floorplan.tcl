@@ -154,11 +154,13 @@ foreach span $blocked {
 
 # KEEP-OUT
 # The monitor's corner is closed to cells, signal wires and the grid, so
-# every routing layer gets an obstruction there.
+# every routing layer of the block, Metal1 to TopMetal1, gets an obstruction
+# there. TopMetal2 belongs to the chip.
 set keepout [expr {round($keepout_size * $dbu)}]
 odb::dbBlockage_create $block 0 0 $keepout $keepout
+set grid_top [[ord::get_db_tech] findLayer TopMetal1]
 foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] eq "ROUTING"} {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= [$grid_top getRoutingLevel]} {
     odb::dbObstruction_create $block $layer 0 0 $keepout $keepout
   }
 }

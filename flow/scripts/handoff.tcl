@@ -57,7 +57,57 @@ switch -- $view {
     write_sdc -no_timestamp $folder/${design}_$view.sdc
   }
   abstract {
-    write_abstract_lef -bloat_occupied_layers $folder/$design.lef
+    # OBSTRUCTIONS
+    # The keep-out's obstructions only keep the block's own cells, wires and
+    # grid out of the corner, so this session drops them before the abstract
+    # is written. The writer then covers the whole block on every layer that
+    # holds a shape. On the signal layers that cover is cut back to leave the
+    # keep-out open to the monitor's wires. TopMetal1 holds nothing but the
+    # supply pins, so its cover is left out.
+    foreach obstruction [$block getObstructions] {
+      odb::dbObstruction_destroy $obstruction
+    }
+    write_abstract_lef -bloat_occupied_layers $folder/work/$design.lef
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set width [expr {[$die dx] / double($dbu)}]
+    set height [expr {[$die dy] / double($dbu)}]
+    set keepout $::env(HMM_KEEPOUT)
+    set input [open $folder/work/$design.lef]
+    set output [open $folder/$design.lef w]
+    set layer ""
+    set in_obstructions 0
+    foreach line [split [string trimright [read $input] "\n"] "\n"] {
+      set words [regexp -all -inline {\S+} $line]
+      if {[lindex $words 0] eq "OBS"} {
+        set in_obstructions 1
+      } elseif {$in_obstructions && $words eq "END"} {
+        set in_obstructions 0
+      }
+      if {!$in_obstructions || [lindex $words 0] ni {LAYER RECT}} {
+        puts $output $line
+        continue
+      }
+      if {[lindex $words 0] eq "LAYER"} {
+        set layer [lindex $words 1]
+        if {$layer ne "TopMetal1"} {
+          puts $output $line
+        }
+        continue
+      }
+      if {$layer eq "TopMetal1"} {
+        continue
+      }
+      lassign [lrange $words 1 4] x1 y1 x2 y2
+      if {$x1 == 0 && $y1 == 0 && $x2 == $width && $y2 == $height} {
+        puts $output [format "     RECT  %g 0 %g %g ;" $keepout $width $height]
+        puts $output [format "     RECT  0 %g %g %g ;" $keepout $keepout $height]
+      } else {
+        puts $output $line
+      }
+    }
+    close $input
+    close $output
 
     # PIN ORDER
     # Pins are listed edge by edge, each edge in the order in which it is
