@@ -18,8 +18,8 @@ final revision.
 view          content
 ============= =============================================================
 GDS           full layout, standard cells and SRAM macros merged
-LEF           abstract with pins, Metal1 to Metal5 obstructions and the
-              TopMetal1 supply straps
+LEF           abstract with pins, Metal1 to Metal5 obstructions outside
+              the keep-out and the TopMetal1 supply straps
 Liberty       one model per corner, slow (1.08 V, 125 C), typical
               (1.20 V, 25 C) and fast (1.32 V, -40 C)
 netlist       routed Verilog netlist
@@ -202,7 +202,9 @@ Keep-out
 The southwest corner of the block holds a keep-out of 250 x 250 um for the
 die's process and temperature monitor. It contains no cells, no signal
 wires and no grid of the block on any layer from Metal1 to TopMetal1. The
-monitor's own wires may enter it from the west and south edges.
+monitor's own wires may enter it from the west and south edges, and the
+LEF has no obstruction there. ``make check-lef`` checks the abstract's
+obstruction layers and the open keep-out.
 
 Clocks and resets
 =================
@@ -262,10 +264,13 @@ Scan
 ====
 
 The scan ports are ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and
-``scan_out[7:0]``. In ``shift`` both clocks run at 25 MHz with ``scan_en``
-and ``test_mode`` high. ``test_mode`` bypasses the reset synchronizers, so
-the tester drives the resets directly. The SRAM ports are disabled while
-``scan_en`` is high.
+``scan_out[7:0]``. In ``shift`` both clocks run at 25 MHz in phase, with
+``test_mode`` high. The tester changes ``scan_en`` and ``scan_in`` 0 to 16 ns
+after the rising clock edge, and ``scan_out`` has the same 16 ns budget.
+``test_mode`` bypasses the reset synchronizers, so the resets reach the
+flops directly, and the tester holds ``rst_n`` and ``presetn`` high in this
+mode and changes them only with both clocks stopped. The SRAM ports are
+disabled while ``scan_en`` is high.
 
 ========= ========================================= ==========================
 chain     content                                   length

@@ -93,6 +93,10 @@ port             width dir clock  meaning                        budget
 ``scan_out``     8     out shift  chain outputs                  16 ns in shift
 ================ ===== === ====== ============================== ==============
 
+In ``shift`` both clocks run in phase. The tester changes ``scan_en`` and
+``scan_in`` within the budget after the rising clock edge, and holds
+``rst_n`` and ``presetn`` high, changing them only with both clocks stopped.
+
 The reset lengths and what each reset does are given in the specification,
 section Resets.
 
@@ -250,9 +254,13 @@ record, inside one bank, on a boundary column or in row 31.
 
 When the output is free (``m_axis_tready`` high and no earlier word
 waiting), ``m_axis_tvalid`` for a record should rise at most 8 cycles after
-its closing read. The testbench measures this only on triggers that start at
+its closing read. Each cycle after the closing read at whose edge
+``m_axis_tvalid`` is high for an earlier word adds one cycle to the bound. The testbench measures this only on triggers that start at
 S = E + 8, and reports the worst case as ``FIGURE record_latency_cycles``.
 The cases are listed in the specification, section Latency.
+
+The trailer has no latency bound at the ports. It leaves after the
+trigger's last record, once the merger has decided the end of the scan.
 
 APB registers
 =============
@@ -294,7 +302,8 @@ registers. Reserved bits read 0 and ignore writes.
      - STALLS
      - RO
      - 0
-     - [23:0] ``clk`` cycles in which the scan was held, saturating
+     - [23:0] ``clk`` cycles in which scanner 0 was held, by the merger or
+       by its own run queue, saturating
    * - 0x040 to 0x07C
      - THRESHOLD0 to 15
      - RW
@@ -310,6 +319,8 @@ registers. Reserved bits read 0 and ignore writes.
 - When ``links_enable`` is 0, the links are held (ready low) from the next
   trigger boundary, the point at which F advances. Triggers already
   complete are scanned and sent. Setting it back to 1 releases the links.
+  A core reset is not a trigger boundary: after it the links are made ready
+  and the first trigger is filled whatever ``links_enable`` is.
 - TRIGGERS, ERRORS and STALLS live in the core and are cleared by ``rst_n``
   only. A read does not clear them.
 - In the base revision THRESHOLD0 to 15 read 0 and ignore writes, with no
@@ -419,6 +430,9 @@ Wait states and errors
    * - TRIGGERS, ERRORS or STALLS read
      - 1 to 4
      - snapshot of the register in ``clk``
+   * - ID, TRIGGERS, ERRORS or STALLS write
+     - 0
+     - no effect
    * - core register read during the core reset or the configuration load
      - 0 to 4
      - ``pslverr`` = 1, ``apb_prdata`` = 0
@@ -435,8 +449,9 @@ the addressed register and acknowledges, and the value is returned. Two
 registers read one after the other do not come from the same ``clk`` cycle.
 If the core enters reset while a snapshot is pending, the read ends with
 ``pslverr``. The APB side learns of the end of the configuration load through a
-two-flop synchronizer in ``pclk``, so a core register read can still end with
-``pslverr`` for up to 3 ``pclk`` cycles after the links are made ready.
+two-flop synchronizer in ``pclk``. A core register read that begins 3
+``pclk`` cycles or more after the links are made ready ends without
+``pslverr``.
 
 A write to CTRL (or a threshold) crosses to the core with the configuration
 handshake. A second write while the first is still unacknowledged waits with

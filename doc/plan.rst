@@ -129,7 +129,9 @@ the row is then clustered exactly by the span rule at a lower rate:
   merger hold, and the merger waits for the late row end.
 - A run that joins no entry and finds every entry in use waits while an
   entry is being released, that is closed and waiting for its report,
-  merged and waiting for its fold, or passed by the scan position.
+  merged and waiting for its fold, or passed by the scan position. An entry
+  counts as passed once the waiting run lies in a later segment than the
+  column just east of the entry's previous-row hull.
 
 Only where the table is full and no entry is being released is a run
 folded. It joins the lowest open cluster, its pixels and charge are kept,
