@@ -316,7 +316,8 @@ take a step more in the merger.
 The scanner's reads stop on the merger's hold, which is registered and
 applied behind a skid buffer, and on the skid buffer's credit when the
 decode waits (see Beyond the bound). A scanner that has fallen behind the
-others may keep reading during a hold until it has caught up. From the
+others keeps reading and decoding during a hold until it has caught up, and
+once its last read is issued it decodes the words left. From the
 read that closes its entry to the merger input a partial takes 5 cycles in
 most cases, 6 to 8 after dense segments, and up to 10 for large blobs.
 

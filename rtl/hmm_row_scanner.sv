@@ -59,6 +59,7 @@ module hmm_row_scanner
   logic [8:0]            issue_index;
   logic [8:0]            paced_index;
   logic                  hold_q;
+  logic                  behind;
   logic                  issue;
   logic                  credit;
   logic [2:0]            pending;
@@ -70,7 +71,8 @@ module hmm_row_scanner
   logic                  done_pending;
 
   assign credit = (pending + 3'd1 - 3'(consume)) <= 3'(SKID_DEPTH);
-  assign issue = active && (!hold_q || issue_index != paced_index) && credit && !issue_index[8];
+  assign behind = issue_index != paced_index;
+  assign issue = active && (!hold_q || behind) && credit && !issue_index[8];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -144,7 +146,7 @@ module hmm_row_scanner
   logic [WORD_WIDTH-1:0]                 word;
 
   assign word_valid = skid_any || flight2_valid;
-  assign decode_valid = word_valid && !hold_q;
+  assign decode_valid = word_valid && (!hold_q || behind || issue_index[8]);
   assign word = skid_any ? skid_word[0] : rd_data;
   assign skid_push = flight2_valid && (skid_any || !consume);
   assign skid_pop = consume && skid_any;
@@ -190,6 +192,9 @@ module hmm_row_scanner
   // DECODE
   // The decode waits while the merger holds the scan, so the words still on their way
   // stay in the skid buffer and the run queue does not fill behind a blocked report.
+  // A scanner that fell behind, or has issued its last read, decodes on, because the
+  // merger may be waiting for its row end. Once caught up, it has no more undecoded words
+  // than a scanner that stopped at paced_index.
   logic                         room;
   logic                         push;
   logic [SLOTS-1:0]             run_valid;
