@@ -267,8 +267,9 @@ The table shows the path without queueing.
   The entry stays in use until the scan position closes it and is then
   released without a second report, so the table fills, stalls and folds
   exactly as before. Beyond the table bound a run that would be folded into
-  such an entry starts a new cluster there instead, and it still counts as an
-  overflow run. The entry then holds only the new cluster, which is
+  such an entry, or into the entry whose report is taken in the same cycle,
+  starts a new cluster there instead, and it still counts as an overflow run.
+  The entry then holds only the new cluster, which is
   reported when it closes. A word that the decode takes while the row end before it
   still waits behind queued runs is checked against the current-row hulls,
   which become its previous-row hulls at that row end. An entry that a

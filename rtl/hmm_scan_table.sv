@@ -246,8 +246,10 @@ module hmm_scan_table
     stall_run = run_item && !any_join && !have_free && releasing;
     run_go = run_item && !stall_run;
     // An entry reported ahead of its close cannot take a folded run. The run is written into it as
-    // a new cluster instead, and it still counts as an overflow run.
-    allocate = !any_join && (have_free || (|(pick_root & early)));
+    // a new cluster instead, and it still counts as an overflow run. That holds also for the entry
+    // whose report is taken in this cycle, because the report reads the sums before the run lands.
+    allocate = !any_join && (have_free || (|(pick_root & early))
+                             || (partial_taken && (|(pick_root & report_pick))));
     overflow_run = run_go && !any_join && !have_free;
     if (any_join) begin
       target = pick_join;
@@ -311,7 +313,7 @@ module hmm_scan_table
     new_touch_east = (item_last == 7'd127);
     // An entry reported ahead of its close is a target only as a new cluster.
     for (int g = 0; g < ENTRIES; g++) begin
-      if (group[g] && !early[g]) begin
+      if (group[g] && !early[g] && !(partial_taken && report_pick[g])) begin
         new_touch_west = new_touch_west || touch_west[g];
         new_touch_east = new_touch_east || touch_east[g];
       end
@@ -588,7 +590,7 @@ module hmm_scan_table
         if (closed[e]) begin
           next_valid[e] = 1'b0;
           next_closed[e] = 1'b0;
-        end else begin
+        end else if (!(run_go && allocate && target[e])) begin
           next_early[e] = 1'b1;
         end
       end
