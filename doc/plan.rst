@@ -253,10 +253,10 @@ The table shows the path without queueing.
   word waits while the run queue is full.
 - **Table.** The target of a run is the lowest entry that it joins, or a newly
   allocated entry. Every other entry that it joins is marked as merged into
-  the target. A merged entry stays comparable until the row ends and points
-  its joins to the root, so no hull union is needed inside the loop. The
-  table takes runs in column order with the scan position, so entries close
-  in order.
+  the target. A merged entry stays comparable until the row ends or its
+  root is reported, and points its joins to the root, so no hull union is
+  needed inside the loop. The table takes runs in column order with the scan
+  position, so entries close in order.
 - **Pixel check.** A run joins an entry exactly when one of its pixels lies
   in the entry's widened previous-row hull. One cycle after the decode takes
   a word, its hit pixels are checked against every previous-row hull of the
@@ -279,8 +279,8 @@ The table shows the path without queueing.
 - **Accumulator.** Box, pixel count and charge are updated by one shared
   read-modify-write per cycle. Merges are folded in cycles without a run.
   A closed root is reported without waiting for its folds. The report read
-  adds the sums of the merged entries that still wait, and those entries
-  are released in the next cycle.
+  adds the sums of the merged entries that still wait, and every merged
+  entry of the root is released in the next cycle.
 
 Row 31 closes its entries as the scan passes them, like every other row.
 No row follows, so an entry with a run in row 31 can close once the scan

@@ -583,8 +583,13 @@ module hmm_scan_table
       if (fold_valid && fold_pick[e]) begin
         next_fold_pending[e] = 1'b0;
       end
+      // In row 31 a merged entry keeps its reach until the row end. It is released with its
+      // reported root, because a run placed in the freed root entry would count it as a member.
       if (taken_valid && root[e] == taken_entry) begin
         next_fold_pending[e] = 1'b0;
+        if (merged[e]) begin
+          next_reach[e] = 1'b0;
+        end
       end
       if (partial_taken && report_pick[e]) begin
         if (closed[e]) begin
