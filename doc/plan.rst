@@ -255,10 +255,10 @@ The table shows the path without queueing.
   word waits while the run queue is full.
 - **Table.** The target of a run is the lowest entry that it joins, or a newly
   allocated entry. Every other entry that it joins is marked as merged into
-  the target. A merged entry stays comparable until the row ends and points
-  its joins to the root, so no hull union is needed inside the loop. The
-  table takes runs in column order with the scan position, so entries close
-  in order.
+  the target. A merged entry stays comparable until the row ends or its
+  root is reported, and points its joins to the root, so no hull union is
+  needed inside the loop. The table takes runs in column order with the scan
+  position, so entries close in order.
 - **Pixel check.** A run joins an entry exactly when one of its pixels lies
   in the entry's widened previous-row hull. One cycle after the decode takes
   a word, its hit pixels are checked against every previous-row hull of the
@@ -269,8 +269,9 @@ The table shows the path without queueing.
   The entry stays in use until the scan position closes it and is then
   released without a second report, so the table fills, stalls and folds
   exactly as before. Beyond the table bound a run that would be folded into
-  such an entry starts a new cluster there instead, and it still counts as an
-  overflow run. The entry then holds only the new cluster, which is
+  such an entry, or into the entry whose report is taken in the same cycle,
+  starts a new cluster there instead, and it still counts as an overflow run.
+  The entry then holds only the new cluster, which is
   reported when it closes. A word that the decode takes while the row end before it
   still waits behind queued runs is checked against the current-row hulls,
   which become its previous-row hulls at that row end. An entry that a
@@ -280,8 +281,8 @@ The table shows the path without queueing.
 - **Accumulator.** Box, pixel count and charge are updated by one shared
   read-modify-write per cycle. Merges are folded in cycles without a run.
   A closed root is reported without waiting for its folds. The report read
-  adds the sums of the merged entries that still wait, and those entries
-  are released in the next cycle.
+  adds the sums of the merged entries that still wait, and every merged
+  entry of the root is released in the next cycle.
 
 Row 31 closes its entries as the scan passes them, like every other row.
 No row follows, so an entry with a run in row 31 can close once the scan
@@ -318,7 +319,8 @@ take a step more in the merger.
 The scanner's reads stop on the merger's hold, which is registered and
 applied behind a skid buffer, and on the skid buffer's credit when the
 decode waits (see Beyond the bound). A scanner that has fallen behind the
-others may keep reading during a hold until it has caught up. From the
+others keeps reading and decoding during a hold until it has caught up, and
+once its last read is issued it decodes the words left. From the
 read that closes its entry to the merger input a partial takes 5 cycles in
 most cases, 6 to 8 after dense segments, and up to 10 for large blobs.
 

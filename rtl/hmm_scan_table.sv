@@ -246,8 +246,10 @@ module hmm_scan_table
     stall_run = run_item && !any_join && !have_free && releasing;
     run_go = run_item && !stall_run;
     // An entry reported ahead of its close cannot take a folded run. The run is written into it as
-    // a new cluster instead, and it still counts as an overflow run.
-    allocate = !any_join && (have_free || (|(pick_root & early)));
+    // a new cluster instead, and it still counts as an overflow run. That holds also for the entry
+    // whose report is taken in this cycle, because the report reads the sums before the run lands.
+    allocate = !any_join && (have_free || (|(pick_root & early))
+                             || (partial_taken && (|(pick_root & report_pick))));
     overflow_run = run_go && !any_join && !have_free;
     if (any_join) begin
       target = pick_join;
@@ -311,7 +313,7 @@ module hmm_scan_table
     new_touch_east = (item_last == 7'd127);
     // An entry reported ahead of its close is a target only as a new cluster.
     for (int g = 0; g < ENTRIES; g++) begin
-      if (group[g] && !early[g]) begin
+      if (group[g] && !early[g] && !(partial_taken && report_pick[g])) begin
         new_touch_west = new_touch_west || touch_west[g];
         new_touch_east = new_touch_east || touch_east[g];
       end
@@ -581,14 +583,19 @@ module hmm_scan_table
       if (fold_valid && fold_pick[e]) begin
         next_fold_pending[e] = 1'b0;
       end
+      // In row 31 a merged entry keeps its reach until the row end. It is released with its
+      // reported root, because a run placed in the freed root entry would count it as a member.
       if (taken_valid && root[e] == taken_entry) begin
         next_fold_pending[e] = 1'b0;
+        if (merged[e]) begin
+          next_reach[e] = 1'b0;
+        end
       end
       if (partial_taken && report_pick[e]) begin
         if (closed[e]) begin
           next_valid[e] = 1'b0;
           next_closed[e] = 1'b0;
-        end else begin
+        end else if (!(run_go && allocate && target[e])) begin
           next_early[e] = 1'b1;
         end
       end
