@@ -334,9 +334,11 @@ cycle. The row end step is described in Merger row end below.
 
 - Group numbers are independent of table entry numbers. The store has 40
   group registers (8 x 4 open groups and room for the new groups of one row
-  end), three read paths and two registered write paths. The third read
-  path serves only the union ahead of a pick whose records name three or
-  more groups. The store adds no fourth rate condition.
+  end), three read paths and two registered write paths. The second
+  accumulate path reads on the third path, and so does the union ahead of
+  a pick whose records name three or more groups, which never comes with a
+  second accumulate. A fold reads on the drop path. The store adds no
+  fourth rate condition.
 - Seven spare groups, one per boundary, are kept alive and empty. A spare
   that a step takes is refilled from the free groups, one per cycle, lowest
   empty boundary first.
@@ -837,7 +839,8 @@ last six are open.
   pixels of four rows joined by a full-width run, which we estimate at about
   284 cycles per trigger (not simulated). Two unions per cycle at the row
   end would need a further read path into the group store and a second
-  rename of the chain; the third read path serves only the pick.
+  rename of the chain; the third read path serves the second accumulate
+  path and the pick's union.
 - **End of the scan and the next trigger.** The records of a trigger follow
   the previous trailer. An end-of-scan group that takes more than about 20
   cycles can hold the next trigger's early records long enough to fill the

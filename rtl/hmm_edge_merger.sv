@@ -271,6 +271,7 @@ module hmm_edge_merger
   logic [GROUPS-1:0] op_select;
   logic [GROUPS-1:0] op_drop;        // group folded into the accumulate and freed
   logic [GROUPS-1:0] op_third;       // a second group dropped by a union, on the third read path
+  logic [GROUPS-1:0] third_select;
   group_t            op_operand;
   group_t            read_raw;
   group_t            read_value;
@@ -350,8 +351,8 @@ module hmm_edge_merger
     .clk       (clk),
     .scan_en   (scan_en),
     .select    (op_select),
-    .drop_select(op_drop | op_second_select),
-    .third_select(op_third),
+    .drop_select(op_drop),
+    .third_select(third_select),
     .write_select(write_select),
     .write     (write_pending),
     .write_data(write_data),
@@ -363,6 +364,10 @@ module hmm_edge_merger
     .third_data(stored_third)
   );
 
+  // The second path reads on the third path. A union that drops two groups, the only other user
+  // of that path, never comes with a second accumulate, while a fold on the drop path can.
+  assign third_select = op_third | op_second_select;
+
   // A read of a group whose sum is still being written takes the pending sum.
   always_comb begin
     read_raw = stored;
@@ -372,15 +377,15 @@ module hmm_edge_merger
       read_raw = second_data;
     end
     drop_raw = stored_drop;
-    if (write_pending && (write_select & (op_drop | op_second_select)) != '0) begin
+    if (write_pending && (write_select & op_drop) != '0) begin
       drop_raw = write_data;
-    end else if (second_pending && (second_select & (op_drop | op_second_select)) != '0) begin
+    end else if (second_pending && (second_select & op_drop) != '0) begin
       drop_raw = second_data;
     end
     third_raw = stored_third;
-    if (write_pending && (write_select & op_third) != '0) begin
+    if (write_pending && (write_select & third_select) != '0) begin
       third_raw = write_data;
-    end else if (second_pending && (second_select & op_third) != '0) begin
+    end else if (second_pending && (second_select & third_select) != '0) begin
       third_raw = second_data;
     end
   end
@@ -388,7 +393,7 @@ module hmm_edge_merger
   // A group taken as a spare has no content yet and reads as empty.
   assign read_value = |(fresh & op_select) ? EMPTY_GROUP : read_raw;
   assign drop_value = (op_drop == '0 || |(fresh & op_drop)) ? EMPTY_GROUP : drop_raw;
-  assign second_value = |(fresh & op_second_select) ? EMPTY_GROUP : drop_raw;
+  assign second_value = |(fresh & op_second_select) ? EMPTY_GROUP : third_raw;
   // A union that drops two groups reads the second one in place of the operand, which a
   // union leaves empty.
   assign third_value = |(fresh & op_third) ? EMPTY_GROUP : third_raw;
@@ -2031,6 +2036,7 @@ module hmm_edge_merger
       assert (!(trigger_valid && trigger_count == 2'd2 && !trigger_pop));
       assert (!(op == OP_EMIT && !(|(alive & op_select))));
       assert (!(op_second && (op != OP_ACCUMULATE || !(|(alive & op_second_select)) || (op_second_select & op_select) != '0)));
+      assert (!(op_second && (op_third != '0 || (op_second_select & op_drop) != '0)));
     end
   end
 

@@ -120,8 +120,8 @@ Also open, without a pending row:
 - The merger has about 0.6 ns less margin in synthesis than in run 16 (scratch runs at 7.6 ns). The
   base's sign-off setup slack is +0.054 ns (run 19), on a path from the merger's second finish mark to
   a clock gate of an input buffer.
-- The third read path serves only the union ahead of a pick; a row end still unites one pair of groups
-  per cycle.
+- The third read path serves the second accumulate path and the union ahead of a pick; a row end still
+  unites one pair of groups per cycle.
 
 
 ## Building and testing
