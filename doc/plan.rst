@@ -353,6 +353,9 @@ cycle. The row end step is described in Merger row end below.
   alive until then. A group that waits is marked to finish, and leaves in
   the first cycle in which every such far side has closed and no linked
   head waits, ahead of the row end's decision if that comes later. The
+  map step of a row end with a pending boundary is such a cycle, so a
+  group that waits only for a side without a previous-row owner leaves
+  there and not after the boundary step. The
   rule holds in row 31 as well, because a run of row 31 beside a row-30
   owner joins that owner's entry, so no new owner can appear on a side
   whose row-30 owner has closed. An owner placed in row 31 by a direct or

@@ -1316,7 +1316,9 @@ module hmm_edge_merger
         reach_mask = reach_mask | decode(west_prev_group[b+1]);
       end
     end
-    reach_finish = (engine_free && !all_row_end && linked_head == '0) ? (marked & ~reach_mask) : '0;
+    // The row end heads show the closed sides until the map step, which leaves the marks to the
+    // decision when no boundary is pending.
+    reach_finish = (engine_free && linked_head == '0 && !(all_row_end && active == '0)) ? (marked & ~reach_mask) : '0;
   end
 
   assign any_finishing = |finishing;
