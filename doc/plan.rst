@@ -445,10 +445,10 @@ cycle. The row end step is described in Merger row end below.
   to finish when row end 31 is decided, and then finishes with the end of
   the scan, like every other group.
 
-The merger raises the hold to the scanners when the output queue has 2 or
-fewer free places, or when a scanner has been blocked for some cycles in a
-row: 8 cycles when its row end is at the head of its input buffer, and 16
-when a partial is. A blocked scanner stops on its own once its report
+The merger raises the hold to the scanners when the output queue is full
+(while ``m_axis_tready`` is low, already with 2 or fewer free places), or
+when a scanner has been blocked for some cycles in a row: 8 cycles when
+its row end is at the head of its input buffer, and 16 when a partial is. A blocked scanner stops on its own once its report
 register and run queue are full, so the hold only keeps the other scanners
 from running ahead. A scanner that waits at its row end waits for a slower
 scanner, and is held soon. A scanner that waits behind a partial waits for

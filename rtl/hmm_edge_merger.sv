@@ -54,7 +54,7 @@ module hmm_edge_merger
   localparam int COUNT_WIDTH = $clog2(QUEUE_DEPTH) + 1;
   localparam int HOLD_AFTER = 8;                     // cycles a scanner may wait at its row end
   localparam int HOLD_BUSY = 16;                     // cycles it may wait behind a partial
-  localparam int HOLD_ROOM = 2;                      // free queue places that raise hold
+  localparam int HOLD_ROOM = 2;                      // free queue places that raise hold under back-pressure
   localparam int DEST_BASE = 16 + 2 * INDEX_WIDTH;
 
   localparam logic [1:0] KIND_PARTIAL = 2'd0;
@@ -1945,8 +1945,9 @@ module hmm_edge_merger
   // only when a scanner has waited for some cycles in a row. A scanner whose row end is at
   // the head waits for a slower scanner, and the hold keeps the others from running ahead.
   // A scanner behind a partial waits for the accumulates, which catch up within the next
-  // rows, so it waits longer before the hold. A stalled output fills the queue first and
-  // holds the scan before any scanner has to wait.
+  // rows, so it waits longer before the hold. A full queue holds the scan, and the records
+  // still on their way wait in the input buffers. While the output is stalled the hold
+  // comes HOLD_ROOM places early, so that those records do not block the scanners.
   logic [COLUMNS-1:0][3:0] blocked;
   logic [COLUMNS-1:0]      blocked_long;
 
@@ -2020,7 +2021,7 @@ module hmm_edge_merger
       end else if (m_axis_tready) begin
         m_axis_tvalid <= 1'b0;
       end
-      hold <= |blocked_long || queue_room <= COUNT_WIDTH'(HOLD_ROOM);
+      hold <= |blocked_long || queue_room == '0 || (!m_axis_tready && queue_room <= COUNT_WIDTH'(HOLD_ROOM));
       stat_trailer <= m_axis_tvalid && m_axis_tready && m_axis_tlast;
       stat_mismatch <= m_axis_tdata[20];
       stat_discarded <= m_axis_tdata[21];
