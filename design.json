@@ -69,7 +69,9 @@
       "+test=config_resets",
       "+test=workload +seed=9",
       "+test=latency,interior",
-      "+test=stalls,row_end"
+      "+test=stalls,row_end",
+      "+test=repairs",
+      "+test=window_rate"
     ],
     "timescale": "1ns/1ps"
   },

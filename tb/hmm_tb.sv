@@ -717,6 +717,7 @@ module hmm_tb;
   `include "hmm_row_end_cases.svh"
   `include "hmm_rate_cases.svh"
   `include "hmm_merger_cases.svh"
+  `include "hmm_repair_cases.svh"
 
   task automatic test_latency();
     bit [4:0] tag;
@@ -1749,6 +1750,8 @@ module hmm_tb;
           "resets": test_resets();
           "config_resets": test_config_resets();
           "apb": test_apb();
+          "repairs": test_repairs();
+          "window_rate": test_window_rate();
           default: fail($sformatf("unknown test %s", tests[index]));
         endcase
         if (index < tests.size() - 1) wait_drained(4000, $sformatf("end of test %s", tests[index]));
