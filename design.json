@@ -64,14 +64,12 @@
       "+test=backpressure",
       "+test=backpressure +seed=9",
       "+test=tables,beyond,early",
-      "+test=triggers,apb,boundary_rate",
-      "+test=resets",
-      "+test=config_resets",
+      "+test=triggers,apb,boundary_rate,window_rate",
+      "+test=resets,config_resets",
       "+test=workload +seed=9",
       "+test=latency,interior",
-      "+test=stalls,row_end",
-      "+test=repairs",
-      "+test=window_rate"
+      "+test=stalls,row_end,repairs",
+      "+test=repair_latency"
     ],
     "timescale": "1ns/1ps"
   },

@@ -186,7 +186,8 @@
 
   // FOLD BESIDE AN EARLY REPORT
   // Eight single pixels of row 10 fill the table of bank 0 and lie east of the run [2, 3] of row 11,
-  // which is folded. The record that takes it must hold its two pixels and their charge.
+  // which is folded. The lowest entry, the pixel at column 20, is reported in that cycle, so it takes
+  // the run as a new cluster (specification, Pixel check), which leaves as a ninth record.
   task automatic fold_beside_report(ref bit [4:0] tag);
     string name;
     hmm_hitmap map;
@@ -213,13 +214,13 @@
     foreach (output_words[index]) begin
       bit [63:0] word;
       word = output_words[index];
-      if (word[14:5] <= 2 && int'(word[14:5]) + int'(word[24:20]) >= 3 && word[19:15] <= 10 &&
-          int'(word[19:15]) + int'(word[29:25]) >= 11 && word[36:30] == 3 && word[48:37] == 19)
+      if (word[14:5] == 2 && word[24:20] == 1 && word[19:15] == 11 && word[29:25] == 0 && word[36:30] == 2 &&
+          word[48:37] == 14)
         holders++;
     end
-    if (output_words.size() != 8 || holders != 1)
-      fail($sformatf("%s: %0d records, %0d of them hold the folded run, expected 8 and 1", name, output_words.size(),
-                     holders));
+    if (output_words.size() != 9 || holders != 1)
+      fail($sformatf("%s: %0d records, %0d of them the folded run alone, expected 9 and 1", name,
+                     output_words.size(), holders));
     if (scoreboard.trailers.size() == first + 1 && trailer_of(first)[19:15] != 1)
       fail($sformatf("%s: %0d overflow runs counted, expected 1", name, trailer_of(first)[19:15]));
     $display("repair case %s: %0d records, %0d hold the folded run", name, output_words.size(), holders);
@@ -605,18 +606,6 @@
     // TABLE
     fold_beside_report(tag);
 
-    map = new_map();
-    reuse_beside_merge(map, 1);
-    model_case("row 31 run [126, 127] of bank 3 and column 0 of bank 4 after a merged root closed", map, tag, 2);
-
-    map = new_map();
-    reuse_beside_merge(map, 0);
-    model_case("row 31 run [126, 127] of bank 3 after a merged root closed", map, tag, 2);
-
-    map = new_map();
-    reuse_after_fold(map);
-    model_case("row 31 pixel at bank 1 column 127 after a merged root closed", map, tag, 3);
-
     // MERGER
     fill_group_store(tag, 2);
     map = new_map();
@@ -632,8 +621,6 @@
     long_group_beside_fold(map);
     model_case("group of 135 pixels over boundaries 2 and 3 beside a group of bank 6, other groups stored", map, tag, 2);
 
-    latency_repairs(tag);
-
     // CONFIGURATION
     enable_behind_full_halves(tag);
     enable_during_fill(tag);
@@ -644,6 +631,38 @@
     crowded_output(tag);
 
     check_counters("repairs");
+    if (repair_failures > 0) $error("checks failed in %0d cases:%s", repair_failures, repair_failed);
+  endtask
+
+  // Cases whose records must also leave within 8 cycles of their closing read.
+  task automatic test_repair_latency();
+    bit [4:0] tag;
+    hmm_hitmap map;
+    start_run(90000);
+    send_flush(5'd4);
+    tag = 5'd5;
+    // The end of the configuration load reaches pclk through a two-flop synchronizer.
+    repeat (4) @(posedge pclk);
+    repair_failures = 0;
+    repair_failed = "";
+
+    // ROW 31 ENTRY REUSE
+    map = new_map();
+    reuse_beside_merge(map, 1);
+    model_case("row 31 run [126, 127] of bank 3 and column 0 of bank 4 after a merged root closed", map, tag, 2);
+
+    map = new_map();
+    reuse_beside_merge(map, 0);
+    model_case("row 31 run [126, 127] of bank 3 after a merged root closed", map, tag, 2);
+
+    map = new_map();
+    reuse_after_fold(map);
+    model_case("row 31 pixel at bank 1 column 127 after a merged root closed", map, tag, 3);
+
+    // LATENCY FORMS
+    latency_repairs(tag);
+
+    check_counters("repair_latency");
     if (repair_failures > 0) $error("checks failed in %0d cases:%s", repair_failures, repair_failed);
   endtask
 

@@ -1751,6 +1751,7 @@ module hmm_tb;
           "config_resets": test_config_resets();
           "apb": test_apb();
           "repairs": test_repairs();
+          "repair_latency": test_repair_latency();
           "window_rate": test_window_rate();
           default: fail($sformatf("unknown test %s", tests[index]));
         endcase
