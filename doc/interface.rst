@@ -308,7 +308,11 @@ registers. Reserved bits read 0 and ignore writes.
      - ``pslverr``, no effect
 
 - When ``links_enable`` is 0, the links are held (ready low) from the next
-  trigger boundary, the point at which F advances. Triggers already
+  trigger boundary, when all 16 links are done for F. Ready is low from at
+  most 8 ``clk`` cycles after the edge that completes the trigger. That is
+  E of Output timing, unless records of F still wait for a bank writer then
+  (behind the scanner's clears, for example), and in that case it is the
+  edge at which the writer takes the last of them. Triggers already
   complete are scanned and sent. Setting it back to 1 releases the links.
 - TRIGGERS, ERRORS and STALLS live in the core and are cleared by ``rst_n``
   only. A read does not clear them.

@@ -159,13 +159,18 @@ module hmm_trigger_sequencer
   assign trigger_valid = start;
 
   // LINK HOLD
-  // A cleared links_enable takes effect at the next trigger boundary.
+  // links_enable is taken when all links are done for the fill tag, in the
+  // first cycle of complete_q, because go can wait long for a free half.
+  logic completed;
+
+  assign completed = complete_q && !complete_delay;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run <= 1'b0;
       open <= 1'b0;
     end else begin
-      if (go || !run) begin
+      if (completed || !run) begin
         run <= links_enable;
       end
       open <= init_done && cfg_loaded && run;
