@@ -445,8 +445,10 @@ two-flop synchronizer in ``pclk``, so a core register read can still end with
 A write to CTRL (or a threshold) crosses to the core with the configuration
 handshake. A second write while the first is still unacknowledged waits with
 ``apb_pready`` low until the acknowledge, so the core takes every value in
-order. While the core is in reset nothing is pending, so the write completes
-at once and the value is loaded by the core after its reset. After
+order. The core uses a written CTRL value at most 8 ``pclk`` cycles after
+the write's access ends, as for THRESHOLD. While the APB side sees the core
+in reset or in its configuration load (through the synchronizer above), a
+write does not wait, and the core loads the last value written. After
 ``presetn`` the APB side sends its reset values to the core once, and a
 write in that window waits for the acknowledge in the same way.
 

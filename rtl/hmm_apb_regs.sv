@@ -96,18 +96,25 @@ module hmm_apb_regs
 
   // ACCESS CONTROL
   // A transfer starts in the first selected cycle, so that one whose setup
-  // phase fell into the APB reset still completes.
+  // phase fell into the APB reset still completes. A configuration write
+  // starts only once the core has acknowledged the last transfer, so the
+  // core takes every written value in order. It does not wait while the
+  // core is in reset or loading, because the load then takes the last value.
   logic        waiting;                          // status read waits for its snapshot
   logic [1:0]  status_select;
   logic        ctrl_links_enable;
   logic        cfg_pending;
+  logic        cfg_write;
+  logic        cfg_busy;
   logic        snap_return;
   logic        snap_error;
   logic        read_load;
   logic [31:0] read_value;
   logic        prdata_clk;
 
-  assign start = apb_psel && !waiting && !apb_pready;
+  assign cfg_write = apb_pwrite && hit_ctrl;
+  assign cfg_busy = core_ready_p && (cfg_pending || (cfg_req && !cfg_ack_p));
+  assign start = apb_psel && !waiting && !apb_pready && !(cfg_write && cfg_busy);
   assign snap_return = waiting && snap_req && snap_ack_p;
   assign snap_error = waiting && !snap_return && !core_ready_p;
 
@@ -199,7 +206,7 @@ module hmm_apb_regs
         cfg_req <= 1'b0;
       end
 
-      if (start && hit_ctrl && apb_pwrite) begin
+      if (start && cfg_write) begin
         cfg_pending <= 1'b1;
       end else if (cfg_send) begin
         cfg_pending <= 1'b0;
