@@ -317,7 +317,11 @@ registers. Reserved bits read 0 and ignore writes.
      - ``pslverr``, no effect
 
 - When ``links_enable`` is 0, the links are held (ready low) from the next
-  trigger boundary, the point at which F advances. Triggers already
+  trigger boundary, when all 16 links are done for F. Ready is low from at
+  most 8 ``clk`` cycles after the edge that completes the trigger. That is
+  E of Output timing, unless records of F still wait for a bank writer then
+  (behind the scanner's clears, for example), and in that case it is the
+  edge at which the writer takes the last of them. Triggers already
   complete are scanned and sent. Setting it back to 1 releases the links.
   A core reset is not a trigger boundary: after it the links are made ready
   and the first trigger is filled whatever ``links_enable`` is.
@@ -456,8 +460,10 @@ two-flop synchronizer in ``pclk``. A core register read that begins 3
 A write to CTRL (or a threshold) crosses to the core with the configuration
 handshake. A second write while the first is still unacknowledged waits with
 ``apb_pready`` low until the acknowledge, so the core takes every value in
-order. While the core is in reset nothing is pending, so the write completes
-at once and the value is loaded by the core after its reset. After
+order. The core uses a written CTRL value at most 8 ``pclk`` cycles after
+the write's access ends, as for THRESHOLD. While the APB side sees the core
+in reset or in its configuration load (through the synchronizer above), a
+write does not wait, and the core loads the last value written. After
 ``presetn`` the APB side sends its reset values to the core once, and a
 write in that window waits for the acknowledge in the same way.
 
