@@ -430,7 +430,9 @@ cycle. The row end step is described in Merger row end below.
   different group, the two groups are united first. The accumulate then places the flagged edge in the
   previous-owner registers, like a chain's edge. Its group counts as
   reached by a previous owner, so it is marked to finish when row end 31
-  is decided unless a later accumulate sends it.
+  is decided unless a later accumulate sends it. A direct chain beyond
+  which only the pick's group lies is summed into the pick's accumulate and
+  placed with it, and the group is then marked in the same way.
 - A chain is sent with its accumulate when no record names its group and
   every boundary next to an owner of the group is known on the far side.
   The rule is per group, not per chain. The owners are the chain's own
@@ -836,7 +838,9 @@ last six are open.
   boundary pairs in the row of an active boundary within 7, without a held
   cycle (run ``stalls,row_end``), a segment-0 record behind four runs of
   segment 7 in another bank within 6, and four runs in each of seven
-  segments within 7.
+  segments within 7. A row-31 bar whose direct partial lies beside a root
+  of the same group leaves within 8 (9 before, when the partial waited a
+  cycle behind the root).
 - **Rate with many unions.** The merger unites one pair of groups per
   cycle, so a row end takes 3 cycles plus one per union. The bench run
   ``boundary_rate`` meets 264 cycles per trigger in all four forms (262,

@@ -938,6 +938,8 @@ module hmm_edge_merger
   logic                   direct_take;
   logic                   direct_last;
   logic                   direct_unnamed;  // no record names the chain's group
+  logic                   chain_pick;      // the chain meets only the pick's group beyond it
+  logic                   chain_with_pick; // the chain is summed into the pick's accumulate
   logic [COLUMNS-1:0]     west_placed;     // row-31 owner of column 0 placed by a direct partial
   logic [COLUMNS-1:0]     east_placed;
   logic [COLUMNS-1:0]     west_known;
@@ -955,7 +957,6 @@ module hmm_edge_merger
         chain[c] = 1'b1;
       end
     end
-    collect = gather | (chain & {COLUMNS{linked_head == '0}});
 
     outer_west_valid = 1'b0;
     outer_west_group = '0;
@@ -982,6 +983,13 @@ module hmm_edge_merger
       direct_group = direct_spare_group;
     end
     direct_ready = engine_free && linked_head == '0 && direct_head != '0;
+    // A chain beyond which only the pick's group lies is taken with the pick. The group then
+    // waits for the row end as if the pick had placed the chain's edges itself.
+    chain_pick = linked_found && !fold && direct_head != '0 && (outer_west_valid || outer_east_valid)
+                 && (!outer_west_valid || outer_west_group == linked_group)
+                 && (!outer_east_valid || outer_east_group == linked_group);
+    chain_with_pick = linked_take && chain_pick;
+    collect = gather | (chain & {COLUMNS{linked_head == '0 || chain_pick}});
     // Two different groups beyond the chain are united by the chain's own accumulate, which
     // reads both and frees the east one.
     direct_take = direct_ready && (outer_west_valid || outer_east_valid || spare_valid != '0);
@@ -1391,7 +1399,7 @@ module hmm_edge_merger
                       & ~(second_fuse ? op_second_select : '0);
 
   always_comb begin
-    pop = pick_first | pick_second | (gather & {COLUMNS{linked_take}}) | (second_pick & {COLUMNS{second_take}})
+    pop = pick_first | pick_second | (collect & {COLUMNS{linked_take}}) | (second_pick & {COLUMNS{second_take}})
           | (chain & {COLUMNS{direct_take}});
     if (map_apply || trailer_done) begin
       pop = '1;
@@ -1682,11 +1690,11 @@ module hmm_edge_merger
           end
           // A group that no owner of this row can reach finishes at once. Once the last row
           // end is decided nothing can reach it, even before the released row moves on.
-          if (linked_last && (linked_waits || linked_placing) && !scan_decided) begin
+          if (linked_last && (linked_waits || linked_placing || chain_with_pick) && !scan_decided) begin
             mark_linked <= 1'b1;
             mark_linked_group <= linked_group;
           end
-          if (linked_last && !((linked_waits || linked_placing) && !scan_decided)) begin
+          if (linked_last && !((linked_waits || linked_placing || chain_with_pick) && !scan_decided)) begin
             op_emit <= 1'b1;
           end
           east_gone <= east_gone_now;
@@ -1698,6 +1706,16 @@ module hmm_edge_merger
               west_placed[c] <= 1'b1;
             end
             if (linked_pick[c] && head_east_side[c]) begin
+              east_prev_valid[c] <= 1'b1;
+              east_prev_group[c] <= linked_group;
+              east_placed[c] <= 1'b1;
+            end
+            if (chain_with_pick && chain[c] && direct_west[c]) begin
+              west_prev_valid[c] <= 1'b1;
+              west_prev_group[c] <= linked_group;
+              west_placed[c] <= 1'b1;
+            end
+            if (chain_with_pick && chain[c] && direct_east[c]) begin
               east_prev_valid[c] <= 1'b1;
               east_prev_group[c] <= linked_group;
               east_placed[c] <= 1'b1;

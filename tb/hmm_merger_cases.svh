@@ -423,6 +423,13 @@
     maps.run_at(map, 2, 31, 22, 105);
   endfunction
 
+  // A row-31 bar over banks 2 and 3 joins a row-30 pixel at bank 2 column 127. Bank 3's direct
+  // partial meets only that pixel's group and is taken with bank 2's root.
+  function automatic void bar_beside_corner(hmm_hitmap map);
+    for (int column = 2 * BANK_COLUMNS; column < 4 * BANK_COLUMNS; column++) map.set_pixel(31, column, 2);
+    map.set_pixel(30, 3 * BANK_COLUMNS - 1, 3);
+  endfunction
+
   // Bank 5 ends row 30 with e0 at [0, 1] from row 28, beside a pixel of bank 4, and pixels at 3, 112 and
   // 114. Row 31 merges them in twos with the runs [0, 4] and [111, 115].
   function automatic void two_merges(hmm_hitmap map);
@@ -553,6 +560,10 @@
       four_edge_entries(map, entries);
       merger_case($sformatf("row 31 run [22,105] of bank 2 joins %0d entries with records", entries), map, tag, 1);
     end
+
+    map = new_map();
+    bar_beside_corner(map);
+    merger_case("row 31 bar over banks 2 and 3 joins a row-30 pixel at bank 2 column 127", map, tag, 1);
 
     map = new_map();
     two_merges(map);
