@@ -339,9 +339,9 @@ cycle. The row end step is described in Merger row end below.
 - Group numbers are independent of table entry numbers. The store has 40
   group registers (8 x 4 open groups and room for the new groups of one row
   end), three read paths and two registered write paths. The second
-  accumulate path reads on the third path, and so does the union ahead of
-  a pick whose records name three or more groups, which never comes with a
-  second accumulate. A fold reads on the drop path. The store adds no
+  accumulate path reads on the third path, and so do a union and a fold
+  that drop a third group, which never come with a second accumulate. A
+  fold of one group reads on the drop path. The store adds no
   fourth rate condition.
 - Seven spare groups, one per boundary, are kept alive and empty. A spare
   that a step takes is refilled from the free groups, one per cycle, lowest
@@ -386,8 +386,8 @@ cycle. The row end step is described in Merger row end below.
   because the partial was its last member or because the row end decides
   it then, is sent with that sum and not read again. It reaches the output
   register 2 cycles after the last partial has arrived. The second path is
-  not used for row-31 partials that place a new edge, for direct partials
-  or in a union cycle.
+  not used for row-31 partials that place a new edge, for direct partials,
+  for a pick that folds two groups or in a union cycle.
 - The output queue takes up to two records per cycle. The sends of the two
   accumulate paths go first, and an interior record takes a place only
   when one is left. A send finds its place reserved when the accumulate is
@@ -397,8 +397,8 @@ cycle. The row end step is described in Merger row end below.
   and previous-owner register that names the dropped group is renamed in
   the same cycle. A union ahead of a pick whose records name three or more
   groups drops two groups in its cycle: the second is read on the drop path
-  and the third on the third path, which takes the place of the operand,
-  empty in a union.
+  and the third on the third path. The accumulate adds the group read, the
+  drop path, the third path and the operand in two balanced stages.
 - When the records of the pick name two groups, as for a row-31 entry that
   names its merged entries, the second group is folded into the accumulate
   of the first path through the drop read path and renamed in the same
@@ -406,12 +406,15 @@ cycle. The row end step is described in Merger row end below.
   name the same two groups is summed with it. Only the pick folds, so a
   head that names merged entries is taken as the pick ahead of the others,
   after a head that places a new edge; a head whose records name two
-  groups and that is still not the pick waits until it is. A head whose
-  records name three or more groups is united first, in one cycle: its
-  first group keeps, and the last group that differs from it and the
-  lowest that differs from both are dropped into it. A fourth group is then
-  folded by the accumulate, so a root whose merged entries name four groups
-  costs one union cycle, as one that names three.
+  groups and that is still not the pick waits until it is. When the
+  records name three groups and the third one in a single record, the
+  third group is folded as well, on the third read path, so a root whose
+  merged entries name three groups costs no union cycle. A head whose
+  records name four groups, or a third group in two records, is united
+  first, in one cycle: its first group keeps, and the last group that
+  differs from it and the lowest that differs from both are dropped into
+  it. A fourth group is then folded by the accumulate, so a root whose
+  merged entries name four groups costs one union cycle.
 - Direct partials of row 31 name no record. The lowest direct head and each
   direct head joined to it along row 31 (east owner next to west owner)
   form a chain, which is summed and taken in one accumulate. The chain joins
@@ -840,7 +843,10 @@ last six are open.
   segment 7 in another bank within 6, and four runs in each of seven
   segments within 7. A row-31 bar whose direct partial lies beside a root
   of the same group leaves within 8 (9 before, when the partial waited a
-  cycle behind the root).
+  cycle behind the root). A row-31 root that reaches bank column 127 and
+  merges three entries whose records name three groups leaves within 8 (9
+  before, with a union cycle ahead of the pick). With four such groups it
+  still takes 9 cycles, a form that the bench does not run.
 - **Rate with many unions.** The merger unites one pair of groups per
   cycle, so a row end takes 3 cycles plus one per union. The bench run
   ``boundary_rate`` meets 264 cycles per trigger in all four forms (262,
@@ -851,7 +857,7 @@ last six are open.
   284 cycles per trigger (not simulated). Two unions per cycle at the row
   end would need a further read path into the group store and a second
   rename of the chain; the third read path serves the second accumulate
-  path and the pick's union.
+  path and the pick's union or fold of a third group.
 - **End of the scan and the next trigger.** The records of a trigger follow
   the previous trailer. An end-of-scan group that takes more than about 20
   cycles can hold the next trigger's early records long enough to fill the
@@ -1258,8 +1264,8 @@ Seed logic
   against its trigger's threshold copy when it enters the output queue, and a
   dropped record takes no place in the queue and no output cycle. A record
   sent in the cycle of its last accumulate is judged by the seed that
-  precedes among the group read, the operand and a group that a union folds
-  in; in a union that drops two groups the operand path carries the third.
+  precedes among the group read, the operand and the groups read on the
+  drop and third paths.
   The choice is made beside the sum, so the drop does not wait for it.
 - **Thresholds.** The core keeps one copy of all sixteen thresholds for each
   bank half, taken when the scan of that half starts, so the records of a

@@ -279,7 +279,6 @@ module hmm_edge_merger
   group_t            drop_value;
   group_t            third_raw;
   group_t            third_value;
-  group_t            operand_value;
   group_t            result;
   group_t            emit_group;
   logic              op_second;      // second accumulate path in use
@@ -307,6 +306,8 @@ module hmm_edge_merger
   logic [GROUP_WIDTH-1:0] pend_third_group;
   logic                   pend_fold;       // a group folded in the last cycle
   logic [GROUP_WIDTH-1:0] pend_fold_group;
+  logic                   pend_fold_third; // a third group folded in the last cycle
+  logic [GROUP_WIDTH-1:0] pend_fold_third_group;
   logic [GROUPS-1:0] finishing;
 
   // The sum is written one cycle later from registers, which keeps the write bus of all
@@ -364,8 +365,9 @@ module hmm_edge_merger
     .third_data(stored_third)
   );
 
-  // The second path reads on the third path. A union that drops two groups, the only other user
-  // of that path, never comes with a second accumulate, while a fold on the drop path can.
+  // The second path reads on the third path. A union that drops two groups and a pick that folds
+  // two, the other users of that path, never come with a second accumulate, while a fold of one
+  // group on the drop path can.
   assign third_select = op_third | op_second_select;
 
   // A read of a group whose sum is still being written takes the pending sum.
@@ -394,11 +396,10 @@ module hmm_edge_merger
   assign read_value = |(fresh & op_select) ? EMPTY_GROUP : read_raw;
   assign drop_value = (op_drop == '0 || |(fresh & op_drop)) ? EMPTY_GROUP : drop_raw;
   assign second_value = |(fresh & op_second_select) ? EMPTY_GROUP : third_raw;
-  // A union that drops two groups reads the second one in place of the operand, which a
-  // union leaves empty.
-  assign third_value = |(fresh & op_third) ? EMPTY_GROUP : third_raw;
-  assign operand_value = (op_third != '0) ? third_value : op_operand;
-  assign result = combine(read_value, combine(drop_value, operand_value));
+  // The third path is empty unless a union or a pick drops a group on it. Four terms are summed
+  // in two balanced stages, so the stored group adds no stage.
+  assign third_value = (op_third == '0 || |(fresh & op_third)) ? EMPTY_GROUP : third_raw;
+  assign result = combine(combine(read_value, drop_value), combine(third_value, op_operand));
   assign second_result = combine(second_value, op_second_operand);
   assign emit_group = fuse ? result : ((op == OP_PASS) ? op_operand : read_value);
 
@@ -580,10 +581,13 @@ module hmm_edge_merger
   logic [COLUMNS-1:0]                  head_split;   // records of two groups, to be united first
   logic [COLUMNS-1:0][GROUP_WIDTH-1:0] head_other;
   logic [COLUMNS-1:0]                  head_multi;   // records of three or more groups
+  logic [COLUMNS-1:0]                  head_three;   // exactly three groups, the third in one record
   logic [COLUMNS-1:0][RECORDS-1:0]     head_third_pick;
   logic [COLUMNS-1:0][GROUP_WIDTH-1:0] head_third_group; // a third group, united with the second
   logic                                fold;         // a second group is folded into the accumulate
   logic [GROUP_WIDTH-1:0]              fold_group;
+  logic                                fold_third;   // a third group is folded on the third read path
+  logic [GROUP_WIDTH-1:0]              fold_third_group;
   logic [COLUMNS-1:0]                  head_pair;    // the head's records name the group and the fold
   logic [COLUMNS-1:0][COLUMNS-1:0]     same_gg;      // two heads' groups are equal
   logic [COLUMNS-1:0][COLUMNS-1:0]     same_go;      // a head's group is another head's second group
@@ -665,6 +669,7 @@ module hmm_edge_merger
         end
         head_multi[c] = head_multi[c] | head_third[c][k];
       end
+      head_three[c] = head_multi[c] && (head_third[c] & (head_third[c] - RECORDS'(1))) == '0;
       // The lowest record of a third group gives the group that a union drops with the second.
       head_third_group[c] = '0;
       for (int k = 0; k < RECORDS; k++) begin
@@ -687,12 +692,19 @@ module hmm_edge_merger
     for (int c = 0; c < COLUMNS; c++) begin
       head_new_edge[c] = head_west_side[c] || head_east_side[c];
     end
+    // With exactly three groups the third one is folded as well, on the third read path.
     fold = 1'b0;
     fold_group = '0;
+    fold_third = 1'b0;
+    fold_third_group = '0;
     for (int c = 0; c < COLUMNS; c++) begin
-      if (linked_pick[c] && head_split[c] && !head_multi[c]) begin
+      if (linked_pick[c] && head_split[c] && (!head_multi[c] || head_three[c])) begin
         fold = 1'b1;
         fold_group = head_other[c];
+      end
+      if (linked_pick[c] && head_three[c]) begin
+        fold_third = 1'b1;
+        fold_third_group = head_third_group[c];
       end
     end
     // The heads' groups are compared pairwise, and the pick then selects the comparisons, so the
@@ -733,7 +745,8 @@ module hmm_edge_merger
       names_head[c] = 1'b0;
       for (int k = 0; k < RECORDS; k++) begin
         if (record_valid[c][k]
-            && (record_group[c][k] == linked_group || (fold && record_group[c][k] == fold_group))) begin
+            && (record_group[c][k] == linked_group || (fold && record_group[c][k] == fold_group)
+                || (fold_third && record_group[c][k] == fold_third_group))) begin
           if (head_match[c][k]) begin
             names_head[c] = 1'b1;
           end else begin
@@ -749,23 +762,26 @@ module hmm_edge_merger
     linked_referenced = 1'b0;
     for (int c = 0; c < COLUMNS; c++) begin
       if ((east_prev_valid[c] && east_placed[c]
-           && (east_prev_group[c] == linked_group || (fold && east_prev_group[c] == fold_group)))
+           && (east_prev_group[c] == linked_group || (fold && east_prev_group[c] == fold_group)
+               || (fold_third && east_prev_group[c] == fold_third_group)))
           || (west_prev_valid[c] && west_placed[c]
-              && (west_prev_group[c] == linked_group || (fold && west_prev_group[c] == fold_group)))) begin
+              && (west_prev_group[c] == linked_group || (fold && west_prev_group[c] == fold_group)
+                  || (fold_third && west_prev_group[c] == fold_third_group)))) begin
         linked_referenced = 1'b1;
       end
     end
 
     // New edge of the pick. Records of two groups under the pick are united first.
     linked_placing = linked_found && |(linked_pick & head_new_edge);
-    // Records of three or more groups under the pick are united in one step: the second and the
-    // third group are dropped into the first, and a fourth is then folded with the accumulate.
+    // Records of four groups, or of a third group in two records, under the pick are united in one
+    // step: the second and the third group are dropped into the first, and a fourth is then folded
+    // with the accumulate.
     linked_conflict = 1'b0;
     linked_beyond = '0;
     linked_third = 1'b0;
     linked_third_group = '0;
     for (int c = 0; c < COLUMNS; c++) begin
-      if (linked_pick[c] && head_multi[c]) begin
+      if (linked_pick[c] && head_multi[c] && !head_three[c]) begin
         linked_conflict = 1'b1;
         linked_beyond = head_other[c];
         linked_third = 1'b1;
@@ -774,7 +790,8 @@ module hmm_edge_merger
     end
     for (int c = 1; c < COLUMNS; c++) begin
       if (linked_found && linked_pick[c] && head_west_side[c] && east_prev_valid[c-1]
-          && east_prev_group[c-1] != linked_group && !(fold && east_prev_group[c-1] == fold_group)) begin
+          && east_prev_group[c-1] != linked_group && !(fold && east_prev_group[c-1] == fold_group)
+          && !(fold_third && east_prev_group[c-1] == fold_third_group)) begin
         linked_conflict = 1'b1;
         linked_beyond = east_prev_group[c-1];
         linked_third = 1'b0;
@@ -783,7 +800,7 @@ module hmm_edge_merger
     for (int c = 0; c < COLUMNS - 1; c++) begin
       if (linked_found && linked_pick[c] && head_east_side[c] && west_prev_valid[c+1]
           && west_prev_group[c+1] != linked_group && !(fold && west_prev_group[c+1] == fold_group)
-          && !linked_conflict) begin
+          && !(fold_third && west_prev_group[c+1] == fold_third_group) && !linked_conflict) begin
         linked_conflict = 1'b1;
         linked_beyond = west_prev_group[c+1];
       end
@@ -832,7 +849,8 @@ module hmm_edge_merger
                              && !group_is_linked[c] && !group_is_fold[c];
     end
     second_pick = second_candidates & ~(second_candidates - COLUMNS'(1));
-    second_take = linked_take && linked_found && !linked_placing && second_candidates != '0;
+    // A third fold holds the third read path, which the second path also reads.
+    second_take = linked_take && linked_found && !linked_placing && !fold_third && second_candidates != '0;
     second_group = '0;
     second_row = '0;
     second_part = EMPTY_GROUP;
@@ -882,7 +900,8 @@ module hmm_edge_merger
                          || (head_valid[c] && head_kind[c] == KIND_ROW_END && !west_on[c]);
     end
     linked_reach = reachable(linked_group, east_gone_now, west_gone_now)
-                   || (fold && reachable(fold_group, east_gone_now, west_gone_now));
+                   || (fold && reachable(fold_group, east_gone_now, west_gone_now))
+                   || (fold_third && reachable(fold_third_group, east_gone_now, west_gone_now));
     second_reach = reachable(second_group, east_gone_now, west_gone_now);
 
     // In row 31 a run beside a row-30 owner joins that owner's entry, so a far side whose row-30
@@ -1352,6 +1371,9 @@ module hmm_edge_merger
     if (pend_fold) begin
       marked[pend_fold_group] = 1'b0;
     end
+    if (pend_fold_third) begin
+      marked[pend_fold_third_group] = 1'b0;
+    end
     if (pend_unite) begin
       marked[pend_keep] = marked_raw[pend_keep] && marked_raw[pend_drop]
                           && (!pend_third || marked_raw[pend_third_group]);
@@ -1435,6 +1457,8 @@ module hmm_edge_merger
       pend_third_group <= '0;
       pend_fold <= 1'b0;
       pend_fold_group <= '0;
+      pend_fold_third <= 1'b0;
+      pend_fold_third_group <= '0;
       finishing <= '0;
       record_valid <= '0;
       record_entry <= '0;
@@ -1467,6 +1491,7 @@ module hmm_edge_merger
       pend_unite <= 1'b0;
       pend_third <= 1'b0;
       pend_fold <= 1'b0;
+      pend_fold_third <= 1'b0;
       // Results of the operation in flight
       if (op == OP_ACCUMULATE) begin
         fresh <= fresh & ~op_select & ~(op_second ? op_second_select : '0);
@@ -1677,6 +1702,25 @@ module hmm_edge_merger
                 east_prev_group[c] <= linked_group;
               end
               if (west_prev_group[c] == fold_group) begin
+                west_prev_group[c] <= linked_group;
+              end
+            end
+          end
+          if (fold_third) begin
+            op_third <= decode(fold_third_group);
+            alive[fold_third_group] <= 1'b0;
+            pend_fold_third <= 1'b1;
+            pend_fold_third_group <= fold_third_group;
+            for (int c = 0; c < COLUMNS; c++) begin
+              for (int k = 0; k < RECORDS; k++) begin
+                if (record_group[c][k] == fold_third_group) begin
+                  record_group[c][k] <= linked_group;
+                end
+              end
+              if (east_prev_group[c] == fold_third_group) begin
+                east_prev_group[c] <= linked_group;
+              end
+              if (west_prev_group[c] == fold_third_group) begin
                 west_prev_group[c] <= linked_group;
               end
             end

@@ -430,6 +430,22 @@
     map.set_pixel(30, 3 * BANK_COLUMNS - 1, 3);
   endfunction
 
+  // A row-31 run over the whole bank joins three entries, each holding the boundary record of its own
+  // group: lines from row 21 at bank columns 2 and 125 and a line from row 25 at column 0.
+  function automatic void three_edge_groups(hmm_hitmap map, int bank);
+    int base;
+    base = BANK_COLUMNS * bank;
+    map.set_pixel(21, base - 1, 3);
+    for (int column = base; column <= base + 2; column++) map.set_pixel(21, column, 2);
+    for (int row = 22; row <= 30; row++) map.set_pixel(row, base + 2, 2);
+    map.set_pixel(25, base - 1, 4);
+    for (int row = 25; row <= 30; row++) map.set_pixel(row, base, 1);
+    map.set_pixel(21, base + BANK_COLUMNS, 5);
+    for (int column = base + 125; column <= base + 127; column++) map.set_pixel(21, column, 2);
+    for (int row = 22; row <= 30; row++) map.set_pixel(row, base + 125, 2);
+    for (int column = base; column < base + BANK_COLUMNS; column++) map.set_pixel(31, column, 1);
+  endfunction
+
   // Bank 5 ends row 30 with e0 at [0, 1] from row 28, beside a pixel of bank 4, and pixels at 3, 112 and
   // 114. Row 31 merges them in twos with the runs [0, 4] and [111, 115].
   function automatic void two_merges(hmm_hitmap map);
@@ -564,6 +580,12 @@
     map = new_map();
     bar_beside_corner(map);
     merger_case("row 31 bar over banks 2 and 3 joins a row-30 pixel at bank 2 column 127", map, tag, 1);
+
+    for (int bank = 1; bank <= 6; bank += 5) begin
+      map = new_map();
+      three_edge_groups(map, bank);
+      merger_case($sformatf("row 31 run over bank %0d joins three entries with records of three groups", bank), map, tag, 1);
+    end
 
     map = new_map();
     two_merges(map);
