@@ -489,14 +489,14 @@
     end
     if (scoreboard.expected.size() < 2) fail($sformatf("%s: the second trigger did not complete", name));
 
-    // Ready comes from a register behind the completion, so the first cycles are not judged.
+    // Ready must be low from at most 8 cycles after the completing edge (interface, APB registers).
     ready_after = -1;
     ready_links = 0;
-    wait_cycles(20);
+    wait_cycles(8);
     for (int step = 0; step < 200; step++) begin
       #1;
       if (ready_after < 0 && ready_count() != 0) begin
-        ready_after = 20 + step;
+        ready_after = 8 + step;
         ready_links = ready_count();
       end
       @(negedge clk);
