@@ -43,8 +43,8 @@ Manifest
 It has one line per view file, sorted by file name, with the name, the size
 in bytes and the SHA-1 digest. The target fails and writes no manifest when
 a view is missing or empty. The chip team can compare a delivery against it
-before the views are read. Each revision's manifest is copied below from the
-hand-off of its latest layout.
+before the views are read. The manifests below are those of the released
+base and of the latest layout of each revision.
 
 Base revision, run 19 (layout of commit ``12772df``), released as ``hmm-1.3``:
 
@@ -92,7 +92,8 @@ Base revision, run 19 (layout of commit ``12772df``), released as ``hmm-1.3``:
      - 398,964,153
      - ``f036f29cba052c5e0bf81c29ddf1ffffc7badaca``
 
-Final revision, run 19 (layout of commit ``12772df``), not released:
+Base revision, run 20 (layout of commit ``5e56ee7``), not released (its sign-off is open, see the
+README):
 
 .. list-table::
    :header-rows: 1
@@ -102,41 +103,87 @@ Final revision, run 19 (layout of commit ``12772df``), not released:
      - size (bytes)
      - SHA-1
    * - ``hmm_top.gds``
-     - 355,367,648
-     - ``b632c05184fef3be4d76eb6be38f89a0fea4ccdc``
+     - 300,492,366
+     - ``7683087f5e59ac84f78a7f628103e782816144a9``
    * - ``hmm_top.lef``
-     - 931,702
-     - ``1c5dd76642165a8d7f2fb82d72ea918b389564c0``
+     - 920,089
+     - ``cb66e6ec0d306a8b767108ff3abb3431aeb41f31``
    * - ``hmm_top.v``
-     - 39,998,615
-     - ``bad5cf66c27fa67ef855cb3cd1d975b082cda9a7``
+     - 33,975,167
+     - ``25c03d93ee59629d5b041bfe758cb7df1a72c533``
    * - ``hmm_top_fast.lib``
-     - 5,266,351
-     - ``15510b9d03b609593fbcde5cd9e742fa09447a08``
+     - 5,224,041
+     - ``3e8fb5db8e3199c05d0ec79e119ed9bfcd46bddd``
    * - ``hmm_top_fast.spef``
-     - 482,008,255
-     - ``1375c383f8860fc28d64ecb915a9532f4bd7feeb``
+     - 403,457,062
+     - ``90a8a2581dc4af2f081d2dae0512ddcf3ae5c86e``
    * - ``hmm_top_func.sdc``
-     - 724,376
-     - ``e0e8277539f07f2fce00eb12ad55df8f7678ac7b``
+     - 694,454
+     - ``1bc4c10d8dd0a163e70edb7d60d8a75845579f18``
    * - ``hmm_top_pins.txt``
      - 107,625
      - ``b7f448692bb73382cf39f200ffc3448400ff465f``
    * - ``hmm_top_shift.sdc``
-     - 724,393
-     - ``33d64d5e7d3cc50509f632d1ef0f99a0048249a6``
+     - 695,293
+     - ``40481aca0b9a126c6ca541db0e79d6174b2fb8ca``
    * - ``hmm_top_slow.lib``
-     - 5,253,513
-     - ``b981e04015cdd1e5c0fc834e5a6408bea6953b5b``
+     - 5,212,424
+     - ``c9db022362d9bca14cc0f67e7ebc93d469494d23``
    * - ``hmm_top_slow.spef``
-     - 481,831,368
-     - ``965f16fb749cded296090c62b45185ffe39c190c``
+     - 403,310,894
+     - ``54d90b0910e6f31bb4b24d4bcb428717b69cb091``
    * - ``hmm_top_typ.lib``
-     - 5,264,939
-     - ``fe1707ca5cc86ba4d00d5187645a67f105d6f528``
+     - 5,224,097
+     - ``901f9acf6a8cdbd8a1f3eb2c9c9cb3936577f14b``
    * - ``hmm_top_typ.spef``
-     - 481,838,618
-     - ``dde606c663e465185e284e4b34512dfd6a9d09f6``
+     - 403,289,817
+     - ``14631a2a34f9262ebcbddde4f2b7802dd5ebed69``
+
+Final revision, run 20 (layout of commit ``5e56ee7``), not released:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - file
+     - size (bytes)
+     - SHA-1
+   * - ``hmm_top.gds``
+     - 349,523,106
+     - ``6bd3932bbfe19f44e3c152fc1378dcd43023a843``
+   * - ``hmm_top.lef``
+     - 923,434
+     - ``3b258e07ab2ca24a05040dcb47e9b26b65e112cd``
+   * - ``hmm_top.v``
+     - 39,814,576
+     - ``15a0fdcedbd16a6317a07ab29b3b0c6a06181ed1``
+   * - ``hmm_top_fast.lib``
+     - 5,263,066
+     - ``b8e2ddaf600519cc081fff35a8a3c49acfc5b6a1``
+   * - ``hmm_top_fast.spef``
+     - 486,975,987
+     - ``f7e7e7d9910b4e150e9218ece64f51811254d420``
+   * - ``hmm_top_func.sdc``
+     - 721,188
+     - ``6d5172b5010b60e7934de1c0c7ba613be0df5892``
+   * - ``hmm_top_pins.txt``
+     - 107,625
+     - ``b7f448692bb73382cf39f200ffc3448400ff465f``
+   * - ``hmm_top_shift.sdc``
+     - 722,045
+     - ``bf71ae16b02834817a89703d6bbc95755a1bc42e``
+   * - ``hmm_top_slow.lib``
+     - 5,248,843
+     - ``40c91d7e986eae2add2338d81e71d74e9314c326``
+   * - ``hmm_top_slow.spef``
+     - 486,801,826
+     - ``646d373c8fa57ebd19348f12855c05518dc59cb4``
+   * - ``hmm_top_typ.lib``
+     - 5,255,356
+     - ``4ab22b751811ba9a5ffd4c5c60c844fa5a834c7b``
+   * - ``hmm_top_typ.spef``
+     - 486,777,812
+     - ``33a4f072dca6b5132ff069ddd8283ec0dbd77467``
 
 The manifests of the withdrawn names 1.1 and 1.2 were removed with them. Release 1.0 of the base
 was handed off from the layout of run 11.
@@ -237,16 +284,18 @@ than the one in progress.
 
 The clock enters at ``clk`` on the west edge at mid-height and reaches the
 registers through an own trunk and the tree. The insertion delay from the
-pin to the registers is given below for the layouts of run 14, from the
-flow's report after the tree.
-The Liberty views carry it, and a chip tree must allow for it.
+pin to the registers is given below for the layouts of run 20, from the
+report on the delivered layout (``make layout-report``). The Liberty views
+carry it, and a chip tree must allow for it. The released base ``hmm-1.3``
+(run 19) has 3.635 to 3.991 ns at slow, with a skew of 0.356 ns; its fast
+figures were not recorded.
 
-=========== ============= ============= =========================
-revision    slow (ns)     fast (ns)     skew at slow, fast (ns)
-=========== ============= ============= =========================
-base        3.48 to 3.60  1.56 to 1.74  0.12, 0.17
-final       3.60 to 3.73  1.61 to 1.79  0.13, 0.19
-=========== ============= ============= =========================
+=========== ============== ============== =========================
+revision    slow (ns)      fast (ns)      skew at slow, fast (ns)
+=========== ============== ============== =========================
+base        3.250 to 3.547 1.314 to 1.460 0.297, 0.146
+final       3.536 to 3.913 1.429 to 1.626 0.377, 0.198
+=========== ============== ============== =========================
 
 Estimates
 =========
@@ -264,19 +313,21 @@ Scan
 ====
 
 The scan ports are ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and
-``scan_out[7:0]``. In ``shift`` both clocks run at 25 MHz in phase, with
-``test_mode`` high. The tester changes ``scan_en`` and ``scan_in`` 0 to 16 ns
-after the rising clock edge, and ``scan_out`` has the same 16 ns budget.
+``scan_out[7:0]``. In ``shift`` both clocks run at 25 MHz with ``scan_en``
+and ``test_mode`` high. ``scan_in`` changes 0 to 16 ns after the rising edge
+of its chain's clock, and ``scan_out`` has the same 16 ns budget.
 ``test_mode`` bypasses the reset synchronizers, so the resets reach the
-flops directly, and the tester holds ``rst_n`` and ``presetn`` high in this
-mode and changes them only with both clocks stopped. The SRAM ports are
-disabled while ``scan_en`` is high.
+flops directly. The tester holds ``scan_en``, ``rst_n`` and ``presetn`` high
+in this mode and changes them only with both clocks stopped, so the
+``shift`` constraints hold ``scan_en`` by case analysis and bound the resets
+without a hold check. The SRAM ports are disabled while ``scan_en`` is
+high.
 
 ========= ========================================= ==========================
-chain     content                                   length
+chain     content                                   length (run 20)
 ========= ========================================= ==========================
-0 to 6    ``clk`` flops, by location west to east   base 3,705 each,
-                                                    final 4,338 each
+0 to 6    ``clk`` flops, by location west to east   base 3,855 or 3,856,
+                                                    final 4,493 or 4,494
 7         exactly the ``pclk`` flops                base 52, final 180
 ========= ========================================= ==========================
 

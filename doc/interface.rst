@@ -86,16 +86,17 @@ port             width dir clock  meaning                        budget
 ``rst_n``        1     in  async  core reset, active low
 ``pclk``         1     in         APB clock, 50 ns
 ``presetn``      1     in  async  APB reset, active low
-``scan_en``      1     in  shift  shift enable, 0 in func        16 ns in shift
+``scan_en``      1     in  shift  shift enable, 0 in func        static in shift
 ``test_mode``    1     in  static 1 in shift, bypasses reset
                                   synchronizers
 ``scan_in``      8     in  shift  chain inputs                   16 ns in shift
 ``scan_out``     8     out shift  chain outputs                  16 ns in shift
 ================ ===== === ====== ============================== ==============
 
-In ``shift`` both clocks run in phase. The tester changes ``scan_en`` and
-``scan_in`` within the budget after the rising clock edge, and holds
-``rst_n`` and ``presetn`` high, changing them only with both clocks stopped.
+In ``shift`` the tester holds ``scan_en``, ``test_mode``, ``rst_n`` and
+``presetn`` high and changes them only with both clocks stopped, so they
+need no budget there. ``scan_in`` changes within its budget after the
+rising edge of its chain's clock.
 
 The reset lengths and what each reset does are given in the specification,
 section Resets.
@@ -318,10 +319,9 @@ registers. Reserved bits read 0 and ignore writes.
 
 - When ``links_enable`` is 0, the links are held (ready low) from the next
   trigger boundary, when all 16 links are done for F. Ready is low from at
-  most 8 ``clk`` cycles after the edge that completes the trigger. That is
-  E of Output timing, unless records of F still wait for a bank writer then
-  (behind the scanner's clears, for example), and in that case it is the
-  edge at which the writer takes the last of them. Triggers already
+  most 8 ``clk`` cycles after E of Output timing, or after the edge at which
+  a bank writer takes the last record of F where such records still wait
+  at E (behind the scanner's clears, for example). Triggers already
   complete are scanned and sent. Setting it back to 1 releases the links.
   A core reset is not a trigger boundary: after it the links are made ready
   and the first trigger is filled whatever ``links_enable`` is.
