@@ -47,7 +47,8 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 # its own variant, so the base stays as the flow built it.
 eco: $(ECO_RESULTS)/6_final.gds
 
-STAMP_FILES_eco = flow/scripts/eco.tcl flow/scripts/fastroute.tcl
+# The ECO times and repairs both modes, so it depends on both constraint files.
+STAMP_FILES_eco = flow/scripts/eco.tcl flow/scripts/fastroute.tcl constraints/hmm_func.sdc constraints/hmm_shift.sdc
 
 $(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds $(call stamp,eco)
 	rm -rf $(ECO_RESULTS)
