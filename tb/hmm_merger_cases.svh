@@ -446,6 +446,31 @@
     for (int column = base; column < base + BANK_COLUMNS; column++) map.set_pixel(31, column, 1);
   endfunction
 
+  // Three entries of the bank hold the records of three groups in the order A, C, B: A a line from row
+  // 21 at bank column 2, C a line at column 40 that reached column 127 in row 23 beside a column-0 line
+  // of the next bank, and B a line from row 25 at column 0. Lines along boundaries from row 10 keep more
+  // groups alive, which moves C's group number. The row-31 run [0, 40] names all three and folds C as
+  // the third group, and the row-31 pixel at column 127 then meets C's column-0 owner of the next bank.
+  function automatic void third_group_west_owner(hmm_hitmap map, int bank, int lines);
+    int base;
+    base = BANK_COLUMNS * bank;
+    for (int line = 0; line < lines; line++)
+      for (int row = 10; row <= 22; row++) begin
+        map.set_pixel(row, BANK_COLUMNS * (line + 1) - 1, 2);
+        map.set_pixel(row, BANK_COLUMNS * (line + 1), 2);
+      end
+    map.set_pixel(21, base - 1, 3);
+    for (int column = base; column <= base + 2; column++) map.set_pixel(21, column, 2);
+    for (int row = 22; row <= 30; row++) map.set_pixel(row, base + 2, 2);
+    map.set_pixel(25, base - 1, 4);
+    for (int row = 25; row <= 30; row++) map.set_pixel(row, base, 1);
+    for (int row = 23; row <= 30; row++) map.set_pixel(row, base + BANK_COLUMNS, 5);
+    for (int column = base + 40; column <= base + 127; column++) map.set_pixel(23, column, 2);
+    for (int row = 24; row <= 30; row++) map.set_pixel(row, base + 40, 2);
+    for (int column = base; column <= base + 40; column++) map.set_pixel(31, column, 1);
+    map.set_pixel(31, base + 127, 6);
+  endfunction
+
   // Bank 5 ends row 30 with e0 at [0, 1] from row 28, beside a pixel of bank 4, and pixels at 3, 112 and
   // 114. Row 31 merges them in twos with the runs [0, 4] and [111, 115].
   function automatic void two_merges(hmm_hitmap map);
@@ -585,6 +610,13 @@
       map = new_map();
       three_edge_groups(map, bank);
       merger_case($sformatf("row 31 run over bank %0d joins three entries with records of three groups", bank), map, tag, 1);
+    end
+
+    for (int lines = 0; lines <= 2; lines++) begin
+      map = new_map();
+      third_group_west_owner(map, 6, lines);
+      merger_case($sformatf("row 31 run [0,40] of bank 6 folds a third group owning bank 7 column 0, then a pixel at column 127, %0d lines",
+                            lines), map, tag, 1 + lines);
     end
 
     map = new_map();
