@@ -634,6 +634,39 @@
     if (repair_failures > 0) $error("checks failed in %0d cases:%s", repair_failures, repair_failed);
   endtask
 
+  // The bar beside the corner pixel, and a line of bank 4 at column 120 that reached column 127 in row
+  // 20 beside a pixel of bank 5. The row-31 run [0, 120] of bank 4 newly owns column 0 beside the bar,
+  // so the root is taken after the chain and meets the chain's east edge beyond its own.
+  function automatic void bar_beside_corner_and_root(hmm_hitmap map);
+    int base;
+    base = BANK_COLUMNS * 4;
+    bar_beside_corner(map);
+    for (int column = base + 120; column < base + BANK_COLUMNS; column++) map.set_pixel(20, column, 2);
+    for (int row = 21; row <= 30; row++) map.set_pixel(row, base + 120, 2);
+    map.set_pixel(20, base + BANK_COLUMNS, 3);
+    for (int column = base; column <= base + 120; column++) map.set_pixel(31, column, 1);
+  endfunction
+
+  // Three entries of the bank hold the records of three groups in the order A, B, C: A a line from row
+  // 21 at bank column 2, B a line from row 25 at column 0 and C a line from row 27 at column 125. The
+  // row-31 run over the whole bank names all three, so B, the owner of column 0 in row 30, is the third
+  // group that the root folds. A row-31 pixel of the bank to the west at column 127 then meets B's
+  // owner beyond its east edge.
+  function automatic void third_group_east_pixel(hmm_hitmap map, int bank);
+    int base;
+    base = BANK_COLUMNS * bank;
+    for (int column = base; column <= base + 2; column++) map.set_pixel(21, column, 2);
+    map.set_pixel(21, base - 1, 3);
+    for (int row = 22; row <= 30; row++) map.set_pixel(row, base + 2, 2);
+    map.set_pixel(25, base - 1, 4);
+    for (int row = 25; row <= 30; row++) map.set_pixel(row, base, 1);
+    map.set_pixel(27, base + BANK_COLUMNS, 5);
+    for (int column = base + 125; column <= base + 127; column++) map.set_pixel(27, column, 2);
+    for (int row = 28; row <= 30; row++) map.set_pixel(row, base + 125, 2);
+    for (int column = base; column < base + BANK_COLUMNS; column++) map.set_pixel(31, column, 1);
+    map.set_pixel(31, base - 1, 6);
+  endfunction
+
   // Cases whose records must also leave within 8 cycles of their closing read.
   task automatic test_repair_latency();
     bit [4:0] tag;
@@ -661,6 +694,17 @@
 
     // LATENCY FORMS
     latency_repairs(tag);
+
+    map = new_map();
+    bar_beside_corner_and_root(map);
+    model_case("row 31 bar over banks 2 and 3, then a root of bank 4 at column 0 beyond the chain's east edge", map,
+               tag, 1);
+    for (int bank = 1; bank <= 6; bank += 5) begin
+      map = new_map();
+      third_group_east_pixel(map, bank);
+      model_case($sformatf("row 31 run over bank %0d folds the group of its column-0 owner, then a pixel of bank %0d at column 127",
+                           bank, bank - 1), map, tag, 1);
+    end
 
     check_counters("repair_latency");
     if (repair_failures > 0) $error("checks failed in %0d cases:%s", repair_failures, repair_failed);
