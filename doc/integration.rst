@@ -92,8 +92,8 @@ Base revision, run 19 (layout of commit ``12772df``), released as ``hmm-1.3``:
      - 398,964,153
      - ``f036f29cba052c5e0bf81c29ddf1ffffc7badaca``
 
-Base revision, run 20 (layout of commit ``5e56ee7``), not released (its sign-off is open, see the
-README):
+Base revision, run 20b (layout of commit ``5e56ee7`` with the constraints of ``115c0f6``), not
+released:
 
 .. list-table::
    :header-rows: 1
@@ -103,20 +103,20 @@ README):
      - size (bytes)
      - SHA-1
    * - ``hmm_top.gds``
-     - 300,492,366
-     - ``7683087f5e59ac84f78a7f628103e782816144a9``
+     - 302,800,816
+     - ``ad131289dacdaf77c3510ea2057ac597f1674fcd``
    * - ``hmm_top.lef``
-     - 920,089
-     - ``cb66e6ec0d306a8b767108ff3abb3431aeb41f31``
+     - 917,089
+     - ``57217a72fede04278561d78cd43a73f68998b0cd``
    * - ``hmm_top.v``
-     - 33,975,167
-     - ``25c03d93ee59629d5b041bfe758cb7df1a72c533``
+     - 33,970,049
+     - ``ee58d025307f9b940164399e80167a6db9b81a27``
    * - ``hmm_top_fast.lib``
-     - 5,224,041
-     - ``3e8fb5db8e3199c05d0ec79e119ed9bfcd46bddd``
+     - 5,225,717
+     - ``9faae7a25a6d629576f243dc716bb2587a6e6b36``
    * - ``hmm_top_fast.spef``
-     - 403,457,062
-     - ``90a8a2581dc4af2f081d2dae0512ddcf3ae5c86e``
+     - 403,739,896
+     - ``89384856739fbe927bc034838a43f5c3828fe737``
    * - ``hmm_top_func.sdc``
      - 694,454
      - ``1bc4c10d8dd0a163e70edb7d60d8a75845579f18``
@@ -124,22 +124,23 @@ README):
      - 107,625
      - ``b7f448692bb73382cf39f200ffc3448400ff465f``
    * - ``hmm_top_shift.sdc``
-     - 695,293
-     - ``40481aca0b9a126c6ca541db0e79d6174b2fb8ca``
+     - 694,471
+     - ``5c0a752885c856d9cebb2bf72fe70608e019a10c``
    * - ``hmm_top_slow.lib``
-     - 5,212,424
-     - ``c9db022362d9bca14cc0f67e7ebc93d469494d23``
+     - 5,213,456
+     - ``be856d858a15d082b631919513a44318f2078362``
    * - ``hmm_top_slow.spef``
-     - 403,310,894
-     - ``54d90b0910e6f31bb4b24d4bcb428717b69cb091``
+     - 403,598,691
+     - ``845d3d9e695d4ba747366ff8b3b1a9bb92dc06cd``
    * - ``hmm_top_typ.lib``
-     - 5,224,097
-     - ``901f9acf6a8cdbd8a1f3eb2c9c9cb3936577f14b``
+     - 5,225,751
+     - ``8806b4b24a808a67b5c07ea39edbeed7afbe7a31``
    * - ``hmm_top_typ.spef``
-     - 403,289,817
-     - ``14631a2a34f9262ebcbddde4f2b7802dd5ebed69``
+     - 403,571,836
+     - ``071633c04c82180d25ac3c8c402c6abced790637``
 
-Final revision, run 20 (layout of commit ``5e56ee7``), not released:
+Final revision, run 20b (layout of commit ``5e56ee7`` with the constraints of ``115c0f6``), not
+released:
 
 .. list-table::
    :header-rows: 1
@@ -149,20 +150,20 @@ Final revision, run 20 (layout of commit ``5e56ee7``), not released:
      - size (bytes)
      - SHA-1
    * - ``hmm_top.gds``
-     - 349,523,106
-     - ``6bd3932bbfe19f44e3c152fc1378dcd43023a843``
+     - 351,245,954
+     - ``d7cdb29299077ac5ac1f9dd897bde5d5f15d7910``
    * - ``hmm_top.lef``
-     - 923,434
-     - ``3b258e07ab2ca24a05040dcb47e9b26b65e112cd``
+     - 925,277
+     - ``bb46f38df33e8580e0dddc90cdfa485c824ce10f``
    * - ``hmm_top.v``
-     - 39,814,576
-     - ``15a0fdcedbd16a6317a07ab29b3b0c6a06181ed1``
+     - 39,713,757
+     - ``d413127df038f92959a9aca71a8d5a642f5b86dc``
    * - ``hmm_top_fast.lib``
-     - 5,263,066
-     - ``b8e2ddaf600519cc081fff35a8a3c49acfc5b6a1``
+     - 5,259,895
+     - ``bfd8bfd1edce1fe620dcfe1f8899150d6a87252c``
    * - ``hmm_top_fast.spef``
-     - 486,975,987
-     - ``f7e7e7d9910b4e150e9218ece64f51811254d420``
+     - 489,757,199
+     - ``b47be0f9fbcd6c1e461acc158da2ecbfcf685814``
    * - ``hmm_top_func.sdc``
      - 721,188
      - ``6d5172b5010b60e7934de1c0c7ba613be0df5892``
@@ -170,20 +171,20 @@ Final revision, run 20 (layout of commit ``5e56ee7``), not released:
      - 107,625
      - ``b7f448692bb73382cf39f200ffc3448400ff465f``
    * - ``hmm_top_shift.sdc``
-     - 722,045
-     - ``bf71ae16b02834817a89703d6bbc95755a1bc42e``
+     - 721,205
+     - ``df2f344cdb9344f592b05d91278cef148d2c9213``
    * - ``hmm_top_slow.lib``
-     - 5,248,843
-     - ``40c91d7e986eae2add2338d81e71d74e9314c326``
+     - 5,244,029
+     - ``213b443cd9bb9239777be798a305e510a7eab415``
    * - ``hmm_top_slow.spef``
-     - 486,801,826
-     - ``646d373c8fa57ebd19348f12855c05518dc59cb4``
+     - 489,580,562
+     - ``dbb0a7311850d1d87f68e0bbb8ff1a6a9e4ceefc``
    * - ``hmm_top_typ.lib``
-     - 5,255,356
-     - ``4ab22b751811ba9a5ffd4c5c60c844fa5a834c7b``
+     - 5,252,657
+     - ``13dcbfce4fd00d9ddce0e6ada78192f3cf77aef6``
    * - ``hmm_top_typ.spef``
-     - 486,777,812
-     - ``33a4f072dca6b5132ff069ddd8283ec0dbd77467``
+     - 489,555,958
+     - ``fb374f261725d05305dfb5da8dca77da5b414731``
 
 The manifests of the withdrawn names 1.1 and 1.2 were removed with them. Release 1.0 of the base
 was handed off from the layout of run 11.
@@ -284,17 +285,17 @@ than the one in progress.
 
 The clock enters at ``clk`` on the west edge at mid-height and reaches the
 registers through an own trunk and the tree. The insertion delay from the
-pin to the registers is given below for the layouts of run 20, from the
-report on the delivered layout (``make layout-report``). The Liberty views
-carry it, and a chip tree must allow for it. The released base ``hmm-1.3``
-(run 19) has 3.635 to 3.991 ns at slow, with a skew of 0.356 ns; its fast
-figures were not recorded.
+pin to the registers is given below for the layouts of run 20b, from the
+report on each (``make layout-report``).
+The Liberty views carry it, and a chip tree must allow for it. The released
+base ``hmm-1.3`` (run 19) has 3.635 to 3.991 ns at slow, with a skew of
+0.356 ns. Its fast figures were not recorded.
 
 =========== ============== ============== =========================
 revision    slow (ns)      fast (ns)      skew at slow, fast (ns)
 =========== ============== ============== =========================
-base        3.250 to 3.547 1.314 to 1.460 0.297, 0.146
-final       3.536 to 3.913 1.429 to 1.626 0.377, 0.198
+base        3.224 to 3.683 1.317 to 1.475 0.459, 0.157
+final       3.534 to 3.862 1.424 to 1.589 0.328, 0.165
 =========== ============== ============== =========================
 
 Estimates
@@ -324,12 +325,14 @@ without a hold check. The SRAM ports are disabled while ``scan_en`` is
 high.
 
 ========= ========================================= ==========================
-chain     content                                   length (run 20)
+chain     content                                   length
 ========= ========================================= ==========================
 0 to 6    ``clk`` flops, by location west to east   base 3,855 or 3,856,
                                                     final 4,493 or 4,494
 7         exactly the ``pclk`` flops                base 52, final 180
 ========= ========================================= ==========================
+
+The lengths are those of the layouts of run 20b.
 
 The ``shift`` SDC times ``scan_in[7]`` and ``scan_out[7]`` against
 ``pclk``.

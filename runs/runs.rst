@@ -260,3 +260,39 @@ adjusted capacity on Metal2 to Metal5. Area is the standard-cell area (fill excl
      - 24,818
      - 0
      - not recorded (no sign-off run)
+   * - 20
+     - base, data, hold and configuration repairs (``5e56ee7``), 186,652 cells
+     - ECO, GDS, hand-off views, full sign-off (``make signoff-revision``), own checks
+     - +0.096
+     - 0
+     - +0.096
+     - 26,650
+     - 0
+     - 3.91
+   * - 20
+     - final, the same (``5e56ee7``), 214,682 cells
+     - ECO, GDS, hand-off views, loops, floorplan, frozen and abstract checks; no sign-off run
+     - +0.090
+     - 0
+     - +0.074
+     - 52,667
+     - 0
+     - not recorded (no sign-off run)
+   * - 20b
+     - base, the same sources with the shift constraints of ``115c0f6``, 186,652 cells
+     - ECO, GDS, hand-off views, loops, own checks, timing part of the sign-off
+     - +0.083
+     - 0
+     - +0.094
+     - 26,909
+     - 0
+     - 3.88
+   * - 20b
+     - final, the same, 214,682 cells
+     - ECO, GDS, hand-off views, loops, floorplan, frozen and abstract checks; no sign-off run
+     - +0.053
+     - 0
+     - +0.076
+     - 52,127
+     - 0
+     - not recorded (no sign-off run)

@@ -9,84 +9,108 @@ AXI4-Stream output. It is built flat in IHP SG13G2 at 120.24 MHz (`clk`, 8.316 n
 pixel and per-chip thresholds in the same outline, pins, memory places and grid. The specification is
 [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-![routed layout of the base revision, run 19](doc/layout.png)
+![routed layout of the base revision, run 20](doc/layout.png)
 
 ## Status
 
 Figures come from the runs named here. The records are under [runs/](runs/), with the run table in
 [runs/runs.rst](runs/runs.rst) and the review findings in [doc/design_review.rst](doc/design_review.rst).
-The current figures of both revisions come from run 19. Both layouts belong to commit `12772df`, the head
-of the RTL and of the final revision's patch; later commits add bench cases, the release target's fix,
-recorded figures and documents only, so the layouts are those of the landed head as well.
+The current figures come from run 20, the layouts of both revisions at commit `5e56ee7` (the head of the
+RTL and of the final revision's patch), and from run 20b, the base rebuilt from the same sources with the
+shift constraints of `115c0f6`. Later commits change the pending list, bench cases (`89b4b1a`,
+`d51b77b`, `460a8b4`) and documents only.
 
-The merger settles every boundary of a row end in one step, accumulates two groups per cycle, unites two
-groups in one cycle, and a third read path into the group store lets the union ahead of a pick whose
-records name three or more groups drop two groups at once. It sends a group as soon as no owner of the
-next row can reach it, and takes every row-31 entry ahead of the row end, folding the group of a root's
-merged record holders into the same accumulate (specification, Edge merger and Merger row end). The
-testbench counts every record from the read of segment 7 of its closing row, as the requirement does.
-All twelve bench runs pass in both revisions, among them the boundary rate run (262 to 263 cycles per
-trigger in all four forms), the merger run (every case within 8 cycles) and the early run.
+Run 20 mends data faults found beyond and within the table bound: a scanner that fell behind stopped
+under the merger's hold and deadlocked the block, a run folded into an entry whose report was taken in
+the same cycle was lost, a row-31 run placed in the entry of a reported root inherited its merged
+entries, and the second accumulate path and a fold read one group port in one cycle. It holds the links
+at the trigger's completion when `links_enable` is cleared, lets a configuration write wait for the
+acknowledge of the one before, and raises the scan hold only with a full output queue while the output
+is free, which brings the stream at the third rate condition to 262 cycles per trigger. Two of the
+latency forms over 8 cycles are mended (a row-31 chain taken with the pick, a third group folded in the
+pick's accumulate). The abstract no longer obstructs TopMetal2 or the keep-out. Every bench run passes in both revisions
+except `repair_latency`, which holds the latency forms still over 8 cycles (Open items).
 
-**Base revision `hmm`.** **Signed off and released as `hmm-1.3`.** The release run of run 19
-(`make release-revision REVISION=base`, that is `signoff run signoff/hmm.toml --release`, at commit
-`f95500e` on the layout of `12772df`) gives SIGNOFF PASS: slack in both modes at all three corners
-(39 of 39; setup +0.054 ns at slow, from the merger's second finish mark to an input buffer's clock gate;
-hold +0.059 ns at fast), electrical, clocks, DRC (the kit's extra rules off), LVS, routing, antenna,
-grid, IR drop 0.26% on VDD and 0.23% on VSS at 139.1 mW, bench 16 of 16 on the RTL and 24 of 24 on both
-netlists, coverage 99.16% of lines and 97.99% of branches, mutants 26 of 30 and 14 of 20, constraints,
-equivalence, the RTL comparison, the goals and the record. It took 8,082 s on 6 cores and its process tree
-peaked at 37.8 GB. The sign-off run of `12772df` before it (`make signoff-revision`) passed the same checks
-but 13 of 20 control mutants; the bench case of `9b9f8b2` catches the survivor that mattered, and that
-run recorded the figures the release compares with. The own checks of `make signoff` pass on the same
-layout with their fault cases (scan shift through all 8 chains, 27,041 bits; four-state reset; layout),
-and the floorplan check reports the listed utilization (55.02%).
+**Base revision `hmm`.** **Not signed off.** The sign-off run of run 20 (`make signoff-revision
+REVISION=base` on the layout of `5e56ee7`) was stopped after 10,400 s at the end of the working session,
+with the exceptions, routing, goal and record checks still running, so it has no verdict. DRC (the kit's
+extra rules off), LVS, slack in both modes at all three corners (39 of 39), IR drop, equivalence, the RTL
+comparison and the structure check (with `apb_pwdata[31:1]` listed by bit) pass, and the gate-level runs
+pass but the listed `repair_latency` ones, and the clock check passes. Bench, coverage, crossings and the
+constraint check failed on the run's own configuration: the bench's pending row missed the item name, the
+coverage row came late, and that layout's ECO and its shift constraints came from a trial that left
+`scan_en` free in `shift` (see Also open). The corrected rows and constraints are on `main`. Run 20b
+rebuilt the base with them: structure, crossings, electrical, corners and slack pass (39 of 39), and its
+clock and constraint checks were still running when it was stopped. DRC, LVS, IR and the gate-level runs
+were not run on run 20b's layout. The landing's dry run of `.ci/run` at `743de7b` passes (11 of 11), with
+the function step open on the listed latency run.
 
-**Final revision `hmm_final`.** **Not signed off: no sign-off run on the layout of run 19.** Run 19 laid
-it out from `12772df` in the frozen floorplan: setup +0.083 ns and hold +0.098 ns in the flow after the
-ECO, detailed routing clean, loops +1.54/+3.16 ns, utilization 63.78% (listed). The function part of
-the sign-off (`make function REVISION=final`, in a scratch clone without the lock folder) passes on
-`9b9f8b2`: bench 16 of 16, coverage, and mutants with 14 of 20 control mutants caught. Its last sign-off
-run is that of run 18 on an earlier layout, stopped after 8,290 s on 3 cores without a verdict; a whole
-run on 3 cores needs more than that, so it did not fit beside the base's sign-off and release runs in
-one working session.
+The last release is `hmm-1.3` (run 19, commit `f95500e`, SIGNOFF PASS). It has the data faults above,
+which its bench did not reach.
+
+**Final revision `hmm_final`.** **Not signed off: no sign-off run on its layouts of run 20 or 20b.**
+Run 20b laid it out from `5e56ee7` with the constraints of `115c0f6` in the frozen floorplan: setup
++0.053 ns and hold +0.076 ns in the flow after the ECO, detailed routing clean, loops +1.51/+3.22 ns,
+utilization 64.28% (listed). The frozen check passes (pins, memories and straps as the base's), and so
+does the abstract check. Its bench is the base's with
+the seed runs, and all its runs pass in the simulator but `repair_latency`, as in the base.
 
 Open items, listed in [signoff/pending](signoff/pending):
 
-- Utilization: the base is at 55.02% against its own 40 to 52%, the final at 63.78% against 51 to 53%
-  (run 19). The merger at the row rate, the row-31 reports ahead of the row end and the third read
-  path added about 23,000 cells to the base since run 15.
+- Record latency: within the table bound some records leave more than 8 cycles after their closing
+  read (bench run `repair_latency`, run 20): 9 cycles for a lone boundary pixel whose far side waits for
+  a pending pair boundary, for a row-31 root whose run reaches bank column 127 and joins four groups, and
+  for a row-31 run over bank columns 126 and 127 placed after a merged root closed, and for a row-31
+  root that folds the group of its column-0 owner before a pixel of the bank to the west at column 127;
+  10 for two such roots in one row end and for a row-31 root taken after a chain whose east edge lies
+  beyond its own; 14 for a row-31 bar whose records name every boundary group. With that run failing,
+  sign-off judges neither coverage nor mutants, and the gate-level runs of it fail too.
+- Utilization: the base is at 55.62% against its own 40 to 52%, the final at 64.28% against 51 to 53%
+  (run 20).
 
 Also open, without a pending row:
 
-- The final revision's sign-off and release runs on the layout of run 19.
-- Global routing leaves tracks over the router's adjusted capacity: 8,218 (base) and 24,818 (final) in
-  run 19. Detailed routing ends with no violation.
+- `scan_en` is held by case analysis in both modes, under the written tester rule that it changes only
+  with both clocks stopped. It drives the flops of both clocks, so a window of 0 to 16 ns, which the
+  locked limits give every `scan_*` port in `shift`, would be timed against one clock and be a crossing
+  for the other, beyond the 8 ns crossing bound. A trial that timed it against both clocks failed the
+  early sign-off (run 20).
+
+- The final revision's sign-off and release runs on the layout of run 20.
+- Global routing leaves tracks over the router's adjusted capacity: 26,650 and 26,909 (base, runs 20 and
+  20b) and 52,667 and 52,127 (final). Detailed routing ends with no violation.
 - A row end with more than about 11 unions would hold the scan (estimated, not simulated).
 
 
 ## Targets and results
 
-| target | limit | base `hmm` (run 19) | final `hmm_final` (run 19) |
+| target | limit | base `hmm` (run 20) | final `hmm_final` (run 20) |
 |---|---|---|---|
-| core clock, setup | 8.316 ns at slow, 5% OCV, 0.25 ns uncertainty | +0.054 ns (func, slow; sign-off) | +0.083 ns (flow after the ECO; no sign-off run) |
-| hold | slow and fast, 0.05 ns uncertainty | +0.059 ns (fast; sign-off) | +0.098 ns (flow after the ECO; no sign-off run) |
-| trigger rate | one trigger per 264 cycles within the rate conditions | 262 on the workload; boundary rate 263, 263, 262 and 263; worst row end 263 | the same |
-| record latency | 8 cycles from the closing row's read | 8 on the workload and in every directed case within the table bound | the same |
-| scanner loops | 1.25 ns margin, routed, slow | table +1.53 ns, accumulator +3.37 ns | table +1.54 ns, accumulator +3.16 ns |
-| frozen floorplan | final's pins, memories and straps as the base's | | floorplan check passes on pins and memories (run 19); frozen check of sign-off last run in run 18 |
-| size | 1.5 x planned (195,000 and 211,500 cells) | 184,231 in synthesis (size check passes) | 215,024 in synthesis (flow) |
-| outline | 2,802.72 x 3,114.72 um, keep-out 250 x 250 um | met | same outline, pins, memories, straps |
-| utilization | 48% at freeze, final near 52% | 55.02% (own target 40 to 52%, not met) | 63.78%, not met |
-| static IR drop | 3% per rail | 0.26% VDD, 0.23% VSS at 139.1 mW | no sign-off run |
-| DRC, LVS, routing | no marker | pass (extra rules off), router 0 violations | router 0 violations; no sign-off run |
-| bench | every run passes | 16 of 16 items, RTL and both netlists (24 of 24) | 16 of 16 items (function run) |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.16%, 97.99%; 26 of 30, 14 of 20 (release run) | 3 of 3; 27 of 30, 14 of 20 (function run) |
+| core clock, setup | 8.316 ns at slow, 5% OCV, 0.25 ns uncertainty | +0.051 ns (func, slow; sign-off of run 20), +0.046 ns (run 20b) | +0.053 ns (flow after the ECO, run 20b; no sign-off run) |
+| hold | slow and fast, 0.05 ns uncertainty | +0.068 ns (fast; sign-off of run 20), +0.069 ns (run 20b) | +0.076 ns (flow after the ECO, run 20b; no sign-off run) |
+| trigger rate | one trigger per 264 cycles within the rate conditions | 262 on the workload and at the third rate condition; boundary rate 263, 263, 262 and 263; worst row end 263 | the same |
+| record latency | 8 cycles from the closing row's read | 8 on the workload; over 8 in the listed forms of `repair_latency` (9 to 14) | the same |
+| scanner loops | 1.25 ns margin, routed, slow | table +1.55 ns, accumulator +3.28 ns (run 20); +1.52, +3.19 ns (run 20b) | table +1.51 ns, accumulator +3.22 ns (run 20b) |
+| frozen floorplan | final's pins, memories and straps as the base's | | frozen check passes (run 20b) |
+| size | 1.5 x planned (195,000 and 211,500 cells) | 186,652 in synthesis (size check passes, run 20) | 214,682 in synthesis (flow) |
+| outline | 2,802.72 x 3,114.72 um, keep-out 250 x 250 um | met; abstract open over the keep-out | same outline, pins, memories, straps |
+| utilization | 48% at freeze, final near 52% | 55.62% (own target 40 to 52%, not met) | 64.28%, not met |
+| static IR drop | 3% per rail | 0.29% VDD, 0.23% VSS at 138 mW (run 20) | no sign-off run |
+| DRC, LVS, routing | no marker | DRC and LVS pass (extra rules off, run 20); router 0 violations (runs 20 and 20b) | router 0 violations; no sign-off run |
+| bench | every run passes | every run but `repair_latency` (listed), RTL and both netlists (run 20) | the same in the simulator; no sign-off run |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | not judged while `repair_latency` fails; without that run 98.99%, 98.03%; 24 of 30, 14 of 20 (scratch function run) | not run |
 
 
 ## Known weaknesses
 
-- Survivors among the mutants of the whole design in run 19: a falling-edge clock on one hull register
+- In run 20 sign-off judges neither mutants nor coverage while the bench run `repair_latency` fails. A
+  scratch function run of the sources of `5e56ee7` without that run (not a committed configuration)
+  caught 24 of 30 and 14 of 20. Its survivors of the whole design: the four of run 19 below (the
+  merged-entry lookup, the hull gate's clock, bank 4's cover bit, bank 5's last-close term) and two in the new
+  merger logic, the east previous-owner write of a chain taken with the pick (bit 2 of the pick's group)
+  and the rename of a third group's west owner. A bench case of `d51b77b` catches the second (the first
+  could only be shown by cases that already miss the latency bound). Its control survivors are the six
+  of run 19 below. Survivors among the mutants of the whole design in run 19: a falling-edge clock on one hull register
   group (its registers are never read in the half cycle, so it cannot show at the ports), bit 1 of the
   entry of bank 1's fourth record in the merger's merged-entry lookup, one bit of bank 4's early-report
   cover and, in the base only, the last-close term of one entry of bank 5. The last three were not
@@ -104,7 +128,8 @@ Also open, without a pending row:
   for bank 0 only, so a pass there would not be certain, while a miss is.
 - The boundary rate figure is the mean trailer spacing over seven intervals. A form whose maps
   alternate from trigger to trigger can miss it on one late trailer while its scan is never held.
-- Survivors among the control mutants of run 19, none of them shown at the ports by a bench case yet:
+- Survivors among the control mutants of run 19 (not judged since), none of them shown at the ports by
+  a bench case yet:
   bit 1 of a scanner's blocked count in the merger's back-pressure (the hold would come two cycles
   early), a direct row-31 take without a spare, the row-31 reference of an owner not placed in row 31,
   and three scanner-table terms (a merged entry 7 of bank 1 in a row-31 root's list, the previous-row
@@ -118,10 +143,21 @@ Also open, without a pending row:
   reader seeing them at once. That no take falls in a union or decision cycle was read from the RTL and
   is exercised by the bench, not proven.
 - The merger has about 0.6 ns less margin in synthesis than in run 16 (scratch runs at 7.6 ns). The
-  base's sign-off setup slack is +0.054 ns (run 19), on a path from the merger's second finish mark to
+  base's sign-off setup slack was +0.054 ns in run 19, on a path from the merger's second finish mark to
   a clock gate of an input buffer.
-- The third read path serves the second accumulate path and the union ahead of a pick; a row end still
-  unites one pair of groups per cycle.
+- The third read path serves the second accumulate path, the union ahead of a pick and a pick's third
+  group; a row end still unites one pair of groups per cycle.
+- A row-31 chain taken with the pick leaves with the decision of row end 31, not as soon as its far
+  sides are known. No bench case is slower for it, but one could be.
+- With `links_enable` cleared, ready falls at most 8 cycles after the trigger's completing edge, or
+  after the edge at which a bank writer takes the trigger's last record where records still wait for
+  it. The bench measures the bound in the two forms of its directed cases only.
+- A configuration write while the APB side sees the core in reset or in its configuration load does not
+  wait, and the core then loads the last value written. Writes in the two `pclk` cycles after `rst_n`
+  falls, before the APB side sees the reset, were not simulated. The 0 to 4 wait states were measured at
+  the nominal clock periods only.
+- A scanner past its last read decodes on under the hold. No case was found that needs this, and the
+  deadlock cases were not run with random back-pressure or skewed banks beyond the bench's beyond run.
 
 
 ## Building and testing
@@ -151,8 +187,9 @@ applies `eco/hmm_final.patch` to a copy of `rtl/` and `tb/` under `build/final/s
 | `make early` | constraints and taps on the placed design |
 | `make checks` | four-state reset check and floorplan check, with their fault cases |
 | `make release` | for each revision, the sign-off run with the release bars, its figures compared with those that `make signoff` recorded |
-| `make signoff` | for each revision, the whole flow to the ECO's GDS, the hand-off views, the full sign-off run and the own checks (scan shift through every chain, four-state reset, floorplan, layout, and for the final revision the frozen pins, memories and straps), each with its fault case |
+| `make signoff` | for each revision, the whole flow to the ECO's GDS, the hand-off views, the full sign-off run and the own checks (scan shift through every chain, four-state reset, floorplan, layout, the abstract's obstructions, and for the final revision the frozen pins, memories and straps), each with its fault case |
 | `make loops` | slack of the scanner's two one-cycle loops on the routed layout |
+| `make check-lef` | obstruction layers of the hand-off abstract and the open keep-out, with `check-lef-fails` as its fault case |
 
 `build/` holds every result and may be a link to a cache folder. Each stage depends on a digest of its
 sources, so it is redone when their content changes.
@@ -196,5 +233,6 @@ releases. The boundary-heavy rate miss and the latency forms measured since then
 well, whose testbench did not measure them.
 
 The first final release will be `hmm_final-1.0`. It does not exist yet: the final revision has no
-sign-off run on the layout of run 19 (see Status).
+sign-off run on the layout of run 20 (see Status). Run 20 made no release: its bench holds the listed
+latency misses.
 
