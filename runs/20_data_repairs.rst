@@ -207,7 +207,7 @@ scratch function run and the landing's dry run::
             52 more; pclk to clk: no bound on the paths to gen_column[0].u_bank.rd_data_q[0]$_DFF_P_/SCE ...
     PASS  sdc          23 of 23 items passed, 10399 s
 
-The run was stopped after 10,400 s, at the end of the working session, with the exceptions, routing,
+The run was stopped unfinished after 10,400 s, with the exceptions, routing,
 goal and record checks still running, so it has no verdict and recorded no figures (``runs/signoff.csv``
 still holds those of run 19). IR drop is 0.29% on VDD and 0.23% on VSS at 138 mW. Worst paths
 (``tclsh scripts/worst_paths.tcl``): setup +0.051 ns at slow (``u_merger.g_input[7].u_input.count[0]`` to

@@ -32,18 +32,18 @@ pick's accumulate). The abstract no longer obstructs TopMetal2 or the keep-out. 
 except `repair_latency`, which holds the latency forms still over 8 cycles (Open items).
 
 **Base revision `hmm`.** **Not signed off.** The sign-off run of run 20 (`make signoff-revision
-REVISION=base` on the layout of `5e56ee7`) was stopped after 10,400 s at the end of the working session,
-with the exceptions, routing, goal and record checks still running, so it has no verdict. DRC (the kit's
-extra rules off), LVS, slack in both modes at all three corners (39 of 39), IR drop, equivalence, the RTL
-comparison and the structure check (with `apb_pwdata[31:1]` listed by bit) pass, and the gate-level runs
-pass but the listed `repair_latency` ones, and the clock check passes. Bench, coverage, crossings and the
-constraint check failed on the run's own configuration: the bench's pending row missed the item name, the
-coverage row came late, and that layout's ECO and its shift constraints came from a trial that left
-`scan_en` free in `shift` (see Also open). The corrected rows and constraints are on `main`. Run 20b
-rebuilt the base with them: structure, crossings, electrical, corners and slack pass (39 of 39), and its
-clock and constraint checks were still running when it was stopped. DRC, LVS, IR and the gate-level runs
-were not run on run 20b's layout. The landing's dry run of `.ci/run` at `743de7b` passes (11 of 11), with
-the function step open on the listed latency run.
+REVISION=base` on the layout of `5e56ee7`) was stopped unfinished after 10,400 s, with the exceptions,
+routing, goal and record checks still running, so it has no verdict. DRC (the kit's extra rules off), LVS,
+slack in both modes at all three corners (39 of 39), IR drop, equivalence, the RTL comparison and the
+structure check (with `apb_pwdata[31:1]` listed by bit) pass, and the gate-level runs pass but the listed
+`repair_latency` ones, and the clock check passes. Bench, coverage, crossings and the constraint check
+failed on the run's own configuration: the bench's pending row missed the item name, the coverage row came
+late, and that layout's ECO and its shift constraints came from a trial that left `scan_en` free in
+`shift` (see Also open). The corrected rows and constraints are on `main`. Run 20b rebuilt the base with
+them: structure, crossings, electrical, corners and slack pass (39 of 39), and its clock and constraint
+checks were still running when it was stopped. DRC, LVS, IR and the gate-level runs were not run on run
+20b's layout. The landing's dry run of `.ci/run` at `743de7b` passes (11 of 11), with the function step
+open on the listed latency run.
 
 The last release is `hmm-1.3` (run 19, commit `f95500e`, SIGNOFF PASS). It has the data faults above,
 which its bench did not reach.
