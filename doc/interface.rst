@@ -428,7 +428,7 @@ Wait states and errors
      - 0
      - register value
    * - CTRL or THRESHOLD write
-     - 0 to 4
+     - 0 to 6
      - stored at once, or after the earlier transfer to the core is
        acknowledged
    * - TRIGGERS, ERRORS or STALLS read

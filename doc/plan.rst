@@ -820,33 +820,49 @@ last six are open.
   stalls beyond the table. It does wherever a stall frees an entry, but a
   run that finds every entry open with none to release is folded and
   counted as in Beyond the bound, because no stall can free an entry there.
-- **Latency.** Within the table bound every bench case meets 8 cycles from
-  the closing read. Beyond the table bound the early run prints its figures without a
+- **Latency.** Within the table bound the design meets 8 cycles from the
+  closing read in every bench case but the forms below, which the run
+  ``repair_latency`` holds and fails on.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 85 15
+
+     * - form, within the table bound
+       - cycles
+     * - lone pixel on a boundary column whose far side waits for a pair on
+         the next boundary
+       - 9
+     * - row-31 root that reaches bank column 127 and merges four entries
+         whose records name four groups
+       - 9
+     * - row-31 run over bank columns 126 and 127 placed after a merged
+         root of the same bank closed in row 31
+       - 9
+     * - row-31 root that folds the group of its column-0 owner before a
+         pixel of the bank to the west at column 127
+       - 9
+     * - two row-31 roots in one row end that reach bank column 127, one
+         merging four groups (bank 2) and one three (bank 5)
+       - 10
+     * - row-31 root taken after a chain whose east edge lies beyond its
+         own
+       - 10
+     * - row-31 bar over the module whose records name the groups of
+         lines on every bank edge in rows 28 to 30
+       - 14
+
+  The lone pixel's group leaves only with its row end's decision, which
+  waits for the pending pair. A merged row-31 root's union takes a cycle
+  of its own after the root's report, and a second such root waits for the
+  first. The bar's heads are folded one per cycle at the pick.
+
+  Beyond the table bound the early run prints its figures without a
   bound, with the held cycles taken off. A pixel at column 126 joined at
   column 127 behind four runs in segment 5 of its closing row gives 10
-  cycles there.
-  The row-31 records that leave one per cycle behind the first of their
-  word are not bound, because the output is not free for them.
-
-  The forms listed here before now meet the bound: a row-31 root that
-  merges four entries whose records name four groups, 8 cycles (9 before,
-  when the two groups beyond the first were united one per cycle), a group whose row-31
-  entry merged an entry with a boundary record, 8 cycles in all three
-  forms (13 before), the other merged row-31 roots of review 10 within 8
-  (9 to 12 before; merged roots beside lone pixels of segment 7 and two
-  merges in one bank's row 31 now 7), a lone pixel at bank column 127 behind two or three
-  runs of segment 7 in its own row within 8 (9 and 10 before), a
-  boundary group behind four or three runs of segment 7 in its closing row
-  leaves within 7 cycles (run ``latency,interior``), five or six more
-  boundary pairs in the row of an active boundary within 7, without a held
-  cycle (run ``stalls,row_end``), a segment-0 record behind four runs of
-  segment 7 in another bank within 6, and four runs in each of seven
-  segments within 7. A row-31 bar whose direct partial lies beside a root
-  of the same group leaves within 8 (9 before, when the partial waited a
-  cycle behind the root). A row-31 root that reaches bank column 127 and
-  merges three entries whose records name three groups leaves within 8 (9
-  before, with a union cycle ahead of the pick). With four such groups it
-  still takes 9 cycles, a form that the bench does not run.
+  cycles there. The row-31 records that leave one per cycle behind the
+  first of their word are not bound, because the output is not free for
+  them.
 - **Rate with many unions.** The merger unites one pair of groups per
   cycle, so a row end takes 3 cycles plus one per union. The bench run
   ``boundary_rate`` meets 264 cycles per trigger in all four forms (262,

@@ -57,14 +57,15 @@ the seed runs, and all its runs pass in the simulator but `repair_latency`, as i
 
 Open items, listed in [signoff/pending](signoff/pending):
 
-- Record latency: within the table bound some records leave more than 8 cycles after their closing
-  read (bench run `repair_latency`, run 20): 9 cycles for a lone boundary pixel whose far side waits for
-  a pending pair boundary, for a row-31 root whose run reaches bank column 127 and joins four groups, and
+- Record latency: within the table bound some records leave more than 8 cycles after their closing read
+  (bench run `repair_latency`, run 20): 9 cycles for a lone boundary pixel whose far side waits for a
+  pending pair boundary, for a row-31 root whose run reaches bank column 127 and joins four groups, and
   for a row-31 run over bank columns 126 and 127 placed after a merged root closed, and for a row-31
   root that folds the group of its column-0 owner before a pixel of the bank to the west at column 127;
-  10 for two such roots in one row end and for a row-31 root taken after a chain whose east edge lies
-  beyond its own; 14 for a row-31 bar whose records name every boundary group. With that run failing,
-  sign-off judges neither coverage nor mutants, and the gate-level runs of it fail too.
+  10 for two roots in one row end that reach column 127 and join four and three groups and for a row-31
+  root taken after a chain whose east edge lies beyond its own; 14 for a row-31 bar whose records name
+  every boundary group. With that run failing, sign-off judges neither coverage nor mutants, and the
+  gate-level runs of it fail too.
 - Utilization: the base is at 55.62% against its own 40 to 52%, the final at 64.28% against 51 to 53%
   (run 20).
 
@@ -154,8 +155,8 @@ Also open, without a pending row:
   it. The bench measures the bound in the two forms of its directed cases only.
 - A configuration write while the APB side sees the core in reset or in its configuration load does not
   wait, and the core then loads the last value written. Writes in the two `pclk` cycles after `rst_n`
-  falls, before the APB side sees the reset, were not simulated. The 0 to 4 wait states were measured at
-  the nominal clock periods only.
+  falls, before the APB side sees the reset, were not simulated. The wait states of a configuration write, at
+  most 6, were measured at the nominal clock periods only.
 - A scanner past its last read decodes on under the hold. No case was found that needs this, and the
   deadlock cases were not run with random back-pressure or skewed banks beyond the bench's beyond run.
 
