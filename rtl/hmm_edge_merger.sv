@@ -1360,9 +1360,10 @@ module hmm_edge_merger
   assign decide = (map_apply && !(|active)) || (engine_ready && mode == MODE_SETTLE);
   assign decide_row = map_apply ? 6'(head_row[0]) + 6'd1 : step_row;
   // A group that finishes in the cycle of its last accumulate is sent with the sum, which
-  // saves the separate read. Without room in the queue it is sent later as usual.
+  // saves the separate read. This holds for a decision and for a marked group whose far sides
+  // close in that cycle. Without room in the queue it is sent later as usual.
   assign fuse = op == OP_ACCUMULATE && queue_room != '0
-                && (op_emit || (decide && (marked & op_select) != '0));
+                && (op_emit || (decide && (marked & op_select) != '0) || (reach_finish & op_select) != '0);
   // The group being accumulated is sent with its sum whenever a decision falls in this cycle.
   always_comb begin
     marked_raw = candidate | (mark_linked ? decode(mark_linked_group) : '0)
@@ -1386,7 +1387,7 @@ module hmm_edge_merger
   assign finish_now = (op == OP_ACCUMULATE && queue_room != '0) ? (marked & ~op_select) : marked;
   assign late_finish = ((op == OP_ACCUMULATE && op_emit && !fuse) ? op_select : '0)
                        | ((op_second && op_second_emit && !second_fuse) ? op_second_select : '0)
-                       | reach_finish;
+                       | (reach_finish & ~((op == OP_ACCUMULATE && queue_room != '0) ? op_select : '0));
   assign candidate_pick = first_one(finish_now);
   assign finishing_pick = first_one(finishing);
   assign emit_pool = decide ? finish_now : finishing;
