@@ -603,7 +603,11 @@ module hmm_edge_merger
   logic                                linked_found;
   logic [GROUP_WIDTH-1:0]              linked_group;
   logic                                linked_last;
-  logic                                linked_referenced;
+  logic                                linked_open;      // a row-31 owner of the pick's groups faces an open side
+  logic [BOUNDARIES-1:0]               east_owned;
+  logic [BOUNDARIES-1:0]               west_owned;
+  logic [BOUNDARIES-1:0]               east_far_known;
+  logic [BOUNDARIES-1:0]               west_far_known;
   logic                                linked_placing;   // the pick places a new edge
   logic                                linked_conflict;  // a different group beyond that edge
   logic [GROUP_WIDTH-1:0]              linked_beyond;
@@ -758,16 +762,25 @@ module hmm_edge_merger
         linked_last = 1'b0;
       end
     end
-    // An owner placed in row 31 can be joined from the far side until the end of the scan.
-    linked_referenced = 1'b0;
-    for (int c = 0; c < COLUMNS; c++) begin
-      if ((east_prev_valid[c] && east_placed[c]
-           && (east_prev_group[c] == linked_group || (fold && east_prev_group[c] == fold_group)
-               || (fold_third && east_prev_group[c] == fold_third_group)))
-          || (west_prev_valid[c] && west_placed[c]
-              && (west_prev_group[c] == linked_group || (fold && west_prev_group[c] == fold_group)
-                  || (fold_third && west_prev_group[c] == fold_third_group)))) begin
-        linked_referenced = 1'b1;
+    // An owner placed in row 31 can be joined from the far side until that side is known: placed,
+    // or at its bank's row end of row 31 without an owner there. The owners are those placed
+    // earlier, the pick's new edges and the edges of a chain taken with the pick.
+    linked_open = 1'b0;
+    for (int b = 0; b < BOUNDARIES; b++) begin
+      east_owned[b] = (east_prev_valid[b] && east_placed[b]
+                       && (east_prev_group[b] == linked_group || (fold && east_prev_group[b] == fold_group)
+                           || (fold_third && east_prev_group[b] == fold_third_group)))
+                      || (linked_pick[b] && head_east_side[b]) || (chain_pick && chain[b] && direct_east[b]);
+      west_owned[b] = (west_prev_valid[b+1] && west_placed[b+1]
+                       && (west_prev_group[b+1] == linked_group || (fold && west_prev_group[b+1] == fold_group)
+                           || (fold_third && west_prev_group[b+1] == fold_third_group)))
+                      || (linked_pick[b+1] && head_west_side[b+1]) || (chain_pick && chain[b+1] && direct_west[b+1]);
+      east_far_known[b] = west_placed[b+1] || (last_end_head[b+1] && !west_on[b+1])
+                          || (linked_pick[b+1] && head_west_side[b+1]) || (chain_pick && chain[b+1] && direct_west[b+1]);
+      west_far_known[b] = east_placed[b] || (last_end_head[b] && !east_on[b])
+                          || (linked_pick[b] && head_east_side[b]) || (chain_pick && chain[b] && direct_east[b]);
+      if ((east_owned[b] && !east_far_known[b]) || (west_owned[b] && !west_far_known[b])) begin
+        linked_open = 1'b1;
       end
     end
 
@@ -820,6 +833,8 @@ module hmm_edge_merger
   logic [COLUMNS-1:0]              taken_now;
   logic [COLUMNS-1:0]              east_gone_now;
   logic [COLUMNS-1:0]              west_gone_now;
+  logic [COLUMNS-1:0]              east_gone_pick;
+  logic [COLUMNS-1:0]              west_gone_pick;
   logic [ROW_WIDTH-1:0]            linked_row;
   logic                            linked_reach;
   logic                            second_reach;
@@ -899,9 +914,16 @@ module hmm_edge_merger
                                                    || head_carried[c][west_prev_entry[c]]))))
                          || (head_valid[c] && head_kind[c] == KIND_ROW_END && !west_on[c]);
     end
-    linked_reach = reachable(linked_group, east_gone_now, west_gone_now)
-                   || (fold && reachable(fold_group, east_gone_now, west_gone_now))
-                   || (fold_third && reachable(fold_third_group, east_gone_now, west_gone_now));
+    // A row-31 edge that the pick or a chain taken with it owns closes that side of its bank.
+    for (int c = 0; c < COLUMNS; c++) begin
+      east_gone_pick[c] = east_gone_now[c] || (linked_pick[c] && head_east_side[c])
+                          || (chain_pick && chain[c] && direct_east[c]);
+      west_gone_pick[c] = west_gone_now[c] || (linked_pick[c] && head_west_side[c])
+                          || (chain_pick && chain[c] && direct_west[c]);
+    end
+    linked_reach = reachable(linked_group, east_gone_pick, west_gone_pick)
+                   || (fold && reachable(fold_group, east_gone_pick, west_gone_pick))
+                   || (fold_third && reachable(fold_third_group, east_gone_pick, west_gone_pick));
     second_reach = reachable(second_group, east_gone_now, west_gone_now);
 
     // In row 31 a run beside a row-30 owner joins that owner's entry, so a far side whose row-30
@@ -911,7 +933,7 @@ module hmm_edge_merger
     for (int c = 0; c < COLUMNS; c++) begin
       linked_row = linked_row | (head_row[c] & {ROW_WIDTH{linked_pick[c]}});
     end
-    linked_waits = linked_reach || (linked_row == ROW_WIDTH'(31) && linked_referenced);
+    linked_waits = linked_reach || (linked_row == ROW_WIDTH'(31) && linked_open);
     second_waits = second_reach || (second_row == ROW_WIDTH'(31) && second_referenced);
   end
 
@@ -957,7 +979,9 @@ module hmm_edge_merger
   logic                   direct_take;
   logic                   direct_last;
   logic                   direct_unnamed;  // no record names the chain's group
-  logic                   chain_pick;      // the chain meets only the pick's group beyond it
+  logic                   chain_pick;      // the chain meets only the pick's groups beyond it
+  logic                   chain_west_named;
+  logic                   chain_east_named;
   logic                   chain_with_pick; // the chain is summed into the pick's accumulate
   logic [COLUMNS-1:0]     west_placed;     // row-31 owner of column 0 placed by a direct partial
   logic [COLUMNS-1:0]     east_placed;
@@ -1002,11 +1026,25 @@ module hmm_edge_merger
       direct_group = direct_spare_group;
     end
     direct_ready = engine_free && linked_head == '0 && direct_head != '0;
-    // A chain beyond which only the pick's group lies is taken with the pick. The group then
-    // waits for the row end as if the pick had placed the chain's edges itself.
-    chain_pick = linked_found && !fold && direct_head != '0 && (outer_west_valid || outer_east_valid)
-                 && (!outer_west_valid || outer_west_group == linked_group)
-                 && (!outer_east_valid || outer_east_group == linked_group);
+    // A chain beyond which lie only groups that the pick's records name is taken with the pick,
+    // and its edges are placed with the pick's. The groups beyond the chain are compared with the
+    // records under every head, so that the choice waits neither for the picked group nor for the
+    // groups that the pick folds.
+    chain_west_named = 1'b0;
+    chain_east_named = 1'b0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      for (int k = 0; k < RECORDS; k++) begin
+        if (linked_pick[c] && head_match[c][k] && record_group[c][k] == outer_west_group) begin
+          chain_west_named = 1'b1;
+        end
+        if (linked_pick[c] && head_match[c][k] && record_group[c][k] == outer_east_group) begin
+          chain_east_named = 1'b1;
+        end
+      end
+    end
+    chain_pick = linked_found && direct_head != '0 && (outer_west_valid || outer_east_valid)
+                 && (!outer_west_valid || chain_west_named)
+                 && (!outer_east_valid || chain_east_named);
     chain_with_pick = linked_take && chain_pick;
     collect = gather | (chain & {COLUMNS{linked_head == '0 || chain_pick}});
     // Two different groups beyond the chain are united by the chain's own accumulate, which
@@ -1735,11 +1773,11 @@ module hmm_edge_merger
           end
           // A group that no owner of this row can reach finishes at once. Once the last row
           // end is decided nothing can reach it, even before the released row moves on.
-          if (linked_last && (linked_waits || linked_placing || chain_with_pick) && !scan_decided) begin
+          if (linked_last && linked_waits && !scan_decided) begin
             mark_linked <= 1'b1;
             mark_linked_group <= linked_group;
           end
-          if (linked_last && !((linked_waits || linked_placing || chain_with_pick) && !scan_decided)) begin
+          if (linked_last && !(linked_waits && !scan_decided)) begin
             op_emit <= 1'b1;
           end
           east_gone <= east_gone_now;
