@@ -763,8 +763,8 @@ module hmm_edge_merger
       end
     end
     // An owner placed in row 31 can be joined from the far side until that side is known: placed,
-    // or at its bank's row end of row 31 without an owner there. The owners are those placed
-    // earlier, the pick's new edges and the edges of a chain taken with the pick.
+    // or closed, since a side whose row-30 owner has closed takes no new owner. The owners are
+    // those placed earlier, the pick's new edges and the edges of a chain taken with the pick.
     linked_open = 1'b0;
     for (int b = 0; b < BOUNDARIES; b++) begin
       east_owned[b] = (east_prev_valid[b] && east_placed[b]
@@ -775,10 +775,8 @@ module hmm_edge_merger
                        && (west_prev_group[b+1] == linked_group || (fold && west_prev_group[b+1] == fold_group)
                            || (fold_third && west_prev_group[b+1] == fold_third_group)))
                       || (linked_pick[b+1] && head_west_side[b+1]) || (chain_pick && chain[b+1] && direct_west[b+1]);
-      east_far_known[b] = west_placed[b+1] || (last_end_head[b+1] && !west_on[b+1])
-                          || (linked_pick[b+1] && head_west_side[b+1]) || (chain_pick && chain[b+1] && direct_west[b+1]);
-      west_far_known[b] = east_placed[b] || (last_end_head[b] && !east_on[b])
-                          || (linked_pick[b] && head_east_side[b]) || (chain_pick && chain[b] && direct_east[b]);
+      east_far_known[b] = west_placed[b+1] || west_gone_pick[b+1];
+      west_far_known[b] = east_placed[b] || east_gone_pick[b];
       if ((east_owned[b] && !east_far_known[b]) || (west_owned[b] && !west_far_known[b])) begin
         linked_open = 1'b1;
       end
