@@ -483,6 +483,19 @@
     maps.run_at(map, 5, 31, 111, 115);
   endfunction
 
+  // An entry of the bank owns column 0 in row 29 and holds a record, leaves the column in row 30 and
+  // owns it again, newly, with the row-31 run [0,2]. That run closes early in the row and places the
+  // column, whose far side, column 127 of the bank to the west, is taken by a row-31 pixel only at the
+  // row's end, so the group must wait for it.
+  function automatic void new_edge_before_pixel(hmm_hitmap map, int bank);
+    int base;
+    base = BANK_COLUMNS * bank;
+    map.set_pixel(29, base, 4);
+    map.set_pixel(30, base + 1, 5);
+    for (int column = base; column <= base + 2; column++) map.set_pixel(31, column, 3);
+    map.set_pixel(31, base - 1, 7);
+  endfunction
+
   task automatic test_merger();
     bit [4:0] tag;
     hmm_hitmap map;
@@ -622,6 +635,13 @@
     map = new_map();
     two_merges(map);
     merger_case("row 31 runs [0,4] and [111,115] of bank 5 each merge two entries", map, tag, 2);
+
+    for (int bank = 3; bank <= 6; bank += 3) begin
+      map = new_map();
+      new_edge_before_pixel(map, bank);
+      merger_case($sformatf("row 31 run [0,2] of bank %0d places column 0 ahead of a pixel of bank %0d at column 127",
+                            bank, bank - 1), map, tag, 1);
+    end
 
     // WORST ROW END
     merger_stream("worst row ends", RATE_STREAM, 0, tag);
