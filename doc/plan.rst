@@ -359,14 +359,16 @@ cycle. The row end step is described in Merger row end below.
   head waits, ahead of the row end's decision if that comes later. The
   map step of a row end with a pending boundary is such a cycle, so a
   group that waits only for a side without a previous-row owner leaves
-  there and not after the boundary step. The
+  there and not after the boundary step. When that cycle is the cycle of
+  the group's accumulate, the group is sent with its sum. The
   rule holds in row 31 as well, because a run of row 31 beside a row-30
   owner joins that owner's entry, so no new owner can appear on a side
   whose row-30 owner has closed. An owner placed in row 31 by a direct or
-  new-owner partial has no such entry beyond it, so its group waits for
-  the end of the scan. An owner that a row-31 root names among its merged
-  entries closes with the root. After row end 31 all groups finish at
-  once.
+  new-owner partial has no such entry beyond it. Its group is sent with
+  the accumulate that places it when the far side is already known (see
+  the chain rule below), and otherwise waits for the end of the scan. An
+  owner that a row-31 root names among its merged entries closes with the
+  root. After row end 31 all groups finish at once.
 - A group marked to finish by an accumulate is held for one cycle in a
   mark of its own before it joins the other marks, and a union or fold
   clears its marks one cycle late. Every reader of the marks sees these
@@ -431,11 +433,16 @@ cycle. The row end step is described in Merger row end below.
   ahead of the other heads, and the other heads of its group are summed
   with it. If the previous-owner register beyond the flagged edge names a
   different group, the two groups are united first. The accumulate then places the flagged edge in the
-  previous-owner registers, like a chain's edge. Its group counts as
-  reached by a previous owner, so it is marked to finish when row end 31
-  is decided unless a later accumulate sends it. A direct chain beyond
-  which only the pick's group lies is summed into the pick's accumulate and
-  placed with it, and the group is then marked in the same way.
+  previous-owner registers, like a chain's edge. A direct chain beyond
+  which lie only groups that the pick's records name is summed into the
+  pick's accumulate and placed with it, also when the pick folds groups.
+  The chain's outer groups are compared with every record under the heads
+  ahead of the pick, so the choice waits for neither the picked nor the
+  folded groups. The pick is sent with its accumulate by the chain rule
+  below, applied to its owners placed in row 31, its own flagged edges and
+  those of a chain taken with it. A far side whose row-30 owner has closed
+  in row 31 also counts as known there. Otherwise its group is marked to
+  finish when row end 31 is decided unless a later accumulate sends it.
 - A chain is sent with its accumulate when no record names its group and
   every boundary next to an owner of the group is known on the far side.
   The rule is per group, not per chain. The owners are the chain's own
@@ -830,21 +837,12 @@ last six are open.
 
      * - form, within the table bound
        - cycles
-     * - lone pixel on a boundary column whose far side waits for a pair on
-         the next boundary
-       - 9
      * - row-31 root that reaches bank column 127 and merges four entries
          whose records name four groups
        - 9
-     * - row-31 run over bank columns 126 and 127 placed after a merged
-         root of the same bank closed in row 31
-       - 9
-     * - row-31 root that folds the group of its column-0 owner before a
-         pixel of the bank to the west at column 127
-       - 9
      * - two row-31 roots in one row end that reach bank column 127, one
          merging four groups (bank 2) and one three (bank 5)
-       - 10
+       - 9
      * - row-31 root taken after a chain whose east edge lies beyond its
          own
        - 10
@@ -852,10 +850,15 @@ last six are open.
          lines on every bank edge in rows 28 to 30
        - 14
 
-  The lone pixel's group leaves only with its row end's decision, which
-  waits for the pending pair. A merged row-31 root's union takes a cycle
-  of its own after the root's report, and a second such root waits for the
-  first. The bar's heads are folded one per cycle at the pick.
+  A row-31 root that reaches bank column 127 is reported 6 cycles after
+  the closing read. With four groups, its groups and its partial are five
+  terms against the four that one accumulate adds, so its union takes a
+  cycle of its own, and a second such root in the row end waits for the
+  first. The root beyond the chain's east edge is
+  united with the chain's group in a cycle of its own and then taken. The
+  bar's heads are folded one per cycle at the pick. Each of these needs
+  more than one engine step per row-31 report, which the store's three
+  read paths do not give within the clock.
 
   Beyond the table bound the early run prints its figures without a
   bound, with the held cycles taken off. A pixel at column 126 joined at

@@ -58,11 +58,8 @@ the seed runs, and all its runs pass in the simulator but `repair_latency`, as i
 Open items, listed in [signoff/pending](signoff/pending):
 
 - Record latency: within the table bound some records leave more than 8 cycles after their closing read
-  (bench run `repair_latency`, run 20): 9 cycles for a lone boundary pixel whose far side waits for a
-  pending pair boundary, for a row-31 root whose run reaches bank column 127 and joins four groups, and
-  for a row-31 run over bank columns 126 and 127 placed after a merged root closed, and for a row-31
-  root that folds the group of its column-0 owner before a pixel of the bank to the west at column 127;
-  10 for two roots in one row end that reach column 127 and join four and three groups and for a row-31
+  (bench run `repair_latency`): 9 cycles for a row-31 root whose run reaches bank column 127 and joins
+  four groups, and for two such roots in one row end that join four and three groups; 10 for a row-31
   root taken after a chain whose east edge lies beyond its own; 14 for a row-31 bar whose records name
   every boundary group. With that run failing, sign-off judges neither coverage nor mutants, and the
   gate-level runs of it fail too.
