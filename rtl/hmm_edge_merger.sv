@@ -977,12 +977,7 @@ module hmm_edge_merger
   logic                   direct_take;
   logic                   direct_last;
   logic                   direct_unnamed;  // no record names the chain's group
-  logic                   chain_pick;      // the chain meets only the pick's groups beyond it
-  logic                   chain_west_named;
-  logic                   chain_east_named;
-  logic [COLUMNS-2:0]     east_named;      // the pick's records name the group beyond bank column 127
-  logic [RECORDS-1:0]     pick_record_match;
-  logic [RECORDS-1:0][GROUP_WIDTH-1:0] pick_record_group;
+  logic                   chain_pick;      // the chain meets only the pick's group beyond it
   logic                   chain_with_pick; // the chain is summed into the pick's accumulate
   logic [COLUMNS-1:0]     west_placed;     // row-31 owner of column 0 placed by a direct partial
   logic [COLUMNS-1:0]     east_placed;
@@ -1027,40 +1022,11 @@ module hmm_edge_merger
       direct_group = direct_spare_group;
     end
     direct_ready = engine_free && linked_head == '0 && direct_head != '0;
-    // A chain beyond which lie only groups that the pick's records name is taken with the pick,
-    // and its edges are placed with the pick's. The groups beyond the chain are compared with the
-    // pick's own records, so that the choice waits neither for the picked group nor for the groups
-    // that the pick folds. On the east side every boundary is compared, so that the compares do
-    // not wait for the chain's east end.
-    pick_record_match = '0;
-    pick_record_group = '0;
-    for (int c = 0; c < COLUMNS; c++) begin
-      for (int k = 0; k < RECORDS; k++) begin
-        pick_record_match[k] = pick_record_match[k] | (linked_pick[c] && head_match[c][k]);
-        pick_record_group[k] = pick_record_group[k] | (record_group[c][k] & {GROUP_WIDTH{linked_pick[c]}});
-      end
-    end
-    chain_west_named = 1'b0;
-    chain_east_named = 1'b0;
-    for (int k = 0; k < RECORDS; k++) begin
-      if (pick_record_match[k] && pick_record_group[k] == outer_west_group) begin
-        chain_west_named = 1'b1;
-      end
-    end
-    for (int c = 0; c < COLUMNS - 1; c++) begin
-      east_named[c] = 1'b0;
-      for (int k = 0; k < RECORDS; k++) begin
-        if (pick_record_match[k] && pick_record_group[k] == west_prev_group[c+1]) begin
-          east_named[c] = 1'b1;
-        end
-      end
-      if (chain[c] && !chain[c+1] && direct_east[c] && east_named[c]) begin
-        chain_east_named = 1'b1;
-      end
-    end
-    chain_pick = linked_found && direct_head != '0 && (outer_west_valid || outer_east_valid)
-                 && (!outer_west_valid || chain_west_named)
-                 && (!outer_east_valid || chain_east_named);
+    // A chain beyond which only the pick's group lies is taken with the pick, and its edges are
+    // placed with the pick's.
+    chain_pick = linked_found && !fold && direct_head != '0 && (outer_west_valid || outer_east_valid)
+                 && (!outer_west_valid || outer_west_group == linked_group)
+                 && (!outer_east_valid || outer_east_group == linked_group);
     chain_with_pick = linked_take && chain_pick;
     collect = gather | (chain & {COLUMNS{linked_head == '0 || chain_pick}});
     // Two different groups beyond the chain are united by the chain's own accumulate, which
