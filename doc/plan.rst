@@ -434,15 +434,13 @@ cycle. The row end step is described in Merger row end below.
   with it. If the previous-owner register beyond the flagged edge names a
   different group, the two groups are united first. The accumulate then places the flagged edge in the
   previous-owner registers, like a chain's edge. A direct chain beyond
-  which lie only groups that the pick's records name is summed into the
-  pick's accumulate and placed with it, also when the pick folds groups.
-  The chain's outer groups are compared with every record under the heads
-  ahead of the pick, so the choice waits for neither the picked nor the
-  folded groups. The pick is sent with its accumulate by the chain rule
-  below, applied to its owners placed in row 31, its own flagged edges and
-  those of a chain taken with it. A far side whose row-30 owner has closed
-  in row 31 also counts as known there. Otherwise its group is marked to
-  finish when row end 31 is decided unless a later accumulate sends it.
+  which only the pick's group lies is summed into the pick's accumulate
+  and placed with it, when the pick folds no group. The pick is sent with
+  its accumulate by the chain rule below, applied to its owners placed in
+  row 31, its own flagged edges and those of a chain taken with it. A far
+  side whose row-30 owner has closed in row 31 also counts as known there.
+  Otherwise its group is marked to finish when row end 31 is decided
+  unless a later accumulate sends it.
 - A chain is sent with its accumulate when no record names its group and
   every boundary next to an owner of the group is known on the far side.
   The rule is per group, not per chain. The owners are the chain's own
@@ -843,6 +841,9 @@ last six are open.
      * - two row-31 roots in one row end that reach bank column 127, one
          merging four groups (bank 2) and one three (bank 5)
        - 9
+     * - row-31 root that folds the group of its column-0 owner before a
+         pixel of the bank to the west at column 127
+       - 9
      * - row-31 root taken after a chain whose east edge lies beyond its
          own
        - 10
@@ -854,11 +855,13 @@ last six are open.
   the closing read. With four groups, its groups and its partial are five
   terms against the four that one accumulate adds, so its union takes a
   cycle of its own, and a second such root in the row end waits for the
-  first. The root beyond the chain's east edge is
-  united with the chain's group in a cycle of its own and then taken. The
-  bar's heads are folded one per cycle at the pick. Each of these needs
-  more than one engine step per row-31 report, which the store's three
-  read paths do not give within the clock.
+  first. The root beyond the chain's east edge is united with the chain's
+  group in a cycle of its own and then taken. A root that folds groups
+  takes no chain with it, because that choice would stand in front of the
+  gather into the operand, so the pixel beyond it is taken a cycle later.
+  The bar's heads are folded one per cycle at the pick. Each of these
+  needs more than one engine step per row-31 report, which the store's
+  three read paths do not give within the clock.
 
   Beyond the table bound the early run prints its figures without a
   bound, with the held cycles taken off. A pixel at column 126 joined at

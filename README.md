@@ -59,9 +59,10 @@ Open items, listed in [signoff/pending](signoff/pending):
 
 - Record latency: within the table bound some records leave more than 8 cycles after their closing read
   (bench run `repair_latency`): 9 cycles for a row-31 root whose run reaches bank column 127 and joins
-  four groups, and for two such roots in one row end that join four and three groups; 10 for a row-31
-  root taken after a chain whose east edge lies beyond its own; 14 for a row-31 bar whose records name
-  every boundary group. With that run failing, sign-off judges neither coverage nor mutants, and the
+  four groups, for two such roots in one row end that join four and three groups, and for a row-31 root
+  that folds the group of its column-0 owner before a pixel of the bank to the west at column 127; 10
+  for a row-31 root taken after a chain whose east edge lies beyond its own; 14 for a row-31 bar whose
+  records name every boundary group. With that run failing, sign-off judges neither coverage nor mutants, and the
   gate-level runs of it fail too.
 - Utilization: the base is at 55.62% against its own 40 to 52%, the final at 64.28% against 51 to 53%
   (run 20).
