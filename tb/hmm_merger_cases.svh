@@ -423,6 +423,52 @@
     maps.run_at(map, 2, 31, 22, 105);
   endfunction
 
+  // The four entries of four_edge_entries in bank, with E4 running down column 120. The row-31 run
+  // [30, 97] joins only E1 and E3, so the root names entry 1 while E4, which holds the bank's fourth
+  // record in entry 3, stays open to the row end and keeps a group of its own.
+  function automatic void root_beside_open_entry(hmm_hitmap map, int bank);
+    int base;
+    base = BANK_COLUMNS * bank;
+    span_in_column(map, base, 0, 2);
+    maps.run_at(map, bank, 2, 0, 30);
+    span_in_column(map, base + 30, 3, 30);
+    span_in_column(map, base - 1, 0, 2);
+
+    span_in_column(map, base + BANK_COLUMNS - 1, 0, 2);
+    maps.run_at(map, bank, 2, 97, BANK_COLUMNS - 1);
+    span_in_column(map, base + 97, 3, 30);
+    span_in_column(map, base + BANK_COLUMNS, 0, 2);
+
+    span_in_column(map, base, 5, 7);
+    maps.run_at(map, bank, 7, 0, 22);
+    span_in_column(map, base + 22, 8, 30);
+    span_in_column(map, base - 1, 5, 7);
+
+    span_in_column(map, base + BANK_COLUMNS - 1, 5, 7);
+    maps.run_at(map, bank, 7, 120, BANK_COLUMNS - 1);
+    span_in_column(map, base + 120, 8, 30);
+    span_in_column(map, base + BANK_COLUMNS, 5, 7);
+
+    maps.run_at(map, bank, 31, 30, 97);
+  endfunction
+
+  // Four pixels of row 0 in segments 6 and 7 hold entries 0 to 3 while the four pixels of row 1 take
+  // entries 4 to 7, so the line at column 50 is entry 7. It reaches column 127 in row 3 beside a pixel
+  // of the next bank and holds a boundary record from then on. The row-31 run [40, 50] merges it into
+  // entry 6, the line at column 40.
+  function automatic void last_entry_merged(hmm_hitmap map, int bank);
+    int base;
+    base = BANK_COLUMNS * bank;
+    for (int pixel = 0; pixel < 4; pixel++) map.set_pixel(0, base + 100 + 4 * pixel, random.range(1, 15));
+    map.set_pixel(1, base + 20, random.range(1, 15));
+    map.set_pixel(1, base + 30, random.range(1, 15));
+    span_in_column(map, base + 40, 1, 30);
+    span_in_column(map, base + 50, 1, 30);
+    maps.run_at(map, bank, 3, 50, BANK_COLUMNS - 1);
+    map.set_pixel(3, base + BANK_COLUMNS, random.range(1, 15));
+    maps.run_at(map, bank, 31, 40, 50);
+  endfunction
+
   // A row-31 bar over banks 2 and 3 joins a row-30 pixel at bank 2 column 127. Bank 3's direct
   // partial meets only that pixel's group and is taken with bank 2's root.
   function automatic void bar_beside_corner(hmm_hitmap map);
@@ -642,6 +688,14 @@
       merger_case($sformatf("row 31 run [0,2] of bank %0d places column 0 ahead of a pixel of bank %0d at column 127",
                             bank, bank - 1), map, tag, 1);
     end
+
+    map = new_map();
+    root_beside_open_entry(map, 1);
+    merger_case("row 31 run [30,97] of bank 1 joins two of four entries with records", map, tag, 3);
+
+    map = new_map();
+    last_entry_merged(map, 1);
+    merger_case("row 31 run [40,50] of bank 1 merges entry 7, which holds a record", map, tag, 7);
 
     // WORST ROW END
     merger_stream("worst row ends", RATE_STREAM, 0, tag);
