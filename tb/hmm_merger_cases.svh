@@ -212,6 +212,28 @@
     end
   endfunction
 
+  // ROW END WAIT
+  // The worst row end of rows 8 to 10 on five boundaries away from bank idle keeps the group engine
+  // busy for a few cycles. Bank idle has no partial closing in row 11, so its row end waits at the
+  // head of its input buffer, and two pixels of row 11 that close early in row 12 fill the buffer
+  // behind it. The wait stays below the 8 cycles after which a scanner at its row end is held.
+  function automatic void row_end_wait(hmm_hitmap map, int idle);
+    int first;
+    first = (idle == 0) ? 2 : 0;
+    for (int boundary = first; boundary < BANKS - 1; boundary++) begin
+      if (boundary == idle - 1 || boundary == idle) continue;
+      maps.run_at(map, boundary, 8, 118, BANK_COLUMNS - 1);
+      maps.run_at(map, boundary, 9, 118, 118);
+      maps.run_at(map, boundary, 10, 118, 118);
+      maps.run_at(map, boundary + 1, 8, 0, 9);
+      maps.run_at(map, boundary + 1, 9, 9, 9);
+      maps.run_at(map, boundary + 1, 10, 9, 9);
+      boundary_pair(map, 10, boundary);
+    end
+    maps.run_at(map, idle, 11, 1, 1);
+    maps.run_at(map, idle, 11, 5, 5);
+  endfunction
+
   // Offers count triggers of the worst row ends back to back. Without a hold the trailer period past
   // the first two is held to one trigger per 264 cycles, as in the boundary rate run, and the scan must
   // not wait. With a hold, tready falls for stretches, one of them long enough to fill the output queue.
@@ -696,6 +718,14 @@
     map = new_map();
     last_entry_merged(map, 1);
     merger_case("row 31 run [40,50] of bank 1 merges entry 7, which holds a record", map, tag, 7);
+
+    // ROW END WAIT
+    for (int idle = 0; idle <= 5; idle++) begin
+      map = new_map();
+      row_end_wait(map, idle);
+      merger_case($sformatf("bank %0d waits at its row end behind the worst row end of five boundaries", idle), map, tag,
+                  12);
+    end
 
     // WORST ROW END
     merger_stream("worst row ends", RATE_STREAM, 0, tag);
