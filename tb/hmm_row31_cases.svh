@@ -85,4 +85,31 @@
     map = new_map();
     map.set_pixel(31, BANK_COLUMNS * 6 - 1, random.range(1, 15));
     latency_case("row 31 pixel on bank 5 column 127", map, tag);
+
+    // New owner reported behind an earlier entry
+    // E0, the first entry of bank 5, reached column 127 in row 20 beside a line of bank 6 and ends row
+    // 30 at column 20. The row-31 run [0, 1] takes the next entry and first owns column 0, diagonal to
+    // a row-30 pixel at bank 4 column 127. Both entries close in the same cycle, E0 is reported first,
+    // and the run must still join the pixel across boundary 4.
+    map = new_map();
+    span_in_column(map, BANK_COLUMNS * 6 - 1, 20, 22);
+    span_in_column(map, BANK_COLUMNS * 6, 20, 22);
+    span_in_row(map, 22, BANK_COLUMNS * 5 + 20, BANK_COLUMNS * 6 - 1);
+    span_in_column(map, BANK_COLUMNS * 5 + 20, 23, 30);
+    map.set_pixel(30, BANK_COLUMNS * 5 - 1, random.range(1, 15));
+    span_in_row(map, 31, BANK_COLUMNS * 5, BANK_COLUMNS * 5 + 1);
+    latency_case("row 31 new owner of bank 5 column 0 reported behind an earlier entry", map, tag);
+
+    // Pair of row 30 sent while a row end is late
+    // A pair on the boundary closes in row 31 and its group is complete with the partial of column
+    // 127. A row-31 pixel at column 124 of a bank away from the pair keeps that bank's row end a cycle
+    // behind, so the group is sent with its last partial, not with the row end.
+    for (int boundary = 0; boundary < BANKS - 1; boundary++) begin
+      int late;
+      late = (boundary < 4) ? 6 : 1;
+      map = new_map();
+      boundary_pair(map, 30, boundary);
+      map.set_pixel(31, BANK_COLUMNS * late + 124, random.range(1, 15));
+      merger_case($sformatf("row 30 pair on boundary %0d with the row end of bank %0d late", boundary, late), map, tag, 2);
+    end
   endtask
