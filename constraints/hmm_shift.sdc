@@ -16,9 +16,6 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # MODE
-# The tester holds scan_en high while it shifts and changes it only with both clocks stopped, so every flop
-# loads its scan input and every clock gate is open in this mode.
-set_case_analysis 1 [get_ports scan_en]
 # Test mode is high during shift, so the reset pins reach the flops without their synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 
@@ -47,6 +44,13 @@ set_input_delay {*}$apb_clock -min 0.0 $apb_scan_input
 set_output_delay {*}$apb_clock -max 16.0 $apb_scan_output
 set_output_delay {*}$apb_clock -min 0.0 $apb_scan_output
 
+# Scan enable
+# The tester drives both clocks in phase in this mode, so scan_en is timed against clk alone, also where it
+# reaches the pclk flops.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core_clock -max 16.0 $scan_enable
+set_input_delay {*}$core_clock -min 0.0 $scan_enable
+
 # Chip links
 # The setup checks of the scan flops stay on their functional inputs during shift, so the functional ports keep
 # their budgets in this mode too.
@@ -74,19 +78,21 @@ set_output_delay {*}$apb_clock -max 22.0 $apb_outputs
 set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 
 # RESETS
-# The tester holds the reset pins high in this mode and changes them only with both clocks stopped, as it
-# does scan_en, so their delay to the flops only needs a bound.
+# The tester holds the reset pins high in this mode and changes them only with both clocks stopped, so their
+# delay to the flops only needs a bound.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # For the same reason no hold check applies from the reset pins.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # CLOCK CROSSINGS
-# The tester drives clk and pclk from separate pins with no set phase, so the functional crossings keep the same
-# bound as in functional mode.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# The functional crossings keep the bound of functional mode. It is set from the registers of each clock rather
+# than from the clock, so it leaves out the paths from scan_en, which the clocks in phase time as ordinary paths.
+set core_registers [all_registers -clock clk]
+set apb_registers [all_registers -clock pclk]
+set_max_delay 8.0 -ignore_clock_latency -from $core_registers -to [get_clocks pclk]
 # The same bound applies in the other direction.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# Hold between clocks of no set phase has no meaning.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 8.0 -ignore_clock_latency -from $apb_registers -to [get_clocks clk]
+# Each crossing goes through a synchronizer or a held handshake, so no hold check applies between the clocks.
+set_false_path -hold -from $core_registers -to [get_clocks pclk]
 # The same holds in the other direction.
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from $apb_registers -to [get_clocks clk]

@@ -257,12 +257,14 @@ obstruction layers and the open keep-out.
 Clocks and resets
 =================
 
-========== ========= ========== =================================
-clock      func      shift      relation
-========== ========= ========== =================================
-``clk``    8.316 ns  40 ns      asynchronous to ``pclk``
-``pclk``   50 ns     40 ns      asynchronous to ``clk``
-========== ========= ========== =================================
+========== ========= ==========
+clock      func      shift
+========== ========= ==========
+``clk``    8.316 ns  40 ns
+``pclk``   50 ns     40 ns
+========== ========= ==========
+
+The two clocks are asynchronous in ``func`` and run in phase in ``shift``.
 
 The port budgets count from the mean clock arrival at the block's registers,
 so the chip must balance ``clk`` at the block's pin with the registers of
@@ -314,15 +316,16 @@ Scan
 ====
 
 The scan ports are ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and
-``scan_out[7:0]``. In ``shift`` both clocks run at 25 MHz with ``scan_en``
-and ``test_mode`` high. ``scan_in`` changes 0 to 16 ns after the rising edge
+``scan_out[7:0]``. In ``shift`` both clocks run at 25 MHz in phase with
+``test_mode`` high, and ``scan_en`` is high while the chains shift. ``scan_in`` changes 0 to 16 ns after the rising edge
 of its chain's clock, and ``scan_out`` has the same 16 ns budget.
 ``test_mode`` bypasses the reset synchronizers, so the resets reach the
-flops directly. The tester holds ``scan_en``, ``rst_n`` and ``presetn`` high
-in this mode and changes them only with both clocks stopped, so the
-``shift`` constraints hold ``scan_en`` by case analysis and bound the resets
-without a hold check. The SRAM ports are disabled while ``scan_en`` is
-high.
+flops directly. The tester rule for ``shift`` is given in *hmm interface*,
+section Clocks, resets and test, and the ``shift`` constraints follow it.
+``scan_en`` is timed against ``clk`` with its 16 ns budget at every flop,
+clock gate and SRAM port disable that it reaches, the ``pclk`` flops
+included. The resets are bounded without a hold check. The SRAM ports are
+disabled while ``scan_en`` is high.
 
 ========= ========================================= ==========================
 chain     content                                   length

@@ -86,17 +86,18 @@ port             width dir clock  meaning                        budget
 ``rst_n``        1     in  async  core reset, active low
 ``pclk``         1     in         APB clock, 50 ns
 ``presetn``      1     in  async  APB reset, active low
-``scan_en``      1     in  shift  shift enable, 0 in func        static in shift
+``scan_en``      1     in  shift  shift enable, 0 in func        16 ns in shift
 ``test_mode``    1     in  static 1 in shift, bypasses reset
                                   synchronizers
 ``scan_in``      8     in  shift  chain inputs                   16 ns in shift
 ``scan_out``     8     out shift  chain outputs                  16 ns in shift
 ================ ===== === ====== ============================== ==============
 
-In ``shift`` the tester holds ``scan_en``, ``test_mode``, ``rst_n`` and
-``presetn`` high and changes them only with both clocks stopped, so they
-need no budget there. ``scan_in`` changes within its budget after the
-rising edge of its chain's clock.
+In ``shift`` the tester drives ``clk`` and ``pclk`` at 25 MHz in phase.
+``scan_en`` changes within its budget after the rising edge of ``clk``, and
+``scan_in`` within its budget after the rising edge of its chain's clock.
+``test_mode``, ``rst_n`` and ``presetn`` stay high in ``shift`` and change
+only with both clocks stopped, so they need no budget there.
 
 The reset lengths and what each reset does are given in the specification,
 section Resets.

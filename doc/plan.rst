@@ -949,9 +949,10 @@ clock     ``func``   domain                    ``shift``
 ========= ========== ========================= =========================
 
 The ``clk`` period is 120.24 MHz rounded down to a whole picosecond, and the
-two clocks are asynchronous. In ``shift`` mode ``scan_en`` and ``test_mode``
-are 1. Configuration is quasi-static and crosses to ``clk`` with a toggle
-handshake, and status crosses back with a snapshot handshake.
+two clocks are asynchronous in ``func``. In ``shift`` mode they run in
+phase, and ``scan_en`` and ``test_mode`` are 1. Configuration is
+quasi-static and crosses to ``clk`` with a toggle handshake, and status
+crosses back with a snapshot handshake.
 
 Floorplan
 =========

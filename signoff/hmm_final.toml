@@ -96,6 +96,12 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous assertion, release through a two-flop reset synchronizer in each domain"
 
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in shift, where the tester holds both resets high and changes them only with both clocks stopped"
+
 # POWER
 [power]
 workload = "test=workload"

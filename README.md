@@ -69,12 +69,6 @@ Open items, listed in [signoff/pending](signoff/pending):
 
 Also open, without a pending row:
 
-- `scan_en` is held by case analysis in both modes, under the written tester rule that it changes only
-  with both clocks stopped. It drives the flops of both clocks, so a window of 0 to 16 ns, which the
-  locked limits give every `scan_*` port in `shift`, would be timed against one clock and be a crossing
-  for the other, beyond the 8 ns crossing bound. A trial that timed it against both clocks failed the
-  early sign-off (run 20).
-
 - The final revision's sign-off and release runs on the layout of run 20.
 - Global routing leaves tracks over the router's adjusted capacity: 26,650 and 26,909 (base, runs 20 and
   20b) and 52,667 and 52,127 (final). Detailed routing ends with no violation.
