@@ -92,8 +92,7 @@ Base revision, run 19 (layout of commit ``12772df``), released as ``hmm-1.3``:
      - 398,964,153
      - ``f036f29cba052c5e0bf81c29ddf1ffffc7badaca``
 
-Base revision, run 20b (layout of commit ``5e56ee7`` with the constraints of ``115c0f6``), not
-released:
+Base revision, run 21 (layout of commit ``66fef5e``), not released:
 
 .. list-table::
    :header-rows: 1
@@ -103,44 +102,43 @@ released:
      - size (bytes)
      - SHA-1
    * - ``hmm_top.gds``
-     - 302,800,816
-     - ``ad131289dacdaf77c3510ea2057ac597f1674fcd``
+     - 304,024,436
+     - ``76f5e5fa81b6308aa4b7ac8800560be9fda4b889``
    * - ``hmm_top.lef``
-     - 917,089
-     - ``57217a72fede04278561d78cd43a73f68998b0cd``
+     - 918,086
+     - ``46ae6c44cd4e85fd9626b3b069b07b0db0bd12f9``
    * - ``hmm_top.v``
-     - 33,970,049
-     - ``ee58d025307f9b940164399e80167a6db9b81a27``
+     - 33,855,710
+     - ``2385799396efeac304f0395e7f66282d5dfb7613``
    * - ``hmm_top_fast.lib``
-     - 5,225,717
-     - ``9faae7a25a6d629576f243dc716bb2587a6e6b36``
+     - 5,230,152
+     - ``4dd7e89da137f32975a38078163244682c27bd9c``
    * - ``hmm_top_fast.spef``
-     - 403,739,896
-     - ``89384856739fbe927bc034838a43f5c3828fe737``
+     - 397,848,570
+     - ``3288d843ce4b71ec9fb47efefc87ca3f14cf1b84``
    * - ``hmm_top_func.sdc``
-     - 694,454
-     - ``1bc4c10d8dd0a163e70edb7d60d8a75845579f18``
+     - 726,734
+     - ``c9c5eb272cf9385ce27d6e1ac92ffb52292d13fd``
    * - ``hmm_top_pins.txt``
      - 107,625
      - ``b7f448692bb73382cf39f200ffc3448400ff465f``
    * - ``hmm_top_shift.sdc``
-     - 694,471
-     - ``5c0a752885c856d9cebb2bf72fe70608e019a10c``
+     - 5,142,590
+     - ``5d00c978fe8c8ab1097b4d0d2a75bfb96ebc2253``
    * - ``hmm_top_slow.lib``
-     - 5,213,456
-     - ``be856d858a15d082b631919513a44318f2078362``
+     - 5,223,450
+     - ``8dcfa2fb96fa35d23b64aa1410dcd00c7ceea9aa``
    * - ``hmm_top_slow.spef``
-     - 403,598,691
-     - ``845d3d9e695d4ba747366ff8b3b1a9bb92dc06cd``
+     - 397,695,275
+     - ``2244fee50a7de5b14d79d7987636f5f2d10066a7``
    * - ``hmm_top_typ.lib``
-     - 5,225,751
-     - ``8806b4b24a808a67b5c07ea39edbeed7afbe7a31``
+     - 5,230,119
+     - ``9d4db9a12b50cd15b4a208d1db237fb4618e24e4``
    * - ``hmm_top_typ.spef``
-     - 403,571,836
-     - ``071633c04c82180d25ac3c8c402c6abced790637``
+     - 397,695,784
+     - ``e80dfdaf0e4e17032e5d97517594aceab84fb2ba``
 
-Final revision, run 20b (layout of commit ``5e56ee7`` with the constraints of ``115c0f6``), not
-released:
+Final revision, run 21 (layout of commit ``66fef5e``), not released:
 
 .. list-table::
    :header-rows: 1
@@ -150,41 +148,41 @@ released:
      - size (bytes)
      - SHA-1
    * - ``hmm_top.gds``
-     - 351,245,954
-     - ``d7cdb29299077ac5ac1f9dd897bde5d5f15d7910``
+     - 353,713,650
+     - ``6e7f71f3f5a046bd7609e688e6507e71c9a36566``
    * - ``hmm_top.lef``
-     - 925,277
-     - ``bb46f38df33e8580e0dddc90cdfa485c824ce10f``
+     - 924,505
+     - ``03edf98990e5112d4f3d5fefdeebde1349dc2eec``
    * - ``hmm_top.v``
-     - 39,713,757
-     - ``d413127df038f92959a9aca71a8d5a642f5b86dc``
+     - 39,657,554
+     - ``3c61cd647898f7f033448911174d872bb8bd57f4``
    * - ``hmm_top_fast.lib``
-     - 5,259,895
-     - ``bfd8bfd1edce1fe620dcfe1f8899150d6a87252c``
+     - 5,265,707
+     - ``522ac84800c73125de20e3546f5eb556a505d692``
    * - ``hmm_top_fast.spef``
-     - 489,757,199
-     - ``b47be0f9fbcd6c1e461acc158da2ecbfcf685814``
+     - 479,819,341
+     - ``323c3a7d2b4d8e909674f6d8359c694b1f631df5``
    * - ``hmm_top_func.sdc``
-     - 721,188
-     - ``6d5172b5010b60e7934de1c0c7ba613be0df5892``
+     - 726,734
+     - ``e7e4be1b23156d3e67d1725762badbbb985e5115``
    * - ``hmm_top_pins.txt``
      - 107,625
      - ``b7f448692bb73382cf39f200ffc3448400ff465f``
    * - ``hmm_top_shift.sdc``
-     - 721,205
-     - ``df2f344cdb9344f592b05d91278cef148d2c9213``
+     - 5,909,132
+     - ``77e0f9d9544eb4e04e96ec017ab79135a38dc4d1``
    * - ``hmm_top_slow.lib``
-     - 5,244,029
-     - ``213b443cd9bb9239777be798a305e510a7eab415``
+     - 5,249,339
+     - ``cfcdfb201c2da78b7527ad6960c6005765a76adf``
    * - ``hmm_top_slow.spef``
-     - 489,580,562
-     - ``dbb0a7311850d1d87f68e0bbb8ff1a6a9e4ceefc``
+     - 479,642,439
+     - ``58ae48e6027e649be1830203acde8500c41f82fa``
    * - ``hmm_top_typ.lib``
-     - 5,252,657
-     - ``13dcbfce4fd00d9ddce0e6ada78192f3cf77aef6``
+     - 5,260,777
+     - ``3cc3b201af35138e90a1bb59b0d38536e2f13a16``
    * - ``hmm_top_typ.spef``
-     - 489,555,958
-     - ``fb374f261725d05305dfb5da8dca77da5b414731``
+     - 479,640,451
+     - ``4aea88d40eb06b35b88f4a0131a89bbd611274a4``
 
 The manifests of the withdrawn names 1.1 and 1.2 were removed with them. Release 1.0 of the base
 was handed off from the layout of run 11.
@@ -287,7 +285,7 @@ than the one in progress.
 
 The clock enters at ``clk`` on the west edge at mid-height and reaches the
 registers through an own trunk and the tree. The insertion delay from the
-pin to the registers is given below for the layouts of run 20b, from the
+pin to the registers is given below for the layouts of run 21, from the
 report on each (``make layout-report``).
 The Liberty views carry it, and a chip tree must allow for it. The released
 base ``hmm-1.3`` (run 19) has 3.635 to 3.991 ns at slow, with a skew of
@@ -296,8 +294,8 @@ base ``hmm-1.3`` (run 19) has 3.635 to 3.991 ns at slow, with a skew of
 =========== ============== ============== =========================
 revision    slow (ns)      fast (ns)      skew at slow, fast (ns)
 =========== ============== ============== =========================
-base        3.224 to 3.683 1.317 to 1.475 0.459, 0.157
-final       3.534 to 3.862 1.424 to 1.589 0.328, 0.165
+base        3.223 to 3.564 1.307 to 1.444 0.341, 0.137
+final       3.340 to 3.615 1.355 to 1.483 0.275, 0.128
 =========== ============== ============== =========================
 
 Estimates
@@ -305,9 +303,11 @@ Estimates
 
 These figures rest on estimates and are marked so in the run records:
 
-- The slow and fast SPEF are the flow's nominal extraction scaled by 1.11
-  and 0.89, as the sign-off timing scales it. The typical SPEF is the
-  nominal extraction itself. The timing views follow.
+- The slow and fast SPEF are the flow's nominal extraction with resistance
+  and capacitance scaled by 1.11 and 0.89. The sign-off timing scales
+  capacitance alone by 1.12 and 0.88 and has timed the routed layouts 0.04
+  to 0.07 ns slower. The typical SPEF is the nominal extraction itself. The
+  timing views follow.
 - Power and IR drop come from the workload run's activity without cell
   delays, so glitch power is left out.
 - The IR drop assumes the chip's TopMetal2 feeds described under Power.
@@ -335,7 +335,7 @@ chain     content                                   length
 7         exactly the ``pclk`` flops                base 52, final 180
 ========= ========================================= ==========================
 
-The lengths are those of the layouts of run 20b.
+The lengths are those of the layouts of run 21.
 
 The ``shift`` SDC times ``scan_in[7]`` and ``scan_out[7]`` against
 ``pclk``.

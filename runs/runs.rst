@@ -296,3 +296,30 @@ adjusted capacity on Metal2 to Metal5. Area is the standard-cell area (fill excl
      - 52,127
      - 0
      - not recorded (no sign-off run)
+   * - 21
+     - base, row-31 send rules and timed scan enable (``94d2990``, ECO of ``66fef5e``), 186,642 cells
+     - ECO, GDS, hand-off views, loops, floorplan and abstract checks; no sign-off run
+     - +0.102
+     - 0
+     - +0.095
+     - 8,489
+     - 0
+     - not recorded (no sign-off run)
+   * - 21
+     - final, the same, 214,570 cells
+     - ECO (four rounds), GDS, hand-off views, loops, floorplan, frozen and abstract checks; sign-off antenna and electrical checks only
+     - +0.079
+     - 0
+     - +0.097
+     - 31,957
+     - 0
+     - not recorded (no sign-off run)
+   * - 21a
+     - final, the layout of run 20b (``5e56ee7``)
+     - full sign-off (``make signoff-revision REVISION=final``), stopped unfinished (no verdict)
+     - -0.021 (sign-off)
+     - -0.040 (sign-off)
+     - +0.075
+     - 52,127
+     - 0
+     - not recorded (sign-off stopped)

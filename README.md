@@ -9,51 +9,46 @@ AXI4-Stream output. It is built flat in IHP SG13G2 at 120.24 MHz (`clk`, 8.316 n
 pixel and per-chip thresholds in the same outline, pins, memory places and grid. The specification is
 [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-![routed layout of the base revision, run 20](doc/layout.png)
+![routed layout of the base revision, run 21](doc/layout.png)
 
 ## Status
 
 Figures come from the runs named here. The records are under [runs/](runs/), with the run table in
 [runs/runs.rst](runs/runs.rst) and the review findings in [doc/design_review.rst](doc/design_review.rst).
-The current figures come from run 20, the layouts of both revisions at commit `5e56ee7` (the head of the
-RTL and of the final revision's patch), and from run 20b, the base rebuilt from the same sources with the
-shift constraints of `115c0f6`. Later commits change the pending list, bench cases (`89b4b1a`,
-`d51b77b`, `460a8b4`) and documents only.
+The current figures come from run 21: the layouts of both revisions at commit `94d2990` (the head of
+the RTL and of the final revision's patch), with the shift constraints of `a5cae38` and the ECO rounds
+of `66fef5e`, which have no sign-off run yet, and the final revision's sign-off run on its layout of
+run 20b (commit `5e56ee7`). Later commits change documents and run records only.
 
-Run 20 mends data faults found beyond and within the table bound: a scanner that fell behind stopped
-under the merger's hold and deadlocked the block, a run folded into an entry whose report was taken in
-the same cycle was lost, a row-31 run placed in the entry of a reported root inherited its merged
-entries, and the second accumulate path and a fold read one group port in one cycle. It holds the links
-at the trigger's completion when `links_enable` is cleared, lets a configuration write wait for the
-acknowledge of the one before, and raises the scan hold only with a full output queue while the output
-is free, which brings the stream at the third rate condition to 262 cycles per trigger. Two of the
-latency forms over 8 cycles are mended (a row-31 chain taken with the pick, a third group folded in the
-pick's accumulate). The abstract no longer obstructs TopMetal2 or the keep-out. Every bench run passes in both revisions
-except `repair_latency`, which holds the latency forms still over 8 cycles (Open items).
+Run 21 brings two more latency forms within 8 cycles and a third one cycle closer: a marked group whose far sides
+close in its own accumulate cycle is sent with that sum, and a row-31 pick is sent once every far side of
+its row-31 owners is placed or closed, instead of waiting for row end 31. Five forms stay over 8 cycles
+(Open items). `scan_en` is now timed in `shift` with its 0 to 16 ns window, with both clocks in phase
+in that mode. Nineteen bench cases were added for surviving mutants. Every bench run passes in both
+revisions except `repair_latency`, which holds the latency forms still over 8 cycles.
 
-**Base revision `hmm`.** **Not signed off.** The sign-off run of run 20 (`make signoff-revision
-REVISION=base` on the layout of `5e56ee7`) was stopped unfinished after 10,400 s, with the exceptions,
-routing, goal and record checks still running, so it has no verdict. DRC (the kit's extra rules off), LVS,
-slack in both modes at all three corners (39 of 39), IR drop, equivalence, the RTL comparison and the
-structure check (with `apb_pwdata[31:1]` listed by bit) pass, and the gate-level runs pass but the listed
-`repair_latency` ones, and the clock check passes. Bench, coverage, crossings and the constraint check
-failed on the run's own configuration: the bench's pending row missed the item name, the coverage row came
-late, and that layout's ECO and its shift constraints came from a trial that left `scan_en` free in
-`shift` (see Also open). The corrected rows and constraints are on `main`. Run 20b rebuilt the base with
-them: structure, crossings, electrical, corners and slack pass (39 of 39), and its clock and constraint
-checks were still running when it was stopped. DRC, LVS, IR and the gate-level runs were not run on run
-20b's layout. The landing's dry run of `.ci/run` at `743de7b` passes (11 of 11), with the function step
-open on the listed latency run.
+**Base revision `hmm`.** **Not signed off.** Run 21 laid it out from `94d2990`: setup +0.102 ns and hold
++0.095 ns in the flow after the ECO, detailed routing clean, overflow 8,489, loops +1.52/+3.30 ns. It
+has had no sign-off run. The last sign-off runs of the base were those of run 20 (stopped unfinished
+after 10,400 s with DRC, LVS, slack 39 of 39 at +0.051/+0.068 ns and IR passing) and the timing part on
+run 20b (slack 39 of 39, +0.046/+0.069 ns), both on the sources of `5e56ee7`. The landing's dry run of
+`.ci/run` at `a5cae38` passes (11 of 11, 3,328 s), with the function step open on the listed latency
+run.
 
-The last release is `hmm-1.3` (run 19, commit `f95500e`, SIGNOFF PASS). It has the data faults above,
-which its bench did not reach.
+The last release is `hmm-1.3` (run 19, commit `f95500e`, SIGNOFF PASS). It has the data faults mended
+in run 20, which its bench did not reach.
 
-**Final revision `hmm_final`.** **Not signed off: no sign-off run on its layouts of run 20 or 20b.**
-Run 20b laid it out from `5e56ee7` with the constraints of `115c0f6` in the frozen floorplan: setup
-+0.053 ns and hold +0.076 ns in the flow after the ECO, detailed routing clean, loops +1.51/+3.22 ns,
-utilization 64.28% (listed). The frozen check passes (pins, memories and straps as the base's), and so
-does the abstract check. Its bench is the base's with
-the seed runs, and all its runs pass in the simulator but `repair_latency`, as in the base.
+**Final revision `hmm_final`.** **Not signed off.** Its first sign-off run of every check, `make
+signoff-revision REVISION=final` on the layout of run 20b (sources of `5e56ee7`), was stopped unfinished
+for the landing, with the routing check and the clock and constraint audit still running, so it has no
+verdict. DRC, LVS, equivalence, the frozen outline, pins and memories, IR drop, placement, macros, grid,
+power and crossings pass. Beyond the listed latency run and what it holds open, three checks failed on
+that layout: setup -0.021 ns at slow on 3 endpoints of the merger (the flow's ECO had +0.053 ns), one
+antenna ratio on a memory address net, and the input slew of 12 port-buffer pins on the north links
+(2.53 to 2.90 ns against 2.507 ns). Run 21 laid it out from `94d2990`: setup +0.079 ns and hold +0.097
+ns after the ECO, overflow 31,957, loops +1.53/+3.33 ns, frozen and abstract checks pass. The sign-off's
+antenna and electrical checks alone pass on it, and the timing reports of that run give setup +0.098 ns
+at slow and hold +0.070 ns at fast in `func`.
 
 Open items, listed in [signoff/pending](signoff/pending):
 
@@ -64,56 +59,66 @@ Open items, listed in [signoff/pending](signoff/pending):
   for a row-31 root taken after a chain whose east edge lies beyond its own; 14 for a row-31 bar whose
   records name every boundary group. With that run failing, sign-off judges neither coverage nor mutants, and the
   gate-level runs of it fail too.
-- Utilization: the base is at 55.62% against its own 40 to 52%, the final at 64.28% against 51 to 53%
-  (run 20).
+- Utilization: the base is at 55.57% against its own 40 to 52%, the final at 64.04% against 51 to 53%
+  (run 21).
 
 Also open, without a pending row:
 
-- The final revision's sign-off and release runs on the layout of run 20.
-- Global routing leaves tracks over the router's adjusted capacity: 26,650 and 26,909 (base, runs 20 and
-  20b) and 52,667 and 52,127 (final). Detailed routing ends with no violation.
+- No whole sign-off run on the layouts of run 21 (the final revision had its antenna and electrical
+  checks alone), and no release of either revision from them.
+- Port buffers: 1,212 of the 1,310 inputs of the base (1,208 in the final revision) have their buffer
+  more than 500 um from the pin, so the port drives the whole wire. On the final revision's layout of
+  run 20b the sign-off found 12 input slews over 2.507 ns (worst 2.902 ns). Run 21's final layout meets
+  the limit (worst 2.239 ns), but with the buffers placed at their pins it would not rest on the route.
+- The ECO's own timing view was 0.04 to 0.07 ns more optimistic than the sign-off's extraction in runs
+  19, 20 and 20b. The ECO now repairs to its 0.1 ns setup margin: the final revision reached +0.079 ns
+  after four rounds in run 21, and the sign-off's timing reports on that layout give +0.098 ns.
+- Global routing leaves tracks over the router's adjusted capacity: 8,489 (base) and 31,957 (final) in
+  run 21. Detailed routing ends with no violation.
 - A row end with more than about 11 unions would hold the scan (estimated, not simulated).
 
 
 ## Targets and results
 
-| target | limit | base `hmm` (run 20) | final `hmm_final` (run 20) |
+| target | limit | base `hmm` (run 21) | final `hmm_final` (run 21) |
 |---|---|---|---|
-| core clock, setup | 8.316 ns at slow, 5% OCV, 0.25 ns uncertainty | +0.051 ns (func, slow; sign-off of run 20), +0.046 ns (run 20b) | +0.053 ns (flow after the ECO, run 20b; no sign-off run) |
-| hold | slow and fast, 0.05 ns uncertainty | +0.068 ns (fast; sign-off of run 20), +0.069 ns (run 20b) | +0.076 ns (flow after the ECO, run 20b; no sign-off run) |
-| trigger rate | one trigger per 264 cycles within the rate conditions | 262 on the workload and at the third rate condition; boundary rate 263, 263, 262 and 263; worst row end 263 | the same |
-| record latency | 8 cycles from the closing row's read | 8 on the workload; over 8 in the listed forms of `repair_latency` (9 to 14) | the same |
-| scanner loops | 1.25 ns margin, routed, slow | table +1.55 ns, accumulator +3.28 ns (run 20); +1.52, +3.19 ns (run 20b) | table +1.51 ns, accumulator +3.22 ns (run 20b) |
-| frozen floorplan | final's pins, memories and straps as the base's | | frozen check passes (run 20b) |
-| size | 1.5 x planned (195,000 and 211,500 cells) | 186,652 in synthesis (size check passes, run 20) | 214,682 in synthesis (flow) |
-| outline | 2,802.72 x 3,114.72 um, keep-out 250 x 250 um | met; abstract open over the keep-out | same outline, pins, memories, straps |
-| utilization | 48% at freeze, final near 52% | 55.62% (own target 40 to 52%, not met) | 64.28%, not met |
-| static IR drop | 3% per rail | 0.29% VDD, 0.23% VSS at 138 mW (run 20) | no sign-off run |
-| DRC, LVS, routing | no marker | DRC and LVS pass (extra rules off, run 20); router 0 violations (runs 20 and 20b) | router 0 violations; no sign-off run |
-| bench | every run passes | every run but `repair_latency` (listed), RTL and both netlists (run 20) | the same in the simulator; no sign-off run |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | not judged while `repair_latency` fails; without that run 98.99%, 98.03%; 24 of 30, 14 of 20 (scratch function run) | not run |
+| core clock, setup | 8.316 ns at slow, 5% OCV, 0.25 ns uncertainty | +0.102 ns (flow after the ECO; no sign-off run); +0.046 ns in sign-off on run 20b | +0.079 ns (flow after the ECO; no sign-off run); -0.021 ns in sign-off on run 20b (3 endpoints) |
+| hold | slow and fast, 0.05 ns uncertainty | +0.095 ns (flow after the ECO); +0.069 ns in sign-off on run 20b | +0.097 ns (flow after the ECO); +0.075 in sign-off on run 20b |
+| trigger rate | one trigger per 264 cycles within the rate conditions | 262 on the workload and at the third rate condition; boundary rate 263, 263, 262 and 263; worst row end 263 (simulator) | the same |
+| record latency | 8 cycles from the closing row's read | 8 on the workload; over 8 in the five listed forms of `repair_latency` (9 to 14) | the same |
+| scanner loops | 1.25 ns margin, routed, slow | table +1.52 ns, accumulator +3.30 ns | table +1.53 ns, accumulator +3.33 ns |
+| frozen floorplan | final's pins, memories and straps as the base's | | frozen check passes (run 21); frozen sign-off check passes (run 20b) |
+| size | 1.5 x planned (195,000 and 211,500 cells) | 186,642 in synthesis | 214,570 in synthesis; size check passes (run 20b) |
+| outline | 2,802.72 x 3,114.72 um, keep-out 250 x 250 um | met, abstract open over the keep-out (abstract check) | same outline, pins, memories, straps |
+| utilization | 48% at freeze, final near 52% | 55.57% (own target 40 to 52%, not met) | 64.04%, not met |
+| static IR drop | 3% per rail | 0.29% VDD, 0.23% VSS at 138 mW (sign-off of run 20) | 0.30% VDD, 0.21% VSS at 131 mW (sign-off on run 20b) |
+| DRC, LVS, routing | no marker | router 0 violations; DRC and LVS pass on run 20 (extra rules off) | router 0 violations; DRC and LVS pass on run 20b (extra rules off) |
+| antenna, slew | no violation | pass in sign-off on run 20 | run 20b: 1 antenna net and 12 input slews over (sign-off); run 21: antenna and slew pass (those sign-off checks alone) |
+| bench | every run passes | every run but `repair_latency` (listed) in the simulator | the same; sign-off on run 20b: bench and gate-level runs but `repair_latency` pass |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | not judged while `repair_latency` fails | the same |
 
 
 ## Known weaknesses
 
-- In run 20 sign-off judges neither mutants nor coverage while the bench run `repair_latency` fails. A
-  scratch function run of the sources of `5e56ee7` without that run (not a committed configuration)
-  caught 24 of 30 and 14 of 20. Its survivors of the whole design: the four of run 19 below (the
-  merged-entry lookup, the hull gate's clock, bank 4's cover bit, bank 5's last-close term) and two in the new
-  merger logic, the east previous-owner write of a chain taken with the pick (bit 2 of the pick's group)
-  and the rename of a third group's west owner. A bench case of `d51b77b` catches the second (the first
-  could only be shown by cases that already miss the latency bound). Its control survivors are the six
-  of run 19 below. Survivors among the mutants of the whole design in run 19: a falling-edge clock on one hull register
-  group (its registers are never read in the half cycle, so it cannot show at the ports), bit 1 of the
-  entry of bank 1's fourth record in the merger's merged-entry lookup, one bit of bank 4's early-report
-  cover and, in the base only, the last-close term of one entry of bank 5. The last three were not
-  analysed.
+- Sign-off judges neither mutants nor coverage while the bench run `repair_latency` fails. A scratch
+  function run of the sources of `5e56ee7` without that run (run 20, not a committed configuration)
+  caught 24 of 30 and 14 of 20. Bench cases added since catch four more of that draw when planted by
+  hand (the merged-entry lookup of bank 1, the last-close term of bank 5, the third group's west-owner
+  rename, and of the control mutants the row-end wait count, the placed-owner reference and the merged
+  entry 7 of bank 1). Left: the east owner write of a chain taken with the pick, which shows only in a
+  form that misses the latency bound, bank 4's cover bit, which needs the decode two rows ahead of the
+  table and so a held scan, and the hull gate's falling-edge clock, which cannot show at the ports. Of
+  the control mutants, a direct row-31 take without a spare, the previous-row write of a joined root and
+  the lowest member of bank 6 cannot show at the ports (reasons in run record 21). The RTL changed after
+  that draw, so the count on the current sources is not known.
 - The overflow figures change by up to a factor of four between runs of similar netlists (6,501 and
   14,829 on the base in runs 15 and 16), so the floorplan changes were kept only where a cause stood
   behind them (run 08 record).
 - The IR figure rests on the workload's activity without cell delays, so glitch power is left out.
 - The kit's extra DRC rules and the density rules were not run on this die.
-- Hand-off timing views come from the flow's extraction scaled by 11% per corner, as sign-off does.
+- Hand-off timing views come from the flow's extraction with resistance and capacitance scaled by 11%
+  per corner. The sign-off's own extraction scales capacitance alone by 12% and has timed the routed
+  layouts 0.04 to 0.07 ns slower than the ECO.
 - The specification review of the early interior report (review 7) left two texts undefined (how a
   root's check covers its merged entries, and "interior" for a root that merged a boundary entry); the
   directed cases give the model's records there.
@@ -121,12 +126,6 @@ Also open, without a pending row:
   for bank 0 only, so a pass there would not be certain, while a miss is.
 - The boundary rate figure is the mean trailer spacing over seven intervals. A form whose maps
   alternate from trigger to trigger can miss it on one late trailer while its scan is never held.
-- Survivors among the control mutants of run 19 (not judged since), none of them shown at the ports by
-  a bench case yet:
-  bit 1 of a scanner's blocked count in the merger's back-pressure (the hold would come two cycles
-  early), a direct row-31 take without a spare, the row-31 reference of an owner not placed in row 31,
-  and three scanner-table terms (a merged entry 7 of bank 1 in a row-31 root's list, the previous-row
-  write of a joined root, the lowest member of bank 6). They were not analysed further in run 19.
 - A group of row 31 now leaves once the far sides of its row-30 owners have closed. That rests on an
   argument, not a proof: a run of row 31 beside a row-30 owner joins that owner's entry, so no new owner
   appears on a side whose row-30 owner has closed; owners placed in row 31 still wait for the end of the
@@ -140,8 +139,6 @@ Also open, without a pending row:
   a clock gate of an input buffer.
 - The third read path serves the second accumulate path, the union ahead of a pick and a pick's third
   group; a row end still unites one pair of groups per cycle.
-- A row-31 chain taken with the pick leaves with the decision of row end 31, not as soon as its far
-  sides are known. No bench case is slower for it, but one could be.
 - With `links_enable` cleared, ready falls at most 8 cycles after the trigger's completing edge, or
   after the edge at which a bank writer takes the trigger's last record where records still wait for
   it. The bench measures the bound in the two forms of its directed cases only.
