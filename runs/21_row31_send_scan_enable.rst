@@ -178,9 +178,10 @@ of ``115c0f6``), 3 cores, beside the layouts above, the landing's dry run and a 
             u_merger.g_input[7].u_input.count[1]; 3 of 63937 endpoints miss, by 0.04003 ns in all
     PASS  ir           2 of 2 items passed, 13578 s
 
-The run was stopped unfinished for the landing, with the routing check and the clock and constraint
-audit (clocks, sdc, constrained, exceptions) still running, so it has no verdict and recorded no
-figures. Design, size, placement, grid, RTL comparison, power, parasitics and corners
+The run was stopped unfinished for the landing after about 19,400 s, with the routing check and the
+clock and constraint audit (clocks, sdc, constrained, exceptions) still running, so it has no verdict
+and recorded no figures. The audit of ``func`` at slow alone took about 5,800 s, and that of ``shift``
+had just begun. Design, size, placement, grid, RTL comparison, power, parasitics and corners
 pass as well. The run was made in a folder beside the checkout, where the lock has no copy to compare
 with (lock N/A). The bench, coverage, mutant and gate-level items are open on the listed run
 ``repair_latency`` alone. Hold at fast is +0.075 ns, IR drop 0.30% on VDD and 0.21% on VSS at

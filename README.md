@@ -40,7 +40,7 @@ in run 20, which its bench did not reach.
 
 **Final revision `hmm_final`.** **Not signed off.** Its first sign-off run of every check, `make
 signoff-revision REVISION=final` on the layout of run 20b (sources of `5e56ee7`), was stopped unfinished
-for the landing, with the routing check and the clock and constraint audit still running, so it has no
+after about 19,400 s, with the routing check and the clock and constraint audit still running, so it has no
 verdict. DRC, LVS, equivalence, the frozen outline, pins and memories, IR drop, placement, macros, grid,
 power and crossings pass. Beyond the listed latency run and what it holds open, three checks failed on
 that layout: setup -0.021 ns at slow on 3 endpoints of the merger (the flow's ECO had +0.053 ns), one
