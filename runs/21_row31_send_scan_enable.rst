@@ -199,10 +199,65 @@ the port drives the whole wire, and the sign-off's extraction gives 2.53 to 2.90
 2.239 ns in the final revision. Placing the port buffers at their pins would remove the margin
 question.
 
+Sign-off checks of the final revision on its layout of run 21
+-------------------------------------------------------------
+
+The layout of run 21 (sources of ``94d2990``, ECO of ``66fef5e``) was judged by two runs of the
+sign-off command with check lists of their own, at the head ``022f256`` (later commits change documents
+only), side by side, 5 and 3 cores::
+
+    signoff run signoff/hmm_final.toml --only clocks,sdc,constrained,exceptions,corners,parasitics,slack,electrical -j 5
+    signoff run signoff/hmm_final.toml --only drc,lvs,placement,macros,grid,frozen,ir,power,structure,crossings,equiv,rtl,antenna,size,design -j 3
+
+Their verdicts are SIGNOFF PARTIAL by rule, since each leaves checks out. Results:
+
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 51 s
+    PASS  structure    7 of 7 items passed, 245 s
+    PASS  placement    3 of 3 items passed, 434 s
+    PASS  antenna      1 of 1 items passed, 554 s
+    PASS  equiv        6 of 6 items passed, 853 s
+    PASS  grid         7 of 7 items passed, 1026 s
+    PASS  macros       7 of 7 items passed, 1168 s
+    PASS  crossings    10 of 10 items passed, 1171 s
+    PASS  frozen       3 of 3 items passed, 1560 s
+    PASS  lvs          10 of 10 items passed, 6399 s
+    PASS  power        4 of 4 items passed, 6862 s
+    PASS  drc          3 of 3 items passed, 8162 s
+    PASS  ir           2 of 2 items passed, 8428 s
+    PASS  rtl          7 of 7 items passed, 8656 s
+    SIGNOFF PARTIAL hmm_final (not signed off): 15 passed
+
+    PASS  electrical   19 of 19 items passed, 2357 s
+    PASS  parasitics   3 of 3 items passed, 2364 s
+    PASS  corners      12 of 12 items passed, 2370 s
+    PASS  slack        39 of 39 items passed, 2371 s
+    PASS  exceptions   3 of 3 items passed, 8837 s
+    PASS  constrained  19 of 19 items passed, 8837 s
+    PASS  clocks       16 of 16 items passed, 8838 s
+    PASS  sdc          23 of 23 items passed, 8840 s
+    SIGNOFF PARTIAL hmm_final (not signed off): 8 passed
+
+All 23 checks that were run pass. Power is 127.9 mW on the workload (clock 38.1 mW, memories 37.6 mW),
+static IR drop 0.259% on VDD and 0.239% on VSS, both worst near ``clk_column_west``. DRC ran with the
+kit's extra rules and the density rules off, as for every layout of this die. The clock and constraint
+audit of ``func`` and ``shift`` at slow took about 5,300 s each, run side by side.
+
+Setup is +0.098 ns at slow in ``func`` (``u_merger.g_input[6].u_input.count[1]`` to the second
+clock gate of input 3) and +0.025 ns in ``shift`` on the 8 ns bound from ``rst_n``; hold is +0.070 ns
+at fast. The worst slew is 2.239 ns against 2.507 ns (a rebuffer input), the worst load 284 fF against
+300 fF. The three faults that the run on the layout of run 20b found beyond the listed items (setup
+-0.021 ns, one antenna net, 12 input slews) are not present on this layout.
+
+Not judged on this layout: routing (the router's own check reports no violation after detailed
+routing), bench, coverage, mutants and gate-level runs (open on the listed run ``repair_latency``, as on
+run 20b), and the project checks goals and record, which a whole run makes. The runs were made in a
+folder beside the checkout, where the lock has no copy to compare with.
+
 Not run
 -------
 
-No sign-off run on the layouts of run 21. The timing part of the sign-off with the new shift
+No sign-off run on the base's layout of run 21. The timing part of the sign-off with the new shift
 constraints on the routed base of run 20b passed crossings (9 of 9) and slack (39 of 39) and was
 stopped for memory before its clock and constraint checks ended. The early sign-off of the landing's
 dry run passes with them.

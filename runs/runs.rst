@@ -307,7 +307,7 @@ adjusted capacity on Metal2 to Metal5. Area is the standard-cell area (fill excl
      - not recorded (no sign-off run)
    * - 21
      - final, the same, 214,570 cells
-     - ECO (four rounds), GDS, hand-off views, loops, floorplan, frozen and abstract checks; sign-off antenna and electrical checks only
+     - ECO (four rounds), GDS, hand-off views, loops, floorplan, frozen and abstract checks; sign-off checks but routing, function, goals and record (two runs with check lists of their own), all 23 pass
      - +0.079
      - 0
      - +0.097

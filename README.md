@@ -17,8 +17,8 @@ Figures come from the runs named here. The records are under [runs/](runs/), wit
 [runs/runs.rst](runs/runs.rst) and the review findings in [doc/design_review.rst](doc/design_review.rst).
 The current figures come from run 21: the layouts of both revisions at commit `94d2990` (the head of
 the RTL and of the final revision's patch), with the shift constraints of `a5cae38` and the ECO rounds
-of `66fef5e`, which have no sign-off run yet, and the final revision's sign-off run on its layout of
-run 20b (commit `5e56ee7`). Later commits change documents and run records only.
+of `66fef5e`, and the sign-off checks of the final revision on its layout of run 21 (two runs with
+check lists of their own, at `022f256`). Later commits change documents and run records only.
 
 Run 21 brings two more latency forms within 8 cycles and a third one cycle closer: a marked group whose far sides
 close in its own accumulate cycle is sent with that sum, and a row-31 pick is sent once every far side of
@@ -38,17 +38,14 @@ run.
 The last release is `hmm-1.3` (run 19, commit `f95500e`, SIGNOFF PASS). It has the data faults mended
 in run 20, which its bench did not reach.
 
-**Final revision `hmm_final`.** **Not signed off.** Its first sign-off run of every check, `make
-signoff-revision REVISION=final` on the layout of run 20b (sources of `5e56ee7`), was stopped unfinished
-after about 19,400 s, with the routing check and the clock and constraint audit still running, so it has no
-verdict. DRC, LVS, equivalence, the frozen outline, pins and memories, IR drop, placement, macros, grid,
-power and crossings pass. Beyond the listed latency run and what it holds open, three checks failed on
-that layout: setup -0.021 ns at slow on 3 endpoints of the merger (the flow's ECO had +0.053 ns), one
-antenna ratio on a memory address net, and the input slew of 12 port-buffer pins on the north links
-(2.53 to 2.90 ns against 2.507 ns). Run 21 laid it out from `94d2990`: setup +0.079 ns and hold +0.097
-ns after the ECO, overflow 31,957, loops +1.53/+3.33 ns, frozen and abstract checks pass. The sign-off's
-antenna and electrical checks alone pass on it, and the timing reports of that run give setup +0.098 ns
-at slow and hold +0.070 ns at fast in `func`.
+**Final revision `hmm_final`.** **Not signed off.** Run 21 laid it out from `94d2990`: setup +0.079 ns
+and hold +0.097 ns after the ECO, overflow 31,957, loops +1.53/+3.33 ns. The sign-off judged that layout in
+two runs with check lists of their own (run 21 record, sign-off checks of the final revision): every check that was run passes, 23 of them: DRC, LVS, antenna, IR, power, placement, macros, grid, the frozen outline, pins and memories, equivalence, RTL comparison, structure, crossings, size, design, slack, electrical, corners, parasitics, clocks, sdc, constrained and exceptions.
+Setup in sign-off is +0.098 ns at slow in `func` and +0.025 ns in `shift` (the 8 ns bound from `rst_n`),
+hold +0.070 ns at fast, worst slew 2.239 ns against 2.507 ns. Routing, goals and record were not run
+on it (the router's own check reports no violation), and the bench, coverage, mutant and gate-level
+items are open on the listed run alone (as in the run on the layout of run 20b). It has had no whole
+run, so no verdict of its own.
 
 Open items, listed in [signoff/pending](signoff/pending):
 
@@ -64,15 +61,17 @@ Open items, listed in [signoff/pending](signoff/pending):
 
 Also open, without a pending row:
 
-- No whole sign-off run on the layouts of run 21 (the final revision had its antenna and electrical
-  checks alone), and no release of either revision from them.
+- No whole sign-off run on the layouts of run 21: the base had none, the final revision every check
+  but routing, goals, record and the function checks (two runs with check lists of their own). No
+  release of either revision from them.
 - Port buffers: 1,212 of the 1,310 inputs of the base (1,208 in the final revision) have their buffer
   more than 500 um from the pin, so the port drives the whole wire. On the final revision's layout of
   run 20b the sign-off found 12 input slews over 2.507 ns (worst 2.902 ns). Run 21's final layout meets
-  the limit (worst 2.239 ns), but with the buffers placed at their pins it would not rest on the route.
+  the limit in sign-off (worst 2.239 ns), but with the buffers placed at their pins it would not rest on
+  the route.
 - The ECO's own timing view was 0.04 to 0.07 ns more optimistic than the sign-off's extraction in runs
   19, 20 and 20b. The ECO now repairs to its 0.1 ns setup margin: the final revision reached +0.079 ns
-  after four rounds in run 21, and the sign-off's timing reports on that layout give +0.098 ns.
+  after four rounds in run 21, and the sign-off gives +0.098 ns on that layout.
 - Global routing leaves tracks over the router's adjusted capacity: 8,489 (base) and 31,957 (final) in
   run 21. Detailed routing ends with no violation.
 - A row end with more than about 11 unions would hold the scan (estimated, not simulated).
@@ -82,18 +81,18 @@ Also open, without a pending row:
 
 | target | limit | base `hmm` (run 21) | final `hmm_final` (run 21) |
 |---|---|---|---|
-| core clock, setup | 8.316 ns at slow, 5% OCV, 0.25 ns uncertainty | +0.102 ns (flow after the ECO; no sign-off run); +0.046 ns in sign-off on run 20b | +0.079 ns (flow after the ECO; no sign-off run); -0.021 ns in sign-off on run 20b (3 endpoints) |
-| hold | slow and fast, 0.05 ns uncertainty | +0.095 ns (flow after the ECO); +0.069 ns in sign-off on run 20b | +0.097 ns (flow after the ECO); +0.075 in sign-off on run 20b |
+| core clock, setup | 8.316 ns at slow, 5% OCV, 0.25 ns uncertainty | +0.102 ns (flow after the ECO; no sign-off run); +0.046 ns in sign-off on run 20b | +0.098 ns in sign-off (run 21); +0.079 ns in the flow after the ECO |
+| hold | slow and fast, 0.05 ns uncertainty | +0.095 ns (flow after the ECO); +0.069 ns in sign-off on run 20b | +0.070 ns in sign-off (run 21); +0.097 ns in the flow after the ECO |
 | trigger rate | one trigger per 264 cycles within the rate conditions | 262 on the workload and at the third rate condition; boundary rate 263, 263, 262 and 263; worst row end 263 (simulator) | the same |
 | record latency | 8 cycles from the closing row's read | 8 on the workload; over 8 in the five listed forms of `repair_latency` (9 to 14) | the same |
 | scanner loops | 1.25 ns margin, routed, slow | table +1.52 ns, accumulator +3.30 ns | table +1.53 ns, accumulator +3.33 ns |
-| frozen floorplan | final's pins, memories and straps as the base's | | frozen check passes (run 21); frozen sign-off check passes (run 20b) |
-| size | 1.5 x planned (195,000 and 211,500 cells) | 186,642 in synthesis | 214,570 in synthesis; size check passes (run 20b) |
+| frozen floorplan | final's pins, memories and straps as the base's | | frozen check and frozen sign-off check pass (run 21) |
+| size | 1.5 x planned (195,000 and 211,500 cells) | 186,642 in synthesis | 214,570 in synthesis; size check passes (run 21) |
 | outline | 2,802.72 x 3,114.72 um, keep-out 250 x 250 um | met, abstract open over the keep-out (abstract check) | same outline, pins, memories, straps |
 | utilization | 48% at freeze, final near 52% | 55.57% (own target 40 to 52%, not met) | 64.04%, not met |
-| static IR drop | 3% per rail | 0.29% VDD, 0.23% VSS at 138 mW (sign-off of run 20) | 0.30% VDD, 0.21% VSS at 131 mW (sign-off on run 20b) |
-| DRC, LVS, routing | no marker | router 0 violations; DRC and LVS pass on run 20 (extra rules off) | router 0 violations; DRC and LVS pass on run 20b (extra rules off) |
-| antenna, slew | no violation | pass in sign-off on run 20 | run 20b: 1 antenna net and 12 input slews over (sign-off); run 21: antenna and slew pass (those sign-off checks alone) |
+| static IR drop | 3% per rail | 0.29% VDD, 0.23% VSS at 138 mW (sign-off of run 20) | 0.26% VDD, 0.24% VSS at 128 mW (sign-off, run 21) |
+| DRC, LVS, routing | no marker | router 0 violations; DRC and LVS pass on run 20 (extra rules off) | router 0 violations; DRC and LVS pass in sign-off on run 21 (extra rules off; sign-off routing check not run) |
+| antenna, slew | no violation | pass in sign-off on run 20 | antenna and electrical pass in sign-off (run 21; worst slew 2.239 ns) |
 | bench | every run passes | every run but `repair_latency` (listed) in the simulator | the same; sign-off on run 20b: bench and gate-level runs but `repair_latency` pass |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | not judged while `repair_latency` fails | the same |
 
