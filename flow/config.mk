@@ -91,7 +91,7 @@ export FILL_CELLS              = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g
 
 # ECO
 export HMM_ECO_ROUNDS          = 4
-export HMM_ECO_SETUP_MARGIN    = 0.1
+export HMM_ECO_SETUP_MARGIN    = 0.2
 export HMM_ECO_HOLD_MARGIN     = 0.03
 export HMM_ECO_HOLD_CELL       = sg13g2_dlygate4sd1_1
 # Both scanner loops keep 15% of the period (1.25 ns). The ECO's bound on
@@ -99,6 +99,8 @@ export HMM_ECO_HOLD_CELL       = sg13g2_dlygate4sd1_1
 export HMM_LOOP_MARGIN         = 1.25
 
 # HAND-OFF
-# Wire spread of the corners, about 11% from nominal as the sign-off timing uses.
+# Wire spread of the corners, 11% from nominal on resistance and capacitance. The
+# sign-off's own extraction scales capacitance alone, by 12%, and times the routed
+# layouts up to 0.12 ns slower than these views.
 export HMM_SPEF_SCALE          = slow 1.11 fast 0.89
 export HMM_MODE_SDC            = func $(HMM_ROOT)/constraints/hmm_func.sdc shift $(HMM_ROOT)/constraints/hmm_shift.sdc

@@ -156,7 +156,7 @@ timing_summary "Routed design, loops at [format %.3f $loop_bound] ns"
 # A round repairs, routes and extracts again, and the next one starts only
 # where the extracted wires still miss. Setup counts as met only at its
 # margin, because the sign-off's own extraction has timed the routed
-# layouts 0.04 to 0.07 ns slower than this one.
+# layouts up to 0.12 ns slower than this one.
 for {set round 1} {$round <= $::env(HMM_ECO_ROUNDS)} {incr round} {
   if {[sta::worst_slack_cmd max] * 1e9 >= $::env(HMM_ECO_SETUP_MARGIN) && [sta::endpoint_violation_count min] == 0 \
     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 \
