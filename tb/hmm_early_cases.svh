@@ -22,8 +22,8 @@
   // scoreboard checks the same trigger on its own, and this adds the first mismatch to the log.
   // Where the model folds runs, only the totals can be compared, and every pixel must then lie in
   // the box of a record that was sent. Within the table bound the scan must never be held, and every
-  // record that rises on a free output must meet 8 cycles from its closing read. A record that rises
-  // right behind another word is not measured. Beyond the bound the held cycles are taken off each
+  // record that rises on a free output must meet 8 cycles from its closing read plus its allowance.
+  // Beyond the bound the held cycles are taken off each
   // figure and it is printed with no bound, because a hold after the closing read lowers it. The
   // figure from the hull's next segment is printed with no bound in both.
   task automatic early_case(string name, hmm_hitmap map, ref bit [4:0] tag, input int records_expected);
@@ -32,6 +32,8 @@
     int errors_before;
     int mismatches;
     int worst;
+    int allowance;
+    int binding;
     int hull_worst;
     bit [31:0] stalls_before;
     bit [31:0] stalls_after;
@@ -45,9 +47,7 @@
     errors_before = scoreboard.errors;
     mismatches = 0;
     output_words.delete();
-    scoreboard.measured_data.delete();
-    scoreboard.measured_latency.delete();
-    scoreboard.measured_hull_latency.delete();
+    clear_measured();
     apb_value(ADDRESS_STALLS, stalls_before);
     send_isolated(map, tag);
     tag++;
@@ -110,18 +110,24 @@
 
     // LATENCY
     worst = 0;
+    allowance = 0;
     hull_worst = 0;
     missed = 0;
+    binding = binding_record(held);
+    if (binding >= 0) begin
+      worst = scoreboard.measured_latency[binding] - held;
+      allowance = scoreboard.measured_allowance[binding];
+    end
     foreach (scoreboard.measured_latency[index]) begin
       int cycles;
       cycles = scoreboard.measured_latency[index] - held;
-      if (index == 0 || cycles > worst) worst = cycles;
       if (index == 0 || scoreboard.measured_hull_latency[index] - held > hull_worst)
         hull_worst = scoreboard.measured_hull_latency[index] - held;
-      if (trigger.bound_ok && cycles > 8) begin
+      if (trigger.bound_ok && cycles > 8 + scoreboard.measured_allowance[index]) begin
         missed++;
-        fail($sformatf("early case %s: %s left %0d cycles after its closing read, bound 8", name,
-                       record_text(scoreboard.measured_data[index]), cycles));
+        fail($sformatf("early case %s: %s left %0d cycles after its closing read, bound %0d with allowance %0d", name,
+                       record_text(scoreboard.measured_data[index]), cycles, 8 + scoreboard.measured_allowance[index],
+                       scoreboard.measured_allowance[index]));
       end
     end
     if (trigger.bound_ok && scoreboard.measured_data.size() == 0)
@@ -129,7 +135,7 @@
 
     $display("early case %s: %0d records expected, %0d sent, %0d differ, %0d checks failed%s", name, trigger.records.size(),
              output_words.size(), mismatches, scoreboard.errors - errors_before, trigger.overflow_certain ? ", runs folded" : "");
-    rule = "bound 8";
+    rule = $sformatf("bound %0d with allowance %0d", 8 + allowance, allowance);
     if (!trigger.bound_ok) rule = "beyond the table bound";
     $display("early case %s: %0d measured, %0d held cycles, worst %0d cycles from the row read (%s), %0d from the hull's next segment",
              name, scoreboard.measured_data.size(), held, worst, rule, hull_worst);

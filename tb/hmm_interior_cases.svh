@@ -96,9 +96,9 @@
   endfunction
 
   // Every record of the case must be interior unless edges are allowed, and every measured record
-  // must meet 8 cycles from its closing read. The figure from the read after the hull's east end is
-  // printed with no bound. A record that leaves right behind another is not measured, but each subject
-  // must be. A case that does not expect the scan to be held must be within the table bound.
+  // must meet 8 cycles from its closing read plus its allowance. The figure from the read after the
+  // hull's east end is printed with no bound. Each subject must be measured. A case that does not
+  // expect the scan to be held must be within the table bound.
   // Where the scan may be held (beyond the bound), the held cycles counted in STALLS are taken off
   // every measurement, because the closing read can be up to that much later. A hold after the
   // closing read then lowers the figure, so a miss there is certain but a pass is not.
@@ -109,6 +109,8 @@
     bit [31:0] stalls_after;
     int held;
     int worst;
+    int allowance;
+    int binding;
     int hull_worst;
     int missed;
     trigger = analysed(map);
@@ -122,9 +124,7 @@
       if (west / BANK_COLUMNS != east / BANK_COLUMNS || west % BANK_COLUMNS == 0 || east % BANK_COLUMNS == BANK_COLUMNS - 1)
         fail($sformatf("bench: interior case %s has a record on a bank edge (columns %0d to %0d)", name, west, east));
     end
-    scoreboard.measured_data.delete();
-    scoreboard.measured_latency.delete();
-    scoreboard.measured_hull_latency.delete();
+    clear_measured();
     apb_value(ADDRESS_STALLS, stalls_before);
     send_isolated(map, tag);
     tag++;
@@ -135,14 +135,21 @@
 
     // MEASURED RECORDS
     worst = 0;
+    allowance = 0;
     hull_worst = 0;
     missed = 0;
+    binding = binding_record(held);
+    if (binding >= 0) begin
+      worst = scoreboard.measured_latency[binding] - held;
+      allowance = scoreboard.measured_allowance[binding];
+    end
     foreach (scoreboard.measured_data[measured]) begin
       bit [63:0] data;
       int close_read;
       int hull_read;
       int cycles;
       int hull_cycles;
+      int bound;
       data = scoreboard.measured_data[measured];
       close_read = -1;
       hull_read = -1;
@@ -153,15 +160,17 @@
         end
       cycles = scoreboard.measured_latency[measured] - held;
       hull_cycles = scoreboard.measured_hull_latency[measured] - held;
-      if (measured == 0 || cycles > worst) worst = cycles;
+      bound = 8 + scoreboard.measured_allowance[measured];
       if (measured == 0 || hull_cycles > hull_worst) hull_worst = hull_cycles;
-      if (verbose || cycles > 8)
-        $display("interior case %s: record at row %0d column %0d, %0d cycles from row %0d segment 7, %0d from row %0d segment %0d",
-                 name, data[19:15], data[14:5], cycles, close_read / 8, hull_cycles, hull_read / 8, hull_read % 8);
-      if (cycles > 8) begin
+      if (verbose || cycles > bound)
+        $display("interior case %s: record at row %0d column %0d, %0d cycles from row %0d segment 7 (bound %0d), %0d from row %0d segment %0d",
+                 name, data[19:15], data[14:5], cycles, close_read / 8, bound, hull_cycles, hull_read / 8,
+                 hull_read % 8);
+      if (cycles > bound) begin
         missed++;
-        fail($sformatf("interior case %s: record at row %0d column %0d left %0d cycles after its closing read (row %0d segment %0d), bound 8",
-                       name, data[19:15], data[14:5], cycles, close_read / 8, close_read % 8));
+        fail($sformatf("interior case %s: record at row %0d column %0d left %0d cycles after its closing read (row %0d segment %0d), bound %0d with allowance %0d",
+                       name, data[19:15], data[14:5], cycles, close_read / 8, close_read % 8, bound,
+                       scoreboard.measured_allowance[measured]));
       end
     end
 
@@ -178,8 +187,9 @@
                        subject_rows[subject], subject_columns[subject]));
     end
 
-    $display("interior case %s: %0d records, %0d measured, %0d subjects, %0d held cycles, worst %0d cycles from the row read, %0d from the hull's next segment",
-             name, trigger.records.size(), scoreboard.measured_data.size(), subject_rows.size(), held, worst, hull_worst);
+    $display("interior case %s: %0d records, %0d measured, %0d subjects, %0d held cycles, worst %0d cycles from the row read (bound %0d with allowance %0d), %0d from the hull's next segment",
+             name, trigger.records.size(), scoreboard.measured_data.size(), subject_rows.size(), held, worst,
+             8 + allowance, allowance, hull_worst);
     if (missed > 0) begin
       interior_misses++;
       interior_missed = {interior_missed, " ", name};

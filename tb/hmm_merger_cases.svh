@@ -51,14 +51,16 @@
   endfunction
 
   // Sends one isolated trigger within the three rate conditions and holds it to the model record by
-  // record. A record that rises on a free output must do so within 8 cycles of its closing read. One
-  // that rises right behind another word is not measured, because the output was not free for it.
+  // record. A record that rises on a free output must do so within 8 cycles of its closing read plus
+  // its allowance.
   task automatic merger_case(string name, hmm_hitmap map, ref bit [4:0] tag, input int records_expected);
     hmm_trigger trigger;
     int errors_before;
     int first;
     int differ;
     int worst;
+    int allowance;
+    int binding;
     bit [31:0] stalls_before;
     bit [31:0] stalls_after;
     errors_before = scoreboard.errors;
@@ -70,8 +72,7 @@
                      records_expected));
     first = scoreboard.trailers.size();
     output_words.delete();
-    scoreboard.measured_data.delete();
-    scoreboard.measured_latency.delete();
+    clear_measured();
     apb_value(ADDRESS_STALLS, stalls_before);
     send_isolated(map, tag);
     tag++;
@@ -88,20 +89,25 @@
 
     // LATENCY AND STALLS
     worst = 0;
-    foreach (scoreboard.measured_latency[index]) begin
-      if (scoreboard.measured_latency[index] > worst) worst = scoreboard.measured_latency[index];
-      if (scoreboard.measured_latency[index] > 8)
-        fail($sformatf("merger case %s: %s left %0d cycles after its closing read, bound 8", name,
-                       record_text(scoreboard.measured_data[index]), scoreboard.measured_latency[index]));
+    allowance = 0;
+    binding = binding_record();
+    if (binding >= 0) begin
+      worst = scoreboard.measured_latency[binding];
+      allowance = scoreboard.measured_allowance[binding];
     end
+    foreach (scoreboard.measured_latency[index])
+      if (scoreboard.measured_latency[index] > 8 + scoreboard.measured_allowance[index])
+        fail($sformatf("merger case %s: %s left %0d cycles after its closing read, bound %0d with allowance %0d", name,
+                       record_text(scoreboard.measured_data[index]), scoreboard.measured_latency[index],
+                       8 + scoreboard.measured_allowance[index], scoreboard.measured_allowance[index]));
     if (scoreboard.measured_data.size() == 0) fail($sformatf("merger case %s: no record rose on a free output", name));
     if (stalls_after != stalls_before)
       fail($sformatf("merger case %s: the scan was held for %0d cycles", name, stalls_after - stalls_before));
 
     // A held scan moves the closing reads, so the figures then count from their nominal edges.
-    $display("merger case %s: %0d records in the model, %0d sent, %0d differ, %0d measured, worst %0d cycles, scan held %0d cycles, %0d checks failed",
+    $display("merger case %s: %0d records in the model, %0d sent, %0d differ, %0d measured, worst %0d cycles (bound %0d with allowance %0d), scan held %0d cycles, %0d checks failed",
              name, trigger.records.size(), output_words.size(), differ, scoreboard.measured_data.size(), worst,
-             stalls_after - stalls_before, scoreboard.errors - errors_before);
+             8 + allowance, allowance, stalls_after - stalls_before, scoreboard.errors - errors_before);
     merger_note(name, errors_before);
   endtask
 

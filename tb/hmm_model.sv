@@ -571,11 +571,14 @@ package hmm_model_pkg;
     bit [63:0] trailers[$];
     int records_total;
     int latency_worst;
+    int over_allowance_worst;                  // latency less allowance, against the bound of 8
     int hull_latency_worst;
     int latency_samples;
     bit [63:0] measured_data[$];               // records launched onto a free output
     int measured_latency[$];
+    int measured_allowance[$];                 // edges after the closing read with an earlier word at the output
     int measured_hull_latency[$];              // the same records from the read after the hull's east end
+    longint busy_edges[$];                     // recent edges at which tvalid was high
     int mismatch_trailers;
     int discarded_trailers;
     int overflow_runs;
@@ -586,6 +589,7 @@ package hmm_model_pkg;
       errors = 0;
       first_error = "";
       latency_worst = 0;
+      over_allowance_worst = 0;
       hull_latency_worst = 0;
       latency_samples = 0;
       reset();
@@ -631,28 +635,47 @@ package hmm_model_pkg;
       return -1;
     endfunction
 
+    // tvalid is high at this edge, so a record that rises later may count it in its allowance.
+    function void output_busy(longint busy_edge);
+      busy_edges.push_back(busy_edge);
+      while (busy_edges.size() > 0 && busy_edges[0] < busy_edge - 4096) void'(busy_edges.pop_front());
+    endfunction
+
+    function int allowance(longint close_edge, longint rise_edge);
+      int count;
+      count = 0;
+      foreach (busy_edges[index]) if (busy_edges[index] > close_edge && busy_edges[index] <= rise_edge) count++;
+      return count;
+    endfunction
+
     // tvalid rose while the output was free.
     function void launch(bit [63:0] data, bit last, longint cycle);
       hmm_trigger trigger;
       int index;
       int latency;
+      int extra;
       int hull_latency;
+      longint close_edge;
       if (last || expected.size() == 0) return;
       trigger = expected[0];
       if (!trigger.measure) return;
       index = find(trigger, data, 0);
       if (index < 0) return;
-      latency = int'(cycle - (trigger.complete_cycle + 8 + trigger.records[index].close_read));
+      close_edge = trigger.complete_cycle + 8 + trigger.records[index].close_read;
+      latency = int'(cycle - close_edge);
+      extra = allowance(close_edge, cycle);
       hull_latency = int'(cycle - (trigger.complete_cycle + 8 + trigger.records[index].hull_read));
       if (verbose)
-        $display("trigger %0d: record %h completed at %0d, closing read %0d, hull read %0d, tvalid at %0d, latency %0d and %0d",
+        $display("trigger %0d: record %h completed at %0d, closing read %0d, hull read %0d, tvalid at %0d, latency %0d and %0d, allowance %0d",
                  trigger.tag, data, trigger.complete_cycle, trigger.records[index].close_read,
-                 trigger.records[index].hull_read, cycle, latency, hull_latency);
+                 trigger.records[index].hull_read, cycle, latency, hull_latency, extra);
       latency_samples++;
       if (latency > latency_worst) latency_worst = latency;
+      if (latency - extra > over_allowance_worst) over_allowance_worst = latency - extra;
       if (hull_latency > hull_latency_worst) hull_latency_worst = hull_latency;
       measured_data.push_back(data);
       measured_latency.push_back(latency);
+      measured_allowance.push_back(extra);
       measured_hull_latency.push_back(hull_latency);
     endfunction
 

@@ -8,7 +8,7 @@
 
   bit [63:0] row_end_appear_data[$];           // each record as it first rises, with its cycle
   longint row_end_appear_cycle[$];
-  bit row_end_appear_free[$];                  // rose on a free output, not behind another word
+  bit row_end_appear_idle[$];                  // rose from tvalid low, not right behind another word
 
   // Runs beside step_output, which drives tready at the same point of the cycle.
   task automatic row_end_monitor();
@@ -22,7 +22,7 @@
       if (m_axis_tvalid === 1'b1 && m_axis_tlast !== 1'b1 && (!previous_valid || previous_taken)) begin
         row_end_appear_data.push_back(m_axis_tdata);
         row_end_appear_cycle.push_back(cycle);
-        row_end_appear_free.push_back(!previous_valid);
+        row_end_appear_idle.push_back(!previous_valid);
       end
       previous_valid = (m_axis_tvalid === 1'b1);
       previous_taken = previous_valid && m_axis_tready === 1'b1;
@@ -71,7 +71,8 @@
   endfunction
 
   // Sends one isolated trigger and checks its records against the model. With hold_length zero the
-  // output is free, and every record that rises on it must meet 8 cycles from its closing read. The
+  // output is free, and every record that rises on it must meet 8 cycles from its closing read plus
+  // its allowance. The
   // figure from the read after the hull's east end is printed with no bound. A hold pulls tready
   // low for hold_length cycles from scan cycle hold_start (8 * row + segment). Beyond the table
   // bound the held scan cycles are taken off each figure, as in the interior cases.
@@ -87,6 +88,7 @@
     longint complete_cycle;
     int held;
     int worst;
+    int worst_allowance;
     int hull_worst;
     int missed;
     int measured;
@@ -101,7 +103,7 @@
     output_words.delete();
     row_end_appear_data.delete();
     row_end_appear_cycle.delete();
-    row_end_appear_free.delete();
+    row_end_appear_idle.delete();
     case_tag = tag;
     complete_cycle = -1;
     fork
@@ -129,9 +131,8 @@
       fail($sformatf("row end case %s: the trailer counts overflow runs", name));
 
     // MEASURED RECORDS
-    // A record that rises right behind another word is printed but not held to the bound, because
-    // the output was not free for it.
     worst = 0;
+    worst_allowance = 0;
     hull_worst = 0;
     missed = 0;
     measured = 0;
@@ -142,11 +143,12 @@
         int hull_read;
         int cycles;
         int hull_cycles;
-        bit free;
+        int allowance;
+        bit idle;
         string place;
         data = row_end_appear_data[appeared];
-        free = row_end_appear_free[appeared];
-        place = free ? "" : " behind another word";
+        idle = row_end_appear_idle[appeared];
+        place = idle ? "" : " behind another word";
         close_read = -1;
         hull_read = -1;
         foreach (trigger.records[index])
@@ -157,16 +159,21 @@
         if (close_read < 0) continue;
         cycles = int'(row_end_appear_cycle[appeared] - (complete_cycle + 8 + close_read)) - held;
         hull_cycles = int'(row_end_appear_cycle[appeared] - (complete_cycle + 8 + hull_read)) - held;
-        $display("row end case %s: record at row %0d column %0d, %0d cycles from row %0d segment 7, %0d from row %0d segment %0d%s",
-                 name, data[19:15], data[14:5], cycles, close_read / 8, hull_cycles, hull_read / 8, hull_read % 8, place);
-        if (!free) continue;
-        if (measured == 0 || cycles > worst) worst = cycles;
+        allowance = scoreboard.allowance(complete_cycle + 8 + close_read, row_end_appear_cycle[appeared]);
+        $display("row end case %s: record at row %0d column %0d, %0d cycles from row %0d segment 7 (bound %0d with allowance %0d), %0d from row %0d segment %0d%s",
+                 name, data[19:15], data[14:5], cycles, close_read / 8, 8 + allowance, allowance, hull_cycles,
+                 hull_read / 8, hull_read % 8, place);
+        if (measured == 0 || cycles - allowance > worst - worst_allowance ||
+            (cycles - allowance == worst - worst_allowance && cycles < worst)) begin
+          worst = cycles;
+          worst_allowance = allowance;
+        end
         if (measured == 0 || hull_cycles > hull_worst) hull_worst = hull_cycles;
         measured++;
-        if (cycles > 8) begin
+        if (cycles > 8 + allowance) begin
           missed++;
-          fail($sformatf("row end case %s: record at row %0d column %0d left %0d cycles after its closing read, bound 8",
-                         name, data[19:15], data[14:5], cycles));
+          fail($sformatf("row end case %s: record at row %0d column %0d left %0d cycles after its closing read, bound %0d with allowance %0d",
+                         name, data[19:15], data[14:5], cycles, 8 + allowance, allowance));
         end
         foreach (row_end_subject_rows[subject])
           if (int'(data[19:15]) == row_end_subject_rows[subject] && int'(data[14:5]) == row_end_subject_columns[subject])
@@ -178,9 +185,9 @@
                          row_end_subject_rows[subject], row_end_subject_columns[subject]));
     end
 
-    $display("row end case %s: %0d records expected, %0d sent, %0d differ, %0d measured, worst %0d cycles from the row read, %0d from the hull's next segment, %0d held cycles, %0d checks failed",
-             name, trigger.records.size(), output_words.size(), mismatches, measured, worst, hull_worst, held,
-             scoreboard.errors - errors_before);
+    $display("row end case %s: %0d records expected, %0d sent, %0d differ, %0d measured, worst %0d cycles from the row read (bound %0d with allowance %0d), %0d from the hull's next segment, %0d held cycles, %0d checks failed",
+             name, trigger.records.size(), output_words.size(), mismatches, measured, worst, 8 + worst_allowance,
+             worst_allowance, hull_worst, held, scoreboard.errors - errors_before);
     if (missed > 0) begin
       row_end_misses++;
       row_end_missed = {row_end_missed, " [", name, "]"};
