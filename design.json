@@ -69,7 +69,8 @@
       "+test=workload +seed=9",
       "+test=latency,interior",
       "+test=stalls,row_end,repairs",
-      "+test=repair_latency"
+      "+test=repair_latency",
+      "+test=far_side_latency"
     ],
     "timescale": "1ns/1ps"
   },

@@ -756,6 +756,7 @@ module hmm_tb;
   `include "hmm_rate_cases.svh"
   `include "hmm_merger_cases.svh"
   `include "hmm_repair_cases.svh"
+  `include "hmm_far_side_cases.svh"
 
   task automatic test_latency();
     bit [4:0] tag;
@@ -1791,6 +1792,7 @@ module hmm_tb;
           "apb": test_apb();
           "repairs": test_repairs();
           "repair_latency": test_repair_latency();
+          "far_side_latency": test_far_side_latency();
           "window_rate": test_window_rate();
           default: fail($sformatf("unknown test %s", tests[index]));
         endcase
