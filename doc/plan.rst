@@ -354,21 +354,32 @@ cycle. The row end step is described in Merger row end below.
   column next to the boundary there, so that side can no longer reach the
   group. A side that had no previous-row owner is known only at its bank's
   row end, so a group with such a side waits for that row end and stays
-  alive until then. A group that waits is marked to finish, and leaves in
-  the first cycle in which every such far side has closed and no linked
-  head waits, ahead of the row end's decision if that comes later. The
-  map step of a row end with a pending boundary is such a cycle, so a
-  group that waits only for a side without a previous-row owner leaves
-  there and not after the boundary step. When that cycle is the cycle of
-  the group's accumulate, the group is sent with its sum. The
-  rule holds in row 31 as well, because a run of row 31 beside a row-30
-  owner joins that owner's entry, so no new owner can appear on a side
-  whose row-30 owner has closed. An owner placed in row 31 by a direct or
-  new-owner partial has no such entry beyond it. Its group is sent with
-  the accumulate that places it when the far side is already known (see
-  the chain rule below), and otherwise waits for the end of the scan. An
-  owner that a row-31 root names among its merged entries closes with the
-  root. After row end 31 all groups finish at once.
+  alive until then. A group that waits is marked to finish, and is freed
+  in the first cycle in which every such far side has closed, ahead of the
+  row end's decision if that comes later. The map step of a row end with
+  a pending boundary is such a cycle, so a group that waits only for a
+  side without a previous-row owner is freed there and not after the
+  boundary step. When that cycle is the cycle of the group's accumulate,
+  the group is sent with its sum, whatever the other heads do. Otherwise
+  the freed group is sent by an emit of its own, issued in the next cycle
+  in which the engine takes no head, one group per cycle.
+- A group that is still marked after its accumulate is read once more in
+  the next cycle when the engine issues nothing else in it. It is sent by
+  that read if it is freed or its row end is decided in that cycle, so a
+  row end that arrives one cycle after the last partial costs no extra
+  cycle. The read keeps a queue place only in a cycle that can send.
+- The rule holds in row 31 as well, because a run of row 31 beside a
+  row-30 owner joins that owner's entry, so no new owner can appear on a
+  side whose row-30 owner has closed. An owner placed in row 31 by a direct
+  or new-owner partial has no such entry beyond it. Its far side is known
+  once an owner is placed there, or once that bank's row end of row 31
+  has arrived or its row-30 owner there has closed. A far side that is
+  placed joins the same group, so it ends the wait of a row-30 owner too.
+  The group of an owner placed in row 31 is sent with the accumulate that
+  places it when the far side is already known (see the chain rule below),
+  and is otherwise freed as soon as that side is known. An owner that a
+  row-31 root names among its merged entries closes with the root. After
+  row end 31 all groups finish at once.
 - A group marked to finish by an accumulate is held for one cycle in a
   mark of its own before it joins the other marks, and a union or fold
   clears its marks one cycle late. Every reader of the marks sees these
@@ -419,7 +430,12 @@ cycle. The row end step is described in Merger row end below.
   merged entries name four groups costs one union cycle.
 - Direct partials of row 31 name no record. The lowest direct head and each
   direct head joined to it along row 31 (east owner next to west owner)
-  form a chain, which is summed and taken in one accumulate. The chain joins
+  form a chain, which is summed and taken in one accumulate. When no linked
+  head waits and a direct head has every far side of its own edges placed
+  or closed in row 31, that head is taken first and alone, because its
+  group can then be sent with the accumulate. Such a head is never joined
+  to another direct head. A chain taken with the pick is always the one
+  from the lowest direct head. The chain joins
   the group that is placed beyond its outer edges, or takes the spare group.
   Its own edges are then placed in the previous-owner registers, where a
   later direct partial on the other side finds them, and so does the row-31
@@ -439,8 +455,8 @@ cycle. The row end step is described in Merger row end below.
   its accumulate by the chain rule below, applied to its owners placed in
   row 31, its own flagged edges and those of a chain taken with it. A far
   side whose row-30 owner has closed in row 31 also counts as known there.
-  Otherwise its group is marked to finish when row end 31 is decided
-  unless a later accumulate sends it.
+  Otherwise its group is marked to finish and is freed once those far
+  sides are known.
 - A chain is sent with its accumulate when no record names its group and
   every boundary next to an owner of the group is known on the far side.
   The rule is per group, not per chain. The owners are the chain's own
@@ -451,9 +467,9 @@ cycle. The row end step is described in Merger row end below.
   reported ahead of it. Beyond the table bound an owner of row 31 that
   holds no record because none was free is not placed and leaves as its
   own record, counted as overflow.
-- A group that no record names and that waits only for a far side is marked
-  to finish when row end 31 is decided, and then finishes with the end of
-  the scan, like every other group.
+- A chain's group that no record names and that waits only for a far side
+  is marked to finish with its accumulate and is freed once that side is
+  known, at the latest when row end 31 is decided.
 
 The merger raises the hold to the scanners when the output queue is full
 (while ``m_axis_tready`` is low, already with 2 or fewer free places), or
@@ -508,6 +524,8 @@ a bar across banks 1 to 6 that unites seven groups    3 + 6 = 9
 ``TABLE_DEPTH`` partials closing in each of 8 banks   16, two per cycle
 each group that the row end decides                   1, or 0 when sent
                                                       with its accumulate
+                                                      or by the read after
+                                                      it
 ===================================================== =====================
 
 The seven boundaries form a chain, and each union along the chain costs a

@@ -78,7 +78,8 @@ module hmm_edge_merger
     OP_ACCUMULATE,
     OP_EMIT,
     OP_PASS,
-    OP_TRAILER
+    OP_TRAILER,
+    OP_WATCH
   } operation_t;
 
   function automatic group_t combine(group_t a, group_t b);
@@ -266,6 +267,8 @@ module hmm_edge_merger
   // enable comes straight from a flop.
   operation_t        op;
   logic              op_emit;        // the accumulate also sends the group
+  logic              watch_request;  // a watched group may finish and keeps a queue place
+  logic              watch_send;     // a watched group finishes and is sent
   logic              fuse;
   logic [GROUPS-1:0] late_finish;
   logic [GROUPS-1:0] op_select;
@@ -430,8 +433,9 @@ module hmm_edge_merger
     // A possible send with the accumulate keeps its queue place, whether or not the row end
     // decides the group in this cycle. It never stalls, because it is only made with room.
     group_request = op == OP_EMIT || op == OP_PASS || op == OP_TRAILER
-                    || (op == OP_ACCUMULATE && (op_emit || (marked & op_select) != '0));
-    group_push = (op == OP_EMIT || op == OP_PASS || op == OP_TRAILER || fuse) && queue_room != '0;
+                    || (op == OP_ACCUMULATE && (op_emit || (marked & op_select) != '0))
+                    || watch_request;
+    group_push = (op == OP_EMIT || op == OP_PASS || op == OP_TRAILER || fuse || watch_send) && queue_room != '0;
     op_stall = (op == OP_EMIT || op == OP_PASS || op == OP_TRAILER) && queue_room == '0;
     if (op == OP_TRAILER) begin
       group_entry = {1'b1, current.tag, trailer_body};
@@ -770,11 +774,11 @@ module hmm_edge_merger
       east_owned[b] = (east_prev_valid[b] && east_placed[b]
                        && (east_prev_group[b] == linked_group || (fold && east_prev_group[b] == fold_group)
                            || (fold_third && east_prev_group[b] == fold_third_group)))
-                      || (linked_pick[b] && head_east_side[b]) || (chain_pick && chain[b] && direct_east[b]);
+                      || (linked_pick[b] && head_east_side[b]) || (chain_pick && lowest_chain[b] && direct_east[b]);
       west_owned[b] = (west_prev_valid[b+1] && west_placed[b+1]
                        && (west_prev_group[b+1] == linked_group || (fold && west_prev_group[b+1] == fold_group)
                            || (fold_third && west_prev_group[b+1] == fold_third_group)))
-                      || (linked_pick[b+1] && head_west_side[b+1]) || (chain_pick && chain[b+1] && direct_west[b+1]);
+                      || (linked_pick[b+1] && head_west_side[b+1]) || (chain_pick && lowest_chain[b+1] && direct_west[b+1]);
       east_far_known[b] = west_placed[b+1] || west_gone_pick[b+1];
       west_far_known[b] = east_placed[b] || east_gone_pick[b];
       if ((east_owned[b] && !east_far_known[b]) || (west_owned[b] && !west_far_known[b])) begin
@@ -915,9 +919,9 @@ module hmm_edge_merger
     // A row-31 edge that the pick or a chain taken with it owns closes that side of its bank.
     for (int c = 0; c < COLUMNS; c++) begin
       east_gone_pick[c] = east_gone_now[c] || (linked_pick[c] && head_east_side[c])
-                          || (chain_pick && chain[c] && direct_east[c]);
+                          || (chain_pick && lowest_chain[c] && direct_east[c]);
       west_gone_pick[c] = west_gone_now[c] || (linked_pick[c] && head_west_side[c])
-                          || (chain_pick && chain[c] && direct_west[c]);
+                          || (chain_pick && lowest_chain[c] && direct_west[c]);
     end
     linked_reach = reachable(linked_group, east_gone_pick, west_gone_pick)
                    || (fold && reachable(fold_group, east_gone_pick, west_gone_pick))
@@ -965,12 +969,22 @@ module hmm_edge_merger
   logic [COLUMNS-1:0]     direct_west;
   logic [COLUMNS-1:0]     direct_east;
   logic [COLUMNS-1:0]     direct_pick;
+  logic [COLUMNS-1:0]     direct_known;    // direct heads whose far sides are all known
+  logic [COLUMNS-1:0]     west_beyond;     // the side beyond bank column 0 is placed or closed
+  logic [COLUMNS-1:0]     east_beyond;
+  logic [COLUMNS-1:0]     known_pick;
+  logic [COLUMNS-1:0]     lowest_pick;
+  logic [COLUMNS-1:0]     lowest_chain;
   logic [COLUMNS-1:0]     chain;
   logic [COLUMNS-1:0]     collect;
   logic                   outer_west_valid;
   logic [GROUP_WIDTH-1:0] outer_west_group;
   logic                   outer_east_valid;
   logic [GROUP_WIDTH-1:0] outer_east_group;
+  logic                   pick_west_valid; // groups beyond the lowest chain, for a take with the pick
+  logic [GROUP_WIDTH-1:0] pick_west_group;
+  logic                   pick_east_valid;
+  logic [GROUP_WIDTH-1:0] pick_east_group;
   logic                   direct_conflict;
   logic [GROUP_WIDTH-1:0] direct_group;
   logic                   direct_ready;
@@ -989,13 +1003,44 @@ module hmm_edge_merger
       direct_west[c] = direct_head[c] && head_west_side[c];
       direct_east[c] = direct_head[c] && head_east_side[c];
     end
-    direct_pick = direct_head & ~(direct_head - COLUMNS'(1));
-    chain = direct_pick;
+    lowest_pick = direct_head & ~(direct_head - COLUMNS'(1));
+    lowest_chain = lowest_pick;
     for (int c = 1; c < COLUMNS; c++) begin
-      if (chain[c-1] && direct_east[c-1] && direct_west[c]) begin
-        chain[c] = 1'b1;
+      if (lowest_chain[c-1] && direct_east[c-1] && direct_west[c]) begin
+        lowest_chain[c] = 1'b1;
       end
     end
+    pick_west_valid = 1'b0;
+    pick_west_group = '0;
+    pick_east_valid = 1'b0;
+    pick_east_group = '0;
+    for (int c = 1; c < COLUMNS; c++) begin
+      if (lowest_pick[c] && direct_west[c] && east_prev_valid[c-1]) begin
+        pick_west_valid = 1'b1;
+        pick_west_group = east_prev_group[c-1];
+      end
+    end
+    for (int c = 0; c < COLUMNS - 1; c++) begin
+      if (lowest_chain[c] && !lowest_chain[c+1] && direct_east[c] && west_prev_valid[c+1]) begin
+        pick_east_valid = 1'b1;
+        pick_east_group = west_prev_group[c+1];
+      end
+    end
+
+    // Without a linked head, a direct head whose far sides are already placed or closed in row 31
+    // goes first, because its group can leave with its accumulate. Such a head joins no other
+    // direct head, so it is a chain of its own. The chain taken with the pick stays the lowest,
+    // which keeps this choice off the pick's gather.
+    west_beyond = '1;
+    east_beyond = '1;
+    for (int c = 1; c < COLUMNS; c++) begin
+      west_beyond[c] = east_placed[c-1] || (last_end_head[c-1] && !east_on[c-1]);
+      east_beyond[c-1] = west_placed[c] || (last_end_head[c] && !west_on[c]);
+    end
+    direct_known = direct_head & (west_beyond | ~direct_west) & (east_beyond | ~direct_east);
+    known_pick = direct_known & ~(direct_known - COLUMNS'(1));
+    direct_pick = (direct_known != '0) ? known_pick : lowest_pick;
+    chain = (direct_known != '0) ? known_pick : lowest_chain;
 
     outer_west_valid = 1'b0;
     outer_west_group = '0;
@@ -1024,11 +1069,11 @@ module hmm_edge_merger
     direct_ready = engine_free && linked_head == '0 && direct_head != '0;
     // A chain beyond which only the pick's group lies is taken with the pick, and its edges are
     // placed with the pick's.
-    chain_pick = linked_found && !fold && direct_head != '0 && (outer_west_valid || outer_east_valid)
-                 && (!outer_west_valid || outer_west_group == linked_group)
-                 && (!outer_east_valid || outer_east_group == linked_group);
+    chain_pick = linked_found && !fold && direct_head != '0 && (pick_west_valid || pick_east_valid)
+                 && (!pick_west_valid || pick_west_group == linked_group)
+                 && (!pick_east_valid || pick_east_group == linked_group);
     chain_with_pick = linked_take && chain_pick;
-    collect = gather | (chain & {COLUMNS{linked_head == '0 || chain_pick}});
+    collect = gather | ((linked_head == '0) ? chain : (lowest_chain & {COLUMNS{chain_pick}}));
     // Two different groups beyond the chain are united by the chain's own accumulate, which
     // reads both and frees the east one.
     direct_take = direct_ready && (outer_west_valid || outer_east_valid || spare_valid != '0);
@@ -1340,13 +1385,16 @@ module hmm_edge_merger
   logic                    free_found;
   logic [GROUPS-1:0]       alive_base;
   logic [GROUPS-1:0]       reach_mask;     // groups that an owner of the current row can still join
-  logic [GROUPS-1:0]       reach_finish;   // groups marked to finish that nothing can reach any more
+  logic [GROUPS-1:0]       freed;          // groups marked to finish that nothing can reach any more
+  logic [GROUPS-1:0]       freed_rest;     // freed groups not sent by the operation in flight
+  logic [GROUPS-1:0]       sent_select;    // group that the operation in flight sends if it finishes
+  logic                    reach_emit;     // a freed group is read and sent next
+  logic                    watch_arm;
   logic [COLUMNS-1:0]      east_closed;
   logic [COLUMNS-1:0]      west_closed;
 
-  // A group marked to finish waits only for the far sides of its previous-row owners, so it
-  // leaves as soon as they have closed, ahead of the row end. An owner placed in row 31 keeps
-  // its group until the end of the scan.
+  // A group marked to finish waits only for the far sides of its owners, so it leaves as soon as
+  // they have closed or are placed, ahead of the row end.
   always_comb begin
     for (int c = 0; c < COLUMNS; c++) begin
       east_closed[c] = (east_prev_valid[c] && east_gone[c])
@@ -1356,16 +1404,17 @@ module hmm_edge_merger
     end
     reach_mask = '0;
     for (int b = 0; b < BOUNDARIES; b++) begin
-      if (east_prev_valid[b] && (east_placed[b] || !west_closed[b+1])) begin
+      if (east_prev_valid[b] && !west_closed[b+1] && !west_placed[b+1]) begin
         reach_mask = reach_mask | decode(east_prev_group[b]);
       end
-      if (west_prev_valid[b+1] && (west_placed[b+1] || !east_closed[b])) begin
+      if (west_prev_valid[b+1] && !east_closed[b] && !east_placed[b]) begin
         reach_mask = reach_mask | decode(west_prev_group[b+1]);
       end
     end
     // The row end heads show the closed sides until the map step, which leaves the marks to the
-    // decision when no boundary is pending.
-    reach_finish = (engine_free && linked_head == '0 && !(all_row_end && active == '0)) ? (marked & ~reach_mask) : '0;
+    // decision when no boundary is pending. The names of a chain's union move a cycle late, and a
+    // row end's boundary steps change the owners, so neither is judged.
+    freed = (mode == MODE_IDLE && !union_phase && !(all_row_end && active == '0)) ? (marked & ~reach_mask) : '0;
   end
 
   assign any_finishing = |finishing;
@@ -1383,7 +1432,13 @@ module hmm_edge_merger
   // saves the separate read. This holds for a decision and for a marked group whose far sides
   // close in that cycle. Without room in the queue it is sent later as usual.
   assign fuse = op == OP_ACCUMULATE && queue_room != '0
-                && (op_emit || (decide && (marked & op_select) != '0) || (reach_finish & op_select) != '0);
+                && (op_emit || (decide && (marked & op_select) != '0) || (freed & op_select) != '0);
+  // A marked group that is still open after its accumulate is read once more in the next cycle
+  // when the engine has nothing else to issue, and leaves then if it finishes.
+  assign watch_send = op == OP_WATCH && queue_room != '0
+                      && ((decide && (marked & op_select) != '0) || (freed & op_select) != '0);
+  assign watch_request = op == OP_WATCH && (((all_row_end || mode == MODE_SETTLE) && (marked & op_select) != '0)
+                                            || (freed & op_select) != '0);
   // The group being accumulated is sent with its sum whenever a decision falls in this cycle.
   always_comb begin
     marked_raw = candidate | (mark_linked ? decode(mark_linked_group) : '0)
@@ -1404,18 +1459,24 @@ module hmm_edge_merger
       end
     end
   end
-  assign finish_now = (op == OP_ACCUMULATE && queue_room != '0) ? (marked & ~op_select) : marked;
+  assign sent_select = ((op == OP_ACCUMULATE || op == OP_WATCH) && queue_room != '0) ? op_select : '0;
+  assign finish_now = marked & ~sent_select;
   assign late_finish = ((op == OP_ACCUMULATE && op_emit && !fuse) ? op_select : '0)
-                       | ((op_second && op_second_emit && !second_fuse) ? op_second_select : '0)
-                       | (reach_finish & ~((op == OP_ACCUMULATE && queue_room != '0) ? op_select : '0));
+                       | ((op_second && op_second_emit && !second_fuse) ? op_second_select : '0);
+  // A freed group is read by an emit of its own when the engine is idle. Linked and direct heads
+  // go first, and the others wait in their marks.
+  assign freed_rest = freed & ~sent_select;
+  assign reach_emit = engine_free && linked_head == '0 && !direct_take && !unite && !all_end && freed_rest != '0;
+  assign watch_arm = op == OP_ACCUMULATE && !fuse && (marked & op_select) != '0;
   assign candidate_pick = first_one(finish_now);
-  assign finishing_pick = first_one(finishing);
+  // A freed group is emitted only while nothing is finishing, so the two share one pick.
+  assign finishing_pick = first_one(any_finishing ? finishing : freed_rest);
   assign emit_pool = decide ? finish_now : finishing;
   assign emit_pick = decide ? candidate_pick : finishing_pick;
   assign end_mark = engine_free && all_end && trigger_count != 2'd0 && op != OP_ACCUMULATE;
   // The counters take a push a cycle late, so the trailer waits for the last record.
   assign trailer_load = engine_ready && mode == MODE_FINAL && op != OP_TRAILER && op != OP_EMIT && op != OP_PASS
-                        && op != OP_ACCUMULATE;
+                        && op != OP_ACCUMULATE && op != OP_WATCH;
   assign trailer_done = op == OP_TRAILER && group_push;
   assign linked_take = first_linked && !linked_conflict;
   assign linked_union = first_linked && linked_conflict;
@@ -1438,7 +1499,7 @@ module hmm_edge_merger
     end
   end
   assign trigger_pop = trailer_done;
-  assign alive_base = (((op == OP_EMIT && !op_stall) || fuse) ? (alive & ~op_select) : alive)
+  assign alive_base = (((op == OP_EMIT && !op_stall) || fuse || watch_send) ? (alive & ~op_select) : alive)
                       & ~(second_fuse ? op_second_select : '0);
 
   always_comb begin
@@ -1527,6 +1588,15 @@ module hmm_edge_merger
         op_second <= 1'b0;
         op_second_emit <= 1'b0;
         op_second_select <= '0;
+      end
+      // Every other operation issued in this cycle overrides the watch.
+      if (watch_arm) begin
+        op <= OP_WATCH;
+        op_select <= op_select;
+      end
+      if (reach_emit) begin
+        op <= OP_EMIT;
+        op_select <= finishing_pick;
       end
       if (late_finish != '0) begin
         finishing <= finishing | late_finish;
@@ -1775,12 +1845,12 @@ module hmm_edge_merger
               east_prev_group[c] <= linked_group;
               east_placed[c] <= 1'b1;
             end
-            if (chain_with_pick && chain[c] && direct_west[c]) begin
+            if (chain_with_pick && lowest_chain[c] && direct_west[c]) begin
               west_prev_valid[c] <= 1'b1;
               west_prev_group[c] <= linked_group;
               west_placed[c] <= 1'b1;
             end
-            if (chain_with_pick && chain[c] && direct_east[c]) begin
+            if (chain_with_pick && lowest_chain[c] && direct_east[c]) begin
               east_prev_valid[c] <= 1'b1;
               east_prev_group[c] <= linked_group;
               east_placed[c] <= 1'b1;
@@ -1858,7 +1928,7 @@ module hmm_edge_merger
 
       // Groups marked to finish that nothing can reach any more leave ahead of the row end.
       for (int g = 0; g < GROUPS; g++) begin
-        if (reach_finish[g]) begin
+        if ((reach_emit && finishing_pick[g]) || ((fuse || watch_send) && op_select[g])) begin
           candidate[g] <= 1'b0;
         end
       end
