@@ -626,15 +626,19 @@ L leaves before any record of L + 1, so an interior record that its scanner
 closes in segment 0 of row L + 1 must still wait for the row ends of row L
 in the other banks, and the requirement does not count that wait against it.
 
-The testbench reports the worst case of the workload run as ``FIGURE
-record_latency_cycles``, 8 cycles in the runs ``workload`` and ``workload``
-with seed 9. Every directed case also prints its worst figure from the read
+A record that rises while an earlier word is at the output gets one cycle
+more for each edge after its closing read at which ``m_axis_tvalid`` is high
+for that word (*hmm interface*, section Output timing). The testbench holds
+every record to 8 cycles plus that allowance, and reports the worst case of
+the workload run, less its allowance, as ``FIGURE record_latency_cycles``,
+8 cycles in the runs ``workload`` and ``workload`` with seed 9. Every directed case also prints its worst figure from the read
 of the segment after the hull's east end, with no bound, because that figure
 shows how early an interior record leaves. For a record on a boundary column
 or in row 31 the two references are the same read. The tables give the
 worst figure of each case of the bench runs ``latency,interior``,
-``stalls,row_end`` and ``boundaries,merger`` (commit of run 16), in cycles, from the closing read (row read) and from the
-hull's next segment (hull). A negative figure means that the record left
+``stalls,row_end`` and ``boundaries,merger`` (commit of run 16) and of the
+run ``far_side_latency`` (run 22), in cycles, from the closing read (row
+read) and from the hull's next segment (hull). A negative figure means that the record left
 before its closing read.
 
 ======================================================================= ======== ======== =======
@@ -669,6 +673,12 @@ row-31 entry with a record that merges one without                      7       
 row-31 group that meets a new owner with a record                       8        8        met
 row-31 merge beside three runs of row 31                                8        8        met
 row-31 entry that merged an entry with a boundary record                8        8        met
+lone boundary pixel beside a pair and a pixel at another column 127     7        7        met
+the same, record of that other pixel (allowance 1)                      8 to 9   8 to 9   met
+lone pixel at bank column 0, a pair east, a pixel of the west bank      8        8        met
+lone pixel at bank column 127 above four pixels of the next bank        8        8        met
+row-31 pixels at column 127 of two neighbouring banks (allowance 1)     8, 9     8, 9     met
+the same in three neighbouring banks (allowance 1 and 2)                8 to 10  8 to 10  met
 ======================================================================= ======== ======== =======
 
 Beyond the table bound the cycles that the scan is held are taken off each
@@ -844,8 +854,8 @@ last six are open.
   run that finds every entry open with none to release is folded and
   counted as in Beyond the bound, because no stall can free an entry there.
 - **Latency.** Within the table bound the design meets 8 cycles from the
-  closing read in every bench case but the forms below, which the run
-  ``repair_latency`` holds and fails on.
+  closing read, plus the allowance for earlier words, in every bench case
+  but the forms below, which the run ``repair_latency`` holds and fails on.
 
   .. list-table::
      :header-rows: 1
@@ -858,7 +868,7 @@ last six are open.
        - 9
      * - two row-31 roots in one row end that reach bank column 127, one
          merging four groups (bank 2) and one three (bank 5)
-       - 9
+       - 9, and 10 against a bound of 9
      * - row-31 root that folds the group of its column-0 owner before a
          pixel of the bank to the west at column 127
        - 9
@@ -884,9 +894,7 @@ last six are open.
   Beyond the table bound the early run prints its figures without a
   bound, with the held cycles taken off. A pixel at column 126 joined at
   column 127 behind four runs in segment 5 of its closing row gives 10
-  cycles there. The row-31 records that leave one per cycle behind the
-  first of their word are not bound, because the output is not free for
-  them.
+  cycles there.
 - **Rate with many unions.** The merger unites one pair of groups per
   cycle, so a row end takes 3 cycles plus one per union. The bench run
   ``boundary_rate`` meets 264 cycles per trigger in all four forms (262,
