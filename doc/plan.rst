@@ -1104,6 +1104,10 @@ tree builder:
 - Each channel, the west region and the east region get a column buffer.
   Its register taps serve the bands, the registers over each memory and the
   mid-height logic, and one more tap serves the clock gates.
+- The merger's registers, which lie across channels 1 and 2, share one
+  tap at their centre, fed from the nearer channel. The delay cells and
+  buffers above that tap are then common to both ends of a merger path, so
+  on-chip variation does not count them against its setup.
 - One buffer per bank drives ``A_CLK`` and ``B_CLK`` of both macros. It
   hangs one trunk level above the column buffers, which gives the memory
   clock advance below.

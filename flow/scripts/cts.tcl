@@ -208,8 +208,45 @@ foreach {x region input_net column_net} $columns {
   lappend gate_taps [list $x $middle_y ${region}_gates $column_net]
 }
 
+# MERGER TAP
+# The merger's registers lie across two channels. They share one tap at
+# their centre, fed from the nearest channel, so that the delay padding and
+# the buffers above it are common to both ends of the merger's paths and
+# add no on-chip variation there.
 set tap_sinks [dict create]
+set merger_sinks {}
+set sum_x 0.0
+set sum_y 0.0
 foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[string match u_merger.* [$inst getName]] && [[$inst getMaster] getName] ne $::env(HMM_CLOCK_GATE)} {
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+    lappend merger_sinks $iterm
+  }
+}
+if {[llength $merger_sinks] > 0} {
+  set merger_x [expr {round($sum_x / [llength $merger_sinks])}]
+  set merger_y [expr {round($sum_y / [llength $merger_sinks])}]
+  set nearest 0
+  for {set channel 1} {$channel < $channel_count} {incr channel} {
+    if {abs([lindex $channel_x $channel] - $merger_x) < abs([lindex $channel_x $nearest] - $merger_x)} {
+      set nearest $channel
+    }
+  }
+  set merger_tap [list $merger_x $merger_y merger [dict get $channel_nets $nearest]]
+  dict set tap_sinks merger $merger_sinks
+}
+set in_merger [dict create]
+foreach iterm $merger_sinks {
+  dict set in_merger $iterm 1
+}
+
+foreach iterm $sinks {
+  if {[dict exists $in_merger $iterm]} {
+    continue
+  }
   set box [[$iterm getInst] getBBox]
   set sink_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set sink_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -227,6 +264,9 @@ foreach iterm $sinks {
     regsub {_[a-z]+$} $best _gates best
   }
   dict lappend tap_sinks $best $iterm
+}
+if {[info exists merger_tap]} {
+  lappend taps $merger_tap
 }
 
 set tap_nets {}
