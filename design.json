@@ -67,10 +67,9 @@
       "+test=triggers,apb,boundary_rate,window_rate",
       "+test=resets,config_resets",
       "+test=workload +seed=9",
-      "+test=latency,interior",
+      "+test=latency,interior,far_side_latency",
       "+test=stalls,row_end,repairs",
-      "+test=repair_latency",
-      "+test=far_side_latency"
+      "+test=repair_latency"
     ],
     "timescale": "1ns/1ps"
   },

@@ -637,7 +637,8 @@ shows how early an interior record leaves. For a record on a boundary column
 or in row 31 the two references are the same read. The tables give the
 worst figure of each case of the bench runs ``latency,interior``,
 ``stalls,row_end`` and ``boundaries,merger`` (commit of run 16) and of the
-run ``far_side_latency`` (run 22), in cycles, from the closing read (row
+test ``far_side_latency`` in the run ``latency,interior,far_side_latency``
+(run 22), in cycles, from the closing read (row
 read) and from the hull's next segment (hull). A negative figure means that the record left
 before its closing read.
 
