@@ -92,7 +92,7 @@ Base revision, run 19 (layout of commit ``12772df``), released as ``hmm-1.3``:
      - 398,964,153
      - ``f036f29cba052c5e0bf81c29ddf1ffffc7badaca``
 
-Base revision, run 21 (layout of commit ``66fef5e``), not released:
+Base revision, run 22 (layout of commit ``7806453``), not released:
 
 .. list-table::
    :header-rows: 1
@@ -102,43 +102,43 @@ Base revision, run 21 (layout of commit ``66fef5e``), not released:
      - size (bytes)
      - SHA-1
    * - ``hmm_top.gds``
-     - 304,024,436
-     - ``76f5e5fa81b6308aa4b7ac8800560be9fda4b889``
+     - 301,044,748
+     - ``120af24dd8a1c7a006d2869df36418a19f360d8d``
    * - ``hmm_top.lef``
-     - 918,086
-     - ``46ae6c44cd4e85fd9626b3b069b07b0db0bd12f9``
+     - 916,190
+     - ``6f3d179bf89417edad2734855938c1b0a844323b``
    * - ``hmm_top.v``
-     - 33,855,710
-     - ``2385799396efeac304f0395e7f66282d5dfb7613``
+     - 33,907,438
+     - ``4127bdaa5a2fad7ab210e4d7b3a2b51433135147``
    * - ``hmm_top_fast.lib``
-     - 5,230,152
-     - ``4dd7e89da137f32975a38078163244682c27bd9c``
+     - 5,223,944
+     - ``58ac2e6befddbe49588fcc088fd0642685ac05e6``
    * - ``hmm_top_fast.spef``
-     - 397,848,570
-     - ``3288d843ce4b71ec9fb47efefc87ca3f14cf1b84``
+     - 401,790,622
+     - ``dcf9374a56a249c45f3aaa0b36e6731c2fd128a8``
    * - ``hmm_top_func.sdc``
-     - 726,734
-     - ``c9c5eb272cf9385ce27d6e1ac92ffb52292d13fd``
+     - 678,314
+     - ``a2601508cb22858b9521dde81b0da9319f255831``
    * - ``hmm_top_pins.txt``
      - 107,625
      - ``b7f448692bb73382cf39f200ffc3448400ff465f``
    * - ``hmm_top_shift.sdc``
-     - 5,142,590
-     - ``5d00c978fe8c8ab1097b4d0d2a75bfb96ebc2253``
+     - 5,094,134
+     - ``e55205ec9d89b7eb4e343a1043402fc4d3313b54``
    * - ``hmm_top_slow.lib``
-     - 5,223,450
-     - ``8dcfa2fb96fa35d23b64aa1410dcd00c7ceea9aa``
+     - 5,218,071
+     - ``27260694d74f421397f40f52c9f69ae772e6f1da``
    * - ``hmm_top_slow.spef``
-     - 397,695,275
-     - ``2244fee50a7de5b14d79d7987636f5f2d10066a7``
+     - 401,644,004
+     - ``82c85411ad27b0ad0dc22a889582890bf00e2225``
    * - ``hmm_top_typ.lib``
-     - 5,230,119
-     - ``9d4db9a12b50cd15b4a208d1db237fb4618e24e4``
+     - 5,224,348
+     - ``6b600df5978435a8f9ca7bba86ef71688b8638ee``
    * - ``hmm_top_typ.spef``
-     - 397,695,784
-     - ``e80dfdaf0e4e17032e5d97517594aceab84fb2ba``
+     - 401,620,711
+     - ``a972b8ddf4ea2ab1204795f3dc3a6e88dd46b94b``
 
-Final revision, run 21 (layout of commit ``66fef5e``), not released:
+Final revision, run 22 (layout of commit ``7806453``), not released:
 
 .. list-table::
    :header-rows: 1
@@ -148,41 +148,41 @@ Final revision, run 21 (layout of commit ``66fef5e``), not released:
      - size (bytes)
      - SHA-1
    * - ``hmm_top.gds``
-     - 353,713,650
-     - ``6e7f71f3f5a046bd7609e688e6507e71c9a36566``
+     - 362,266,828
+     - ``2e037fd36ad12c7adbbbe9cc1e073f2810e3e0b3``
    * - ``hmm_top.lef``
-     - 924,505
-     - ``03edf98990e5112d4f3d5fefdeebde1349dc2eec``
+     - 929,576
+     - ``5a98d9dd2981485e7b813f7971cc5e7a76e9878f``
    * - ``hmm_top.v``
-     - 39,657,554
-     - ``3c61cd647898f7f033448911174d872bb8bd57f4``
+     - 40,220,035
+     - ``1d7b4c9ea66975ce7cc05b62d986cb94d001df10``
    * - ``hmm_top_fast.lib``
-     - 5,265,707
-     - ``522ac84800c73125de20e3546f5eb556a505d692``
+     - 5,260,309
+     - ``849069ddf4528ef1905fee97577dd19bc9d6e16a``
    * - ``hmm_top_fast.spef``
-     - 479,819,341
-     - ``323c3a7d2b4d8e909674f6d8359c694b1f631df5``
+     - 492,002,697
+     - ``732aa149d575ec9267976e6794680edec31b1417``
    * - ``hmm_top_func.sdc``
-     - 726,734
-     - ``e7e4be1b23156d3e67d1725762badbbb985e5115``
+     - 730,420
+     - ``66abc3461a6ba42295cea419d5ab1c86711406b9``
    * - ``hmm_top_pins.txt``
      - 107,625
      - ``b7f448692bb73382cf39f200ffc3448400ff465f``
    * - ``hmm_top_shift.sdc``
-     - 5,909,132
-     - ``77e0f9d9544eb4e04e96ec017ab79135a38dc4d1``
+     - 5,912,820
+     - ``b44b591ae6150df62921d83f82a6ce0ceb30b323``
    * - ``hmm_top_slow.lib``
-     - 5,249,339
-     - ``cfcdfb201c2da78b7527ad6960c6005765a76adf``
+     - 5,249,297
+     - ``f87d6a2752ec36e9133dd521048a8c17ff54ebc0``
    * - ``hmm_top_slow.spef``
-     - 479,642,439
-     - ``58ae48e6027e649be1830203acde8500c41f82fa``
+     - 491,825,439
+     - ``4e136f45ed1b5d53135bc565c9711e48fea23297``
    * - ``hmm_top_typ.lib``
-     - 5,260,777
-     - ``3cc3b201af35138e90a1bb59b0d38536e2f13a16``
+     - 5,261,334
+     - ``399a960056dfea7069b60fb9ef44c8696a3aafb7``
    * - ``hmm_top_typ.spef``
-     - 479,640,451
-     - ``4aea88d40eb06b35b88f4a0131a89bbd611274a4``
+     - 491,832,828
+     - ``5ff99c341a424288c49a4ba8e58b192d1dc4e0e6``
 
 The manifests of the withdrawn names 1.1 and 1.2 were removed with them. Release 1.0 of the base
 was handed off from the layout of run 11.
@@ -285,7 +285,7 @@ than the one in progress.
 
 The clock enters at ``clk`` on the west edge at mid-height and reaches the
 registers through an own trunk and the tree. The insertion delay from the
-pin to the registers is given below for the layouts of run 21, from the
+pin to the registers is given below for the layouts of run 22, from the
 report on each (``make layout-report``).
 The Liberty views carry it, and a chip tree must allow for it. The released
 base ``hmm-1.3`` (run 19) has 3.635 to 3.991 ns at slow, with a skew of
@@ -294,8 +294,8 @@ base ``hmm-1.3`` (run 19) has 3.635 to 3.991 ns at slow, with a skew of
 =========== ============== ============== =========================
 revision    slow (ns)      fast (ns)      skew at slow, fast (ns)
 =========== ============== ============== =========================
-base        3.223 to 3.564 1.307 to 1.444 0.341, 0.137
-final       3.340 to 3.615 1.355 to 1.483 0.275, 0.128
+base        3.354 to 3.661 1.356 to 1.484 0.307, 0.128
+final       3.373 to 3.833 1.394 to 1.548 0.461, 0.154
 =========== ============== ============== =========================
 
 Estimates
@@ -305,8 +305,8 @@ These figures rest on estimates and are marked so in the run records:
 
 - The slow and fast SPEF are the flow's nominal extraction with resistance
   and capacitance scaled by 1.11 and 0.89. The sign-off timing scales
-  capacitance alone by 1.12 and 0.88 and has timed the routed layouts 0.04
-  to 0.07 ns slower. The typical SPEF is the nominal extraction itself. The
+  capacitance alone by 1.12 and 0.88 and has timed the routed layouts up to
+  0.14 ns slower. The typical SPEF is the nominal extraction itself. The
   timing views follow.
 - Power and IR drop come from the workload run's activity without cell
   delays, so glitch power is left out.
@@ -335,7 +335,7 @@ chain     content                                   length
 7         exactly the ``pclk`` flops                base 52, final 180
 ========= ========================================= ==========================
 
-The lengths are those of the layouts of run 21.
+The lengths are those of the layouts of run 22.
 
 The ``shift`` SDC times ``scan_in[7]`` and ``scan_out[7]`` against
 ``pclk``.

@@ -323,3 +323,21 @@ adjusted capacity on Metal2 to Metal5. Area is the standard-cell area (fill excl
      - 52,127
      - 0
      - not recorded (sign-off stopped)
+   * - 22
+     - base, far-side send rules, merger clock tap (``7806453``), 185,664 cells
+     - ECO (two rounds), GDS, hand-off views, loops, floorplan check; whole sign-off run
+     - +0.202
+     - 0
+     - +0.095
+     - 27,846
+     - 0
+     - not recorded
+   * - 22
+     - final, the same, 217,777 cells
+     - ECO (four rounds), GDS, hand-off views, loops, floorplan check; sign-off checks with lists of their own
+     - +0.195
+     - 0
+     - +0.098
+     - 29,784
+     - 0
+     - not recorded

@@ -9,91 +9,94 @@ AXI4-Stream output. It is built flat in IHP SG13G2 at 120.24 MHz (`clk`, 8.316 n
 pixel and per-chip thresholds in the same outline, pins, memory places and grid. The specification is
 [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-![routed layout of the base revision, run 21](doc/layout.png)
+![routed layout of the base revision, run 22](doc/layout.png)
 
 ## Status
 
 Figures come from the runs named here. The records are under [runs/](runs/), with the run table in
 [runs/runs.rst](runs/runs.rst) and the review findings in [doc/design_review.rst](doc/design_review.rst).
-The current figures come from run 21: the layouts of both revisions at commit `94d2990` (the head of
-the RTL and of the final revision's patch), with the shift constraints of `a5cae38` and the ECO rounds
-of `66fef5e`, and the sign-off checks of the final revision on its layout of run 21 (two runs with
-check lists of their own, at `022f256`). Later commits change documents and run records only.
+The current figures come from run 22: the layouts of both revisions at commit `7806453` (RTL and the
+final revision's patch of `b814fd4`, clock tree of `7806453`), the whole sign-off run of the base on
+its layout, and sign-off checks of the final revision on its layout with check lists of their own.
+Later commits change documents and run records only.
 
-Run 21 brings two more latency forms within 8 cycles and a third one cycle closer: a marked group whose far sides
-close in its own accumulate cycle is sent with that sum, and a row-31 pick is sent once every far side of
-its row-31 owners is placed or closed, instead of waiting for row end 31. Five forms stay over 8 cycles
-(Open items). `scan_en` is now timed in `shift` with its 0 to 16 ns window, with both clocks in phase
-in that mode. Nineteen bench cases were added for surviving mutants. Every bench run passes in both
-revisions except `repair_latency`, which holds the latency forms still over 8 cycles.
+Run 22 brings the boundary groups whose far side is known only after their accumulate within their
+bound: such a group is sent with its accumulate, by an emit of its own without a finishing cycle, or by
+one more read after its accumulate, and a group whose owner was placed in row 31 leaves once that
+owner's far side is placed or closed. The bench holds every record to 8 cycles plus the interface's
+allowance for earlier words at the output, and its test `far_side_latency` holds 55 such cases, all
+within their bounds now (7 to 10 cycles, bounds 8 to 10). The merger's registers share one clock tap,
+so that on-chip variation no longer counts the delay cells above the taps of two channels against its
+paths, and the ECO repairs setup to a 0.2 ns margin. Five latency forms stay over 8 cycles (Open
+items). Every bench run passes in both revisions except `repair_latency`, which holds them.
 
-**Base revision `hmm`.** **Not signed off.** Run 21 laid it out from `94d2990`: setup +0.102 ns and hold
-+0.095 ns in the flow after the ECO, detailed routing clean, overflow 8,489, loops +1.52/+3.30 ns. It
-has had no sign-off run. The last sign-off runs of the base were those of run 20 (stopped unfinished
-after 10,400 s with DRC, LVS, slack 39 of 39 at +0.051/+0.068 ns and IR passing) and the timing part on
-run 20b (slack 39 of 39, +0.046/+0.069 ns), both on the sources of `5e56ee7`. The landing's dry run of
-`.ci/run` at `a5cae38` passes (11 of 11, 3,328 s), with the function step open on the listed latency
-run.
+**Base revision `hmm`.** **Not signed off: SIGNOFF OPEN.** Run 22 laid it out from `7806453`: setup
++0.202 ns and hold +0.095 ns in the flow after the ECO, detailed routing clean, loops +1.61/+3.05 ns.
+Its whole sign-off run on that layout (run 22 record) ends SIGNOFF OPEN: 24 checks pass, among them
+DRC, LVS, routing, antenna, IR, slack (setup +0.115 ns at slow, hold +0.069 ns at fast), electrical,
+clocks, sdc, constrained, exceptions, crossings, equivalence and goals, and only the items of the
+pending list are open (the bench run `repair_latency`, its gate-level runs, coverage and mutants). The
+own checks pass with their fault cases. The landing's dry run of `.ci/run` at `1d4e867` passes (11 of
+11, 2,463 s), with the function step open on the listed latency run.
 
 The last release is `hmm-1.3` (run 19, commit `f95500e`, SIGNOFF PASS). It has the data faults mended
 in run 20, which its bench did not reach.
 
-**Final revision `hmm_final`.** **Not signed off.** Run 21 laid it out from `94d2990`: setup +0.079 ns
-and hold +0.097 ns after the ECO, overflow 31,957, loops +1.53/+3.33 ns. The sign-off judged that layout in
-two runs with check lists of their own (run 21 record, sign-off checks of the final revision): every check that was run passes, 23 of them: DRC, LVS, antenna, IR, power, placement, macros, grid, the frozen outline, pins and memories, equivalence, RTL comparison, structure, crossings, size, design, slack, electrical, corners, parasitics, clocks, sdc, constrained and exceptions.
-Setup in sign-off is +0.098 ns at slow in `func` and +0.025 ns in `shift` (the 8 ns bound from `rst_n`),
-hold +0.070 ns at fast, worst slew 2.239 ns against 2.507 ns. Routing, goals and record were not run
-on it (the router's own check reports no violation), and the bench, coverage, mutant and gate-level
-items are open on the listed run alone (as in the run on the layout of run 20b). It has had no whole
-run, so no verdict of its own.
+**Final revision `hmm_final`.** **Not signed off.** Run 22 laid it out from `7806453`: setup +0.195 ns
+and hold +0.098 ns after the ECO, loops +1.60/+3.32 ns. Sign-off runs with check lists of their own
+(run 22 record) pass every check that ended on that layout: design, size, antenna, frozen, structure, grid, equivalence, placement, macros,
+crossings, RTL comparison, slack, electrical, corners and parasitics. Setup in sign-off is +0.053
+ns at slow and hold +0.050 ns at fast, worst slew 2.368 ns against 2.507 ns. DRC, LVS, IR and power, and in a second list the clock and constraint audit, routing, bench,
+gate-level runs, coverage, mutants and goals, were still running at this commit. It has had
+no whole run, so no verdict of its own. The own checks pass with their fault cases.
 
 Open items, listed in [signoff/pending](signoff/pending):
 
 - Record latency: within the table bound some records leave more than 8 cycles after their closing read
   (bench run `repair_latency`): 9 cycles for a row-31 root whose run reaches bank column 127 and joins
-  four groups, for two such roots in one row end that join four and three groups, and for a row-31 root
-  that folds the group of its column-0 owner before a pixel of the bank to the west at column 127; 10
-  for a row-31 root taken after a chain whose east edge lies beyond its own; 14 for a row-31 bar whose
-  records name every boundary group. With that run failing, sign-off judges neither coverage nor mutants, and the
-  gate-level runs of it fail too.
-- Utilization: the base is at 55.57% against its own 40 to 52%, the final at 64.04% against 51 to 53%
-  (run 21).
+  four groups; 9 and 10 (bounds 8 and 9) for two such roots in one row end that join four and three
+  groups; 9 for a row-31 root that folds the group of its column-0 owner before a pixel of the bank to
+  the west at column 127; 10 for a row-31 root taken after a chain whose east edge lies beyond its own;
+  14 for a row-31 bar whose records name every boundary group. With that run failing, sign-off judges
+  neither coverage nor mutants, and the gate-level runs of it fail too. No release can be made while
+  it fails.
+- Utilization: the base is at 55.44% against its own 40 to 52%, the final at 64.68% against 51 to 53%
+  (run 22).
 
 Also open, without a pending row:
 
-- No whole sign-off run on the layouts of run 21: the base had none, the final revision every check
-  but routing, goals, record and the function checks (two runs with check lists of their own). No
-  release of either revision from them.
-- Port buffers: 1,212 of the 1,310 inputs of the base (1,208 in the final revision) have their buffer
-  more than 500 um from the pin, so the port drives the whole wire. On the final revision's layout of
-  run 20b the sign-off found 12 input slews over 2.507 ns (worst 2.902 ns). Run 21's final layout meets
-  the limit in sign-off (worst 2.239 ns), but with the buffers placed at their pins it would not rest on
-  the route.
-- The ECO's own timing view was 0.04 to 0.07 ns more optimistic than the sign-off's extraction in runs
-  19, 20 and 20b. The ECO now repairs to its 0.1 ns setup margin: the final revision reached +0.079 ns
-  after four rounds in run 21, and the sign-off gives +0.098 ns on that layout.
-- Global routing leaves tracks over the router's adjusted capacity: 8,489 (base) and 31,957 (final) in
-  run 21. Detailed routing ends with no violation.
+- No whole sign-off run of the final revision on its layout of run 22. Such a run takes more than five
+  hours here on 3 cores, which the machine's memory allows beside nothing else, so the layout was
+  judged by sign-off runs with check lists of their own (those named above). No release of either revision.
+- Port buffers: the placer leaves most input port buffers far from their pins (1,212 of the 1,310 inputs
+  of the base more than 500 um away in run 21), so the port drives the whole wire. The sign-off's
+  electrical check passes on the layouts judged since run 21 (run 22: the worst slew 2.368 ns against
+  2.507 ns in the final revision).
+- The ECO's own timing view has been up to 0.14 ns more optimistic than the sign-off's extraction
+  (base of run 21: +0.102 ns in the ECO, -0.021 ns in sign-off; final of run 22: +0.195 and +0.053 ns),
+  so the ECO repairs to a 0.2 ns setup margin. The comments in the flow settings and the ECO script
+  still give 0.12 ns, since both files are inputs of the layout.
+- Global routing leaves tracks over the router's adjusted capacity: 27,846 (base) and 29,784 (final)
+  in run 22. Detailed routing ends with no violation.
 - A row end with more than about 11 unions would hold the scan (estimated, not simulated).
-
 
 ## Targets and results
 
-| target | limit | base `hmm` (run 21) | final `hmm_final` (run 21) |
+| target | limit | base `hmm` (run 22) | final `hmm_final` (run 22) |
 |---|---|---|---|
-| core clock, setup | 8.316 ns at slow, 5% OCV, 0.25 ns uncertainty | +0.102 ns (flow after the ECO; no sign-off run); +0.046 ns in sign-off on run 20b | +0.098 ns in sign-off (run 21); +0.079 ns in the flow after the ECO |
-| hold | slow and fast, 0.05 ns uncertainty | +0.095 ns (flow after the ECO); +0.069 ns in sign-off on run 20b | +0.070 ns in sign-off (run 21); +0.097 ns in the flow after the ECO |
-| trigger rate | one trigger per 264 cycles within the rate conditions | 262 on the workload and at the third rate condition; boundary rate 263, 263, 262 and 263; worst row end 263 (simulator) | the same |
-| record latency | 8 cycles from the closing row's read | 8 on the workload; over 8 in the five listed forms of `repair_latency` (9 to 14) | the same |
-| scanner loops | 1.25 ns margin, routed, slow | table +1.52 ns, accumulator +3.30 ns | table +1.53 ns, accumulator +3.33 ns |
-| frozen floorplan | final's pins, memories and straps as the base's | | frozen check and frozen sign-off check pass (run 21) |
-| size | 1.5 x planned (195,000 and 211,500 cells) | 186,642 in synthesis | 214,570 in synthesis; size check passes (run 21) |
+| core clock, setup | 8.316 ns at slow, 5% OCV, 0.25 ns uncertainty | +0.115 ns in sign-off; +0.202 ns in the flow after the ECO | +0.053 ns in sign-off; +0.195 ns in the flow after the ECO |
+| hold | slow and fast, 0.05 ns uncertainty | +0.069 ns in sign-off; +0.095 ns in the flow | +0.050 ns in sign-off; +0.098 ns in the flow |
+| trigger rate | one trigger per 264 cycles within the rate conditions | 262 on the workload (sign-off goal) and at the third rate condition; boundary rate 263, 263, 262 and 263; worst row end 263 (simulator) | 262 on the workload (the landing's function run of the sign-off, at `1d4e867`); the rest the same |
+| record latency | 8 cycles from the closing row's read, plus one for each earlier word at the output | 8 on the workload (sign-off goal; 8 in the final revision's function run); far-side forms 7 to 10 within their bounds; over the bound in the five listed forms of `repair_latency` (9 to 14) | the same |
+| scanner loops | 1.25 ns margin, routed, slow | table +1.61 ns, accumulator +3.05 ns | table +1.60 ns, accumulator +3.32 ns |
+| frozen floorplan | final's pins, memories and straps as the base's | | frozen check and frozen sign-off check pass |
+| size | 1.5 x planned (195,000 and 211,500 cells) | 185,664 in synthesis; size check passes | 217,777 in synthesis (210,000 without buffers and ties); size check passes |
 | outline | 2,802.72 x 3,114.72 um, keep-out 250 x 250 um | met, abstract open over the keep-out (abstract check) | same outline, pins, memories, straps |
-| utilization | 48% at freeze, final near 52% | 55.57% (own target 40 to 52%, not met) | 64.04%, not met |
-| static IR drop | 3% per rail | 0.29% VDD, 0.23% VSS at 138 mW (sign-off of run 20) | 0.26% VDD, 0.24% VSS at 128 mW (sign-off, run 21) |
-| DRC, LVS, routing | no marker | router 0 violations; DRC and LVS pass on run 20 (extra rules off) | router 0 violations; DRC and LVS pass in sign-off on run 21 (extra rules off; sign-off routing check not run) |
-| antenna, slew | no violation | pass in sign-off on run 20 | antenna and electrical pass in sign-off (run 21; worst slew 2.239 ns) |
-| bench | every run passes | every run but `repair_latency` (listed) in the simulator | the same; sign-off on run 20b: bench and gate-level runs but `repair_latency` pass |
+| utilization | 48% at freeze, final near 52% | 55.44% (own target 40 to 52%, not met) | 64.68%, not met |
+| static IR drop | 3% per rail | 0.394% VDD, 0.209% VSS at 137.1 mW (sign-off) | not judged at this commit |
+| DRC, LVS, routing | no marker | DRC, LVS and routing pass in sign-off (extra rules off) | router 0 violations; sign-off DRC, LVS and routing not finished at this commit |
+| antenna, slew | no violation | antenna and electrical pass in sign-off | antenna and electrical pass in sign-off (worst slew 2.368 ns) |
+| bench | every run passes | every run but `repair_latency` (listed), in sign-off and in the simulator | the same in the simulator and in the landing's function run |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | not judged while `repair_latency` fails | the same |
 
 
@@ -117,7 +120,15 @@ Also open, without a pending row:
 - The kit's extra DRC rules and the density rules were not run on this die.
 - Hand-off timing views come from the flow's extraction with resistance and capacitance scaled by 11%
   per corner. The sign-off's own extraction scales capacitance alone by 12% and has timed the routed
-  layouts 0.04 to 0.07 ns slower than the ECO.
+  layouts up to 0.14 ns slower than the ECO.
+- A group freed during an accumulate on the second accumulate path is sent by an emit one cycle later,
+  not with that sum, and freed groups wait behind linked and direct heads, with the row end's decision
+  sending them at the latest. No bench case misses its bound through either, and no case was built to
+  find the worst of them.
+- In synthesis the final revision has 210,000 cells without buffers and ties, 1,500 under the sign-off's
+  ceiling of 211,500.
+- The merger's clock gates stay on the gate taps of their channels, so paths from the merger's
+  registers into them still count the unshared clock path above the taps.
 - The specification review of the early interior report (review 7) left two texts undefined (how a
   root's check covers its merged entries, and "interior" for a root that merged a boundary entry); the
   directed cases give the model's records there.
@@ -221,7 +232,7 @@ Withdrawn, never signed off: `hmm-1.1` (base, `695cdc4`, figures of run 14) and 
 releases. The boundary-heavy rate miss and the latency forms measured since then apply to `hmm-1.0` as
 well, whose testbench did not measure them.
 
-The first final release will be `hmm_final-1.0`. It does not exist yet: the final revision has no
-sign-off run on the layout of run 20 (see Status). Run 20 made no release: its bench holds the listed
-latency misses.
+The first final release will be `hmm_final-1.0`. It does not exist yet. A release needs nothing open,
+and in both revisions the bench run `repair_latency` holds the listed latency misses, so runs 20 to 22
+made no release.
 
