@@ -231,11 +231,25 @@ again (a third stopped run, of the second list, had passed structure, placement 
     PASS  macros       7 of 7 items passed, 480 s
     PASS  crossings    10 of 10 items passed, 556 s
     PASS  rtl          7 of 7 items passed, 2046 s
-    (DRC, LVS, IR and power still running when this record was written)
+    PASS  lvs          10 of 10 items passed, 3067 s
+    PASS  power        4 of 4 items passed, 4237 s
+    PASS  drc          3 of 3 items passed, 4667 s
+    PASS  ir           2 of 2 items passed, 5278 s
+    SIGNOFF PARTIAL hmm_final (not signed off): 8 passed; not run: lock, design, bench, coverage, mutants, gatesim
 
     signoff run signoff/hmm_final.toml --only clocks,sdc,constrained,exceptions,routing,bench,coverage,mutants,gatesim,goals -j 4
-    (still running when this record was written)
+    OPEN  coverage     1 of 2 items passed, 1791 s
+    OPEN  bench        15 of 16 items passed, 1869 s
+            fail run/test=repair_latency: %Error: hmm_repair_cases.svh:710: Assertion failed in hmm_tb.test_re ...
+    OPEN  mutants      0 of 1 items passed, 3503 s
+    OPEN  gatesim      22 of 24 items passed, 5023 s
+            fail synth/test=repair_latency: fails from seed1, seed2, seed3, ones: %Error: hmm_repair_cases.svh ...
+            fail final/test=repair_latency: fails from seed1, seed2, seed3, ones: %Error: hmm_repair_cases.svh ...
+    (clocks, sdc, constrained, exceptions, routing and goals still running when this record was written)
 
+Every check that ended passes, or is open on the listed run ``repair_latency`` alone (bench,
+coverage, mutants, gate-level runs). Power is 128.1 mW on the workload (clock 38.2 mW, memories
+37.6 mW), static IR drop 0.247% on VDD and 0.205% on VSS. DRC ran with the extra and density rules off.
 Setup is +0.053 ns at slow in ``func`` (``gen_column[6].u_bank.rd_data_q[54]`` to
 ``gen_column[6].u_scanner.u_decode.carry_charge[10]``), against +0.195 ns in the ECO, and +0.793 ns in
 ``shift``. Hold is +0.050 ns at fast (``u_merger.u_queue.g_entry[0].entry_q[55]`` to entry 2), against
@@ -268,7 +282,8 @@ Not run
 -------
 
 - A whole sign-off run of the final revision, so it has no verdict of its own.
-- Of the final revision's lists, the checks still running when this record was written (above).
+- Of the final revision's lists, the clock and constraint audit (clocks, sdc, constrained,
+  exceptions), routing and goals, which were still running when this record was written.
 - The lock comparison in the sign-off runs above, which were made beside the checkout; the landing's
   dry run compares it.
 - A release run of either revision: a release needs nothing open.

@@ -44,10 +44,12 @@ in run 20, which its bench did not reach.
 
 **Final revision `hmm_final`.** **Not signed off.** Run 22 laid it out from `7806453`: setup +0.195 ns
 and hold +0.098 ns after the ECO, loops +1.60/+3.32 ns. Sign-off runs with check lists of their own
-(run 22 record) pass every check that ended on that layout: design, size, antenna, frozen, structure, grid, equivalence, placement, macros,
-crossings, RTL comparison, slack, electrical, corners and parasitics. Setup in sign-off is +0.053
-ns at slow and hold +0.050 ns at fast, worst slew 2.368 ns against 2.507 ns. DRC, LVS, IR and power, and in a second list the clock and constraint audit, routing, bench,
-gate-level runs, coverage, mutants and goals, were still running at this commit. It has had
+(run 22 record) pass every check that ended on that layout but the items of the pending list: DRC, LVS, IR (0.247%
+and 0.205% at 128.1 mW), power, design, size, antenna, frozen, structure, grid, equivalence,
+placement, macros, crossings, RTL comparison, slack, electrical, corners and parasitics, with bench,
+gate-level runs, coverage and mutants open on the listed run. Setup in sign-off is +0.053
+ns at slow and hold +0.050 ns at fast, worst slew 2.368 ns against 2.507 ns. The clock and constraint audit, routing and goals were still running
+at this commit. It has had
 no whole run, so no verdict of its own. The own checks pass with their fault cases.
 
 Open items, listed in [signoff/pending](signoff/pending):
@@ -93,8 +95,8 @@ Also open, without a pending row:
 | size | 1.5 x planned (195,000 and 211,500 cells) | 185,664 in synthesis; size check passes | 217,777 in synthesis (210,000 without buffers and ties); size check passes |
 | outline | 2,802.72 x 3,114.72 um, keep-out 250 x 250 um | met, abstract open over the keep-out (abstract check) | same outline, pins, memories, straps |
 | utilization | 48% at freeze, final near 52% | 55.44% (own target 40 to 52%, not met) | 64.68%, not met |
-| static IR drop | 3% per rail | 0.394% VDD, 0.209% VSS at 137.1 mW (sign-off) | not judged at this commit |
-| DRC, LVS, routing | no marker | DRC, LVS and routing pass in sign-off (extra rules off) | router 0 violations; sign-off DRC, LVS and routing not finished at this commit |
+| static IR drop | 3% per rail | 0.394% VDD, 0.209% VSS at 137.1 mW (sign-off) | 0.247% VDD, 0.205% VSS at 128.1 mW (sign-off) |
+| DRC, LVS, routing | no marker | DRC, LVS and routing pass in sign-off (extra rules off) | DRC and LVS pass in sign-off (extra rules off); router 0 violations, sign-off routing check not finished at this commit |
 | antenna, slew | no violation | antenna and electrical pass in sign-off | antenna and electrical pass in sign-off (worst slew 2.368 ns) |
 | bench | every run passes | every run but `repair_latency` (listed), in sign-off and in the simulator | the same in the simulator and in the landing's function run |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | not judged while `repair_latency` fails | the same |
